@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_128x64.sv
+// Simulation model of the kit macro fakeram7_128x64
+// ============================================================================
+
+module fakeram7_128x64 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [6:0]  addr_in,
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
+);
+
+    sram_model #(
+        .WIDTH         (64),
+        .DEPTH         (128),
+        .ADDRESS_WIDTH (7)
+    ) u_array (
+        .clk     (clk),
+        .ce_in   (ce_in),
+        .we_in   (we_in),
+        .addr_in (addr_in),
+        .wd_in   (wd_in),
+        .rd_out  (rd_out)
+    );
+
+endmodule

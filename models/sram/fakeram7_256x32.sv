@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_256x32.sv
+// Simulation model of the kit macro fakeram7_256x32
+// ============================================================================
+
+module fakeram7_256x32 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [31:0] wd_in,
+    output logic [31:0] rd_out
+);
+
+    sram_model #(
+        .WIDTH         (32),
+        .DEPTH         (256),
+        .ADDRESS_WIDTH (8)
+    ) u_array (
+        .clk     (clk),
+        .ce_in   (ce_in),
+        .we_in   (we_in),
+        .addr_in (addr_in),
+        .wd_in   (wd_in),
+        .rd_out  (rd_out)
+    );
+
+endmodule

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.sv
+// Simulation model of the kit macro fakeram_256x64
+// ============================================================================
+
+module fakeram_256x64 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
+);
+
+    sram_model #(
+        .WIDTH         (64),
+        .DEPTH         (256),
+        .ADDRESS_WIDTH (8)
+    ) u_array (
+        .clk     (clk),
+        .ce_in   (ce_in),
+        .we_in   (we_in),
+        .addr_in (addr_in),
+        .wd_in   (wd_in),
+        .rd_out  (rd_out)
+    );
+
+endmodule
