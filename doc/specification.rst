@@ -1,0 +1,415 @@
+================================================================================
+Interleaved-ARQ Link Layer: Specification
+================================================================================
+
+The link layer sits between the optical DSP of a free-space optical bridge and
+its packet engine. It takes host segments from a 128-bit AXI4-Stream, protects
+each with a shortened Reed-Solomon code, spreads the code bytes through a
+convolutional interleaver and sends them on four 32-bit lanes. In the other
+direction it deinterleaves four receive lanes, corrects the erasures that the
+DSP's inner decoder flags, checks each segment's CRC, returns segments to the
+host out of order with their sequence tags, and asks the host to send lost
+segments again. It is built in ASAP7 at 1.0 GHz.
+
+Ports, formats and registers are given in the interface document
+(doc/interface.rst). This document gives the structure, the rules and the
+budgets behind them.
+
+1. Levels and units
+================================================================================
+
+The design has three levels. The top level ``arq_link`` holds four placements
+of the hardened partition ``lane_decoder`` and one of the hardened partition
+``tx_engine``, with its own host interface and ARQ logic. The levels are
+listed in this table with the sizes planned at the architecture stage.
+
+==================  ==================  =========================  ==========
+Level               Instances           Planned cells              SRAMs
+==================  ==================  =========================  ==========
+``arq_link``        top                 10,000 of its own          2
+``lane_decoder``    ``u_dec0``..3       24,000 each                6 each
+``tx_engine``       ``u_tx``            20,000                     16
+==================  ==================  =========================  ==========
+
+Synthesized and placed figures are recorded in runs/runs.csv. The units of
+each level are listed in this table.
+
+==================  =======================================================
+Level               Units
+==================  =======================================================
+``tx_engine``       dealer, staging, RS encoder, interleaver and bank
+                    scheduler, idle generator, lane output, registers
+``lane_decoder``    port registers, deinterleaver, erasure-flag
+                    deinterleaver, frame lock, syndromes, erasure queues,
+                    erasure locator and evaluator, Chien and Forney engine,
+                    in-flight buffer, CRC checker, verdict, registers
+``arq_link``        ingress parser, configuration unit and registers,
+                    verdict collection, egress lane FIFOs and merge,
+                    scoreboard, request list, re-request scan
+==================  =======================================================
+
+2. Clocks, modes and reset
+================================================================================
+
+2.1 Clock and modes
+--------------------------------------------------------------------------------
+
+There is one clock, port ``clk`` and SDC clock ``core_clk``, shared with the
+DSP and the packet engine. No input is asynchronous and no signal crosses
+between clocks. The modes are listed in this table.
+
+===========  ==========  =======================================================
+Mode         Period      Case analysis
+===========  ==========  =======================================================
+``func``     1.000 ns    ``scan_en`` = 0
+``shift``    10.000 ns   ``scan_en`` = 1
+===========  ==========  =======================================================
+
+The flow's own SDC leaves ``scan_en`` free. OpenSTA passes no clock edge
+through an ICG cell whose test enable is held at 1, so a flow that held it
+would leave the shift paths through gated registers without hold repair.
+
+2.2 Reset
+--------------------------------------------------------------------------------
+
+``rst_n`` is synchronous to ``clk`` and active low, because no ASAP7 scan flop
+has an asynchronous reset. Every level takes ``rst_n`` from the top's port
+and registers it in two stages before its own fanout tree. The minimum reset
+length is 8 cycles at every level. That covers the two pipeline stages and
+the longest internal clear that runs during reset (the transmit and decoder
+counters and state machines). The scoreboard clear of 128 words runs after
+reset ends, and during it no port of the top accepts a transfer. What each
+reset clears and the first cycle in which a port accepts a transfer are given
+in the interface document, section 2.7.
+
+3. Transmit path
+================================================================================
+
+3.1 Dealing and slots
+--------------------------------------------------------------------------------
+
+Each lane sends one segment in a slot of 240 cycles (four codewords of 60
+words). The slots of the four lanes are staggered by one codeword, so a lane
+slot starts every 60 cycles. The dealer gives each segment to the next lane
+slot whose start it can make, in ingress order, so that the line order equals
+the ingress order after any pause. A slot without a segment carries an idle
+segment.
+
+A segment of 832 bytes takes 52 ingress beats, so full rate needs one segment
+every 60 cycles on a stream that can deliver one every 52. The payload rate is
+
+    832 x 8 bit / 60 ns = 110.9 Gb/s,
+
+which equals the line rate of 4 x 32 bit x 1 GHz = 128 Gb/s times the code
+rate 208/240.
+
+3.2 Interleaver banks
+--------------------------------------------------------------------------------
+
+Each lane's interleaver has 60 branches. Branch j delays its bytes by 4j of
+its own bytes, which gives 4 x (0 + 1 + ... + 59) = 7,080 bytes of storage
+per lane. Four single-port 256x64 banks hold it with the lane's staging
+buffer. The macros have no write mask, so words are assembled and taken apart
+in word registers. The bank schedule, the ring sizes and the staging
+occupancy are derived in the interface document, section 4.2. The result that
+matters here is that a lane makes at most two interleaver accesses per cycle
+and the staging traffic fits in the remaining bank cycles, so the transmit
+path keeps full rate. This answers the staging bandwidth case of the second
+plan review.
+
+3.3 Idle segments
+--------------------------------------------------------------------------------
+
+An idle segment's header carries the highest new sequence number N sent so
+far (kind 0x01). Until the first data segment after reset has set N, idles
+carry kind 0x03 and no number, so a reset of the sending end never moves the
+far end's window.
+
+4. Receive path
+================================================================================
+
+4.1 Deinterleaver and lock
+--------------------------------------------------------------------------------
+
+The deinterleaver delays branch j by 4(59 - j) of its own bytes. Every byte
+therefore leaves 236 x 60 = 14,160 bytes, or 3,540 words, after it entered the
+far end's interleaver. The last byte of a codeword sits on branch 59, which
+has no delay in the deinterleaver, so the decoder's latency is counted from
+the cycle in which that byte arrives.
+
+The DSP lane has no frame marker. The lock unit hunts the commutator phase
+(15 choices) and then the codeword phase (4 choices) by the erasure decoder's
+own check. A codeword counts as good for lock when it has at most 16 erasures
+and the evaluator coefficients from e to 31 are zero. Raw syndromes are never
+used for lock, because a codeword with correctable erasures has nonzero
+syndromes at the right phase. The segment phase is then found by a good CRC.
+The lane drops lock after a run of uncorrectable codewords and first retries
+its current phases, since the deinterleaver content stays valid through a
+fade. Until the lane is locked and the deinterleaver has been refilled since
+its phase was set, no segment or verdict leaves the decoder.
+
+4.2 Erasure decoding
+--------------------------------------------------------------------------------
+
+The decoder computes 32 syndromes at 4 symbols per cycle, builds the erasure
+locator from the flagged positions, forms the evaluator S(x)L(x) mod x^32 and
+corrects up to 32 erasures by Chien search and Forney evaluation. With fcr = 0
+the error value at position X is the evaluator at X^-1 divided by the odd part
+of the locator at X^-1. A codeword with e erasures is uncorrectable if e
+exceeds 32 or if the evaluator coefficients e to 31 are not all zero, which
+detects an unflagged error. Such a codeword passes uncorrected. A header is
+trusted only if its codeword had at most 31 erasures and passed that check.
+
+Erasure positions enter one of two 32-entry queues, one per codeword in turn.
+One queue would overflow when codeword n carries 32 erasures in its last 8
+words and codeword n+1 carries 32 in its first 8.
+
+The Chien and Forney engine evaluates ``CHIEN_PARALLELISM`` positions per
+cycle. The value is chosen from 4, 5 and 6 after trial synthesis (section
+9.2). At 2 or 3 an erased codeword holds the engine for 120 or 80 cycles, so
+the codeword behind it misses the 75-cycle latency. Codewords with no erasure
+and zero syndromes bypass the engine, whose clock is then gated.
+
+4.3 Output and verdict
+--------------------------------------------------------------------------------
+
+Corrected data bytes wait in the in-flight buffer and leave at one fixed
+latency for every codeword, clean or not, so that the lanes stay in dealing
+order. The CRC is checked over the corrected segment, and the verdict leaves
+with the segment's last word.
+
+5. ARQ rules
+================================================================================
+
+5.1 Scoreboard
+--------------------------------------------------------------------------------
+
+The scoreboard keeps one of four states for each sequence number: EMPTY,
+INFLIGHT, LOST and RECEIVED. It holds two bits for each of 4,096 numbers in a
+128x64 SRAM. H is the highest number confirmed by a good CRC. The window runs
+from H - 4031 to H + 64, so that headers up to 64 ahead of H find cleared
+entries. Sequence arithmetic is modulo 2^16, and a number s is beyond H when
+(s - H) mod 2^16 lies in 1 to 32,767. When H advances from h to s, the entries
+for h + 65 to s + 64 are cleared before any other update, and a LOST entry
+cleared so is counted as expired.
+
+5.2 Rules
+--------------------------------------------------------------------------------
+
+The rules are listed in this table. A verdict acts only for a copy that its
+lane's flag marks as forwarded and not aborted.
+
+=============================================  =================================
+Event                                          Rule
+=============================================  =================================
+header, number in the window, EMPTY or LOST    entry INFLIGHT, copy forwarded,
+                                               lane flag set
+header, INFLIGHT or RECEIVED, or outside       copy suppressed
+good CRC, copy forwarded                       INFLIGHT to RECEIVED; if beyond
+                                               H, H advances and every EMPTY
+                                               number from the old H + 1 to
+                                               s - 1 becomes LOST with one
+                                               range request
+good CRC, copy suppressed as ahead of window   H advances to s, the numbers
+                                               from the old H + 1 to s become
+                                               LOST with one range request
+bad CRC, trusted header, copy forwarded        INFLIGHT to LOST with a request
+bad CRC, untrusted header                      the entry returns to its earlier
+                                               state, or becomes LOST with a
+                                               request if it is now at or
+                                               below H
+idle with number N, good CRC                   if N is beyond H, H advances to
+                                               N and every EMPTY number from the
+                                               old H + 1 to N becomes LOST with
+                                               one range request
+idle without number                            no action
+egress overflow during a forwarded copy        abort status, entry LOST with a
+                                               request
+re-request scan                                every entry still LOST at
+                                               H - distance is requested again
+=============================================  =================================
+
+After reset H is unset. The first good verdict, data or numbered idle, sets H
+to its number whatever the value and marks nothing lost. Until then every
+header number counts as inside the window. Without this rule a reset of one
+end would make the other end reject thousands of new segments without a
+request. When lock drops inside a segment, the decoder closes the segment
+with an abort and a bad verdict, and the top ends the egress copy with abort
+status, so the entry is released under the bad-CRC rules.
+
+New segments carry increasing numbers and every codeword leaves its decoder
+at one fixed latency, so verdicts arrive in dealing order and a skipped
+number is known lost at the next good verdict. A lane whose valid drops for
+more than one codeword can deliver out of order. That costs one needless
+request and no data, since the late copy is still forwarded. Requests are
+clipped to the window. When the request list is full the entry stays LOST and
+the re-request scan raises it later.
+
+The rules were model-checked in Murphi before the scoreboard RTL was written.
+The models, their sizes and their findings are described in
+doc/protocol_model.rst.
+
+6. Memories
+================================================================================
+
+Each memory is a kit macro behind a wrapper named by its shape. The kit's
+simulation models OR a write into the old word and read unknown values while
+idle, so the project has its own model for every shape (models/sram), in
+which a write replaces the word and the output holds in every cycle without a
+read. The memories are listed in this table.
+
+================  ===================  ===============  =======  =================
+Wrapper           Macro                Size (um)        Count    Use
+================  ===================  ===============  =======  =================
+``sram_256x64``   ``fakeram_256x64``   16.72 x 42.00    16 + 20  interleaver and
+                                                                 staging,
+                                                                 deinterleaver,
+                                                                 in-flight buffer
+``sram_256x34``   ``fakeram7_256x34``  8.93 x 42.00     4        erasure flags
+``sram_128x64``   ``fakeram7_128x64``  16.72 x 21.60    1        scoreboard
+``sram_256x32``   ``fakeram7_256x32``  8.36 x 42.00     1        request list
+================  ===================  ===============  =======  =================
+
+The total is 42 macros. Their Liberty views are typical only, so timing
+applies a 10% derate to them, and their read path (218 ps from clock to
+output) starts every SRAM-to-logic path. Every bank is single-port. Each unit
+that shares a bank has a schedule in which no bank sees two accesses in one
+cycle, and an assertion in the RTL checks it in every simulation.
+
+7. Timing budgets
+================================================================================
+
+7.1 Port budgets
+--------------------------------------------------------------------------------
+
+Outside delays count from the mean clock arrival at the port registers, with a
+minimum of 0 ps, a BUFx2 driver and a 5 fF load. The budgets of the top level
+are listed in this table.
+
+================================  ============  ============
+Ports                             Input (ps)    Output (ps)
+================================  ============  ============
+``dsp_*``                         650           650
+``ing_*``, ``egr_*``, ``req_*``   450           450
+scan ports in ``shift``           2,000         2,000
+================================  ============  ============
+
+The DSP registers its lane signals deep inside its own outline, which leaves
+350 ps for each lane's path across the top and into its decoder. The same
+budget serves the nearest and the farthest decoder, because every placement
+uses the one set of partition constraints. The first partition budgets are
+listed in this table. They are rebudgeted once from flat timing with
+extracted parasitics across both levels.
+
+==================  ======================  ==============  ==============
+Level               Ports                   Input (ps)      Output (ps)
+==================  ======================  ==============  ==============
+``lane_decoder``    ``rx_*``                750             none
+``lane_decoder``    ``seg_*``, ``vrd_*``    none            500
+``lane_decoder``    ``cfg_*``               500             500
+``tx_engine``       ``tx*_``                none            820
+``tx_engine``       ``seg_*``, ``cfg_*``    500             500
+==================  ======================  ==============  ==============
+
+An ``rx_`` input budget of 750 ps leaves the top 100 ps for the wire from its
+west edge to the decoder pins, and the decoder's own port register has 250 ps
+less the setup and uncertainty. A ``tx*_`` output budget of 820 ps leaves
+``tx_engine`` 180 ps from its port register through LVT buffers to its pin,
+and the top 170 ps for about 200 um of lane channel.
+
+7.2 Latencies
+--------------------------------------------------------------------------------
+
+The two fixed latencies keep the decoder and the scoreboard path from being
+pipelined away. They are listed in this table.
+
+=================================================  ==========  ================
+Latency                                            Limit       Measured
+=================================================  ==========  ================
+last word of a codeword at ``rx_data`` to its      75 cycles   runs/runs.csv
+first word at ``seg_data``
+verdict at a decoder's pins to ``req_valid``, with 9 cycles    runs/runs.csv
+the scoreboard pipeline and request list idle
+=================================================  ==========  ================
+
+8. Floorplan
+================================================================================
+
+8.1 Top level
+--------------------------------------------------------------------------------
+
+The top is a portrait rectangle with a height to width ratio of 1.4 and its
+long sides west and east, to fit the slot between the DSP and the packet
+engine. The regions are listed in this table.
+
+====================  ========================================================
+Region                Placement
+====================  ========================================================
+west column           ``u_dec0`` (north) to ``u_dec3`` (south), each flush
+                      with the west core edge, orientations R0 and MX
+                      alternating, so every instance's receive pins are the
+                      same short distance from its DSP pins
+lane channels         a channel of at most 12 um above each decoder carries
+                      that lane's ``dsp_tx`` outputs from ``u_tx`` to the west
+                      edge
+spine                 a strip east of the decoders with verdict collection and
+                      the egress lane FIFOs, facing the decoders' east pins
+east column           ``u_tx``, its macros in columns along its east side with
+                      pins facing west toward its logic
+south-east band       host interface under ``u_tx``: ingress parser, egress
+                      output stage, scoreboard and request list SRAMs, request
+                      port, host pins on the south part of the east edge
+====================  ========================================================
+
+The outlines are set from the first synthesis at the starting utilizations
+(54% for ``lane_decoder`` and 52% for ``tx_engine``, counting cells and macros
+over the core). The die and core sizes, with their derivation, are in
+doc/floorplan.rst.
+
+9. Clock, power and scan
+================================================================================
+
+9.1 Clock
+--------------------------------------------------------------------------------
+
+Each level builds its own clock tree. The top tree drives each partition's
+clock pin early by that partition's insertion delay, and flat timing confirms
+the balance. The SRAMs are taken off the macro tree and clocked from the
+register tree, to avoid the early SRAM clock that the stock tree gives. Clock
+gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable
+tied to ``scan_en``.
+
+9.2 Sizing parameter
+--------------------------------------------------------------------------------
+
+``CHIEN_PARALLELISM`` sets the decoder's size. The value chosen and the trial
+synthesis behind it are recorded in runs/.
+
+9.3 Power
+--------------------------------------------------------------------------------
+
+Partitions use M1 to M6, with their supply pins on M6. The top routes signals
+on M1 to M7 and power on M8 and M9, fed at bump sites every 50 um per rail on
+M9, VDD and VSS alternating. The 3% static drop is shared as 1.0% inside a
+partition and 2.0% at the top, because the drops of the levels add. Each SRAM
+is taken at 2 mW.
+
+9.4 Scan
+--------------------------------------------------------------------------------
+
+Every level has full scan with 8 chains. Flops are swapped to SDFH cells after
+synthesis and stitched by location after placement. Each partition ends every
+chain in a lockup latch, so that the top can concatenate chain k of each
+partition with chain k of its own flops. A shift simulation pushes patterns
+through every chain.
+
+10. Verification
+================================================================================
+
+The reference model (model/reference) is written in Python from this
+document. Each partition has its own self-checking testbench, and the top has
+a loopback testbench in which a channel model connects the transmit lanes to
+the receive lanes with an arbitrary delay and injects erasures, bursts and
+fades. The workloads print ``FIGURE payload_gbps``, and the decoder workload
+also prints ``FIGURE decode_latency_cycles``. Gate-level simulation, coverage,
+mutants, equivalence and crossings run under the sign-off command.
