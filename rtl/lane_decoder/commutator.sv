@@ -1,0 +1,69 @@
+// ============================================================================
+// commutator.sv
+// West-edge port registers and commutator position
+// ============================================================================
+
+module commutator (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic [31:0] rx_data,
+    input  logic [3:0]  rx_erase,
+    input  logic        rx_valid,
+    input  logic        slip,
+    output logic        step,
+    output logic [31:0] step_data,
+    output logic [3:0]  step_erase,
+    output logic [3:0]  step_cycle,
+    output logic [2:0]  step_round,
+    output logic [3:0]  slip_count
+);
+
+    logic rx_valid_q;
+    logic slip_pending;
+
+    // Port registers
+    always_ff @(posedge clk) begin
+        step_data  <= rx_data;
+        step_erase <= rx_erase;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rx_valid_q <= 1'b0;
+        end else begin
+            rx_valid_q <= rx_valid;
+        end
+    end
+
+    // A slip drops the next valid word, which moves the commutator by one
+    // word against the line.
+    assign step = rx_valid_q && !slip_pending;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slip_pending <= 1'b0;
+            slip_count   <= 4'd0;
+        end else if (slip) begin
+            slip_pending <= 1'b1;
+            slip_count   <= (slip_count == 4'd14) ? 4'd0 : slip_count + 4'd1;
+        end else if (rx_valid_q) begin
+            slip_pending <= 1'b0;
+        end
+    end
+
+    // Commutator position
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            step_cycle <= 4'd0;
+            step_round <= 3'd0;
+        end else if (step) begin
+            if (step_cycle == 4'd14) begin
+                step_cycle <= 4'd0;
+                step_round <= step_round + 3'd1;
+            end else begin
+                step_cycle <= step_cycle + 4'd1;
+            end
+        end
+    end
+
+endmodule

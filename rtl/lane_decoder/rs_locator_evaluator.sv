@@ -1,0 +1,83 @@
+// ============================================================================
+// rs_locator_evaluator.sv
+// Erasure locator and evaluator, one erasure per cycle
+// ============================================================================
+
+// Lambda and Omega share one loop that starts when the syndromes close. Each
+// step forms X and its multiplier rows once for 63 products, and one pass of
+// 32 cycles gives both polynomials, which is shorter than a locator built
+// during the codeword followed by a separate evaluator stage.
+module rs_locator_evaluator
+    import gf256_pkg::*;
+    import rs_decoder_pkg::*;
+(
+    input  logic                         clk,
+    input  logic                         reset,
+    input  logic                         scan_en,
+    input  logic                         load,
+    input  logic [31:0][7:0]             syndrome_next,
+    input  logic                         position_valid,
+    input  logic [7:0]                   position,
+    output logic [LOCATOR_TERMS-1:0][7:0] lambda,
+    output logic [31:0][7:0]             omega
+);
+
+    // Multiplier rows of X = alpha^(239 - position)
+    logic            factor_valid;
+    logic [7:0][7:0] factor_rows;
+    logic [7:0]      locator_root;
+    logic [7:0][7:0] root_columns;
+
+    assign locator_root = ALPHA_POWER[8'd239 - position];
+    assign root_columns = gf_basis_columns(locator_root);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            factor_valid <= 1'b0;
+        end else begin
+            factor_valid <= position_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int output_bit = 0; output_bit < 8; output_bit++) begin
+            for (int basis = 0; basis < 8; basis++) begin
+                factor_rows[output_bit][basis] <= root_columns[basis][output_bit];
+            end
+        end
+    end
+
+    function automatic logic [7:0] scaled(input logic [7:0] value);
+        logic [7:0] product;
+        for (int output_bit = 0; output_bit < 8; output_bit++) begin
+            product[output_bit] = ^(value & factor_rows[output_bit]);
+        end
+        return product;
+    endfunction
+
+    // Loop registers
+    logic loop_clk;
+
+    clock_gate u_loop_gate (
+        .clk         (clk),
+        .enable      (load | factor_valid),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
+    always_ff @(posedge loop_clk) begin
+        if (load) begin
+            lambda    <= '0;
+            lambda[0] <= 8'h01;
+            omega     <= syndrome_next;
+        end else begin
+            for (int degree = 1; degree < LOCATOR_TERMS; degree++) begin
+                lambda[degree] <= lambda[degree] ^ scaled(lambda[degree - 1]);
+            end
+            for (int degree = 1; degree < 32; degree++) begin
+                omega[degree] <= omega[degree] ^ scaled(omega[degree - 1]);
+            end
+        end
+    end
+
+endmodule
