@@ -54,4 +54,103 @@ package gf256_pkg;
         return coefficients;
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Tables and matrix forms
+    // ------------------------------------------------------------------------
+
+    function automatic logic [255:0][7:0] gf_power_table();
+        logic [255:0][7:0] table_value;
+        logic [7:0] value;
+        value = 8'h01;
+        for (int exponent = 0; exponent < 256; exponent++) begin
+            table_value[exponent] = value;
+            value = gf_mul(value, 8'h02);
+        end
+        return table_value;
+    endfunction
+
+    localparam logic [255:0][7:0] ALPHA_POWER = gf_power_table();
+
+    // Entry 0 holds 0, so a zero input gives a zero quotient
+    function automatic logic [255:0][7:0] gf_inverse_table();
+        logic [255:0][7:0] table_value;
+        logic [255:0][7:0] power;
+        table_value = '0;
+        power       = gf_power_table();
+        for (int exponent = 0; exponent < 255; exponent++) begin
+            table_value[power[exponent]] = power[(255 - exponent) % 255];
+        end
+        return table_value;
+    endfunction
+
+    localparam logic [255:0][7:0] GF_INVERSE = gf_inverse_table();
+
+    function automatic logic [7:0] gf_power(input int exponent);
+        int reduced;
+        logic [7:0] result;
+        logic [7:0] square;
+        reduced = exponent % 255;
+        if (reduced < 0) begin
+            reduced = reduced + 255;
+        end
+        result = 8'h01;
+        square = 8'h02;
+        for (int exponent_bit = 0; exponent_bit < 8; exponent_bit++) begin
+            if (reduced[exponent_bit]) begin
+                result = gf_mul(result, square);
+            end
+            square = gf_mul(square, square);
+        end
+        return result;
+    endfunction
+
+    function automatic logic [7:0] gf_inverse(input logic [7:0] value);
+        return GF_INVERSE[value];
+    endfunction
+
+    // Row b holds the input bits that sum to bit b of value * factor
+    function automatic logic [7:0][7:0] gf_mul_rows(input logic [7:0] factor);
+        logic [7:0][7:0] rows;
+        logic [7:0] column;
+        rows = '0;
+        for (int input_bit = 0; input_bit < 8; input_bit++) begin
+            column = gf_mul(8'(1 << input_bit), factor);
+            for (int output_bit = 0; output_bit < 8; output_bit++) begin
+                rows[output_bit][input_bit] = column[output_bit];
+            end
+        end
+        return rows;
+    endfunction
+
+    localparam logic [7:0][7:0][7:0] BASIS_ROWS = '{
+        gf_mul_rows(8'h80), gf_mul_rows(8'h40), gf_mul_rows(8'h20), gf_mul_rows(8'h10),
+        gf_mul_rows(8'h08), gf_mul_rows(8'h04), gf_mul_rows(8'h02), gf_mul_rows(8'h01)
+    };
+
+    // Columns value * alpha^c, each bit a flat XOR of the input
+    function automatic logic [7:0][7:0] gf_basis_columns(input logic [7:0] value);
+        logic [7:0][7:0] columns;
+        for (int basis = 0; basis < 8; basis++) begin
+            for (int output_bit = 0; output_bit < 8; output_bit++) begin
+                columns[basis][output_bit] = ^(value & BASIS_ROWS[basis][output_bit]);
+            end
+        end
+        return columns;
+    endfunction
+
+    // Product as a two-level AND and XOR network for general operands
+    function automatic logic [7:0] gf_mul_flat(input logic [7:0] a, input logic [7:0] b);
+        logic [7:0][7:0] columns;
+        logic [7:0][7:0] rows;
+        logic [7:0] product;
+        columns = gf_basis_columns(a);
+        for (int output_bit = 0; output_bit < 8; output_bit++) begin
+            for (int basis = 0; basis < 8; basis++) begin
+                rows[output_bit][basis] = columns[basis][output_bit];
+            end
+            product[output_bit] = ^(b & rows[output_bit]);
+        end
+        return product;
+    endfunction
+
 endpackage
