@@ -1,0 +1,168 @@
+// ============================================================================
+// tx_dealer.sv
+// Ingress register and slot dealing in ingress order
+// ============================================================================
+
+module tx_dealer
+    import tx_engine_pkg::*;
+(
+    input  logic         clk,
+    input  logic         reset,
+
+    input  logic [127:0] seg_data,
+    input  logic         seg_valid,
+    input  logic         seg_last,
+    output logic         seg_ready,
+
+    output logic         beat_valid,
+    output logic [1:0]   beat_lane,
+    output logic [5:0]   beat_index,
+    output logic         beat_first,
+    output logic         beat_last,
+    output logic [127:0] beat_data,
+
+    output logic [3:0]   slot_decision,
+    output logic         slot_data,
+
+    output logic [15:0]  sequence_number,
+    output logic         number_valid,
+
+    output logic         segment_event,
+    output logic         retransmission_event,
+    output logic         malformed_event,
+    output logic         idle_event
+);
+
+    logic       accept;
+    logic       first;
+    logic       closing;
+    logic       decision_now;
+    logic       decision_next;
+    logic [5:0] deal_count;
+    logic [5:0] deal_count_next;
+    logic [1:0] deal_lane;
+    logic       in_segment;
+    logic       in_segment_next;
+    logic       pending;
+    logic       pending_next;
+    logic       armed;
+    logic       armed_next;
+    logic [1:0] segment_lane;
+    logic [5:0] beat_count;
+
+    assign accept  = seg_valid && seg_ready;
+    assign first   = accept && !in_segment;
+    assign closing = accept && seg_last;
+
+    // ------------------------------------------------------------------------
+    // Decision cycles, one every 60 cycles, lanes in turn
+    // ------------------------------------------------------------------------
+
+    assign decision_now    = deal_count == 6'd0;
+    assign deal_count_next = decision_now ? 6'd59 : deal_count - 6'd1;
+    assign decision_next   = deal_count_next == 6'd0;
+
+    // A first beat goes to the slot of the next decision cycle. seg_ready is
+    // armed only at a decision cycle whose slot is still free, so a segment
+    // that ends early leaves ready low until the following slot's decision.
+    assign in_segment_next = (in_segment || first) && !closing;
+    assign pending_next    = decision_now ? 1'b0 : (pending || first);
+    assign armed_next      = !in_segment_next && !pending_next && ((armed && !first) || decision_next);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            deal_count <= 6'd1;
+            deal_lane  <= 2'd0;
+            in_segment <= 1'b0;
+            pending    <= 1'b0;
+            armed      <= 1'b0;
+            seg_ready  <= 1'b0;
+        end else begin
+            deal_count <= deal_count_next;
+            in_segment <= in_segment_next;
+            pending    <= pending_next;
+            armed      <= armed_next;
+            seg_ready  <= in_segment_next || armed_next;
+            if (decision_now) begin
+                deal_lane <= deal_lane + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_decision <= 4'd0;
+            slot_data     <= 1'b0;
+        end else begin
+            slot_decision <= decision_now ? (4'b0001 << deal_lane) : 4'b0000;
+            slot_data     <= pending || first;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ingress register
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat_valid   <= 1'b0;
+            segment_lane <= 2'd0;
+            beat_count   <= 6'd0;
+        end else begin
+            beat_valid <= accept;
+            if (first) begin
+                segment_lane <= deal_lane;
+            end
+            if (accept) begin
+                beat_count <= first ? 6'd1 : (beat_count == 6'd63 ? 6'd63 : beat_count + 6'd1);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            beat_lane  <= first ? deal_lane : segment_lane;
+            beat_index <= first ? 6'd0 : beat_count;
+            beat_first <= first;
+            beat_last  <= seg_last;
+            beat_data  <= seg_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Highest new number and events
+    // ------------------------------------------------------------------------
+
+    logic [15:0] number_step;
+    logic        number_new;
+    logic [5:0]  closing_index;
+
+    assign number_step   = seg_data[15:0] - sequence_number;
+    assign number_new    = !number_valid || (number_step != 16'd0 && !number_step[15]);
+    assign closing_index = first ? 6'd0 : beat_count;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sequence_number <= 16'd0;
+            number_valid    <= 1'b0;
+        end else if (first && number_new) begin
+            sequence_number <= seg_data[15:0];
+            number_valid    <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            segment_event        <= 1'b0;
+            retransmission_event <= 1'b0;
+            malformed_event      <= 1'b0;
+            idle_event           <= 1'b0;
+        end else begin
+            segment_event        <= first;
+            retransmission_event <= first && !number_new;
+            malformed_event      <= closing && closing_index != 6'(SEGMENT_BEATS - 1);
+            idle_event           <= decision_now && !pending && !first;
+        end
+    end
+
+endmodule

@@ -1,0 +1,234 @@
+// ============================================================================
+// tx_interleaver.sv
+// Convolutional interleaver of one lane, 60 branches
+// ============================================================================
+
+module tx_interleaver
+    import tx_engine_pkg::*;
+(
+    input  logic                   clk,
+    input  logic                   reset,
+    input  logic                   scan_en,
+
+    input  logic                   form_valid,
+    input  logic [3:0]             form_group,
+    input  logic [1:0]             form_turn,
+    input  logic [31:0]            stream_word,
+
+    output logic                   ring_valid,
+    output logic [2:0]             ring_bank,
+    output logic                   ring_write,
+    output logic [7:0]             ring_address,
+    output logic [63:0]            ring_data,
+    input  logic [BANKS-1:0][63:0] bank_data,
+
+    output logic                   lane_valid,
+    output logic [31:0]            lane_word
+);
+
+    function automatic logic [PAIRS-1:0][7:0] base_table();
+        logic [PAIRS-1:0][7:0] table_value;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            table_value[pair] = 8'(pair_base(pair));
+        end
+        return table_value;
+    endfunction
+
+    localparam logic [PAIRS-1:0][7:0] PAIR_BASE = base_table();
+
+    // Write side: [group][pair in group][branch][visit]
+    logic [GROUPS-1:0][1:0][1:0][2:0][7:0] write_shift;
+
+    // Read side heads: [group][pair in group]
+    logic [GROUPS-1:0][1:0][7:0]           early_head;
+    logic [GROUPS-1:0][1:0][7:0]           late_head;
+    logic [GROUPS-1:0][1:0][7:0]           next_head;
+
+    logic [PAIRS-1:0][5:0]                 ring_pointer;
+    logic [4:0]                            access_pair_index;
+    logic                                  access_second;
+
+    // Ring access of this formation cycle
+    assign access_second     = form_turn == 2'd1 || form_turn == 2'd2;
+    assign access_pair_index = 5'(2 * form_group) + 5'(access_second);
+    assign ring_valid        = form_valid && access_pair_index != 5'd0;
+    assign ring_write        = form_turn[0];
+    assign ring_bank         = PAIR_BANK_TABLE[access_pair_index];
+    assign ring_address      = PAIR_BASE[access_pair_index] + 8'(ring_pointer[access_pair_index]);
+
+    always_comb begin
+        logic [1:0][2:0][7:0] stored;
+        logic [15:0]          current;
+        stored  = write_shift[form_group][access_second];
+        current = access_second ? stream_word[31:16] : stream_word[15:0];
+        for (int branch = 0; branch < 2; branch++) begin
+            ring_data[8 * branch +: 8]      = stored[branch][2];
+            ring_data[16 + 8 * branch +: 8] = stored[branch][1];
+            ring_data[32 + 8 * branch +: 8] = stored[branch][0];
+            ring_data[48 + 8 * branch +: 8] = current[8 * branch +: 8];
+        end
+    end
+
+    // Ring pointers advance after each write of their pair
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ring_pointer <= '0;
+        end else if (ring_valid && ring_write) begin
+            if (ring_pointer[access_pair_index] == 6'(2 * access_pair_index - 1)) begin
+                ring_pointer[access_pair_index] <= 6'd0;
+            end else begin
+                ring_pointer[access_pair_index] <= ring_pointer[access_pair_index] + 6'd1;
+            end
+        end
+    end
+
+    // Output stage timing, three cycles behind formation
+    logic [2:0]       out_valid_pipe;
+    logic [2:0][3:0]  out_group_pipe;
+    logic [2:0][1:0]  out_turn_pipe;
+    logic [2:0][2:0]  out_bank_pipe;
+    logic [2:0][7:0]  branch_zero_pipe;
+    logic             out_valid;
+    logic [3:0]       out_group;
+    logic [1:0]       out_turn;
+    logic [7:0]       visit_count;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            out_valid_pipe <= '0;
+        end else begin
+            out_valid_pipe <= {out_valid_pipe[1:0], form_valid};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        out_group_pipe   <= {out_group_pipe[1:0], form_group};
+        out_turn_pipe    <= {out_turn_pipe[1:0], form_turn};
+        out_bank_pipe    <= {out_bank_pipe[1:0], ring_bank};
+        branch_zero_pipe <= {branch_zero_pipe[1:0], stream_word[7:0]};
+    end
+
+    assign out_valid = out_valid_pipe[2];
+    assign out_group = out_group_pipe[2];
+    assign out_turn  = out_turn_pipe[2];
+
+    // Visits since the first codeword, for the unwritten-branch mask
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            visit_count <= 8'd0;
+        end else if (out_valid && out_group == 4'd14 && visit_count != 8'd255) begin
+            visit_count <= visit_count + 8'd1;
+        end
+    end
+
+    // Branch 1 delay line, five visits long because the output stage reads
+    // it three cycles after the shift
+    logic [4:0][7:0] branch_one_line;
+    logic            group_zero_clk;
+
+    clock_gate u_branch_one_gate (
+        .clk         (clk),
+        .enable      (form_valid && form_group == 4'd0),
+        .test_enable (scan_en),
+        .gated_clk   (group_zero_clk)
+    );
+
+    always_ff @(posedge group_zero_clk) begin
+        branch_one_line <= {branch_one_line[3:0], stream_word[15:8]};
+    end
+
+    // Group registers
+    logic [63:0] read_word;
+
+    assign read_word = bank_data[out_bank_pipe[2][1:0]];
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+
+        logic                 write_clk;
+        logic                 read_clk;
+        logic [1:0][1:0][2:0][7:0] shift;
+        logic [1:0][2:0][7:0] early;
+        logic [1:0][2:0][7:0] late;
+        logic [1:0][3:0][7:0] next;
+
+        clock_gate u_write_gate (
+            .clk         (clk),
+            .enable      (form_valid && form_group == 4'(group)),
+            .test_enable (scan_en),
+            .gated_clk   (write_clk)
+        );
+
+        clock_gate u_read_gate (
+            .clk         (clk),
+            .enable      (out_valid && out_group == 4'(group)),
+            .test_enable (scan_en),
+            .gated_clk   (read_clk)
+        );
+
+        always_ff @(posedge write_clk) begin
+            for (int member = 0; member < 2; member++) begin
+                for (int branch = 0; branch < 2; branch++) begin
+                    shift[member][branch] <= {shift[member][branch][1:0],
+                                              stream_word[16 * member + 8 * branch +: 8]};
+                end
+            end
+        end
+
+        always_ff @(posedge read_clk) begin
+            for (int member = 0; member < 2; member++) begin
+                if (out_turn == 2'(2 * member)) begin
+                    early[member] <= {read_word[48 +: 8], read_word[32 +: 8], read_word[16 +: 8]};
+                    late[member]  <= next[member][3:1];
+                    next[member]  <= {read_word[56 +: 8], read_word[40 +: 8], read_word[24 +: 8], read_word[8 +: 8]};
+                end else begin
+                    early[member] <= {8'h00, early[member][2:1]};
+                    late[member]  <= {8'h00, late[member][2:1]};
+                end
+            end
+        end
+
+        assign write_shift[group] = shift;
+
+        for (genvar member = 0; member < 2; member++) begin : g_member
+            assign early_head[group][member] = early[member][0];
+            assign late_head[group][member]  = late[member][0];
+            assign next_head[group][member]  = next[member][0];
+        end
+
+    end
+
+    // Output word
+    logic [31:0] selected;
+    logic [31:0] visible;
+
+    always_comb begin
+        for (int member = 0; member < 2; member++) begin
+            if (out_turn == 2'(2 * member)) begin
+                selected[16 * member +: 8]     = read_word[7:0];
+                selected[16 * member + 8 +: 8] = next_head[out_group][member];
+            end else begin
+                selected[16 * member +: 8]     = early_head[out_group][member];
+                selected[16 * member + 8 +: 8] = late_head[out_group][member];
+            end
+        end
+        if (out_group == 4'd0) begin
+            selected[7:0]  = branch_zero_pipe[2];
+            selected[15:8] = branch_one_line[4];
+        end
+        for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
+            visible[8 * lane_byte +: 8] = (visit_count >= 8'(16 * out_group + 4 * lane_byte))
+                                        ? selected[8 * lane_byte +: 8] : 8'h00;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            lane_valid <= 1'b0;
+            lane_word  <= '0;
+        end else begin
+            lane_valid <= out_valid;
+            lane_word  <= out_valid ? visible : 32'h0;
+        end
+    end
+
+endmodule

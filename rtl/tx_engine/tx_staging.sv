@@ -1,0 +1,378 @@
+// ============================================================================
+// tx_staging.sv
+// Cut-through segment staging in the lane's free bank words
+// ============================================================================
+
+module tx_staging
+    import tx_engine_pkg::*;
+(
+    input  logic                   clk,
+    input  logic                   reset,
+
+    input  logic                   beat_valid,
+    input  logic [5:0]             beat_index,
+    input  logic                   beat_first,
+    input  logic                   beat_last,
+    input  logic [127:0]           beat_data,
+
+    input  logic                   slot_decision,
+    input  logic                   slot_data,
+    input  logic [23:0]            idle_header,
+    input  logic [31:0]            idle_crc,
+
+    input  logic                   lookup_now,
+    input  logic [6:0]             lookup_word,
+
+    input  logic                   ring_valid,
+    input  logic [2:0]             ring_bank,
+
+    output logic                   read_valid,
+    output logic [1:0]             read_bank,
+    output logic [7:0]             read_address,
+    output logic                   low_valid,
+    output logic [1:0]             low_bank,
+    output logic [7:0]             low_address,
+    output logic                   high_valid,
+    output logic [1:0]             high_bank,
+    output logic [7:0]             high_address,
+    output logic [127:0]           write_data,
+    input  logic [BANKS-1:0][63:0] bank_data,
+
+    output logic [63:0]            staged_word,
+    output logic                   underrun
+);
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    function automatic logic [BANKS-1:0][7:0] base_table();
+        logic [BANKS-1:0][7:0] table_value;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            table_value[bank] = 8'(ring_words(bank));
+        end
+        return table_value;
+    endfunction
+
+    function automatic logic [BANKS-1:0][5:0] capacity_table();
+        logic [BANKS-1:0][5:0] table_value;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            table_value[bank] = 6'(256 - ring_words(bank));
+        end
+        return table_value;
+    endfunction
+
+    // Ring bank in the read cycle of each beat's low and high word
+    function automatic logic [12:0][1:0][2:0] forbidden_table();
+        logic [12:0][1:0][2:0] table_value;
+        for (int member = 0; member < 13; member++) begin
+            table_value[member][0] = staging_forbidden_bank(2 * member);
+            table_value[member][1] = staging_forbidden_bank(2 * member + 1);
+        end
+        return table_value;
+    endfunction
+
+    localparam logic [BANKS-1:0][7:0]   STAGING_BASE = base_table();
+    localparam logic [BANKS-1:0][5:0]   CAPACITY     = capacity_table();
+    localparam logic [12:0][1:0][2:0]   FORBIDDEN    = forbidden_table();
+
+    // Lowest-occupancy bank among those allowed, with a found flag
+    function automatic logic [2:0] pick(input logic [BANKS-1:0] allowed,
+                                        input logic [BANKS-1:0][5:0] occupancy);
+        logic [2:0] choice;
+        logic [5:0] best;
+        choice = 3'b000;
+        best   = 6'h3f;
+        for (int bank = 0; bank < BANKS; bank++) begin
+            if (allowed[bank] && (!choice[2] || occupancy[bank] < best)) begin
+                choice = {1'b1, 2'(bank)};
+                best   = occupancy[bank];
+            end
+        end
+        return choice;
+    endfunction
+
+    function automatic logic [BANKS-1:0] bank_bit(input logic [2:0] bank);
+        return (bank < 3'(BANKS)) ? (4'b0001 << bank) : 4'b0000;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Beat register
+    // ------------------------------------------------------------------------
+
+    logic         held_valid;
+    logic [5:0]   held_index;
+    logic [3:0]   held_member;
+    logic         held_first;
+    logic         held_last;
+    logic [127:0] held_data;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_valid <= 1'b0;
+        end else begin
+            held_valid <= beat_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (beat_valid) begin
+            held_index  <= beat_index;
+            held_member <= 4'(beat_index % 6'd13);
+            held_first  <= beat_first;
+            held_last   <= beat_last;
+            held_data   <= beat_data;
+        end
+    end
+
+    assign write_data = held_data;
+
+    // ------------------------------------------------------------------------
+    // Segment buffers
+    // ------------------------------------------------------------------------
+
+    logic                      write_buffer;
+    logic                      read_buffer;
+    logic [6:0]                read_word;
+    logic [1:0][6:0]           words_arrived;
+    logic [1:0]                segment_ended;
+    logic [1:0][51:0][3:0]     word_banks;
+    logic [BANKS-1:0][5:0]     occupancy;
+    logic [BANKS-1:0][5:0]     write_pointer;
+    logic [BANKS-1:0][5:0]     read_pointer;
+    logic                      slot_is_data;
+
+    logic                      fetch_valid;
+    logic [1:0]                fetch_bank;
+
+    // ------------------------------------------------------------------------
+    // Writer placement
+    // ------------------------------------------------------------------------
+
+    logic             target;
+    logic [6:0]       low_word;
+    logic [6:0]       high_word;
+    logic [6:0]       decided;
+    logic             in_range;
+    logic             need_low;
+    logic             need_high;
+    logic [BANKS-1:0] available;
+    logic [BANKS-1:0] low_allowed;
+    logic [BANKS-1:0] high_allowed;
+    logic [2:0]       low_first;
+    logic [2:0]       high_second;
+    logic [2:0]       high_first;
+    logic [2:0]       low_second;
+    logic             low_order_works;
+
+    assign target    = held_first ? !write_buffer : write_buffer;
+    assign low_word  = {held_index, 1'b0};
+    assign high_word = {held_index, 1'b1};
+    assign decided   = read_word + 7'(lookup_now && slot_is_data);
+    assign in_range  = held_index < 6'(SEGMENT_BEATS);
+
+    // Words that the reader has already passed are dropped
+    assign need_low  = held_valid && in_range && !(target == read_buffer && low_word < decided);
+    assign need_high = held_valid && in_range && !(target == read_buffer && high_word < decided);
+
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            available[bank] = !(ring_valid && ring_bank == 3'(bank))
+                           && !(fetch_valid && fetch_bank == 2'(bank))
+                           && occupancy[bank] != CAPACITY[bank];
+        end
+    end
+
+    assign low_allowed  = available & ~bank_bit(FORBIDDEN[held_member][0]);
+    assign high_allowed = available & ~bank_bit(FORBIDDEN[held_member][1]);
+
+    // Try the low word first, then the high word first
+    assign low_first   = pick(low_allowed, occupancy);
+    assign high_second = pick(high_allowed & ~(need_low ? bank_bit({1'b0, low_first[1:0]}) : 4'b0000), occupancy);
+    assign high_first  = pick(high_allowed, occupancy);
+    assign low_second  = pick(low_allowed & ~(need_high ? bank_bit({1'b0, high_first[1:0]}) : 4'b0000), occupancy);
+
+    assign low_order_works = (!need_low || low_first[2]) && (!need_high || high_second[2]);
+
+    always_comb begin
+        if (low_order_works) begin
+            low_valid  = need_low;
+            low_bank   = low_first[1:0];
+            high_valid = need_high;
+            high_bank  = high_second[1:0];
+        end else begin
+            low_valid  = need_low && low_second[2];
+            low_bank   = low_second[1:0];
+            high_valid = need_high && high_first[2];
+            high_bank  = high_first[1:0];
+        end
+    end
+
+    assign low_address  = STAGING_BASE[low_bank] + 8'(write_pointer[low_bank]);
+    assign high_address = STAGING_BASE[high_bank] + 8'(write_pointer[high_bank]);
+
+    // Every word that is still wanted finds a bank
+    placement : assert property (@(posedge clk) disable iff (reset)
+        (low_valid == need_low) && (high_valid == need_high));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_buffer  <= 1'b0;
+            words_arrived <= '0;
+            segment_ended <= '0;
+        end else if (held_valid) begin
+            write_buffer          <= target;
+            segment_ended[target] <= held_last || (!held_first && segment_ended[target]);
+            if (in_range) begin
+                words_arrived[target] <= high_word + 7'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (held_valid && in_range) begin
+            word_banks[target][held_index] <= {high_bank, low_bank};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bank queues
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            occupancy     <= '0;
+            write_pointer <= '0;
+            read_pointer  <= '0;
+        end else begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                logic pushed;
+                logic popped;
+                pushed = (low_valid && low_bank == 2'(bank)) || (high_valid && high_bank == 2'(bank));
+                popped = fetch_valid && fetch_bank == 2'(bank);
+                if (pushed) begin
+                    write_pointer[bank] <= (write_pointer[bank] == CAPACITY[bank] - 6'd1)
+                                         ? 6'd0 : write_pointer[bank] + 6'd1;
+                end
+                if (popped) begin
+                    read_pointer[bank] <= (read_pointer[bank] == CAPACITY[bank] - 6'd1)
+                                        ? 6'd0 : read_pointer[bank] + 6'd1;
+                end
+                occupancy[bank] <= occupancy[bank] + 6'(pushed) - 6'(popped);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reader
+    // ------------------------------------------------------------------------
+
+    logic [23:0] slot_header;
+    logic [31:0] slot_crc;
+    logic        underrun_seen;
+    logic        lookup_valid;
+    logic [3:0]  lookup_banks;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_is_data  <= 1'b0;
+            read_buffer   <= 1'b0;
+            read_word     <= 7'(SEGMENT_WORDS);
+            underrun_seen <= 1'b0;
+        end else if (slot_decision) begin
+            slot_is_data  <= slot_data;
+            underrun_seen <= 1'b0;
+            if (slot_data) begin
+                read_buffer <= !read_buffer;
+                read_word   <= 7'd0;
+            end
+        end else if (lookup_now && slot_is_data) begin
+            read_word <= lookup_word + 7'd1;
+            if (!lookup_valid && !segment_ended[read_buffer]) begin
+                underrun_seen <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (slot_decision) begin
+            slot_header <= idle_header;
+            slot_crc    <= idle_crc;
+        end
+    end
+
+    assign lookup_valid = slot_is_data && lookup_word < words_arrived[read_buffer];
+    assign lookup_banks = word_banks[read_buffer][lookup_word[6:1]];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            underrun <= 1'b0;
+        end else begin
+            underrun <= lookup_now && slot_is_data && !lookup_valid
+                     && !segment_ended[read_buffer] && !underrun_seen;
+        end
+    end
+
+    // Fetch pipeline: formation, access, macro, read register
+    logic       fetch_lookup;
+    logic       fetch_word_valid;
+    logic       fetch_data;
+    logic [6:0] fetch_word;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fetch_lookup <= 1'b0;
+        end else begin
+            fetch_lookup <= lookup_now;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fetch_word_valid <= lookup_now && lookup_valid;
+        fetch_data       <= slot_is_data;
+        fetch_bank       <= lookup_word[0] ? lookup_banks[3:2] : lookup_banks[1:0];
+        fetch_word       <= lookup_word;
+    end
+
+    assign fetch_valid  = fetch_lookup && fetch_word_valid;
+    assign read_valid   = fetch_valid;
+    assign read_bank    = fetch_bank;
+    assign read_address = STAGING_BASE[fetch_bank] + 8'(read_pointer[fetch_bank]);
+
+    logic [2:0][1:0] late_bank;
+    logic [2:0]      late_valid;
+    logic [2:0]      late_data;
+    logic [2:0]      late_lookup;
+    logic [2:0][6:0] late_word;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            late_lookup <= '0;
+        end else begin
+            late_lookup <= {late_lookup[1:0], fetch_lookup};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        late_valid <= {late_valid[1:0], fetch_word_valid};
+        late_data  <= {late_data[1:0], fetch_data};
+        late_bank  <= {late_bank[1:0], fetch_bank};
+        late_word  <= {late_word[1:0], fetch_word};
+    end
+
+    // Staged word register
+    always_ff @(posedge clk) begin
+        if (late_lookup[2]) begin
+            if (late_data[2]) begin
+                staged_word <= late_valid[2] ? bank_data[late_bank[2]] : 64'h0;
+            end else if (late_word[2] == 7'd0) begin
+                staged_word <= {40'h0, slot_header};
+            end else if (late_word[2] == 7'(SEGMENT_WORDS - 1)) begin
+                staged_word <= {slot_crc, 32'h0};
+            end else begin
+                staged_word <= 64'h0;
+            end
+        end
+    end
+
+endmodule
