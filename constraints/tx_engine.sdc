@@ -1,0 +1,92 @@
+# ==============================================================================
+# tx_engine.sdc
+# Transmit partition constraints by mode
+# ==============================================================================
+
+# Units are ps and fF. SIGNOFF_MODE selects func or shift; without it the
+# flow's own mode times func with scan_en free.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# ------------------------------------------------------------------------------
+# Clock core_clk
+# ------------------------------------------------------------------------------
+
+set period 1000
+if {$mode eq "shift"} {
+    set period 10000
+}
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  10 [get_clocks core_clk]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode: scan shift is off.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Shift mode: every flop shifts and every clock gate is open.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+# Views for the top are written without the driver, because
+# write_timing_model would add its delay to every arc.
+if {![info exists ::env(FLOW_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set segments_in   [get_ports {seg_data* seg_valid seg_last}]
+set segments_out  [get_ports seg_ready]
+set registers_in  [get_ports {cfg_valid cfg_write cfg_address* cfg_wdata*}]
+set registers_out [get_ports cfg_rdata*]
+set lanes         [get_ports tx?_*]
+set control_in    [get_ports {rst_n scan_en scan_in*}]
+set control_out   [get_ports scan_out*]
+
+if {$mode eq "shift"} {
+    set_input_delay  {*}$outside -max 2000 [all_inputs -no_clocks]
+    set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+    set_output_delay {*}$outside -max 2000 [all_outputs]
+    set_output_delay {*}$outside -min 0    [all_outputs]
+} else {
+    set_input_delay  {*}$outside -max 500 $segments_in
+    set_input_delay  {*}$outside -max 500 $registers_in
+    set_input_delay  {*}$outside -max 500 $control_in
+    set_input_delay  {*}$outside -min 0   [all_inputs -no_clocks]
+    set_output_delay {*}$outside -max 820 $lanes
+    set_output_delay {*}$outside -max 500 $segments_out
+    set_output_delay {*}$outside -max 500 $registers_out
+    set_output_delay {*}$outside -max 500 $control_out
+    set_output_delay {*}$outside -min 0   [all_outputs]
+}

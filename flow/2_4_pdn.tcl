@@ -1,0 +1,76 @@
+# ==============================================================================
+# 2_4_pdn.tcl
+# Power grid
+# ==============================================================================
+
+set input  $::env(FLOW_OUT)/2_3_pins.odb
+set timing 0
+source flow/load.tcl
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Standard cell grid
+# ------------------------------------------------------------------------------
+
+# Partitions end on M6, which carries their supply pins. The top adds M7 and
+# the M8 and M9 mesh fed from the bumps, 50 um apart for each rail on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Vias from M6 to M7 and from M8 to M9 are spread to the deck's cut spacing.
+if {$supply_pin_layer eq "M9"} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 5.0
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# SRAM supply pins run on M4 and are joined from the M5 straps above them.
+set sram_cells {}
+set partition_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master]} {
+        lappend sram_cells $master
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend partition_cells $master
+    }
+}
+if {[llength $sram_cells]} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_cells] \
+        -halo {2.0 2.0 2.0 2.0}
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
+}
+if {[llength $partition_cells]} {
+    define_pdn_grid -name partition -voltage_domains CORE -macro -cells [lsort -unique $partition_cells] \
+        -halo {1.0 1.0 1.0 1.0}
+    add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+
+write_db $out/2_4_pdn.odb
+set stage 2_4_pdn
+source flow/report.tcl

@@ -1,0 +1,17 @@
+# ==============================================================================
+# 3_3_dplace.tcl
+# Detailed placement
+# ==============================================================================
+
+set input  $::env(FLOW_OUT)/3_2_resize.odb
+set timing 1
+source flow/load.tcl
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/3_place.odb
+set stage 3_place
+source flow/report.tcl

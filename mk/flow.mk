@@ -1,0 +1,138 @@
+# ==============================================================================
+# flow.mk
+# Flow stages by level, restarted by content
+# ==============================================================================
+
+FLOW_BUILD   ?= build
+FLOW_THREADS := 8
+FLOW_LEVELS  := lane_decoder tx_engine arq_link
+FLOW_PARTS   := lane_decoder tx_engine
+FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
+PYTHON       ?= python3
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+RTL_COMMON       := $(sort $(wildcard rtl/common/*.sv))
+RTL_lane_decoder ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane_decoder/*.sv))
+RTL_tx_engine    ?= $(RTL_COMMON) $(sort $(wildcard rtl/tx_engine/*.sv))
+RTL_arq_link     ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane_decoder/*.sv rtl/tx_engine/*.sv rtl/arq_link/*.sv))
+
+# Outlines: the tx_engine height follows the decoder column, the top both
+OUTLINE_lane_decoder := lane_decoder
+OUTLINE_tx_engine    := lane_decoder tx_engine
+OUTLINE_arq_link     := lane_decoder tx_engine arq_link
+
+VIEWS_lane_decoder :=
+VIEWS_tx_engine    :=
+VIEWS_arq_link     := $(foreach part,$(FLOW_PARTS),$(addprefix $(FLOW_BUILD)/$(part)/$(part),.lef _slow.lib _fast.lib))
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+
+# Each stage keeps the hash of its inputs, and the hash file is rewritten only
+# when the hash changes, so a stage reruns when an input's content changes.
+define flow_hash
+	@mkdir -p $(@D)/logs
+	@{ echo "$(FLOW_THREADS) $(2)"; sha256sum $(filter-out FORCE,$(1)) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define flow_tool
+	@echo "flow $(1) $(2)"
+	@start=$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_RTL="$(RTL_$(1))" FLOW_CORNER=$(4) $(3) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	|| { tail -30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/$(1)/logs/seconds.txt
+endef
+
+OPENROAD := openroad -no_init -exit
+YOSYS    := yosys -c
+
+# ------------------------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------------------------
+
+define flow_level
+B_$(1) := $(FLOW_BUILD)/$(1)
+LEVEL_INPUTS_$(1) := $(FLOW_COMMON) flow/config/$(1).tcl constraints/$(1).sdc
+
+$$(B_$(1))/.1_synth.sha: $$(RTL_$(1)) flow/1_synth.tcl flow/libraries.tcl flow/config/$(1).tcl FORCE
+	$$(call flow_hash,$$^,$$(RTL_$(1)))
+$$(B_$(1))/1_synth.v: $$(B_$(1))/.1_synth.sha
+	@mkdir -p $$(@D)/reports
+	$$(call flow_tool,$(1),1_synth,$(YOSYS) flow/1_synth.tcl)
+
+$$(B_$(1))/.outline.sha: $$(foreach level,$$(OUTLINE_$(1)),$(FLOW_BUILD)/$$(level)/1_synth.v) scripts/outline.py FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/outline.tcl: $$(B_$(1))/.outline.sha
+	$(PYTHON) scripts/outline.py $(1) --build $(FLOW_BUILD) > $$(@D)/logs/outline.log
+
+$$(B_$(1))/.2_1_floorplan.sha: $$(B_$(1))/1_synth.v $$(B_$(1))/outline.tcl $$(VIEWS_$(1)) flow/2_1_floorplan.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/2_1_floorplan.odb: $$(B_$(1))/.2_1_floorplan.sha
+	$$(call flow_tool,$(1),2_1_floorplan,$(OPENROAD) flow/2_1_floorplan.tcl)
+
+$$(B_$(1))/.2_2_macros.sha: $$(B_$(1))/2_1_floorplan.odb flow/2_2_macros.tcl flow/$(1)/macros.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/2_2_macros.odb: $$(B_$(1))/.2_2_macros.sha
+	$$(call flow_tool,$(1),2_2_macros,$(OPENROAD) flow/2_2_macros.tcl)
+
+$$(B_$(1))/.2_3_pins.sha: $$(B_$(1))/2_2_macros.odb flow/2_3_pins.tcl flow/$(1)/pins.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/2_3_pins.odb: $$(B_$(1))/.2_3_pins.sha
+	$$(call flow_tool,$(1),2_3_pins,$(OPENROAD) flow/2_3_pins.tcl)
+
+$$(B_$(1))/.2_4_pdn.sha: $$(B_$(1))/2_3_pins.odb flow/2_4_pdn.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/2_4_pdn.odb: $$(B_$(1))/.2_4_pdn.sha
+	$$(call flow_tool,$(1),2_4_pdn,$(OPENROAD) flow/2_4_pdn.tcl)
+
+$$(B_$(1))/.3_1_gplace.sha: $$(B_$(1))/2_4_pdn.odb flow/3_1_gplace.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/3_1_gplace.odb: $$(B_$(1))/.3_1_gplace.sha
+	$$(call flow_tool,$(1),3_1_gplace,$(OPENROAD) flow/3_1_gplace.tcl)
+
+$$(B_$(1))/.3_2_resize.sha: $$(B_$(1))/3_1_gplace.odb flow/3_2_resize.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/3_2_resize.odb: $$(B_$(1))/.3_2_resize.sha
+	$$(call flow_tool,$(1),3_2_resize,$(OPENROAD) flow/3_2_resize.tcl)
+
+$$(B_$(1))/.3_place.sha: $$(B_$(1))/3_2_resize.odb flow/3_3_dplace.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/3_place.odb: $$(B_$(1))/.3_place.sha
+	$$(call flow_tool,$(1),3_place,$(OPENROAD) flow/3_3_dplace.tcl)
+
+.PHONY: flow-$(1)
+flow-$(1): $$(B_$(1))/3_place.odb
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# ------------------------------------------------------------------------------
+# Partition views for the top
+# ------------------------------------------------------------------------------
+
+define flow_views
+$$(B_$(1))/.views.sha: $$(B_$(1))/3_place.odb flow/3_4_views.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/$(1).lef $$(B_$(1))/$(1)_slow.lib $$(B_$(1))/$(1)_fast.lib &: $$(B_$(1))/.views.sha
+	$$(call flow_tool,$(1),3_4_views_slow,$(OPENROAD) flow/3_4_views.tcl,slow)
+	$$(call flow_tool,$(1),3_4_views_fast,$(OPENROAD) flow/3_4_views.tcl,fast)
+endef
+
+$(foreach part,$(FLOW_PARTS),$(eval $(call flow_views,$(part))))
+
+# ------------------------------------------------------------------------------
+# Entry points
+# ------------------------------------------------------------------------------
+
+.PHONY: flow flow-ci FORCE
+flow: $(foreach level,$(FLOW_LEVELS),flow-$(level))
+flow-ci: $(FLOW_BUILD)/lane_decoder/3_1_gplace.odb
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,49 @@
+# ============================================================================
+# top.mk
+# Unit testbenches of the top level's own logic
+# ============================================================================
+
+TOP_UNIT_BUILD  := $(BUILD)/top/unit
+
+TOP_UNIT_FILES  := rtl/arq_link/arq_pkg.sv \
+                   rtl/common/reset_pipeline.sv \
+                   rtl/common/sram_128x64.sv \
+                   rtl/common/sram_256x32.sv \
+                   models/sram/sram_model.sv \
+                   models/sram/fakeram7_128x64.sv \
+                   models/sram/fakeram7_256x32.sv \
+                   rtl/arq_link/arq_ingress.sv \
+                   rtl/arq_link/arq_config.sv \
+                   rtl/arq_link/arq_registers.sv \
+                   rtl/arq_link/arq_lane.sv \
+                   rtl/arq_link/arq_egress.sv \
+                   rtl/arq_link/arq_scoreboard.sv \
+                   rtl/arq_link/arq_request_list.sv \
+                   rtl/arq_link/arq_rescan.sv \
+                   rtl/arq_link/arq_control.sv \
+                   tb/unit/arq_control_tb.sv
+
+TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan lockloss reset
+
+.PHONY: unit-top
+unit: unit-top
+
+$(TOP_UNIT_BUILD)/arq_control_tb: $(TOP_UNIT_FILES) tb/unit/arq_control_tests.svh
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-assign unique --x-initial unique -Itb/unit --top-module arq_control_tb \
+	    -Mdir $(TOP_UNIT_BUILD)/obj -o ../arq_control_tb -j 2 $(TOP_UNIT_FILES)
+
+# The reset test starts from random register and memory contents
+unit-top: $(TOP_UNIT_BUILD)/arq_control_tb
+	@failed=0; \
+	for test in $(TOP_UNIT_TESTS); do \
+	    seed="+verilator+rand+reset+2 +verilator+seed+$$(( $${#test} + 7 ))"; \
+	    $(TOP_UNIT_BUILD)/arq_control_tb +test=$$test $$seed > $(TOP_UNIT_BUILD)/$$test.log 2>&1; \
+	    if grep -q "^BENCH PASS" $(TOP_UNIT_BUILD)/$$test.log; then \
+	        echo "PASS $$test"; \
+	    else \
+	        echo "FAIL $$test"; failed=1; \
+	    fi; \
+	    grep "^FIGURE" $(TOP_UNIT_BUILD)/$$test.log || true; \
+	done; \
+	exit $$failed

@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py
+# Floorplan and scan targets on a placed database
+# ==============================================================================
+
+# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL ODB [OUTLINE]
+
+import json
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+UTILIZATION = {"lane_decoder": 54.0, "tx_engine": 52.0}
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = (1.386, 1.414)
+CHANNEL_MAX = 12.0
+CHAINS = 8
+TOP_SIGNAL_LAYER = {"lane_decoder": "M6", "tx_engine": "M6", "arq_link": "M7"}
+SUPPLY_LAYERS = {"lane_decoder": {"M6"}, "tx_engine": {"M6"}, "arq_link": {"M9"}}
+HOLD_STRIP_DENSITY = 50
+SIDES = {
+    "lane_decoder": [
+        (r"rx_", "west"),
+        (r"(seg|vrd|cfg)_", "east"),
+        (r"(clk|rst_n|scan_)", "north"),
+    ],
+    "tx_engine": [
+        (r"tx[0-3]_", "west"),
+        (r"(seg|cfg)_", "west"),
+        (r"(clk|rst_n|scan_)", "north"),
+    ],
+    "arq_link": [
+        (r"dsp_", "west"),
+        (r"(ing|egr|req)_", "east"),
+        (r"(clk|rst_n|scan_)", "north"),
+    ],
+}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+failures = []
+
+
+def expect(condition, message):
+    status = "pass" if condition else "FAIL"
+    print(f"{status:4}  {message}")
+    if not condition:
+        failures.append(message)
+
+
+def microns(value):
+    return value / dbu
+
+
+def side_of(box, die):
+    distances = {
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def settings(level):
+    """Plain 'set name value' lines of the level's flow settings."""
+    found = {}
+    for line in Path(f"flow/config/{level}.tcl").read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            found[match.group(1)] = match.group(2).strip("{}")
+    return found
+
+
+level = sys.argv[1]
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[2])
+outline = json.loads(Path(sys.argv[3]).read_text()) if len(sys.argv) > 3 else None
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+config = settings(level)
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+srams = [inst for inst in macros if inst.getMaster().getName().startswith("fakeram")]
+partitions = [inst for inst in macros if inst not in srams]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+core_area = microns(core.dx()) * microns(core.dy())
+cell_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight()) for i in cells)
+macro_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight()) for i in macros)
+placed_utilization = 100.0 * (cell_area + macro_area) / core_area
+print(f"info  die {microns(die.dx()):.3f} x {microns(die.dy()):.3f} um, "
+      f"core {microns(core.dx()):.3f} x {microns(core.dy()):.3f} um, "
+      f"placed utilization {placed_utilization:.2f}%")
+if level in UTILIZATION:
+    expect(outline is not None, "outline of the synthesized netlist is given")
+    if outline:
+        start = 100.0 * outline["synthesized"]["area"] / core_area
+        target = UTILIZATION[level]
+        expect(abs(start - target) <= UTILIZATION_TOLERANCE,
+               f"starting utilization {start:.2f}% within {UTILIZATION_TOLERANCE} of {target}%")
+else:
+    aspect = die.dy() / die.dx()
+    expect(ASPECT[0] <= aspect <= ASPECT[1], f"outline height/width {aspect:.4f} in {ASPECT[0]}..{ASPECT[1]}")
+    expect(die.dy() > die.dx(), "long side runs west and east")
+
+# ------------------------------------------------------------------------------
+# Placement legality
+# ------------------------------------------------------------------------------
+
+unplaced = [i.getName() for i in block.getInsts() if not i.isPlaced()]
+expect(not unplaced, f"every instance is placed ({len(unplaced)} not)")
+
+# ------------------------------------------------------------------------------
+# Macros: orientation, pins facing the logic, halos and keep-outs
+# ------------------------------------------------------------------------------
+
+halo = float(config.get("macro_halo", "0")) * dbu
+blockages = [b for b in block.getBlockages()]
+for inst in srams:
+    box = inst.getBBox()
+    expect(inst.getOrient() == "R0",
+           f"{inst.getName()} is R0, pins facing west to its logic ({inst.getOrient()})")
+    inside = core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and \
+        core.yMin() <= box.yMin() and box.yMax() <= core.yMax()
+    expect(inside, f"{inst.getName()} lies inside the core")
+    strips = [b for b in blockages
+              if b.getBBox().xMax() <= box.xMin() and b.getBBox().xMax() >= box.xMin() - halo - 1
+              and b.getBBox().yMin() <= box.yMin() and b.getBBox().yMax() >= box.yMax()
+              and 0 < b.getMaxDensity() <= HOLD_STRIP_DENSITY]
+    expect(bool(strips), f"{inst.getName()} has a hold buffer keep-out at its pins")
+    crowding = [c.getName() for c in cells
+                if c.getBBox().xMax() > box.xMin() - halo and c.getBBox().xMin() < box.xMax() + halo
+                and c.getBBox().yMax() > box.yMin() - halo and c.getBBox().yMin() < box.yMax() + halo]
+    expect(not crowding, f"{inst.getName()} halo holds no cell ({len(crowding)} found)")
+
+if level == "arq_link":
+    decoders = sorted((p for p in partitions if p.getName().startswith("u_dec")), key=lambda p: p.getName())
+    expect(len(decoders) == 4, f"four decoder placements ({len(decoders)})")
+    for lane, inst in enumerate(decoders):
+        wanted = "R0" if lane % 2 == 0 else "MX"
+        expect(inst.getOrient() == wanted, f"{inst.getName()} is {wanted} ({inst.getOrient()})")
+        expect(inst.getBBox().xMin() == core.xMin(), f"{inst.getName()} is flush with the west core edge")
+    tx = [p for p in partitions if p.getName() == "u_tx"]
+    expect(len(tx) == 1 and tx[0].getOrient() == "R0", "u_tx is placed R0")
+
+    # Plain channels: the lane channel above each decoder
+    ordered = sorted(decoders, key=lambda p: -p.getBBox().yMax())
+    edges = [core.yMax()] + [p.getBBox().yMin() for p in ordered]
+    tops = [p.getBBox().yMax() for p in ordered]
+    for lane, inst in enumerate(ordered):
+        channel = microns(edges[lane] - tops[lane])
+        expect(0 < channel <= CHANNEL_MAX, f"channel above {inst.getName()} is {channel:.2f} um")
+    if tx:
+        spine = microns(tx[0].getBBox().xMin() - max(p.getBBox().xMax() for p in decoders))
+        print(f"info  spine between decoders and u_tx {spine:.2f} um")
+
+# ------------------------------------------------------------------------------
+# Pins and layers
+# ------------------------------------------------------------------------------
+
+top_signal = LAYER_ORDER.index(TOP_SIGNAL_LAYER[level])
+wrong_side = []
+high_pins = []
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+        expect(layers and layers <= SUPPLY_LAYERS[level], f"supply pin {name} on {sorted(layers)}")
+        continue
+    for pattern, side in SIDES[level]:
+        if re.match(pattern, name):
+            break
+    else:
+        pattern, side = None, None
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            if LAYER_ORDER.index(box.getTechLayer().getName()) > top_signal:
+                high_pins.append(name)
+            if side and side_of(box, die) != side:
+                wrong_side.append(f"{name} on {side_of(box, die)}")
+    if not bterm.getBPins():
+        wrong_side.append(f"{name} has no pin")
+expect(not wrong_side, f"every pin on its side ({', '.join(wrong_side[:4])})")
+expect(not high_pins, f"no signal pin above {TOP_SIGNAL_LAYER[level]} ({', '.join(high_pins[:4])})")
+
+if level == "arq_link":
+    band = outline["band"] if outline else None
+    if band:
+        south = [b.getName() for b in block.getBTerms() if re.match(r"(ing|egr|req)_", b.getName())
+                 and any(box.yMax() > band[3] * dbu for pin in b.getBPins() for box in pin.getBoxes())]
+        expect(not south, f"host pins on the south part of the east edge ({len(south)} above the band)")
+if level == "tx_engine" and outline:
+    for lane, (y0, y1) in enumerate(outline["lane_pins"]):
+        off = [b.getName() for b in block.getBTerms() if b.getName().startswith(f"tx{lane}_")
+               and any(box.yMin() < y0 * dbu or box.yMax() > y1 * dbu
+                       for pin in b.getBPins() for box in pin.getBoxes())]
+        expect(not off, f"tx{lane}_ pins at the height of lane channel {lane} ({len(off)} off)")
+
+supply_top = max(SUPPLY_LAYERS[level], key=LAYER_ORDER.index)
+too_high = set()
+for net in block.getNets():
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            layer = wire.getTechLayer().getName() if not wire.isVia() else None
+            if layer and LAYER_ORDER.index(layer) > LAYER_ORDER.index(supply_top):
+                too_high.add(layer)
+expect(not too_high, f"supply grid ends on {supply_top} ({sorted(too_high)})")
+expect(config.get("supply_pin_layer") == supply_top,
+       f"flow setting supply_pin_layer is {supply_top} ({config.get('supply_pin_layer')})")
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+flops = {i.getName(): i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")}
+plain = [i.getName() for i in block.getInsts() if re.match(r"DFF", i.getMaster().getName())]
+expect(not plain, f"every flop is a scan flop ({len(plain)} plain)")
+
+
+def reached(net, depth=0):
+    """Scan inputs, latches and ports that a net reaches, through buffers."""
+    found = []
+    if net is None or depth > 6:
+        return found
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if pin == "SI" and inst.getName() in flops:
+            found.append(("flop", inst))
+        elif master.startswith("DLL") and pin == "D":
+            found.append(("latch", inst))
+        elif master.startswith("BUF") and pin == "A":
+            found.extend(reached(inst.findITerm("Y").getNet(), depth + 1))
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append(("port", bterm))
+    return found
+
+
+seen = set()
+lengths = []
+for chain in range(CHAINS):
+    out_name = f"scan_out[{chain}]"
+    if level == "arq_link":
+        link = block.findInst("u_tx").findITerm(out_name)
+        net = link.getNet() if link else None
+    else:
+        start = block.findBTerm(f"scan_in[{chain}]")
+        net = start.getNet() if start else None
+    length = 0
+    ending = None
+    while net is not None:
+        targets = reached(net)
+        following = [inst for kind, inst in targets if kind == "flop"]
+        if len(following) != 1:
+            ending = targets
+            break
+        inst = following[0]
+        if inst.getName() in seen:
+            break
+        seen.add(inst.getName())
+        length += 1
+        net = inst.findITerm("QN").getNet()
+    lengths.append(length)
+    ends = ending or []
+    if level == "arq_link":
+        ok = any(kind == "port" and item.getName() == out_name for kind, item in ends)
+        expect(ok, f"chain {chain} runs from u_tx to {out_name} ({length} flops)")
+    else:
+        latches = [item for kind, item in ends if kind == "latch"]
+        ok = len(latches) == 1 and any(kind == "port" and item.getName() == out_name
+                                       for kind, item in reached(latches[0].findITerm("Q").getNet()))
+        expect(ok, f"chain {chain} ends in a lockup latch at {out_name} ({length} flops)")
+expect(len(seen) == len(flops), f"every scan flop is on a chain ({len(seen)} of {len(flops)})")
+if lengths:
+    expect(max(lengths) - min(lengths) <= 1, f"chains balanced ({min(lengths)} to {max(lengths)})")
+
+print(f"{'FAIL' if failures else 'PASS'}  check_floorplan {level}: {len(failures)} failed")
+sys.exit(1 if failures else 0)
