@@ -69,7 +69,7 @@ package gf256_pkg;
         return table_value;
     endfunction
 
-    localparam logic [255:0][7:0] ALPHA_POWER = gf_power_table();
+    localparam logic [2047:0] ALPHA_POWER = gf_power_table();
 
     // Entry 0 holds 0, so a zero input gives a zero quotient
     function automatic logic [255:0][7:0] gf_inverse_table();
@@ -83,7 +83,7 @@ package gf256_pkg;
         return table_value;
     endfunction
 
-    localparam logic [255:0][7:0] GF_INVERSE = gf_inverse_table();
+    localparam logic [2047:0] GF_INVERSE = gf_inverse_table();
 
     function automatic logic [7:0] gf_power(input int exponent);
         int reduced;
@@ -105,34 +105,34 @@ package gf256_pkg;
     endfunction
 
     function automatic logic [7:0] gf_inverse(input logic [7:0] value);
-        return GF_INVERSE[value];
+        return GF_INVERSE[8*value +: 8];
     endfunction
 
     // Row b holds the input bits that sum to bit b of value * factor
-    function automatic logic [7:0][7:0] gf_mul_rows(input logic [7:0] factor);
-        logic [7:0][7:0] rows;
+    function automatic logic [63:0] gf_mul_rows(input logic [7:0] factor);
+        logic [63:0] rows;
         logic [7:0] column;
         rows = '0;
         for (int input_bit = 0; input_bit < 8; input_bit++) begin
             column = gf_mul(8'(1 << input_bit), factor);
             for (int output_bit = 0; output_bit < 8; output_bit++) begin
-                rows[output_bit][input_bit] = column[output_bit];
+                rows[8*output_bit + input_bit] = column[output_bit];
             end
         end
         return rows;
     endfunction
 
-    localparam logic [7:0][7:0][7:0] BASIS_ROWS = '{
+    localparam logic [511:0] BASIS_ROWS = {
         gf_mul_rows(8'h80), gf_mul_rows(8'h40), gf_mul_rows(8'h20), gf_mul_rows(8'h10),
         gf_mul_rows(8'h08), gf_mul_rows(8'h04), gf_mul_rows(8'h02), gf_mul_rows(8'h01)
     };
 
     // Columns value * alpha^c, each bit a flat XOR of the input
-    function automatic logic [7:0][7:0] gf_basis_columns(input logic [7:0] value);
-        logic [7:0][7:0] columns;
+    function automatic logic [63:0] gf_basis_columns(input logic [7:0] value);
+        logic [63:0] columns;
         for (int basis = 0; basis < 8; basis++) begin
             for (int output_bit = 0; output_bit < 8; output_bit++) begin
-                columns[basis][output_bit] = ^(value & BASIS_ROWS[basis][output_bit]);
+                columns[8*basis + output_bit] = ^(value & BASIS_ROWS[64*basis + 8*output_bit +: 8]);
             end
         end
         return columns;
@@ -140,15 +140,15 @@ package gf256_pkg;
 
     // Product as a two-level AND and XOR network for general operands
     function automatic logic [7:0] gf_mul_flat(input logic [7:0] a, input logic [7:0] b);
-        logic [7:0][7:0] columns;
-        logic [7:0][7:0] rows;
-        logic [7:0] product;
+        logic [63:0] columns;
+        logic [7:0]  row;
+        logic [7:0]  product;
         columns = gf_basis_columns(a);
         for (int output_bit = 0; output_bit < 8; output_bit++) begin
             for (int basis = 0; basis < 8; basis++) begin
-                rows[output_bit][basis] = columns[basis][output_bit];
+                row[basis] = columns[8*basis + output_bit];
             end
-            product[output_bit] = ^(b & rows[output_bit]);
+            product[output_bit] = ^(b & row);
         end
         return product;
     endfunction

@@ -121,22 +121,22 @@ module rs_chien_forney
     logic [31:0][7:0]              omega_step;
 
     for (genvar degree = 0; degree < LOCATOR_TERMS; degree++) begin : g_lambda_term
-        localparam logic [7:0][7:0] LOAD_ROWS = gf_mul_rows(gf_power(FIRST_EXPONENT * degree));
-        localparam logic [7:0][7:0] STEP_ROWS = gf_mul_rows(gf_power(P * degree));
+        localparam logic [63:0] LOAD_ROWS = gf_mul_rows(gf_power(FIRST_EXPONENT * degree));
+        localparam logic [63:0] STEP_ROWS = gf_mul_rows(gf_power(P * degree));
 
         for (genvar output_bit = 0; output_bit < 8; output_bit++) begin : g_bit
-            assign lambda_load[degree][output_bit] = ^(lambda[degree] & LOAD_ROWS[output_bit]);
-            assign lambda_step[degree][output_bit] = ^(chien_lambda[degree] & STEP_ROWS[output_bit]);
+            assign lambda_load[degree][output_bit] = ^(lambda[degree] & LOAD_ROWS[8*output_bit +: 8]);
+            assign lambda_step[degree][output_bit] = ^(chien_lambda[degree] & STEP_ROWS[8*output_bit +: 8]);
         end
     end
 
     for (genvar degree = 0; degree < 32; degree++) begin : g_omega_term
-        localparam logic [7:0][7:0] LOAD_ROWS = gf_mul_rows(gf_power(FIRST_EXPONENT * degree));
-        localparam logic [7:0][7:0] STEP_ROWS = gf_mul_rows(gf_power(P * degree));
+        localparam logic [63:0] LOAD_ROWS = gf_mul_rows(gf_power(FIRST_EXPONENT * degree));
+        localparam logic [63:0] STEP_ROWS = gf_mul_rows(gf_power(P * degree));
 
         for (genvar output_bit = 0; output_bit < 8; output_bit++) begin : g_bit
-            assign omega_load[degree][output_bit] = ^(omega[degree] & LOAD_ROWS[output_bit]);
-            assign omega_step[degree][output_bit] = ^(chien_omega[degree] & STEP_ROWS[output_bit]);
+            assign omega_load[degree][output_bit] = ^(omega[degree] & LOAD_ROWS[8*output_bit +: 8]);
+            assign omega_step[degree][output_bit] = ^(chien_omega[degree] & STEP_ROWS[8*output_bit +: 8]);
         end
     end
 

@@ -24,7 +24,7 @@ package rs_decoder_pkg;
     // Cycles from word 59 at the inputs to the close pulse, from the close
     // pulse to final locator and evaluator, and from there to corr_first.
     localparam int CLOSE_DELAY  = 2;
-    localparam int LOOP_CYCLES  = 34;
+    localparam int LOOP_CYCLES  = 35;
     localparam int OUTPUT_DELAY = 5;
 
     // The same for every codeword and every CHIEN_PARALLELISM
@@ -45,11 +45,11 @@ package rs_decoder_pkg;
         input int output_bit
     );
         logic [LOCATOR_TERMS*8-1:0] mask;
-        logic [7:0][7:0] rows;
+        logic [63:0] rows;
         mask = '0;
         for (int term = 0; term < term_count; term++) begin
             rows = gf_mul_rows(gf_power((first_degree + term * degree_step) * scale));
-            mask[8*term +: 8] = rows[output_bit];
+            mask[8*term +: 8] = rows[8*output_bit +: 8];
         end
         return mask;
     endfunction

@@ -33,8 +33,8 @@ module rs_erasure_decoder
 
     logic        word_valid;
     logic        word_first;
+    logic        word_restart;
     logic [31:0] word_data;
-    logic [3:0]  word_erase;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -46,9 +46,12 @@ module rs_erasure_decoder
         end
     end
 
+    // word_restart is in_first without valid and reset, and it is used only
+    // when word_valid is set. Its own D input keeps synthesis from merging it
+    // with word_first, so the syndrome clear adds no load to the queue write.
     always_ff @(posedge clk) begin
-        word_data  <= in_data;
-        word_erase <= in_erase;
+        word_restart <= in_first;
+        word_data    <= in_data;
     end
 
     // ------------------------------------------------------------------------
@@ -89,7 +92,7 @@ module rs_erasure_decoder
     rs_syndrome u_syndrome (
         .clk           (clk),
         .word_accepted (word_accepted),
-        .word_first    (word_first),
+        .word_first    (word_restart),
         .word_data     (word_data),
         .syndrome_next (syndrome_next)
     );
@@ -143,22 +146,23 @@ module rs_erasure_decoder
     // Erasure queues
     // ------------------------------------------------------------------------
 
-    logic [1:0][5:0] erasure_count;
-    logic            position_valid;
-    logic [7:0]      position;
+    logic [5:0] closed_count;
+    logic       position_valid;
+    logic [7:0] position;
 
     rs_erasure_queue u_queue (
         .clk            (clk),
         .reset          (reset),
         .word_accepted  (word_accepted),
         .word_first     (word_first),
+        .word_last      (word_last),
         .word_index     (word_index),
-        .word_erase     (word_erase),
+        .in_erase       (in_erase),
         .fill_slot      (fill_slot),
         .read_enable    (read_enable),
         .read_slot      (loop_slot),
         .read_index     (read_index),
-        .erasure_count  (erasure_count),
+        .closed_count   (closed_count),
         .position_valid (position_valid),
         .position       (position)
     );
@@ -195,7 +199,7 @@ module rs_erasure_decoder
         if (reset) begin
             loop_erasures <= 6'd0;
         end else if (close_pulse) begin
-            loop_erasures <= erasure_count[loop_slot];
+            loop_erasures <= closed_count;
         end
     end
 

@@ -22,27 +22,33 @@ module rs_locator_evaluator
     output logic [31:0][7:0]             omega
 );
 
-    // Multiplier rows of X = alpha^(239 - position)
-    logic            factor_valid;
-    logic [7:0][7:0] factor_rows;
+    // X = alpha^(239 - position) and its multiplier rows
+    logic            root_valid;
     logic [7:0]      locator_root;
-    logic [7:0][7:0] root_columns;
-
-    assign locator_root = ALPHA_POWER[8'd239 - position];
-    assign root_columns = gf_basis_columns(locator_root);
+    logic            factor_valid;
+    logic [63:0]     factor_rows;
+    logic [63:0]     root_columns;
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            root_valid   <= 1'b0;
             factor_valid <= 1'b0;
         end else begin
-            factor_valid <= position_valid;
+            root_valid   <= position_valid;
+            factor_valid <= root_valid;
         end
     end
 
     always_ff @(posedge clk) begin
+        locator_root <= ALPHA_POWER[8*(239 - position) +: 8];
+    end
+
+    assign root_columns = gf_basis_columns(locator_root);
+
+    always_ff @(posedge clk) begin
         for (int output_bit = 0; output_bit < 8; output_bit++) begin
             for (int basis = 0; basis < 8; basis++) begin
-                factor_rows[output_bit][basis] <= root_columns[basis][output_bit];
+                factor_rows[8*output_bit + basis] <= root_columns[8*basis + output_bit];
             end
         end
     end
@@ -50,7 +56,7 @@ module rs_locator_evaluator
     function automatic logic [7:0] scaled(input logic [7:0] value);
         logic [7:0] product;
         for (int output_bit = 0; output_bit < 8; output_bit++) begin
-            product[output_bit] = ^(value & factor_rows[output_bit]);
+            product[output_bit] = ^(value & factor_rows[8*output_bit +: 8]);
         end
         return product;
     endfunction

@@ -153,7 +153,7 @@ module rs_erasure_decoder_tb;
     // Codeword records
     // ------------------------------------------------------------------------
 
-    typedef struct {
+    typedef struct packed {
         codeword_bytes_t               received;
         logic [CODEWORD_BYTES-1:0]     erase;
         logic [DATA_BYTES-1:0][7:0]    mask;
@@ -440,7 +440,7 @@ module rs_erasure_decoder_tb;
         end
 
         // Random erasure counts 0 to 32, short random gaps
-        for (int index = 0; index < 120; index++) begin
+        for (int index = 0; index < 400; index++) begin
             count = int'($urandom % 33);
             send(make_codeword(random_erasures(count), 1'b0), WORDS, 0);
             if ($urandom % 4 == 0) begin
@@ -513,8 +513,8 @@ module rs_erasure_decoder_tb;
             report("CORE_LATENCY above 60");
         end
         if (errors != 0) begin
-            $error("%0d errors", errors);
             $display("BENCH FAIL");
+            $error("%0d errors", errors);
         end else begin
             $display("BENCH PASS");
         end
