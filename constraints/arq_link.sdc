@@ -47,6 +47,12 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
+# Flow mode: scan_en stays free so shift paths get hold repair, but it only
+# changes with the 100 MHz shift clock, so its fanout tree gets ten cycles.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

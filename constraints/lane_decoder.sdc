@@ -47,6 +47,12 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
+# Flow mode: scan_en stays free so shift paths get hold repair, but it only
+# changes with the 100 MHz shift clock, so its fanout tree gets ten cycles.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
@@ -87,4 +93,9 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 500 $registers_out
     set_output_delay {*}$outside -max 500 $control_out
     set_output_delay {*}$outside -min 0   [all_outputs]
+
+    # Each chain ends in a lockup latch that opens on the falling edge, and
+    # scan_out is captured only in shift mode, with ten times the period.
+    # Outside shift the setup check to scan_out is false, the hold check stays.
+    set_false_path -setup -to $control_out
 }

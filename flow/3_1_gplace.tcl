@@ -13,6 +13,15 @@ source flow/load.tcl
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -skip_io
 
+# The half-density strips at the fakeram pins have done their work once the
+# cells are spread. The legalizer would treat them as full blockages and push
+# the end caps and later hold buffers out of them, so they go now.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

@@ -63,7 +63,7 @@ if {$timing} {
     dict set figures hold_slow_ps [format %.1f [sta::worst_slack -corner slow -min]]
     dict set figures hold_fast_ps [format %.1f [sta::worst_slack -corner fast -min]]
     report_checks -path_delay max -corner slow -fields {fanout} -digits 1 > $out/reports/$stage.worst.rpt
-    report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
         -format json > $out/reports/$stage.paths.json
     report_checks -path_delay min -corner fast -digits 1 > $out/reports/$stage.hold.rpt
     check_setup -verbose > $out/reports/$stage.check.rpt

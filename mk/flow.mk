@@ -136,3 +136,29 @@ flow-ci: $(FLOW_BUILD)/lane_decoder/3_1_gplace.odb
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Own checks of the floorplan, scan and Vt targets
+# ------------------------------------------------------------------------------
+
+CHECK_STAGE ?= 3_place
+
+.PHONY: flow-check-%
+flow-check-%: $(FLOW_BUILD)/%/$(CHECK_STAGE).odb
+	openroad -python -exit scripts/check_floorplan.py $* $< $(FLOW_BUILD)/$*/outline.json
+	openroad -python -exit scripts/check_slvt.py $<
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+
+# Drawn large, as save_image leaves out cells of a few pixels, then halved.
+IMAGE_WIDTH_lane_decoder := 900
+IMAGE_WIDTH_tx_engine    := 300
+IMAGE_WIDTH_arq_link     := 700
+
+.PHONY: flow-image-%
+flow-image-%: $(FLOW_BUILD)/%/3_place.odb
+	IMAGE_DB=$< IMAGE_PNG=$(FLOW_BUILD)/$*/placed-large.png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_BUILD)/$*/logs/image.log 2>&1
+	$(PYTHON_EXE) scripts/shrink_png.py $(FLOW_BUILD)/$*/placed-large.png runs/$*-placed.png 2

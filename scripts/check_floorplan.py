@@ -24,7 +24,8 @@ CHANNEL_MAX = 12.0
 CHAINS = 8
 TOP_SIGNAL_LAYER = {"lane_decoder": "M6", "tx_engine": "M6", "arq_link": "M7"}
 SUPPLY_LAYERS = {"lane_decoder": {"M6"}, "tx_engine": {"M6"}, "arq_link": {"M9"}}
-HOLD_STRIP_DENSITY = 50
+HOLD_STRIP = 4.0
+HOLD_STRIP_LIMIT = 65
 SIDES = {
     "lane_decoder": [
         (r"rx_", "west"),
@@ -127,7 +128,6 @@ expect(not unplaced, f"every instance is placed ({len(unplaced)} not)")
 # ------------------------------------------------------------------------------
 
 halo = float(config.get("macro_halo", "0")) * dbu
-blockages = [b for b in block.getBlockages()]
 for inst in srams:
     box = inst.getBBox()
     expect(inst.getOrient() == "R0",
@@ -135,11 +135,17 @@ for inst in srams:
     inside = core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and \
         core.yMin() <= box.yMin() and box.yMax() <= core.yMax()
     expect(inside, f"{inst.getName()} lies inside the core")
-    strips = [b for b in blockages
-              if b.getBBox().xMax() <= box.xMin() and b.getBBox().xMax() >= box.xMin() - halo - 1
-              and b.getBBox().yMin() <= box.yMin() and b.getBBox().yMax() >= box.yMax()
-              and 0 < b.getMaxDensity() <= HOLD_STRIP_DENSITY]
-    expect(bool(strips), f"{inst.getName()} has a hold buffer keep-out at its pins")
+    strip = (box.xMin() - halo - HOLD_STRIP * dbu, box.yMin(), box.xMin() - halo, box.yMax())
+    used = 0.0
+    for cell in cells:
+        cell_box = cell.getBBox()
+        dx = min(cell_box.xMax(), strip[2]) - max(cell_box.xMin(), strip[0])
+        dy = min(cell_box.yMax(), strip[3]) - max(cell_box.yMin(), strip[1])
+        if dx > 0 and dy > 0:
+            used += dx * dy
+    density = 100.0 * used / ((strip[2] - strip[0]) * (strip[3] - strip[1]))
+    expect(density <= HOLD_STRIP_LIMIT,
+           f"{inst.getName()} keep-out at its pins is {density:.0f}% full, at most {HOLD_STRIP_LIMIT}%")
     crowding = [c.getName() for c in cells
                 if c.getBBox().xMax() > box.xMin() - halo and c.getBBox().xMin() < box.xMax() + halo
                 and c.getBBox().yMax() > box.yMin() - halo and c.getBBox().yMin() < box.yMax() + halo]

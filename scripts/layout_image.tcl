@@ -3,12 +3,11 @@
 # Small layout picture of a placed level
 # ==============================================================================
 
-# Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -exit with env
-# IMAGE_DB and IMAGE_PNG set.
+# Run with QT_QPA_PLATFORM=offscreen and IMAGE_DB, IMAGE_PNG and IMAGE_WIDTH set.
 read_db $::env(IMAGE_DB)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width 480 $::env(IMAGE_PNG)
+# Cells and macros only, because the power grid would hide the placement.
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE_PNG)

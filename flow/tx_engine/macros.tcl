@@ -3,9 +3,10 @@
 # Transmit bank columns along the east edge
 # ==============================================================================
 
-# Two columns of eight banks, pins facing west to the lane logic. Lane 0 takes
-# the two northern rows, as its channel is the northern one at the top. The
-# channel between the columns holds the pin logic of the eastern column.
+# Two columns of banks, pins facing west to the lane logic. Each lane's four
+# banks form two rows centred on the height of its output pins, which follow
+# its lane channel at the top. The channel between the columns holds the pin
+# logic of the eastern column.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -23,9 +24,12 @@ set east_x [on_site [expr {$core_x1 - $width - $site}]]
 set west_x [on_site [expr {$east_x - $outline(macro_channel) - $width - $site}]]
 set index 0
 foreach name $banks {
-    set row [expr {$index / 2}]
-    set x   [expr {$index % 2 ? $east_x : $west_x}]
-    set y   [expr {$core_y1 - ($row + 1) * $height}]
+    set lane   [expr {$index / 4}]
+    set centre [expr {([lindex $outline(lane_pins) $lane 0] + [lindex $outline(lane_pins) $lane 1]) / 2.0}]
+    set top    [expr {min($core_y1, max($core_y0 + 2 * $height, $centre + $height))}]
+    set row    [expr {($index % 4) / 2}]
+    set x      [expr {$index % 2 ? $east_x : $west_x}]
+    set y      [expr {$top - ($row + 1) * $height}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0
     incr index
 }
