@@ -62,11 +62,15 @@ module deinterleaver (
     logic [1:0]            return_bank_2;
     logic [3:0]            read_issued;
     logic [3:0][63:0]      captured;
+    logic [63:0]           land_word_a;
+    logic [63:0]           land_word_b;
     logic [31:0]           land_a;
     logic [31:0]           land_b;
 
-    assign land_a = captured[return_bank_2][31:0];
-    assign land_b = captured[return_bank_2 ^ 2'd1][63:32];
+    assign land_word_a = captured[return_bank_2];
+    assign land_word_b = captured[return_bank_2 ^ 2'd1];
+    assign land_a      = land_word_a[31:0];
+    assign land_b      = land_word_b[63:32];
 
     // ------------------------------------------------------------------------
     // Branch pairs
