@@ -15,19 +15,19 @@ package tx_engine_pkg;
     localparam int NO_BANK        = 4;
 
     // Slot timing, in cycles from the lane's decision cycle
-    localparam int DECISION_LEAD  = 16;
+    localparam int DECISION_LEAD  = 17;
 
     // Ring bank of each branch pair, pair 0 first. Pair 0 has no ring.
     // The map keeps the bank of the interleaver access two cycles apart
     // different, and fills the four banks to 218, 218, 218 and 216 words.
-    localparam logic [PAIRS-1:0][2:0] PAIR_BANK_TABLE = {
+    localparam logic [3*PAIRS-1:0] PAIR_BANK_TABLE = {
         3'd2, 3'd3, 3'd1, 3'd1, 3'd0, 3'd0, 3'd3, 3'd3, 3'd2, 3'd2,
         3'd1, 3'd1, 3'd0, 3'd0, 3'd3, 3'd3, 3'd2, 3'd2, 3'd1, 3'd2,
         3'd0, 3'd0, 3'd0, 3'd3, 3'd1, 3'd2, 3'd1, 3'd0, 3'd0, 3'd4
     };
 
     function automatic logic [2:0] pair_bank(input int pair);
-        return PAIR_BANK_TABLE[pair];
+        return PAIR_BANK_TABLE[3 * pair +: 3];
     endfunction
 
     // Ring of pair h holds 2h words

@@ -47,10 +47,10 @@ module tx_idle
     // The CRC is affine in the message, and only the three header bytes of an
     // idle vary. Entry 24 is the CRC of the all-zero header, entries 0 to 23
     // the change from each header bit.
-    function automatic logic [HEADER_BITS:0][31:0] crc_terms();
+    function automatic logic [32*HEADER_BITS+31:0] crc_terms();
         logic [31:0][31:0]        power;
         logic [31:0][31:0]        base;
-        logic [HEADER_BITS:0][31:0] terms;
+        logic [32*HEADER_BITS+31:0] terms;
         logic [31:0]              state;
         int                       exponent;
         for (int column = 0; column < 32; column++) begin
@@ -70,17 +70,17 @@ module tx_idle
             for (int header_byte = 0; header_byte < 3; header_byte++) begin
                 state = crc32_byte(state, (header_byte == header_bit / 8) ? (8'h1 << (header_bit % 8)) : 8'h00);
             end
-            terms[header_bit] = apply(power, state);
+            terms[32 * header_bit +: 32] = apply(power, state);
         end
         state = CRC_INIT;
         for (int header_byte = 0; header_byte < 3; header_byte++) begin
             state = crc32_byte(state, 8'h00);
         end
-        terms[HEADER_BITS] = apply(power, state) ^ CRC_FINAL_XOR;
+        terms[32 * HEADER_BITS +: 32] = apply(power, state) ^ CRC_FINAL_XOR;
         return terms;
     endfunction
 
-    localparam logic [HEADER_BITS:0][31:0] CRC_TERMS = crc_terms();
+    localparam logic [32*HEADER_BITS+31:0] CRC_TERMS = crc_terms();
 
     logic [23:0] header;
     logic [31:0] crc;
@@ -88,10 +88,10 @@ module tx_idle
     assign header = number_valid ? {8'h01, sequence_number} : {8'h03, 16'h0000};
 
     always_comb begin
-        crc = CRC_TERMS[HEADER_BITS];
+        crc = CRC_TERMS[32 * HEADER_BITS +: 32];
         for (int header_bit = 0; header_bit < HEADER_BITS; header_bit++) begin
             if (header[header_bit]) begin
-                crc = crc ^ CRC_TERMS[header_bit];
+                crc = crc ^ CRC_TERMS[32 * header_bit +: 32];
             end
         end
     end

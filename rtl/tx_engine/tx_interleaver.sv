@@ -26,23 +26,21 @@ module tx_interleaver
     output logic [31:0]            lane_word
 );
 
-    function automatic logic [PAIRS-1:0][7:0] base_table();
-        logic [PAIRS-1:0][7:0] table_value;
+    function automatic logic [8*PAIRS-1:0] base_table();
+        logic [8*PAIRS-1:0] table_value;
         for (int pair = 0; pair < PAIRS; pair++) begin
-            table_value[pair] = 8'(pair_base(pair));
+            table_value[8 * pair +: 8] = 8'(pair_base(pair));
         end
         return table_value;
     endfunction
 
-    localparam logic [PAIRS-1:0][7:0] PAIR_BASE = base_table();
+    localparam logic [8*PAIRS-1:0] PAIR_BASE = base_table();
 
-    // Write side: [group][pair in group][branch][visit]
-    logic [GROUPS-1:0][1:0][1:0][2:0][7:0] write_shift;
+    // Write side, 48 bits a pair: three visits of each of its two branches
+    logic [96*GROUPS-1:0] write_shift;
 
-    // Read side heads: [group][pair in group]
-    logic [GROUPS-1:0][1:0][7:0]           early_head;
-    logic [GROUPS-1:0][1:0][7:0]           late_head;
-    logic [GROUPS-1:0][1:0][7:0]           next_head;
+    // Read side heads, 24 bits a pair: early branch, late branch, next word
+    logic [48*GROUPS-1:0] read_heads;
 
     logic [PAIRS-1:0][5:0]                 ring_pointer;
     logic [4:0]                            access_pair_index;
@@ -53,21 +51,20 @@ module tx_interleaver
     assign access_pair_index = 5'(2 * form_group) + 5'(access_second);
     assign ring_valid        = form_valid && access_pair_index != 5'd0;
     assign ring_write        = form_turn[0];
-    assign ring_bank         = PAIR_BANK_TABLE[access_pair_index];
-    assign ring_address      = PAIR_BASE[access_pair_index] + 8'(ring_pointer[access_pair_index]);
+    assign ring_bank         = PAIR_BANK_TABLE[3 * access_pair_index +: 3];
+    assign ring_address      = PAIR_BASE[8 * access_pair_index +: 8] + 8'(ring_pointer[access_pair_index]);
 
-    always_comb begin
-        logic [1:0][2:0][7:0] stored;
-        logic [15:0]          current;
-        stored  = write_shift[form_group][access_second];
-        current = access_second ? stream_word[31:16] : stream_word[15:0];
-        for (int branch = 0; branch < 2; branch++) begin
-            ring_data[8 * branch +: 8]      = stored[branch][2];
-            ring_data[16 + 8 * branch +: 8] = stored[branch][1];
-            ring_data[32 + 8 * branch +: 8] = stored[branch][0];
-            ring_data[48 + 8 * branch +: 8] = current[8 * branch +: 8];
-        end
-    end
+    logic [47:0] stored;
+    logic [15:0] current;
+
+    assign stored  = write_shift[96 * form_group + 48 * access_second +: 48];
+    assign current = access_second ? stream_word[31:16] : stream_word[15:0];
+
+    // Word layout: byte 2v + b holds visit v of the pair's branch b
+    assign ring_data = {current[15:8], current[7:0],
+                        stored[31:24], stored[7:0],
+                        stored[39:32], stored[15:8],
+                        stored[47:40], stored[23:16]};
 
     // Ring pointers advance after each write of their pair
     always_ff @(posedge clk) begin
@@ -144,12 +141,8 @@ module tx_interleaver
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
 
-        logic                 write_clk;
-        logic                 read_clk;
-        logic [1:0][1:0][2:0][7:0] shift;
-        logic [1:0][2:0][7:0] early;
-        logic [1:0][2:0][7:0] late;
-        logic [1:0][3:0][7:0] next;
+        logic write_clk;
+        logic read_clk;
 
         clock_gate u_write_gate (
             .clk         (clk),
@@ -165,34 +158,35 @@ module tx_interleaver
             .gated_clk   (read_clk)
         );
 
-        always_ff @(posedge write_clk) begin
-            for (int member = 0; member < 2; member++) begin
-                for (int branch = 0; branch < 2; branch++) begin
-                    shift[member][branch] <= {shift[member][branch][1:0],
-                                              stream_word[16 * member + 8 * branch +: 8]};
-                end
-            end
-        end
-
-        always_ff @(posedge read_clk) begin
-            for (int member = 0; member < 2; member++) begin
-                if (out_turn == 2'(2 * member)) begin
-                    early[member] <= {read_word[48 +: 8], read_word[32 +: 8], read_word[16 +: 8]};
-                    late[member]  <= next[member][3:1];
-                    next[member]  <= {read_word[56 +: 8], read_word[40 +: 8], read_word[24 +: 8], read_word[8 +: 8]};
-                end else begin
-                    early[member] <= {8'h00, early[member][2:1]};
-                    late[member]  <= {8'h00, late[member][2:1]};
-                end
-            end
-        end
-
-        assign write_shift[group] = shift;
-
         for (genvar member = 0; member < 2; member++) begin : g_member
-            assign early_head[group][member] = early[member][0];
-            assign late_head[group][member]  = late[member][0];
-            assign next_head[group][member]  = next[member][0];
+
+            logic [23:0] early_shift;
+            logic [23:0] late_shift;
+            logic [23:0] write_first;
+            logic [23:0] write_second;
+            logic [31:0] next_word;
+
+            // Visit shift registers, newest byte in bits 7:0
+            always_ff @(posedge write_clk) begin
+                write_first  <= {write_first[15:0], stream_word[16 * member +: 8]};
+                write_second <= {write_second[15:0], stream_word[16 * member + 8 +: 8]};
+            end
+
+            // At the pair's word phase 0 the new ring word arrives
+            always_ff @(posedge read_clk) begin
+                if (out_turn == 2'(2 * member)) begin
+                    early_shift <= {read_word[48 +: 8], read_word[32 +: 8], read_word[16 +: 8]};
+                    late_shift  <= next_word[31:8];
+                    next_word   <= {read_word[56 +: 8], read_word[40 +: 8], read_word[24 +: 8], read_word[8 +: 8]};
+                end else begin
+                    early_shift <= {8'h00, early_shift[23:8]};
+                    late_shift  <= {8'h00, late_shift[23:8]};
+                end
+            end
+
+            assign write_shift[96 * group + 48 * member +: 48] = {write_second, write_first};
+            assign read_heads[48 * group + 24 * member +: 24]  = {next_word[7:0], late_shift[7:0], early_shift[7:0]};
+
         end
 
     end
@@ -201,16 +195,15 @@ module tx_interleaver
     logic [31:0] selected;
     logic [31:0] visible;
 
+    logic [47:0] heads;
+
+    assign heads = read_heads[48 * out_group +: 48];
+
     always_comb begin
-        for (int member = 0; member < 2; member++) begin
-            if (out_turn == 2'(2 * member)) begin
-                selected[16 * member +: 8]     = read_word[7:0];
-                selected[16 * member + 8 +: 8] = next_head[out_group][member];
-            end else begin
-                selected[16 * member +: 8]     = early_head[out_group][member];
-                selected[16 * member + 8 +: 8] = late_head[out_group][member];
-            end
-        end
+        selected[7:0]   = (out_turn == 2'd0) ? read_word[7:0] : heads[7:0];
+        selected[15:8]  = (out_turn == 2'd0) ? heads[23:16]   : heads[15:8];
+        selected[23:16] = (out_turn == 2'd2) ? read_word[7:0] : heads[31:24];
+        selected[31:24] = (out_turn == 2'd2) ? heads[47:40]   : heads[39:32];
         if (out_group == 4'd0) begin
             selected[7:0]  = branch_zero_pipe[2];
             selected[15:8] = branch_one_line[4];

@@ -32,7 +32,7 @@ module tx_lane
 
     // The first decision pulse arrives at slot position 237 and starts the
     // lane at position 238, so that the first codeword word reaches the port
-    // at position 12 of the first slot.
+    // at position 13 of the first slot.
     logic       running;
     logic [1:0] slot_codeword;
     logic [5:0] slot_offset;
@@ -53,7 +53,7 @@ module tx_lane
                 running       <= 1'b1;
                 slot_codeword <= 2'd3;
                 slot_offset   <= 6'd58;
-                form_group    <= 4'd5;
+                form_group    <= 4'd4;
                 form_turn     <= 2'd3;
             end
         end else begin
@@ -65,20 +65,25 @@ module tx_lane
             if (form_group == 4'd14) begin
                 form_turn <= form_turn + 2'd1;
             end
-            if (slot_codeword == 2'd0 && slot_offset == 6'd7) begin
+            if (slot_codeword == 2'd0 && slot_offset == 6'd8) begin
                 form_valid <= 1'b1;
             end
         end
     end
 
     slot_alignment : assert property (@(posedge clk) disable iff (reset)
-        slot_decision && running |-> slot_codeword == 2'd3 && slot_offset == 6'd57);
+        !(slot_decision && running) || (slot_codeword == 2'd3 && slot_offset == 6'd57));
 
     // ------------------------------------------------------------------------
     // Staging
     // ------------------------------------------------------------------------
 
     logic                   lookup_now;
+    logic                   next_ring_valid;
+    logic [2:0]             next_ring_bank;
+    logic [3:0]             next_group;
+    logic [1:0]             next_turn;
+    logic [4:0]             next_pair;
     logic [6:0]             lookup_word;
     logic                   ring_valid;
     logic [2:0]             ring_bank;
@@ -99,6 +104,13 @@ module tx_lane
     logic [63:0]            staged_word;
 
     assign lookup_now  = running && slot_offset < 6'd52 && !slot_offset[0];
+
+    // Ring access of the next cycle, for the staging writer
+    assign next_group      = (form_group == 4'd14) ? 4'd0 : form_group + 4'd1;
+    assign next_turn       = (form_group == 4'd14) ? form_turn + 2'd1 : form_turn;
+    assign next_pair       = 5'(2 * next_group) + 5'(next_turn == 2'd1 || next_turn == 2'd2);
+    assign next_ring_valid = (form_valid || (slot_codeword == 2'd0 && slot_offset == 6'd8)) && next_pair != 5'd0;
+    assign next_ring_bank  = PAIR_BANK_TABLE[3 * next_pair +: 3];
     assign lookup_word = 7'(26 * slot_codeword) + 7'(slot_offset[5:1]);
 
     tx_staging u_staging (
@@ -115,8 +127,10 @@ module tx_lane
         .idle_crc      (idle_crc),
         .lookup_now    (lookup_now),
         .lookup_word   (lookup_word),
-        .ring_valid    (ring_valid),
-        .ring_bank     (ring_bank),
+        .ring_valid      (ring_valid),
+        .ring_bank       (ring_bank),
+        .next_ring_valid (next_ring_valid),
+        .next_ring_bank  (next_ring_bank),
         .read_valid    (read_valid),
         .read_bank     (read_bank),
         .read_address  (read_address),
@@ -141,7 +155,7 @@ module tx_lane
     logic [5:0]  load_position;
     logic [31:0] stream_word;
 
-    assign load_position = (slot_offset >= 6'd5) ? slot_offset - 6'd5 : slot_offset + 6'd55;
+    assign load_position = (slot_offset >= 6'd6) ? slot_offset - 6'd6 : slot_offset + 6'd54;
 
     tx_rs_encoder u_encoder (
         .clk         (clk),

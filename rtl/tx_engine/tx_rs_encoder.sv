@@ -16,11 +16,11 @@ module tx_rs_encoder
 
     // Four LFSR steps fold into one update that depends on the top symbols
     // only through y = x + r[31-i], with constant coefficients per (k, i).
-    function automatic logic [31:0][3:0][7:0] fold_coefficients();
+    function automatic logic [1023:0] fold_coefficients();
         logic [32:0][7:0]       generator;
         logic [31:0][7:0]       state;
         logic [7:0]             feedback;
-        logic [31:0][3:0][7:0]  coefficients;
+        logic [1023:0]          coefficients;
         generator = rs_generator();
         for (int unit = 0; unit < 4; unit++) begin
             state = '0;
@@ -32,13 +32,13 @@ module tx_rs_encoder
                 state[0] = gf_mul(generator[0], feedback);
             end
             for (int degree = 0; degree < 32; degree++) begin
-                coefficients[degree][unit] = state[degree];
+                coefficients[8 * (4 * degree + unit) +: 8] = state[degree];
             end
         end
         return coefficients;
     endfunction
 
-    localparam logic [31:0][3:0][7:0] FOLD = fold_coefficients();
+    localparam logic [1023:0] FOLD = fold_coefficients();
 
     logic [31:0]      symbols_q;
     logic             data_q;
@@ -77,7 +77,7 @@ module tx_rs_encoder
                 updated = (degree >= 4) ? remainder[degree - 4] : 8'h00;
                 if (data_q) begin
                     for (int unit = 0; unit < 4; unit++) begin
-                        updated = updated ^ gf_mul(FOLD[degree][unit], folded[unit]);
+                        updated = updated ^ gf_mul(FOLD[8 * (4 * degree + unit) +: 8], folded[unit]);
                     end
                 end
                 remainder[degree] <= updated;

@@ -25,6 +25,8 @@ module tx_staging
 
     input  logic                   ring_valid,
     input  logic [2:0]             ring_bank,
+    input  logic                   next_ring_valid,
+    input  logic [2:0]             next_ring_bank,
 
     output logic                   read_valid,
     output logic [1:0]             read_bank,
@@ -46,47 +48,46 @@ module tx_staging
     // Constants
     // ------------------------------------------------------------------------
 
-    function automatic logic [BANKS-1:0][7:0] base_table();
-        logic [BANKS-1:0][7:0] table_value;
+    function automatic logic [8*BANKS-1:0] base_table();
+        logic [8*BANKS-1:0] table_value;
         for (int bank = 0; bank < BANKS; bank++) begin
-            table_value[bank] = 8'(ring_words(bank));
+            table_value[8 * bank +: 8] = 8'(ring_words(bank));
         end
         return table_value;
     endfunction
 
-    function automatic logic [BANKS-1:0][5:0] capacity_table();
-        logic [BANKS-1:0][5:0] table_value;
+    function automatic logic [6*BANKS-1:0] capacity_table();
+        logic [6*BANKS-1:0] table_value;
         for (int bank = 0; bank < BANKS; bank++) begin
-            table_value[bank] = 6'(256 - ring_words(bank));
+            table_value[6 * bank +: 6] = 6'(256 - ring_words(bank));
         end
         return table_value;
     endfunction
 
     // Ring bank in the read cycle of each beat's low and high word
-    function automatic logic [12:0][1:0][2:0] forbidden_table();
-        logic [12:0][1:0][2:0] table_value;
+    function automatic logic [77:0] forbidden_table();
+        logic [77:0] table_value;
         for (int member = 0; member < 13; member++) begin
-            table_value[member][0] = staging_forbidden_bank(2 * member);
-            table_value[member][1] = staging_forbidden_bank(2 * member + 1);
+            table_value[6 * member +: 3]     = staging_forbidden_bank(2 * member);
+            table_value[6 * member + 3 +: 3] = staging_forbidden_bank(2 * member + 1);
         end
         return table_value;
     endfunction
 
-    localparam logic [BANKS-1:0][7:0]   STAGING_BASE = base_table();
-    localparam logic [BANKS-1:0][5:0]   CAPACITY     = capacity_table();
-    localparam logic [12:0][1:0][2:0]   FORBIDDEN    = forbidden_table();
+    localparam logic [8*BANKS-1:0] STAGING_BASE = base_table();
+    localparam logic [6*BANKS-1:0] CAPACITY     = capacity_table();
+    localparam logic [77:0]        FORBIDDEN    = forbidden_table();
 
-    // Lowest-occupancy bank among those allowed, with a found flag
+    // First allowed bank in order of rising occupancy, with a found flag
     function automatic logic [2:0] pick(input logic [BANKS-1:0] allowed,
-                                        input logic [BANKS-1:0][5:0] occupancy);
+                                        input logic [BANKS-1:0][BANKS-1:0] by_rank);
         logic [2:0] choice;
-        logic [5:0] best;
         choice = 3'b000;
-        best   = 6'h3f;
-        for (int bank = 0; bank < BANKS; bank++) begin
-            if (allowed[bank] && (!choice[2] || occupancy[bank] < best)) begin
-                choice = {1'b1, 2'(bank)};
-                best   = occupancy[bank];
+        for (int rank = BANKS - 1; rank >= 0; rank--) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if (by_rank[rank][bank] && allowed[bank]) begin
+                    choice = {1'b1, 2'(bank)};
+                end
             end
         end
         return choice;
@@ -102,7 +103,6 @@ module tx_staging
 
     logic         held_valid;
     logic [5:0]   held_index;
-    logic [3:0]   held_member;
     logic         held_first;
     logic         held_last;
     logic [127:0] held_data;
@@ -118,7 +118,6 @@ module tx_staging
     always_ff @(posedge clk) begin
         if (beat_valid) begin
             held_index  <= beat_index;
-            held_member <= 4'(beat_index % 6'd13);
             held_first  <= beat_first;
             held_last   <= beat_last;
             held_data   <= beat_data;
@@ -136,7 +135,7 @@ module tx_staging
     logic [6:0]                read_word;
     logic [1:0][6:0]           words_arrived;
     logic [1:0]                segment_ended;
-    logic [1:0][51:0][3:0]     word_banks;
+    logic [415:0]              word_banks;
     logic [BANKS-1:0][5:0]     occupancy;
     logic [BANKS-1:0][5:0]     write_pointer;
     logic [BANKS-1:0][5:0]     read_pointer;
@@ -144,26 +143,81 @@ module tx_staging
 
     logic                      fetch_valid;
     logic [1:0]                fetch_bank;
+    logic                      fetch_ahead_valid;
+    logic [1:0]                fetch_ahead_bank;
 
     // ------------------------------------------------------------------------
     // Writer placement
     // ------------------------------------------------------------------------
 
-    logic             target;
-    logic [6:0]       low_word;
-    logic [6:0]       high_word;
-    logic [6:0]       decided;
-    logic             in_range;
-    logic             need_low;
-    logic             need_high;
-    logic [BANKS-1:0] available;
-    logic [BANKS-1:0] low_allowed;
-    logic [BANKS-1:0] high_allowed;
-    logic [2:0]       low_first;
-    logic [2:0]       high_second;
-    logic [2:0]       high_first;
-    logic [2:0]       low_second;
-    logic             low_order_works;
+    // Banks are chosen for the incoming beat one cycle ahead of its write,
+    // against the ring and fetch accesses of the write cycle. A bank then
+    // counts as full one word early, because the write before may still
+    // add to it.
+    logic [BANKS-1:0][BANKS-1:0] by_rank;
+    logic [3:0]                  incoming_member;
+    logic [BANKS-1:0]            available;
+    logic [BANKS-1:0]            low_allowed;
+    logic [BANKS-1:0]            high_allowed;
+    logic [2:0]                  low_first;
+    logic [2:0]                  high_second;
+    logic [2:0]                  high_first;
+    logic [2:0]                  low_second;
+    logic                        low_order_works;
+    logic [2:0]                  low_choice;
+    logic [2:0]                  high_choice;
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            int rank;
+            rank = 0;
+            for (int other = 0; other < BANKS; other++) begin
+                if (occupancy[other] < occupancy[bank] || (occupancy[other] == occupancy[bank] && other < bank)) begin
+                    rank = rank + 1;
+                end
+            end
+            for (int position = 0; position < BANKS; position++) begin
+                by_rank[position][bank] <= rank == position;
+            end
+        end
+    end
+
+    assign incoming_member = 4'(beat_index % 6'd13);
+
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            available[bank] = !(next_ring_valid && next_ring_bank == 3'(bank))
+                           && !(fetch_ahead_valid && fetch_ahead_bank == 2'(bank))
+                           && occupancy[bank] < CAPACITY[6 * bank +: 6] - 6'd1;
+        end
+    end
+
+    assign low_allowed  = available & ~bank_bit(FORBIDDEN[6 * incoming_member +: 3]);
+    assign high_allowed = available & ~bank_bit(FORBIDDEN[6 * incoming_member + 3 +: 3]);
+
+    // Try the low word first, then the high word first
+    assign low_first   = pick(low_allowed, by_rank);
+    assign high_second = pick(high_allowed & ~bank_bit({1'b0, low_first[1:0]}), by_rank);
+    assign high_first  = pick(high_allowed, by_rank);
+    assign low_second  = pick(low_allowed & ~bank_bit({1'b0, high_first[1:0]}), by_rank);
+
+    assign low_order_works = low_first[2] && high_second[2];
+
+    always_ff @(posedge clk) begin
+        if (beat_valid) begin
+            low_choice  <= low_order_works ? low_first : low_second;
+            high_choice <= low_order_works ? high_second : high_first;
+        end
+    end
+
+    // Write cycle
+    logic       target;
+    logic [6:0] low_word;
+    logic [6:0] high_word;
+    logic [6:0] decided;
+    logic       in_range;
+    logic       need_low;
+    logic       need_high;
 
     assign target    = held_first ? !write_buffer : write_buffer;
     assign low_word  = {held_index, 1'b0};
@@ -175,41 +229,12 @@ module tx_staging
     assign need_low  = held_valid && in_range && !(target == read_buffer && low_word < decided);
     assign need_high = held_valid && in_range && !(target == read_buffer && high_word < decided);
 
-    always_comb begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-            available[bank] = !(ring_valid && ring_bank == 3'(bank))
-                           && !(fetch_valid && fetch_bank == 2'(bank))
-                           && occupancy[bank] != CAPACITY[bank];
-        end
-    end
-
-    assign low_allowed  = available & ~bank_bit(FORBIDDEN[held_member][0]);
-    assign high_allowed = available & ~bank_bit(FORBIDDEN[held_member][1]);
-
-    // Try the low word first, then the high word first
-    assign low_first   = pick(low_allowed, occupancy);
-    assign high_second = pick(high_allowed & ~(need_low ? bank_bit({1'b0, low_first[1:0]}) : 4'b0000), occupancy);
-    assign high_first  = pick(high_allowed, occupancy);
-    assign low_second  = pick(low_allowed & ~(need_high ? bank_bit({1'b0, high_first[1:0]}) : 4'b0000), occupancy);
-
-    assign low_order_works = (!need_low || low_first[2]) && (!need_high || high_second[2]);
-
-    always_comb begin
-        if (low_order_works) begin
-            low_valid  = need_low;
-            low_bank   = low_first[1:0];
-            high_valid = need_high;
-            high_bank  = high_second[1:0];
-        end else begin
-            low_valid  = need_low && low_second[2];
-            low_bank   = low_second[1:0];
-            high_valid = need_high && high_first[2];
-            high_bank  = high_first[1:0];
-        end
-    end
-
-    assign low_address  = STAGING_BASE[low_bank] + 8'(write_pointer[low_bank]);
-    assign high_address = STAGING_BASE[high_bank] + 8'(write_pointer[high_bank]);
+    assign low_valid    = need_low && low_choice[2];
+    assign low_bank     = low_choice[1:0];
+    assign high_valid   = need_high && high_choice[2];
+    assign high_bank    = high_choice[1:0];
+    assign low_address  = STAGING_BASE[8 * low_bank +: 8] + 8'(write_pointer[low_bank]);
+    assign high_address = STAGING_BASE[8 * high_bank +: 8] + 8'(write_pointer[high_bank]);
 
     // Every word that is still wanted finds a bank
     placement : assert property (@(posedge clk) disable iff (reset)
@@ -231,7 +256,7 @@ module tx_staging
 
     always_ff @(posedge clk) begin
         if (held_valid && in_range) begin
-            word_banks[target][held_index] <= {high_bank, low_bank};
+            word_banks[4 * (52 * target + held_index) +: 4] <= {high_bank, low_bank};
         end
     end
 
@@ -251,11 +276,11 @@ module tx_staging
                 pushed = (low_valid && low_bank == 2'(bank)) || (high_valid && high_bank == 2'(bank));
                 popped = fetch_valid && fetch_bank == 2'(bank);
                 if (pushed) begin
-                    write_pointer[bank] <= (write_pointer[bank] == CAPACITY[bank] - 6'd1)
+                    write_pointer[bank] <= (write_pointer[bank] == CAPACITY[6 * bank +: 6] - 6'd1)
                                          ? 6'd0 : write_pointer[bank] + 6'd1;
                 end
                 if (popped) begin
-                    read_pointer[bank] <= (read_pointer[bank] == CAPACITY[bank] - 6'd1)
+                    read_pointer[bank] <= (read_pointer[bank] == CAPACITY[6 * bank +: 6] - 6'd1)
                                         ? 6'd0 : read_pointer[bank] + 6'd1;
                 end
                 occupancy[bank] <= occupancy[bank] + 6'(pushed) - 6'(popped);
@@ -302,7 +327,7 @@ module tx_staging
     end
 
     assign lookup_valid = slot_is_data && lookup_word < words_arrived[read_buffer];
-    assign lookup_banks = word_banks[read_buffer][lookup_word[6:1]];
+    assign lookup_banks = word_banks[4 * (52 * read_buffer + lookup_word[6:1]) +: 4];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -313,7 +338,11 @@ module tx_staging
         end
     end
 
-    // Fetch pipeline: formation, access, macro, read register
+    // Fetch pipeline: lookup register, formation, access, macro, read register
+    logic       ahead_lookup;
+    logic       ahead_word_valid;
+    logic       ahead_data;
+    logic [6:0] ahead_word;
     logic       fetch_lookup;
     logic       fetch_word_valid;
     logic       fetch_data;
@@ -321,23 +350,31 @@ module tx_staging
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            ahead_lookup <= 1'b0;
             fetch_lookup <= 1'b0;
         end else begin
-            fetch_lookup <= lookup_now;
+            ahead_lookup <= lookup_now;
+            fetch_lookup <= ahead_lookup;
         end
     end
 
     always_ff @(posedge clk) begin
-        fetch_word_valid <= lookup_now && lookup_valid;
-        fetch_data       <= slot_is_data;
-        fetch_bank       <= lookup_word[0] ? lookup_banks[3:2] : lookup_banks[1:0];
-        fetch_word       <= lookup_word;
+        ahead_word_valid <= lookup_now && lookup_valid;
+        ahead_data       <= slot_is_data;
+        fetch_ahead_bank <= lookup_word[0] ? lookup_banks[3:2] : lookup_banks[1:0];
+        ahead_word       <= lookup_word;
+        fetch_word_valid <= ahead_word_valid;
+        fetch_data       <= ahead_data;
+        fetch_bank       <= fetch_ahead_bank;
+        fetch_word       <= ahead_word;
     end
+
+    assign fetch_ahead_valid = ahead_lookup && ahead_word_valid;
 
     assign fetch_valid  = fetch_lookup && fetch_word_valid;
     assign read_valid   = fetch_valid;
     assign read_bank    = fetch_bank;
-    assign read_address = STAGING_BASE[fetch_bank] + 8'(read_pointer[fetch_bank]);
+    assign read_address = STAGING_BASE[8 * fetch_bank +: 8] + 8'(read_pointer[fetch_bank]);
 
     logic [2:0][1:0] late_bank;
     logic [2:0]      late_valid;

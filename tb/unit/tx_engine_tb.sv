@@ -12,9 +12,9 @@ module tx_engine_tb;
     // ------------------------------------------------------------------------
 
     // Edge 1 is the first rising edge that samples rst_n high. Slot j has its
-    // decision at edge 4 + 60j and starts on lane j mod 4 at edge 20 + 60j.
+    // decision at edge 4 + 60j and starts on lane j mod 4 at edge 21 + 60j.
     localparam int FIRST_DECISION = 4;
-    localparam int FIRST_LINE     = 20;
+    localparam int FIRST_LINE     = 21;
     localparam int SLOT_SPACING   = 60;
     localparam int LANE_SLOT      = 240;
 
@@ -256,9 +256,16 @@ module tx_engine_tb;
     int          line_words [4];
     int          first_valid_edge [4];
 
+    // The pipelined reset holds the outputs low from the third low edge
+    int reset_edges;
+
+    always @(posedge clk) begin
+        reset_edges <= rst_n ? 0 : reset_edges + 1;
+    end
+
     always @(posedge clk) begin
         for (int lane = 0; lane < 4; lane++) begin
-            if (!rst_n || edge_count < 3) begin
+            if ((!rst_n && reset_edges >= 3) || (rst_n && edge_count < 3)) begin
                 if (tx_valid[lane] !== 1'b0) begin
                     fail($sformatf("lane %0d valid during reset", lane));
                 end
@@ -274,7 +281,7 @@ module tx_engine_tb;
                 fail($sformatf("lane %0d valid dropped", lane));
             end
         end
-        if ((!rst_n || edge_count < 3) && seg_ready !== 1'b0) begin
+        if (((!rst_n && reset_edges >= 3) || (rst_n && edge_count < 3)) && seg_ready !== 1'b0) begin
             fail("seg_ready during reset");
         end
     end
@@ -478,6 +485,7 @@ module tx_engine_tb;
 
     initial begin
         errors            = 0;
+        reset_edges       = 0;
         expected_underruns = 0;
         edge_count        = 0;
         rst_n             = 1'b0;
@@ -578,7 +586,7 @@ module tx_engine_tb;
             fail($sformatf("STATUS %08x", value));
         end
         register_access(0, 2, value);
-        if (value != (access_edge - 6) / SLOT_SPACING + 1 - segment_count) begin
+        if (value != (access_edge - FIRST_DECISION - 1) / SLOT_SPACING + 1 - segment_count) begin
             fail($sformatf("IDLES %0d at edge %0d", value, access_edge));
         end
         register_access(1, 1, value);
