@@ -1,11 +1,11 @@
 // ============================================================================
-// tx_engine_tb.sv
+// tx_engine_unit_tb.sv
 // Unit testbench of the transmit partition
 // ============================================================================
 
 `timescale 1ns / 1ps
 
-module tx_engine_tb;
+module tx_engine_unit_tb;
 
     // ------------------------------------------------------------------------
     // Timing of the partition, in rising edges after reset
