@@ -1,0 +1,27 @@
+# ============================================================================
+# arq_link.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/arq_link.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Memories, with the project's own models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/sram/sram_model.sv", "models/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["models/sram/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/sram/fakeram7_256x32.sv"]

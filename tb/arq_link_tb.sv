@@ -1,0 +1,908 @@
+// ============================================================================
+// arq_link_tb.sv
+// Loopback testbench of the link layer
+// ============================================================================
+
+module arq_link_tb;
+
+    import arq_bench_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Clock and run controls
+    // ------------------------------------------------------------------------
+
+    real    period_ns   = 1.0;
+    logic   clk         = 1'b0;
+    logic   rst_n       = 1'b1;
+    bit     far_mode    = 0;
+    logic   far_enable  = 1'b0;
+    longint cycle_limit = 1_200_000;
+    int     seed        = 1;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 1.0;
+        end
+        forever begin
+            #(period_ns / 2.0) clk = ~clk;
+        end
+    end
+
+    // Advanced on the falling edge so that every rising-edge process sees one value
+    always @(negedge clk) begin
+        cycle++;
+    end
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+
+    logic             scan_en = 1'b0;
+    logic [7:0]       scan_in = 8'h00;
+    logic [7:0]       scan_out;
+    logic [3:0][31:0] rx_data;
+    logic [3:0][3:0]  rx_erase;
+    logic [3:0]       rx_valid;
+    logic [3:0][31:0] tx_data;
+    logic [3:0]       tx_valid;
+    logic [127:0]     ing_tdata;
+    logic             ing_tvalid;
+    logic             ing_tready;
+    logic             ing_tlast;
+    logic             ing_tuser;
+    logic [127:0]     egr_tdata;
+    logic             egr_tvalid;
+    logic             egr_tready;
+    logic             egr_tlast;
+    logic [2:0]       egr_tid;
+    logic [17:0]      egr_tuser;
+    logic [63:0]      req_data;
+    logic             req_valid;
+    logic             req_ready;
+
+    arq_link dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .dsp_rx0_data  (rx_data[0]),
+        .dsp_rx0_erase (rx_erase[0]),
+        .dsp_rx0_valid (rx_valid[0]),
+        .dsp_rx1_data  (rx_data[1]),
+        .dsp_rx1_erase (rx_erase[1]),
+        .dsp_rx1_valid (rx_valid[1]),
+        .dsp_rx2_data  (rx_data[2]),
+        .dsp_rx2_erase (rx_erase[2]),
+        .dsp_rx2_valid (rx_valid[2]),
+        .dsp_rx3_data  (rx_data[3]),
+        .dsp_rx3_erase (rx_erase[3]),
+        .dsp_rx3_valid (rx_valid[3]),
+        .dsp_tx0_data  (tx_data[0]),
+        .dsp_tx0_valid (tx_valid[0]),
+        .dsp_tx1_data  (tx_data[1]),
+        .dsp_tx1_valid (tx_valid[1]),
+        .dsp_tx2_data  (tx_data[2]),
+        .dsp_tx2_valid (tx_valid[2]),
+        .dsp_tx3_data  (tx_data[3]),
+        .dsp_tx3_valid (tx_valid[3]),
+        .ing_tdata     (ing_tdata),
+        .ing_tvalid    (ing_tvalid),
+        .ing_tready    (ing_tready),
+        .ing_tlast     (ing_tlast),
+        .ing_tuser     (ing_tuser),
+        .egr_tdata     (egr_tdata),
+        .egr_tvalid    (egr_tvalid),
+        .egr_tready    (egr_tready),
+        .egr_tlast     (egr_tlast),
+        .egr_tid       (egr_tid),
+        .egr_tuser     (egr_tuser),
+        .req_data      (req_data),
+        .req_valid     (req_valid),
+        .req_ready     (req_ready)
+    );
+
+    // ------------------------------------------------------------------------
+    // Line: dut lanes or far-end transmitter, through one channel per lane
+    // ------------------------------------------------------------------------
+
+    logic [3:0][31:0] far_data;
+    logic [3:0]       far_valid;
+    logic [3:0][31:0] line_data;
+    logic [3:0]       line_valid;
+    logic             line_restart;
+    logic             monitor_restart;
+
+    assign line_data       = far_mode ? far_data : tx_data;
+    assign line_valid      = far_mode ? far_valid : tx_valid;
+    assign line_restart    = far_mode ? !far_enable : !rst_n;
+    assign monitor_restart = !rst_n || !judged;
+
+    arq_far_end u_far_end (
+        .clk      (clk),
+        .enable   (far_enable),
+        .tx_data  (far_data),
+        .tx_valid (far_valid)
+    );
+
+    // Channel delays are 23, 70, 117 and 164 cycles, so every lane has its own phase
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        arq_channel u_channel (
+            .clk      (clk),
+            .LANE     (lane),
+            .DELAY    (23 + 47 * lane),
+            .restart  (line_restart),
+            .tx_data  (line_data[lane]),
+            .tx_valid (line_valid[lane]),
+            .rx_data  (rx_data[lane]),
+            .rx_erase (rx_erase[lane]),
+            .rx_valid (rx_valid[lane])
+        );
+
+        arq_line_monitor u_monitor (
+            .clk      (clk),
+            .LANE     (lane),
+            .restart  (monitor_restart),
+            .tx_data  (tx_data[lane]),
+            .tx_valid (tx_valid[lane])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Host streams
+    // ------------------------------------------------------------------------
+
+    arq_host u_host (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .ing_tdata  (ing_tdata),
+        .ing_tvalid (ing_tvalid),
+        .ing_tready (ing_tready),
+        .ing_tlast  (ing_tlast),
+        .ing_tuser  (ing_tuser),
+        .req_data   (req_data),
+        .req_valid  (req_valid),
+        .req_ready  (req_ready)
+    );
+
+    arq_egress_monitor u_egress (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .egr_tdata  (egr_tdata),
+        .egr_tvalid (egr_tvalid),
+        .egr_tready (egr_tready),
+        .egr_tlast  (egr_tlast),
+        .egr_tid    (egr_tid),
+        .egr_tuser  (egr_tuser)
+    );
+
+    // ------------------------------------------------------------------------
+    // Ports quiet in reset
+    // ------------------------------------------------------------------------
+
+    // The two reset stages and the output register take three cycles to act
+    // after rst_n falls and keep the ports quiet for two cycles after it rises.
+    int     reset_length       = 0;
+    longint quiet_until        = -1;
+    bit     quiet_reported     = 0;
+    longint first_ready_cycle  = -1;
+    bit     first_ready_armed  = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_length++;
+        end else begin
+            if (reset_length > 0) begin
+                quiet_until       = cycle + 2;
+                first_ready_armed = 1;
+            end
+            reset_length = 0;
+        end
+        if (judged || reset_length >= 4) begin
+            if ((!rst_n && reset_length >= 4) || (rst_n && cycle <= quiet_until)) begin
+                if ((ing_tready || egr_tvalid || req_valid || tx_valid != 0) && !quiet_reported) begin
+                    quiet_reported = 1;
+                    report_error($sformatf("port active in reset: ing_tready %0b egr_tvalid %0b req_valid %0b tx_valid %04b",
+                                           ing_tready, egr_tvalid, req_valid, tx_valid));
+                end
+            end
+        end
+        if (rst_n && first_ready_armed && ing_tready) begin
+            first_ready_cycle = cycle;
+            first_ready_armed = 0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Watchdog
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!finished && cycle > cycle_limit) begin
+            report_error($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+            finish_run();
+        end
+        if (!finished && error_count >= error_limit) begin
+            $display("NOTE stopping after %0d errors", error_count);
+            finish_run();
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencing helpers
+    // ------------------------------------------------------------------------
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic apply_reset(int length, bit first_access);
+        @(posedge clk);
+        rst_n <= 1'b0;
+        @(posedge clk);
+        expected_responses.delete();
+        config_outstanding = 0;
+        if (first_access) begin
+            queue_config(1, 0, 2, 8'h5A, 0, 1, 1, 0, 32'h0001_0000);
+            first_access_armed = 1;
+        end
+        repeat (length - 1) @(posedge clk);
+        rst_n <= 1'b1;
+        receiving_reset();
+        ingress_clear();
+        line_n_valid = 0;
+        wait_cycles(3);
+        judged = 1;
+    endtask
+
+    // Probe segments go out every 300 cycles until every lane has delivered one
+    task automatic wait_locked(longint timeout, bit probe);
+        longint start;
+        longint saved_interval;
+        start          = cycle;
+        saved_interval = new_interval;
+        if (probe) begin
+            new_interval = 300;
+            new_limit    = next_index + 1000000;
+        end
+        while (!all_lanes_good()) begin
+            wait_cycles(50);
+            if (cycle - start > timeout) begin
+                report_error($sformatf("lanes not delivering %0d cycles after reset: good copies %0d %0d %0d %0d",
+                                       cycle - start, lane_good[0], lane_good[1], lane_good[2], lane_good[3]));
+                finish_run();
+            end
+        end
+        if (probe) begin
+            new_limit    = next_index;
+            new_interval = saved_interval;
+        end
+        required_from = next_index;
+        required_open = 1;
+        $display("NOTE cycle %0d: every lane delivering %0d cycles after reset", cycle, cycle - start);
+        $display("FIGURE lock_cycles %0d", cycle - start);
+    endtask
+
+    task automatic send_new(int count);
+        new_limit = next_index + count;
+        while (next_index < new_limit) begin
+            wait_cycles(10);
+        end
+    endtask
+
+    // Losses waiting for the re-request scan need H to move on, so new numbers
+    // keep flowing while a required number stays missing.
+    task automatic drain();
+        int     extra;
+        longint start;
+        extra = 0;
+        forever begin
+            wait_cycles(2000);
+            if (missing_required(cycle - 12000) == 0 && retransmit_queue.size() == 0) begin
+                break;
+            end
+            if (extra >= 400) begin
+                break;
+            end
+            new_limit = next_index + 34;
+            extra     = extra + 34;
+        end
+        new_limit = next_index;
+        start     = cycle;
+        while ((missing_required(cycle + 1) > 0 || retransmit_queue.size() > 0) && cycle - start < 40000) begin
+            wait_cycles(500);
+        end
+        wait_cycles(1000);
+        if (extra > 0) begin
+            $display("NOTE drain sent %0d more numbers to move H", extra);
+        end
+    endtask
+
+    function automatic bit has_cause(int index, int cause);
+        return requested_causes.exists(index) && requested_causes[index][cause];
+    endfunction
+
+    task automatic start_loopback(int first);
+        first_number        = first;
+        far_mode            = 0;
+        segments_to_ingress = 1;
+        apply_reset(20, 0);
+        wait_locked(600000, 1);
+    endtask
+
+    task automatic start_far(int first);
+        first_number        = first;
+        far_mode            = 1;
+        segments_to_ingress = 0;
+        far_enable          = 1'b1;
+        apply_reset(20, 0);
+        wait_locked(600000, 1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Final checks and verdict
+    // ------------------------------------------------------------------------
+
+    task automatic final_checks();
+        int missing;
+        missing = 0;
+        for (int index = required_from; index < next_index; index++) begin
+            if (!delivered_good.exists(index)) begin
+                missing++;
+                if (missing <= 8) begin
+                    report_error($sformatf("number %0d (index %0d, %0d copies sent, causes %0x) never delivered with good status",
+                                           number_of(index), index, copies_sent[index],
+                                           requested_causes.exists(index) ? requested_causes[index] : 0));
+                end
+            end
+        end
+        if (missing > 8) begin
+            report_error($sformatf("%0d numbers in all never delivered with good status", missing));
+        end
+        foreach (triggers[position]) begin
+            report_error($sformatf("channel case for number %0d (mode %0d) never met its segment",
+                                   triggers[position].number, triggers[position].mode));
+        end
+        if (expected_responses.size() != 0 || config_queue.size() != 0) begin
+            report_error($sformatf("%0d configuration responses missing, %0d packets unsent",
+                                   expected_responses.size(), config_queue.size()));
+        end
+    endtask
+
+    task automatic finish_run();
+        finished = 1;
+        $display("NOTE %s: %0d numbers, %0d good copies, %0d bad, %0d aborted, %0d requests (causes %0d %0d %0d %0d), %0d retransmissions",
+                 test_name, next_index, good_copies, bad_copies, aborted_copies, request_count,
+                 requests_by_cause[0], requests_by_cause[1], requests_by_cause[2], requests_by_cause[3], retransmissions);
+        $display("NOTE line: %0d data and %0d idle slots checked", line_data_slots, line_idle_slots);
+        $display("FIGURE cycles %0d", cycle);
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d errors)", error_count);
+        end
+        $finish;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register access through configuration packets
+    // ------------------------------------------------------------------------
+
+    localparam int unsigned TOP_ID      = 32'h4152_5101;
+    localparam int          TOP_CONTROL = 1;
+    localparam int          TOP_STATUS  = 2;
+    localparam int          TOP_MALFORMED = 6;
+
+    int tag = 8'h40;
+
+    // Sends one packet and waits for its response, whose data is returned
+    task automatic access(int command, int target, int address, int unsigned data,
+                          bit data_known, int unsigned expected, int unsigned mask,
+                          output int unsigned value);
+        int     seen;
+        longint start;
+        seen = responses_seen;
+        tag  = (tag + 1) & 8'hFF;
+        queue_config(command, target, address, tag, data, 1, data_known, expected, mask);
+        start = cycle;
+        while (responses_seen == seen && cycle - start < 20000) begin
+            wait_cycles(5);
+        end
+        if (responses_seen == seen) begin
+            report_error($sformatf("no response to command %0d at target %0d address %0d", command, target, address));
+        end
+        value = last_response[63:32];
+    endtask
+
+    // A shorter re-request distance lets the scan reach a loss within a run
+    task automatic set_rescan(int distance);
+        int unsigned value;
+        access(2, 0, TOP_CONTROL, 32'h0001_0000 | distance, 1, 32'h0001_0000 | distance, 32'hFFFF_FFFF, value);
+    endtask
+
+    task automatic expect_high(int number);
+        int unsigned value;
+        access(1, 0, TOP_STATUS, 0, 1, 32'h0001_0000 | number, 32'h0001_FFFF, value);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Workload: full rate on every lane, with scattered erasures
+    // ------------------------------------------------------------------------
+
+    task automatic run_workload();
+        int  requests_at_lock;
+        int  copies_at_lock;
+        real gbps;
+        start_loopback(1000);
+        for (int lane = 0; lane < LANES; lane++) begin
+            erasure_rate[lane] = 16;
+        end
+        requests_at_lock = request_count;
+        copies_at_lock   = good_copies;
+        new_interval     = 0;
+        new_limit        = next_index + 400;
+
+        // Steady state only, from the 60th full-rate copy to the 340th
+        while (good_copies < copies_at_lock + 60) begin
+            wait_cycles(10);
+        end
+        payload_measuring = 1;
+        queue_config(1, 0, TOP_STATUS, 8'h31, 0);
+        queue_config(1, 1, 0, 8'h32, 0);
+        while (good_copies < copies_at_lock + 340) begin
+            wait_cycles(10);
+        end
+        payload_measuring = 0;
+        drain();
+        if (payload_copies < 200 || payload_end_ns <= payload_start_ns) begin
+            report_error($sformatf("payload window holds only %0d good copies", payload_copies));
+        end else begin
+            gbps = real'(payload_copies) * real'(SEGMENT_BYTES * 8) / (payload_end_ns - payload_start_ns);
+            $display("FIGURE payload_gbps %0.2f", gbps);
+            if (gbps < 110.5) begin
+                report_error($sformatf("payload %0.2f Gb/s, below 110.5", gbps));
+            end
+        end
+        if (request_count != requests_at_lock) begin
+            report_error($sformatf("%0d requests at full rate on a correctable channel", request_count - requests_at_lock));
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Requests: 2^16 wrap, request port held past a full list, the re-request
+    // scan, a fade on a retransmission
+    // ------------------------------------------------------------------------
+
+    task automatic run_requests();
+        int base;
+        int faded;
+        int held_requests;
+        start_loopback(65536 - 200);
+        set_rescan(256);
+        new_interval = 0;
+        base  = next_index;
+        faded = base + 20;
+        arm_trigger(number_of(faded), DAMAGE_LOSE_TRUSTED);
+        arm_trigger(number_of(faded), DAMAGE_LOSE_HEADER);
+        for (int loss = 0; loss < 280; loss++) begin
+            arm_trigger(number_of(base + 200 + loss), DAMAGE_LOSE_TRUSTED);
+        end
+        send_new(190);
+
+        // Request port held while 280 losses arrive
+        request_hold = 1;
+        wait_cycles(2);
+        held_requests = request_count;
+        send_new(290);
+        while (triggers.size() != 0) begin
+            wait_cycles(100);
+        end
+        wait_cycles(4500);
+        if (request_count != held_requests) begin
+            report_error($sformatf("%0d requests taken while req_ready was low", request_count - held_requests));
+        end
+        request_hold = 0;
+
+        send_new(150);
+        drain();
+        if (requests_by_cause[CAUSE_RESCAN] == 0) begin
+            report_error("no re-request scan request after 280 losses against a 256-entry list");
+        end
+        if (!has_cause(faded, CAUSE_RESCAN)) begin
+            report_error($sformatf("number %0d, lost again on its retransmission, was not requested by the scan", number_of(faded)));
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Headers: corrupted number, loss before an idle gap, request latency
+    // ------------------------------------------------------------------------
+
+    task automatic run_headers();
+        int     base;
+        int     corrupted;
+        int     measured;
+        int     last;
+        longint resume;
+        start_loopback(30000);
+        new_interval = 120;
+        base      = next_index;
+        corrupted = base + 10;
+        measured  = base + 40;
+        arm_trigger(number_of(corrupted), DAMAGE_HEADER_CORRUPT);
+        arm_trigger(number_of(measured), DAMAGE_MEASURE);
+        send_new(60);
+
+        // Last segment of a burst lost with its header, then idles only
+        new_interval = 0;
+        last = next_index + 29;
+        arm_trigger(number_of(last), DAMAGE_LOSE_HEADER);
+        send_new(30);
+        wait_cycles(6000);
+        expect_high(number_of(last));
+        resume = cycle;
+        send_new(40);
+        drain();
+
+        if (!has_cause(corrupted, CAUSE_GAP)) begin
+            report_error($sformatf("number %0d with a corrupted header was not requested as a gap", number_of(corrupted)));
+        end
+        if (!has_cause(last, CAUSE_GAP) || request_cycle[last] > resume) begin
+            report_error($sformatf("number %0d lost before an idle gap was not requested during the gap", number_of(last)));
+        end
+
+        // Verdict to request, seen from the ports. The egress figure counts from
+        // the bad copy's last beat, the receive figure from the cycle in which the
+        // segment's last codeword word entered dsp_rx, less the 51 word cycles of
+        // that codeword. The second is the decoder latency (at most 75) plus the
+        // verdict-to-request latency (at most 9), so it must not exceed 84.
+        if (latency_request_cycle < 0 || latency_rx_cycle < 0 || latency_bad_cycle < 0) begin
+            report_error($sformatf("latency probe on %0d incomplete: rx %0d bad copy %0d request %0d",
+                                   number_of(measured), latency_rx_cycle, latency_bad_cycle, latency_request_cycle));
+        end else begin
+            $display("FIGURE request_after_bad_beat_cycles %0d", latency_request_cycle - latency_bad_cycle);
+            $display("FIGURE request_after_rx_cycles %0d", latency_request_cycle - latency_rx_cycle - 51);
+            if (latency_request_cycle - latency_rx_cycle - 51 > 84) begin
+                report_error($sformatf("request %0d cycles after the last codeword entered, more than 75 + 9",
+                                       latency_request_cycle - latency_rx_cycle - 51));
+            end
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Egress: stalls, a stall during a retransmission, an aborted copy beside
+    // a forwarded one
+    // ------------------------------------------------------------------------
+
+    task automatic run_egress();
+        int     stalled;
+        int     duplicated;
+        longint start;
+        start_loopback(12345);
+        new_interval = 0;
+        send_new(40);
+
+        // Stall long enough to overflow the lane FIFOs
+        egress_hold = 1;
+        wait_cycles(300);
+        egress_hold = 0;
+        send_new(30);
+        if (aborted_number.size() == 0) begin
+            report_error("a 300-cycle egress stall aborted no copy");
+            final_checks();
+            return;
+        end
+
+        // Stall again while an aborted number comes back
+        stalled = -1;
+        foreach (aborted_number[index]) begin
+            if (stalled < 0 && !delivered_good.exists(index)) begin
+                stalled = index;
+            end
+        end
+        if (stalled >= 0) begin
+            watch_copy_number = number_of(stalled);
+            watch_copy_cycle  = -1;
+            start = cycle;
+            new_limit = next_index + 100000;
+            while (watch_copy_cycle < 0 && cycle - start < 20000) begin
+                wait_cycles(1);
+            end
+            egress_hold = 1;
+            wait_cycles(100);
+            egress_hold = 0;
+            new_limit = next_index;
+            watch_copy_number = -1;
+            if (aborted_number[stalled] < 2) begin
+                report_error($sformatf("retransmission of %0d was not aborted by a 100-cycle stall", number_of(stalled)));
+            end
+        end
+        send_new(20);
+
+        // Two copies back to back: the first aborted, the second forwarded with a bad CRC
+        duplicated     = next_index;
+        duplicate_next = 1;
+        arm_trigger(number_of(duplicated), DAMAGE_MARK);
+        arm_trigger(number_of(duplicated), DAMAGE_LOSE_TRUSTED);
+        mark_cycle = -1;
+        send_new(1);
+        new_limit = next_index + 100000;
+        start = cycle;
+        while (mark_cycle < 0 && cycle - start < 20000) begin
+            wait_cycles(1);
+        end
+        while (cycle < mark_cycle + 3450) begin
+            wait_cycles(1);
+        end
+        egress_hold = 1;
+        start = cycle;
+        while (!has_cause(duplicated, CAUSE_ABORT) && cycle - start < 600) begin
+            wait_cycles(1);
+        end
+        egress_hold = 0;
+        wait_cycles(1000);
+        new_limit = next_index;
+        if (aborted_number.exists(duplicated) && last_bad_copy_cycle.exists(duplicated)) begin
+            $display("NOTE number %0d: first copy aborted and second forwarded with bad CRC", number_of(duplicated));
+        end else begin
+            $display("NOTE number %0d: aborted beside forwarded copy not reached (aborted %0b, bad copy %0b)",
+                     number_of(duplicated), aborted_number.exists(duplicated), last_bad_copy_cycle.exists(duplicated));
+        end
+
+        // Light random back-pressure
+        egress_ready_percent = 97;
+        send_new(40);
+        egress_ready_percent = 100;
+        drain();
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lanes: lock under erasures, valid gaps, untrusted header, lock loss
+    // inside a segment, a correctable burst and a fade
+    // ------------------------------------------------------------------------
+
+    task automatic run_lanes();
+        int untrusted;
+        int lock_lost;
+        int aborts_before;
+        for (int lane = 0; lane < LANES; lane++) begin
+            erasure_rate[lane] = 32;
+        end
+        start_loopback(5000);
+        set_rescan(256);
+        for (int lane = 0; lane < LANES; lane++) begin
+            erasure_rate[lane] = 8;
+        end
+        new_interval = 0;
+        send_new(20);
+
+        // Untrusted header with its number intact, overtaken during a valid gap
+        untrusted = next_index + 5;
+        arm_trigger(number_of(untrusted), DAMAGE_UNTRUSTED_GAP);
+        send_new(20);
+
+        // Long valid gap on a clean lane
+        gap_cycles[1] = 150;
+        send_new(20);
+
+        // Burst that the decoder corrects
+        fade_start[3] = cycle;
+        fade_end[3]   = cycle + 200;
+        send_new(20);
+
+        // Lock loss inside a segment whose header was forwarded
+        aborts_before = aborted_copies;
+        lock_lost = next_index + 5;
+        arm_trigger(number_of(lock_lost), DAMAGE_LOCK_LOSS);
+        send_new(110);
+        if (aborted_copies == aborts_before) begin
+            report_error($sformatf("lock loss from number %0d closed no egress copy with abort", number_of(lock_lost)));
+        end
+
+        // Fade past the interleaver's reach
+        fade_start[2] = cycle;
+        fade_end[2]   = cycle + 1500;
+        send_new(100);
+        drain();
+        if (!has_cause(untrusted, CAUSE_CRC)) begin
+            report_error($sformatf("untrusted bad copy of %0d, overtaken by a higher number, was not requested",
+                                   number_of(untrusted)));
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Configuration packets between segments and malformed ingress packets
+    // ------------------------------------------------------------------------
+
+    task automatic run_config();
+        int unsigned control;
+        int unsigned value;
+        start_loopback(777);
+        new_interval = 0;
+        host_gap_max = 60;
+        new_limit    = next_index + 100000;
+
+        // Identifier, partitions, unknown commands and targets
+        access(1, 0, 0, 0, 1, TOP_ID, 32'hFFFF_FFFF, value);
+        for (int target = 1; target < 6; target++) begin
+            queue_config(1, target, 0, 8'h01 + target, 0);
+        end
+        queue_config(8'h00, 0, 0, 8'h10, 0);
+        queue_config(8'h03, 1, 2, 8'h11, 0);
+        queue_config(1, 6, 0, 8'h12, 0);
+        queue_config(2, 15, 3, 8'h13, 32'h1234_5678);
+
+        // A packet too long is dropped and counted
+        access(2, 0, TOP_MALFORMED, 0, 1, 0, 32'hFFFF_FFFF, value);
+        queue_config(1, 0, 0, 8'h77, 0, 3);
+        access(1, 0, TOP_MALFORMED, 0, 1, 1, 32'hFFFF_FFFF, value);
+
+        // Read, write back and read again the control register
+        access(1, 0, TOP_CONTROL, 0, 1, 32'h0001_0800, 32'hFFFF_FFFF, control);
+        access(2, 0, TOP_CONTROL, control, 1, control, 32'hFFFF_FFFF, value);
+        access(1, 0, TOP_CONTROL, 0, 1, control, 32'hFFFF_FFFF, value);
+        new_limit = next_index;
+
+        // Short, long and underrun segments
+        next_shape = SHAPE_SHORT;
+        send_new(8);
+        next_shape = SHAPE_LONG;
+        send_new(8);
+        next_shape = SHAPE_UNDERRUN;
+        send_new(8);
+        host_gap_max = 0;
+        send_new(30);
+        drain();
+        if (responses_seen != config_sent) begin
+            report_error($sformatf("%0d configuration responses for %0d packets", responses_seen, config_sent));
+        end
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets of one end alone, and of both from a random state
+    // ------------------------------------------------------------------------
+
+    // The first access after reset is a read of STATUS, whose H valid bit must be clear
+    task automatic check_first_access();
+        wait_cycles(200);
+        if (first_access_cycle < 0 || first_access_cycle != first_ready_cycle) begin
+            report_error($sformatf("first access after reset accepted at cycle %0d, ing_tready first high at %0d",
+                                   first_access_cycle, first_ready_cycle));
+        end
+    endtask
+
+    task automatic run_reset_rx();
+        start_far(39900);
+        set_rescan(256);
+        new_interval = 0;
+        new_limit    = next_index + 1000000;
+        while (next_index < required_from + 60) begin
+            wait_cycles(10);
+        end
+
+        // Receiving end reset in mid-traffic, then lock under erasures
+        for (int lane = 0; lane < LANES; lane++) begin
+            erasure_rate[lane] = 32;
+        end
+        wait_cycles(random_below(240));
+        apply_reset(8, 1);
+        check_first_access();
+        wait_locked(600000, 0);
+        for (int lane = 0; lane < LANES; lane++) begin
+            erasure_rate[lane] = 8;
+        end
+        while (next_index < required_from + 100) begin
+            wait_cycles(10);
+        end
+        new_limit = next_index;
+        drain();
+        final_checks();
+    endtask
+
+    task automatic run_reset_tx();
+        longint start;
+        int     highest;
+        start_far(59900);
+        set_rescan(256);
+        new_interval = 0;
+        send_new(60);
+
+        // Sending end restarts, sends idles without number, then probes
+        new_limit  = next_index;
+        far_enable = 1'b0;
+        wait_cycles(8 + random_below(200));
+        far_enable = 1'b1;
+        wait_cycles(2000);
+        highest = -1;
+        foreach (delivered_good[index]) begin
+            highest = index > highest ? index : highest;
+        end
+        expect_high(number_of(highest));
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_good[lane] = 0;
+        end
+        new_interval = 300;
+        new_limit    = next_index + 1000000;
+        start        = cycle;
+        while (!all_lanes_good() && cycle - start < 600000) begin
+            wait_cycles(50);
+        end
+        if (!all_lanes_good()) begin
+            report_error("lanes not delivering after the far end restarted");
+        end
+        new_interval = 0;
+        send_new(100);
+        drain();
+        final_checks();
+    endtask
+
+    task automatic run_reset_min();
+        wait_cycles(20 + random_below(300));
+        start_loopback(2222);
+        new_interval = 0;
+        send_new(60);
+
+        // Both ends in a random cycle of an ingress segment
+        wait_cycles(random_below(60));
+        while (!(ing_tvalid && !ing_tlast && !ing_tuser)) begin
+            wait_cycles(1);
+        end
+        apply_reset(8, 1);
+        check_first_access();
+        wait_locked(600000, 1);
+        new_interval = 0;
+        send_new(80);
+        drain();
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run selection
+    // ------------------------------------------------------------------------
+
+    initial begin
+        string name;
+        init_tables();
+        if ($value$plusargs("test=%s", name)) begin
+            test_name = name;
+        end
+        if ($value$plusargs("seed=%d", seed)) begin
+            random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+        end
+        if (random_state == 0) begin
+            random_state = 1;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            erasure_rate[lane] = 0;
+            fade_start[lane]   = -1;
+            fade_end[lane]     = -1;
+            gap_cycles[lane]   = 0;
+            lane_good[lane]    = 0;
+            gap_line_word[lane]   = -1;
+            watch_line_word[lane] = -1;
+        end
+        for (int cause = 0; cause < 4; cause++) begin
+            requests_by_cause[cause] = 0;
+        end
+        $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+        case (test_name)
+            "workload":  run_workload();
+            "requests":  run_requests();
+            "headers":   run_headers();
+            "egress":    run_egress();
+            "lanes":     run_lanes();
+            "config":    run_config();
+            "reset_rx":  run_reset_rx();
+            "reset_tx":  run_reset_tx();
+            "reset_min": run_reset_min();
+            default:     report_error($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
