@@ -40,9 +40,7 @@ module deinterleaver (
     logic [7:0]            pair_write_address [PAIRS];
     logic [7:0]            pair_read_address_a [PAIRS];
     logic [7:0]            pair_read_address_b [PAIRS];
-    logic [63:0]           pair_write_data [PAIRS];
-    logic [7:0]            pair_out_a [PAIRS];
-    logic [7:0]            pair_out_b [PAIRS];
+    logic [63:0]           pair_held [PAIRS];
     logic [PAIRS-1:0]      pair_land;
 
     // Read request, issued in the cycle after the pair's write
@@ -91,8 +89,6 @@ module deinterleaver (
         logic [63:0] held;
         logic [7:0]  in_a;
         logic [7:0]  in_b;
-        logic        update;
-        logic        pair_clk;
 
         assign visit = step && (step_cycle == 4'(pair / 2));
         assign phase = (pair % 2 == 1) ? (step_round ^ 2'd2) : step_round;
@@ -127,46 +123,62 @@ module deinterleaver (
         assign pair_write_address[pair]  = 8'(BASE) + {3'd0, slot};
         assign pair_read_address_a[pair] = 8'(BASE) + {3'd0, slot_next};
         assign pair_read_address_b[pair] = 8'(BASE) + {3'd0, parity ? slot_after : slot_next};
-        assign pair_write_data[pair]     = {in_b, held[55:32], in_a, held[23:0]};
 
-        // Word register
-        assign update = (visit && (phase != 2'd3)) || pair_land[pair];
+        // Word register, one clock gate per visit slot. A slot loads either
+        // the returning read or the visit's bytes, so its gate is its enable.
+        for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+            logic update;
+            logic slot_clk;
 
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (update),
-            .test_enable (scan_en),
-            .gated_clk   (pair_clk)
-        );
+            assign update = (visit && (phase == 2'(slot)) && (slot != 3)) || pair_land[pair];
 
-        always_ff @(posedge pair_clk) begin
-            if (pair_land[pair]) begin
-                held <= {land_b, land_a};
-            end else if (update) begin
-                held[8 * phase +: 8]      <= in_a;
-                held[32 + 8 * phase +: 8] <= in_b;
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (update),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always_ff @(posedge slot_clk) begin
+                held[8 * slot +: 8]      <= pair_land[pair] ? land_a[8 * slot +: 8] : in_a;
+                held[32 + 8 * slot +: 8] <= pair_land[pair] ? land_b[8 * slot +: 8] : in_b;
             end
         end
 
-        // Branch 59 has no delay and passes straight through
-        assign pair_out_a[pair] = held[8 * phase +: 8];
-        if (pair == PAIRS - 1) begin : g_through
-            assign pair_out_b[pair] = in_b;
-        end else begin : g_delayed
-            assign pair_out_b[pair] = held[32 + 8 * phase +: 8];
-        end
+        assign pair_held[pair] = held;
     end
 
     // ------------------------------------------------------------------------
-    // Output word
+    // Output word and write data
     // ------------------------------------------------------------------------
+
+    // The two pairs of a cycle are selected once, and both the output bytes
+    // and the written word come from that selection.
+    logic [63:0] even_held;
+    logic [63:0] odd_held;
+    logic [1:0]  even_phase;
+    logic [1:0]  odd_phase;
+    logic [7:0]  odd_out_b;
+    logic [63:0] write_data;
+
+    assign even_held  = pair_held[{step_cycle, 1'b0}];
+    assign odd_held   = pair_held[{step_cycle, 1'b1}];
+    assign even_phase = step_round;
+    assign odd_phase  = step_round ^ 2'd2;
+
+    // Branch 59 has no delay and passes straight through
+    assign odd_out_b = (step_cycle == 4'd14) ? step_data[31:24] : odd_held[32 + 8 * odd_phase +: 8];
 
     always_ff @(posedge clk) begin
         if (step) begin
-            out_data <= {pair_out_b[2 * step_cycle + 1], pair_out_a[2 * step_cycle + 1],
-                         pair_out_b[2 * step_cycle], pair_out_a[2 * step_cycle]};
+            out_data <= {odd_out_b, odd_held[8 * odd_phase +: 8],
+                         even_held[32 + 8 * even_phase +: 8], even_held[8 * even_phase +: 8]};
         end
     end
+
+    assign write_data = (step_round == 2'd3)
+                      ? {step_data[15:8], even_held[55:32], step_data[7:0], even_held[23:0]}
+                      : {step_data[31:24], odd_held[55:32], step_data[23:16], odd_held[23:0]};
 
     // ------------------------------------------------------------------------
     // Bank schedule
@@ -178,16 +190,9 @@ module deinterleaver (
     logic [3:0]  read_a_request;
     logic [3:0]  read_b_request;
 
-    always_comb begin
-        write_any  = 1'b0;
-        write_pair = 5'd0;
-        for (int pair = 0; pair < PAIRS; pair++) begin
-            if (pair_write[pair]) begin
-                write_any  = 1'b1;
-                write_pair = 5'(pair);
-            end
-        end
-    end
+    // The even pair of a cycle writes in round 3 and the odd pair in round 1
+    assign write_any  = step && (step_round[0] == 1'b1);
+    assign write_pair = {step_cycle, (step_round != 2'd3)};
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -215,7 +220,7 @@ module deinterleaver (
 
         assign bank_enable[bank]     = write_request[bank] || read_a_request[bank] || read_b_request[bank];
         assign bank_write[bank]      = write_request[bank];
-        assign bank_write_data[bank] = pair_write_data[write_pair];
+        assign bank_write_data[bank] = write_data;
         assign bank_address[bank]    = write_request[bank]  ? pair_write_address[write_pair]
                                      : read_a_request[bank] ? request_address_a
                                      : request_address_b;

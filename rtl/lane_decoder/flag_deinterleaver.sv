@@ -80,7 +80,6 @@ module flag_deinterleaver (
         logic        extra_1;
         logic        extra_2;
         logic [1:0]  extra_3;
-        logic        quad_clk;
 
         assign visit   = step && (step_cycle == 4'(quad));
         assign phase   = step_round;
@@ -112,31 +111,50 @@ module flag_deinterleaver (
 
         assign quad_written[quad] = written;
 
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (visit || quad_land[quad]),
-            .test_enable (scan_en),
-            .gated_clk   (quad_clk)
-        );
+        // Write side, one clock gate per visit
+        for (genvar visit_slot = 0; visit_slot < 7; visit_slot++) begin : g_write
+            logic write_clk;
 
-        // Write side
-        always_ff @(posedge quad_clk) begin
-            if (visit && (phase != 3'd7)) begin
-                written[4 * phase +: 4] <= step_erase;
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (visit && (phase == 3'(visit_slot))),
+                .test_enable (scan_en),
+                .gated_clk   (write_clk)
+            );
+
+            always_ff @(posedge write_clk) begin
+                written[4 * visit_slot +: 4] <= step_erase;
             end
         end
 
-        // Read side. Branches 1, 2 and 3 are loaded before their last flag
-        // is used, which is kept aside.
-        always_ff @(posedge quad_clk) begin
-            if (quad_land[quad]) begin
-                held[return_branch_2] <= land_flags;
-                case (return_branch_2)
-                    2'd1:    extra_1 <= held[1][7];
-                    2'd2:    extra_2 <= held[2][7];
-                    2'd3:    extra_3 <= held[3][7:6];
-                    default: ;
-                endcase
+        // Read side, one clock gate per branch. Branches 1, 2 and 3 are
+        // loaded before their last flag is used, which is kept aside.
+        for (genvar branch = 0; branch < 4; branch++) begin : g_read
+            logic read_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (quad_land[quad] && (return_branch_2 == 2'(branch))),
+                .test_enable (scan_en),
+                .gated_clk   (read_clk)
+            );
+
+            always_ff @(posedge read_clk) begin
+                held[branch] <= land_flags;
+            end
+
+            if (branch == 1) begin : g_keep_one
+                always_ff @(posedge read_clk) begin
+                    extra_1 <= held[1][7];
+                end
+            end else if (branch == 2) begin : g_keep_two
+                always_ff @(posedge read_clk) begin
+                    extra_2 <= held[2][7];
+                end
+            end else if (branch == 3) begin : g_keep_three
+                always_ff @(posedge read_clk) begin
+                    extra_3 <= held[3][7:6];
+                end
             end
         end
 

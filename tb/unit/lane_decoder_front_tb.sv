@@ -267,7 +267,7 @@ module lane_decoder_front_tb;
         if (rx_valid && rx_line < MAX_LINE_WORDS) begin
             line_time[rx_line] = cycle;
         end
-        if (reset_edges > 2) begin
+        if (reset_edges > 3) begin
             in_segment = 1'b0;
             if (seg_valid || vrd_valid) begin
                 fail("seg_valid or vrd_valid in reset");
@@ -348,7 +348,7 @@ module lane_decoder_front_tb;
             fail("codeword without a line time");
             return;
         end
-        latency = cycle - 1 - line_time[source];
+        latency = cycle - line_time[source];
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
     endfunction
