@@ -248,9 +248,220 @@ Port                         Dir    Width   Function
 ``cfg_rdata``                out    32      two cycles after ``cfg_valid``
 ===========================  =====  ======  ====================================
 
-A segment leaves as 208 data words, 52 for each codeword, with a gap of 8
-cycles between codewords. Every codeword's first word leaves a fixed number
-of cycles after its last word entered at ``rx_data``, at most 75.
+Every input is registered at the port and every output is a register output.
+``scan_out`` is zero in the RTL, because the flow inserts the chains.
+
+3.2 Registers
+--------------------------------------------------------------------------------
+
+The registers of ``lane_decoder`` are reached over its ``cfg_`` port (section
+5). Every register is 32 bits. A counter counts up for each event, wraps, and
+is cleared by any write. An event in the cycle of that write is lost.
+Addresses not listed read as zero and ignore writes. The registers are listed
+in this table.
+
+=======  ==============  ======  ============  =================================
+Address  Name            Access  Reset         Content
+=======  ==============  ======  ============  =================================
+0x00     STATUS          read    0x00000000    bit 0 locked, bit 1 aligned,
+                                               bit 2 filled, bits 11:8
+                                               commutator phase, bits 13:12
+                                               codeword phase, bits 17:16
+                                               segment phase
+0x01     CONTROL         write   0x00000804    bits 7:0 LOCK_GOOD, bits 15:8
+                                               LOCK_LOSS, bit 16 relock (reads
+                                               as zero)
+0x02     CODEWORDS       count   0             codewords judged while aligned
+0x03     CORRECTED       count   0             of these, neither clean nor
+                                               uncorrectable
+0x04     UNCORRECTABLE   count   0             of these, uncorrectable
+0x05     ERASURES        count   0             sum of their erasure counts
+                                               (33 for more than 32)
+0x06     SEGMENTS        count   0             verdicts, closing words included
+0x07     CRC_ERRORS      count   0             verdicts with ``vrd_crc_good`` = 0
+0x08     LOCK_LOSSES     count   0             drops from aligned to hunting,
+                                               relock included
+=======  ==============  ======  ============  =================================
+
+The states behind locked, aligned and filled are defined in section 3.4. The
+commutator phase counts the words dropped by the lock unit since reset,
+modulo 15. A LOCK_GOOD or LOCK_LOSS of zero acts as one.
+
+A request sampled at edge n updates the register at edge n + 1, and
+``cfg_rdata`` holds the register's value after the access from edge n + 1
+until the next request's. A write therefore returns the new value, and a
+counter write returns zero.
+
+3.3 Operation
+--------------------------------------------------------------------------------
+
+Times are counted in rising edges of ``clk``, and a word at edge n is one
+sampled at edge n. Each ``rx_data`` word with ``rx_valid`` high is one line
+word. A word with ``rx_valid`` low is no word and moves nothing.
+
+The deinterleaver delays branch j by 4(59 - j) of its own bytes, so every byte
+leaves it 3,540 line words after it entered the far end's interleaver. The
+deinterleaved stream is cut into codewords of 60 words, and each codeword goes
+through the erasure decoder (``rs_erasure_decoder``) while its data words wait
+in the in-flight buffer. A codeword is uncorrectable when it has more than 32
+erasures or evaluator coefficients e to 31 are not all zero, and it then
+leaves uncorrected.
+
+While the lane is locked, every codeword leaves as 52 words on consecutive
+cycles with ``seg_valid`` high. Codeword k of a segment holds segment words
+52k to 52k + 51, and word i holds segment bytes 4i to 4i + 3 with byte 4i in
+bits 7:0. ``seg_first`` is high with segment word 0 and ``seg_last`` with
+segment word 207. Between two codewords ``seg_valid`` is low for at least 8
+cycles, and for exactly 8 when the line words arrive without gaps.
+
+Every codeword leaves at one fixed latency. When the last line word of a
+codeword is at ``rx_data`` at edge n, its first word is at ``seg_data`` at
+edge n + 48, whatever the gaps before. The last line word of a codeword is
+the one that carries its byte 239 (branch 59). The latency is
+``rs_decoder_pkg::CORE_LATENCY`` + 6 cycles, with a core latency of 42.
+
+A verdict leaves with the last word of each segment, and ``vrd_valid`` is high
+exactly when ``seg_last`` is. Its fields are listed in this table. They hold
+their values between verdicts.
+
+================  ==============================================================
+Field             Content
+================  ==============================================================
+``vrd_seq``       corrected segment bytes 0 and 1, byte 0 in bits 7:0
+``vrd_kind``      bits 1:0 of corrected segment byte 2
+``vrd_trusted``   the segment's first codeword had at most 31 erasures and
+                  passed the evaluator check
+``vrd_crc_good``  the CRC-32 of corrected bytes 0 to 827 equals bytes 828 to
+                  831 (section 1.1)
+================  ==============================================================
+
+3.4 Lock
+--------------------------------------------------------------------------------
+
+The line has no frame marker, so the lock unit finds three phases from the
+data. They are listed in this table.
+
+=================  =======  =====================================================
+Phase              Choices  Meaning
+=================  =======  =====================================================
+commutator         15       which line word carries branches 0 to 3
+codeword           4        which round of 15 words starts a codeword
+segment            4        which codeword starts a segment
+=================  =======  =====================================================
+
+The lane is hunting after reset. Its deinterleaver is filled once 3,540 line
+words have entered since reset or since the last change of the commutator
+phase, and no codeword is given to the core before that. A change of the
+commutator phase drops one line word. Each codeword returned by the core is
+judged against the phases it was fed under, and a codeword fed under earlier
+phases is ignored. The judgements are listed in this table, where e is the
+codeword's erasure count.
+
+=============  =================================  ==============================
+Judgement      Condition                          Effect while hunting
+=============  =================================  ==============================
+good           correctable and e at most 16       the good run grows by one
+wrong          uncorrectable and e at most 32     next codeword phase, and after
+                                                  codeword phase 3 the next
+                                                  commutator phase
+neutral        any other codeword                 the good run restarts, and the
+                                                  phases stay
+=============  =================================  ==============================
+
+A neutral codeword does not move the phases, because a fade with more than 32
+erasures per codeword says nothing about them. After LOCK_GOOD good codewords
+in a row the lane is aligned. It then checks the CRC of the next whole segment
+at the current segment phase. A good CRC makes the lane locked, and output
+starts with the segment after it. A bad CRC moves the segment phase on by one
+and the check is repeated with the next whole segment. The segment that gave
+lock is not sent. On a channel without fades the lane locks within 70,000
+line words of reset when no codeword has more than 16 erasures.
+
+While aligned or locked, LOCK_LOSS uncorrectable codewords in a row drop the
+lane to hunting at the same phases. No word is dropped and no refill is
+needed, so after a fade the lane is aligned again after LOCK_GOOD good
+codewords, and locked after one good segment at the old segment phase. A
+write of CONTROL with bit 16 set drops the lane in the same way at the next
+codeword that it judges while aligned or locked. While hunting it has no
+effect.
+
+When lock drops at a codeword that lies inside a segment being sent (its
+codeword 1, 2 or 3), that codeword is replaced by one closing word, in the
+cycle where its first word would have left. The closing word has
+``seg_valid``, ``seg_last``, ``seg_abort`` and ``vrd_valid`` high,
+``seg_data`` zero, ``vrd_crc_good`` zero, and ``vrd_seq``, ``vrd_kind`` and
+``vrd_trusted`` from the segment's first codeword. When lock drops at the
+first codeword of a segment, nothing is sent for it.
+
+3.5 Reset
+--------------------------------------------------------------------------------
+
+``rst_n`` is synchronous and active low, with a minimum length of 8 cycles.
+It passes through the two-stage reset pipeline, so the logic is reset at
+every edge from the second after ``rst_n`` is first sampled low to the second
+after it is first sampled high. ``seg_valid`` and ``vrd_valid`` are low at
+every edge from the third after ``rst_n`` is first sampled low until the lane
+is locked again.
+
+Taking edge 1 as the first edge that samples ``rst_n`` high, the first line
+word and the first register request that are taken are those at edge 3.
+Words and requests at edges 1 and 2 are ignored. A reset clears the lock
+state and phases, the counters and CONTROL. The memories are not cleared,
+because no codeword is decoded before the deinterleaver has been refilled.
+
+3.6 Memories and bank schedules
+--------------------------------------------------------------------------------
+
+The deinterleaver holds 4 x (0 + 1 + ... + 59) = 7,080 bytes and as many
+erasure flags. The data go to four banks of 256 x 64 (``u_bank0`` to
+``u_bank3``), the flags to one bank of 256 x 34 (``u_flags``), and codewords
+in flight to one bank of 256 x 64 (``u_inflight``). Every bank is single
+port, the macros have no write mask, and no bank sees two accesses in one
+cycle. An assertion in the RTL checks each bank's requests in every cycle.
+
+A bank word of data holds 4 visits of a branch pair h (branches 2h and 2h + 1).
+Branch 2h is delayed by 2(29 - h) + 1 words of its own and branch 2h + 1 by
+2(29 - h) words, so pair h needs a ring of 2(30 - h) words, 930 in all. The
+ring is split by word parity between two banks, 30 - h words in each. Pairs
+of even commutator cycles use banks 0 and 1 (248 words each), and pairs of
+odd cycles banks 2 and 3 (217 words each). A cycle serves the 4 branches of
+two pairs, whose word boundaries are two visits apart. A pair writes its word
+at the fourth visit of the word and reads its two next words, one from each
+of its banks, in the following cycle. A cycle therefore makes at most three
+accesses, its own pair's write and the two reads of the pair served in the
+cycle before, and these always fall in three different banks. The average is 1.5 accesses per word. Each
+pair keeps one 64-bit register in which the bytes read for the next 4 visits
+are replaced visit by visit by the bytes to be written, which is 1,920 flops
+beside 256 flops that register the bank outputs.
+
+A bank word of flags holds 8 visits of a branch quad g (branches 4g to
+4g + 3), flag of visit t and branch 4g + k in bit 4t + k, with bits 33:32
+zero. Quads 0 to 13 need rings of 29 - 2g words, 224 in all. Quad 14 is kept
+in 24 flops, because branch 58 needs its flags 4 visits after they enter,
+before its word is complete. The single port makes one access in the cycle
+after a visit of a quad, chosen by the visit's place in the word. The
+accesses are listed in this table.
+
+======  =====================================================  ===========
+Visit   Access in the next cycle                               Word read
+======  =====================================================  ===========
+2       read for branch 4g + 2                                 P + 1
+3       read for branch 4g                                     P
+5       read for branch 4g + 3                                 P + 2
+6       read for branch 4g + 1                                 P + 1
+7       write of the completed word                            P (written)
+======  =====================================================  ===========
+
+P is the quad's ring position, modulo 29 - 2g. Branches 4g + 1 to 4g + 3 load
+their next 8 flags before the last flag of the previous word is used, and
+keep that flag aside, which costs 4 flops per quad beside 28 write-side and 32
+read-side flops.
+
+The in-flight buffer takes two data words per access. Words 0 to 51 of every
+codeword given to the core are written in pairs, and a codeword that the core
+drops is dropped from the buffer too. From the cycle of the core's first
+corrected word, the buffer reads a pair in every other cycle for 52 cycles,
+and writes use the cycles between, so one access per cycle is never exceeded.
 
 4. Transmit partition ``tx_engine``
 ================================================================================
