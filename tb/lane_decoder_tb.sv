@@ -1,0 +1,911 @@
+// ============================================================================
+// lane_decoder_tb.sv
+// Self-checking testbench of the lane decoder partition
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module lane_decoder_tb;
+
+    import link_ref_pkg::*;
+
+    // ========================================================================
+    // Codeword record
+    // ========================================================================
+
+    // Plan tags of special codewords, so that a test can see that the case
+    // it planted really left the decoder
+    localparam int TAG_NONE          = 0;
+    localparam int TAG_SPLIT_END     = 1;
+    localparam int TAG_SPLIT_START   = 2;
+    localparam int TAG_THIRTY_THREE  = 3;
+    localparam int TAG_HEADER_ERROR  = 4;
+    localparam int TAG_HEADER_31     = 5;
+    localparam int TAG_HEADER_32     = 6;
+    localparam int TAG_FADE          = 7;
+    localparam int TAG_COUNT         = 8;
+
+    class codeword_record;
+        longint      index;
+        longint      present_cycle;
+        bit          heard;
+        logic [31:0] words [DATA_WORDS_PER_CODEWORD];
+        int          erasures;
+        bit          correctable;
+        bit          trusted;
+        int          tag;
+    endclass
+
+    // ========================================================================
+    // Clock, reset and ports
+    // ========================================================================
+
+    real period_ns;
+    logic clk;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 1.0;
+        end
+        clk = 1'b0;
+        forever begin
+            #(period_ns / 2.0) clk = !clk;
+        end
+    end
+
+    logic        rst_n;
+    logic        scan_en;
+    logic [7:0]  scan_in;
+    logic [7:0]  scan_out;
+    logic [31:0] rx_data;
+    logic [3:0]  rx_erase;
+    logic        rx_valid;
+    logic [31:0] seg_data;
+    logic        seg_valid;
+    logic        seg_first;
+    logic        seg_last;
+    logic        seg_abort;
+    logic        vrd_valid;
+    logic [15:0] vrd_seq;
+    logic [1:0]  vrd_kind;
+    logic        vrd_trusted;
+    logic        vrd_crc_good;
+    logic        cfg_valid;
+    logic        cfg_write;
+    logic [5:0]  cfg_address;
+    logic [31:0] cfg_wdata;
+    logic [31:0] cfg_rdata;
+
+    lane_decoder dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out),
+        .rx_data      (rx_data),
+        .rx_erase     (rx_erase),
+        .rx_valid     (rx_valid),
+        .seg_data     (seg_data),
+        .seg_valid    (seg_valid),
+        .seg_first    (seg_first),
+        .seg_last     (seg_last),
+        .seg_abort    (seg_abort),
+        .vrd_valid    (vrd_valid),
+        .vrd_seq      (vrd_seq),
+        .vrd_kind     (vrd_kind),
+        .vrd_trusted  (vrd_trusted),
+        .vrd_crc_good (vrd_crc_good),
+        .cfg_valid    (cfg_valid),
+        .cfg_write    (cfg_write),
+        .cfg_address  (cfg_address),
+        .cfg_wdata    (cfg_wdata),
+        .cfg_rdata    (cfg_rdata)
+    );
+
+    // ========================================================================
+    // Bench state
+    // ========================================================================
+
+    localparam int MAX_LATENCY  = 75;
+    localparam int REPORT_LIMIT = 20;
+
+    string       test_name;
+    int unsigned seed;
+    int unsigned stimulus_state;
+    longint      cycle;
+    int          errors;
+    longint      watchdog_cycles;
+
+    // Stimulus
+    lane_transmitter transmitter;
+    lane_receiver    reference;
+    conv_interleaver heard_tracker;
+    longint          line_words;
+    longint          stream_codewords;
+    logic [15:0]     next_number;
+    bit              driving;
+    int              gap_per_mille;
+    int              long_gap_left;
+    int              erasure_low;
+    int              erasure_high;
+    int              special_queue [$];
+    int              fade_codewords_left;
+    int              codeword_tags [$];
+    codeword_record  sent_codewords [$];
+    longint          deaf_until;
+    longint          reset_low_cycle;
+    longint          reset_high_cycle;
+    longint          heard_since_reset;
+    bit              heard_all;
+    int              heard_bytes;
+
+    // Expected codewords, newest last
+    codeword_record  history [$];
+
+    // Monitor
+    longint      latency;
+    longint      latency_max;
+    longint      last_index;
+    bit          continuity;
+    bit          lock_changes_allowed;
+    int          word_in_codeword;
+    longint      codeword_first_cycle;
+    longint      segment_first_cycle;
+    logic [31:0] codeword_words [DATA_WORDS_PER_CODEWORD];
+    bit          codeword_first_flag;
+    int          segment_codewords;
+    bit          segment_open;
+    codeword_record segment_records [CODEWORDS_PER_SEGMENT];
+    link_segment seen_segment;
+    int          segments_seen;
+    int          good_segments;
+    int          aborts_seen;
+    int          tags_seen [TAG_COUNT];
+    int          untrusted_seen;
+    bit          phase_known;
+    longint      measure_first_cycle;
+    longint      measure_last_cycle;
+    int          measure_segments;
+    bit          measuring;
+
+    // ========================================================================
+    // Reporting
+    // ========================================================================
+
+    function void fail(input string message);
+        errors++;
+        if (errors <= REPORT_LIMIT) begin
+            $display("ERROR cycle %0d: %s", cycle, message);
+        end
+    endfunction
+
+    function void finish_run();
+        if (errors == 0) begin
+            $display("test %s: %0d segments, %0d good, %0d aborted, latency %0d", test_name,
+                     segments_seen, good_segments, aborts_seen, latency_max);
+            $display("BENCH PASS");
+        end else begin
+            $display("test %s: %0d errors", test_name, errors);
+            $error("lane_decoder_tb failed");
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endfunction
+
+    // ========================================================================
+    // Stimulus
+    // ========================================================================
+
+    // Erasure pattern of the next codeword from the test's plan
+    function void plan_codeword(input int position, inout codeword_bytes_t codeword, inout codeword_flags_t flags,
+                                output int tag);
+        int count;
+        int special;
+        tag = TAG_NONE;
+        if (fade_codewords_left > 0) begin
+            erase_random(codeword, flags, 40, stimulus_state);
+            fade_codewords_left--;
+            tag = TAG_FADE;
+            return;
+        end
+        special = (special_queue.size() > 0) ? special_queue[0] : TAG_NONE;
+        case (special)
+            TAG_SPLIT_END: begin
+                if (position == 1) begin
+                    erase_range(codeword, flags, 208, 32, stimulus_state);
+                    tag = TAG_SPLIT_END;
+                    return;
+                end
+                if (position == 2) begin
+                    erase_range(codeword, flags, 0, 32, stimulus_state);
+                    tag = TAG_SPLIT_START;
+                    return;
+                end
+            end
+            TAG_THIRTY_THREE: begin
+                if (position == 2) begin
+                    erase_random(codeword, flags, 33, stimulus_state);
+                    tag = TAG_THIRTY_THREE;
+                    return;
+                end
+            end
+            TAG_HEADER_ERROR: begin
+                if (position == 0) begin
+                    erase_random(codeword, flags, 3, stimulus_state);
+                    corrupt_unflagged(codeword, flags, stimulus_state);
+                    tag = TAG_HEADER_ERROR;
+                    return;
+                end
+            end
+            TAG_HEADER_31: begin
+                if (position == 0) begin
+                    erase_random(codeword, flags, 31, stimulus_state);
+                    tag = TAG_HEADER_31;
+                    return;
+                end
+            end
+            TAG_HEADER_32: begin
+                if (position == 0) begin
+                    erase_random(codeword, flags, 32, stimulus_state);
+                    tag = TAG_HEADER_32;
+                    return;
+                end
+            end
+            TAG_FADE: begin
+                // Twelve uncorrectable codewords from codeword 2 of a segment,
+                // so that the eighth is codeword 1 of a later segment and lock
+                // drops inside it
+                if (position == 2) begin
+                    fade_codewords_left = 11;
+                    erase_random(codeword, flags, 40, stimulus_state);
+                    tag = TAG_FADE;
+                    return;
+                end
+            end
+            default: begin
+            end
+        endcase
+        count = erasure_low + random_below(stimulus_state, erasure_high - erasure_low + 1);
+        erase_random(codeword, flags, count, stimulus_state);
+    endfunction
+
+    // Builds the next segment and queues its four codewords
+    function void queue_segment();
+        link_segment segment;
+        codeword_bytes_t codeword;
+        codeword_flags_t flags;
+        logic [7:0] kind;
+        int tag;
+        int choice;
+        choice = random_below(stimulus_state, 16);
+        kind = (choice == 0) ? KIND_IDLE : ((choice == 1) ? KIND_IDLE_NO_NUMBER : KIND_DATA);
+        if (kind == KIND_DATA) begin
+            next_number = next_number + 16'd1;
+        end
+        segment = link_segment::make(next_number, kind, seed);
+        for (int position = 0; position < CODEWORDS_PER_SEGMENT; position++) begin
+            codeword_record sent;
+            sent = new();
+            for (int word = 0; word < DATA_WORDS_PER_CODEWORD; word++) begin
+                sent.words[word] = segment.word(DATA_WORDS_PER_CODEWORD * position + word);
+            end
+            sent_codewords.push_back(sent);
+            segment.encode(position, codeword);
+            clear_flags(flags);
+            plan_codeword(position, codeword, flags, tag);
+            transmitter.push_codeword(codeword, flags);
+            codeword_tags.push_back(tag);
+        end
+        if (special_queue.size() > 0 && fade_codewords_left == 0) begin
+            void'(special_queue.pop_front());
+        end
+    endfunction
+
+    // Next line word. The bench's own deinterleaver sees every line word,
+    // heard or not, so that it keeps the true phase.
+    function void next_line_word(input bit heard, input longint present_cycle,
+                                 output logic [31:0] data, output logic [3:0] erase);
+        logic [31:0] heard_out;
+        logic [3:0] heard_flags;
+        logic [3:0] heard_written;
+        codeword_record record;
+        while (transmitter.queued_codewords() < 8) begin
+            queue_segment();
+        end
+        transmitter.next_word(data, erase);
+        line_words++;
+        heard_tracker.push_word({8'(heard), 8'(heard), 8'(heard), 8'(heard)}, 4'h0, heard_out, heard_flags, heard_written);
+        for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
+            heard_all = heard_all && heard_written[lane_byte] && heard_out[8 * lane_byte];
+        end
+        if (reference.push_word(data, erase)) begin
+            record = new();
+            record.index = reference.codewords - 1 - LINE_DELAY_WORDS / WORDS_PER_CODEWORD;
+            record.present_cycle = present_cycle;
+            record.heard = heard_all && reference.last_complete && record.index >= 0;
+            for (int word = 0; word < DATA_WORDS_PER_CODEWORD; word++) begin
+                record.words[word] = reference.last_word(word);
+            end
+            record.erasures = reference.last_erasures;
+            record.correctable = reference.last_correctable;
+            record.trusted = reference.last_trusted();
+            record.tag = TAG_NONE;
+            if (record.index >= 0) begin
+                codeword_record sent;
+                record.tag = codeword_tags.pop_front();
+                sent = sent_codewords.pop_front();
+                // Own check of the reference: every flagged codeword that it
+                // calls correctable must come back as sent
+                if (record.correctable && record.tag != TAG_HEADER_ERROR && sent.words != record.words) begin
+                    fail($sformatf("bench reference decoded codeword %0d wrongly", record.index));
+                end
+            end
+            history.push_back(record);
+            while (history.size() > 8) begin
+                void'(history.pop_front());
+            end
+            heard_all = 1'b1;
+        end
+    endfunction
+
+    // Runs the line ahead of the decoder, so that the first heard word meets
+    // an arbitrary commutator and codeword phase
+    function void preroll(input int words);
+        logic [31:0] data;
+        logic [3:0] erase;
+        for (int word = 0; word < words; word++) begin
+            next_line_word(1'b0, -1, data, erase);
+        end
+    endfunction
+
+    // ========================================================================
+    // Monitor
+    // ========================================================================
+
+    // Index in history of the codeword that left, or -1
+    function int find_record(input longint first_cycle, input bit known_latency);
+        foreach (history[entry]) begin
+            if (!history[entry].heard || history[entry].present_cycle < 0) begin
+                continue;
+            end
+            if (known_latency) begin
+                if (first_cycle - history[entry].present_cycle != latency) begin
+                    continue;
+                end
+            end else begin
+                if (first_cycle - history[entry].present_cycle > MAX_LATENCY
+                    || first_cycle - history[entry].present_cycle < 0) begin
+                    continue;
+                end
+            end
+            if (history[entry].words == codeword_words) begin
+                return entry;
+            end
+        end
+        return -1;
+    endfunction
+
+    function void describe_miss(input longint first_cycle);
+        string text;
+        text = $sformatf("codeword output from cycle %0d matches no codeword received within %0d cycles",
+                         first_cycle, MAX_LATENCY);
+        foreach (history[entry]) begin
+            longint distance;
+            distance = first_cycle - history[entry].present_cycle;
+            if (distance >= 0 && distance <= MAX_LATENCY + 60) begin
+                int difference;
+                difference = -1;
+                for (int word = DATA_WORDS_PER_CODEWORD - 1; word >= 0; word--) begin
+                    if (history[entry].words[word] != codeword_words[word]) begin
+                        difference = word;
+                    end
+                end
+                text = {text, $sformatf("; codeword %0d (last word %0d cycles before, heard %0d, e %0d): first different word %0d, expected %08h, seen %08h",
+                                        history[entry].index, distance, history[entry].heard, history[entry].erasures,
+                                        difference, (difference >= 0) ? history[entry].words[difference] : 32'h0,
+                                        (difference >= 0) ? codeword_words[difference] : 32'h0)};
+            end
+        end
+        fail(text);
+    endfunction
+
+    function void close_segment(input bit aborted);
+        bit crc_good;
+        codeword_record header;
+        header = segment_records[0];
+        segments_seen++;
+        if (segment_codewords == 0) begin
+            fail("segment closed before its first codeword");
+            segment_open = 1'b0;
+            return;
+        end
+        if (aborted) begin
+            aborts_seen++;
+        end
+        if (!vrd_valid) begin
+            fail("seg_last without vrd_valid");
+            return;
+        end
+        if (vrd_crc_good && aborted) begin
+            fail("closing word with vrd_crc_good = 1");
+        end
+        begin
+            if (vrd_trusted !== header.trusted) begin
+                fail($sformatf("vrd_trusted %0d, expected %0d for header codeword %0d with %0d erasures (correctable %0d)",
+                               vrd_trusted, header.trusted, header.index, header.erasures, header.correctable));
+            end
+            if (vrd_seq !== header.words[0][15:0]) begin
+                fail($sformatf("vrd_seq %04h, header carries %04h", vrd_seq, header.words[0][15:0]));
+            end
+            if (vrd_kind !== header.words[0][17:16]) begin
+                fail($sformatf("vrd_kind %0d, header kind bits %0d", vrd_kind, header.words[0][17:16]));
+            end
+            if (!header.trusted) begin
+                untrusted_seen++;
+            end
+        end
+        if (!aborted) begin
+            crc_good = seen_segment.crc_good();
+            if (vrd_crc_good !== crc_good) begin
+                fail($sformatf("vrd_crc_good %0d for segment %04h, corrected data gives %0d",
+                               vrd_crc_good, seen_segment.sequence_number(), crc_good));
+            end
+            if (crc_good) begin
+                good_segments++;
+                if (segment_records[0].index % CODEWORDS_PER_SEGMENT != 0) begin
+                    fail($sformatf("good segment starts at codeword %0d, not at a segment boundary", segment_records[0].index));
+                end
+                phase_known = 1'b1;
+                if (measuring) begin
+                    if (measure_segments == 0) begin
+                        measure_first_cycle = segment_first_cycle;
+                    end
+                    measure_last_cycle = segment_first_cycle;
+                    measure_segments++;
+                end
+            end else if (measuring) begin
+                fail($sformatf("segment %04h with a bad CRC during the workload", seen_segment.sequence_number()));
+            end
+        end
+        segment_open = 1'b0;
+        segment_codewords = 0;
+    endfunction
+
+    function void end_codeword();
+        codeword_record record;
+        int entry;
+        entry = find_record(codeword_first_cycle, latency >= 0);
+        if (entry < 0) begin
+            describe_miss(codeword_first_cycle);
+            return;
+        end
+        record = history[entry];
+        if (latency < 0) begin
+            latency = codeword_first_cycle - record.present_cycle;
+        end
+        if (codeword_first_cycle - record.present_cycle > latency_max) begin
+            latency_max = codeword_first_cycle - record.present_cycle;
+        end
+        if (continuity && record.index != last_index + 1) begin
+            fail($sformatf("codeword %0d follows codeword %0d", record.index, last_index));
+        end
+        last_index = record.index;
+        continuity = 1'b1;
+        tags_seen[record.tag]++;
+        if (codeword_first_flag != (segment_codewords == 0)) begin
+            fail($sformatf("seg_first %0d on codeword %0d of its segment", codeword_first_flag, segment_codewords));
+        end
+        if (phase_known && (record.index % CODEWORDS_PER_SEGMENT) != segment_codewords) begin
+            fail($sformatf("codeword %0d leaves as codeword %0d of a segment", record.index, segment_codewords));
+        end
+        if (segment_codewords == 0) begin
+            segment_first_cycle = codeword_first_cycle;
+        end
+        segment_records[segment_codewords] = record;
+        for (int word = 0; word < DATA_WORDS_PER_CODEWORD; word++) begin
+            seen_segment.set_word(DATA_WORDS_PER_CODEWORD * segment_codewords + word, codeword_words[word]);
+        end
+        segment_codewords++;
+        segment_open = 1'b1;
+    endfunction
+
+    // Missing codeword: the one after the last seen should have started by
+    // now. Only a lock change or a reset excuses it.
+    function void check_missing();
+        if (!continuity || latency < 0 || word_in_codeword != 0) begin
+            return;
+        end
+        foreach (history[entry]) begin
+            if (history[entry].index == last_index + 1 && history[entry].present_cycle >= 0
+                && cycle - 1 - history[entry].present_cycle > latency) begin
+                if (!lock_changes_allowed) begin
+                    fail($sformatf("codeword %0d did not leave at latency %0d", last_index + 1, latency));
+                end
+                continuity = 1'b0;
+                phase_known = 1'b0;
+            end
+        end
+    endfunction
+
+    // Outputs as seen at this edge, which the dut drove in the cycle before
+    function void monitor_sample();
+        longint present;
+        present = cycle - 1;
+        if (vrd_valid && !(seg_valid && seg_last)) begin
+            fail("vrd_valid without seg_valid and seg_last");
+        end
+        // Outputs in flight when rst_n fell are not judged
+        if (reset_low_cycle >= 0 && present >= reset_low_cycle && (reset_high_cycle < 0 || present < reset_high_cycle + 3)) begin
+            if ((seg_valid || vrd_valid) && present >= reset_low_cycle + 4) begin
+                fail("seg_valid or vrd_valid during reset");
+            end
+            word_in_codeword = 0;
+            segment_open = 1'b0;
+            segment_codewords = 0;
+            return;
+        end
+        if (reset_high_cycle >= 0 && heard_since_reset < LINE_DELAY_WORDS && seg_valid) begin
+            fail($sformatf("seg_valid after %0d heard words since reset, before the deinterleaver can be full",
+                           heard_since_reset));
+        end
+
+        if (!seg_valid) begin
+            if (word_in_codeword != 0) begin
+                fail($sformatf("seg_valid low after %0d words of a codeword", word_in_codeword));
+                word_in_codeword = 0;
+            end
+            check_missing();
+            return;
+        end
+
+        if (seg_abort) begin
+            if (!seg_last) begin
+                fail("seg_abort without seg_last");
+            end
+            if (!segment_open) begin
+                fail("closing word with no segment open");
+                return;
+            end else if (!lock_changes_allowed) begin
+                fail("segment aborted while the channel was good");
+            end
+            if (word_in_codeword != 0) begin
+                fail($sformatf("closing word after %0d words of a codeword", word_in_codeword));
+                word_in_codeword = 0;
+            end
+            close_segment(1'b1);
+            continuity = 1'b0;
+            phase_known = 1'b0;
+            return;
+        end
+
+        if (word_in_codeword == 0) begin
+            codeword_first_cycle = present;
+            codeword_first_flag = seg_first;
+        end else if (seg_first) begin
+            fail("seg_first inside a codeword");
+        end
+        codeword_words[word_in_codeword] = seg_data;
+        word_in_codeword++;
+        if (seg_last != (word_in_codeword == DATA_WORDS_PER_CODEWORD && segment_codewords == CODEWORDS_PER_SEGMENT - 1)) begin
+            fail($sformatf("seg_last %0d at word %0d of codeword %0d", seg_last, word_in_codeword, segment_codewords));
+        end
+        if (word_in_codeword == DATA_WORDS_PER_CODEWORD) begin
+            word_in_codeword = 0;
+            end_codeword();
+            if (segment_codewords == CODEWORDS_PER_SEGMENT) begin
+                close_segment(1'b0);
+            end
+        end
+    endfunction
+
+    // ========================================================================
+    // Cycle loop
+    // ========================================================================
+
+    always @(posedge clk) begin
+        logic [31:0] data;
+        logic [3:0] erase;
+        bit heard;
+        bit valid;
+        cycle++;
+        if (cycle > watchdog_cycles) begin
+            fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+            finish_run();
+        end
+        monitor_sample();
+
+        // Word for the coming cycle
+        valid = driving;
+        if (valid && long_gap_left > 0) begin
+            long_gap_left--;
+            valid = 1'b0;
+        end else if (valid && gap_per_mille > 0 && random_below(stimulus_state, 1000) < gap_per_mille) begin
+            valid = 1'b0;
+            if (random_below(stimulus_state, 50) == 0) begin
+                long_gap_left = random_below(stimulus_state, 120);
+            end
+        end
+        if (valid) begin
+            heard = rst_n && cycle > deaf_until;
+            next_line_word(heard, cycle, data, erase);
+            if (heard) begin
+                heard_since_reset++;
+            end
+            rx_data <= data;
+            rx_erase <= erase;
+            rx_valid <= 1'b1;
+        end else begin
+            rx_data <= next_random(stimulus_state);
+            rx_erase <= 4'(next_random(stimulus_state));
+            rx_valid <= 1'b0;
+        end
+    end
+
+    // ========================================================================
+    // Sequences
+    // ========================================================================
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // Reset of a given length; words near it are not expected to be heard
+    task automatic apply_reset(input int length);
+        @(posedge clk);
+        rst_n <= 1'b0;
+        reset_low_cycle = cycle;
+        reset_high_cycle = -1;
+        deaf_until = cycle + length + 4;
+        word_in_codeword = 0;
+        segment_open = 1'b0;
+        segment_codewords = 0;
+        continuity = 1'b0;
+        phase_known = 1'b0;
+        repeat (length) @(posedge clk);
+        rst_n <= 1'b1;
+        reset_high_cycle = cycle;
+        heard_since_reset = 0;
+    endtask
+
+    task automatic wait_good_segments(input int count, input longint limit);
+        int target;
+        longint deadline;
+        target = good_segments + count;
+        deadline = cycle + limit;
+        while (good_segments < target && cycle < deadline) begin
+            @(posedge clk);
+        end
+        if (good_segments < target) begin
+            fail($sformatf("%0d good segments of %0d within %0d cycles", good_segments - target + count, count, limit));
+        end
+    endtask
+
+    task automatic wait_segments(input int count);
+        int target;
+        target = segments_seen + count;
+        while (segments_seen < target) begin
+            @(posedge clk);
+        end
+    endtask
+
+    // Register access: cfg_rdata two cycles after cfg_valid
+    task automatic register_access(input bit write, input logic [5:0] address, input logic [31:0] value,
+                                   output logic [31:0] read_value);
+        @(posedge clk);
+        cfg_valid <= 1'b1;
+        cfg_write <= write;
+        cfg_address <= address;
+        cfg_wdata <= value;
+        @(posedge clk);
+        cfg_valid <= 1'b0;
+        cfg_write <= 1'b0;
+        cfg_wdata <= next_random(stimulus_state);
+        @(posedge clk);
+        @(posedge clk);
+        read_value = cfg_rdata;
+    endtask
+
+    // Lock limit: every commutator and codeword phase tried once with a
+    // refill of the deinterleaver each, and the lock run on top
+    localparam longint LOCK_LIMIT = 64 * (LINE_DELAY_WORDS + 16 * WORDS_PER_CODEWORD);
+
+    task automatic test_workload();
+        erasure_low = 0;
+        erasure_high = 8;
+        preroll(LINE_DELAY_WORDS + WORDS_PER_CODEWORD);
+        driving = 1'b1;
+        wait_good_segments(2, LOCK_LIMIT);
+
+        // Heavy erasures in every codeword, back to back
+        erasure_low = 17;
+        erasure_high = 32;
+        wait_cycles(LINE_DELAY_WORDS + 2 * WORDS_PER_SEGMENT);
+        measuring = 1'b1;
+        wait_good_segments(40, 60 * WORDS_PER_SEGMENT);
+        measuring = 1'b0;
+        if (measure_segments > 1) begin
+            $display("FIGURE payload_gbps %.3f",
+                     real'(measure_segments - 1) * SEGMENT_BYTES * 8.0
+                     / (real'(measure_last_cycle - measure_first_cycle) * period_ns));
+        end else begin
+            fail("no segments measured");
+        end
+        $display("FIGURE decode_latency_cycles %0d", latency_max);
+        if (tags_seen[TAG_NONE] < 160) begin
+            fail("workload saw too few codewords");
+        end
+    endtask
+
+    // Only the lock runs start the line at a random phase. The others start
+    // it on a segment boundary, which a hunt that begins at phase zero finds
+    // at once, to keep the runs short.
+    task automatic test_lock(input int low, input int high, input bit random_phase);
+        int words;
+        erasure_low = low;
+        erasure_high = high;
+        words = LINE_DELAY_WORDS + WORDS_PER_CODEWORD;
+        if (random_phase) begin
+            words = words + random_below(stimulus_state, 4 * WORDS_PER_SEGMENT);
+        end
+        void'($value$plusargs("preroll=%d", words));
+        preroll(words);
+        // Invalid words before the line starts
+        wait_cycles(random_below(stimulus_state, 300));
+        driving = 1'b1;
+        wait_good_segments(1, LOCK_LIMIT);
+        wait_good_segments(12, 20 * WORDS_PER_SEGMENT);
+    endtask
+
+    task automatic test_review();
+        test_lock(0, 4, 1'b0);
+        for (int round = 0; round < 2; round++) begin
+            special_queue.push_back(TAG_SPLIT_END);
+            special_queue.push_back(TAG_NONE);
+            special_queue.push_back(TAG_THIRTY_THREE);
+            special_queue.push_back(TAG_NONE);
+            special_queue.push_back(TAG_HEADER_ERROR);
+            special_queue.push_back(TAG_NONE);
+            special_queue.push_back(TAG_HEADER_31);
+            special_queue.push_back(TAG_HEADER_32);
+        end
+        wait_cycles(LINE_DELAY_WORDS + 24 * WORDS_PER_SEGMENT);
+        foreach (tags_seen[tag]) begin
+            if (tag != TAG_NONE && tag != TAG_FADE && tags_seen[tag] != 2) begin
+                fail($sformatf("planted case %0d left the decoder %0d times, expected 2", tag, tags_seen[tag]));
+            end
+        end
+    endtask
+
+    task automatic test_lock_loss();
+        int aborts_before;
+        test_lock(0, 6, 1'b0);
+        lock_changes_allowed = 1'b1;
+        aborts_before = aborts_seen;
+        special_queue.push_back(TAG_FADE);
+        wait_cycles(LINE_DELAY_WORDS + 8 * WORDS_PER_SEGMENT);
+        if (aborts_seen != aborts_before + 1) begin
+            fail($sformatf("%0d closing words after the fade, expected 1", aborts_seen - aborts_before));
+        end
+        wait_good_segments(1, LOCK_LIMIT);
+        lock_changes_allowed = 1'b0;
+        wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
+        if (tags_seen[TAG_FADE] < 8) begin
+            fail($sformatf("%0d uncorrectable codewords left before lock dropped, expected at least 8", tags_seen[TAG_FADE]));
+        end
+    endtask
+
+    task automatic test_gaps();
+        gap_per_mille = 100;
+        test_lock(0, 12, 1'b0);
+        wait_good_segments(12, 40 * WORDS_PER_SEGMENT);
+    endtask
+
+    task automatic test_reset_mid();
+        test_lock(0, 6, 1'b0);
+        // Reset inside a segment, with words from the first cycle after it
+        wait_cycles(random_below(stimulus_state, WORDS_PER_SEGMENT));
+        lock_changes_allowed = 1'b1;
+        apply_reset(8 + random_below(stimulus_state, 40));
+        wait_good_segments(1, LOCK_LIMIT);
+        lock_changes_allowed = 1'b0;
+        wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
+    endtask
+
+    // Random traffic and register writes, then a reset of exactly 8 cycles
+    task automatic test_reset_minimum();
+        logic [31:0] value;
+        erasure_low = 0;
+        erasure_high = 40;
+        preroll(random_below(stimulus_state, 5000));
+        driving = 1'b1;
+        gap_per_mille = 300;
+        lock_changes_allowed = 1'b1;
+        wait_cycles(random_below(stimulus_state, 6000));
+        apply_reset(8);
+        gap_per_mille = 0;
+        erasure_high = 6;
+        wait_good_segments(1, LOCK_LIMIT);
+        lock_changes_allowed = 1'b0;
+        wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        stimulus_state = seed * 32'h9E37_79B9 + 32'h1;
+        cycle = 0;
+        errors = 0;
+        watchdog_cycles = 2 * LOCK_LIMIT + 200000;
+        transmitter = new();
+        reference = new();
+        heard_tracker = new(1'b1);
+        seen_segment = new();
+        line_words = 0;
+        next_number = 16'(next_random(stimulus_state));
+        driving = 1'b0;
+        gap_per_mille = 0;
+        long_gap_left = 0;
+        erasure_low = 0;
+        erasure_high = 0;
+        fade_codewords_left = 0;
+        deaf_until = 0;
+        reset_low_cycle = -1;
+        reset_high_cycle = -1;
+        heard_since_reset = 0;
+        heard_all = 1'b1;
+        latency = -1;
+        latency_max = 0;
+        last_index = -1;
+        continuity = 1'b0;
+        lock_changes_allowed = 1'b0;
+        word_in_codeword = 0;
+        segment_codewords = 0;
+        segment_open = 1'b0;
+        segments_seen = 0;
+        good_segments = 0;
+        aborts_seen = 0;
+        untrusted_seen = 0;
+        phase_known = 1'b0;
+        measuring = 1'b0;
+        measure_segments = 0;
+        foreach (tags_seen[tag]) begin
+            tags_seen[tag] = 0;
+        end
+
+        rst_n = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 8'h00;
+        rx_data = 32'h0;
+        rx_erase = 4'h0;
+        rx_valid = 1'b0;
+        cfg_valid = 1'b0;
+        cfg_write = 1'b0;
+        cfg_address = 6'h00;
+        cfg_wdata = 32'h0;
+
+        apply_reset(10);
+
+        case (test_name)
+            "workload":      test_workload();
+            "lock_clean":    test_lock(0, 0, 1'b1);
+            "lock_erasures": test_lock(6, 10, 1'b1);
+            "lock_loss":     test_lock_loss();
+            "review":        test_review();
+            "gaps":          test_gaps();
+            "reset_mid":     test_reset_mid();
+            "reset_minimum": test_reset_minimum();
+            "quiet":         wait_cycles(100000);
+            default:         fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule
