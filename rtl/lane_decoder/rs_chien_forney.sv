@@ -23,10 +23,6 @@ module rs_chien_forney
 
     localparam int P = CHIEN_PARALLELISM;
 
-    // Byte i is evaluated at X^-1 = alpha^(i + 16), so the load turns
-    // coefficient j by alpha^(16 j) and every step by alpha^(P j).
-    localparam int FIRST_EXPONENT = 16;
-
     // ------------------------------------------------------------------------
     // Run control
     // ------------------------------------------------------------------------
@@ -113,37 +109,33 @@ module rs_chien_forney
     // Chien registers
     // ------------------------------------------------------------------------
 
+    // The loaded coefficients are scaled for byte 0 at alpha^0, and every
+    // step moves P bytes on.
     logic [LOCATOR_TERMS-1:0][7:0] chien_lambda;
     logic [31:0][7:0]              chien_omega;
-    logic [LOCATOR_TERMS-1:0][7:0] lambda_load;
     logic [LOCATOR_TERMS-1:0][7:0] lambda_step;
-    logic [31:0][7:0]              omega_load;
     logic [31:0][7:0]              omega_step;
 
     for (genvar degree = 0; degree < LOCATOR_TERMS; degree++) begin : g_lambda_term
-        localparam logic [63:0] LOAD_ROWS = gf_mul_rows(gf_power(FIRST_EXPONENT * degree));
         localparam logic [63:0] STEP_ROWS = gf_mul_rows(gf_power(P * degree));
 
         for (genvar output_bit = 0; output_bit < 8; output_bit++) begin : g_bit
-            assign lambda_load[degree][output_bit] = ^(lambda[degree] & LOAD_ROWS[8*output_bit +: 8]);
             assign lambda_step[degree][output_bit] = ^(chien_lambda[degree] & STEP_ROWS[8*output_bit +: 8]);
         end
     end
 
     for (genvar degree = 0; degree < 32; degree++) begin : g_omega_term
-        localparam logic [63:0] LOAD_ROWS = gf_mul_rows(gf_power(FIRST_EXPONENT * degree));
         localparam logic [63:0] STEP_ROWS = gf_mul_rows(gf_power(P * degree));
 
         for (genvar output_bit = 0; output_bit < 8; output_bit++) begin : g_bit
-            assign omega_load[degree][output_bit] = ^(omega[degree] & LOAD_ROWS[8*output_bit +: 8]);
             assign omega_step[degree][output_bit] = ^(chien_omega[degree] & STEP_ROWS[8*output_bit +: 8]);
         end
     end
 
     always_ff @(posedge chien_clk) begin
         if (start) begin
-            chien_lambda <= lambda_load;
-            chien_omega  <= omega_load;
+            chien_lambda <= lambda;
+            chien_omega  <= omega;
         end else begin
             chien_lambda <= lambda_step;
             chien_omega  <= omega_step;

@@ -46,9 +46,9 @@ module rs_erasure_decoder
         end
     end
 
-    // word_restart is in_first without valid and reset, and it is used only
-    // when word_valid is set. Its own D input keeps synthesis from merging it
-    // with word_first, so the syndrome clear adds no load to the queue write.
+    // Keep a copy of in_first without valid or reset for the syndrome clear.
+    // It is read only with word_valid set, and its own D input stops synthesis
+    // from merging it with word_first, which keeps that load off the queue.
     always_ff @(posedge clk) begin
         word_restart <= in_first;
         word_data    <= in_data;

@@ -4,9 +4,14 @@
 // ============================================================================
 
 // Lambda and Omega share one loop that starts when the syndromes close. Each
-// step forms X and its multiplier rows once for 63 products, and one pass of
-// 32 cycles gives both polynomials, which is shorter than a locator built
-// during the codeword followed by a separate evaluator stage.
+// step forms X and its multiplier rows once for all 63 products. A locator
+// built while the codeword arrives would finish no earlier than the evaluator,
+// which needs the closed syndromes, and would need a second register set.
+//
+// Both polynomials leave scaled, with coefficient j multiplied by alpha^(16 j),
+// which puts byte i of the Chien search at alpha^i. The loop therefore uses
+// X alpha^16 = alpha^-i and loads syndromes that are already scaled. The
+// coefficients keep their zero pattern, so the evaluator check is unchanged.
 module rs_locator_evaluator
     import gf256_pkg::*;
     import rs_decoder_pkg::*;
@@ -22,7 +27,7 @@ module rs_locator_evaluator
     output logic [31:0][7:0]             omega
 );
 
-    // X = alpha^(239 - position) and its multiplier rows
+    // X alpha^16 = alpha^(255 - position) and its multiplier rows
     logic            root_valid;
     logic [7:0]      locator_root;
     logic            factor_valid;
@@ -40,7 +45,7 @@ module rs_locator_evaluator
     end
 
     always_ff @(posedge clk) begin
-        locator_root <= ALPHA_POWER[8*(239 - position) +: 8];
+        locator_root <= ALPHA_POWER[8*(255 - position) +: 8];
     end
 
     assign root_columns = gf_basis_columns(locator_root);

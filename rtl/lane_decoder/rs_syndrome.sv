@@ -1,6 +1,6 @@
 // ============================================================================
 // rs_syndrome.sv
-// Syndromes S0 to S31, four symbols per cycle
+// Scaled syndromes S0 to S31, four symbols per cycle
 // ============================================================================
 
 module rs_syndrome
@@ -15,7 +15,8 @@ module rs_syndrome
 
     logic [31:0][7:0] syndrome;
 
-    // Horner step over bytes 4w to 4w+3
+    // Horner step over bytes 4w to 4w+3. The register holds S_k alpha^(16 k),
+    // so the input bytes carry the scale and the feedback stays alpha^(4 k).
     for (genvar root = 0; root < 32; root++) begin : g_root
         logic [39:0] terms;
 
@@ -26,8 +27,9 @@ module rs_syndrome
                         word_data[31:24]};
 
         for (genvar output_bit = 0; output_bit < 8; output_bit++) begin : g_bit
-            localparam logic [LOCATOR_TERMS*8-1:0] MASK = sum_mask(0, 1, 5, root, output_bit);
-            assign syndrome_next[root][output_bit] = ^(terms & MASK[39:0]);
+            localparam logic [LOCATOR_TERMS*8-1:0] INPUT_MASK    = sum_mask(16, 1, 4, root, output_bit);
+            localparam logic [LOCATOR_TERMS*8-1:0] FEEDBACK_MASK = sum_mask(4, 0, 1, root, output_bit);
+            assign syndrome_next[root][output_bit] = ^(terms & {FEEDBACK_MASK[7:0], INPUT_MASK[31:0]});
         end
     end
 

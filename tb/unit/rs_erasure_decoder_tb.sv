@@ -260,6 +260,25 @@ module rs_erasure_decoder_tb;
         end
     endtask
 
+    // Reset in mid-traffic drops every codeword in flight, and the outputs
+    // must be low from the first cycle after reset is sampled
+    task automatic apply_reset();
+        reset    = 1'b1;
+        in_valid = 1'b0;
+        @(negedge clk);
+        monitor_on = 1'b0;
+        expected.delete();
+        output_active = 1'b0;
+        repeat (7) begin
+            if (corr_valid || corr_first) begin
+                report("corr_valid during reset");
+            end
+            @(negedge clk);
+        end
+        reset      = 1'b0;
+        monitor_on = 1'b1;
+    endtask
+
     task automatic send_gap(input int length);
         for (int index = 0; index < length; index++) begin
             drive_idle();
@@ -495,6 +514,17 @@ module rs_erasure_decoder_tb;
         end
         cut = make_codeword(burst_erasures(200, 40), 1'b0);
         send(cut, WORDS - 1, 0);
+        send(make_codeword(burst_erasures(0, 32), 1'b0), WORDS, 0);
+
+        // Reset inside a codeword and during corrections, then a codeword
+        // in the first cycle after reset
+        send(make_codeword(random_erasures(20), 1'b0), WORDS, 0);
+        send(make_codeword(random_erasures(12), 1'b0), 30, 0);
+        apply_reset();
+        send(make_codeword(random_erasures(32), 1'b0), WORDS, 0);
+        send(make_codeword(random_erasures(7), 1'b0), WORDS, 0);
+        send_gap(CORE_LATENCY + 10);
+        apply_reset();
         send(make_codeword(burst_erasures(0, 32), 1'b0), WORDS, 0);
 
         // Vectors from the reference model
