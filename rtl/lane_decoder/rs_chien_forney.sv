@@ -38,7 +38,6 @@ module rs_chien_forney
     logic       engine_used;
     logic       issue_window;
     logic       issue;
-    logic [2:0] issue_delay;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -73,14 +72,6 @@ module rs_chien_forney
             end else if (issue_window) begin
                 credit <= credit + 5'sd4 - (issue ? 5'(P) : 5'sd0);
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            issue_delay <= 3'b000;
-        end else begin
-            issue_delay <= {issue_delay[1:0], issue && engine_used};
         end
     end
 
@@ -214,6 +205,7 @@ module rs_chien_forney
     if (P == 4) begin : g_direct
         assign word_mask = fresh;
     end else begin : g_realign
+        logic [2:0]          issue_delay;
         logic [3:0]          leftover_count;
         logic [P-2:0][7:0]   leftover;
         logic [2*P-2:0][7:0] combined;
@@ -234,6 +226,15 @@ module rs_chien_forney
         end
 
         assign word_mask = combined[3:0];
+
+        // Fresh bytes reach the realignment three cycles after their issue
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                issue_delay <= 3'b000;
+            end else begin
+                issue_delay <= {issue_delay[1:0], issue && engine_used};
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (reset || start) begin
