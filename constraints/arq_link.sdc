@@ -89,4 +89,10 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 450 $host_out
     set_output_delay {*}$outside -max 450 $control_out
     set_output_delay {*}$outside -min 0   [all_outputs]
+
+    # Partition chains end in lockup latches that open on the falling edge,
+    # and the next level captures them only in shift mode, with ten times the
+    # period. Outside shift the setup check through them is false, the hold
+    # check stays.
+    set_false_path -setup -through [get_pins {u_dec*/scan_out* u_tx/scan_out*}]
 }

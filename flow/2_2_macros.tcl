@@ -30,6 +30,28 @@ proc on_site {x} {
 
 source flow/$level/macros.tcl
 
+# Every macro inside the core, on the grid and clear of the others
+set placed_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend placed_macros $inst
+    }
+}
+foreach inst $placed_macros {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] is not placed inside the core"
+    }
+    foreach other $placed_macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Hold buffer keep-outs
 # ------------------------------------------------------------------------------

@@ -71,6 +71,24 @@ if {[llength $partition_cells]} {
 
 pdngen
 
+# Every supply pin on its net and every net's shapes joined
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net -error_file $out/reports/2_4_pdn.$net.rpt]} {
+        error "power grid of $net is not connected, see reports/2_4_pdn.$net.rpt"
+    }
+}
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "$open_supplies supply pins are not connected"
+}
+
 write_db $out/2_4_pdn.odb
 set stage 2_4_pdn
 source flow/report.tcl

@@ -112,6 +112,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Every endpoint constrained, with the chains in place
+check_setup -verbose -unconstrained_endpoints > $out/reports/3_1_gplace.setup.rpt
+if {[file size $out/reports/3_1_gplace.setup.rpt] > 0} {
+    error "unconstrained endpoints or clock faults, see reports/3_1_gplace.setup.rpt"
+}
+
 write_db $out/3_1_gplace.odb
 set stage 3_1_gplace
 source flow/report.tcl

@@ -46,6 +46,8 @@ define flow_tool
 	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_RTL="$(RTL_$(1))" FLOW_CORNER=$(4) $(3) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	|| { tail -30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	if grep -E "WARNING STA-[0-9]+\].*' not found" $(FLOW_BUILD)/$(1)/logs/$(2).log; then \
+	    echo "a constraint matches nothing"; exit 1; fi; \
 	echo "$(2) $$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/$(1)/logs/seconds.txt
 endef
 

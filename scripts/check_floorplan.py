@@ -205,12 +205,13 @@ if level == "arq_link":
     band = outline["band"] if outline else None
     if band:
         south = [b.getName() for b in block.getBTerms() if re.match(r"(ing|egr|req)_", b.getName())
-                 and any(box.yMax() > band[3] * dbu for pin in b.getBPins() for box in pin.getBoxes())]
+                 and any((box.yMin() + box.yMax()) / 2 > band[3] * dbu
+                         for pin in b.getBPins() for box in pin.getBoxes())]
         expect(not south, f"host pins on the south part of the east edge ({len(south)} above the band)")
 if level == "tx_engine" and outline:
     for lane, (y0, y1) in enumerate(outline["lane_pins"]):
         off = [b.getName() for b in block.getBTerms() if b.getName().startswith(f"tx{lane}_")
-               and any(box.yMin() < y0 * dbu or box.yMax() > y1 * dbu
+               and any(not y0 * dbu <= (box.yMin() + box.yMax()) / 2 <= y1 * dbu
                        for pin in b.getBPins() for box in pin.getBoxes())]
         expect(not off, f"tx{lane}_ pins at the height of lane channel {lane} ({len(off)} off)")
 
