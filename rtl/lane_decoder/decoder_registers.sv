@@ -48,6 +48,7 @@ module decoder_registers (
     logic [31:0] count [COUNTERS];
     logic [31:0] increment [COUNTERS];
     logic [31:0] read_value;
+    logic [COUNTERS-1:0] clear;
 
     // Bus registers
     always_ff @(posedge clk) begin
@@ -94,16 +95,40 @@ module decoder_registers (
     assign increment[5] = {31'd0, event_crc_error};
     assign increment[6] = {31'd0, event_lock_loss};
 
+    // Clear strobes come straight from the bus inputs, so that only the
+    // increment lies in front of each counter.
     for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
         always_ff @(posedge clk) begin
             if (reset) begin
-                count[index] <= 32'd0;
-            end else if (request && request_write && request_address == CODEWORDS + 6'(index)) begin
-                count[index] <= 32'd0;
+                clear[index] <= 1'b0;
             end else begin
-                count[index] <= count[index] + increment[index];
+                clear[index] <= cfg_valid && cfg_write && (cfg_address == CODEWORDS + 6'(index));
             end
         end
+
+        // The upper half takes the carry of the lower half one cycle later,
+        // and a read adds a carry still in flight, to keep the carry chain
+        // within one cycle.
+        logic [15:0] count_low;
+        logic [15:0] count_high;
+        logic [16:0] low_sum;
+        logic        carry;
+
+        assign low_sum = {1'b0, count_low} + {1'b0, increment[index][15:0]};
+
+        always_ff @(posedge clk) begin
+            if (reset || clear[index]) begin
+                count_low  <= 16'd0;
+                count_high <= 16'd0;
+                carry             <= 1'b0;
+            end else begin
+                count_low  <= low_sum[15:0];
+                count_high <= count_high + {15'd0, carry};
+                carry             <= low_sum[16];
+            end
+        end
+
+        assign count[index] = {count_high + {15'd0, carry}, count_low};
     end
 
     // Read data, after a write the new value

@@ -76,7 +76,7 @@ module flag_deinterleaver (
         logic [4:0]  pointer_next;
         logic [4:0]  pointer_after;
         logic [27:0] written;
-        logic [7:0]  held [4];
+        logic [3:0][7:0] held;
         logic        extra_1;
         logic        extra_2;
         logic [1:0]  extra_3;
@@ -139,21 +139,25 @@ module flag_deinterleaver (
                 .gated_clk   (read_clk)
             );
 
+            logic [7:0] branch_flags;
+
             always_ff @(posedge read_clk) begin
-                held[branch] <= land_flags;
+                branch_flags <= land_flags;
             end
+
+            assign held[branch] = branch_flags;
 
             if (branch == 1) begin : g_keep_one
                 always_ff @(posedge read_clk) begin
-                    extra_1 <= held[1][7];
+                    extra_1 <= branch_flags[7];
                 end
             end else if (branch == 2) begin : g_keep_two
                 always_ff @(posedge read_clk) begin
-                    extra_2 <= held[2][7];
+                    extra_2 <= branch_flags[7];
                 end
             end else if (branch == 3) begin : g_keep_three
                 always_ff @(posedge read_clk) begin
-                    extra_3 <= held[3][7:6];
+                    extra_3 <= branch_flags[7:6];
                 end
             end
         end

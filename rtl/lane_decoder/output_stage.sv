@@ -70,11 +70,19 @@ module output_stage (
         mask_2  <= mask_1;
     end
 
-    // Corrected word
+    // Corrected word, with its place in the codeword decoded a stage early
+    logic [5:0] index_2;
+    logic       index_first;
+    logic       index_last;
+
+    assign index_2 = first_2 ? 6'd0 : word_index + 6'd1;
+
     always_ff @(posedge clk) begin
         if (valid_2) begin
             word_corrected <= word_data ^ mask_2;
-            word_index     <= first_2 ? 6'd0 : word_index + 6'd1;
+            word_index     <= index_2;
+            index_first    <= (index_2 == 6'd0);
+            index_last     <= (index_2 == 6'd51);
         end
     end
 
@@ -82,10 +90,10 @@ module output_stage (
     // Segment framing and CRC
     // ------------------------------------------------------------------------
 
-    assign header_word = word_valid && cw_framed && (cw_position == 2'd0) && (word_index == 6'd0);
-    assign final_word  = word_valid && cw_framed && (cw_position == 2'd3) && (word_index == 6'd51);
+    assign header_word = word_valid && cw_framed && (cw_position == 2'd0) && index_first;
+    assign final_word  = word_valid && cw_framed && (cw_position == 2'd3) && index_last;
     assign emit_word   = word_valid && cw_emit;
-    assign close_word  = word_valid && cw_close && (word_index == 6'd0);
+    assign close_word  = word_valid && cw_close && index_first;
 
     crc_checker u_crc (
         .clk        (clk),
