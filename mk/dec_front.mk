@@ -18,6 +18,8 @@ DEC_FRONT_DEINTERLEAVER := $(DEC_FRONT_COMMON) $(DEC_FRONT_MODELS) \
 DEC_FRONT_LANE := $(DEC_FRONT_COMMON) $(DEC_FRONT_MODELS) rtl/lane_decoder/rs_decoder_pkg.sv \
                   $(filter-out %_pkg.sv,$(wildcard rtl/lane_decoder/*.sv)) tb/unit/lane_decoder_front_tb.sv
 
+DEC_FRONT_REGISTERS := rtl/lane_decoder/decoder_registers.sv tb/unit/decoder_registers_tb.sv
+
 DEC_FRONT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2
 
 DEC_DEINTERLEAVER_RUNS := gap=20 gap=0 gap=60
@@ -34,6 +36,12 @@ $(DEC_FRONT_BUILD)/deinterleaver_tb: $(DEC_FRONT_DEINTERLEAVER)
 	    -o ../deinterleaver_tb $(DEC_FRONT_DEINTERLEAVER) > $(DEC_FRONT_BUILD)/deinterleaver.log 2>&1 \
 	    || { tail -n 30 $(DEC_FRONT_BUILD)/deinterleaver.log; exit 1; }
 
+$(DEC_FRONT_BUILD)/decoder_registers_tb: $(DEC_FRONT_REGISTERS)
+	@mkdir -p $(DEC_FRONT_BUILD)/registers
+	$(DEC_FRONT_VERILATOR) --top-module decoder_registers_tb -Mdir $(DEC_FRONT_BUILD)/registers \
+	    -o ../decoder_registers_tb $(DEC_FRONT_REGISTERS) > $(DEC_FRONT_BUILD)/registers.log 2>&1 \
+	    || { tail -n 30 $(DEC_FRONT_BUILD)/registers.log; exit 1; }
+
 $(DEC_FRONT_BUILD)/lane_decoder_front_tb: $(DEC_FRONT_LANE)
 	@mkdir -p $(DEC_FRONT_BUILD)/lane
 	$(DEC_FRONT_VERILATOR) --top-module lane_decoder_front_tb -Mdir $(DEC_FRONT_BUILD)/lane \
@@ -47,8 +55,13 @@ $(DEC_FRONT_BUILD)/lane_decoder_front_tb: $(DEC_FRONT_LANE)
 .PHONY: unit-dec icarus-dec
 unit: unit-dec
 
-unit-dec: $(DEC_FRONT_BUILD)/deinterleaver_tb $(DEC_FRONT_BUILD)/lane_decoder_front_tb
+unit-dec: $(DEC_FRONT_BUILD)/deinterleaver_tb $(DEC_FRONT_BUILD)/decoder_registers_tb \
+          $(DEC_FRONT_BUILD)/lane_decoder_front_tb
 	@failed=0; \
+	$(DEC_FRONT_BUILD)/decoder_registers_tb > $(DEC_FRONT_BUILD)/registers_run.log 2>&1; \
+	result=$$(grep -E '^BENCH (PASS|FAIL)' $(DEC_FRONT_BUILD)/registers_run.log | tail -1); \
+	echo "decoder_registers: $${result:-BENCH FAIL (no result)}"; \
+	[ "$$result" = "BENCH PASS" ] || failed=1; \
 	for run in $(DEC_DEINTERLEAVER_RUNS); do \
 	    $(DEC_FRONT_BUILD)/deinterleaver_tb +$$run > $(DEC_FRONT_BUILD)/deinterleaver_$$run.log 2>&1; \
 	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(DEC_FRONT_BUILD)/deinterleaver_$$run.log | tail -1); \
