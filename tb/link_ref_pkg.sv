@@ -661,8 +661,12 @@ package link_ref_pkg;
                     clear_flags(current_flags);
                     underruns++;
                 end else begin
-                    current = codeword_queue.pop_front();
-                    current_flags = flag_queue.pop_front();
+                    // Copied and then deleted, because this simulator's
+                    // pop_front of an unpacked array returns it in part
+                    current = codeword_queue[0];
+                    current_flags = flag_queue[0];
+                    codeword_queue.delete(0);
+                    flag_queue.delete(0);
                 end
                 word_index = 0;
             end
