@@ -15,7 +15,7 @@ TX_UNIT  := $(TX_RTL) $(TX_MODELS) tb/unit/tx_engine_unit_tb.sv
 TX_RESET := $(TX_RTL) $(TX_MODELS) tb/unit/tx_engine_reset_tb.sv
 
 # Assertions are on, so the single-access check of every bank runs
-TX_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2
+TX_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1
 
 TX_RUNS := test=workload test=pauses,seed=1 test=pauses,seed=2 test=pauses,seed=3 test=faults,seed=4
 

@@ -17,6 +17,7 @@ module tx_dealer
     output logic         beat_valid,
     output logic [1:0]   beat_lane,
     output logic [5:0]   beat_index,
+    output logic [3:0]   beat_member,
     output logic         beat_first,
     output logic         beat_last,
     output logic [127:0] beat_data,
@@ -49,6 +50,7 @@ module tx_dealer
     logic       armed_next;
     logic [1:0] segment_lane;
     logic [5:0] beat_count;
+    logic [3:0] member_count;
 
     assign accept  = seg_valid && seg_ready;
     assign first   = accept && !in_segment;
@@ -108,6 +110,7 @@ module tx_dealer
             beat_valid   <= 1'b0;
             segment_lane <= 2'd0;
             beat_count   <= 6'd0;
+            member_count <= 4'd0;
         end else begin
             beat_valid <= accept;
             if (first) begin
@@ -115,17 +118,23 @@ module tx_dealer
             end
             if (accept) begin
                 beat_count <= first ? 6'd1 : (beat_count == 6'd63 ? 6'd63 : beat_count + 6'd1);
+                if (first || member_count == 4'd12) begin
+                    member_count <= first ? 4'd1 : 4'd0;
+                end else begin
+                    member_count <= member_count + 4'd1;
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (accept) begin
-            beat_lane  <= first ? deal_lane : segment_lane;
-            beat_index <= first ? 6'd0 : beat_count;
-            beat_first <= first;
-            beat_last  <= seg_last;
-            beat_data  <= seg_data;
+            beat_lane   <= first ? deal_lane : segment_lane;
+            beat_index  <= first ? 6'd0 : beat_count;
+            beat_member <= first ? 4'd0 : member_count;
+            beat_first  <= first;
+            beat_last   <= seg_last;
+            beat_data   <= seg_data;
         end
     end
 
@@ -133,11 +142,15 @@ module tx_dealer
     // Highest new number and events
     // ------------------------------------------------------------------------
 
+    // The number is taken from the ingress register, not from the port,
+    // because the port arrives late in the cycle.
+    logic        header_valid;
     logic [15:0] number_step;
     logic        number_new;
     logic [5:0]  closing_index;
 
-    assign number_step   = seg_data[15:0] - sequence_number;
+    assign header_valid  = beat_valid && beat_first;
+    assign number_step   = beat_data[15:0] - sequence_number;
     assign number_new    = !number_valid || (number_step != 16'd0 && !number_step[15]);
     assign closing_index = first ? 6'd0 : beat_count;
 
@@ -145,8 +158,8 @@ module tx_dealer
         if (reset) begin
             sequence_number <= 16'd0;
             number_valid    <= 1'b0;
-        end else if (first && number_new) begin
-            sequence_number <= seg_data[15:0];
+        end else if (header_valid && number_new) begin
+            sequence_number <= beat_data[15:0];
             number_valid    <= 1'b1;
         end
     end
@@ -158,8 +171,8 @@ module tx_dealer
             malformed_event      <= 1'b0;
             idle_event           <= 1'b0;
         end else begin
-            segment_event        <= first;
-            retransmission_event <= first && !number_new;
+            segment_event        <= header_valid;
+            retransmission_event <= header_valid && !number_new;
             malformed_event      <= closing && closing_index != 6'(SEGMENT_BEATS - 1);
             idle_event           <= decision_now && !pending && !first;
         end

@@ -49,6 +49,7 @@ module tx_engine (
     logic         beat_valid;
     logic [1:0]   beat_lane;
     logic [5:0]   beat_index;
+    logic [3:0]   beat_member;
     logic         beat_first;
     logic         beat_last;
     logic [127:0] beat_data;
@@ -73,6 +74,7 @@ module tx_engine (
         .beat_valid           (beat_valid),
         .beat_lane            (beat_lane),
         .beat_index           (beat_index),
+        .beat_member          (beat_member),
         .beat_first           (beat_first),
         .beat_last            (beat_last),
         .beat_data            (beat_data),
@@ -109,6 +111,7 @@ module tx_engine (
             .scan_en       (scan_en),
             .beat_valid    (beat_valid && beat_lane == 2'(lane)),
             .beat_index    (beat_index),
+            .beat_member   (beat_member),
             .beat_first    (beat_first),
             .beat_last     (beat_last),
             .beat_data     (beat_data),

@@ -11,6 +11,7 @@ module tx_staging
 
     input  logic                   beat_valid,
     input  logic [5:0]             beat_index,
+    input  logic [3:0]             beat_member,
     input  logic                   beat_first,
     input  logic                   beat_last,
     input  logic [127:0]           beat_data,
@@ -155,13 +156,14 @@ module tx_staging
     // counts as full one word early, because the write before may still
     // add to it.
     logic [BANKS-1:0][BANKS-1:0] by_rank;
-    logic [3:0]                  incoming_member;
     logic [BANKS-1:0]            available;
     logic [BANKS-1:0]            low_allowed;
     logic [BANKS-1:0]            high_allowed;
     logic [2:0]                  low_first;
-    logic [2:0]                  high_second;
     logic [2:0]                  high_first;
+    logic [BANKS-1:0][2:0]       low_without;
+    logic [BANKS-1:0][2:0]       high_without;
+    logic [2:0]                  high_second;
     logic [2:0]                  low_second;
     logic                        low_order_works;
     logic [2:0]                  low_choice;
@@ -182,8 +184,6 @@ module tx_staging
         end
     end
 
-    assign incoming_member = 4'(beat_index % 6'd13);
-
     always_comb begin
         for (int bank = 0; bank < BANKS; bank++) begin
             available[bank] = !(next_ring_valid && next_ring_bank == 3'(bank))
@@ -192,14 +192,21 @@ module tx_staging
         end
     end
 
-    assign low_allowed  = available & ~bank_bit(FORBIDDEN[6 * incoming_member +: 3]);
-    assign high_allowed = available & ~bank_bit(FORBIDDEN[6 * incoming_member + 3 +: 3]);
+    assign low_allowed  = available & ~bank_bit(FORBIDDEN[6 * beat_member +: 3]);
+    assign high_allowed = available & ~bank_bit(FORBIDDEN[6 * beat_member + 3 +: 3]);
 
-    // Try the low word first, then the high word first
-    assign low_first   = pick(low_allowed, by_rank);
-    assign high_second = pick(high_allowed & ~bank_bit({1'b0, low_first[1:0]}), by_rank);
-    assign high_first  = pick(high_allowed, by_rank);
-    assign low_second  = pick(low_allowed & ~bank_bit({1'b0, high_first[1:0]}), by_rank);
+    // Try the low word first, then the high word first. The second pick is
+    // made for every possible first bank in parallel to keep the path short.
+    assign low_first  = pick(low_allowed, by_rank);
+    assign high_first = pick(high_allowed, by_rank);
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_without
+        assign low_without[bank]  = pick(low_allowed & ~(4'b0001 << bank), by_rank);
+        assign high_without[bank] = pick(high_allowed & ~(4'b0001 << bank), by_rank);
+    end
+
+    assign high_second = high_without[low_first[1:0]];
+    assign low_second  = low_without[high_first[1:0]];
 
     assign low_order_works = low_first[2] && high_second[2];
 
