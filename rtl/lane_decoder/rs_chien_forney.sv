@@ -30,7 +30,7 @@ module rs_chien_forney
     // The start cycle is phase 0. Steps are issued in phases 1 to 52 and
     // word k leaves the realignment in phase k + 4.
     localparam int LAST_ISSUE_PHASE = DATA_WORDS;
-    localparam int FIRST_WORD_PHASE = 4;
+    localparam int FIRST_WORD_PHASE = OUTPUT_DELAY - 1;
     localparam int LAST_WORD_PHASE  = FIRST_WORD_PHASE + DATA_WORDS - 1;
 
     logic       running;
