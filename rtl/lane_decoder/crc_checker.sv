@@ -15,8 +15,8 @@ module crc_checker (
 
     // The word update is linear, so each state bit is the parity of fixed
     // state and data bits. Writing it that way gives balanced XOR trees.
-    function automatic logic [31:0][63:0] update_masks();
-        logic [31:0][63:0] masks;
+    function automatic logic [2047:0] update_masks();
+        logic [2047:0]     masks;
         logic [31:0]       column;
         for (int input_bit = 0; input_bit < 64; input_bit++) begin
             if (input_bit < 32) begin
@@ -25,13 +25,13 @@ module crc_checker (
                 column = crc32_word(32'd0, 32'd1 << (input_bit - 32));
             end
             for (int output_bit = 0; output_bit < 32; output_bit++) begin
-                masks[output_bit][input_bit] = column[output_bit];
+                masks[64 * output_bit + input_bit] = column[output_bit];
             end
         end
         return masks;
     endfunction
 
-    localparam logic [31:0][63:0] UPDATE_MASKS = update_masks();
+    localparam logic [2047:0] UPDATE_MASKS = update_masks();
 
     logic [31:0] state;
     logic [31:0] base;
@@ -44,7 +44,7 @@ module crc_checker (
 
     always_comb begin
         for (int output_bit = 0; output_bit < 32; output_bit++) begin
-            next[output_bit] = ^({word_data, base} & UPDATE_MASKS[output_bit]);
+            next[output_bit] = ^({word_data, base} & UPDATE_MASKS[64 * output_bit +: 64]);
         end
     end
 
