@@ -14,7 +14,7 @@ module rs_chien_forney
     input  logic                          scan_en,
     input  logic                          start,
     input  logic                          used,
-    input  logic [LOCATOR_TERMS-1:0][7:0] lambda,
+    input  logic [LOCATOR_TERMS-1:1][7:0] lambda,
     input  logic [31:0][7:0]              omega,
     output logic                          word_valid,
     output logic                          word_first,
@@ -103,11 +103,14 @@ module rs_chien_forney
     // The loaded coefficients are scaled for byte 0 at alpha^0, and every
     // step moves P bytes on.
     logic [LOCATOR_TERMS-1:0][7:0] chien_lambda;
+    logic [LOCATOR_TERMS-1:1][7:0] lambda_upper;
     logic [31:0][7:0]              chien_omega;
-    logic [LOCATOR_TERMS-1:0][7:0] lambda_step;
+    logic [LOCATOR_TERMS-1:1][7:0] lambda_step;
     logic [31:0][7:0]              omega_step;
 
-    for (genvar degree = 0; degree < LOCATOR_TERMS; degree++) begin : g_lambda_term
+    assign chien_lambda = {lambda_upper, 8'h01};
+
+    for (genvar degree = 1; degree < LOCATOR_TERMS; degree++) begin : g_lambda_term
         localparam logic [63:0] STEP_ROWS = gf_mul_rows(gf_power(P * degree));
 
         for (genvar output_bit = 0; output_bit < 8; output_bit++) begin : g_bit
@@ -125,10 +128,10 @@ module rs_chien_forney
 
     always_ff @(posedge chien_clk) begin
         if (start) begin
-            chien_lambda <= lambda;
+            lambda_upper <= lambda;
             chien_omega  <= omega;
         end else begin
-            chien_lambda <= lambda_step;
+            lambda_upper <= lambda_step;
             chien_omega  <= omega_step;
         end
     end

@@ -171,7 +171,7 @@ module rs_erasure_decoder
     // Locator and evaluator
     // ------------------------------------------------------------------------
 
-    logic [LOCATOR_TERMS-1:0][7:0] lambda;
+    logic [LOCATOR_TERMS-1:1][7:0] lambda;
     logic [31:0][7:0]              omega;
 
     rs_locator_evaluator u_loop (

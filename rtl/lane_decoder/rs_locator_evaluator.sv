@@ -23,7 +23,7 @@ module rs_locator_evaluator
     input  logic [31:0][7:0]             syndrome_next,
     input  logic                         position_valid,
     input  logic [7:0]                   position,
-    output logic [LOCATOR_TERMS-1:0][7:0] lambda,
+    output logic [LOCATOR_TERMS-1:1][7:0] lambda,
     output logic [31:0][7:0]             omega
 );
 
@@ -76,14 +76,18 @@ module rs_locator_evaluator
         .gated_clk   (loop_clk)
     );
 
+    // Lambda_0 is always 1, so only degrees 1 to 32 are stored
+    logic [LOCATOR_TERMS-1:0][7:0] locator;
+
+    assign locator = {lambda, 8'h01};
+
     always_ff @(posedge loop_clk) begin
         if (load) begin
-            lambda    <= '0;
-            lambda[0] <= 8'h01;
-            omega     <= syndrome_next;
+            lambda <= '0;
+            omega  <= syndrome_next;
         end else begin
             for (int degree = 1; degree < LOCATOR_TERMS; degree++) begin
-                lambda[degree] <= lambda[degree] ^ scaled(lambda[degree - 1]);
+                lambda[degree] <= lambda[degree] ^ scaled(locator[degree - 1]);
             end
             for (int degree = 1; degree < 32; degree++) begin
                 omega[degree] <= omega[degree] ^ scaled(omega[degree - 1]);
