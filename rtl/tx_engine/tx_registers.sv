@@ -37,6 +37,21 @@ module tx_registers (
     logic [COUNTERS-1:0][2:0]  increment;
     logic [31:0]               read_value;
 
+    // Carry-select by bytes keeps the 32-bit increment off a ripple chain
+    function automatic logic [31:0] advance(input logic [31:0] value, input logic [2:0] step);
+        logic [8:0]  low;
+        logic [31:0] result;
+        logic        carry;
+        low    = {1'b0, value[7:0]} + 9'(step);
+        carry  = low[8];
+        result = {24'h0, low[7:0]};
+        for (int part = 1; part < 4; part++) begin
+            result[8 * part +: 8] = carry ? value[8 * part +: 8] + 8'd1 : value[8 * part +: 8];
+            carry = carry && value[8 * part +: 8] == 8'hff;
+        end
+        return result;
+    endfunction
+
     // Request register
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -69,7 +84,7 @@ module tx_registers (
                 if (request_valid && request_write && request_address == 6'(index + 1)) begin
                     counter[index] <= 32'h0;
                 end else begin
-                    counter[index] <= counter[index] + 32'(increment[index]);
+                    counter[index] <= advance(counter[index], increment[index]);
                 end
             end
         end

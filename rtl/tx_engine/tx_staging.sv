@@ -79,19 +79,25 @@ module tx_staging
     localparam logic [6*BANKS-1:0] CAPACITY     = capacity_table();
     localparam logic [77:0]        FORBIDDEN    = forbidden_table();
 
-    // First allowed bank in order of rising occupancy, with a found flag
+    // First allowed bank in order of rising occupancy, with a found flag.
+    // Each rank holds exactly one bank, so the ranks are tested in parallel.
     function automatic logic [2:0] pick(input logic [BANKS-1:0] allowed,
                                         input logic [BANKS-1:0][BANKS-1:0] by_rank);
-        logic [2:0] choice;
-        choice = 3'b000;
-        for (int rank = BANKS - 1; rank >= 0; rank--) begin
-            for (int bank = 0; bank < BANKS; bank++) begin
-                if (by_rank[rank][bank] && allowed[bank]) begin
-                    choice = {1'b1, 2'(bank)};
-                end
-            end
+        logic [BANKS-1:0] hit;
+        logic [BANKS-1:0] chosen;
+        for (int rank = 0; rank < BANKS; rank++) begin
+            hit[rank] = |(by_rank[rank] & allowed);
         end
-        return choice;
+        if (hit[0]) begin
+            chosen = by_rank[0];
+        end else if (hit[1]) begin
+            chosen = by_rank[1];
+        end else if (hit[2]) begin
+            chosen = by_rank[2];
+        end else begin
+            chosen = by_rank[3];
+        end
+        return {|hit, |chosen[3:2], chosen[3] | chosen[1]};
     endfunction
 
     function automatic logic [BANKS-1:0] bank_bit(input logic [2:0] bank);
