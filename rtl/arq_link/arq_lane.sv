@@ -1,6 +1,6 @@
 // ============================================================================
 // arq_lane.sv
-// Lane input register, copy flags, packing and FIFO
+// Lane input register, events, packing and FIFO
 // ============================================================================
 
 module arq_lane
@@ -21,19 +21,13 @@ module arq_lane
     input  logic         vrd_trusted,
     input  logic         vrd_crc_good,
 
-    output logic         header_valid,
-    output logic [15:0]  header_sequence,
-    input  logic         header_grant,
+    output logic         event_valid,
+    output event_t       event_type,
+    output logic         event_damaged,
+    output logic [15:0]  event_sequence,
+    input  logic         event_done,
     input  logic         decision_valid,
     input  logic         decision_forward,
-    input  logic         decision_ahead,
-    input  logic         decision_was_lost,
-
-    output logic         operation_valid,
-    output operation_t   operation_type,
-    output logic [15:0]  operation_sequence,
-    output logic         operation_was_lost,
-    input  logic         operation_grant,
 
     output logic         beat_valid,
     output logic [127:0] beat_data,
@@ -89,29 +83,29 @@ module arq_lane
     copy_state_t copy_state;
     copy_state_t copy_state_now;
     logic        copy_counted;
-    logic [15:0] copy_sequence;
-    logic        copy_ahead;
-    logic        copy_was_lost;
+    logic        copy_damaged;
     logic        copy_aborted;
-    logic        copy_overflow;
+    logic [15:0] copy_sequence;
     logic        copy_start;
     logic        copy_idle;
+    logic [1:0]  stale_decisions;
+    logic        decision_here;
 
     assign copy_start = word_valid && word_first;
     assign copy_idle  = word_data[16];
 
-    // Decision first
-    logic decided_abort;
+    // Decisions come back in header order. One owed to a copy that has
+    // already ended is dropped, because that copy's verdict went out marked
+    // damaged.
+    assign decision_here = decision_valid && stale_decisions == '0 && copy_state == COPY_DECIDE;
 
     always_comb begin
         copy_state_now = copy_state;
-        decided_abort  = 1'b0;
-        if (decision_valid && copy_state == COPY_DECIDE) begin
-            if (decision_forward && !copy_overflow) begin
+        if (decision_here) begin
+            if (decision_forward && !copy_damaged) begin
                 copy_state_now = COPY_FORWARD;
             end else begin
                 copy_state_now = COPY_DROP;
-                decided_abort  = decision_forward;
             end
         end
     end
@@ -177,39 +171,54 @@ module arq_lane
     logic                    fifo_full;
     logic                    close_pending;
     logic [15:0]             close_sequence;
+    copy_state_t             state_for_beat;
 
     assign fifo_full = (write_pointer - read_pointer) == 3'(DEPTH);
+
+    // A copy that starts takes its state in this cycle
+    always_comb begin
+        if (!copy_start) begin
+            state_for_beat = copy_state_now;
+        end else if (open && !copy_idle) begin
+            state_for_beat = COPY_DECIDE;
+        end else begin
+            state_for_beat = COPY_DROP;
+        end
+    end
 
     logic beat_wanted;
     logic beat_blocked;
     logic beat_write;
-    logic close_write;
     logic beat_tentative;
+    logic close_write;
     logic overflow_abort;
+    logic overflow_undecided;
+    logic decided_abort;
+    logic start_abort;
+    logic rollback;
 
-    // A copy that starts takes its state in this cycle
-    copy_state_t state_for_beat;
+    assign beat_wanted        = beat_ready && (state_for_beat == COPY_DECIDE || state_for_beat == COPY_FORWARD);
+    assign beat_blocked       = fifo_full || close_pending;
+    assign beat_write         = beat_wanted && !beat_blocked;
+    assign beat_tentative     = state_for_beat == COPY_DECIDE;
+    assign overflow_abort     = beat_wanted && beat_blocked && state_for_beat == COPY_FORWARD;
+    assign overflow_undecided = beat_wanted && beat_blocked && state_for_beat == COPY_DECIDE;
+    assign decided_abort      = decision_here && decision_forward && copy_damaged;
+    assign start_abort        = overflow_abort || decided_abort;
+    assign close_write        = close_pending && !fifo_full && !beat_write;
 
-    assign state_for_beat = copy_start ? (open && !copy_idle ? COPY_DECIDE : COPY_DROP) : copy_state_now;
+    // An undecided copy that meets a full FIFO gives up its beats at once
+    assign rollback = overflow_undecided || (decision_here && !decision_forward);
 
-    assign beat_wanted    = beat_ready && (state_for_beat == COPY_DECIDE || state_for_beat == COPY_FORWARD);
-    assign beat_blocked   = fifo_full || close_pending;
-    assign beat_write     = beat_wanted && !beat_blocked;
-    assign beat_tentative = state_for_beat == COPY_DECIDE;
-    assign overflow_abort = beat_wanted && beat_blocked && state_for_beat == COPY_FORWARD;
-    assign close_write    = close_pending && !fifo_full && !beat_write;
-
-    logic        write_last;
     logic [17:0] write_user;
 
-    assign write_last = word_last;
     assign write_user = {word_last && word_abort, word_last && verdict_valid && verdict_crc_good,
                          copy_start ? word_data[15:0] : copy_sequence};
 
     always_ff @(posedge clk) begin
         if (beat_write) begin
             entry_data[write_pointer[1:0]] <= beat_assembled;
-            entry_last[write_pointer[1:0]] <= write_last;
+            entry_last[write_pointer[1:0]] <= word_last;
             entry_user[write_pointer[1:0]] <= write_user;
         end else if (close_write) begin
             entry_data[write_pointer[1:0]] <= '0;
@@ -218,10 +227,6 @@ module arq_lane
         end
     end
 
-    logic start_abort;
-
-    assign start_abort = overflow_abort || decided_abort;
-
     always_ff @(posedge clk) begin
         if (reset) begin
             write_pointer  <= '0;
@@ -229,17 +234,15 @@ module arq_lane
             read_pointer   <= '0;
             close_pending  <= 1'b0;
         end else begin
-            if (decision_valid && copy_state == COPY_DECIDE && !decision_forward) begin
+            if (rollback) begin
                 write_pointer <= commit_pointer;
             end else if (beat_write || close_write) begin
                 write_pointer <= write_pointer + 3'd1;
             end
 
-            if (beat_write && !beat_tentative) begin
+            if ((beat_write && !beat_tentative) || close_write) begin
                 commit_pointer <= write_pointer + 3'd1;
-            end else if (close_write) begin
-                commit_pointer <= write_pointer + 3'd1;
-            end else if (copy_state_now == COPY_FORWARD || decided_abort) begin
+            end else if (copy_state_now == COPY_FORWARD) begin
                 commit_pointer <= write_pointer;
             end
 
@@ -247,7 +250,8 @@ module arq_lane
                 read_pointer <= read_pointer + 3'd1;
             end
 
-            if (start_abort) begin
+            // A damaged copy left no beats, so only an abort in flight closes
+            if (overflow_abort) begin
                 close_pending <= 1'b1;
             end else if (close_write) begin
                 close_pending <= 1'b0;
@@ -256,7 +260,7 @@ module arq_lane
     end
 
     always_ff @(posedge clk) begin
-        if (start_abort) begin
+        if (overflow_abort) begin
             close_sequence <= copy_sequence;
         end
     end
@@ -270,36 +274,39 @@ module arq_lane
     // Copy bookkeeping
     // ------------------------------------------------------------------------
 
+    logic copy_ends_undecided;
+
+    assign copy_ends_undecided = in_copy && word_last && copy_state_now == COPY_DECIDE && !copy_start;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            copy_state    <= COPY_NONE;
-            copy_counted  <= 1'b0;
-            copy_overflow <= 1'b0;
-            copy_aborted  <= 1'b0;
-            copy_ahead    <= 1'b0;
+            copy_state      <= COPY_NONE;
+            copy_counted    <= 1'b0;
+            copy_damaged    <= 1'b0;
+            copy_aborted    <= 1'b0;
+            stale_decisions <= '0;
         end else begin
             if (copy_start) begin
-                copy_state    <= state_for_beat;
-                copy_counted  <= open;
-                copy_overflow <= beat_wanted && beat_blocked;
-                copy_aborted  <= 1'b0;
-                copy_ahead    <= 1'b0;
+                copy_state   <= state_for_beat;
+                copy_counted <= open;
+                copy_damaged <= overflow_undecided;
+                copy_aborted <= 1'b0;
             end else begin
                 copy_state <= copy_state_now;
-                if (beat_wanted && beat_blocked && copy_state_now == COPY_DECIDE) begin
-                    copy_overflow <= 1'b1;
+                if (overflow_undecided) begin
+                    copy_damaged <= 1'b1;
                 end
                 if (start_abort) begin
                     copy_state   <= COPY_DROP;
                     copy_aborted <= 1'b1;
                 end
-                if (decision_valid && copy_state == COPY_DECIDE && !decision_forward) begin
-                    copy_ahead <= decision_ahead;
-                end
             end
             if (in_copy && word_last) begin
                 copy_state <= COPY_NONE;
             end
+
+            stale_decisions <= stale_decisions + {1'b0, copy_ends_undecided}
+                             - {1'b0, decision_valid && stale_decisions != '0};
         end
     end
 
@@ -307,88 +314,86 @@ module arq_lane
         if (copy_start) begin
             copy_sequence <= word_data[15:0];
         end
-        if (decision_valid && copy_state == COPY_DECIDE) begin
-            copy_was_lost <= decision_was_lost;
-        end
     end
 
     // ------------------------------------------------------------------------
-    // Header lookup
-    // ------------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            header_valid <= 1'b0;
-        end else if (copy_start && open && !copy_idle) begin
-            header_valid <= 1'b1;
-        end else if (header_grant) begin
-            header_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (copy_start) begin
-            header_sequence <= word_data[15:0];
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Verdict and abort operations
+    // Events
     // ------------------------------------------------------------------------
 
     // The verdict leaves with the last word, so the last beat's fate decides
     // between a verdict and an abort in the same cycle.
     logic        verdict_here;
-    logic        verdict_forwarded;
-    logic        verdict_advances;
-    logic        raise_operation;
-    operation_t  raise_type;
-    logic [15:0] raise_sequence;
+    logic        push;
+    event_t      push_type;
+    logic        push_damaged;
+    logic [15:0] push_sequence;
 
-    assign verdict_here      = verdict_valid && in_copy && word_last && copy_counted;
-    assign verdict_forwarded = copy_state_now == COPY_FORWARD && !overflow_abort;
-    assign verdict_advances  = verdict_crc_good
-                            && (verdict_kind[0] ? !verdict_kind[1]
-                                                : (copy_state_now == COPY_DROP && copy_ahead && !copy_aborted));
+    assign verdict_here = verdict_valid && in_copy && word_last && copy_counted && !copy_start;
 
     always_comb begin
-        raise_operation = 1'b0;
-        raise_type      = OPERATION_ABORT;
-        raise_sequence  = copy_sequence;
-        if (start_abort) begin
-            raise_operation = 1'b1;
-        end else if (verdict_here && verdict_forwarded && !verdict_kind[0]) begin
-            raise_operation = 1'b1;
+        push          = 1'b0;
+        push_type     = EVENT_ABORT;
+        push_damaged  = 1'b0;
+        push_sequence = copy_sequence;
+        if (copy_start && open && !copy_idle) begin
+            push          = 1'b1;
+            push_type     = EVENT_HEADER;
+            push_sequence = word_data[15:0];
+        end else if (start_abort) begin
+            push = 1'b1;
+        end else if (verdict_here && verdict_kind[0]) begin
+            push          = verdict_crc_good && !verdict_kind[1];
+            push_type     = EVENT_IDLE;
+            push_sequence = verdict_sequence;
+        end else if (verdict_here && !copy_aborted) begin
+            push         = 1'b1;
+            push_damaged = copy_state_now == COPY_DECIDE || copy_damaged;
             if (verdict_crc_good) begin
-                raise_type = OPERATION_GOOD;
+                push_type = EVENT_GOOD;
             end else if (verdict_trusted) begin
-                raise_type = OPERATION_BAD_TRUSTED;
+                push_type = EVENT_BAD_TRUSTED;
             end else begin
-                raise_type = OPERATION_BAD_UNTRUSTED;
+                push_type = EVENT_BAD_UNTRUSTED;
             end
-        end else if (verdict_here && verdict_advances) begin
-            raise_operation = 1'b1;
-            raise_type      = OPERATION_ADVANCE;
-            raise_sequence  = verdict_sequence;
         end
     end
+
+    localparam int EVENTS = 4;
+
+    event_t [EVENTS-1:0]      queue_type;
+    logic [EVENTS-1:0]        queue_damaged;
+    logic [EVENTS-1:0][15:0]  queue_sequence;
+    logic [2:0]               queue_write;
+    logic [2:0]               queue_read;
+    logic                     queue_push;
+
+    assign queue_push = push && (queue_write - queue_read) != 3'(EVENTS);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            operation_valid <= 1'b0;
-        end else if (raise_operation) begin
-            operation_valid <= 1'b1;
-        end else if (operation_grant) begin
-            operation_valid <= 1'b0;
+            queue_write <= '0;
+            queue_read  <= '0;
+        end else begin
+            if (queue_push) begin
+                queue_write <= queue_write + 3'd1;
+            end
+            if (event_done) begin
+                queue_read <= queue_read + 3'd1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (raise_operation) begin
-            operation_type     <= raise_type;
-            operation_sequence <= raise_sequence;
-            operation_was_lost <= decision_valid && copy_state == COPY_DECIDE ? decision_was_lost : copy_was_lost;
+        if (queue_push) begin
+            queue_type[queue_write[1:0]]     <= push_type;
+            queue_damaged[queue_write[1:0]]  <= push_damaged;
+            queue_sequence[queue_write[1:0]] <= push_sequence;
         end
     end
+
+    assign event_valid    = queue_write != queue_read;
+    assign event_type     = queue_type[queue_read[1:0]];
+    assign event_damaged  = queue_damaged[queue_read[1:0]];
+    assign event_sequence = queue_sequence[queue_read[1:0]];
 
 endmodule

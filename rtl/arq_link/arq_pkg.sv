@@ -12,13 +12,16 @@ package arq_pkg;
         ENTRY_RECEIVED = 2'b11
     } entry_t;
 
+    // A damaged verdict belongs to a copy dropped before its header was
+    // decided, so a forwarded copy takes it as an abort.
     typedef enum logic [2:0] {
-        OPERATION_GOOD          = 3'd0,
-        OPERATION_BAD_TRUSTED   = 3'd1,
-        OPERATION_BAD_UNTRUSTED = 3'd2,
-        OPERATION_ADVANCE       = 3'd3,
-        OPERATION_ABORT         = 3'd4
-    } operation_t;
+        EVENT_HEADER        = 3'd0,
+        EVENT_IDLE          = 3'd1,
+        EVENT_GOOD          = 3'd2,
+        EVENT_BAD_TRUSTED   = 3'd3,
+        EVENT_BAD_UNTRUSTED = 3'd4,
+        EVENT_ABORT         = 3'd5
+    } event_t;
 
     typedef enum logic [1:0] {
         CAUSE_BAD_CRC = 2'd0,

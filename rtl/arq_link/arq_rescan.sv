@@ -18,8 +18,11 @@ module arq_rescan
     output logic [10:0] scan_word,
     input  logic        scan_grant,
     input  logic        result_valid,
-    input  logic        result_stale,
+    input  logic        result_retry,
     input  logic [31:0] result_lost,
+
+    input  logic        pull_valid,
+    input  logic [15:0] pull_first,
 
     output logic        push_valid,
     output logic [30:0] push_record,
@@ -58,6 +61,14 @@ module arq_rescan
     assign word_ready   = !slack[15];
     assign floor_word   = 11'((high_sequence - WINDOW_BELOW + 16'd31) >> 5);
 
+    // A request dropped on a full list for a number the scan has passed
+    // pulls the pointer back, or that entry would not be asked for again.
+    logic [15:0] pull_distance;
+    logic        pull_back;
+
+    assign pull_distance = word_base - pull_first;
+    assign pull_back     = pull_valid && pull_distance != '0 && !pull_distance[15];
+
     // With the scan off the pointer follows the trailing point, so turning it
     // on again does not rescan the whole window at once.
     always_ff @(posedge clk) begin
@@ -67,6 +78,13 @@ module arq_rescan
         end else if (!high_valid || !enable) begin
             phase     <= SCAN_IDLE;
             scan_word <= trail[15:5] + 11'd1;
+        end else if (pull_back) begin
+            scan_word <= pull_first[15:5];
+            if (phase == SCAN_WAIT && result_valid && !result_retry && result_lost != '0) begin
+                phase <= SCAN_EMIT;
+            end else if (phase == SCAN_WAIT && result_valid) begin
+                phase <= SCAN_IDLE;
+            end
         end else begin
             case (phase)
                 SCAN_IDLE: begin
@@ -78,11 +96,15 @@ module arq_rescan
                 end
                 SCAN_WAIT: begin
                     if (result_valid) begin
-                        if (result_stale) begin
+                        if (result_retry) begin
                             phase <= SCAN_IDLE;
                         end else begin
                             scan_word <= scan_word + 11'd1;
-                            phase     <= result_lost != '0 ? SCAN_EMIT : SCAN_IDLE;
+                            if (result_lost != '0) begin
+                                phase <= SCAN_EMIT;
+                            end else begin
+                                phase <= SCAN_IDLE;
+                            end
                         end
                     end
                 end
@@ -130,7 +152,7 @@ module arq_rescan
         if (reset || !high_valid || !enable) begin
             remaining       <= '0;
             candidate_valid <= 1'b0;
-        end else if (phase == SCAN_WAIT && result_valid && !result_stale) begin
+        end else if (phase == SCAN_WAIT && result_valid && !result_retry) begin
             remaining <= result_lost;
             emit_base <= word_base;
         end else if (candidate_valid) begin

@@ -1,0 +1,744 @@
+// ============================================================================
+// arq_control_tests.svh
+// Directed tests of the top level's own logic
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Register map
+// ----------------------------------------------------------------------------
+
+localparam logic [5:0] REG_ID         = 6'h00;
+localparam logic [5:0] REG_CONTROL    = 6'h01;
+localparam logic [5:0] REG_STATUS     = 6'h02;
+localparam logic [5:0] REG_REQUESTS   = 6'h03;
+localparam logic [5:0] REG_EXPIRED    = 6'h04;
+localparam logic [5:0] REG_ABORTS     = 6'h05;
+localparam logic [5:0] REG_MALFORMED  = 6'h06;
+localparam logic [5:0] REG_SUPPRESSED = 6'h07;
+localparam logic [5:0] REG_DELIVERED  = 6'h08;
+localparam logic [5:0] REG_LIST_FULL  = 6'h09;
+
+localparam int CAUSE_BAD = 0;
+localparam int CAUSE_GAP = 1;
+localparam int CAUSE_SCAN = 2;
+localparam int CAUSE_ABORT = 3;
+
+// ----------------------------------------------------------------------------
+// Helpers
+// ----------------------------------------------------------------------------
+
+task automatic expect_request(input logic [15:0] first, input int count, input int cause, input string what);
+    int waited;
+    waited = 0;
+    while (requests.size() == 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+    end
+    if (requests.size() == 0) begin
+        $display("ERROR %s: no request (expected %0d +%0d cause %0d)", what, first, count, cause);
+        errors++;
+        return;
+    end
+    begin
+        request_t request;
+        request = requests.pop_front();
+        if (request.first != first || request.count != count || request.cause != cause) begin
+            $display("ERROR %s: request %0d +%0d cause %0d, expected %0d +%0d cause %0d", what,
+                     request.first, request.count, request.cause, first, count, cause);
+            errors++;
+        end
+    end
+endtask
+
+task automatic expect_no_request(input string what);
+    if (requests.size() != 0) begin
+        $display("ERROR %s: unexpected request %0d +%0d cause %0d", what, requests[0].first,
+                 requests[0].count, requests[0].cause);
+        errors++;
+        requests.delete();
+    end
+endtask
+
+task automatic expect_copy(input logic [15:0] number, input bit crc_good, input bit aborted, input int beats,
+                           input string what);
+    int waited;
+    waited = 0;
+    while (copies.size() == 0 && waited < 400) begin
+        @(posedge clk);
+        waited++;
+    end
+    if (copies.size() == 0) begin
+        $display("ERROR %s: copy %0d did not leave", what, number);
+        errors++;
+        return;
+    end
+    begin
+        copy_t copy;
+        copy = copies.pop_front();
+        if (copy.sequence_number != number || copy.crc_good != crc_good || copy.aborted != aborted
+            || (beats > 0 && copy.beats != beats)) begin
+            $display("ERROR %s: copy %0d good %0d abort %0d beats %0d, expected %0d good %0d abort %0d beats %0d",
+                     what, copy.sequence_number, copy.crc_good, copy.aborted, copy.beats,
+                     number, crc_good, aborted, beats);
+            errors++;
+        end
+    end
+endtask
+
+task automatic expect_no_copy(input string what);
+    if (copies.size() != 0) begin
+        $display("ERROR %s: unexpected copy %0d", what, copies[0].sequence_number);
+        errors++;
+        copies.delete();
+    end
+endtask
+
+int active_sends = 0;
+
+// Sends a copy in the background and counts it until it has left
+task automatic spawn_copy(input int lane, input logic [15:0] number, input int words, input bit crc_good);
+    active_sends++;
+    fork
+        begin
+            send_copy(lane, number, KIND_DATA, words, crc_good, 1'b1, 1'b0);
+            active_sends--;
+        end
+    join_none
+endtask
+
+task automatic good_copy(input int lane, input logic [15:0] number);
+    send_copy(lane, number, KIND_DATA, 52, 1'b1, 1'b1, 1'b0);
+endtask
+
+// ----------------------------------------------------------------------------
+// Configuration
+// ----------------------------------------------------------------------------
+
+task automatic test_config();
+    logic [31:0] value;
+    bit          error;
+    int          response_cycle;
+    int          second_accepted;
+
+    expect_register(REG_ID, 32'h4152_5101, "identifier");
+    expect_register(REG_CONTROL, 32'h0001_0800, "control after reset");
+    expect_register(REG_STATUS, 32'h0000_0000, "status after reset");
+
+    config_access(8'h02, 4'd0, REG_CONTROL, 32'h0000_0400, value, error);
+    check(!error && value == 32'h0000_0400, "control write returns the new value");
+    expect_register(REG_CONTROL, 32'h0000_0400, "control read back");
+    config_access(8'h02, 4'd0, REG_CONTROL, 32'h0001_0800, value, error);
+
+    for (int target = 1; target <= 5; target++) begin
+        config_access(8'h01, 4'(target), 6'd7, '0, value, error);
+        check(!error && value == 32'h1000_0000 * target + 7, $sformatf("partition %0d read", target));
+        config_access(8'h02, 4'(target), 6'd9, 32'hCAFE_0000 + target, value, error);
+        check(!error && value == 32'hCAFE_0000 + target, $sformatf("partition %0d write", target));
+        config_access(8'h01, 4'(target), 6'd9, '0, value, error);
+        check(!error && value == 32'hCAFE_0000 + target, $sformatf("partition %0d read back", target));
+    end
+
+    config_access(8'h07, 4'd0, REG_ID, '0, value, error);
+    check(error && value == '0, "unknown command flagged");
+    config_access(8'h01, 4'd6, REG_ID, '0, value, error);
+    check(error && value == '0, "unknown target flagged");
+
+    // Two-beat configuration packet
+    ingress_beat(128'h0000_0000_0000_0000_0000_0000_0000_0001, 1'b0, 1'b1);
+    ingress_beat(128'h0000_0000_0000_0000_0000_0000_0000_0001, 1'b1, 1'b1);
+    idle_cycles(40);
+    check(responses.size() == 0, "malformed packet answered");
+    expect_register(REG_MALFORMED, 32'd1, "malformed count");
+    config_access(8'h02, 4'd0, REG_MALFORMED, 32'hFFFF_FFFF, value, error);
+    check(value == 32'd0, "counter write clears");
+
+    // One request outstanding: the next packet waits for the response to leave
+    egr_tready = 1'b0;
+    ingress_beat(128'h0000_0000_0000_0000_0000_0000_0000_0001, 1'b1, 1'b1);
+    fork
+        begin
+            ingress_beat(128'h0000_0000_0000_0000_0000_0000_0000_0001, 1'b1, 1'b1);
+            second_accepted = cycle;
+        end
+        begin
+            idle_cycles(30);
+            egr_tready = 1'b1;
+            response_cycle = cycle;
+        end
+    join
+    check(second_accepted > response_cycle, "second packet accepted before the first response left");
+    idle_cycles(20);
+    check(responses.size() == 2, "both responses left");
+    responses.delete();
+endtask
+
+// ----------------------------------------------------------------------------
+// Ingress segments
+// ----------------------------------------------------------------------------
+
+task automatic test_ingress();
+    logic [127:0] expected[$];
+    int           received;
+    int           lasts;
+    bit           done;
+    logic [31:0]  value;
+
+    fork
+        begin
+            for (int segment = 0; segment < 3; segment++) begin
+                for (int beat = 0; beat < 52; beat++) begin
+                    logic [127:0] data;
+                    data = {32'(segment), 32'(beat), 64'hA5A5_0000_0000_0000 + 64'(segment * 52 + beat)};
+                    expected.push_back(data);
+                    ingress_beat(data, beat == 51, 1'b0);
+                end
+                if (segment == 1) begin
+                    read_register(REG_ID, value);
+                    check(value == 32'h4152_5101, "register read between segments");
+                end
+            end
+            done = 1;
+        end
+        begin
+            received = 0;
+            lasts = 0;
+            done = 0;
+            while (!done || received < 156) begin
+                @(negedge clk);
+                tx_seg_ready = ($urandom_range(0, 3) != 0);
+                @(posedge clk);
+                if (tx_seg_valid && tx_seg_ready) begin
+                    if (expected.size() == 0 || tx_seg_data != expected[0]) begin
+                        $display("ERROR segment beat %0d out of order", received);
+                        errors++;
+                    end else begin
+                        void'(expected.pop_front());
+                    end
+                    if (tx_seg_last) begin
+                        lasts++;
+                    end
+                    received++;
+                end
+                if (cycle > 100000) begin
+                    break;
+                end
+            end
+        end
+    join
+    tx_seg_ready = 1'b1;
+    check(received == 156 && lasts == 3, "segment beats reach the transmit partition");
+endtask
+
+// ----------------------------------------------------------------------------
+// Egress overflow
+// ----------------------------------------------------------------------------
+
+task automatic test_overflow();
+    good_copy(0, 16'd999);
+    expect_copy(16'd999, 1'b1, 1'b0, 13, "copy before overflow");
+    expect_no_request("copy before overflow");
+
+    egr_tready = 1'b0;
+    fork
+        send_copy(0, 16'd1000, KIND_DATA, 208, 1'b1, 1'b1, 1'b0);
+        begin
+            idle_cycles(120);
+            egr_tready = 1'b1;
+        end
+    join
+    expect_copy(16'd1000, 1'b0, 1'b1, 0, "aborted copy");
+    expect_request(16'd1000, 1, CAUSE_ABORT, "abort request");
+    expect_register(REG_ABORTS, 32'd1, "abort count");
+
+    good_copy(1, 16'd1000);
+    expect_copy(16'd1000, 1'b1, 1'b0, 13, "retransmission after abort");
+    expect_no_request("retransmission after abort");
+    expect_register(REG_DELIVERED, 32'd2, "delivered count");
+endtask
+
+// ----------------------------------------------------------------------------
+// Long run across the table size and the number wrap
+// ----------------------------------------------------------------------------
+
+// Slots start every 14 cycles, lane by lane, as the far end deals them. A
+// requested number is sent again in the next free slot.
+localparam int SLOT_CYCLES = 14;
+
+task automatic run_slots(input logic [15:0] first_number, input int numbers, input int words,
+                         input bit make_losses, input bit answer_requests, output int sent_new);
+    logic [15:0] resend[$];
+    bit          resent[int];
+    int          next_new;
+    int          slot;
+    int          handled;
+    next_new = 0;
+    slot = 0;
+    handled = 0;
+    while (next_new < numbers || resend.size() != 0) begin
+        logic [15:0] number;
+        bit          fresh;
+        while (answer_requests && handled < requests.size()) begin
+            for (int offset = 0; offset < requests[handled].count; offset++) begin
+                logic [15:0] wanted;
+                wanted = requests[handled].first + 16'(offset);
+                if (!resent.exists(int'(wanted))) begin
+                    resent[int'(wanted)] = 1;
+                    resend.push_back(wanted);
+                end
+            end
+            handled++;
+        end
+        fresh = resend.size() == 0;
+        if (fresh) begin
+            number = first_number + 16'(next_new);
+            next_new++;
+        end else begin
+            number = resend.pop_front();
+        end
+        begin
+            int lane;
+            lane = slot % 4;
+            if (make_losses && fresh && number % 211 == 5) begin
+                // nothing on the line in this slot
+            end else if (make_losses && fresh && number % 97 == 13) begin
+                spawn_copy(lane, number, words, 1'b0);
+            end else begin
+                spawn_copy(lane, number, words, 1'b1);
+            end
+        end
+        slot++;
+        idle_cycles(SLOT_CYCLES);
+        if (next_new >= numbers && resend.size() == 0) begin
+            idle_cycles(words + 60);
+            while (answer_requests && handled < requests.size()) begin
+                for (int offset = 0; offset < requests[handled].count; offset++) begin
+                    logic [15:0] wanted;
+                    wanted = requests[handled].first + 16'(offset);
+                    if (!resent.exists(int'(wanted))) begin
+                        resent[int'(wanted)] = 1;
+                        resend.push_back(wanted);
+                    end
+                end
+                handled++;
+            end
+        end
+    end
+    wait (active_sends == 0);
+    sent_new = next_new;
+endtask
+
+task automatic test_sequence();
+    localparam logic [15:0] START = 16'd63000;
+    localparam int NUMBERS = 5000;
+    int          sent;
+    int          good_count[int];
+    int          expected_requests;
+    int          bad_copies;
+    int          expected_bad;
+
+    run_slots(START, NUMBERS, 52, 1'b1, 1'b1, sent);
+    idle_cycles(200);
+
+    bad_copies = 0;
+    foreach (copies[index]) begin
+        if (copies[index].aborted) begin
+            $display("ERROR copy %0d aborted", copies[index].sequence_number);
+            errors++;
+        end
+        if (copies[index].crc_good) begin
+            int key;
+            key = int'(copies[index].sequence_number);
+            good_count[key] = good_count.exists(key) ? good_count[key] + 1 : 1;
+        end else begin
+            bad_copies++;
+        end
+        if (copies[index].beats != 13) begin
+            $display("ERROR copy %0d left with %0d beats", copies[index].sequence_number, copies[index].beats);
+            errors++;
+        end
+    end
+
+    expected_requests = 0;
+    expected_bad = 0;
+    for (int offset = 0; offset < NUMBERS; offset++) begin
+        logic [15:0] number;
+        int          key;
+        number = START + 16'(offset);
+        key = int'(number);
+        if (!good_count.exists(key) || good_count[key] != 1) begin
+            $display("ERROR number %0d delivered %0d times", number, good_count.exists(key) ? good_count[key] : 0);
+            errors++;
+        end
+        if (number % 211 == 5) begin
+            expected_requests++;
+        end else if (number % 97 == 13) begin
+            expected_requests += 2;
+            expected_bad++;
+        end
+    end
+
+    // A missing copy is asked for by the gap. A bad copy is asked for by its
+    // own verdict and again by the gap that the next good verdict closes.
+    check(requests.size() == expected_requests,
+          $sformatf("%0d requests, expected %0d", requests.size(), expected_requests));
+    foreach (requests[index]) begin
+        logic [15:0] number;
+        bit          fits;
+        number = requests[index].first;
+        if (number % 211 == 5) begin
+            fits = requests[index].cause == CAUSE_GAP;
+        end else begin
+            fits = number % 97 == 13 && (requests[index].cause == CAUSE_BAD || requests[index].cause == CAUSE_GAP);
+        end
+        if (requests[index].count != 1 || !fits) begin
+            $display("ERROR request %0d +%0d cause %0d", number, requests[index].count, requests[index].cause);
+            errors++;
+        end
+    end
+    check(bad_copies == expected_bad, $sformatf("%0d bad copies forwarded, expected %0d", bad_copies, expected_bad));
+    expect_register(REG_DELIVERED, 32'(NUMBERS), "delivered count");
+    expect_register(REG_SUPPRESSED, 32'd0, "suppressed count");
+    expect_register(REG_EXPIRED, 32'd0, "expired count");
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, START + 16'(NUMBERS - 1)}, "highest number");
+    $display("FIGURE sequence_numbers %0d", NUMBERS);
+    requests.delete();
+    copies.delete();
+endtask
+
+// ----------------------------------------------------------------------------
+// Idle rule, ahead of the window and reset of the far end
+// ----------------------------------------------------------------------------
+
+task automatic test_idle();
+    int latency;
+
+    good_copy(0, 16'd499);
+    expect_copy(16'd499, 1'b1, 1'b0, 13, "first copy");
+    expect_no_request("first good verdict sets H");
+
+    // The last segment of a burst is lost; the idles name it
+    send_copy(1, 16'd500, KIND_IDLE, 52, 1'b1, 1'b1, 1'b0);
+    expect_request(16'd500, 1, CAUSE_GAP, "idle after a lost last segment");
+    send_copy(2, 16'd500, KIND_IDLE, 52, 1'b1, 1'b1, 1'b0);
+    send_copy(3, 16'd0, KIND_NONE, 52, 1'b1, 1'b1, 1'b0);
+    send_copy(0, 16'd510, KIND_IDLE, 52, 1'b0, 1'b1, 1'b0);
+    idle_cycles(30);
+    expect_no_request("repeated idle, idle without number, bad idle");
+    expect_no_copy("idles are not forwarded");
+    send_copy(0, 16'd510, KIND_IDLE, 52, 1'b1, 1'b1, 1'b0);
+    expect_request(16'd501, 10, CAUSE_GAP, "idle ahead of H");
+
+    good_copy(1, 16'd500);
+    expect_copy(16'd500, 1'b1, 1'b0, 13, "resent last segment");
+    good_copy(2, 16'd511);
+    expect_copy(16'd511, 1'b1, 1'b0, 13, "next segment");
+    expect_no_request("next segment");
+
+    // Idle verdict to request with everything idle
+    send_copy(3, 16'd512, KIND_DATA, 52, 1'b0, 1'b1, 1'b0);
+    latency = -1;
+    for (int waited = 0; waited < 40 && latency < 0; waited++) begin
+        @(posedge clk);
+        if (req_valid) begin
+            latency = cycle - verdict_cycle[3];
+        end
+    end
+    $display("FIGURE request_latency_cycles %0d", latency);
+    check(latency > 0 && latency <= 9, $sformatf("verdict to request in %0d cycles", latency));
+    expect_copy(16'd512, 1'b0, 1'b0, 13, "bad copy");
+    expect_request(16'd512, 1, CAUSE_BAD, "bad copy");
+
+    // A copy ahead of the window is suppressed, and its good verdict moves H
+    good_copy(0, 16'd600);
+    expect_request(16'd512, 89, CAUSE_GAP, "good verdict ahead of the window");
+    expect_no_copy("copy ahead of the window");
+    expect_register(REG_SUPPRESSED, 32'd1, "suppressed count");
+    good_copy(1, 16'd600);
+    expect_copy(16'd600, 1'b1, 1'b0, 13, "resent copy ahead of the window");
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd600}, "highest number after the jump");
+
+    // Far end at 40,000 after a reset of this end
+    apply_reset(8);
+    expect_register(REG_STATUS, 32'd0, "H unset after reset");
+    send_copy(2, 16'd123, KIND_DATA, 52, 1'b0, 1'b1, 1'b0);
+    expect_copy(16'd123, 1'b0, 1'b0, 13, "bad copy while H is unset");
+    expect_request(16'd123, 1, CAUSE_BAD, "bad copy while H is unset");
+    good_copy(0, 16'd40000);
+    expect_copy(16'd40000, 1'b1, 1'b0, 13, "first copy after reset");
+    good_copy(1, 16'd40001);
+    expect_copy(16'd40001, 1'b1, 1'b0, 13, "second copy after reset");
+    expect_no_request("resynchronised after reset");
+
+    // A numbered idle sets H after reset as well
+    apply_reset(8);
+    send_copy(3, 16'd7, KIND_IDLE, 52, 1'b1, 1'b1, 1'b0);
+    good_copy(0, 16'd8);
+    expect_copy(16'd8, 1'b1, 1'b0, 13, "copy after an idle set H");
+    expect_no_request("idle sets H after reset");
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd8}, "H after idle and copy");
+endtask
+
+// ----------------------------------------------------------------------------
+// Untrusted headers
+// ----------------------------------------------------------------------------
+
+task automatic test_untrusted();
+    good_copy(0, 16'd100);
+    expect_copy(16'd100, 1'b1, 1'b0, 13, "first copy");
+
+    // 101 is held up on lane 0 while 102 overtakes it on lane 1
+    fork
+        send_copy(0, 16'd101, KIND_DATA, 208, 1'b0, 1'b0, 1'b0);
+        begin
+            idle_cycles(20);
+            good_copy(1, 16'd102);
+        end
+    join
+    idle_cycles(20);
+    expect_request(16'd101, 1, CAUSE_GAP, "gap over an entry in flight");
+    expect_request(16'd101, 1, CAUSE_BAD, "untrusted release at or below H");
+    copies.delete();
+
+    // Above H an untrusted copy gives its entry back
+    send_copy(2, 16'd103, KIND_DATA, 52, 1'b0, 1'b0, 1'b0);
+    idle_cycles(20);
+    expect_no_request("untrusted release above H");
+    good_copy(3, 16'd104);
+    expect_request(16'd103, 1, CAUSE_GAP, "released entry found by the gap");
+
+    // A lost entry stays lost through an untrusted copy below H
+    send_copy(0, 16'd103, KIND_DATA, 52, 1'b0, 1'b0, 1'b0);
+    expect_request(16'd103, 1, CAUSE_BAD, "untrusted retransmission below H");
+    good_copy(1, 16'd103);
+    idle_cycles(20);
+    expect_no_request("retransmission delivered");
+    copies.delete();
+    expect_register(REG_DELIVERED, 32'd4, "delivered count");
+endtask
+
+// ----------------------------------------------------------------------------
+// Request list full and bypass
+// ----------------------------------------------------------------------------
+
+task automatic test_list();
+    localparam int LOSSES = 300;
+    logic [31:0] value;
+    bit          error;
+    int          dropped;
+
+    good_copy(0, 16'd1000);
+    req_ready = 1'b0;
+    for (int index = 1; index <= LOSSES; index++) begin
+        spawn_copy(index % 4, 16'd1000 + 16'(2 * index), 52, 1'b1);
+        idle_cycles(15);
+    end
+    wait (active_sends == 0);
+    idle_cycles(50);
+    check(requests.size() == 0, "request left while req_ready was low");
+    read_register(REG_LIST_FULL, value);
+    dropped = int'(value);
+    $display("FIGURE list_dropped_requests %0d", dropped);
+    check(dropped == LOSSES - 258, $sformatf("%0d requests dropped on a full list", dropped));
+    expect_register(REG_REQUESTS, 32'd258, "requests taken by the list");
+
+    req_ready = 1'b1;
+    idle_cycles(700);
+    check(requests.size() == 258, $sformatf("%0d requests drained", requests.size()));
+    foreach (requests[index]) begin
+        if (requests[index].first != 16'd1001 + 16'(2 * index) || requests[index].count != 1
+            || requests[index].cause != CAUSE_GAP) begin
+            $display("ERROR drained request %0d is %0d +%0d", index, requests[index].first, requests[index].count);
+            errors++;
+            break;
+        end
+    end
+    requests.delete();
+
+    // The rescan raises every entry still lost once the distance is short
+    // H is 1600, so words up to 1504 to 1535 trail it by the distance of 64
+    config_access(8'h02, 4'd0, REG_CONTROL, 32'h0001_0040, value, error);
+    idle_cycles(1500);
+    check(requests.size() == LOSSES - 32,
+          $sformatf("rescan raised %0d entries, expected %0d", requests.size(), LOSSES - 32));
+    foreach (requests[index]) begin
+        if (requests[index].cause != CAUSE_SCAN || requests[index].count != 1
+            || requests[index].first != 16'd1001 + 16'(2 * index)) begin
+            $display("ERROR rescan request %0d is %0d +%0d cause %0d", index, requests[index].first,
+                     requests[index].count, requests[index].cause);
+            errors++;
+            break;
+        end
+    end
+    requests.delete();
+    copies.delete();
+endtask
+
+// ----------------------------------------------------------------------------
+// Rescan and expiry
+// ----------------------------------------------------------------------------
+
+task automatic test_rescan();
+    int sent;
+
+    good_copy(0, 16'd5000);
+    send_copy(1, 16'd5001, KIND_DATA, 52, 1'b0, 1'b1, 1'b0);
+    expect_request(16'd5001, 1, CAUSE_BAD, "bad copy");
+    // Word 4992 to 5023 is scanned once H reaches 5023 + 2048
+    run_slots(16'd5002, 2069, 52, 1'b0, 1'b0, sent);
+    idle_cycles(100);
+    expect_request(16'd5001, 1, CAUSE_GAP, "gap over the bad copy");
+    check(requests.size() == 0, "rescan before the distance");
+    requests.delete();
+    run_slots(16'd7071, 1970, 52, 1'b0, 1'b0, sent);
+    idle_cycles(100);
+    expect_request(16'd5001, 1, CAUSE_SCAN, "rescan at the distance");
+    expect_no_request("one rescan per lost entry");
+    expect_register(REG_EXPIRED, 32'd1, "lost entry expired by the window");
+    copies.delete();
+endtask
+
+// ----------------------------------------------------------------------------
+// Loss of lock inside a segment
+// ----------------------------------------------------------------------------
+
+task automatic test_lockloss();
+    good_copy(0, 16'd200);
+    expect_copy(16'd200, 1'b1, 1'b0, 13, "first copy");
+
+    // Trusted header: the copy ends with abort status and is asked for again
+    send_copy(1, 16'd201, KIND_DATA, 61, 1'b0, 1'b1, 1'b1);
+    expect_copy(16'd201, 1'b0, 1'b1, 16, "copy closed on lock loss");
+    expect_request(16'd201, 1, CAUSE_BAD, "lock loss with a trusted header");
+
+    // Untrusted header above H: the entry is given back and the gap finds it
+    send_copy(2, 16'd202, KIND_DATA, 61, 1'b0, 1'b0, 1'b1);
+    expect_copy(16'd202, 1'b0, 1'b1, 16, "untrusted copy closed on lock loss");
+    idle_cycles(20);
+    expect_no_request("lock loss with an untrusted header above H");
+    good_copy(3, 16'd203);
+    expect_copy(16'd203, 1'b1, 1'b0, 13, "copy after lock loss");
+    expect_request(16'd201, 2, CAUSE_GAP, "gap after lock loss");
+
+    good_copy(0, 16'd201);
+    good_copy(1, 16'd202);
+    expect_copy(16'd201, 1'b1, 1'b0, 13, "resent 201");
+    expect_copy(16'd202, 1'b1, 1'b0, 13, "resent 202");
+    expect_no_request("resent copies");
+    expect_register(REG_ABORTS, 32'd0, "lock loss is not an egress abort");
+endtask
+
+// ----------------------------------------------------------------------------
+// Reset in mid-traffic
+// ----------------------------------------------------------------------------
+
+task automatic test_reset();
+    logic [31:0]  value;
+    bit           error;
+    logic [127:0] beat;
+    int           accepted;
+    int           released;
+
+    config_access(8'h02, 4'd0, REG_CONTROL, 32'h0000_0123, value, error);
+    good_copy(0, 16'd3000);
+    expect_copy(16'd3000, 1'b1, 1'b0, 13, "copy before reset");
+
+    // Traffic on every interface when the reset arrives
+    req_ready = 1'b0;
+    egr_tready = 1'b0;
+    fork
+        send_copy(1, 16'd3001, KIND_DATA, 208, 1'b0, 1'b1, 1'b0);
+        send_copy(2, 16'd3002, KIND_DATA, 208, 1'b1, 1'b1, 1'b0);
+        begin
+            for (int index = 0; index < 20; index++) begin
+                ingress_beat({96'd0, 32'(index)}, index == 19, 1'b0);
+            end
+        end
+    join_none
+    idle_cycles(100);
+    check(req_valid || egr_tvalid, "traffic waiting at the ports when the reset arrives");
+    @(negedge clk);
+    rst_n = 1'b0;
+    // The two-stage reset pipeline reaches the registers at the third edge
+    for (int index = 0; index < 8; index++) begin
+        @(negedge clk);
+        if (index >= 2) begin
+            check(!ing_tready && !egr_tvalid && !req_valid, "port active in reset");
+        end
+    end
+    rst_n = 1'b1;
+    released = cycle;
+    egr_tready = 1'b1;
+    req_ready = 1'b1;
+    disable fork;
+    lane_beats = '{default: 0};
+    ing_tvalid = 1'b0;
+    seg_valid = '0;
+    vrd_valid = '0;
+    seg_first = '0;
+    seg_last = '0;
+
+    // A configuration beat waits on the port for the first cycle of ready
+    beat = '0;
+    beat[7:0] = 8'h01;
+    beat[21:16] = REG_CONTROL;
+    @(negedge clk);
+    ing_tdata = beat;
+    ing_tlast = 1'b1;
+    ing_tuser = 1'b1;
+    ing_tvalid = 1'b1;
+    accepted = -1;
+    while (accepted < 0) begin
+        @(posedge clk);
+        if (ing_tready) begin
+            accepted = cycle;
+        end else begin
+            check(!egr_tvalid && !req_valid, "port active while clearing");
+        end
+    end
+    @(negedge clk);
+    ing_tvalid = 1'b0;
+    $display("FIGURE first_accept_after_reset_cycles %0d", accepted - released);
+
+    // A copy whose first word meets the first open cycle is forwarded
+    good_copy(3, 16'd3500);
+    idle_cycles(40);
+    check(responses.size() == 1 && responses[0][63:32] == 32'h0001_0800, "control reset to its default");
+    responses.delete();
+    foreach (copies[index]) begin
+        if (copies[index].finished > released && copies[index].sequence_number != 16'd3500) begin
+            $display("ERROR copy %0d left after reset", copies[index].sequence_number);
+            errors++;
+        end
+    end
+    while (copies.size() != 0 && copies[0].sequence_number != 16'd3500) begin
+        void'(copies.pop_front());
+    end
+    expect_copy(16'd3500, 1'b1, 1'b0, 13, "first copy after reset");
+    expect_no_request("first copy after reset");
+    requests.delete();
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd3500}, "H set by the first copy");
+    expect_register(REG_DELIVERED, 32'd1, "counters cleared by reset");
+endtask
+
+// ----------------------------------------------------------------------------
+// Selection
+// ----------------------------------------------------------------------------
+
+task automatic run_test(input string name);
+    case (name)
+        "config":   test_config();
+        "ingress":  test_ingress();
+        "overflow": test_overflow();
+        "sequence": test_sequence();
+        "idle":     test_idle();
+        "untrusted": test_untrusted();
+        "list":     test_list();
+        "rescan":   test_rescan();
+        "lockloss": test_lockloss();
+        "reset":    test_reset();
+        default: begin
+            $display("ERROR unknown test %s", name);
+            errors++;
+        end
+    endcase
+endtask
