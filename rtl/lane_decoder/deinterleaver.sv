@@ -86,7 +86,7 @@ module deinterleaver (
         logic [4:0]  slot;
         logic [4:0]  slot_next;
         logic [4:0]  slot_after;
-        logic [63:0] held;
+        wire  [63:0] held;
         logic [7:0]  in_a;
         logic [7:0]  in_b;
 
@@ -126,11 +126,11 @@ module deinterleaver (
 
         // Word register, one clock gate per visit slot. A slot loads either
         // the returning read or the visit's bytes, so its gate is its enable.
-        for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+        for (genvar visit_slot = 0; visit_slot < 4; visit_slot++) begin : g_slot
             logic update;
             logic slot_clk;
 
-            assign update = (visit && (phase == 2'(slot)) && (slot != 3)) || pair_land[pair];
+            assign update = (visit && (phase == 2'(visit_slot)) && (visit_slot != 3)) || pair_land[pair];
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -139,10 +139,16 @@ module deinterleaver (
                 .gated_clk   (slot_clk)
             );
 
+            logic [7:0] byte_a;
+            logic [7:0] byte_b;
+
             always_ff @(posedge slot_clk) begin
-                held[8 * slot +: 8]      <= pair_land[pair] ? land_a[8 * slot +: 8] : in_a;
-                held[32 + 8 * slot +: 8] <= pair_land[pair] ? land_b[8 * slot +: 8] : in_b;
+                byte_a <= pair_land[pair] ? land_a[8 * visit_slot +: 8] : in_a;
+                byte_b <= pair_land[pair] ? land_b[8 * visit_slot +: 8] : in_b;
             end
+
+            assign held[8 * visit_slot +: 8]      = byte_a;
+            assign held[32 + 8 * visit_slot +: 8] = byte_b;
         end
 
         assign pair_held[pair] = held;

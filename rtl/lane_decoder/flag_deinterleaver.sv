@@ -75,8 +75,8 @@ module flag_deinterleaver (
         logic [4:0]  pointer;
         logic [4:0]  pointer_next;
         logic [4:0]  pointer_after;
-        logic [27:0] written;
-        logic [3:0][7:0] held;
+        wire  [27:0] written;
+        wire  [3:0][7:0] held;
         logic        extra_1;
         logic        extra_2;
         logic [1:0]  extra_3;
@@ -122,9 +122,13 @@ module flag_deinterleaver (
                 .gated_clk   (write_clk)
             );
 
+            logic [3:0] visit_flags;
+
             always_ff @(posedge write_clk) begin
-                written[4 * visit_slot +: 4] <= step_erase;
+                visit_flags <= step_erase;
             end
+
+            assign written[4 * visit_slot +: 4] = visit_flags;
         end
 
         // Read side, one clock gate per branch. Branches 1, 2 and 3 are
