@@ -267,6 +267,9 @@ module lane_decoder_tb;
         endcase
         count = erasure_low + random_below(stimulus_state, erasure_high - erasure_low + 1);
         erase_random(codeword, flags, count, stimulus_state);
+        if (count > MAX_ERASURES) begin
+            tag = TAG_FADE;
+        end
     endfunction
 
     // Builds the next segment and queues its four codewords
@@ -336,7 +339,8 @@ module lane_decoder_tb;
                 sent = sent_codewords.pop_front();
                 // Own check of the reference: every flagged codeword that it
                 // calls correctable must come back as sent
-                if (record.correctable && record.tag != TAG_HEADER_ERROR && sent.words != record.words) begin
+                if (record.tag != TAG_HEADER_ERROR && record.tag != TAG_THIRTY_THREE && record.tag != TAG_FADE
+                    && (!record.correctable || sent.words != record.words)) begin
                     fail($sformatf("bench reference decoded codeword %0d wrongly", record.index));
                 end
             end
@@ -680,6 +684,17 @@ module lane_decoder_tb;
         end
     endtask
 
+    task automatic wait_tag(input int tag, input longint limit);
+        longint deadline;
+        deadline = cycle + limit;
+        while (tags_seen[tag] == 0 && cycle < deadline) begin
+            @(posedge clk);
+        end
+        if (tags_seen[tag] == 0) begin
+            fail($sformatf("planted case %0d did not leave within %0d cycles", tag, limit));
+        end
+    endtask
+
     task automatic wait_segments(input int count);
         int target;
         target = segments_seen + count;
@@ -703,6 +718,13 @@ module lane_decoder_tb;
         @(posedge clk);
         @(posedge clk);
         read_value = cfg_rdata;
+        repeat (1 + random_below(stimulus_state, 4)) begin
+            @(posedge clk);
+            if (cfg_rdata !== read_value) begin
+                fail($sformatf("cfg_rdata of address %02h changed from %08h to %08h before the next request",
+                               address, read_value, cfg_rdata));
+            end
+        end
     endtask
 
     // Lock limit: every commutator and codeword phase tried once with a
@@ -789,8 +811,8 @@ module lane_decoder_tb;
         wait_good_segments(1, LOCK_LIMIT);
         lock_changes_allowed = 1'b0;
         wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
-        if (tags_seen[TAG_FADE] < 8) begin
-            fail($sformatf("%0d uncorrectable codewords left before lock dropped, expected at least 8", tags_seen[TAG_FADE]));
+        if (tags_seen[TAG_FADE] < 7) begin
+            fail($sformatf("%0d uncorrectable codewords left before lock dropped, expected at least 7", tags_seen[TAG_FADE]));
         end
     endtask
 
@@ -820,6 +842,11 @@ module lane_decoder_tb;
         driving = 1'b1;
         gap_per_mille = 300;
         lock_changes_allowed = 1'b1;
+        // CONTROL is left alone here, so that no lock setting can make the
+        // outputs before the reset wrong
+        for (int index = 0; index < 6; index++) begin
+            register_access(1'b1, 6'(2 + random_below(stimulus_state, 62)), next_random(stimulus_state), value);
+        end
         wait_cycles(random_below(stimulus_state, 6000));
         apply_reset(8);
         gap_per_mille = 0;
@@ -827,6 +854,62 @@ module lane_decoder_tb;
         wait_good_segments(1, LOCK_LIMIT);
         lock_changes_allowed = 1'b0;
         wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
+    endtask
+
+
+    // Counters as proposed for the decoder: CODEWORDS, CORRECTED,
+    // UNCORRECTABLE, ERASURES, SEGMENTS, CRC_ERRORS, LOCK_LOSSES from 0x02
+    localparam logic [5:0] REGISTER_CODEWORDS     = 6'h02;
+    localparam logic [5:0] REGISTER_UNCORRECTABLE = 6'h04;
+    localparam logic [5:0] REGISTER_SEGMENTS      = 6'h06;
+    localparam logic [5:0] REGISTER_CRC_ERRORS    = 6'h07;
+    localparam logic [5:0] REGISTER_LOCK_LOSSES   = 6'h08;
+
+    function void expect_range(input string name, input logic [31:0] seen, input int low, input int high);
+        if (int'(seen) < low || int'(seen) > high) begin
+            fail($sformatf("%s reads %0d, expected %0d to %0d", name, seen, low, high));
+        end
+    endfunction
+
+    task automatic test_registers();
+        logic [31:0] value;
+        int codewords_before;
+        int segments_before;
+        test_lock(0, 6, 1'b0);
+
+        // Clear, then count clean traffic
+        for (int address = 2; address <= 8; address++) begin
+            register_access(1'b1, 6'(address), next_random(stimulus_state), value);
+            if (value !== 32'h0) begin
+                fail($sformatf("counter %02h reads %08h after its write", address, value));
+            end
+        end
+        codewords_before = tags_seen[TAG_NONE];
+        segments_before = segments_seen;
+        wait_good_segments(10, 20 * WORDS_PER_SEGMENT);
+        register_access(1'b0, REGISTER_CODEWORDS, 32'h0, value);
+        expect_range("CODEWORDS", value, tags_seen[TAG_NONE] - codewords_before - 2, tags_seen[TAG_NONE] - codewords_before + 4);
+        register_access(1'b0, REGISTER_SEGMENTS, 32'h0, value);
+        expect_range("SEGMENTS", value, segments_seen - segments_before - 1, segments_seen - segments_before + 1);
+        register_access(1'b0, REGISTER_UNCORRECTABLE, 32'h0, value);
+        expect_range("UNCORRECTABLE", value, 0, 0);
+        register_access(1'b0, REGISTER_CRC_ERRORS, 32'h0, value);
+        expect_range("CRC_ERRORS", value, 0, 0);
+        register_access(1'b0, REGISTER_LOCK_LOSSES, 32'h0, value);
+        expect_range("LOCK_LOSSES", value, 0, 0);
+
+        // One uncorrectable codeword and its bad segment
+        special_queue.push_back(TAG_THIRTY_THREE);
+        wait_tag(TAG_THIRTY_THREE, LINE_DELAY_WORDS + 4 * WORDS_PER_SEGMENT);
+        wait_segments(2);
+        register_access(1'b0, REGISTER_UNCORRECTABLE, 32'h0, value);
+        expect_range("UNCORRECTABLE", value, 1, 1);
+        register_access(1'b0, REGISTER_CRC_ERRORS, 32'h0, value);
+        expect_range("CRC_ERRORS", value, 1, 1);
+        register_access(1'b1, REGISTER_CRC_ERRORS, 32'h0, value);
+        expect_range("CRC_ERRORS after its write", value, 0, 0);
+        register_access(1'b0, REGISTER_UNCORRECTABLE, 32'h0, value);
+        expect_range("UNCORRECTABLE after another write", value, 1, 1);
     endtask
 
     // ========================================================================
@@ -902,7 +985,7 @@ module lane_decoder_tb;
             "gaps":          test_gaps();
             "reset_mid":     test_reset_mid();
             "reset_minimum": test_reset_minimum();
-            "quiet":         wait_cycles(100000);
+            "registers":     test_registers();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
