@@ -78,3 +78,15 @@ foreach lib $sram_libs {
 tee -o $out/reports/1_synth.stat stat {*}$stat_args
 tee -q -o $out/1_synth.stat.json stat -json {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+
+# A hardened partition is built with its defaults, and the netlist reader
+# takes no parameters on its instances, so they are dropped.
+if {[llength $blackboxes]} {
+    set file [open $out/1_synth.v]
+    set netlist [read $file]
+    close $file
+    regsub -all {(\n  \S+) #\(\n(    \.[^\n]*\n)+  \)} $netlist {\1} netlist
+    set file [open $out/1_synth.v w]
+    puts -nonewline $file $netlist
+    close $file
+}

@@ -154,13 +154,16 @@ flow-check-%: $(FLOW_BUILD)/%/$(CHECK_STAGE).odb
 # Layout pictures
 # ------------------------------------------------------------------------------
 
-# Drawn large, as save_image leaves out cells of a few pixels, then halved.
-IMAGE_WIDTH_lane_decoder := 900
-IMAGE_WIDTH_tx_engine    := 300
-IMAGE_WIDTH_arq_link     := 700
+# Drawn large, as save_image leaves out cells of a few pixels, then shrunk.
+IMAGE_WIDTH_lane_decoder  := 900
+IMAGE_WIDTH_tx_engine     := 540
+IMAGE_WIDTH_arq_link      := 1400
+IMAGE_SHRINK_lane_decoder := 2
+IMAGE_SHRINK_tx_engine    := 3
+IMAGE_SHRINK_arq_link     := 3
 
 .PHONY: flow-image-%
 flow-image-%: $(FLOW_BUILD)/%/3_place.odb
 	IMAGE_DB=$< IMAGE_PNG=$(FLOW_BUILD)/$*/placed-large.png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_BUILD)/$*/logs/image.log 2>&1
-	$(PYTHON_EXE) scripts/shrink_png.py $(FLOW_BUILD)/$*/placed-large.png runs/$*-placed.png 2
+	$(PYTHON_EXE) scripts/shrink_png.py $(FLOW_BUILD)/$*/placed-large.png runs/$*-placed.png $(IMAGE_SHRINK_$*)

@@ -77,17 +77,21 @@ The figures at the slow corner, with scan flops, clock gates, OCV and
 uncertainty, are listed in this table. Hold is the fast corner's, before any
 hold repair.
 
-==========================  ==============
-Figure                      Run 1
-==========================  ==============
-stage reached               3_place
-WNS (ps)                    -1,060.7
-TNS (ns)                    -2,400.2
-hold, fast (ps)             -11.6
-cell area (um2)             16,458.4
-utilization                 57.00%
-SLVT share                  10.04%
-==========================  ==============
+Run 2 has the bank rows of section 2 and the outline that follows the
+decoder of commit 08f7e95 (99.792 x 499.770 um).
+
+==========================  ==============  ==============
+Figure                      Run 1           Run 2
+==========================  ==============  ==============
+stage reached               3_place         3_place
+floorplan check             3 failed        passed
+WNS (ps)                    -1,060.7        -1,057.9
+TNS (ns)                    -2,400.2        -2,386.4
+hold, fast (ps)             -11.6           -12.3
+cell area (um2)             16,458.4        16,438.8
+utilization                 57.00%          56.96%
+SLVT share                  10.04%          10.05%
+==========================  ==============  ==============
 
 The worst paths run inside each lane from the segment former into the bank
 write data, 37 to 38 logic levels:
@@ -104,6 +108,6 @@ Slack     Logic  Startpoint to endpoint
 5. Not checked
 ================================================================================
 
-This run predates the ``scan_out`` exception of run 001, so its lockup latch
+Run 1 predates the ``scan_out`` exception of run 001, so its lockup latch
 paths were timed at the functional period. No timing repair beyond
 ``repair_design`` and no hold repair were run.

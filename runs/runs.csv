@@ -1,3 +1,6 @@
 run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 001-1,lane_decoder,eacf900,3_2_resize,-723.8,-1639322.3,-7.0,,,7757.8,57.19
 001-2,lane_decoder,eacf900,3_place,-628.0,-170949.0,-6.9,,,7757.8,57.19
+002-1,tx_engine,4373b0a,3_place,-1060.7,-2400157.7,-11.6,,,16458.4,57.00
+003-1,lane_decoder,08f7e95,3_place,-723.8,-216950.9,-5.6,,,7860.2,57.19
+002-2,tx_engine,4373b0a,3_place,-1057.9,-2386360.9,-12.3,,,16438.8,56.96
