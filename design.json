@@ -81,8 +81,8 @@
       "+test=egress +seed=4",
       "+test=lanes +seed=5",
       "+test=config +seed=6",
-      "+test=reset_rx +seed=7",
-      "+test=reset_tx +seed=8",
+      "+test=model +seed=7",
+      "+test=reset_far +seed=8",
       "+test=reset_min +seed=9"
     ]
   },

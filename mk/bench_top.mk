@@ -34,13 +34,13 @@ bench-top-run: $(BENCH_TOP_EXE)
 	@failed=0; \
 	for run in $(BENCH_TOP_RUNS); do \
 		log=$(BENCH_TOP_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
-		start=$$(date +%s.%N); \
+		start=$$(date +%s%N); \
 		$(BENCH_TOP_EXE) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_TOP_PERIOD) > $$log 2>&1; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		seconds=$$(( ($$(date +%s%N) - start) / 1000000000 )); \
 		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
-			printf "PASS  %-32s %6.1f s\n" $$run $$seconds; \
+			printf "PASS  %-32s %4d s\n" $$run $$seconds; \
 		else \
-			printf "FAIL  %-32s %6.1f s\n" $$run $$seconds; failed=1; \
+			printf "FAIL  %-32s %4d s\n" $$run $$seconds; failed=1; \
 		fi; \
 		grep '^FIGURE' $$log | sed 's/^/      /'; \
 	done; \

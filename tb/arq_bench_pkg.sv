@@ -18,7 +18,6 @@ package arq_bench_pkg;
     localparam int LANES          = 4;
     localparam int BRANCHES       = 60;
     localparam int WINDOW         = 4096;
-    localparam int REFILL_WORDS   = 3540;
 
     localparam byte unsigned KIND_DATA      = 8'h00;
     localparam byte unsigned KIND_IDLE      = 8'h01;
@@ -37,6 +36,8 @@ package arq_bench_pkg;
     // ------------------------------------------------------------------------
 
     string       test_name   = "workload";
+    longint      trace_from  = -1;
+    longint      trace_to    = -1;
     longint      cycle       = 0;
     int          error_count = 0;
     int          error_limit = 20;
@@ -57,16 +58,6 @@ package arq_bench_pkg;
     function automatic void report_error(string text);
         error_count++;
         $display("ERROR cycle %0d: %s", cycle, text);
-    endfunction
-
-    // ------------------------------------------------------------------------
-    // Code and CRC, from the reference package
-    // ------------------------------------------------------------------------
-
-    function automatic bit segment_crc_good(input segment_t segment);
-        int unsigned stored;
-        stored = {segment[831], segment[830], segment[829], segment[828]};
-        return stored == segment_crc(segment);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -112,11 +103,6 @@ package arq_bench_pkg;
         end
     endfunction
 
-    function automatic void clear_retransmissions();
-        retransmit_queue.delete();
-        retransmit_pending.delete();
-    endfunction
-
     // ------------------------------------------------------------------------
     // Delivery records
     // ------------------------------------------------------------------------
@@ -127,10 +113,8 @@ package arq_bench_pkg;
     int     aborted_copies    = 0;
     int     aborted_number [int];
     int     lane_good [LANES];
-    bit     required_open     = 0;
     int     required_from     = 0;
     longint last_bad_copy_cycle [int];
-    longint last_good_cycle   = 0;
 
     // Payload window over whole good copies
     bit     payload_measuring = 0;
@@ -144,7 +128,6 @@ package arq_bench_pkg;
         for (int lane = 0; lane < LANES; lane++) begin
             lane_good[lane] = 0;
         end
-        required_open = 0;
     endfunction
 
     function automatic bit all_lanes_good();
@@ -177,6 +160,8 @@ package arq_bench_pkg;
     localparam int DAMAGE_LOCK_LOSS       = 6;
     localparam int DAMAGE_MEASURE         = 7;
     localparam int DAMAGE_MARK            = 8;
+    localparam int DAMAGE_SAME_ENTRY      = 9;
+    localparam int DAMAGE_NEXT_NUMBER     = 10;
     localparam int DAMAGE_FLAG            = 32'h100;
 
     typedef struct packed {
@@ -205,6 +190,7 @@ package arq_bench_pkg;
     longint fade_start [LANES];
     longint fade_end [LANES];
     int     gap_cycles [LANES];
+    int     gap_total [LANES];
     int     stream_damage [longint];
     int     gap_line_word [LANES];
     int     gap_length [LANES];
@@ -214,9 +200,6 @@ package arq_bench_pkg;
     int     latency_number      = -1;
     longint latency_rx_cycle    = -1;
     longint latency_bad_cycle   = -1;
-    int     latency_samples     = 0;
-    longint latency_rx_worst    = 0;
-    longint latency_bad_worst   = -1000;
 
     // ------------------------------------------------------------------------
     // Ingress record, in the order that the line must carry it
@@ -458,10 +441,26 @@ package arq_bench_pkg;
             end
         endfunction
 
+        // Only a copy's low number byte has passed when its first byte is damaged
+        static function int take_low_trigger(int low, int lane);
+            int mode;
+            for (int position = 0; position < triggers.size(); position++) begin
+                if (int'(triggers[position].mode) == DAMAGE_NEXT_NUMBER
+                    && (int'(triggers[position].number) & 8'hFF) == low
+                    && (int'(triggers[position].lane) < 0 || int'(triggers[position].lane) == lane)) begin
+                    mode = triggers[position].mode;
+                    triggers.delete(position);
+                    triggers_fired++;
+                    return mode;
+                end
+            end
+            return 0;
+        endfunction
+
         static function int take_trigger(int number, int lane);
             int mode;
             for (int position = 0; position < triggers.size(); position++) begin
-                if (int'(triggers[position].number) == number && (int'(triggers[position].lane) < 0 || int'(triggers[position].lane) == lane)) begin
+                if (int'(triggers[position].mode) != DAMAGE_NEXT_NUMBER && int'(triggers[position].number) == number && (int'(triggers[position].lane) < 0 || int'(triggers[position].lane) == lane)) begin
                     mode = triggers[position].mode;
                     triggers.delete(position);
                     triggers_fired++;
@@ -602,6 +601,18 @@ package arq_bench_pkg;
                 end
                 DAMAGE_MARK: begin
                     mark_cycle = cycle;
+                end
+                DAMAGE_SAME_ENTRY: begin
+                    stream_damage[key + 1] = DAMAGE_FLAG | 8'h10;
+                    for (int position = 3; position < 43; position++) begin
+                        stream_damage[key + position] = random_flagged();
+                    end
+                end
+                DAMAGE_NEXT_NUMBER: begin
+                    stream_damage[key] = DAMAGE_FLAG | ((number & 8'hFF) ^ ((number + 1) & 8'hFF));
+                    for (int position = 3; position < 43; position++) begin
+                        stream_damage[key + position] = random_flagged();
+                    end
                 end
                 default: begin
                 end

@@ -69,6 +69,10 @@ module arq_channel (
                     in_slot = stream_byte % SLOT_BYTES;
                     if (in_slot == 0) begin
                         header_low[slot % 8] = word[8 * lane_byte +: 8];
+                        mode = arq_bench::take_low_trigger(int'(word[8 * lane_byte +: 8]), LANE);
+                        if (mode != 0) begin
+                            arq_bench::channel_trigger(LANE, mode, slot, int'(word[8 * lane_byte +: 8]));
+                        end
                     end
                     if (in_slot == 1) begin
                         number = {word[8 * lane_byte +: 8], header_low[slot % 8]};
@@ -107,6 +111,7 @@ module arq_channel (
         // Output side
         if (gap_cycles[LANE] > 0) begin
             gap_left = gap_left + gap_cycles[LANE];
+            gap_total[LANE] = gap_total[LANE] + gap_cycles[LANE];
             gap_cycles[LANE] = 0;
         end
         if (gap_left > 0) begin
@@ -121,6 +126,7 @@ module arq_channel (
             rx_erase <= entry.valid ? entry.erase : 4'(random_next());
             if (entry.valid && int'(entry.line_word) == gap_line_word[LANE]) begin
                 gap_left            = gap_length[LANE];
+                gap_total[LANE]     = gap_total[LANE] + gap_length[LANE];
                 gap_line_word[LANE] = -1;
             end
             if (entry.valid && int'(entry.line_word) == watch_line_word[LANE]) begin

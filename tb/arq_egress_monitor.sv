@@ -54,7 +54,6 @@ module arq_egress_monitor (
         delivered_good[index] = 1;
         lane_good[lane]++;
         good_copies++;
-        last_good_cycle = cycle;
         if (payload_measuring) begin
             if (payload_copies < 0) begin
                 payload_start_ns = $realtime;
@@ -122,6 +121,9 @@ module arq_egress_monitor (
         end else begin
             if (previous_stalled && (!egr_tvalid || current_beat != previous_beat)) begin
                 report_error("egress beat changed while egr_tready was low");
+            end
+            if (egr_tvalid && egr_tready && cycle >= trace_from && cycle <= trace_to) begin
+                $display("TRACE cycle %0d egress tid %0d tuser %05x tlast %0b data %032x", cycle, egr_tid, egr_tuser, egr_tlast, egr_tdata);
             end
             if (egr_tvalid && egr_tready) begin
                 if (egr_tid == 3'd4) begin

@@ -204,6 +204,9 @@ module arq_host (
             if (req_valid && (previous_handshake || valid_since < 0)) begin
                 valid_since = cycle;
             end
+            if (req_valid && req_ready && cycle >= trace_from && cycle <= trace_to) begin
+                $display("TRACE cycle %0d request %016x", cycle, req_data);
+            end
             if (req_valid && req_ready) begin
                 first = int'(req_data[15:0]);
                 count = int'(req_data[28:16]);

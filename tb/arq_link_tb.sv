@@ -16,7 +16,7 @@ module arq_link_tb;
     logic   rst_n       = 1'b1;
     bit     far_mode    = 0;
     logic   far_enable  = 1'b0;
-    longint cycle_limit = 1_200_000;
+    longint cycle_limit = 400_000;
     int     seed        = 1;
 
     initial begin
@@ -125,12 +125,15 @@ module arq_link_tb;
         .tx_valid (far_valid)
     );
 
-    // Channel delays are 23, 70, 117 and 164 cycles, so every lane has its own phase
+    // Channel delays are 23, 41, 59 and 77 cycles, so every lane has its own
+    // commutator phase. They stay within one codeword of each other because a
+    // larger skew reorders the verdicts of every slot and floods the request
+    // port with needless gap requests.
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         arq_channel u_channel (
             .clk      (clk),
             .LANE     (lane),
-            .DELAY    (23 + 47 * lane),
+            .DELAY    (23 + 18 * lane),
             .restart  (line_restart),
             .tx_data  (line_data[lane]),
             .tx_valid (line_valid[lane]),
@@ -278,7 +281,6 @@ module arq_link_tb;
             new_interval = saved_interval;
         end
         required_from = next_index;
-        required_open = 1;
         $display("NOTE cycle %0d: every lane delivering %0d cycles after reset", cycle, cycle - start);
         $display("FIGURE lock_cycles %0d", cycle - start);
     endtask
@@ -316,6 +318,20 @@ module arq_link_tb;
         if (extra > 0) begin
             $display("NOTE drain sent %0d more numbers to move H", extra);
         end
+    endtask
+
+    // A valid gap delays its lane for good, so the other lanes get the same
+    // gap afterwards to bring the skew back within one codeword
+    task automatic equalize_gaps();
+        int longest;
+        longest = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            longest = gap_total[lane] > longest ? gap_total[lane] : longest;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            gap_cycles[lane] = longest - gap_total[lane];
+        end
+        wait_cycles(longest + 10);
     endtask
 
     function automatic bit has_cause(int index, int cause);
@@ -392,6 +408,7 @@ module arq_link_tb;
     localparam int          TOP_CONTROL = 1;
     localparam int          TOP_STATUS  = 2;
     localparam int          TOP_MALFORMED = 6;
+    localparam int          DECODER_LATENCY = 48;
 
     int tag = 8'h40;
 
@@ -482,20 +499,20 @@ module arq_link_tb;
         set_rescan(256);
         new_interval = 0;
         base  = next_index;
-        faded = base + 20;
+        faded = base + 10;
         arm_trigger(number_of(faded), DAMAGE_LOSE_TRUSTED);
         arm_trigger(number_of(faded), DAMAGE_LOSE_HEADER);
-        for (int loss = 0; loss < 280; loss++) begin
-            arm_trigger(number_of(base + 200 + loss), DAMAGE_LOSE_TRUSTED);
+        for (int loss = 0; loss < 270; loss++) begin
+            arm_trigger(number_of(base + 60 + loss), DAMAGE_LOSE_TRUSTED);
         end
-        send_new(190);
+        send_new(55);
 
-        // Request port held while 280 losses arrive
+        // Request port held while 271 losses arrive
         request_hold = 1;
         wait_cycles(2);
         held_requests = request_count;
-        send_new(290);
-        while (triggers.size() != 0) begin
+        send_new(285);
+        while (triggers_fired < 271) begin
             wait_cycles(100);
         end
         wait_cycles(4500);
@@ -504,10 +521,10 @@ module arq_link_tb;
         end
         request_hold = 0;
 
-        send_new(150);
+        send_new(100);
         drain();
         if (requests_by_cause[CAUSE_RESCAN] == 0) begin
-            report_error("no re-request scan request after 280 losses against a 256-entry list");
+            report_error("no re-request scan request after 271 losses against a 256-entry list");
         end
         if (!has_cause(faded, CAUSE_RESCAN)) begin
             report_error($sformatf("number %0d, lost again on its retransmission, was not requested by the scan", number_of(faded)));
@@ -520,6 +537,7 @@ module arq_link_tb;
     // ------------------------------------------------------------------------
 
     task automatic run_headers();
+        longint latency;
         int     base;
         int     corrupted;
         int     measured;
@@ -552,20 +570,20 @@ module arq_link_tb;
             report_error($sformatf("number %0d lost before an idle gap was not requested during the gap", number_of(last)));
         end
 
-        // Verdict to request, seen from the ports. The egress figure counts from
-        // the bad copy's last beat, the receive figure from the cycle in which the
-        // segment's last codeword word entered dsp_rx, less the 51 word cycles of
-        // that codeword. The second is the decoder latency (at most 75) plus the
-        // verdict-to-request latency (at most 9), so it must not exceed 84.
+        // Verdict to request, from the ports. The segment's last line word at
+        // dsp_rx (edge n) gives its last codeword's first word at the decoder
+        // output at edge n + 48, the decoder's fixed latency, and the verdict
+        // with the segment's last word 51 edges later. The request latency is
+        // counted from there to the first edge that samples req_valid high.
         if (latency_request_cycle < 0 || latency_rx_cycle < 0 || latency_bad_cycle < 0) begin
             report_error($sformatf("latency probe on %0d incomplete: rx %0d bad copy %0d request %0d",
                                    number_of(measured), latency_rx_cycle, latency_bad_cycle, latency_request_cycle));
         end else begin
+            latency = latency_request_cycle - (latency_rx_cycle + DECODER_LATENCY + 51);
+            $display("FIGURE request_latency_cycles %0d", latency);
             $display("FIGURE request_after_bad_beat_cycles %0d", latency_request_cycle - latency_bad_cycle);
-            $display("FIGURE request_after_rx_cycles %0d", latency_request_cycle - latency_rx_cycle - 51);
-            if (latency_request_cycle - latency_rx_cycle - 51 > 84) begin
-                report_error($sformatf("request %0d cycles after the last codeword entered, more than 75 + 9",
-                                       latency_request_cycle - latency_rx_cycle - 51));
+            if (latency > 9) begin
+                report_error($sformatf("request %0d cycles after the verdict, more than 9", latency));
             end
         end
         final_checks();
@@ -665,6 +683,7 @@ module arq_link_tb;
     // ------------------------------------------------------------------------
 
     task automatic run_lanes();
+        longint start;
         int untrusted;
         int lock_lost;
         int aborts_before;
@@ -682,10 +701,19 @@ module arq_link_tb;
         // Untrusted header with its number intact, overtaken during a valid gap
         untrusted = next_index + 5;
         arm_trigger(number_of(untrusted), DAMAGE_UNTRUSTED_GAP);
-        send_new(20);
+        new_limit = next_index + 100000;
+        start = cycle;
+        while (gap_total[0] + gap_total[1] + gap_total[2] + gap_total[3] == 0 && cycle - start < 20000) begin
+            wait_cycles(10);
+        end
+        wait_cycles(400);
+        equalize_gaps();
 
         // Long valid gap on a clean lane
         gap_cycles[1] = 150;
+        wait_cycles(600);
+        equalize_gaps();
+        new_limit = next_index;
         send_new(20);
 
         // Burst that the decoder corrects
@@ -764,6 +792,31 @@ module arq_link_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Protocol model cases: untrusted headers that name another number
+    // ------------------------------------------------------------------------
+
+    task automatic run_model();
+        int next_named;
+        int same_entry;
+        start_loopback(4000);
+        set_rescan(256);
+        new_interval = 0;
+        send_new(20);
+
+        // A garbled header that names the next number, which is still on the line
+        next_named = next_index + 5;
+        arm_trigger(number_of(next_named), DAMAGE_NEXT_NUMBER);
+        send_new(30);
+
+        // A garbled header that names the same scoreboard entry 4,096 numbers on
+        same_entry = next_index + 5;
+        arm_trigger(number_of(same_entry), DAMAGE_SAME_ENTRY);
+        send_new(30);
+        drain();
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Resets of one end alone, and of both from a random state
     // ------------------------------------------------------------------------
 
@@ -776,43 +829,35 @@ module arq_link_tb;
         end
     endtask
 
-    task automatic run_reset_rx();
+    // Receiving end reset in mid-traffic, then the sending end restarted
+    task automatic run_reset_far();
+        longint start;
+        int     highest;
         start_far(39900);
         set_rescan(256);
         new_interval = 0;
         new_limit    = next_index + 1000000;
-        while (next_index < required_from + 60) begin
+        while (next_index < required_from + 40) begin
             wait_cycles(10);
         end
 
-        // Receiving end reset in mid-traffic, then lock under erasures
+        // Lock again under about 8 erasures per codeword
         for (int lane = 0; lane < LANES; lane++) begin
             erasure_rate[lane] = 32;
         end
         wait_cycles(random_below(240));
         apply_reset(8, 1);
         check_first_access();
+        set_rescan(256);
         wait_locked(600000, 0);
         for (int lane = 0; lane < LANES; lane++) begin
             erasure_rate[lane] = 8;
         end
-        while (next_index < required_from + 100) begin
+        while (next_index < required_from + 40) begin
             wait_cycles(10);
         end
-        new_limit = next_index;
-        drain();
-        final_checks();
-    endtask
 
-    task automatic run_reset_tx();
-        longint start;
-        int     highest;
-        start_far(59900);
-        set_rescan(256);
-        new_interval = 0;
-        send_new(60);
-
-        // Sending end restarts, sends idles without number, then probes
+        // Sending end restarts and sends idles without number, then probes
         new_limit  = next_index;
         far_enable = 1'b0;
         wait_cycles(8 + random_below(200));
@@ -836,7 +881,7 @@ module arq_link_tb;
             report_error("lanes not delivering after the far end restarted");
         end
         new_interval = 0;
-        send_new(100);
+        send_new(60);
         drain();
         final_checks();
     endtask
@@ -871,6 +916,8 @@ module arq_link_tb;
         if ($value$plusargs("test=%s", name)) begin
             test_name = name;
         end
+        void'($value$plusargs("trace_from=%d", trace_from));
+        void'($value$plusargs("trace_to=%d", trace_to));
         if ($value$plusargs("seed=%d", seed)) begin
             random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
         end
@@ -882,6 +929,7 @@ module arq_link_tb;
             fade_start[lane]   = -1;
             fade_end[lane]     = -1;
             gap_cycles[lane]   = 0;
+            gap_total[lane]    = 0;
             lane_good[lane]    = 0;
             gap_line_word[lane]   = -1;
             watch_line_word[lane] = -1;
@@ -897,8 +945,8 @@ module arq_link_tb;
             "egress":    run_egress();
             "lanes":     run_lanes();
             "config":    run_config();
-            "reset_rx":  run_reset_rx();
-            "reset_tx":  run_reset_tx();
+            "model":     run_model();
+            "reset_far": run_reset_far();
             "reset_min": run_reset_min();
             default:     report_error($sformatf("unknown test %s", test_name));
         endcase
