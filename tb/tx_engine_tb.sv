@@ -26,6 +26,7 @@ module tx_engine_tb;
         int          stall_after;
         int          stall_length;
         bit          retransmission;
+        longint      beat_edge [$];
     endclass
 
     // ========================================================================
@@ -164,6 +165,7 @@ module tx_engine_tb;
     longint      edge_one;
     bit          rst_n_sampled;
     longint      request_edge;
+    bit          ready_seen;
 
     // ========================================================================
     // Reporting
@@ -234,16 +236,39 @@ module tx_engine_tb;
         return {next_random(stimulus_state), next_random(stimulus_state), next_random(stimulus_state), next_random(stimulus_state)};
     endfunction
 
-    // Line image of an item: short segments padded with zeros, long ones cut
-    function link_segment line_image(input ingress_item item);
+    // Decision edge of global slot j, D(j) = edge 4 + 60j
+    function longint decision_cycle(input longint slot);
+        return edge_one + 3 + WORDS_PER_CODEWORD * slot;
+    endfunction
+
+    // Line image of an item in slot j. Word w = 26c + r of 8 bytes is sent
+    // only if its beat transferred by edge D(j) + 1 + 60c + 2r, so missing
+    // and late beats, short segments and cut long ones all read as zeros.
+    function link_segment line_image(input ingress_item item, input longint slot);
         link_segment image;
+        int beat;
+        longint deadline;
         image = item.segment.copy();
-        if (item.kind == ITEM_SHORT) begin
-            for (int index = 16 * item.beats; index < SEGMENT_BYTES; index++) begin
-                image.bytes[index] = 8'h00;
+        for (int word = 0; word < SEGMENT_BYTES / 8; word++) begin
+            beat = word / 2;
+            deadline = decision_cycle(slot) + 1 + WORDS_PER_CODEWORD * (word / 26) + 2 * (word % 26);
+            if (beat >= item.beat_edge.size() || item.beat_edge[beat] > deadline) begin
+                for (int index = 8 * word; index < 8 * word + 8; index++) begin
+                    image.bytes[index] = 8'h00;
+                end
             end
         end
         return image;
+    endfunction
+
+    // First slot whose decision edge is at or after the first beat
+    function longint dealt_slot(input ingress_item item);
+        longint slot;
+        slot = 0;
+        while (decision_cycle(slot) < item.beat_edge[0]) begin
+            slot++;
+        end
+        return slot;
     endfunction
 
     // One edge of the host: the beat on the port moved if ready was high
@@ -260,6 +285,9 @@ module tx_engine_tb;
             if (beat_index == 0) begin
                 expected.push_back(current_item);
                 accepted_segments++;
+            end
+            if (beat_index < BEATS_PER_SEGMENT) begin
+                current_item.beat_edge.push_back(cycle);
             end
             beat_index++;
             if (beat_index == current_item.beats) begin
@@ -342,7 +370,7 @@ module tx_engine_tb;
     endfunction
 
     // A whole segment has left lane k in its slot
-    function void check_slot(input int lane, input longint slot_cycle);
+    function void check_slot(input int lane, input longint slot_cycle, input longint slot);
         link_segment seen;
         link_segment image;
         ingress_item item;
@@ -379,11 +407,16 @@ module tx_engine_tb;
             return;
         end
         item = expected.pop_front();
-        image = line_image(item);
+        if (dealt_slot(item) != slot) begin
+            fail($sformatf("segment %04h with its first beat at edge %0d is in slot %0d, expected slot %0d",
+                           item.segment.sequence_number(), item.beat_edge[0] - edge_one + 1, slot, dealt_slot(item)));
+        end
+        image = line_image(item, slot);
         if (item.kind == ITEM_UNDERRUN) begin
             underrun_slots++;
-            check_underrun(image, seen);
-        end else begin
+            check_underrun(item.segment, seen);
+        end
+        begin
             difference = image.first_difference(seen);
             if (difference >= 0) begin
                 fail($sformatf("lane %0d carries %04h where %04h was next in ingress order (byte %0d: %02h expected, %02h seen)",
@@ -436,9 +469,16 @@ module tx_engine_tb;
         end
         if (first_valid_cycle[lane] < 0) begin
             if (!lane_valid[lane]) begin
+                if (lane_data[lane] != 0) begin
+                    fail($sformatf("tx%0d_data is %08h before the lane's first valid word", lane, lane_data[lane]));
+                end
                 return;
             end
             first_valid_cycle[lane] = present;
+            if (cycle != edge_one + 20 + WORDS_PER_CODEWORD * lane) begin
+                fail($sformatf("tx%0d_valid first high at edge %0d, expected %0d", lane, cycle - edge_one + 1,
+                               21 + WORDS_PER_CODEWORD * lane));
+            end
             if (lane > 0 && first_valid_cycle[lane - 1] >= 0
                 && present - first_valid_cycle[lane - 1] != WORDS_PER_CODEWORD) begin
                 fail($sformatf("lane %0d starts %0d cycles after lane %0d, expected %0d", lane,
@@ -481,7 +521,7 @@ module tx_engine_tb;
                 = receiver[lane].last_received[position_in];
         end
         if (stream_codeword % CODEWORDS_PER_SEGMENT == CODEWORDS_PER_SEGMENT - 1) begin
-            check_slot(lane, present);
+            check_slot(lane, present, CODEWORDS_PER_SEGMENT * (stream_codeword / CODEWORDS_PER_SEGMENT) + lane);
         end
     endfunction
 
@@ -493,6 +533,13 @@ module tx_engine_tb;
         cycle++;
         if (rst_n && !rst_n_sampled) begin
             edge_one = cycle;
+            ready_seen = 1'b0;
+        end
+        if (rst_n && seg_ready && !ready_seen) begin
+            ready_seen = 1'b1;
+            if (cycle != edge_one + 3) begin
+                fail($sformatf("seg_ready first high at edge %0d after reset, expected 4", cycle - edge_one + 1));
+            end
         end
         rst_n_sampled = rst_n;
         if (cfg_valid) begin
@@ -831,6 +878,7 @@ module tx_engine_tb;
         edge_one = 0;
         rst_n_sampled = 1'b0;
         request_edge = 0;
+        ready_seen = 1'b0;
 
         rst_n = 1'b0;
         scan_en = 1'b0;
