@@ -245,6 +245,7 @@ module lane_decoder_front_tb;
     int segment_index;
     int latency_min = 1000000;
     int latency_max;
+    int lock_words;
     int control_errors;
     bit in_segment;
 
@@ -274,6 +275,9 @@ module lane_decoder_front_tb;
             end
         end else if (seg_valid) begin
             if (seg_first) begin
+                if (lock_words == 0) begin
+                    lock_words = line_word - start_offset;
+                end
                 if (in_segment) begin
                     fail("seg_first in_segment a segment");
                 end
@@ -503,6 +507,10 @@ module lane_decoder_front_tb;
             fail("segments with wrong data");
         end
         $display("FIGURE decode_latency_cycles %0d", latency_max);
+        $display("FIGURE lock_words %0d", lock_words);
+        if (lock_words > 70000) begin
+            fail("no lock within 70,000 line words");
+        end
         if (segments_seen < (xcheck_test ? 10 : 60)) begin
             fail("too few segments");
         end
