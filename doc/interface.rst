@@ -637,7 +637,7 @@ Address  Name             Content
 
 A request that transfers at edge R reads each counter with every event counted
 at or before edge R. The events are counted at these edges: SEGMENTS and
-RETRANSMISSIONS at A + 2 for a first beat at A, IDLES at D(j) + 1, MALFORMED
+RETRANSMISSIONS at A + 3 for a first beat at A, IDLES at D(j) + 1, MALFORMED
 one edge after the last beat, and UNDERRUNS at D(j) + 5 + 60c + 2r for the
 first word w = 26c + r of slot j that is sent as zeros. A counter write takes
 effect at edge R + 1, and an event counted at that same edge is lost.

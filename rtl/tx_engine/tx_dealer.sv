@@ -17,7 +17,7 @@ module tx_dealer
     output logic         beat_valid,
     output logic [1:0]   beat_lane,
     output logic [5:0]   beat_index,
-    output logic [3:0]   beat_member,
+    output logic [7:0]   beat_barred,
     output logic         beat_first,
     output logic         beat_last,
     output logic [127:0] beat_data,
@@ -51,6 +51,16 @@ module tx_dealer
     logic [1:0] segment_lane;
     logic [5:0] beat_count;
     logic [3:0] member_count;
+
+    function automatic logic [103:0] barred_masks();
+        logic [103:0] table_value;
+        for (int member = 0; member < 13; member++) begin
+            table_value[8 * member +: 8] = beat_forbidden(member);
+        end
+        return table_value;
+    endfunction
+
+    localparam logic [103:0] barred_table = barred_masks();
 
     assign accept  = seg_valid && seg_ready;
     assign first   = accept && !in_segment;
@@ -131,7 +141,7 @@ module tx_dealer
         if (accept) begin
             beat_lane   <= first ? deal_lane : segment_lane;
             beat_index  <= first ? 6'd0 : beat_count;
-            beat_member <= first ? 4'd0 : member_count;
+            beat_barred <= barred_table[8 * (first ? 4'd0 : member_count) +: 8];
             beat_first  <= first;
             beat_last   <= seg_last;
             beat_data   <= seg_data;
@@ -142,24 +152,40 @@ module tx_dealer
     // Highest new number and events
     // ------------------------------------------------------------------------
 
-    // The number is taken from the ingress register, not from the port,
-    // because the port arrives late in the cycle.
+    // The number is compared in two stages after the ingress register. First
+    // beats are at least 60 cycles apart, so N is settled before the next.
     logic        header_valid;
+    logic        step_valid;
+    logic [15:0] step_number;
     logic [15:0] number_step;
     logic        number_new;
     logic [5:0]  closing_index;
 
     assign header_valid  = beat_valid && beat_first;
-    assign number_step   = beat_data[15:0] - sequence_number;
     assign number_new    = !number_valid || (number_step != 16'd0 && !number_step[15]);
     assign closing_index = first ? 6'd0 : beat_count;
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            step_valid <= 1'b0;
+        end else begin
+            step_valid <= header_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_valid) begin
+            step_number <= beat_data[15:0];
+            number_step <= beat_data[15:0] - sequence_number;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
             sequence_number <= 16'd0;
             number_valid    <= 1'b0;
-        end else if (header_valid && number_new) begin
-            sequence_number <= beat_data[15:0];
+        end else if (step_valid && number_new) begin
+            sequence_number <= step_number;
             number_valid    <= 1'b1;
         end
     end
@@ -171,8 +197,8 @@ module tx_dealer
             malformed_event      <= 1'b0;
             idle_event           <= 1'b0;
         end else begin
-            segment_event        <= header_valid;
-            retransmission_event <= header_valid && !number_new;
+            segment_event        <= step_valid;
+            retransmission_event <= step_valid && !number_new;
             malformed_event      <= closing && closing_index != 6'(SEGMENT_BEATS - 1);
             idle_event           <= decision_now && !pending && !first;
         end

@@ -49,7 +49,7 @@ module tx_engine (
     logic         beat_valid;
     logic [1:0]   beat_lane;
     logic [5:0]   beat_index;
-    logic [3:0]   beat_member;
+    logic [7:0]   beat_barred;
     logic         beat_first;
     logic         beat_last;
     logic [127:0] beat_data;
@@ -74,7 +74,7 @@ module tx_engine (
         .beat_valid           (beat_valid),
         .beat_lane            (beat_lane),
         .beat_index           (beat_index),
-        .beat_member          (beat_member),
+        .beat_barred          (beat_barred),
         .beat_first           (beat_first),
         .beat_last            (beat_last),
         .beat_data            (beat_data),
@@ -111,7 +111,7 @@ module tx_engine (
             .scan_en       (scan_en),
             .beat_valid    (beat_valid && beat_lane == 2'(lane)),
             .beat_index    (beat_index),
-            .beat_member   (beat_member),
+            .beat_barred   (beat_barred),
             .beat_first    (beat_first),
             .beat_last     (beat_last),
             .beat_data     (beat_data),

@@ -80,4 +80,15 @@ package tx_engine_pkg;
         return access_bank((2 * word + 60 - 7) % 60);
     endfunction
 
+    // Banks barred for the low (bits 3:0) and high (bits 7:4) word of beat m
+    // of a codeword
+    function automatic logic [7:0] beat_forbidden(input int member);
+        logic [2:0] low;
+        logic [2:0] high;
+        low  = staging_forbidden_bank(2 * member);
+        high = staging_forbidden_bank(2 * member + 1);
+        return {(high < 3'(BANKS)) ? (4'b0001 << high) : 4'b0000,
+                (low < 3'(BANKS)) ? (4'b0001 << low) : 4'b0000};
+    endfunction
+
 endpackage

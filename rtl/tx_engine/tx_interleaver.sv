@@ -42,7 +42,7 @@ module tx_interleaver
     // Read side heads, 24 bits a pair: early branch, late branch, next word
     logic [48*GROUPS-1:0] read_heads;
 
-    logic [PAIRS-1:0][5:0]                 ring_pointer;
+    logic [PAIRS-1:0][7:0]                 ring_pointer;
     logic [4:0]                            access_pair_index;
     logic                                  access_second;
 
@@ -52,7 +52,7 @@ module tx_interleaver
     assign ring_valid        = form_valid && access_pair_index != 5'd0;
     assign ring_write        = form_turn[0];
     assign ring_bank         = PAIR_BANK_TABLE[3 * access_pair_index +: 3];
-    assign ring_address      = PAIR_BASE[8 * access_pair_index +: 8] + 8'(ring_pointer[access_pair_index]);
+    assign ring_address      = ring_pointer[access_pair_index];
 
     logic [47:0] stored;
     logic [15:0] current;
@@ -66,15 +66,18 @@ module tx_interleaver
                         stored[39:32], stored[15:8],
                         stored[47:40], stored[23:16]};
 
-    // Ring pointers advance after each write of their pair
+    // Ring pointers hold bank addresses and advance after each write of
+    // their pair
     always_ff @(posedge clk) begin
-        if (reset) begin
-            ring_pointer <= '0;
-        end else if (ring_valid && ring_write) begin
-            if (ring_pointer[access_pair_index] == 6'(2 * access_pair_index - 1)) begin
-                ring_pointer[access_pair_index] <= 6'd0;
-            end else begin
-                ring_pointer[access_pair_index] <= ring_pointer[access_pair_index] + 6'd1;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            if (reset) begin
+                ring_pointer[pair] <= PAIR_BASE[8 * pair +: 8];
+            end else if (ring_valid && ring_write && access_pair_index == 5'(pair)) begin
+                if (ring_pointer[pair] == PAIR_BASE[8 * pair +: 8] + 8'(2 * pair - 1)) begin
+                    ring_pointer[pair] <= PAIR_BASE[8 * pair +: 8];
+                end else begin
+                    ring_pointer[pair] <= ring_pointer[pair] + 8'd1;
+                end
             end
         end
     end

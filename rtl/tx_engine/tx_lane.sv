@@ -12,7 +12,7 @@ module tx_lane
 
     input  logic         beat_valid,
     input  logic [5:0]   beat_index,
-    input  logic [3:0]   beat_member,
+    input  logic [7:0]   beat_barred,
     input  logic         beat_first,
     input  logic         beat_last,
     input  logic [127:0] beat_data,
@@ -119,7 +119,7 @@ module tx_lane
         .reset         (reset),
         .beat_valid    (beat_valid),
         .beat_index    (beat_index),
-        .beat_member   (beat_member),
+        .beat_barred   (beat_barred),
         .beat_first    (beat_first),
         .beat_last     (beat_last),
         .beat_data     (beat_data),

@@ -37,17 +37,17 @@ module tx_registers (
     logic [COUNTERS-1:0][2:0]  increment;
     logic [31:0]               read_value;
 
-    // Carry-select by bytes keeps the 32-bit increment off a ripple chain
+    // The upper 24 bits take the low byte's carry through an AND of the
+    // bits below each position, which keeps the increment off a ripple chain.
     function automatic logic [31:0] advance(input logic [31:0] value, input logic [2:0] step);
         logic [8:0]  low;
         logic [31:0] result;
-        logic        carry;
         low    = {1'b0, value[7:0]} + 9'(step);
-        carry  = low[8];
         result = {24'h0, low[7:0]};
-        for (int part = 1; part < 4; part++) begin
-            result[8 * part +: 8] = carry ? value[8 * part +: 8] + 8'd1 : value[8 * part +: 8];
-            carry = carry && value[8 * part +: 8] == 8'hff;
+        for (int position = 8; position < 32; position++) begin
+            logic [23:0] below;
+            below = 24'hffffff >> (32 - position);
+            result[position] = value[position] ^ (low[8] && (value[31:8] & below) == below);
         end
         return result;
     endfunction

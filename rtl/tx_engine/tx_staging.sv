@@ -11,7 +11,7 @@ module tx_staging
 
     input  logic                   beat_valid,
     input  logic [5:0]             beat_index,
-    input  logic [3:0]             beat_member,
+    input  logic [7:0]             beat_barred,
     input  logic                   beat_first,
     input  logic                   beat_last,
     input  logic [127:0]           beat_data,
@@ -65,19 +65,8 @@ module tx_staging
         return table_value;
     endfunction
 
-    // Ring bank in the read cycle of each beat's low and high word
-    function automatic logic [77:0] forbidden_table();
-        logic [77:0] table_value;
-        for (int member = 0; member < 13; member++) begin
-            table_value[6 * member +: 3]     = staging_forbidden_bank(2 * member);
-            table_value[6 * member + 3 +: 3] = staging_forbidden_bank(2 * member + 1);
-        end
-        return table_value;
-    endfunction
-
     localparam logic [8*BANKS-1:0] STAGING_BASE = base_table();
     localparam logic [6*BANKS-1:0] CAPACITY     = capacity_table();
-    localparam logic [77:0]        FORBIDDEN    = forbidden_table();
 
     // First allowed bank in order of rising occupancy, with a found flag.
     // Each rank holds exactly one bank, so the ranks are tested in parallel.
@@ -144,8 +133,9 @@ module tx_staging
     logic [1:0]                segment_ended;
     logic [415:0]              word_banks;
     logic [BANKS-1:0][5:0]     occupancy;
-    logic [BANKS-1:0][5:0]     write_pointer;
-    logic [BANKS-1:0][5:0]     read_pointer;
+    logic [BANKS-1:0]          room;
+    logic [BANKS-1:0][7:0]     write_address;
+    logic [BANKS-1:0][7:0]     read_address_of;
     logic                      slot_is_data;
 
     logic                      fetch_valid;
@@ -194,12 +184,12 @@ module tx_staging
         for (int bank = 0; bank < BANKS; bank++) begin
             available[bank] = !(next_ring_valid && next_ring_bank == 3'(bank))
                            && !(fetch_ahead_valid && fetch_ahead_bank == 2'(bank))
-                           && occupancy[bank] < CAPACITY[6 * bank +: 6] - 6'd1;
+                           && room[bank];
         end
     end
 
-    assign low_allowed  = available & ~bank_bit(FORBIDDEN[6 * beat_member +: 3]);
-    assign high_allowed = available & ~bank_bit(FORBIDDEN[6 * beat_member + 3 +: 3]);
+    assign low_allowed  = available & ~beat_barred[3:0];
+    assign high_allowed = available & ~beat_barred[7:4];
 
     // Try the low word first, then the high word first. The second pick is
     // made for every possible first bank in parallel to keep the path short.
@@ -227,7 +217,7 @@ module tx_staging
     logic       target;
     logic [6:0] low_word;
     logic [6:0] high_word;
-    logic [6:0] decided;
+    logic       looking;
     logic       in_range;
     logic       need_low;
     logic       need_high;
@@ -235,19 +225,21 @@ module tx_staging
     assign target    = held_first ? !write_buffer : write_buffer;
     assign low_word  = {held_index, 1'b0};
     assign high_word = {held_index, 1'b1};
-    assign decided   = read_word + 7'(lookup_now && slot_is_data);
+    assign looking   = lookup_now && slot_is_data;
     assign in_range  = held_index < 6'(SEGMENT_BEATS);
 
     // Words that the reader has already passed are dropped
-    assign need_low  = held_valid && in_range && !(target == read_buffer && low_word < decided);
-    assign need_high = held_valid && in_range && !(target == read_buffer && high_word < decided);
+    assign need_low  = held_valid && in_range
+                    && !(target == read_buffer && (low_word < read_word || (looking && low_word == read_word)));
+    assign need_high = held_valid && in_range
+                    && !(target == read_buffer && (high_word < read_word || (looking && high_word == read_word)));
 
     assign low_valid    = need_low && low_choice[2];
     assign low_bank     = low_choice[1:0];
     assign high_valid   = need_high && high_choice[2];
     assign high_bank    = high_choice[1:0];
-    assign low_address  = STAGING_BASE[8 * low_bank +: 8] + 8'(write_pointer[low_bank]);
-    assign high_address = STAGING_BASE[8 * high_bank +: 8] + 8'(write_pointer[high_bank]);
+    assign low_address  = write_address[low_bank];
+    assign high_address = write_address[high_bank];
 
     // Every word that is still wanted finds a bank
     placement : assert property (@(posedge clk) disable iff (reset)
@@ -277,26 +269,40 @@ module tx_staging
     // Bank queues
     // ------------------------------------------------------------------------
 
+    // Queue pointers are kept as bank addresses, so no adder sits in the
+    // access path
     always_ff @(posedge clk) begin
         if (reset) begin
-            occupancy     <= '0;
-            write_pointer <= '0;
-            read_pointer  <= '0;
+            occupancy <= '0;
+            room      <= '1;
+            for (int bank = 0; bank < BANKS; bank++) begin
+                write_address[bank]   <= STAGING_BASE[8 * bank +: 8];
+                read_address_of[bank] <= STAGING_BASE[8 * bank +: 8];
+            end
         end else begin
             for (int bank = 0; bank < BANKS; bank++) begin
-                logic pushed;
-                logic popped;
-                pushed = (low_valid && low_bank == 2'(bank)) || (high_valid && high_bank == 2'(bank));
-                popped = fetch_valid && fetch_bank == 2'(bank);
+                logic       pushed;
+                logic       popped;
+                logic [7:0] last_address;
+                logic [5:0] next_occupancy;
+                pushed       = (low_valid && low_bank == 2'(bank)) || (high_valid && high_bank == 2'(bank));
+                popped       = fetch_valid && fetch_bank == 2'(bank);
+                last_address = STAGING_BASE[8 * bank +: 8] + 8'(CAPACITY[6 * bank +: 6]) - 8'd1;
                 if (pushed) begin
-                    write_pointer[bank] <= (write_pointer[bank] == CAPACITY[6 * bank +: 6] - 6'd1)
-                                         ? 6'd0 : write_pointer[bank] + 6'd1;
+                    write_address[bank] <= (write_address[bank] == last_address)
+                                         ? STAGING_BASE[8 * bank +: 8] : write_address[bank] + 8'd1;
                 end
                 if (popped) begin
-                    read_pointer[bank] <= (read_pointer[bank] == CAPACITY[6 * bank +: 6] - 6'd1)
-                                        ? 6'd0 : read_pointer[bank] + 6'd1;
+                    read_address_of[bank] <= (read_address_of[bank] == last_address)
+                                           ? STAGING_BASE[8 * bank +: 8] : read_address_of[bank] + 8'd1;
                 end
-                occupancy[bank] <= occupancy[bank] + 6'(pushed) - 6'(popped);
+                case ({pushed, popped})
+                    2'b10:   next_occupancy = occupancy[bank] + 6'd1;
+                    2'b01:   next_occupancy = occupancy[bank] - 6'd1;
+                    default: next_occupancy = occupancy[bank];
+                endcase
+                occupancy[bank] <= next_occupancy;
+                room[bank]      <= next_occupancy < CAPACITY[6 * bank +: 6] - 6'd1;
             end
         end
     end
@@ -387,7 +393,7 @@ module tx_staging
     assign fetch_valid  = fetch_lookup && fetch_word_valid;
     assign read_valid   = fetch_valid;
     assign read_bank    = fetch_bank;
-    assign read_address = STAGING_BASE[8 * fetch_bank +: 8] + 8'(read_pointer[fetch_bank]);
+    assign read_address = read_address_of[fetch_bank];
 
     logic [2:0][1:0] late_bank;
     logic [2:0]      late_valid;
