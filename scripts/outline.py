@@ -36,7 +36,7 @@ DECODER_PIN_CHANNEL = 12.0
 TX_MACRO_CHANNEL = 12.0
 TX_STACK = 8
 MACRO_HALO = 2.16
-LANE_CHANNEL = 12.0
+LANE_CHANNEL = 11.88
 SPINE_MIN = 25.0
 BAND_HEIGHT = 56.0
 ASPECT = 1.4
@@ -132,7 +132,7 @@ def arrangement(build):
         die_height = core_height + 2 * TOP_MARGIN
         die_width = snap_up(die_height / ASPECT, SITE_WIDTH)
         core_width = die_width - 2 * TOP_MARGIN
-        tx_die_height = snap_up(core_height - BAND_HEIGHT, ROW_HEIGHT)
+        tx_die_height = snap_up(core_height - BAND_HEIGHT - ROW_HEIGHT, ROW_HEIGHT)
         tx_core_height = tx_die_height - 2 * BLOCK_MARGIN
         tx_core_width = snap_up(tx_core_area / tx_core_height, SITE_WIDTH)
         tx_die_width = tx_core_width + 2 * BLOCK_MARGIN
@@ -158,7 +158,9 @@ def arrangement(build):
         })
         channels.append(channel)
     tx_x = x0 + decoder_width + spine
-    tx_y = top_of_core - tx_die_height
+    # One row below the core edge, as place_macro moves a block up onto the
+    # pin tracks.
+    tx_y = top_of_core - ROW_HEIGHT - tx_die_height
     tx = {
         "name": "u_tx",
         "origin": [round(tx_x, 4), round(tx_y, 4)],
