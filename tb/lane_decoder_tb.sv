@@ -109,6 +109,16 @@ module lane_decoder_tb;
     localparam int MAX_LATENCY  = 75;
     localparam int REPORT_LIMIT = 20;
 
+    localparam logic [5:0] REGISTER_STATUS        = 6'h00;
+    localparam logic [5:0] REGISTER_CONTROL       = 6'h01;
+    localparam logic [5:0] REGISTER_CODEWORDS     = 6'h02;
+    localparam logic [5:0] REGISTER_CORRECTED     = 6'h03;
+    localparam logic [5:0] REGISTER_UNCORRECTABLE = 6'h04;
+    localparam logic [5:0] REGISTER_ERASURES      = 6'h05;
+    localparam logic [5:0] REGISTER_SEGMENTS      = 6'h06;
+    localparam logic [5:0] REGISTER_CRC_ERRORS    = 6'h07;
+    localparam logic [5:0] REGISTER_LOCK_LOSSES   = 6'h08;
+
     string       test_name;
     int unsigned seed;
     int unsigned stimulus_state;
@@ -162,6 +172,8 @@ module lane_decoder_tb;
     int          aborts_seen;
     int          tags_seen [TAG_COUNT];
     int          untrusted_seen;
+    int          corrected_seen;
+    int          erasures_seen;
     bit          phase_known;
     longint      measure_first_cycle;
     longint      measure_last_cycle;
@@ -496,6 +508,10 @@ module lane_decoder_tb;
         last_index = record.index;
         continuity = 1'b1;
         tags_seen[record.tag]++;
+        erasures_seen += (record.erasures > MAX_ERASURES) ? MAX_ERASURES + 1 : record.erasures;
+        if (record.erasures > 0 && record.correctable) begin
+            corrected_seen++;
+        end
         if (codeword_first_flag != (segment_codewords == 0)) begin
             fail($sformatf("seg_first %0d on codeword %0d of its segment", codeword_first_flag, segment_codewords));
         end
@@ -535,6 +551,9 @@ module lane_decoder_tb;
     function void monitor_sample();
         longint present;
         present = cycle - 1;
+        if (reset_low_cycle < 0) begin
+            return;
+        end
         if (vrd_valid && !(seg_valid && seg_last)) begin
             fail("vrd_valid without seg_valid and seg_last");
         end
@@ -575,6 +594,24 @@ module lane_decoder_tb;
             if (word_in_codeword != 0) begin
                 fail($sformatf("closing word after %0d words of a codeword", word_in_codeword));
                 word_in_codeword = 0;
+            end
+            if (seg_data !== 32'h0) begin
+                fail($sformatf("closing word carries %08h", seg_data));
+            end
+
+            // It replaces the next codeword, in the cycle of that codeword's
+            // first word
+            if (latency >= 0) begin
+                bit placed;
+                placed = 1'b0;
+                foreach (history[entry]) begin
+                    if (history[entry].index == last_index + 1 && present - history[entry].present_cycle == latency) begin
+                        placed = 1'b1;
+                    end
+                end
+                if (!placed) begin
+                    fail($sformatf("closing word is not in the place of codeword %0d", last_index + 1));
+                end
             end
             close_segment(1'b1);
             continuity = 1'b0;
@@ -823,11 +860,17 @@ module lane_decoder_tb;
     endtask
 
     task automatic test_reset_mid();
+        logic [31:0] value;
         test_lock(0, 6, 1'b0);
         // Reset inside a segment, with words from the first cycle after it
         wait_cycles(random_below(stimulus_state, WORDS_PER_SEGMENT));
         lock_changes_allowed = 1'b1;
         apply_reset(8 + random_below(stimulus_state, 40));
+
+        // A request at edge 3, the first that is taken
+        @(posedge clk);
+        register_access(1'b0, REGISTER_STATUS, 32'h0, value);
+        expect_range("STATUS at the first request after reset", value, 0, 0);
         wait_good_segments(1, LOCK_LIMIT);
         lock_changes_allowed = 1'b0;
         wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
@@ -842,13 +885,19 @@ module lane_decoder_tb;
         driving = 1'b1;
         gap_per_mille = 300;
         lock_changes_allowed = 1'b1;
-        // CONTROL is left alone here, so that no lock setting can make the
-        // outputs before the reset wrong
+        register_access(1'b1, REGISTER_CONTROL, {16'h0, 8'(2 + random_below(stimulus_state, 12)), 8'(2 + random_below(stimulus_state, 8))}, value);
         for (int index = 0; index < 6; index++) begin
             register_access(1'b1, 6'(2 + random_below(stimulus_state, 62)), next_random(stimulus_state), value);
         end
         wait_cycles(random_below(stimulus_state, 6000));
         apply_reset(8);
+        @(posedge clk);
+        register_access(1'b0, REGISTER_CONTROL, 32'h0, value);
+        if (value !== 32'h0000_0804) begin
+            fail($sformatf("CONTROL reads %08h after the reset, expected 00000804", value));
+        end
+        register_access(1'b0, REGISTER_SEGMENTS, 32'h0, value);
+        expect_range("SEGMENTS after the reset", value, 0, 0);
         gap_per_mille = 0;
         erasure_high = 6;
         wait_good_segments(1, LOCK_LIMIT);
@@ -857,13 +906,6 @@ module lane_decoder_tb;
     endtask
 
 
-    // Counters as proposed for the decoder: CODEWORDS, CORRECTED,
-    // UNCORRECTABLE, ERASURES, SEGMENTS, CRC_ERRORS, LOCK_LOSSES from 0x02
-    localparam logic [5:0] REGISTER_CODEWORDS     = 6'h02;
-    localparam logic [5:0] REGISTER_UNCORRECTABLE = 6'h04;
-    localparam logic [5:0] REGISTER_SEGMENTS      = 6'h06;
-    localparam logic [5:0] REGISTER_CRC_ERRORS    = 6'h07;
-    localparam logic [5:0] REGISTER_LOCK_LOSSES   = 6'h08;
 
     function void expect_range(input string name, input logic [31:0] seen, input int low, input int high);
         if (int'(seen) < low || int'(seen) > high) begin
@@ -875,7 +917,25 @@ module lane_decoder_tb;
         logic [31:0] value;
         int codewords_before;
         int segments_before;
+        int corrected_before;
+        int erasures_before;
+        register_access(1'b0, REGISTER_STATUS, 32'h0, value);
+        expect_range("STATUS after reset", value, 0, 0);
+        register_access(1'b0, REGISTER_CONTROL, 32'h0, value);
+        if (value !== 32'h0000_0804) begin
+            fail($sformatf("CONTROL reads %08h after reset, expected 00000804", value));
+        end
+        register_access(1'b1, REGISTER_CONTROL, 32'h0001_0804, value);
+        if (value !== 32'h0000_0804) begin
+            fail($sformatf("CONTROL reads %08h after a write of 00010804 while hunting", value));
+        end
+        register_access(1'b1, 6'h2B, 32'hFFFF_FFFF, value);
+        expect_range("unlisted address 2B", value, 0, 0);
         test_lock(0, 6, 1'b0);
+        register_access(1'b0, REGISTER_STATUS, 32'h0, value);
+        if (value[2:0] !== 3'b111) begin
+            fail($sformatf("STATUS reads %08h while locked, expected locked, aligned and filled", value));
+        end
 
         // Clear, then count clean traffic
         for (int address = 2; address <= 8; address++) begin
@@ -886,11 +946,17 @@ module lane_decoder_tb;
         end
         codewords_before = tags_seen[TAG_NONE];
         segments_before = segments_seen;
+        corrected_before = corrected_seen;
+        erasures_before = erasures_seen;
         wait_good_segments(10, 20 * WORDS_PER_SEGMENT);
         register_access(1'b0, REGISTER_CODEWORDS, 32'h0, value);
         expect_range("CODEWORDS", value, tags_seen[TAG_NONE] - codewords_before - 2, tags_seen[TAG_NONE] - codewords_before + 4);
         register_access(1'b0, REGISTER_SEGMENTS, 32'h0, value);
         expect_range("SEGMENTS", value, segments_seen - segments_before - 1, segments_seen - segments_before + 1);
+        register_access(1'b0, REGISTER_CORRECTED, 32'h0, value);
+        expect_range("CORRECTED", value, corrected_seen - corrected_before - 2, corrected_seen - corrected_before + 4);
+        register_access(1'b0, REGISTER_ERASURES, 32'h0, value);
+        expect_range("ERASURES", value, erasures_seen - erasures_before - 12, erasures_seen - erasures_before + 24);
         register_access(1'b0, REGISTER_UNCORRECTABLE, 32'h0, value);
         expect_range("UNCORRECTABLE", value, 0, 0);
         register_access(1'b0, REGISTER_CRC_ERRORS, 32'h0, value);
@@ -956,6 +1022,8 @@ module lane_decoder_tb;
         good_segments = 0;
         aborts_seen = 0;
         untrusted_seen = 0;
+        corrected_seen = 0;
+        erasures_seen = 0;
         phase_known = 1'b0;
         measuring = 1'b0;
         measure_segments = 0;
