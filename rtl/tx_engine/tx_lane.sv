@@ -82,9 +82,10 @@ module tx_lane
     logic                   lookup_now;
     logic                   next_ring_valid;
     logic [2:0]             next_ring_bank;
-    logic [3:0]             next_group;
-    logic [1:0]             next_turn;
-    logic [4:0]             next_pair;
+    logic [3:0]             ahead_group;
+    logic [1:0]             ahead_turn;
+    logic [4:0]             ahead_pair;
+    logic                   ahead_valid;
     logic [6:0]             lookup_word;
     logic                   ring_valid;
     logic [2:0]             ring_bank;
@@ -106,12 +107,24 @@ module tx_lane
 
     assign lookup_now  = running && slot_offset < 6'd52 && !slot_offset[0];
 
-    // Ring access of the next cycle, for the staging writer
-    assign next_group      = (form_group == 4'd14) ? 4'd0 : form_group + 4'd1;
-    assign next_turn       = (form_group == 4'd14) ? form_turn + 2'd1 : form_turn;
-    assign next_pair       = 5'(2 * next_group) + 5'(next_turn == 2'd1 || next_turn == 2'd2);
-    assign next_ring_valid = (form_valid || (slot_codeword == 2'd0 && slot_offset == 6'd8)) && next_pair != 5'd0;
-    assign next_ring_bank  = PAIR_BANK_TABLE[3 * next_pair +: 3];
+    // Ring access of the next cycle, for the staging writer, registered from
+    // the formation counters two cycles ahead
+    assign ahead_group = (form_group >= 4'd13) ? form_group - 4'd13 : form_group + 4'd2;
+    assign ahead_turn  = (form_group >= 4'd13) ? form_turn + 2'd1 : form_turn;
+    assign ahead_pair  = 5'(2 * ahead_group) + 5'(ahead_turn == 2'd1 || ahead_turn == 2'd2);
+    assign ahead_valid = form_valid || (slot_codeword == 2'd0 && (slot_offset == 6'd7 || slot_offset == 6'd8));
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            next_ring_valid <= 1'b0;
+        end else begin
+            next_ring_valid <= running && ahead_valid && ahead_pair != 5'd0;
+        end
+        next_ring_bank <= PAIR_BANK_TABLE[3 * ahead_pair +: 3];
+    end
+
+    ring_lookahead : assert property (@(posedge clk) disable iff (reset)
+        $past(next_ring_valid) == ring_valid && (!ring_valid || $past(next_ring_bank) == ring_bank));
     assign lookup_word = 7'(26 * slot_codeword) + 7'(slot_offset[5:1]);
 
     tx_staging u_staging (

@@ -37,21 +37,6 @@ module tx_registers (
     logic [COUNTERS-1:0][2:0]  increment;
     logic [31:0]               read_value;
 
-    // The upper 24 bits take the low byte's carry through an AND of the
-    // bits below each position, which keeps the increment off a ripple chain.
-    function automatic logic [31:0] advance(input logic [31:0] value, input logic [2:0] step);
-        logic [8:0]  low;
-        logic [31:0] result;
-        low    = {1'b0, value[7:0]} + 9'(step);
-        result = {24'h0, low[7:0]};
-        for (int position = 8; position < 32; position++) begin
-            logic [23:0] below;
-            below = 24'hffffff >> (32 - position);
-            result[position] = value[position] ^ (low[8] && (value[31:8] & below) == below);
-        end
-        return result;
-    endfunction
-
     // Request register
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -76,18 +61,14 @@ module tx_registers (
     assign increment[3] = 3'(malformed_event);
     assign increment[4] = 3'(retransmission_event);
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            counter <= '0;
-        end else begin
-            for (int index = 0; index < COUNTERS; index++) begin
-                if (request_valid && request_write && request_address == 6'(index + 1)) begin
-                    counter[index] <= 32'h0;
-                end else begin
-                    counter[index] <= advance(counter[index], increment[index]);
-                end
-            end
-        end
+    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+        tx_event_counter u_counter (
+            .clk   (clk),
+            .reset (reset),
+            .clear (request_valid && request_write && request_address == 6'(index + 1)),
+            .step  (increment[index]),
+            .value (counter[index])
+        );
     end
 
     // Read data

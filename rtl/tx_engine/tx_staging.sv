@@ -149,8 +149,8 @@ module tx_staging
 
     // Banks are chosen for the incoming beat one cycle ahead of its write,
     // against the ring and fetch accesses of the write cycle. A bank then
-    // counts as full one word early, because the write before may still
-    // add to it.
+    // counts as full two words early, because its room flag is registered
+    // and the two writes before may still add to it.
     logic [BANKS-1:0][BANKS-1:0] by_rank;
     logic [BANKS-1:0]            available;
     logic [BANKS-1:0]            low_allowed;
@@ -302,7 +302,7 @@ module tx_staging
                     default: next_occupancy = occupancy[bank];
                 endcase
                 occupancy[bank] <= next_occupancy;
-                room[bank]      <= next_occupancy < CAPACITY[6 * bank +: 6] - 6'd1;
+                room[bank]      <= occupancy[bank] < CAPACITY[6 * bank +: 6] - 6'd2;
             end
         end
     end
