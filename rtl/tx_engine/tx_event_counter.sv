@@ -17,12 +17,12 @@ module tx_event_counter (
     logic [4:0] low_sum;
     logic [7:0] carry_in;
 
-    assign low_sum     = {1'b0, value[3:0]} + 5'(step);
-    assign carry_in[0] = 1'b0;
+    assign low_sum = {1'b0, value[3:0]} + 5'(step);
 
     always_comb begin
         logic chain;
         chain       = low_sum[4];
+        carry_in[0] = 1'b0;
         carry_in[1] = chain;
         for (int nibble = 2; nibble < 8; nibble++) begin
             chain            = chain && all_ones[nibble - 1];

@@ -71,20 +71,20 @@ module tx_staging
     // First allowed bank in order of rising occupancy, with a found flag.
     // Each rank holds exactly one bank, so the ranks are tested in parallel.
     function automatic logic [2:0] pick(input logic [BANKS-1:0] allowed,
-                                        input logic [BANKS-1:0][BANKS-1:0] by_rank);
+                                        input logic [BANKS*BANKS-1:0] by_rank);
         logic [BANKS-1:0] hit;
         logic [BANKS-1:0] chosen;
         for (int rank = 0; rank < BANKS; rank++) begin
-            hit[rank] = |(by_rank[rank] & allowed);
+            hit[rank] = |(by_rank[BANKS * rank +: BANKS] & allowed);
         end
         if (hit[0]) begin
-            chosen = by_rank[0];
+            chosen = by_rank[3:0];
         end else if (hit[1]) begin
-            chosen = by_rank[1];
+            chosen = by_rank[7:4];
         end else if (hit[2]) begin
-            chosen = by_rank[2];
+            chosen = by_rank[11:8];
         end else begin
-            chosen = by_rank[3];
+            chosen = by_rank[15:12];
         end
         return {|hit, |chosen[3:2], chosen[3] | chosen[1]};
     endfunction
@@ -151,7 +151,7 @@ module tx_staging
     // against the ring and fetch accesses of the write cycle. A bank then
     // counts as full two words early, because its room flag is registered
     // and the two writes before may still add to it.
-    logic [BANKS-1:0][BANKS-1:0] by_rank;
+    logic [BANKS*BANKS-1:0]      by_rank;
     logic [BANKS-1:0]            available;
     logic [BANKS-1:0]            low_allowed;
     logic [BANKS-1:0]            high_allowed;
@@ -175,7 +175,7 @@ module tx_staging
                 end
             end
             for (int position = 0; position < BANKS; position++) begin
-                by_rank[position][bank] <= rank == position;
+                by_rank[BANKS * position + bank] <= rank == position;
             end
         end
     end
