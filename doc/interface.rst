@@ -167,8 +167,9 @@ Bits       Field          Content
 17         abort          on the last beat: the copy was cut short
 =========  =============  ======================================================
 
-Each lane has a FIFO of 4 beats in front of the merge. A beat that finds its
-lane's FIFO full aborts the copy. Its later beats are dropped, and a closing
+Each lane has a FIFO of 4 beats in front of the merge, and the words of a
+beat are written into its entry as they arrive. A beat of a forwarded copy
+whose first word finds the lane's FIFO full aborts the copy. Its later beats are dropped, and a closing
 beat with zero data, ``egr_tlast`` = 1, abort = 1 and crc_good = 0 follows as
 soon as the FIFO has room. The entry then becomes LOST with a request of
 cause 3 (section 2.5) and ABORTS counts one. A copy that the decoder closes
@@ -211,6 +212,163 @@ Address  Name         Access  Reset         Content
 
 A response carries the register's value one cycle after the access, so a
 write returns the new value and a counter write returns zero.
+
+2.5 ARQ behaviour
+--------------------------------------------------------------------------------
+
+The scoreboard keeps one of four states for each sequence number: EMPTY,
+INFLIGHT, LOST and RECEIVED. Entry s mod 4,096 holds number s. H is the
+highest number confirmed by a good CRC. Sequence arithmetic is modulo 2^16,
+and the terms below are used in the rules.
+
+=====================  =========================================================
+Term                   Definition
+=====================  =========================================================
+s beyond H             (s - H) mod 2^16 lies in 1 to 32,767
+s at or below H        (H - s) mod 2^16 lies in 0 to 4,031
+window                 the 4,096 numbers H - 4,031 to H + 64
+s ahead of the window  (s - H) mod 2^16 lies in 65 to 32,767
+=====================  =========================================================
+
+After reset H is unset, and every number counts as inside the window until
+the first good verdict sets it. Each lane passes four kinds of event to the
+scoreboard: the header of a data copy (first word, the number in bytes 0
+and 1), its verdict (with the last word), an abort when its lane FIFO
+overflows, and a numbered idle (kind 0x01 with a good CRC). Idles without a
+number and idles with a bad CRC are ignored. The scoreboard keeps a flag for
+each lane, which the header sets to forwarded, ahead or none. A verdict or
+abort acts through that flag, and clears it. The rules are listed in this
+table.
+
+=============================================  =================================
+Event                                          Outcome
+=============================================  =================================
+header, in the window, entry EMPTY or LOST     entry INFLIGHT, earlier state
+                                               kept, copy forwarded
+header, in the window, INFLIGHT or RECEIVED    copy suppressed
+header, ahead of the window                    copy suppressed, flag ahead
+header, otherwise                              copy suppressed
+good verdict, forwarded                        if H is unset, H = s; if s is
+                                               beyond H, H advances to s; entry
+                                               RECEIVED
+bad verdict, trusted header, forwarded         entry LOST, request s (cause 0)
+bad verdict, untrusted header, forwarded       entry released
+good verdict, flag ahead                       if s is beyond H, H advances to
+                                               s with s included in the gap
+numbered idle N                                if H is unset, H = N; if N is
+                                               beyond H, H advances to N with
+                                               N included in the gap
+abort, forwarded                               entry LOST, request s (cause 3)
+any verdict or abort, flag none                no action
+=============================================  =================================
+
+A released entry stands for the number u in the window that maps to it,
+which differs from s only for a copy forwarded before H was set. If u is at
+or below H, the entry becomes LOST with a request for u (cause 0, or 3 for an
+abort). Otherwise it returns to the state it had before the header. A
+forwarded copy whose number has left the window by the time of its verdict or
+abort is released in the same way, and a good verdict then still advances H
+if s is beyond it.
+
+When H advances from h to s, the entries of h + 65 to s + 64 are cleared
+first, each LOST one counting in EXPIRED, and a lane flag that points at a
+cleared entry is dropped. Then every EMPTY entry of the gap becomes LOST.
+The gap runs from h + 1 to s - 1, or to s where the table says that s is
+included, and is clipped to start no lower than s - 4,031. One request covers
+the whole gap whatever the states in it (cause 1, count 1 to 4,032), so a
+number that was already LOST can be asked for twice. The advancing
+operation sweeps its own word at once, and the other words of the range are
+swept one per operation before any other event is taken.
+
+A data copy whose header is still undecided when one of its beats finds no
+free FIFO entry leaves no beat at all. This happens only when a long sweep
+holds the header back or egress is stalled. If the header is then
+forwarded, the entry becomes LOST with a cause 3 request and ABORTS counts
+one.
+
+The request record is given in section 1.4. The re-request scan reads one
+word of 32 numbers at a time. It reads a word once every number in it trails
+H by at least the rescan distance (CONTROL bits 11:0, default 2,048) and lies
+in the window, and it raises one request of cause 2 for each run of
+consecutive LOST entries. A word that holds an INFLIGHT entry is read again
+later. The scan waits while the request list is full. When a request is
+dropped on a full list, LIST_FULL counts one, and if the scan has already
+passed that number its pointer moves back to the number's word. With
+CONTROL bit 16 clear the pointer follows H less the distance and nothing is
+read.
+
+With the scoreboard and the request list idle, ``req_valid`` rises 7 cycles
+after ``vrd_valid`` at a decoder's pins. The count runs from the cycle in
+which the decoder holds ``vrd_valid`` high to the first cycle with
+``req_valid`` high, and covers the top's input register, the lane event
+queue, arbitration, the macro read, the modify stage, the request register
+and the output register. The limit is 9 cycles.
+
+2.6 Egress and configuration ordering
+--------------------------------------------------------------------------------
+
+Every scoreboard access goes through one read-modify-write pipeline. A
+word read in the cycle after another operation modified it is taken from
+that operation's write, so operations on the same word act in the order in
+which they were taken. The orders at each shared resource are listed in this
+table.
+
+========================  ======================================================
+Resource                  Order
+========================  ======================================================
+scoreboard                a sweep first, then lane events, the lowest lane first
+                          when several wait, then the scan; the events of one
+                          lane in their own order. An advancing operation
+                          cancels the two behind it, and they are taken again
+                          after its sweep. Two headers of one number: the first
+                          taken is forwarded, the second suppressed
+request list              a scoreboard request before a scan request in the
+                          same cycle; requests leave in the order they entered;
+                          on a full list scoreboard requests are dropped and
+                          the scan waits
+egress                    round robin over lanes 0 to 3 and the response, one
+                          beat per grant, starting after the last source
+                          granted; beats of different copies interleave
+configuration registers   one request at a time; a write acts at the end of
+                          its access cycle; a counter event in the cycle of a
+                          write to that counter is lost
+partition register bus    one request at a time, so requests are more than
+                          three cycles apart
+========================  ======================================================
+
+A scan request reflects the word as it was read, so an entry that a
+retransmission takes after the read can still be asked for once more. The
+order between a lane's egress beats and its scoreboard events is free.
+
+2.7 Reset and clearing
+--------------------------------------------------------------------------------
+
+``rst_n`` is synchronous and must stay low for at least 8 cycles. The top
+passes it through two register stages, and the partitions take it straight
+from the port. Edges are counted below from the first rising edge at which
+``rst_n`` is sampled low (edge 1), or high (edge 0).
+
+==========================  ====================================================
+Item                        State after reset
+==========================  ====================================================
+H                           unset, STATUS reads 0
+scoreboard                  all 128 words EMPTY, written after reset
+lane flags, event queues    none, empty
+lane FIFOs, input registers empty, a copy in progress is dropped
+request list                empty, requests waiting are lost
+rescan pointer              follows H less the distance until H is set
+CONTROL, counters           0x00010800, zero
+ingress buffer              empty, configuration packet in progress dropped
+egress output register      empty, a beat on the port is withdrawn
+==========================  ====================================================
+
+From edge 3 of the low phase, ``ing_tready``, ``egr_tvalid`` and
+``req_valid`` are low. After ``rst_n`` rises, the scoreboard is written with
+EMPTY at edges 2 to 129. ``ing_tready`` is high from edge 130, so the first
+ingress beat can be accepted at edge 131, and ``egr_tvalid`` and
+``req_valid`` can rise from the same cycle. Decoder outputs are ignored
+until the clearing has ended, and a copy whose first word reaches the pins
+after edge 129 is handled in full.
 
 3. Lane decoder ``lane_decoder``
 ================================================================================
@@ -637,7 +795,7 @@ Address  Name             Content
 
 A request that transfers at edge R reads each counter with every event counted
 at or before edge R. The events are counted at these edges: SEGMENTS and
-RETRANSMISSIONS at A + 3 for a first beat at A, IDLES at D(j) + 1, MALFORMED
+RETRANSMISSIONS at A + 4 for a first beat at A, IDLES at D(j) + 1, MALFORMED
 one edge after the last beat, and UNDERRUNS at D(j) + 5 + 60c + 2r for the
 first word w = 26c + r of slot j that is sent as zeros. A counter write takes
 effect at edge R + 1, and an event counted at that same edge is lost.
@@ -649,4 +807,6 @@ The top reaches each partition's registers over its ``cfg_`` port. A request
 is one cycle with ``cfg_valid`` high. ``cfg_rdata`` gives the addressed
 register's value, after a write the new value, two cycles later and holds it
 until the next request. A write to a counter clears it. Requests are at least
-three cycles apart.
+three cycles apart. The top holds ``cfg_write``, ``cfg_address`` and
+``cfg_wdata`` from its request until the next one, and raises ``cfg_valid``
+of only the addressed partition.

@@ -7,6 +7,8 @@ TOP_UNIT_BUILD  := $(BUILD)/top/unit
 
 TOP_UNIT_FILES  := rtl/arq_link/arq_pkg.sv \
                    rtl/common/reset_pipeline.sv \
+                   rtl/common/clock_gate.sv \
+                   models/cells/ICGx1_ASAP7_75t_R.sv \
                    rtl/common/sram_128x64.sv \
                    rtl/common/sram_256x32.sv \
                    models/sram/sram_model.sv \
@@ -25,7 +27,7 @@ TOP_UNIT_FILES  := rtl/arq_link/arq_pkg.sv \
 
 TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan lockloss reset
 
-.PHONY: unit-top
+.PHONY: unit-top xcheck-top
 unit: unit-top
 
 $(TOP_UNIT_BUILD)/arq_control_tb: $(TOP_UNIT_FILES) tb/unit/arq_control_tests.svh
@@ -47,3 +49,15 @@ unit-top: $(TOP_UNIT_BUILD)/arq_control_tb
 	    grep "^FIGURE" $(TOP_UNIT_BUILD)/$$test.log || true; \
 	done; \
 	exit $$failed
+
+# Icarus four-state run of the whole top: no control output unknown after reset
+TOP_XCHECK_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+xcheck-top:
+	@mkdir -p $(TOP_UNIT_BUILD)
+	iverilog -g2012 -gsupported-assertions -s arq_link_xcheck_tb -o $(TOP_UNIT_BUILD)/xcheck.vvp \
+	    $(TOP_XCHECK_FILES) $(filter-out $(TOP_XCHECK_FILES),rtl/arq_link/arq_scoreboard.sv) models/sram/sram_model.sv \
+	    $(filter-out models/sram/sram_model.sv,$(wildcard models/sram/*.sv)) \
+	    models/cells/ICGx1_ASAP7_75t_R.sv tb/unit/arq_link_xcheck_tb.sv
+	vvp -n $(TOP_UNIT_BUILD)/xcheck.vvp | tee $(TOP_UNIT_BUILD)/xcheck.log
+	@grep -q "^BENCH PASS" $(TOP_UNIT_BUILD)/xcheck.log

@@ -6,6 +6,7 @@
 module arq_control (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic [3:0][31:0]   seg_data,
     input  logic [3:0]         seg_valid,
@@ -75,6 +76,7 @@ module arq_control (
     arq_ingress u_ingress (
         .clk             (clk),
         .reset           (reset),
+        .scan_en         (scan_en),
         .open            (open),
         .ing_tdata       (ing_tdata),
         .ing_tvalid      (ing_tvalid),
@@ -138,6 +140,7 @@ module arq_control (
         arq_lane u_lane (
             .clk              (clk),
             .reset            (reset),
+            .scan_en          (scan_en),
             .open             (open),
             .seg_data         (seg_data[lane]),
             .seg_valid        (seg_valid[lane]),
@@ -171,6 +174,7 @@ module arq_control (
     arq_egress u_egress (
         .clk            (clk),
         .reset          (reset),
+        .scan_en        (scan_en),
         .lane_valid     (beat_valid),
         .lane_data      (beat_data),
         .lane_last      (beat_last),

@@ -6,6 +6,7 @@
 module arq_egress (
     input  logic                clk,
     input  logic                reset,
+    input  logic                scan_en,
 
     input  logic [3:0]          lane_valid,
     input  logic [3:0][127:0]   lane_data,
@@ -72,8 +73,17 @@ module arq_egress (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (load && grant_valid) begin
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (load && grant_valid),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        begin
             egr_tid <= grant;
             if (grant == 3'd4) begin
                 egr_tdata <= response_data;

@@ -6,6 +6,7 @@
 module arq_ingress (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
     input  logic         open,
 
     input  logic [127:0] ing_tdata,
@@ -102,23 +103,39 @@ module arq_ingress (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_take || !head_valid) begin
-            if (skid_valid) begin
-                head_data <= skid_data;
-                head_last <= skid_last;
-                head_user <= skid_user;
-            end else begin
-                head_data <= ing_tdata;
-                head_last <= ing_tlast;
-                head_user <= ing_tuser;
-            end
+    logic head_clk;
+    logic skid_clk;
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_take || !head_valid),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (accept && !(head_take || !head_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        if (skid_valid) begin
+            head_data <= skid_data;
+            head_last <= skid_last;
+            head_user <= skid_user;
+        end else begin
+            head_data <= ing_tdata;
+            head_last <= ing_tlast;
+            head_user <= ing_tuser;
         end
-        if (accept && !(head_take || !head_valid)) begin
-            skid_data <= ing_tdata;
-            skid_last <= ing_tlast;
-            skid_user <= ing_tuser;
-        end
+    end
+
+    always_ff @(posedge skid_clk) begin
+        skid_data <= ing_tdata;
+        skid_last <= ing_tlast;
+        skid_user <= ing_tuser;
     end
 
     // ------------------------------------------------------------------------

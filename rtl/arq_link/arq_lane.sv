@@ -8,6 +8,7 @@ module arq_lane
 (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
     input  logic         open,
 
     input  logic [31:0]  seg_data,
@@ -111,32 +112,20 @@ module arq_lane
     end
 
     // ------------------------------------------------------------------------
-    // Packing
+    // Word position
     // ------------------------------------------------------------------------
 
-    logic [1:0]         word_index;
-    logic [1:0]         position_now;
-    logic [2:0][31:0]   packed_words;
-    logic               in_copy;
-    logic               beat_ready;
-    logic [127:0]       beat_assembled;
+    logic [1:0] word_index;
+    logic [1:0] position_now;
+    logic       in_copy;
+    logic       beat_start;
+    logic       beat_end;
 
     // Words outside a copy are ignored
     assign in_copy      = word_valid && (copy_start || copy_state != COPY_NONE);
     assign position_now = copy_start ? 2'd0 : word_index;
-    assign beat_ready   = in_copy && (position_now == 2'd3 || word_last);
-
-    always_comb begin
-        for (int position = 0; position < 4; position++) begin
-            if (position == int'(position_now)) begin
-                beat_assembled[32 * position +: 32] = word_data;
-            end else if (position < int'(position_now)) begin
-                beat_assembled[32 * position +: 32] = packed_words[position];
-            end else begin
-                beat_assembled[32 * position +: 32] = '0;
-            end
-        end
-    end
+    assign beat_start   = in_copy && position_now == 2'd0;
+    assign beat_end     = in_copy && (position_now == 2'd3 || word_last);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -150,16 +139,13 @@ module arq_lane
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (in_copy && position_now != 2'd3) begin
-            packed_words[position_now] <= word_data;
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Lane FIFO
     // ------------------------------------------------------------------------
 
+    // Words are written straight into their beat's entry, so the FIFO is
+    // also the packer. An entry is taken at the beat's first word, and the
+    // beat is lost whole if no entry is free then.
     localparam int DEPTH = 4;
 
     logic [DEPTH-1:0][127:0] entry_data;
@@ -172,6 +158,7 @@ module arq_lane
     logic                    close_pending;
     logic [15:0]             close_sequence;
     copy_state_t             state_for_beat;
+    logic                    beat_open;
 
     assign fifo_full = (write_pointer - read_pointer) == 3'(DEPTH);
 
@@ -186,8 +173,9 @@ module arq_lane
         end
     end
 
-    logic beat_wanted;
+    logic copy_writes;
     logic beat_blocked;
+    logic word_write;
     logic beat_write;
     logic beat_tentative;
     logic close_write;
@@ -197,34 +185,79 @@ module arq_lane
     logic start_abort;
     logic rollback;
 
-    assign beat_wanted        = beat_ready && (state_for_beat == COPY_DECIDE || state_for_beat == COPY_FORWARD);
-    assign beat_blocked       = fifo_full || close_pending;
-    assign beat_write         = beat_wanted && !beat_blocked;
+    assign copy_writes        = in_copy && (state_for_beat == COPY_DECIDE || state_for_beat == COPY_FORWARD);
+    assign beat_blocked       = beat_start && (fifo_full || close_pending);
+    assign word_write         = copy_writes && (beat_start ? !beat_blocked : beat_open);
+    assign beat_write         = word_write && beat_end;
     assign beat_tentative     = state_for_beat == COPY_DECIDE;
-    assign overflow_abort     = beat_wanted && beat_blocked && state_for_beat == COPY_FORWARD;
-    assign overflow_undecided = beat_wanted && beat_blocked && state_for_beat == COPY_DECIDE;
+    assign overflow_abort     = copy_writes && beat_blocked && state_for_beat == COPY_FORWARD;
+    assign overflow_undecided = copy_writes && beat_blocked && state_for_beat == COPY_DECIDE;
     assign decided_abort      = decision_here && decision_forward && copy_damaged;
     assign start_abort        = overflow_abort || decided_abort;
-    assign close_write        = close_pending && !fifo_full && !beat_write;
+    assign close_write        = close_pending && !fifo_full;
 
     // An undecided copy that meets a full FIFO gives up its beats at once
     assign rollback = overflow_undecided || (decision_here && !decision_forward);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat_open <= 1'b0;
+        end else if (word_write) begin
+            beat_open <= !beat_end;
+        end else if (beat_start || rollback || !copy_writes) begin
+            beat_open <= 1'b0;
+        end
+    end
 
     logic [17:0] write_user;
 
     assign write_user = {word_last && word_abort, word_last && verdict_valid && verdict_crc_good,
                          copy_start ? word_data[15:0] : copy_sequence};
 
-    always_ff @(posedge clk) begin
-        if (beat_write) begin
-            entry_data[write_pointer[1:0]] <= beat_assembled;
-            entry_last[write_pointer[1:0]] <= word_last;
-            entry_user[write_pointer[1:0]] <= write_user;
-        end else if (close_write) begin
-            entry_data[write_pointer[1:0]] <= '0;
-            entry_last[write_pointer[1:0]] <= 1'b1;
-            entry_user[write_pointer[1:0]] <= {1'b1, 1'b0, close_sequence};
+    // The last word of a short beat also clears the positions after it
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic here;
+        logic entry_clk;
+
+        assign here = write_pointer[1:0] == 2'(entry);
+
+        for (genvar position = 0; position < 4; position++) begin : g_word
+            logic        word_clk;
+            logic [31:0] stored;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (here && (close_write
+                                       || (word_write && (position_now == 2'(position)
+                                                          || (word_last && position_now < 2'(position)))))),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            always_ff @(posedge word_clk) begin
+                stored <= (close_write || position_now != 2'(position)) ? '0 : word_data;
+            end
+
+            assign entry_data[entry][32 * position +: 32] = stored;
         end
+
+        logic        stored_last;
+        logic [17:0] stored_user;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (here && (beat_write || close_write)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored_last <= close_write || word_last;
+            stored_user <= close_write ? {1'b1, 1'b0, close_sequence} : write_user;
+        end
+
+        assign entry_last[entry] = stored_last;
+        assign entry_user[entry] = stored_user;
     end
 
     always_ff @(posedge clk) begin
@@ -360,7 +393,7 @@ module arq_lane
 
     localparam int EVENTS = 4;
 
-    event_t [EVENTS-1:0]      queue_type;
+    logic [EVENTS-1:0][2:0]   queue_type;
     logic [EVENTS-1:0]        queue_damaged;
     logic [EVENTS-1:0][15:0]  queue_sequence;
     logic [2:0]               queue_write;
@@ -392,7 +425,7 @@ module arq_lane
     end
 
     assign event_valid    = queue_write != queue_read;
-    assign event_type     = queue_type[queue_read[1:0]];
+    assign event_type     = event_t'(queue_type[queue_read[1:0]]);
     assign event_damaged  = queue_damaged[queue_read[1:0]];
     assign event_sequence = queue_sequence[queue_read[1:0]];
 

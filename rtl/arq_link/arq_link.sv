@@ -230,6 +230,7 @@ module arq_link (
     arq_control u_control (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .seg_data     (seg_data),
         .seg_valid    (seg_valid),
         .seg_first    (seg_first),

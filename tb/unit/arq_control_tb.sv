@@ -75,6 +75,7 @@ module arq_control_tb;
     arq_control dut (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .seg_data     (seg_data),
         .seg_valid    (seg_valid),
         .seg_first    (seg_first),
