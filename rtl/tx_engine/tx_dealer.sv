@@ -152,10 +152,13 @@ module tx_dealer
     // Highest new number and events
     // ------------------------------------------------------------------------
 
-    // The number is compared in two stages after the ingress register. First
-    // beats are at least 60 cycles apart, so N is settled before the next.
+    // The number is compared in three stages after the ingress register.
+    // First beats are at least 60 cycles apart, so N is settled before the
+    // next one.
     logic        header_valid;
+    logic        number_valid_in;
     logic        step_valid;
+    logic [15:0] header_number;
     logic [15:0] step_number;
     logic [15:0] number_step;
     logic        number_new;
@@ -167,16 +170,21 @@ module tx_dealer
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            step_valid <= 1'b0;
+            number_valid_in <= 1'b0;
+            step_valid      <= 1'b0;
         end else begin
-            step_valid <= header_valid;
+            number_valid_in <= header_valid;
+            step_valid      <= number_valid_in;
         end
     end
 
     always_ff @(posedge clk) begin
         if (header_valid) begin
-            step_number <= beat_data[15:0];
-            number_step <= beat_data[15:0] - sequence_number;
+            header_number <= beat_data[15:0];
+        end
+        if (number_valid_in) begin
+            step_number <= header_number;
+            number_step <= header_number - sequence_number;
         end
     end
 

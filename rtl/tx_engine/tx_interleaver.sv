@@ -72,7 +72,8 @@ module tx_interleaver
         for (int pair = 0; pair < PAIRS; pair++) begin
             if (reset) begin
                 ring_pointer[pair] <= PAIR_BASE[8 * pair +: 8];
-            end else if (ring_valid && ring_write && access_pair_index == 5'(pair)) begin
+            end else if (form_valid && form_group == 4'(pair / 2) && form_turn == ((pair % 2 == 0) ? 2'd3 : 2'd1)
+                         && pair != 0) begin
                 if (ring_pointer[pair] == PAIR_BASE[8 * pair +: 8] + 8'(2 * pair - 1)) begin
                     ring_pointer[pair] <= PAIR_BASE[8 * pair +: 8];
                 end else begin

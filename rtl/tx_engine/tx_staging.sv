@@ -134,6 +134,8 @@ module tx_staging
     logic [415:0]              word_banks;
     logic [BANKS-1:0][5:0]     occupancy;
     logic [BANKS-1:0]          room;
+    logic [BANKS-1:0]          pushed_late;
+    logic [BANKS-1:0]          popped_late;
     logic [BANKS-1:0][7:0]     write_address;
     logic [BANKS-1:0][7:0]     read_address_of;
     logic                      slot_is_data;
@@ -149,8 +151,8 @@ module tx_staging
 
     // Banks are chosen for the incoming beat one cycle ahead of its write,
     // against the ring and fetch accesses of the write cycle. A bank then
-    // counts as full two words early, because its room flag is registered
-    // and the two writes before may still add to it.
+    // counts as full three words early, because its occupancy and room flag
+    // are registered and the writes before may still add to it.
     logic [BANKS*BANKS-1:0]      by_rank;
     logic [BANKS-1:0]            available;
     logic [BANKS-1:0]            low_allowed;
@@ -273,8 +275,10 @@ module tx_staging
     // access path
     always_ff @(posedge clk) begin
         if (reset) begin
-            occupancy <= '0;
-            room      <= '1;
+            occupancy   <= '0;
+            room        <= '1;
+            pushed_late <= '0;
+            popped_late <= '0;
             for (int bank = 0; bank < BANKS; bank++) begin
                 write_address[bank]   <= STAGING_BASE[8 * bank +: 8];
                 read_address_of[bank] <= STAGING_BASE[8 * bank +: 8];
@@ -287,6 +291,8 @@ module tx_staging
                 logic [5:0] next_occupancy;
                 pushed       = (low_valid && low_bank == 2'(bank)) || (high_valid && high_bank == 2'(bank));
                 popped       = fetch_valid && fetch_bank == 2'(bank);
+                pushed_late[bank] <= pushed;
+                popped_late[bank] <= popped;
                 last_address = STAGING_BASE[8 * bank +: 8] + 8'(CAPACITY[6 * bank +: 6]) - 8'd1;
                 if (pushed) begin
                     write_address[bank] <= (write_address[bank] == last_address)
@@ -296,13 +302,13 @@ module tx_staging
                     read_address_of[bank] <= (read_address_of[bank] == last_address)
                                            ? STAGING_BASE[8 * bank +: 8] : read_address_of[bank] + 8'd1;
                 end
-                case ({pushed, popped})
+                case ({pushed_late[bank], popped_late[bank]})
                     2'b10:   next_occupancy = occupancy[bank] + 6'd1;
                     2'b01:   next_occupancy = occupancy[bank] - 6'd1;
                     default: next_occupancy = occupancy[bank];
                 endcase
                 occupancy[bank] <= next_occupancy;
-                room[bank]      <= occupancy[bank] < CAPACITY[6 * bank +: 6] - 6'd2;
+                room[bank]      <= occupancy[bank] < CAPACITY[6 * bank +: 6] - 6'd3;
             end
         end
     end
