@@ -147,7 +147,9 @@ module lane_decoder_tb;
     longint          reset_high_cycle;
     longint          heard_since_reset;
     bit              heard_all;
-    int              heard_bytes;
+    bit              faded_any;
+    longint          line_fade_start;
+    longint          line_fade_length;
 
     // Expected codewords, newest last
     codeword_record  history [$];
@@ -323,15 +325,28 @@ module lane_decoder_tb;
         logic [31:0] heard_out;
         logic [3:0] heard_flags;
         logic [3:0] heard_written;
+        logic [7:0] marks;
+        bit faded;
         codeword_record record;
         while (transmitter.queued_codewords() < 8) begin
             queue_segment();
         end
         transmitter.next_word(data, erase);
+
+        // Fade on the line, spread over many codewords by the deinterleaver
+        faded = line_words >= line_fade_start && line_words < line_fade_start + line_fade_length;
+        if (faded) begin
+            data = next_random(stimulus_state);
+            erase = 4'hF;
+        end
         line_words++;
-        heard_tracker.push_word({8'(heard), 8'(heard), 8'(heard), 8'(heard)}, 4'h0, heard_out, heard_flags, heard_written);
+
+        // Bit 0 of each tracked byte says heard, bit 1 faded
+        marks = {6'h0, faded, heard};
+        heard_tracker.push_word({marks, marks, marks, marks}, 4'h0, heard_out, heard_flags, heard_written);
         for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
             heard_all = heard_all && heard_written[lane_byte] && heard_out[8 * lane_byte];
+            faded_any = faded_any || heard_out[8 * lane_byte + 1];
         end
         if (reference.push_word(data, erase)) begin
             record = new();
@@ -352,7 +367,7 @@ module lane_decoder_tb;
                 // Own check of the reference: every flagged codeword that it
                 // calls correctable must come back as sent
                 if (record.tag != TAG_HEADER_ERROR && record.tag != TAG_THIRTY_THREE && record.tag != TAG_FADE
-                    && (!record.correctable || sent.words != record.words)) begin
+                    && !faded_any && (!record.correctable || sent.words != record.words)) begin
                     fail($sformatf("bench reference decoded codeword %0d wrongly", record.index));
                 end
             end
@@ -361,6 +376,7 @@ module lane_decoder_tb;
                 void'(history.pop_front());
             end
             heard_all = 1'b1;
+            faded_any = 1'b0;
         end
     endfunction
 
@@ -853,10 +869,25 @@ module lane_decoder_tb;
         end
     endtask
 
+    // Valid gaps, then a fade of 360 line words, which the deinterleaver
+    // spreads to at most 24 erasures a codeword
     task automatic test_gaps();
+        int good_before;
         gap_per_mille = 100;
-        test_lock(0, 12, 1'b0);
+        test_lock(0, 4, 1'b0);
         wait_good_segments(12, 40 * WORDS_PER_SEGMENT);
+        line_fade_start = line_words + 100;
+        line_fade_length = 360;
+        good_before = good_segments;
+        while (line_words < line_fade_start + line_fade_length + LINE_DELAY_WORDS + 2 * WORDS_PER_SEGMENT) begin
+            @(posedge clk);
+        end
+        if (good_segments - good_before < (line_fade_length + LINE_DELAY_WORDS) / WORDS_PER_SEGMENT) begin
+            fail($sformatf("%0d good segments across the fade", good_segments - good_before));
+        end
+        if (good_segments != segments_seen) begin
+            fail($sformatf("%0d of %0d segments bad across a correctable fade", segments_seen - good_segments, segments_seen));
+        end
     endtask
 
     task automatic test_reset_mid();
@@ -1010,6 +1041,9 @@ module lane_decoder_tb;
         reset_high_cycle = -1;
         heard_since_reset = 0;
         heard_all = 1'b1;
+        faded_any = 1'b0;
+        line_fade_start = -1;
+        line_fade_length = 0;
         latency = -1;
         latency_max = 0;
         last_index = -1;

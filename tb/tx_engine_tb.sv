@@ -276,6 +276,9 @@ module tx_engine_tb;
         bit moved;
         moved = seg_valid && seg_ready && rst_n;
         if (!rst_n) begin
+            if (item_active) begin
+                current_item.beat_edge.delete();
+            end
             beat_index = 0;
             stall_left = 0;
             pause_left = 0;
