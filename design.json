@@ -28,6 +28,7 @@
     "rtl/lane_decoder/lane_decoder.sv",
     "rtl/tx_engine/tx_bank_port.sv",
     "rtl/tx_engine/tx_dealer.sv",
+    "rtl/tx_engine/tx_event_counter.sv",
     "rtl/tx_engine/tx_idle.sv",
     "rtl/tx_engine/tx_interleaver.sv",
     "rtl/tx_engine/tx_lane.sv",
@@ -81,9 +82,8 @@
       "+test=egress +seed=4",
       "+test=lanes +seed=5",
       "+test=config +seed=6",
-      "+test=model +seed=7",
-      "+test=reset_far +seed=8",
-      "+test=reset_min +seed=9"
+      "+test=reset_far +seed=7",
+      "+test=reset_min +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -191,6 +191,9 @@ package arq_bench_pkg;
     longint fade_end [LANES];
     int     gap_cycles [LANES];
     int     gap_total [LANES];
+    longint far_start = 0;
+    int     rx_line_word [LANES];
+    longint rx_line_cycle [LANES];
     int     stream_damage [longint];
     int     gap_line_word [LANES];
     int     gap_length [LANES];
@@ -587,7 +590,7 @@ package arq_bench_pkg;
                     end
                     if (mode == DAMAGE_UNTRUSTED_GAP) begin
                         gap_line_word[lane] = 240 * slot + 3700;
-                        gap_length[lane]    = 70;
+                        gap_length[lane]    = 130;
                     end
                 end
                 DAMAGE_LOCK_LOSS: begin

@@ -8,6 +8,7 @@ module arq_channel (
     input  int          LANE,
     input  int          DELAY,
     input  logic        restart,
+    input  logic        flush,
     input  logic [31:0] tx_data,
     input  logic        tx_valid,
     output logic [31:0] rx_data,
@@ -59,6 +60,9 @@ module arq_channel (
             line_word = 0;
             if (!restarting) begin
                 arq_bench::clear_damage(LANE);
+                if (flush) begin
+                    pipe.delete();
+                end
             end
         end else if (tx_valid) begin
             for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
@@ -128,6 +132,10 @@ module arq_channel (
                 gap_left            = gap_length[LANE];
                 gap_total[LANE]     = gap_total[LANE] + gap_length[LANE];
                 gap_line_word[LANE] = -1;
+            end
+            if (entry.valid) begin
+                rx_line_word[LANE]  = int'(entry.line_word);
+                rx_line_cycle[LANE] = cycle;
             end
             if (entry.valid && int'(entry.line_word) == watch_line_word[LANE]) begin
                 latency_rx_cycle      = cycle + 1;

@@ -62,8 +62,9 @@ module arq_far_end (
             tx_data  <= '0;
         end else begin
             if (!running) begin
-                running = 1;
-                start   = cycle;
+                running   = 1;
+                start     = cycle;
+                far_start = cycle;
                 n_valid = 0;
                 for (int lane = 0; lane < LANES; lane++) begin
                     interleavers[lane] = new(1'b0);

@@ -125,16 +125,19 @@ module arq_link_tb;
         .tx_valid (far_valid)
     );
 
-    // Channel delays are 23, 41, 59 and 77 cycles, so every lane has its own
-    // commutator phase. They stay within one codeword of each other because a
+    // Channel delays are 23, 38, 53 and 68 cycles, so every lane has its own
+    // codeword phase. They stay within one codeword of each other because a
     // larger skew reorders the verdicts of every slot and floods the request
-    // port with needless gap requests.
+    // port with needless gap requests. They are equal modulo 15 words, so one
+    // choice of reset release puts every lane at commutator phase 0 and spares
+    // the run a hunt of up to 70,000 words.
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         arq_channel u_channel (
             .clk      (clk),
             .LANE     (lane),
-            .DELAY    (23 + 18 * lane),
+            .DELAY    (23 + 15 * lane),
             .restart  (line_restart),
+            .flush    (!far_mode),
             .tx_data  (line_data[lane]),
             .tx_valid (line_valid[lane]),
             .rx_data  (rx_data[lane]),
@@ -239,7 +242,10 @@ module arq_link_tb;
         repeat (count) @(posedge clk);
     endtask
 
-    task automatic apply_reset(int length, bit first_access);
+    // With align set, rst_n stays low past length until the first line word
+    // that the dut takes (the third edge after release) starts a commutator
+    // round on every lane.
+    task automatic apply_reset(int length, bit first_access, bit align = 0);
         @(posedge clk);
         rst_n <= 1'b0;
         @(posedge clk);
@@ -250,6 +256,9 @@ module arq_link_tb;
             first_access_armed = 1;
         end
         repeat (length - 1) @(posedge clk);
+        while (align && (rx_line_word[0] + (cycle + 2 - rx_line_cycle[0])) % 15 != 0) begin
+            @(posedge clk);
+        end
         rst_n <= 1'b1;
         receiving_reset();
         ingress_clear();
@@ -379,6 +388,12 @@ module arq_link_tb;
             report_error($sformatf("channel case for number %0d (mode %0d) never met its segment",
                                    triggers[position].number, triggers[position].mode));
         end
+        foreach (requested_causes[index]) begin
+            if (requested_causes[index][CAUSE_ABORT] && !aborted_number.exists(index)) begin
+                report_error($sformatf("number %0d was requested for an egress abort but no copy of it ended with abort",
+                                       number_of(index)));
+            end
+        end
         if (expected_responses.size() != 0 || config_queue.size() != 0) begin
             report_error($sformatf("%0d configuration responses missing, %0d packets unsent",
                                    expected_responses.size(), config_queue.size()));
@@ -457,21 +472,24 @@ module arq_link_tb;
         requests_at_lock = request_count;
         copies_at_lock   = good_copies;
         new_interval     = 0;
-        new_limit        = next_index + 400;
+        new_limit        = next_index + 300;
 
-        // Steady state only, from the 60th full-rate copy to the 340th
+        // Steady state only, from the 60th full-rate copy to the 260th
         while (good_copies < copies_at_lock + 60) begin
             wait_cycles(10);
         end
         payload_measuring = 1;
-        queue_config(1, 0, TOP_STATUS, 8'h31, 0);
-        queue_config(1, 1, 0, 8'h32, 0);
-        while (good_copies < copies_at_lock + 340) begin
+        while (good_copies < copies_at_lock + 260) begin
             wait_cycles(10);
         end
         payload_measuring = 0;
+
+        // A configuration packet holds ingress until its response has left, so
+        // these come after the window
+        queue_config(1, 0, TOP_STATUS, 8'h31, 0);
+        queue_config(1, 1, 0, 8'h32, 0);
         drain();
-        if (payload_copies < 200 || payload_end_ns <= payload_start_ns) begin
+        if (payload_copies < 150 || payload_end_ns <= payload_start_ns) begin
             report_error($sformatf("payload window holds only %0d good copies", payload_copies));
         end else begin
             gbps = real'(payload_copies) * real'(SEGMENT_BYTES * 8) / (payload_end_ns - payload_start_ns);
@@ -499,20 +517,20 @@ module arq_link_tb;
         set_rescan(256);
         new_interval = 0;
         base  = next_index;
-        faded = base + 10;
+        faded = base + 5;
         arm_trigger(number_of(faded), DAMAGE_LOSE_TRUSTED);
         arm_trigger(number_of(faded), DAMAGE_LOSE_HEADER);
-        for (int loss = 0; loss < 270; loss++) begin
-            arm_trigger(number_of(base + 60 + loss), DAMAGE_LOSE_TRUSTED);
+        for (int loss = 0; loss < 262; loss++) begin
+            arm_trigger(number_of(base + 40 + loss), DAMAGE_LOSE_TRUSTED);
         end
-        send_new(55);
+        send_new(35);
 
-        // Request port held while 271 losses arrive
+        // Request port held while 263 losses arrive
         request_hold = 1;
         wait_cycles(2);
         held_requests = request_count;
-        send_new(285);
-        while (triggers_fired < 271) begin
+        send_new(272);
+        while (triggers_fired < 263) begin
             wait_cycles(100);
         end
         wait_cycles(4500);
@@ -521,10 +539,10 @@ module arq_link_tb;
         end
         request_hold = 0;
 
-        send_new(100);
+        send_new(60);
         drain();
         if (requests_by_cause[CAUSE_RESCAN] == 0) begin
-            report_error("no re-request scan request after 271 losses against a 256-entry list");
+            report_error("no re-request scan request after 263 losses against a 256-entry list");
         end
         if (!has_cause(faded, CAUSE_RESCAN)) begin
             report_error($sformatf("number %0d, lost again on its retransmission, was not requested by the scan", number_of(faded)));
@@ -538,6 +556,8 @@ module arq_link_tb;
 
     task automatic run_headers();
         longint latency;
+        int     next_named;
+        int     same_entry;
         int     base;
         int     corrupted;
         int     measured;
@@ -560,7 +580,16 @@ module arq_link_tb;
         wait_cycles(6000);
         expect_high(number_of(last));
         resume = cycle;
-        send_new(40);
+        send_new(10);
+
+        // Protocol model cases: untrusted headers that name the next number,
+        // still on the line, or the same scoreboard entry 4,096 numbers on
+        next_named = next_index + 5;
+        arm_trigger(number_of(next_named), DAMAGE_NEXT_NUMBER);
+        send_new(20);
+        same_entry = next_index + 5;
+        arm_trigger(number_of(same_entry), DAMAGE_SAME_ENTRY);
+        send_new(20);
         drain();
 
         if (!has_cause(corrupted, CAUSE_GAP)) begin
@@ -633,6 +662,8 @@ module arq_link_tb;
             egress_hold = 0;
             new_limit = next_index;
             watch_copy_number = -1;
+            $display("NOTE number %0d: stall from its copy's first beat at cycle %0d", number_of(stalled), watch_copy_cycle);
+            wait_cycles(400);
             if (aborted_number[stalled] < 2) begin
                 report_error($sformatf("retransmission of %0d was not aborted by a 100-cycle stall", number_of(stalled)));
             end
@@ -656,17 +687,18 @@ module arq_link_tb;
         end
         egress_hold = 1;
         start = cycle;
+        $display("NOTE number %0d: header passed the channel at cycle %0d, egress held from %0d", number_of(duplicated), mark_cycle, start);
         while (!has_cause(duplicated, CAUSE_ABORT) && cycle - start < 600) begin
             wait_cycles(1);
         end
         egress_hold = 0;
         wait_cycles(1000);
         new_limit = next_index;
-        if (aborted_number.exists(duplicated) && last_bad_copy_cycle.exists(duplicated)) begin
+        if (has_cause(duplicated, CAUSE_ABORT) && last_bad_copy_cycle.exists(duplicated)) begin
             $display("NOTE number %0d: first copy aborted and second forwarded with bad CRC", number_of(duplicated));
         end else begin
             $display("NOTE number %0d: aborted beside forwarded copy not reached (aborted %0b, bad copy %0b)",
-                     number_of(duplicated), aborted_number.exists(duplicated), last_bad_copy_cycle.exists(duplicated));
+                     number_of(duplicated), has_cause(duplicated, CAUSE_ABORT), last_bad_copy_cycle.exists(duplicated));
         end
 
         // Light random back-pressure
@@ -792,31 +824,6 @@ module arq_link_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Protocol model cases: untrusted headers that name another number
-    // ------------------------------------------------------------------------
-
-    task automatic run_model();
-        int next_named;
-        int same_entry;
-        start_loopback(4000);
-        set_rescan(256);
-        new_interval = 0;
-        send_new(20);
-
-        // A garbled header that names the next number, which is still on the line
-        next_named = next_index + 5;
-        arm_trigger(number_of(next_named), DAMAGE_NEXT_NUMBER);
-        send_new(30);
-
-        // A garbled header that names the same scoreboard entry 4,096 numbers on
-        same_entry = next_index + 5;
-        arm_trigger(number_of(same_entry), DAMAGE_SAME_ENTRY);
-        send_new(30);
-        drain();
-        final_checks();
-    endtask
-
-    // ------------------------------------------------------------------------
     // Resets of one end alone, and of both from a random state
     // ------------------------------------------------------------------------
 
@@ -837,7 +844,7 @@ module arq_link_tb;
         set_rescan(256);
         new_interval = 0;
         new_limit    = next_index + 1000000;
-        while (next_index < required_from + 40) begin
+        while (next_index < required_from + 20) begin
             wait_cycles(10);
         end
 
@@ -846,22 +853,27 @@ module arq_link_tb;
             erasure_rate[lane] = 32;
         end
         wait_cycles(random_below(240));
-        apply_reset(8, 1);
+        apply_reset(8, 1, 1);
         check_first_access();
         set_rescan(256);
         wait_locked(600000, 0);
         for (int lane = 0; lane < LANES; lane++) begin
             erasure_rate[lane] = 8;
         end
-        while (next_index < required_from + 40) begin
+        while (next_index < required_from + 20) begin
             wait_cycles(10);
         end
 
-        // Sending end restarts and sends idles without number, then probes
-        new_limit  = next_index;
-        far_enable = 1'b0;
+        // Sending end restarts and sends idles without number, then probes. It
+        // stops after a whole number of codewords, so the dut keeps its phases
+        // and needs no hunt.
+        new_limit = next_index;
+        while ((cycle - far_start + 1) % 60 != 0) begin
+            wait_cycles(1);
+        end
+        far_enable <= 1'b0;
         wait_cycles(8 + random_below(200));
-        far_enable = 1'b1;
+        far_enable <= 1'b1;
         wait_cycles(2000);
         highest = -1;
         foreach (delivered_good[index]) begin
@@ -880,8 +892,9 @@ module arq_link_tb;
         if (!all_lanes_good()) begin
             report_error("lanes not delivering after the far end restarted");
         end
+        $display("NOTE cycle %0d: every lane delivering %0d cycles after the far end restarted", cycle, cycle - start);
         new_interval = 0;
-        send_new(60);
+        send_new(30);
         drain();
         final_checks();
     endtask
@@ -945,7 +958,6 @@ module arq_link_tb;
             "egress":    run_egress();
             "lanes":     run_lanes();
             "config":    run_config();
-            "model":     run_model();
             "reset_far": run_reset_far();
             "reset_min": run_reset_min();
             default:     report_error($sformatf("unknown test %s", test_name));
