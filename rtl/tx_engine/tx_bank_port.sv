@@ -21,9 +21,11 @@ module tx_bank_port #(
     input  logic [7:0]   read_address,
 
     input  logic         low_valid,
+    input  logic         low_chosen,
     input  logic [1:0]   low_bank,
     input  logic [7:0]   low_address,
     input  logic         high_valid,
+    input  logic         high_chosen,
     input  logic [1:0]   high_bank,
     input  logic [7:0]   high_address,
     input  logic [127:0] beat_data,
@@ -35,6 +37,8 @@ module tx_bank_port #(
     logic        read_hit;
     logic        low_hit;
     logic        high_hit;
+    logic        low_pick;
+    logic        high_pick;
     logic        enable_q;
     logic        write_q;
     logic [7:0]  address_q;
@@ -47,6 +51,11 @@ module tx_bank_port #(
     assign read_hit = read_valid && read_bank == 2'(BANK);
     assign low_hit  = low_valid && low_bank == 2'(BANK);
     assign high_hit = high_valid && high_bank == 2'(BANK);
+
+    // Address and data follow the bank choice alone, which is known a cycle
+    // early. Only the enables wait for the drop decision.
+    assign low_pick  = low_chosen && low_bank == 2'(BANK);
+    assign high_pick = high_chosen && high_bank == 2'(BANK);
 
     // Access registers
     always_ff @(posedge clk) begin
@@ -64,9 +73,9 @@ module tx_bank_port #(
             address_q <= ring_address;
         end else if (read_hit) begin
             address_q <= read_address;
-        end else if (low_hit) begin
+        end else if (low_pick) begin
             address_q <= low_address;
-        end else if (high_hit) begin
+        end else if (high_pick) begin
             address_q <= high_address;
         end
     end
@@ -74,9 +83,9 @@ module tx_bank_port #(
     always_ff @(posedge clk) begin
         if (ring_hit && ring_write) begin
             write_data_q <= ring_data;
-        end else if (low_hit) begin
+        end else if (low_pick) begin
             write_data_q <= beat_data[63:0];
-        end else if (high_hit) begin
+        end else if (high_pick) begin
             write_data_q <= beat_data[127:64];
         end
     end

@@ -96,6 +96,8 @@ module tx_lane
     logic [1:0]             read_bank;
     logic [7:0]             read_address;
     logic                   low_valid;
+    logic                   low_chosen;
+    logic                   high_chosen;
     logic [1:0]             low_bank;
     logic [7:0]             low_address;
     logic                   high_valid;
@@ -150,9 +152,11 @@ module tx_lane
         .read_bank     (read_bank),
         .read_address  (read_address),
         .low_valid     (low_valid),
+        .low_chosen    (low_chosen),
         .low_bank      (low_bank),
         .low_address   (low_address),
         .high_valid    (high_valid),
+        .high_chosen   (high_chosen),
         .high_bank     (high_bank),
         .high_address  (high_address),
         .write_data    (write_data),
@@ -222,9 +226,11 @@ module tx_lane
         .read_bank    (read_bank),
         .read_address (read_address),
         .low_valid    (low_valid),
+        .low_chosen   (low_chosen),
         .low_bank     (low_bank),
         .low_address  (low_address),
         .high_valid   (high_valid),
+        .high_chosen  (high_chosen),
         .high_bank    (high_bank),
         .high_address (high_address),
         .beat_data    (write_data),
@@ -246,9 +252,11 @@ module tx_lane
         .read_bank    (read_bank),
         .read_address (read_address),
         .low_valid    (low_valid),
+        .low_chosen   (low_chosen),
         .low_bank     (low_bank),
         .low_address  (low_address),
         .high_valid   (high_valid),
+        .high_chosen  (high_chosen),
         .high_bank    (high_bank),
         .high_address (high_address),
         .beat_data    (write_data),
@@ -270,9 +278,11 @@ module tx_lane
         .read_bank    (read_bank),
         .read_address (read_address),
         .low_valid    (low_valid),
+        .low_chosen   (low_chosen),
         .low_bank     (low_bank),
         .low_address  (low_address),
         .high_valid   (high_valid),
+        .high_chosen  (high_chosen),
         .high_bank    (high_bank),
         .high_address (high_address),
         .beat_data    (write_data),
@@ -294,9 +304,11 @@ module tx_lane
         .read_bank    (read_bank),
         .read_address (read_address),
         .low_valid    (low_valid),
+        .low_chosen   (low_chosen),
         .low_bank     (low_bank),
         .low_address  (low_address),
         .high_valid   (high_valid),
+        .high_chosen  (high_chosen),
         .high_bank    (high_bank),
         .high_address (high_address),
         .beat_data    (write_data),

@@ -33,9 +33,11 @@ module tx_staging
     output logic [1:0]             read_bank,
     output logic [7:0]             read_address,
     output logic                   low_valid,
+    output logic                   low_chosen,
     output logic [1:0]             low_bank,
     output logic [7:0]             low_address,
     output logic                   high_valid,
+    output logic                   high_chosen,
     output logic [1:0]             high_bank,
     output logic [7:0]             high_address,
     output logic [127:0]           write_data,
@@ -102,6 +104,7 @@ module tx_staging
     logic         held_first;
     logic         held_last;
     logic [127:0] held_data;
+    logic [51:0]  held_slot;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -117,6 +120,7 @@ module tx_staging
             held_first  <= beat_first;
             held_last   <= beat_last;
             held_data   <= beat_data;
+            held_slot   <= 52'(1) << beat_index;
         end
     end
 
@@ -237,6 +241,8 @@ module tx_staging
                     && !(target == read_buffer && (high_word < read_word || (looking && high_word == read_word)));
 
     assign low_valid    = need_low && low_choice[2];
+    assign low_chosen   = held_valid && low_choice[2];
+    assign high_chosen  = held_valid && high_choice[2];
     assign low_bank     = low_choice[1:0];
     assign high_valid   = need_high && high_choice[2];
     assign high_bank    = high_choice[1:0];
@@ -261,9 +267,14 @@ module tx_staging
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (held_valid && in_range) begin
-            word_banks[4 * (52 * target + held_index) +: 4] <= {high_bank, low_bank};
+    // Bank record of each beat, decoded from a one-hot beat slot
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+        for (genvar beat = 0; beat < SEGMENT_BEATS; beat++) begin : g_beat
+            always_ff @(posedge clk) begin
+                if (held_valid && held_slot[beat] && target == 1'(buffer)) begin
+                    word_banks[4 * (52 * buffer + beat) +: 4] <= {high_bank, low_bank};
+                end
+            end
         end
     end
 
