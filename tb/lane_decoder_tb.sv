@@ -706,7 +706,8 @@ module lane_decoder_tb;
         repeat (count) @(posedge clk);
     endtask
 
-    // Reset of a given length; words near it are not expected to be heard
+    // Reset of a given length, after which nearby words are not expected to
+    // be heard
     task automatic apply_reset(input int length);
         @(posedge clk);
         rst_n <= 1'b0;
