@@ -54,56 +54,86 @@ module arq_egress (
     end
 
     // ------------------------------------------------------------------------
-    // Output register
+    // Selected beat and output register
     // ------------------------------------------------------------------------
 
-    logic load;
+    // The granted beat waits one stage before the port, so that neither the
+    // arbitration nor the lane read mux sits behind egr_tready.
+    logic         selected_valid;
+    logic [127:0] selected_data;
+    logic         selected_last;
+    logic [2:0]   selected_id;
+    logic [17:0]  selected_user;
+    logic         output_free;
+    logic         selected_free;
+    logic         take;
 
-    assign load = !egr_tvalid || egr_tready;
+    assign output_free   = !egr_tvalid || egr_tready;
+    assign selected_free = !selected_valid || output_free;
+    assign take          = selected_free && grant_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            egr_tvalid <= 1'b0;
-            last_grant <= 3'(SOURCES - 1);
-        end else if (load) begin
-            egr_tvalid <= grant_valid;
-            if (grant_valid) begin
+            selected_valid <= 1'b0;
+            egr_tvalid     <= 1'b0;
+            last_grant     <= 3'(SOURCES - 1);
+        end else begin
+            if (selected_free) begin
+                selected_valid <= grant_valid;
+            end
+            if (take) begin
                 last_grant <= grant;
+            end
+            if (output_free) begin
+                egr_tvalid <= selected_valid;
             end
         end
     end
 
+    logic selected_clk;
     logic output_clk;
+
+    clock_gate u_selected_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (selected_clk)
+    );
 
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (load && grant_valid),
+        .enable      (output_free && selected_valid),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
 
-    always_ff @(posedge output_clk) begin
-        begin
-            egr_tid <= grant;
-            if (grant == 3'd4) begin
-                egr_tdata <= response_data;
-                egr_tlast <= 1'b1;
-                egr_tuser <= '0;
-            end else begin
-                egr_tdata <= lane_data[grant[1:0]];
-                egr_tlast <= lane_last[grant[1:0]];
-                egr_tuser <= lane_user[grant[1:0]];
-            end
+    always_ff @(posedge selected_clk) begin
+        selected_id <= grant;
+        if (grant == 3'd4) begin
+            selected_data <= response_data;
+            selected_last <= 1'b1;
+            selected_user <= '0;
+        end else begin
+            selected_data <= lane_data[grant[1:0]];
+            selected_last <= lane_last[grant[1:0]];
+            selected_user <= lane_user[grant[1:0]];
         end
+    end
+
+    always_ff @(posedge output_clk) begin
+        egr_tdata <= selected_data;
+        egr_tlast <= selected_last;
+        egr_tid   <= selected_id;
+        egr_tuser <= selected_user;
     end
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            lane_pop[lane] = load && grant_valid && grant == 3'(lane);
+            lane_pop[lane] = take && grant == 3'(lane);
         end
     end
 
-    assign response_taken = load && grant_valid && grant == 3'd4;
+    assign response_taken = take && grant == 3'd4;
     assign response_left  = egr_tvalid && egr_tready && egr_tid == 3'd4;
 
 endmodule

@@ -39,6 +39,7 @@ module arq_rescan
 
     phase_t      phase;
     logic [31:0] remaining;
+    logic        run_valid;
     logic        candidate_valid;
 
     // ------------------------------------------------------------------------
@@ -109,7 +110,7 @@ module arq_rescan
                     end
                 end
                 SCAN_EMIT: begin
-                    if (remaining == '0 && !candidate_valid) begin
+                    if (remaining == '0 && !run_valid && !candidate_valid) begin
                         phase <= SCAN_IDLE;
                     end
                 end
@@ -129,9 +130,12 @@ module arq_rescan
     logic [15:0] emit_base;
     logic [31:0] lowest;
     logic [31:0] run;
+    logic [31:0] run_held;
     logic [4:0]  run_first;
     logic [12:0] run_count;
 
+    // A run is cut from the remaining mask in one cycle and turned into a
+    // record in the next, to keep the carry chain and the count apart.
     assign lowest = remaining & (~remaining + 32'd1);
     assign run    = remaining & (remaining ^ (remaining + lowest));
 
@@ -139,18 +143,19 @@ module arq_rescan
         run_first = '0;
         run_count = '0;
         for (int index = 31; index >= 0; index--) begin
-            if (lowest[index]) begin
+            if (run_held[index]) begin
                 run_first = 5'(index);
             end
         end
         for (int index = 0; index < 32; index++) begin
-            run_count = run_count + {12'd0, run[index]};
+            run_count = run_count + {12'd0, run_held[index]};
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset || !high_valid || !enable) begin
             remaining       <= '0;
+            run_valid       <= 1'b0;
             candidate_valid <= 1'b0;
         end else if (phase == SCAN_WAIT && result_valid && !result_retry) begin
             remaining <= result_lost;
@@ -159,10 +164,14 @@ module arq_rescan
             if (push_accepted) begin
                 candidate_valid <= 1'b0;
             end
-        end else if (remaining != '0) begin
+        end else if (run_valid) begin
+            run_valid       <= 1'b0;
             candidate_valid <= 1'b1;
             push_record     <= {CAUSE_RESCAN, run_count, emit_base + {11'd0, run_first}};
-            remaining       <= remaining & ~run;
+        end else if (remaining != '0) begin
+            run_valid <= 1'b1;
+            run_held  <= run;
+            remaining <= remaining & ~run;
         end
     end
 

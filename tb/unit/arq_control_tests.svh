@@ -457,8 +457,35 @@ task automatic test_idle();
     expect_copy(16'd600, 1'b1, 1'b0, 13, "resent copy ahead of the window");
     expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd600}, "highest number after the jump");
 
+    // A jump longer than the window: the request is clipped to it, and every
+    // LOST entry of the old window (501 to 510, 512 to 599) expires. The scan
+    // then asks again at once for the gap's words that trail H by the
+    // distance, 1600 to 3551.
+    send_copy(2, 16'd5600, KIND_IDLE, 52, 1'b1, 1'b1, 1'b0);
+    expect_request(16'd1569, 4032, CAUSE_GAP, "gap clipped to the window");
+    idle_cycles(1200);
+    expect_register(REG_EXPIRED, 32'd98, "entries expired by a jump");
+    check(requests.size() == 61, $sformatf("%0d scan requests after a jump", requests.size()));
+    foreach (requests[index]) begin
+        if (requests[index].cause != CAUSE_SCAN || requests[index].count != 32
+            || requests[index].first != 16'd1600 + 16'(32 * index)) begin
+            $display("ERROR scan request %0d +%0d cause %0d after a jump", requests[index].first,
+                     requests[index].count, requests[index].cause);
+            errors++;
+            break;
+        end
+    end
+    requests.delete();
+    good_copy(3, 16'd5601);
+    expect_copy(16'd5601, 1'b1, 1'b0, 13, "copy after a jump");
+    good_copy(0, 16'd1600);
+    expect_copy(16'd1600, 1'b1, 1'b0, 13, "resent number of the clipped gap");
+    idle_cycles(20);
+    expect_no_request("copies after a jump");
+
     // Far end at 40,000 after a reset of this end
     apply_reset(8);
+    requests.delete();
     expect_register(REG_STATUS, 32'd0, "H unset after reset");
     send_copy(2, 16'd123, KIND_DATA, 52, 1'b0, 1'b1, 1'b0);
     expect_copy(16'd123, 1'b0, 1'b0, 13, "bad copy while H is unset");
