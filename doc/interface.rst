@@ -768,7 +768,8 @@ At full rate a segment's words are all written two cycles after its last beat,
 by which time 24 have been read, so 80 words are staged. The earliest first
 beat for slot j comes one cycle after D(j - 1). The segment is then staged
 whole before its slot starts, while the lane's previous segment is almost read
-out, and at most 106 words are staged. Both fit in the 154 staging words. The
+out, and at most 106 words are staged. Both fit in the 142 staging words that
+the writer uses, because it treats a bank as full three words early. The
 decision edge is the last at which a first beat can make the slot, because
 the first word of the slot is read 4 cycles after it. The remaining 13 cycles
 of the 17 up to the first line word are fetch (5), encoder (4), interleaver (3)
@@ -795,7 +796,7 @@ Address  Name             Content
 
 A request that transfers at edge R reads each counter with every event counted
 at or before edge R. The events are counted at these edges: SEGMENTS and
-RETRANSMISSIONS at A + 4 for a first beat at A, IDLES at D(j) + 1, MALFORMED
+RETRANSMISSIONS at A + 5 for a first beat at A, IDLES at D(j) + 1, MALFORMED
 one edge after the last beat, and UNDERRUNS at D(j) + 5 + 60c + 2r for the
 first word w = 26c + r of slot j that is sent as zeros. A counter write takes
 effect at edge R + 1, and an event counted at that same edge is lost.

@@ -152,13 +152,16 @@ module tx_dealer
     // Highest new number and events
     // ------------------------------------------------------------------------
 
-    // The number is compared in three stages after the ingress register.
-    // First beats are at least 60 cycles apart, so N is settled before the
-    // next one.
+    // The number is compared in four stages after the ingress register, the
+    // difference a byte at a time. First beats are at least 60 cycles apart,
+    // so N is settled before the next one.
     logic        header_valid;
     logic        number_valid_in;
+    logic        low_valid;
     logic        step_valid;
     logic [15:0] header_number;
+    logic [15:0] low_number;
+    logic [8:0]  low_step;
     logic [15:0] step_number;
     logic [15:0] number_step;
     logic        number_new;
@@ -171,10 +174,12 @@ module tx_dealer
     always_ff @(posedge clk) begin
         if (reset) begin
             number_valid_in <= 1'b0;
+            low_valid       <= 1'b0;
             step_valid      <= 1'b0;
         end else begin
             number_valid_in <= header_valid;
-            step_valid      <= number_valid_in;
+            low_valid       <= number_valid_in;
+            step_valid      <= low_valid;
         end
     end
 
@@ -183,8 +188,12 @@ module tx_dealer
             header_number <= beat_data[15:0];
         end
         if (number_valid_in) begin
-            step_number <= header_number;
-            number_step <= header_number - sequence_number;
+            low_number <= header_number;
+            low_step   <= {1'b0, header_number[7:0]} - {1'b0, sequence_number[7:0]};
+        end
+        if (low_valid) begin
+            step_number <= low_number;
+            number_step <= {low_number[15:8] - sequence_number[15:8] - 8'(low_step[8]), low_step[7:0]};
         end
     end
 
