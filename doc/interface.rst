@@ -771,9 +771,9 @@ whole before its slot starts, while the lane's previous segment is almost read
 out, and at most 106 words are staged. Both fit in the 142 staging words that
 the writer uses, because it treats a bank as full three words early. The
 decision edge is the last at which a first beat can make the slot, because
-the first word of the slot is read 4 cycles after it. The remaining 13 cycles
-of the 17 up to the first line word are fetch (5), encoder (4), interleaver (3)
-and the lane output register (1).
+the first word of the slot is looked up 4 cycles after it. The remaining 13
+cycles of the 17 up to the first line word are lookup and fetch (6), encoder
+(3), interleaver (3) and the lane output register (1).
 
 4.3 Registers
 --------------------------------------------------------------------------------
