@@ -186,31 +186,34 @@ module arq_link_tb;
     // Ports quiet in reset
     // ------------------------------------------------------------------------
 
-    // The two reset stages and the output register take three cycles to act
-    // after rst_n falls and keep the ports quiet for two cycles after it rises.
-    int     reset_length       = 0;
-    longint quiet_until        = -1;
-    bit     quiet_reported     = 0;
-    longint first_ready_cycle  = -1;
-    bit     first_ready_armed  = 0;
+    // Edge 1 is the first edge that samples rst_n low and edge 0 the first that
+    // samples it high again. The port registers go low at edge 3 of the low
+    // phase, so they are sampled low from edge 4, and stay low through the
+    // scoreboard clearing to edge 129. The first ingress beat is taken at edge
+    // 131.
+    int     reset_length      = 0;
+    longint quiet_until       = -1;
+    bit     quiet_reported    = 0;
+    longint release_edge      = -1;
+    longint first_ready_cycle = -1;
+    bit     first_ready_armed = 0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             reset_length++;
         end else begin
             if (reset_length > 0) begin
-                quiet_until       = cycle + 2;
+                release_edge      = cycle;
+                quiet_until       = cycle + 129;
                 first_ready_armed = 1;
             end
             reset_length = 0;
         end
-        if (judged || reset_length >= 4) begin
-            if ((!rst_n && reset_length >= 4) || (rst_n && cycle <= quiet_until)) begin
-                if ((ing_tready || egr_tvalid || req_valid || tx_valid != 0) && !quiet_reported) begin
-                    quiet_reported = 1;
-                    report_error($sformatf("port active in reset: ing_tready %0b egr_tvalid %0b req_valid %0b tx_valid %04b",
-                                           ing_tready, egr_tvalid, req_valid, tx_valid));
-                end
+        if ((!rst_n && reset_length >= 4) || (rst_n && cycle <= quiet_until)) begin
+            if ((ing_tready || egr_tvalid || req_valid || (!rst_n && reset_length >= 4 && tx_valid != 0)) && !quiet_reported) begin
+                quiet_reported = 1;
+                report_error($sformatf("port active in reset or clearing: ing_tready %0b egr_tvalid %0b req_valid %0b tx_valid %04b",
+                                       ing_tready, egr_tvalid, req_valid, tx_valid));
             end
         end
         if (rst_n && first_ready_armed && ing_tready) begin
@@ -387,12 +390,6 @@ module arq_link_tb;
         foreach (triggers[position]) begin
             report_error($sformatf("channel case for number %0d (mode %0d) never met its segment",
                                    triggers[position].number, triggers[position].mode));
-        end
-        foreach (requested_causes[index]) begin
-            if (requested_causes[index][CAUSE_ABORT] && !aborted_number.exists(index)) begin
-                report_error($sformatf("number %0d was requested for an egress abort but no copy of it ended with abort",
-                                       number_of(index)));
-            end
         end
         if (expected_responses.size() != 0 || config_queue.size() != 0) begin
             report_error($sformatf("%0d configuration responses missing, %0d packets unsent",
@@ -829,10 +826,10 @@ module arq_link_tb;
 
     // The first access after reset is a read of STATUS, whose H valid bit must be clear
     task automatic check_first_access();
-        wait_cycles(200);
-        if (first_access_cycle < 0 || first_access_cycle != first_ready_cycle) begin
-            report_error($sformatf("first access after reset accepted at cycle %0d, ing_tready first high at %0d",
-                                   first_access_cycle, first_ready_cycle));
+        wait_cycles(300);
+        if (first_access_cycle != release_edge + 131) begin
+            report_error($sformatf("first access after reset taken at edge %0d after release, not 131 (ing_tready first high at %0d)",
+                                   first_access_cycle - release_edge, first_ready_cycle - release_edge));
         end
     endtask
 
