@@ -675,9 +675,9 @@ first ``txk_valid`` of lane k  21 + 60k
 The reset reaches the logic through two register stages. If edge n is the
 first to sample ``rst_n`` low, ``seg_ready`` and every ``txk_valid`` are 0 from
 edge n + 3 up to edge 3 after the reset, and ``txk_data`` is 0 until the
-lane's first valid word. Lane k then keeps ``txk_valid`` at 1 from edge 21 + 60k until the next
-reset, and its slots follow one another every 240 cycles. A reset restarts
-this timing, so the far end must lock again.
+lane's first valid word. Lane k then keeps ``txk_valid`` at 1 from edge
+21 + 60k until the next reset, and its slots follow one another every 240
+cycles. A reset restarts this timing, so the far end must lock again.
 
 Dealing
 ~~~~~~~
