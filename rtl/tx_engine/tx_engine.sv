@@ -104,26 +104,82 @@ module tx_engine (
     logic [3:0]       lane_valid;
     logic [3:0]       underrun;
 
-    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        tx_lane u_lane (
-            .clk           (clk),
-            .reset         (reset),
-            .scan_en       (scan_en),
-            .beat_valid    (beat_valid && beat_lane == 2'(lane)),
-            .beat_index    (beat_index),
-            .beat_barred   (beat_barred),
-            .beat_first    (beat_first),
-            .beat_last     (beat_last),
-            .beat_data     (beat_data),
-            .slot_decision (slot_decision[lane]),
-            .slot_data     (slot_data),
-            .idle_header   (idle_header),
-            .idle_crc      (idle_crc),
-            .lane_data     (lane_data[lane]),
-            .lane_valid    (lane_valid[lane]),
-            .underrun      (underrun[lane])
-        );
-    end
+    // Lane k owns banks u_lane<k>.u_bank0 to u_bank3
+    tx_lane u_lane0 (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .beat_valid    (beat_valid && beat_lane == 2'd0),
+        .beat_index    (beat_index),
+        .beat_barred   (beat_barred),
+        .beat_first    (beat_first),
+        .beat_last     (beat_last),
+        .beat_data     (beat_data),
+        .slot_decision (slot_decision[0]),
+        .slot_data     (slot_data),
+        .idle_header   (idle_header),
+        .idle_crc      (idle_crc),
+        .lane_data     (lane_data[0]),
+        .lane_valid    (lane_valid[0]),
+        .underrun      (underrun[0])
+    );
+
+    tx_lane u_lane1 (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .beat_valid    (beat_valid && beat_lane == 2'd1),
+        .beat_index    (beat_index),
+        .beat_barred   (beat_barred),
+        .beat_first    (beat_first),
+        .beat_last     (beat_last),
+        .beat_data     (beat_data),
+        .slot_decision (slot_decision[1]),
+        .slot_data     (slot_data),
+        .idle_header   (idle_header),
+        .idle_crc      (idle_crc),
+        .lane_data     (lane_data[1]),
+        .lane_valid    (lane_valid[1]),
+        .underrun      (underrun[1])
+    );
+
+    tx_lane u_lane2 (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .beat_valid    (beat_valid && beat_lane == 2'd2),
+        .beat_index    (beat_index),
+        .beat_barred   (beat_barred),
+        .beat_first    (beat_first),
+        .beat_last     (beat_last),
+        .beat_data     (beat_data),
+        .slot_decision (slot_decision[2]),
+        .slot_data     (slot_data),
+        .idle_header   (idle_header),
+        .idle_crc      (idle_crc),
+        .lane_data     (lane_data[2]),
+        .lane_valid    (lane_valid[2]),
+        .underrun      (underrun[2])
+    );
+
+    tx_lane u_lane3 (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .beat_valid    (beat_valid && beat_lane == 2'd3),
+        .beat_index    (beat_index),
+        .beat_barred   (beat_barred),
+        .beat_first    (beat_first),
+        .beat_last     (beat_last),
+        .beat_data     (beat_data),
+        .slot_decision (slot_decision[3]),
+        .slot_data     (slot_data),
+        .idle_header   (idle_header),
+        .idle_crc      (idle_crc),
+        .lane_data     (lane_data[3]),
+        .lane_valid    (lane_valid[3]),
+        .underrun      (underrun[3])
+    );
 
     assign tx0_data  = lane_data[0];
     assign tx0_valid = lane_valid[0];
