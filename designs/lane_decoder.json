@@ -55,7 +55,8 @@
       "+test=gaps +seed=6",
       "+test=reset_mid +seed=7",
       "+test=reset_minimum +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=relock +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

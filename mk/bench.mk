@@ -32,7 +32,8 @@ BENCH_FILES_tx_engine    := $(BENCH_COMMON) \
 
 BENCH_RUNS_lane_decoder := test=workload,seed=1 test=lock_clean,seed=2 test=lock_erasures,seed=3 \
                            test=lock_loss,seed=4 test=review,seed=5 test=gaps,seed=6 \
-                           test=reset_mid,seed=7 test=reset_minimum,seed=8 test=registers,seed=9
+                           test=reset_mid,seed=7 test=reset_minimum,seed=8 test=registers,seed=9 \
+                           test=relock,seed=10
 
 BENCH_RUNS_tx_engine    := test=workload,seed=1 test=pauses,seed=2 test=idles,seed=3 \
                            test=malformed,seed=4 test=reset_mid,seed=5 test=reset_minimum,seed=6 \
@@ -59,7 +60,7 @@ bench-$(1): $(BENCH_BUILD)/$(1)/$(1)_tb
 	    args=$$$$(echo $$$$run | sed 's/^/+/; s/,/ +/g'); \
 	    start=$$$$(date +%s.%N); \
 	    $(BENCH_BUILD)/$(1)/$(1)_tb $$$$args +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$(1)/$$$$run.log 2>&1; \
-	    seconds=$$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc); \
+	    seconds=$$$$(printf "%.2f" $$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc)); \
 	    if [ "$$$$(grep -v "^- " $(BENCH_BUILD)/$(1)/$$$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	        echo "PASS $(1) $$$$run ($$$${seconds} s)"; \
 	    else \

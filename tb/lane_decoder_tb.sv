@@ -172,6 +172,7 @@ module lane_decoder_tb;
     int          segments_seen;
     int          good_segments;
     int          aborts_seen;
+    int          outages_seen;
     int          tags_seen [TAG_COUNT];
     int          untrusted_seen;
     int          corrected_seen;
@@ -200,8 +201,8 @@ module lane_decoder_tb;
             $display("BENCH PASS");
         end else begin
             $display("test %s: %0d errors", test_name, errors);
-            $error("lane_decoder_tb failed");
             $display("BENCH FAIL");
+            $error("lane_decoder_tb failed");
         end
         $finish;
     endfunction
@@ -557,6 +558,7 @@ module lane_decoder_tb;
                 if (!lock_changes_allowed) begin
                     fail($sformatf("codeword %0d did not leave at latency %0d", last_index + 1, latency));
                 end
+                outages_seen++;
                 continuity = 1'b0;
                 phase_known = 1'b0;
             end
@@ -630,6 +632,7 @@ module lane_decoder_tb;
                 end
             end
             close_segment(1'b1);
+            outages_seen++;
             continuity = 1'b0;
             phase_known = 1'b0;
             return;
@@ -872,6 +875,27 @@ module lane_decoder_tb;
 
     // Valid gaps, then a fade of 360 line words, which the deinterleaver
     // spreads to at most 24 erasures a codeword
+    // Relock by CONTROL bit 16, which drops the lane at the same phases
+    task automatic test_relock();
+        logic [31:0] value;
+        test_lock(0, 6, 1'b0);
+        lock_changes_allowed = 1'b1;
+        wait_cycles(random_below(stimulus_state, WORDS_PER_SEGMENT));
+        register_access(1'b1, REGISTER_CONTROL, 32'h0001_0804, value);
+        if (value !== 32'h0000_0804) begin
+            fail($sformatf("CONTROL reads %08h after a relock write, expected 00000804", value));
+        end
+        wait_cycles(2 * WORDS_PER_SEGMENT);
+        register_access(1'b0, REGISTER_LOCK_LOSSES, 32'h0, value);
+        expect_range("LOCK_LOSSES after a relock", value, 1, 1);
+        wait_good_segments(1, 40 * WORDS_PER_SEGMENT);
+        lock_changes_allowed = 1'b0;
+        wait_good_segments(6, 10 * WORDS_PER_SEGMENT);
+        if (outages_seen != 1) begin
+            fail($sformatf("%0d breaks in the output after one relock, expected 1", outages_seen));
+        end
+    endtask
+
     task automatic test_gaps();
         int good_before;
         gap_per_mille = 100;
@@ -1056,6 +1080,7 @@ module lane_decoder_tb;
         segments_seen = 0;
         good_segments = 0;
         aborts_seen = 0;
+        outages_seen = 0;
         untrusted_seen = 0;
         corrected_seen = 0;
         erasures_seen = 0;
@@ -1089,6 +1114,7 @@ module lane_decoder_tb;
             "reset_mid":     test_reset_mid();
             "reset_minimum": test_reset_minimum();
             "registers":     test_registers();
+            "relock":        test_relock();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

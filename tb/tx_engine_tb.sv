@@ -185,8 +185,8 @@ module tx_engine_tb;
             $display("BENCH PASS");
         end else begin
             $display("test %s: %0d errors", test_name, errors);
-            $error("tx_engine_tb failed");
             $display("BENCH FAIL");
+            $error("tx_engine_tb failed");
         end
         $finish;
     endfunction
