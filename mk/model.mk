@@ -36,5 +36,10 @@ $(MODEL_BUILD)/%: model/%.m
 # Python reference model
 # ----------------------------------------------------------------------------
 
+.PHONY: reference-vectors
+
 reference:
-	$(PYTHON) -m unittest discover -s tests -p 'test_reference.py' -t .
+	PYTHONPATH=. $(PYTHON) -m unittest discover -s tests -p 'test_reference.py'
+
+reference-vectors:
+	PYTHONPATH=. $(PYTHON) -m model.reference.make_vectors
