@@ -31,6 +31,7 @@ TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan l
 unit: unit-top
 
 $(TOP_UNIT_BUILD)/arq_control_tb: $(TOP_UNIT_FILES) tb/unit/arq_control_tests.svh
+	@mkdir -p $(TOP_UNIT_BUILD)/obj
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique -Itb/unit --top-module arq_control_tb \
 	    -Mdir $(TOP_UNIT_BUILD)/obj -o ../arq_control_tb -j 2 $(TOP_UNIT_FILES)

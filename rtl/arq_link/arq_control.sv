@@ -236,7 +236,7 @@ module arq_control (
         .event_done         (event_done),
         .decision_valid     (decision_valid),
         .decision_forward   (decision_forward),
-        .scan_valid         (scan_valid),
+        .scan_valid         (scan_valid && !list_full),
         .scan_word          (scan_word),
         .scan_grant         (scan_grant),
         .scan_result_valid  (scan_result_valid),
