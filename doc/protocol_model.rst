@@ -85,7 +85,7 @@ every loss requested                 a number leaves the window LOST while it
                                      any request, and it was never delivered
 unexpected message                   a verdict, abort or release that finds its
                                      entry not INFLIGHT
-no deadlock                          a state with no enabled rule
+no deadlock                          a state that no rule can change
 host range                           the host leaves half the number space
 ===================================  ===========================================
 
@@ -281,7 +281,8 @@ Case                       Finding and decision
 5.2 Pipeline model
 --------------------------------------------------------------------------------
 
-The pipeline model's counterexamples are listed in this table.
+The pipeline model's counterexamples, and one conflict found while writing
+it, are listed in this table.
 
 =========================  =====================================================
 Case                       Finding and decision
@@ -297,7 +298,8 @@ Case                       Finding and decision
                            back and read the word again, so the pipeline never
                            went idle. Decision: the scan issues only while the
                            list has room.
-``single_port``            The plan's pipeline read and wrote the single-port
+``single_port``            Found while writing the model: the plan's
+                           pipeline read and wrote the single-port
                            128x64 in the same cycle. Decision: an operation
                            leaves arbitration only when the modify stage is
                            empty.
