@@ -25,7 +25,7 @@ TOP_UNIT_FILES  := rtl/arq_link/arq_pkg.sv \
                    rtl/arq_link/arq_control.sv \
                    tb/unit/arq_control_tb.sv
 
-TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan lockloss reset
+TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan lockloss reset pipeline
 
 .PHONY: unit-top xcheck-top
 unit: unit-top

@@ -748,6 +748,51 @@ task automatic test_reset();
 endtask
 
 // ----------------------------------------------------------------------------
+// Pipeline model cases
+// ----------------------------------------------------------------------------
+
+task automatic test_pipeline();
+    // single_port: two headers of one word, then both verdicts, back to back
+    fork
+        good_copy(0, 16'd40);
+        begin
+            idle_cycles(1);
+            good_copy(1, 16'd41);
+        end
+    join
+    idle_cycles(20);
+    expect_no_request("headers and verdicts of one word back to back");
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd41}, "H after two verdicts of one word");
+    copies.delete();
+    good_copy(2, 16'd40);
+    good_copy(3, 16'd41);
+    idle_cycles(20);
+    expect_no_copy("later copies of 40 and 41");
+    expect_register(REG_SUPPRESSED, 32'd2, "later copies suppressed");
+
+    // jump_own_word: a copy forwarded while H is unset lands ahead of the window
+    apply_reset(8);
+    requests.delete();
+    copies.delete();
+    fork
+        send_copy(0, 16'd100, KIND_DATA, 208, 1'b1, 1'b1, 1'b0);
+        begin
+            idle_cycles(10);
+            send_copy(1, 16'd1, KIND_IDLE, 52, 1'b1, 1'b1, 1'b0);
+        end
+    join
+    expect_request(16'd61540, 1, CAUSE_BAD, "entry of 100 released to its window number");
+    expect_request(16'd2, 98, CAUSE_GAP, "gap below the jump");
+    idle_cycles(50);
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd100}, "H after the jump");
+    copies.delete();
+    good_copy(2, 16'd100);
+    idle_cycles(20);
+    expect_no_copy("later copy of 100");
+    expect_no_request("later copy of 100");
+endtask
+
+// ----------------------------------------------------------------------------
 // Selection
 // ----------------------------------------------------------------------------
 
@@ -763,6 +808,7 @@ task automatic run_test(input string name);
         "rescan":   test_rescan();
         "lockloss": test_lockloss();
         "reset":    test_reset();
+        "pipeline": test_pipeline();
         default: begin
             $display("ERROR unknown test %s", name);
             errors++;
