@@ -185,7 +185,8 @@ port conflict                        a read and a write in one cycle
 latency                              a verdict taken while no other lane
                                      operation or request is under way reaches
                                      ``req_valid`` later than cycle 9 (a scan
-                                     operation may be in flight)
+                                     operation may be in flight), or in any
+                                     cycle but 7 with the whole pipeline idle
 drain                                with no copy open, the pipeline is still
                                      busy 24 cycles after the last event
 ===================================  ===========================================
@@ -208,7 +209,7 @@ The runs of ``make model`` are listed in this table. Both used 2 threads and
 Model                   States          Rules fired     Time (s)  Memory (GB)
 ======================  ==============  ==============  ========  ===========
 arq_messages            15,266,952      71,688,778      201       0.9
-scoreboard_pipeline     4,135,213       10,225,154      50        0.4
+scoreboard_pipeline     4,151,265       10,258,794      52        0.4
 ======================  ==============  ==============  ========  ===========
 
 Larger sizes did not finish in 5 minutes. The message model with numbers modulo
@@ -232,7 +233,9 @@ scoreboard_pipeline    no forwarding from the write stage      fails after
                                                                270 states
 =====================  ======================================  =================
 
-The message model reports "EMPTY number left the window unrequested". Its
+A copy with the idle latency set to 6 cycles also fails at once, with "idle
+request latency differs". The message model reports "EMPTY number left the
+window unrequested". Its
 trace is the lost last segment before an idle gap: 0 good sets H, 2 is lost,
 and the idles that carry N = 2 move H to 2 without marking 2. The pipeline
 model reports "read word differs from the rules applied in order" for two

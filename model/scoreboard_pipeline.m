@@ -128,6 +128,7 @@ var
     expected      : array [0..1] of request_t;
     expected_count : 0..2;
     events_left   : 0..EVENTS;
+    exact         : boolean;
     drain_cycles  : 0..DRAIN;
 
 -- ----------------------------------------------------------------------------
@@ -554,7 +555,13 @@ ruleset lane : lane_t; event : event_t; v : number_t do
             if inputs[l].valid & !inputs[l].issued then
                 inputs[l].timed := false;
                 undefine inputs[l].stamp;
+                exact := false;
             end;
+        end;
+
+        -- with no scan operation either, the count is exact
+        if timed then
+            exact := !scan_due() & pipeline_empty();
         end;
         inputs[lane].valid := true;
         inputs[lane].event := event;
@@ -606,6 +613,8 @@ ruleset ready : boolean do
             age(output.timed, output.stamp);
             if output.timed then
                 assert output.stamp <= BUDGET "request late at the port";
+                assert !exact | output.stamp = LATENCY "idle request latency differs";
+                exact := false;
             end;
             head.valid := false;
             undefine head.timed;
@@ -697,6 +706,9 @@ ruleset ready : boolean do
                 end;
                 writing.requests := rule_requests;
                 writing.request := rule_request;
+                if modifying.timed & rule_requests = 0 then
+                    exact := false;
+                end;
 
                 -- The advancing operation has already cleared and marked its own
                 -- word, and a second pass would clear the entry it just set.
@@ -838,6 +850,7 @@ begin
     sweep_active := false;
     expected_count := 0;
     events_left := EVENTS;
+    exact := false;
     drain_cycles := 0;
     rule_requests := 0;
     undefine rule_request;
