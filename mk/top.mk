@@ -62,3 +62,19 @@ xcheck-top:
 	    models/cells/ICGx1_ASAP7_75t_R.sv tb/unit/arq_link_xcheck_tb.sv
 	vvp -n $(TOP_UNIT_BUILD)/xcheck.vvp | tee $(TOP_UNIT_BUILD)/xcheck.log
 	@grep -q "^BENCH PASS" $(TOP_UNIT_BUILD)/xcheck.log
+
+# Requests of the unit runs against the Python reference scoreboard. Scan
+# requests are left out, since the reference runs its scan at other moments.
+TOP_REFERENCE_TESTS := sequence idle untrusted lockloss pipeline rescan
+
+.PHONY: unit-top-reference
+reference: unit-top-reference
+
+unit-top-reference: $(TOP_UNIT_BUILD)/arq_control_tb
+	@failed=0; \
+	for test in $(TOP_REFERENCE_TESTS); do \
+	    $(TOP_UNIT_BUILD)/arq_control_tb +test=$$test +trace > $(TOP_UNIT_BUILD)/trace_$$test.log 2>&1; \
+	    printf "%-10s " $$test; \
+	    python3 tb/unit/compare_reference.py $(TOP_UNIT_BUILD)/trace_$$test.log || failed=1; \
+	done; \
+	exit $$failed

@@ -16,11 +16,13 @@ module arq_control_tb;
     string test_name = "sequence";
     int   errors = 0;
     bit   verbose = 0;
+    bit   trace = 0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("test=%s", test_name));
         verbose = $test$plusargs("verbose");
+        trace = $test$plusargs("trace");
     end
 
     always #(period_ns / 2.0) clk = ~clk;
@@ -244,7 +246,7 @@ module arq_control_tb;
                 errors++;
             end
             requests.push_back(request);
-            if (verbose) begin
+            if (verbose || trace) begin
                 $display("request %0d +%0d cause %0d at %0d", request.first, request.count, request.cause, cycle);
             end
         end
@@ -271,6 +273,12 @@ module arq_control_tb;
             seg_last[lane]  = word == words - 1;
             seg_abort[lane] = lock_drop && word == words - 1;
             seg_data[lane]  = word == 0 ? {8'h00, kind, number} : {number, 16'(word)};
+            if (trace && word == 0 && !kind[0]) begin
+                $display("EVENT %0d %0d header %0d", cycle, lane, number);
+            end
+            if (trace && word == words - 1) begin
+                $display("EVENT %0d %0d verdict %0d %0d %0d %0d", cycle, lane, kind, crc_good, trusted, number);
+            end
             if (word == words - 1) begin
                 vrd_valid[lane]    = 1'b1;
                 vrd_seq[lane]      = number;
@@ -380,6 +388,9 @@ module arq_control_tb;
         int released;
         @(negedge clk);
         rst_n = 1'b0;
+        if (trace) begin
+            $display("EVENT %0d 0 reset", cycle);
+        end
         repeat (length) @(negedge clk);
         rst_n = 1'b1;
         released = cycle;
