@@ -34,23 +34,31 @@ module arq_egress (
     // ------------------------------------------------------------------------
 
     logic [SOURCES-1:0] request;
+    logic [SOURCES-1:0] after_last;
+    logic [SOURCES-1:0] masked;
+    logic [SOURCES-1:0] chosen;
     logic [2:0]         last_grant;
     logic [2:0]         grant;
     logic               grant_valid;
 
     assign request = {response_valid, lane_valid};
 
+    // Sources after the last grant first, then from source 0
     always_comb begin
-        grant       = '0;
-        grant_valid = 1'b0;
-        for (int step = SOURCES; step >= 1; step--) begin
-            int source;
-            source = (int'(last_grant) + step) % SOURCES;
-            if (request[source]) begin
-                grant       = 3'(source);
-                grant_valid = 1'b1;
+        for (int source = 0; source < SOURCES; source++) begin
+            after_last[source] = 3'(source) > last_grant;
+        end
+        masked = request & after_last;
+        chosen = '0;
+        grant  = '0;
+        for (int source = SOURCES - 1; source >= 0; source--) begin
+            if (masked != '0 ? masked[source] : request[source]) begin
+                chosen = '0;
+                chosen[source] = 1'b1;
+                grant = 3'(source);
             end
         end
+        grant_valid = request != '0;
     end
 
     // ------------------------------------------------------------------------
@@ -107,17 +115,27 @@ module arq_egress (
         .gated_clk   (output_clk)
     );
 
-    always_ff @(posedge selected_clk) begin
-        selected_id <= grant;
-        if (grant == 3'd4) begin
-            selected_data <= response_data;
-            selected_last <= 1'b1;
-            selected_user <= '0;
-        end else begin
-            selected_data <= lane_data[grant[1:0]];
-            selected_last <= lane_last[grant[1:0]];
-            selected_user <= lane_user[grant[1:0]];
+    // One-hot select, so the grant drives an AND-OR and not a mux tree
+    logic [127:0] chosen_data;
+    logic         chosen_last;
+    logic [17:0]  chosen_user;
+
+    always_comb begin
+        chosen_data = chosen[4] ? response_data : '0;
+        chosen_last = chosen[4];
+        chosen_user = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+            chosen_data = chosen_data | (chosen[lane] ? lane_data[lane] : '0);
+            chosen_last = chosen_last | (chosen[lane] && lane_last[lane]);
+            chosen_user = chosen_user | (chosen[lane] ? lane_user[lane] : '0);
         end
+    end
+
+    always_ff @(posedge selected_clk) begin
+        selected_id   <= grant;
+        selected_data <= chosen_data;
+        selected_last <= chosen_last;
+        selected_user <= chosen_user;
     end
 
     always_ff @(posedge output_clk) begin
@@ -127,13 +145,8 @@ module arq_egress (
         egr_tuser <= selected_user;
     end
 
-    always_comb begin
-        for (int lane = 0; lane < 4; lane++) begin
-            lane_pop[lane] = take && grant == 3'(lane);
-        end
-    end
-
-    assign response_taken = take && grant == 3'd4;
+    assign lane_pop       = {4{take}} & chosen[3:0];
+    assign response_taken = take && chosen[4];
     assign response_left  = egr_tvalid && egr_tready && egr_tid == 3'd4;
 
 endmodule
