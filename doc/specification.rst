@@ -245,9 +245,15 @@ request and no data, since the late copy is still forwarded. Requests are
 clipped to the window. When the request list is full the entry stays LOST and
 the re-request scan raises it later.
 
-The rules were model-checked in Murphi before the scoreboard RTL was written.
-The models, their sizes and their findings are described in
-doc/protocol_model.rst.
+A reset of the receiving end forgets every RECEIVED entry. A segment whose
+resend was requested before that reset can therefore be delivered twice with
+good status, once before and once after the reset. The packet engine must
+accept such a duplicate. No other case delivers a number twice.
+
+The rules were model-checked in Murphi. The models, their sizes, what they
+leave out and the rules that their counterexamples led to are described in
+doc/protocol_model.rst, and the rules as implemented, with their timing, in
+the interface document, section 2.5.
 
 6. Memories
 ================================================================================
