@@ -248,16 +248,16 @@ header, in the window, entry EMPTY or LOST     entry INFLIGHT, earlier state
 header, in the window, INFLIGHT or RECEIVED    copy suppressed
 header, ahead of the window                    copy suppressed, flag ahead
 header, otherwise                              copy suppressed
-good verdict, forwarded                        if H is unset, H = s; if s is
-                                               beyond H, H advances to s; entry
-                                               RECEIVED
+good verdict, forwarded                        entry RECEIVED. H is set to s
+                                               when unset, and advances to s
+                                               when s is beyond it
 bad verdict, trusted header, forwarded         entry LOST, request s (cause 0)
 bad verdict, untrusted header, forwarded       entry released
-good verdict, flag ahead                       if s is beyond H, H advances to
-                                               s with s included in the gap
-numbered idle N                                if H is unset, H = N; if N is
-                                               beyond H, H advances to N with
-                                               N included in the gap
+good verdict, flag ahead                       H advances to s when s is
+                                               beyond it, with s in the gap
+numbered idle N                                H is set to N when unset, and
+                                               advances to N when N is beyond
+                                               it, with N in the gap
 abort, forwarded                               entry LOST, request s (cause 3)
 any verdict or abort, flag none                no action
 =============================================  =================================
@@ -316,24 +316,25 @@ table.
 ========================  ======================================================
 Resource                  Order
 ========================  ======================================================
-scoreboard                a sweep first, then lane events, the lowest lane first
-                          when several wait, then the scan; the events of one
-                          lane in their own order. An advancing operation
-                          cancels the two behind it, and they are taken again
-                          after its sweep. Two headers of one number: the first
-                          taken is forwarded, the second suppressed
-request list              a scoreboard request before a scan request in the
-                          same cycle; requests leave in the order they entered;
-                          on a full list scoreboard requests are dropped and
-                          the scan waits
-egress                    round robin over lanes 0 to 3 and the response, one
-                          beat per grant, starting after the last source
-                          granted; beats of different copies interleave
-configuration registers   one request at a time; a write acts at the end of
-                          its access cycle; a counter event in the cycle of a
-                          write to that counter is lost
-partition register bus    one request at a time, so requests are more than
-                          three cycles apart
+scoreboard                A sweep goes first, then lane events with the lowest
+                          lane first, then the scan. The events of one lane
+                          keep their order. An advancing operation cancels the
+                          two behind it, which are taken again after its
+                          sweep. Of two headers of one number, the first taken
+                          is forwarded and the second suppressed.
+request list              A scoreboard request goes before a scan request of
+                          the same cycle. Requests leave in the order they
+                          entered. On a full list scoreboard requests are
+                          dropped and the scan waits.
+egress                    Lanes 0 to 3 and the response are served round
+                          robin, one beat per grant, starting after the last
+                          source granted. Beats of different copies
+                          interleave.
+configuration registers   One request is served at a time. A write acts at the
+                          end of its access cycle, and a counter event in that
+                          cycle is lost.
+partition register bus    One request is served at a time, so requests are
+                          more than three cycles apart.
 ========================  ======================================================
 
 A scan request reflects the word as it was read, so an entry that a
@@ -351,15 +352,16 @@ from the port. Edges are counted below from the first rising edge at which
 ==========================  ====================================================
 Item                        State after reset
 ==========================  ====================================================
-H                           unset, STATUS reads 0
+H                           unset, and STATUS reads 0
 scoreboard                  all 128 words EMPTY, written after reset
-lane flags, event queues    none, empty
-lane FIFOs, input registers empty, a copy in progress is dropped
-request list                empty, requests waiting are lost
+lane flags, event queues    none and empty
+lane FIFOs and inputs       empty, and a copy in progress is dropped
+request list                empty, and requests waiting are lost
 rescan pointer              follows H less the distance until H is set
-CONTROL, counters           0x00010800, zero
-ingress buffer              empty, configuration packet in progress dropped
-egress output register      empty, a beat on the port is withdrawn
+CONTROL, counters           0x00010800 and zero
+ingress buffer              empty, and a configuration packet in progress is
+                            dropped
+egress output register      empty, and a beat on the port is withdrawn
 ==========================  ====================================================
 
 From edge 3 of the low phase, ``ing_tready``, ``egr_tvalid`` and
