@@ -95,4 +95,9 @@ if {$mode eq "shift"} {
     # period. Outside shift the setup check through them is false, the hold
     # check stays.
     set_false_path -setup -through [get_pins {u_dec*/scan_out* u_tx/scan_out*}]
+
+    # The top's own chains end at scan_out, which is captured only in shift
+    # mode, with ten times the period. Outside shift its setup check is false,
+    # the hold check stays.
+    set_false_path -setup -to $control_out
 }

@@ -76,7 +76,8 @@ set receive       [get_ports rx_*]
 set results       [get_ports {seg_* vrd_*}]
 set registers_in  [get_ports {cfg_valid cfg_write cfg_address* cfg_wdata*}]
 set registers_out [get_ports cfg_rdata*]
-set control_in    [get_ports {rst_n scan_en scan_in*}]
+set reset         [get_ports rst_n]
+set control_in    [get_ports {scan_en scan_in*}]
 set control_out   [get_ports scan_out*]
 
 if {$mode eq "shift"} {
@@ -88,6 +89,9 @@ if {$mode eq "shift"} {
     set_input_delay  {*}$outside -max 750 $receive
     set_input_delay  {*}$outside -max 500 $registers_in
     set_input_delay  {*}$outside -max 500 $control_in
+    # rst_n comes straight from the top port (450 ps outside) and crosses the
+    # top, so it gets 700 ps here. Its only load is the first reset register.
+    set_input_delay  {*}$outside -max 700 $reset
     set_input_delay  {*}$outside -min 0   [all_inputs -no_clocks]
     set_output_delay {*}$outside -max 500 $results
     set_output_delay {*}$outside -max 500 $registers_out

@@ -4,3 +4,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 002-1,tx_engine,4373b0a,3_place,-1060.7,-2400157.7,-11.6,,,16458.4,57.00
 003-1,lane_decoder,08f7e95,3_place,-723.8,-216950.9,-5.6,,,7860.2,57.19
 002-2,tx_engine,4373b0a,3_place,-1057.9,-2386360.9,-12.3,,,16438.8,56.96
+005-1,lane_decoder,53ad8c9,3_place,-262.7,-22187.6,-10.4,,,7169.6,57.57
+005-2,tx_engine,1484e4a,3_place,-407.2,-242729.9,-12.0,,,18114.7,56.95

@@ -136,7 +136,7 @@ def arrangement(build):
         tx_core_height = tx_die_height - 2 * BLOCK_MARGIN
         tx_core_width = snap_up(tx_core_area / tx_core_height, SITE_WIDTH)
         tx_die_width = tx_core_width + 2 * BLOCK_MARGIN
-        spine = core_width - decoder_width - tx_die_width
+        spine = core_width - decoder_width - tx_die_width - 2 * SITE_WIDTH
         if spine >= SPINE_MIN:
             break
         core_height = snap_up(core_height + 2 * ROW_HEIGHT, 2 * ROW_HEIGHT)
@@ -158,8 +158,8 @@ def arrangement(build):
         })
         channels.append(channel)
     tx_x = x0 + decoder_width + spine
-    # One row below the core edge, as place_macro moves a block up onto the
-    # pin tracks.
+    # One row below and two sites inside the core edges, as place_macro moves
+    # a block up and east onto the pin tracks.
     tx_y = top_of_core - ROW_HEIGHT - tx_die_height
     tx = {
         "name": "u_tx",

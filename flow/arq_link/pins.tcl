@@ -17,7 +17,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
             set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
         }
     }
-    set_io_pin_constraint -pin_names [get_ports dsp_rx${lane}_*] -region left:$y0-$y1
+    set_io_pin_constraint -pin_names [get_ports dsp_rx${lane}_*] \
+        -region left:[expr {$y0 - $rx_pin_margin}]-[expr {$y1 + $rx_pin_margin}]
     lassign [lindex $outline(lane_channels) $lane] x0 channel_y0 x1 channel_y1
     set_io_pin_constraint -pin_names [get_ports dsp_tx${lane}_*] -region left:$channel_y0-$channel_y1
 }

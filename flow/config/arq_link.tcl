@@ -26,6 +26,9 @@ set sram_side_rows     14.0
 
 array set pin_layers {horizontal M4 vertical M5}
 
+# Receive pins may stand this far beyond the span of the decoder pins they feed.
+set rx_pin_margin 2.0
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
