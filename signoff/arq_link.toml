@@ -7,6 +7,28 @@ include = "signoff/arq_link.limits.toml"
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/arq_link.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/arq_link.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into eight chains by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
 # Memories, with the project's own models
 # ----------------------------------------------------------------------------
 
@@ -16,12 +38,12 @@ model = ["models/sram/sram_model.sv", "models/sram/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x34"
-model = ["models/sram/fakeram7_256x34.sv"]
+model = ["models/sram/sram_model.sv", "models/sram/fakeram7_256x34.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
-model = ["models/sram/fakeram7_128x64.sv"]
+model = ["models/sram/sram_model.sv", "models/sram/fakeram7_128x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["models/sram/fakeram7_256x32.sv"]
+model = ["models/sram/sram_model.sv", "models/sram/fakeram7_256x32.sv"]

@@ -7,6 +7,77 @@ include = "signoff/lane_decoder.limits.toml"
 design  = "designs/lane_decoder.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_decoder.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_decoder.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into eight chains by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "rx_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "seg_*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "vrd_*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Memories, with the project's own models
 # ----------------------------------------------------------------------------
 
@@ -16,4 +87,4 @@ model = ["models/sram/sram_model.sv", "models/sram/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x34"
-model = ["models/sram/fakeram7_256x34.sv"]
+model = ["models/sram/sram_model.sv", "models/sram/fakeram7_256x34.sv"]

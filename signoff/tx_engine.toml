@@ -7,6 +7,70 @@ include = "signoff/tx_engine.limits.toml"
 design  = "designs/tx_engine.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tx_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tx_engine.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into eight chains by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "tx*"
+modes     = ["func"]
+output_ns = [0.0, 0.820]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "seg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Memories, with the project's own models
 # ----------------------------------------------------------------------------
 
