@@ -39,6 +39,7 @@ module arq_rescan
 
     phase_t      phase;
     logic [31:0] remaining;
+    logic        lowest_valid;
     logic        run_valid;
     logic        candidate_valid;
 
@@ -110,7 +111,7 @@ module arq_rescan
                     end
                 end
                 SCAN_EMIT: begin
-                    if (remaining == '0 && !run_valid && !candidate_valid) begin
+                    if (remaining == '0 && !lowest_valid && !run_valid && !candidate_valid) begin
                         phase <= SCAN_IDLE;
                     end
                 end
@@ -129,15 +130,16 @@ module arq_rescan
 
     logic [15:0] emit_base;
     logic [31:0] lowest;
+    logic [31:0] lowest_held;
     logic [31:0] run;
     logic [31:0] run_held;
     logic [4:0]  run_first;
     logic [12:0] run_count;
 
-    // A run is cut from the remaining mask in one cycle and turned into a
-    // record in the next, to keep the carry chain and the count apart.
+    // A run takes three cycles: its lowest bit, its extent and its record,
+    // so that no carry chain follows another.
     assign lowest = remaining & (~remaining + 32'd1);
-    assign run    = remaining & (remaining ^ (remaining + lowest));
+    assign run    = remaining & (remaining ^ (remaining + lowest_held));
 
     always_comb begin
         run_first = '0;
@@ -155,6 +157,7 @@ module arq_rescan
     always_ff @(posedge clk) begin
         if (reset || !high_valid || !enable) begin
             remaining       <= '0;
+            lowest_valid    <= 1'b0;
             run_valid       <= 1'b0;
             candidate_valid <= 1'b0;
         end else if (phase == SCAN_WAIT && result_valid && !result_retry) begin
@@ -168,10 +171,14 @@ module arq_rescan
             run_valid       <= 1'b0;
             candidate_valid <= 1'b1;
             push_record     <= {CAUSE_RESCAN, run_count, emit_base + {11'd0, run_first}};
+        end else if (lowest_valid) begin
+            lowest_valid <= 1'b0;
+            run_valid    <= 1'b1;
+            run_held     <= run;
+            remaining    <= remaining & ~run;
         end else if (remaining != '0) begin
-            run_valid <= 1'b1;
-            run_held  <= run;
-            remaining <= remaining & ~run;
+            lowest_valid <= 1'b1;
+            lowest_held  <= lowest;
         end
     end
 
