@@ -17,15 +17,15 @@ every output changes on the rising edge of ``clk``.
 A segment is 832 bytes, numbered 0 to 831. Multi-byte fields are little
 endian. The fields are listed in this table.
 
-=========  =====================  ==============================================
-Bytes      Field                  Content
-=========  =====================  ==============================================
-0 to 1     sequence number        16 bits, modulo 2^16
-2          kind                   0x00 data, 0x01 idle with number,
+==========  ====================  ==============================================
+Bytes       Field                 Content
+==========  ====================  ==============================================
+0 to 1      sequence number       16 bits, modulo 2^16
+2           kind                  0x00 data, 0x01 idle with number,
                                   0x03 idle without number
-3 to 827   payload                idle segments carry zeros
-828 to 831 CRC                    CRC-32 of bytes 0 to 827
-=========  =====================  ==============================================
+3 to 827    payload               idle segments carry zeros
+828 to 831  CRC                   CRC-32 of bytes 0 to 827
+==========  ====================  ==============================================
 
 The CRC is that of IEEE 802.3: reflected polynomial 0xEDB88320, initial value
 0xFFFFFFFF and final inversion, taken over bytes 0 to 827 in order. A receiver

@@ -329,14 +329,14 @@ and the top 170 ps for about 200 um of lane channel.
 The two fixed latencies keep the decoder and the scoreboard path from being
 pipelined away. They are listed in this table.
 
-=================================================  ==========  ================
-Latency                                            Limit       Measured
-=================================================  ==========  ================
-last word of a codeword at ``rx_data`` to its      75 cycles   runs/runs.csv
-first word at ``seg_data``
-verdict at a decoder's pins to ``req_valid``, with 9 cycles    runs/runs.csv
-the scoreboard pipeline and request list idle
-=================================================  ==========  ================
+=======================================================  =========  ===============
+Latency                                                  Limit      Measured
+=======================================================  =========  ===============
+last word of a codeword at ``rx_data`` to its first      75 cycles  runs/runs.csv
+word at ``seg_data``
+verdict at a decoder's pins to ``req_valid``, with the   9 cycles   runs/runs.csv
+scoreboard pipeline and request list idle
+=======================================================  =========  ===============
 
 8. Floorplan
 ================================================================================
