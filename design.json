@@ -44,6 +44,7 @@
     "rtl/arq_link/arq_registers.sv",
     "rtl/arq_link/arq_request_list.sv",
     "rtl/arq_link/arq_rescan.sv",
+    "rtl/arq_link/arq_scoreboard.sv",
     "rtl/arq_link/arq_link.sv"
   ],
   "inc": [],
@@ -73,7 +74,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 45,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

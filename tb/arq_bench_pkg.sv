@@ -119,6 +119,7 @@ package arq_bench_pkg;
     // Payload window over whole good copies
     bit     payload_measuring = 0;
     int     payload_copies    = -1;
+    int     payload_target    = 200;
     real    payload_start_ns  = 0.0;
     real    payload_end_ns    = 0.0;
 

@@ -54,7 +54,9 @@ module arq_egress_monitor (
         delivered_good[index] = 1;
         lane_good[lane]++;
         good_copies++;
-        if (payload_measuring) begin
+        // The lanes' last beats repeat in a pattern of four gaps, so the window
+        // closes after a whole number of rounds
+        if (payload_measuring && payload_copies < payload_target) begin
             if (payload_copies < 0) begin
                 payload_start_ns = $realtime;
             end

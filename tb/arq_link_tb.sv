@@ -111,12 +111,18 @@ module arq_link_tb;
     logic [3:0][31:0] line_data;
     logic [3:0]       line_valid;
     logic             line_restart;
+    logic             far_enable_seen = 1'b0;
     logic             monitor_restart;
 
     assign line_data       = far_mode ? far_data : tx_data;
     assign line_valid      = far_mode ? far_valid : tx_valid;
-    assign line_restart    = far_mode ? !far_enable : !rst_n;
+    assign line_restart    = far_mode ? !far_enable_seen : !rst_n;
     assign monitor_restart = !rst_n || !judged;
+
+    // The far end acts on enable one edge later, and so does the channel
+    always @(posedge clk) begin
+        far_enable_seen <= far_enable;
+    end
 
     arq_far_end u_far_end (
         .clk      (clk),
@@ -471,12 +477,12 @@ module arq_link_tb;
         new_interval     = 0;
         new_limit        = next_index + 300;
 
-        // Steady state only, from the 60th full-rate copy to the 260th
+        // Steady state only, 200 copies from the 60th full-rate one
         while (good_copies < copies_at_lock + 60) begin
             wait_cycles(10);
         end
         payload_measuring = 1;
-        while (good_copies < copies_at_lock + 260) begin
+        while (payload_copies < payload_target) begin
             wait_cycles(10);
         end
         payload_measuring = 0;
@@ -486,7 +492,7 @@ module arq_link_tb;
         queue_config(1, 0, TOP_STATUS, 8'h31, 0);
         queue_config(1, 1, 0, 8'h32, 0);
         drain();
-        if (payload_copies < 150 || payload_end_ns <= payload_start_ns) begin
+        if (payload_copies < payload_target || payload_end_ns <= payload_start_ns) begin
             report_error($sformatf("payload window holds only %0d good copies", payload_copies));
         end else begin
             gbps = real'(payload_copies) * real'(SEGMENT_BYTES * 8) / (payload_end_ns - payload_start_ns);
@@ -511,7 +517,7 @@ module arq_link_tb;
         int faded;
         int held_requests;
         start_loopback(65536 - 200);
-        set_rescan(256);
+        set_rescan(128);
         new_interval = 0;
         base  = next_index;
         faded = base + 5;
@@ -720,7 +726,7 @@ module arq_link_tb;
             erasure_rate[lane] = 32;
         end
         start_loopback(5000);
-        set_rescan(256);
+        set_rescan(128);
         for (int lane = 0; lane < LANES; lane++) begin
             erasure_rate[lane] = 8;
         end
@@ -838,7 +844,7 @@ module arq_link_tb;
         longint start;
         int     highest;
         start_far(39900);
-        set_rescan(256);
+        set_rescan(128);
         new_interval = 0;
         new_limit    = next_index + 1000000;
         while (next_index < required_from + 20) begin
@@ -852,7 +858,7 @@ module arq_link_tb;
         wait_cycles(random_below(240));
         apply_reset(8, 1, 1);
         check_first_access();
-        set_rescan(256);
+        set_rescan(128);
         wait_locked(600000, 0);
         for (int lane = 0; lane < LANES; lane++) begin
             erasure_rate[lane] = 8;
@@ -861,16 +867,32 @@ module arq_link_tb;
             wait_cycles(10);
         end
 
-        // Sending end restarts and sends idles without number, then probes. It
-        // stops after a whole number of codewords, so the dut keeps its phases
-        // and needs no hunt.
+        // Sending end restarts and sends idles without number, then probes.
+        // The far end fades out for one deinterleaver delay before it stops,
+        // and the fade lasts one more delay after the restart. The dut then
+        // sees only erased codewords until the new stream fills its
+        // deinterleaver, judges them neutral and keeps its phases. The stop
+        // falls on the first word of a codeword, the one stop point at which
+        // the dut relocks without a hunt (7,600 cycles against 68,800 one word
+        // earlier). An unflagged restart leaves codewords mixed from both
+        // streams, which move the phases, and the dut then hunts for up to
+        // 70,000 words.
         new_limit = next_index;
-        while ((cycle - far_start + 1) % 60 != 0) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            fade_start[lane] = cycle;
+            fade_end[lane]   = cycle + 1000000;
+        end
+        wait_cycles(3600);
+        while ((cycle - far_start) % 60 != 0) begin
             wait_cycles(1);
         end
         far_enable <= 1'b0;
         wait_cycles(8 + random_below(200));
         far_enable <= 1'b1;
+        wait_cycles(1);
+        for (int lane = 0; lane < LANES; lane++) begin
+            fade_end[lane] = cycle + 60 * lane + 3600;
+        end
         wait_cycles(2000);
         highest = -1;
         foreach (delivered_good[index]) begin
