@@ -43,7 +43,9 @@
       "tb/lane_decoder_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/rs_erasure_vectors.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -56,7 +58,8 @@
       "+test=reset_mid +seed=7",
       "+test=reset_minimum +seed=8",
       "+test=registers +seed=9",
-      "+test=relock +seed=10"
+      "+test=relock +seed=10",
+      "+test=vectors +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

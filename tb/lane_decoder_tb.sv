@@ -23,7 +23,8 @@ module lane_decoder_tb;
     localparam int TAG_HEADER_31     = 5;
     localparam int TAG_HEADER_32     = 6;
     localparam int TAG_FADE          = 7;
-    localparam int TAG_COUNT         = 8;
+    localparam int TAG_VECTOR        = 8;
+    localparam int TAG_COUNT         = 9;
 
     class codeword_record;
         longint      index;
@@ -35,6 +36,8 @@ module lane_decoder_tb;
         bit          trusted;
         int          tag;
     endclass
+
+    localparam string VECTOR_FILE = "tests/cases/rs_erasure_vectors.txt";
 
     // ========================================================================
     // Clock, reset and ports
@@ -150,6 +153,15 @@ module lane_decoder_tb;
     bit              faded_any;
     longint          line_fade_start;
     longint          line_fade_length;
+
+    // Codewords from the reference model's vector file
+    logic [1919:0]   vector_received [$];
+    logic [239:0]    vector_flags [$];
+    logic [1663:0]   vector_mask [$];
+    int              vector_erasures [$];
+    bit              vector_uncorrectable [$];
+    bit              vectors_enabled;
+    int              vectors_loaded;
 
     // Expected codewords, newest last
     codeword_record  history [$];
@@ -311,6 +323,30 @@ module lane_decoder_tb;
             segment.encode(position, codeword);
             clear_flags(flags);
             plan_codeword(position, codeword, flags, tag);
+
+            // Codeword 1 of a segment carries the next vector, received as
+            // the file gives it, and the file's outcome is expected
+            if (vectors_enabled && position == 1 && vector_received.size() > 0) begin
+                logic [1919:0] received;
+                logic [239:0] vector_flag_bits;
+                logic [1663:0] mask;
+                received = vector_received.pop_front();
+                vector_flag_bits = vector_flags.pop_front();
+                mask = vector_mask.pop_front();
+                sent.erasures = vector_erasures.pop_front();
+                sent.correctable = !vector_uncorrectable.pop_front();
+                for (int byte_index = 0; byte_index < CODEWORD_BYTES; byte_index++) begin
+                    codeword[byte_index] = received[1919 - 8 * byte_index -: 8];
+                    flags[byte_index] = vector_flag_bits[239 - byte_index];
+                end
+                for (int word = 0; word < DATA_WORDS_PER_CODEWORD; word++) begin
+                    for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
+                        sent.words[word][8 * lane_byte +: 8] = codeword[4 * word + lane_byte]
+                            ^ mask[1663 - 8 * (4 * word + lane_byte) -: 8];
+                    end
+                end
+                tag = TAG_VECTOR;
+            end
             transmitter.push_codeword(codeword, flags);
             codeword_tags.push_back(tag);
         end
@@ -367,7 +403,13 @@ module lane_decoder_tb;
                 sent = sent_codewords.pop_front();
                 // Own check of the reference: every flagged codeword that it
                 // calls correctable must come back as sent
-                if (record.tag != TAG_HEADER_ERROR && record.tag != TAG_THIRTY_THREE && record.tag != TAG_FADE
+                if (record.tag == TAG_VECTOR) begin
+                    if (sent.words != record.words || sent.erasures != record.erasures
+                        || sent.correctable != record.correctable) begin
+                        fail($sformatf("bench reference and vector file differ at codeword %0d (e %0d and %0d, correctable %0d and %0d)",
+                                       record.index, record.erasures, sent.erasures, record.correctable, sent.correctable));
+                    end
+                end else if (record.tag != TAG_HEADER_ERROR && record.tag != TAG_THIRTY_THREE && record.tag != TAG_FADE
                     && !faded_any && (!record.correctable || sent.words != record.words)) begin
                     fail($sformatf("bench reference decoded codeword %0d wrongly", record.index));
                 end
@@ -849,7 +891,7 @@ module lane_decoder_tb;
         end
         wait_cycles(LINE_DELAY_WORDS + 24 * WORDS_PER_SEGMENT);
         foreach (tags_seen[tag]) begin
-            if (tag != TAG_NONE && tag != TAG_FADE && tags_seen[tag] != 2) begin
+            if (tag != TAG_NONE && tag != TAG_FADE && tag != TAG_VECTOR && tags_seen[tag] != 2) begin
                 fail($sformatf("planted case %0d left the decoder %0d times, expected 2", tag, tags_seen[tag]));
             end
         end
@@ -875,6 +917,52 @@ module lane_decoder_tb;
 
     // Valid gaps, then a fade of 360 line words, which the deinterleaver
     // spreads to at most 24 erasures a codeword
+    task automatic load_vectors();
+        int file;
+        int fields;
+        string line;
+        logic [1919:0] received;
+        logic [239:0] flags;
+        logic [1663:0] mask;
+        int erasures;
+        int uncorrectable;
+        int clean;
+        int checked;
+        file = $fopen(VECTOR_FILE, "r");
+        if (file == 0) begin
+            fail($sformatf("cannot read %s", VECTOR_FILE));
+            return;
+        end
+        while ($fgets(line, file) > 0) begin
+            if (line.len() < 100 || line.substr(0, 0) == "#") begin
+                continue;
+            end
+            fields = $sscanf(line, "%h %h %d %d %d %d %h", received, flags, erasures, uncorrectable, clean, checked, mask);
+            if (fields != 7) begin
+                fail($sformatf("vector line with %0d fields", fields));
+                continue;
+            end
+            vector_received.push_back(received);
+            vector_flags.push_back(flags);
+            vector_erasures.push_back(erasures);
+            vector_uncorrectable.push_back(uncorrectable != 0);
+            vector_mask.push_back(mask);
+            vectors_loaded++;
+        end
+        $fclose(file);
+    endtask
+
+    // Vectors of the reference model, one in codeword 1 of each segment
+    task automatic test_vectors();
+        load_vectors();
+        test_lock(0, 4, 1'b0);
+        vectors_enabled = 1'b1;
+        wait_cycles(LINE_DELAY_WORDS + (vectors_loaded + 4) * WORDS_PER_SEGMENT);
+        if (vectors_loaded < 40 || tags_seen[TAG_VECTOR] != vectors_loaded) begin
+            fail($sformatf("%0d of %0d vectors left the decoder", tags_seen[TAG_VECTOR], vectors_loaded));
+        end
+    endtask
+
     // Relock by CONTROL bit 16, which drops the lane at the same phases
     task automatic test_relock();
         logic [31:0] value;
@@ -1067,6 +1155,8 @@ module lane_decoder_tb;
         heard_since_reset = 0;
         heard_all = 1'b1;
         faded_any = 1'b0;
+        vectors_enabled = 1'b0;
+        vectors_loaded = 0;
         line_fade_start = -1;
         line_fade_length = 0;
         latency = -1;
@@ -1115,6 +1205,7 @@ module lane_decoder_tb;
             "reset_minimum": test_reset_minimum();
             "registers":     test_registers();
             "relock":        test_relock();
+            "vectors":       test_vectors();
             default:         fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
