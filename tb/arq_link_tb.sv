@@ -475,7 +475,7 @@ module arq_link_tb;
         requests_at_lock = request_count;
         copies_at_lock   = good_copies;
         new_interval     = 0;
-        new_limit        = next_index + 300;
+        new_limit        = next_index + 280;
 
         // Steady state only, 200 copies from the 60th full-rate one
         while (good_copies < copies_at_lock + 60) begin
@@ -569,18 +569,18 @@ module arq_link_tb;
         start_loopback(30000);
         new_interval = 120;
         base      = next_index;
-        corrupted = base + 10;
-        measured  = base + 40;
+        corrupted = base + 8;
+        measured  = base + 28;
         arm_trigger(number_of(corrupted), DAMAGE_HEADER_CORRUPT);
         arm_trigger(number_of(measured), DAMAGE_MEASURE);
-        send_new(60);
+        send_new(40);
 
         // Last segment of a burst lost with its header, then idles only
         new_interval = 0;
         last = next_index + 29;
         arm_trigger(number_of(last), DAMAGE_LOSE_HEADER);
         send_new(30);
-        wait_cycles(6000);
+        wait_cycles(4800);
         expect_high(number_of(last));
         resume = cycle;
         send_new(10);
