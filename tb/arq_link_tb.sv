@@ -13,7 +13,7 @@ module arq_link_tb;
 
     real    period_ns   = 1.0;
     logic   clk         = 1'b0;
-    logic   rst_n       = 1'b1;
+    logic   rst_n       = 1'b0;
     bit     far_mode    = 0;
     logic   far_enable  = 1'b0;
     longint cycle_limit = 400_000;
@@ -918,7 +918,9 @@ module arq_link_tb;
         final_checks();
     endtask
 
+    // The dut runs without reset from time zero before its first reset
     task automatic run_reset_min();
+        rst_n <= 1'b1;
         wait_cycles(20 + random_below(300));
         start_loopback(2222);
         new_interval = 0;
