@@ -5,8 +5,8 @@
 
 module arq_channel (
     input  logic        clk,
-    input  int          LANE,
-    input  int          DELAY,
+    input  int          lane_index,
+    input  int          delay,
     input  logic        restart,
     input  logic        flush,
     input  logic [31:0] tx_data,
@@ -59,7 +59,7 @@ module arq_channel (
         if (restart) begin
             line_word = 0;
             if (!restarting) begin
-                arq_bench::clear_damage(LANE);
+                arq_bench::clear_damage(lane_index);
                 if (flush) begin
                     pipe.delete();
                 end
@@ -73,19 +73,19 @@ module arq_channel (
                     in_slot = stream_byte % SLOT_BYTES;
                     if (in_slot == 0) begin
                         header_low[slot % 8] = word[8 * lane_byte +: 8];
-                        mode = arq_bench::take_low_trigger(int'(word[8 * lane_byte +: 8]), LANE);
+                        mode = arq_bench::take_low_trigger(int'(word[8 * lane_byte +: 8]), lane_index);
                         if (mode != 0) begin
-                            arq_bench::channel_trigger(LANE, mode, slot, int'(word[8 * lane_byte +: 8]));
+                            arq_bench::channel_trigger(lane_index, mode, slot, int'(word[8 * lane_byte +: 8]));
                         end
                     end
                     if (in_slot == 1) begin
                         number = {word[8 * lane_byte +: 8], header_low[slot % 8]};
-                        mode   = take_trigger(number, LANE);
+                        mode   = take_trigger(number, lane_index);
                         if (mode != 0) begin
-                            arq_bench::channel_trigger(LANE, mode, slot, number);
+                            arq_bench::channel_trigger(lane_index, mode, slot, number);
                         end
                     end
-                    key = (longint'(LANE) << 40) + stream_byte;
+                    key = (longint'(lane_index) << 40) + stream_byte;
                     if (stream_damage.exists(key)) begin
                         hit = stream_damage[key];
                         stream_damage.delete(key);
@@ -93,10 +93,10 @@ module arq_channel (
                         erase[lane_byte] = hit[8];
                     end
                 end
-                if (cycle >= fade_start[LANE] && cycle < fade_end[LANE]) begin
+                if (cycle >= fade_start[lane_index] && cycle < fade_end[lane_index]) begin
                     word[8 * lane_byte +: 8] = word[8 * lane_byte +: 8] ^ byte'(random_next());
                     erase[lane_byte] = 1'b1;
-                end else if (erasure_rate[LANE] > 0 && random_below(1024) < erasure_rate[LANE]) begin
+                end else if (erasure_rate[lane_index] > 0 && random_below(1024) < erasure_rate[lane_index]) begin
                     word[8 * lane_byte +: 8] = word[8 * lane_byte +: 8] ^ byte'(1 + random_below(255));
                     erase[lane_byte] = 1'b1;
                 end
@@ -113,33 +113,33 @@ module arq_channel (
         end
 
         // Output side
-        if (gap_cycles[LANE] > 0) begin
-            gap_left = gap_left + gap_cycles[LANE];
-            gap_total[LANE] = gap_total[LANE] + gap_cycles[LANE];
-            gap_cycles[LANE] = 0;
+        if (gap_cycles[lane_index] > 0) begin
+            gap_left = gap_left + gap_cycles[lane_index];
+            gap_total[lane_index] = gap_total[lane_index] + gap_cycles[lane_index];
+            gap_cycles[lane_index] = 0;
         end
         if (gap_left > 0) begin
             gap_left--;
             rx_valid <= 1'b0;
             rx_data  <= random_next();
             rx_erase <= 4'(random_next());
-        end else if (pipe.size() > DELAY) begin
+        end else if (pipe.size() > delay) begin
             entry = pipe.pop_front();
             rx_valid <= entry.valid;
             rx_data  <= entry.valid ? entry.data : random_next();
             rx_erase <= entry.valid ? entry.erase : 4'(random_next());
-            if (entry.valid && int'(entry.line_word) == gap_line_word[LANE]) begin
-                gap_left            = gap_length[LANE];
-                gap_total[LANE]     = gap_total[LANE] + gap_length[LANE];
-                gap_line_word[LANE] = -1;
+            if (entry.valid && int'(entry.line_word) == gap_line_word[lane_index]) begin
+                gap_left            = gap_length[lane_index];
+                gap_total[lane_index]     = gap_total[lane_index] + gap_length[lane_index];
+                gap_line_word[lane_index] = -1;
             end
             if (entry.valid) begin
-                rx_line_word[LANE]  = int'(entry.line_word);
-                rx_line_cycle[LANE] = cycle;
+                rx_line_word[lane_index]  = int'(entry.line_word);
+                rx_line_cycle[lane_index] = cycle;
             end
-            if (entry.valid && int'(entry.line_word) == watch_line_word[LANE]) begin
+            if (entry.valid && int'(entry.line_word) == watch_line_word[lane_index]) begin
                 latency_rx_cycle      = cycle + 1;
-                watch_line_word[LANE] = -1;
+                watch_line_word[lane_index] = -1;
             end
         end else begin
             rx_valid <= 1'b0;

@@ -5,7 +5,7 @@
 
 module arq_line_monitor (
     input  logic        clk,
-    input  int          LANE,
+    input  int          lane_index,
     input  logic        restart,
     input  logic [31:0] tx_data,
     input  logic        tx_valid
@@ -26,7 +26,7 @@ module arq_line_monitor (
         for (int slot = 0; slot < 64; slot++) begin
             filled[slot] = 0;
         end
-        tx_first_valid[LANE] = -1;
+        tx_first_valid[lane_index] = -1;
     end
 
     always @(posedge clk) begin
@@ -42,13 +42,13 @@ module arq_line_monitor (
             for (int index = 0; index < 64; index++) begin
                 filled[index] = 0;
             end
-            tx_first_valid[LANE] = -1;
+            tx_first_valid[lane_index] = -1;
         end else if (tx_valid) begin
             if (!started) begin
                 started = 1;
-                tx_first_valid[LANE] = cycle;
-                if (LANE > 0 && (tx_first_valid[0] < 0 || cycle - tx_first_valid[0] != 60 * LANE)) begin
-                    report_error($sformatf("lane %0d first slot at cycle %0d, lane 0 at %0d", LANE, cycle, tx_first_valid[0]));
+                tx_first_valid[lane_index] = cycle;
+                if (lane_index > 0 && (tx_first_valid[0] < 0 || cycle - tx_first_valid[0] != 60 * lane_index)) begin
+                    report_error($sformatf("lane %0d first slot at cycle %0d, lane 0 at %0d", lane_index, cycle, tx_first_valid[0]));
                 end
             end
             for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
@@ -58,7 +58,7 @@ module arq_line_monitor (
                     if (tx_data[8 * lane_byte +: 8] != 0 && !unwritten_bad) begin
                         unwritten_bad = 1;
                         report_error($sformatf("lane %0d word %0d: unwritten branch byte %0d reads %02x",
-                                               LANE, line_word, lane_byte, tx_data[8 * lane_byte +: 8]));
+                                               lane_index, line_word, lane_byte, tx_data[8 * lane_byte +: 8]));
                     end
                 end else begin
                     stream[stream_byte % DEPTH] = tx_data[8 * lane_byte +: 8];
@@ -69,14 +69,14 @@ module arq_line_monitor (
                         for (int position = 0; position < SLOT_BYTES; position++) begin
                             received[position] = stream[(SLOT_BYTES * slot + position) % DEPTH];
                         end
-                        arq_bench::check_line_slot(LANE, slot, received);
+                        arq_bench::check_line_slot(lane_index, slot, received);
                     end
                 end
             end
             line_word++;
         end else if (started && !valid_dropped) begin
             valid_dropped = 1;
-            report_error($sformatf("lane %0d valid dropped at word %0d after its first slot", LANE, line_word));
+            report_error($sformatf("lane %0d valid dropped at word %0d after its first slot", lane_index, line_word));
         end
     end
 

@@ -139,24 +139,24 @@ module arq_link_tb;
     // the run a hunt of up to 70,000 words.
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         arq_channel u_channel (
-            .clk      (clk),
-            .LANE     (lane),
-            .DELAY    (23 + 15 * lane),
-            .restart  (line_restart),
-            .flush    (!far_mode),
-            .tx_data  (line_data[lane]),
-            .tx_valid (line_valid[lane]),
-            .rx_data  (rx_data[lane]),
-            .rx_erase (rx_erase[lane]),
-            .rx_valid (rx_valid[lane])
+            .clk        (clk),
+            .lane_index (lane),
+            .delay      (23 + 15 * lane),
+            .restart    (line_restart),
+            .flush      (!far_mode),
+            .tx_data    (line_data[lane]),
+            .tx_valid   (line_valid[lane]),
+            .rx_data    (rx_data[lane]),
+            .rx_erase   (rx_erase[lane]),
+            .rx_valid   (rx_valid[lane])
         );
 
         arq_line_monitor u_monitor (
-            .clk      (clk),
-            .LANE     (lane),
-            .restart  (monitor_restart),
-            .tx_data  (tx_data[lane]),
-            .tx_valid (tx_valid[lane])
+            .clk        (clk),
+            .lane_index (lane),
+            .restart    (monitor_restart),
+            .tx_data    (tx_data[lane]),
+            .tx_valid   (tx_valid[lane])
         );
     end
 
