@@ -1,92 +1,51 @@
 // ============================================================================
 // tx_bank_port.sv
-// One interleaver bank with its access and read registers
+// One bank shared by its ring and the staging pool
 // ============================================================================
 
-module tx_bank_port #(
-    parameter int BANK = 0
-) (
-    input  logic         clk,
-    input  logic         reset,
-    input  logic         scan_en,
+module tx_bank_port
+    import tx_engine_pkg::*;
+(
+    input  logic        clk,
+    input  logic        reset,
 
-    input  logic         ring_valid,
-    input  logic [2:0]   ring_bank,
-    input  logic         ring_write,
-    input  logic [7:0]   ring_address,
-    input  logic [63:0]  ring_data,
+    input  logic        ring_valid,
+    input  logic        ring_write,
+    input  logic [7:0]  ring_address,
+    input  logic [63:0] ring_data,
 
-    input  logic         read_valid,
-    input  logic [1:0]   read_bank,
-    input  logic [7:0]   read_address,
+    input  logic        pool_valid,
+    input  logic        pool_write,
+    input  logic        pool_upper,
+    input  logic [3:0]  pool_entry,
+    input  logic [127:0] pool_data,
 
-    input  logic         low_valid,
-    input  logic         low_chosen,
-    input  logic [1:0]   low_bank,
-    input  logic [7:0]   low_address,
-    input  logic         high_valid,
-    input  logic         high_chosen,
-    input  logic [1:0]   high_bank,
-    input  logic [7:0]   high_address,
-    input  logic [127:0] beat_data,
-
-    output logic [63:0]  bank_data
+    output logic [63:0] bank_data
 );
 
-    logic        ring_hit;
-    logic        read_hit;
-    logic        low_hit;
-    logic        high_hit;
-    logic        low_pick;
-    logic        high_pick;
-    logic        enable_q;
-    logic        write_q;
-    logic [7:0]  address_q;
-    logic [63:0] write_data_q;
-    logic [63:0] read_data;
-    logic        read_done;
-    logic        capture_clk;
+    logic       enable_q;
+    logic       write_q;
+    logic       pool_q;
+    logic       upper_q;
+    logic [7:0] address_q;
 
-    assign ring_hit = ring_valid && ring_bank == 3'(BANK);
-    assign read_hit = read_valid && read_bank == 2'(BANK);
-    assign low_hit  = low_valid && low_bank == 2'(BANK);
-    assign high_hit = high_valid && high_bank == 2'(BANK);
-
-    // Address and data follow the bank choice alone, which is known a cycle
-    // early. Only the enables wait for the drop decision.
-    assign low_pick  = low_chosen && low_bank == 2'(BANK);
-    assign high_pick = high_chosen && high_bank == 2'(BANK);
-
-    // Access registers
+    // Access registers. Write data stays in the ring and pool registers,
+    // which hold it for the access cycle.
     always_ff @(posedge clk) begin
         if (reset) begin
             enable_q <= 1'b0;
             write_q  <= 1'b0;
         end else begin
-            enable_q <= ring_hit || read_hit || low_hit || high_hit;
-            write_q  <= (ring_hit && ring_write) || low_hit || high_hit;
+            enable_q <= ring_valid || pool_valid;
+            write_q  <= (ring_valid && ring_write) || (pool_valid && pool_write);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (ring_hit) begin
-            address_q <= ring_address;
-        end else if (read_hit) begin
-            address_q <= read_address;
-        end else if (low_pick) begin
-            address_q <= low_address;
-        end else if (high_pick) begin
-            address_q <= high_address;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (ring_hit && ring_write) begin
-            write_data_q <= ring_data;
-        end else if (low_pick) begin
-            write_data_q <= beat_data[63:0];
-        end else if (high_pick) begin
-            write_data_q <= beat_data[127:64];
+        if (ring_valid || pool_valid) begin
+            pool_q    <= pool_valid;
+            upper_q   <= pool_upper;
+            address_q <= pool_valid ? 8'(RING_WORDS) + {4'h0, pool_entry} : ring_address;
         end
     end
 
@@ -95,32 +54,12 @@ module tx_bank_port #(
         .enable     (enable_q),
         .write      (write_q),
         .address    (address_q),
-        .write_data (write_data_q),
-        .read_data  (read_data)
+        .write_data (pool_q ? (upper_q ? pool_data[127:64] : pool_data[63:0]) : ring_data),
+        .read_data  (bank_data)
     );
-
-    // Read register
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            read_done <= 1'b0;
-        end else begin
-            read_done <= enable_q && !write_q;
-        end
-    end
-
-    clock_gate u_capture_gate (
-        .clk         (clk),
-        .enable      (read_done),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk) begin
-        bank_data <= read_data;
-    end
 
     // One access per bank and cycle
     single_access : assert property (@(posedge clk) disable iff (reset)
-        $onehot0({ring_hit, read_hit, low_hit, high_hit}));
+        !(ring_valid && pool_valid));
 
 endmodule

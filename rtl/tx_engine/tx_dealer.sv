@@ -17,7 +17,7 @@ module tx_dealer
     output logic         beat_valid,
     output logic [1:0]   beat_lane,
     output logic [5:0]   beat_index,
-    output logic [7:0]   beat_barred,
+    output logic [3:0]   beat_member,
     output logic         beat_first,
     output logic         beat_last,
     output logic [127:0] beat_data,
@@ -51,16 +51,6 @@ module tx_dealer
     logic [1:0] segment_lane;
     logic [5:0] beat_count;
     logic [3:0] member_count;
-
-    function automatic logic [103:0] barred_masks();
-        logic [103:0] table_value;
-        for (int member = 0; member < 13; member++) begin
-            table_value[8 * member +: 8] = beat_forbidden(member);
-        end
-        return table_value;
-    endfunction
-
-    localparam logic [103:0] barred_table = barred_masks();
 
     assign accept  = seg_valid && seg_ready;
     assign first   = accept && !in_segment;
@@ -141,7 +131,7 @@ module tx_dealer
         if (accept) begin
             beat_lane   <= first ? deal_lane : segment_lane;
             beat_index  <= first ? 6'd0 : beat_count;
-            beat_barred <= barred_table[8 * (first ? 4'd0 : member_count) +: 8];
+            beat_member <= first ? 4'd0 : member_count;
             beat_first  <= first;
             beat_last   <= seg_last;
             beat_data   <= seg_data;

@@ -3,7 +3,9 @@
 // Transmit partition: dealer, four lanes and registers
 // ============================================================================
 
-module tx_engine (
+module tx_engine
+    import tx_engine_pkg::*;
+(
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -49,7 +51,7 @@ module tx_engine (
     logic         beat_valid;
     logic [1:0]   beat_lane;
     logic [5:0]   beat_index;
-    logic [7:0]   beat_barred;
+    logic [3:0]   beat_member;
     logic         beat_first;
     logic         beat_last;
     logic [127:0] beat_data;
@@ -74,7 +76,7 @@ module tx_engine (
         .beat_valid           (beat_valid),
         .beat_lane            (beat_lane),
         .beat_index           (beat_index),
-        .beat_barred          (beat_barred),
+        .beat_member          (beat_member),
         .beat_first           (beat_first),
         .beat_last            (beat_last),
         .beat_data            (beat_data),
@@ -97,85 +99,153 @@ module tx_engine (
     );
 
     // ------------------------------------------------------------------------
+    // Staging pool
+    // ------------------------------------------------------------------------
+
+    logic [LANES-1:0][1:0]           lane_keep;
+    logic [LANES*BANKS-1:0]          pool_valid;
+    logic [LANES*BANKS-1:0]          pool_write;
+    logic [LANES*BANKS-1:0]          pool_upper;
+    logic [4*LANES*BANKS-1:0]        pool_entry;
+    logic [127:0]                    pool_data;
+    logic [LANES*BANKS-1:0][63:0]    bank_data;
+    logic [LANES-1:0][127:0]         staged_data;
+    logic [LANES-1:0][1:0]           staged_fresh;
+
+    tx_pool u_pool (
+        .clk          (clk),
+        .reset        (reset),
+        .scan_en      (scan_en),
+        .beat_valid   (beat_valid),
+        .beat_lane    (beat_lane),
+        .beat_index   (beat_index),
+        .beat_member  (beat_member),
+        .beat_first   (beat_first),
+        .beat_data    (beat_data),
+        .beat_keep    (lane_keep[beat_lane]),
+        .decision     (slot_decision != 4'd0),
+        .pool_valid   (pool_valid),
+        .pool_write   (pool_write),
+        .pool_upper   (pool_upper),
+        .pool_entry   (pool_entry),
+        .pool_data    (pool_data),
+        .bank_data    (bank_data),
+        .staged_data  (staged_data),
+        .staged_fresh (staged_fresh)
+    );
+
+    // ------------------------------------------------------------------------
     // Lanes
     // ------------------------------------------------------------------------
 
-    logic [3:0][31:0] lane_data;
-    logic [3:0]       lane_valid;
-    logic [3:0]       underrun;
+    logic [LANES-1:0][31:0] lane_data;
+    logic [LANES-1:0]       lane_valid;
+    logic [LANES-1:0]       underrun;
 
     // Lane k owns banks u_lane<k>.u_bank0 to u_bank3
-    tx_lane u_lane0 (
+    tx_lane #(
+        .LANE (0)
+    ) u_lane0 (
         .clk           (clk),
         .reset         (reset),
-        .scan_en       (scan_en),
         .beat_valid    (beat_valid && beat_lane == 2'd0),
         .beat_index    (beat_index),
-        .beat_barred   (beat_barred),
         .beat_first    (beat_first),
         .beat_last     (beat_last),
-        .beat_data     (beat_data),
+        .beat_keep     (lane_keep[0]),
         .slot_decision (slot_decision[0]),
         .slot_data     (slot_data),
         .idle_header   (idle_header),
         .idle_crc      (idle_crc),
+        .staged_data   (staged_data),
+        .staged_fresh  (staged_fresh),
+        .pool_valid    (pool_valid[BANKS * 0 +: BANKS]),
+        .pool_write    (pool_write[BANKS * 0 +: BANKS]),
+        .pool_upper    (pool_upper[BANKS * 0 +: BANKS]),
+        .pool_entry    (pool_entry[4 * BANKS * 0 +: 4 * BANKS]),
+        .pool_data     (pool_data),
+        .bank_data     (bank_data[BANKS * 0 +: BANKS]),
         .lane_data     (lane_data[0]),
         .lane_valid    (lane_valid[0]),
         .underrun      (underrun[0])
     );
 
-    tx_lane u_lane1 (
+    tx_lane #(
+        .LANE (1)
+    ) u_lane1 (
         .clk           (clk),
         .reset         (reset),
-        .scan_en       (scan_en),
         .beat_valid    (beat_valid && beat_lane == 2'd1),
         .beat_index    (beat_index),
-        .beat_barred   (beat_barred),
         .beat_first    (beat_first),
         .beat_last     (beat_last),
-        .beat_data     (beat_data),
+        .beat_keep     (lane_keep[1]),
         .slot_decision (slot_decision[1]),
         .slot_data     (slot_data),
         .idle_header   (idle_header),
         .idle_crc      (idle_crc),
+        .staged_data   (staged_data),
+        .staged_fresh  (staged_fresh),
+        .pool_valid    (pool_valid[BANKS * 1 +: BANKS]),
+        .pool_write    (pool_write[BANKS * 1 +: BANKS]),
+        .pool_upper    (pool_upper[BANKS * 1 +: BANKS]),
+        .pool_entry    (pool_entry[4 * BANKS * 1 +: 4 * BANKS]),
+        .pool_data     (pool_data),
+        .bank_data     (bank_data[BANKS * 1 +: BANKS]),
         .lane_data     (lane_data[1]),
         .lane_valid    (lane_valid[1]),
         .underrun      (underrun[1])
     );
 
-    tx_lane u_lane2 (
+    tx_lane #(
+        .LANE (2)
+    ) u_lane2 (
         .clk           (clk),
         .reset         (reset),
-        .scan_en       (scan_en),
         .beat_valid    (beat_valid && beat_lane == 2'd2),
         .beat_index    (beat_index),
-        .beat_barred   (beat_barred),
         .beat_first    (beat_first),
         .beat_last     (beat_last),
-        .beat_data     (beat_data),
+        .beat_keep     (lane_keep[2]),
         .slot_decision (slot_decision[2]),
         .slot_data     (slot_data),
         .idle_header   (idle_header),
         .idle_crc      (idle_crc),
+        .staged_data   (staged_data),
+        .staged_fresh  (staged_fresh),
+        .pool_valid    (pool_valid[BANKS * 2 +: BANKS]),
+        .pool_write    (pool_write[BANKS * 2 +: BANKS]),
+        .pool_upper    (pool_upper[BANKS * 2 +: BANKS]),
+        .pool_entry    (pool_entry[4 * BANKS * 2 +: 4 * BANKS]),
+        .pool_data     (pool_data),
+        .bank_data     (bank_data[BANKS * 2 +: BANKS]),
         .lane_data     (lane_data[2]),
         .lane_valid    (lane_valid[2]),
         .underrun      (underrun[2])
     );
 
-    tx_lane u_lane3 (
+    tx_lane #(
+        .LANE (3)
+    ) u_lane3 (
         .clk           (clk),
         .reset         (reset),
-        .scan_en       (scan_en),
         .beat_valid    (beat_valid && beat_lane == 2'd3),
         .beat_index    (beat_index),
-        .beat_barred   (beat_barred),
         .beat_first    (beat_first),
         .beat_last     (beat_last),
-        .beat_data     (beat_data),
+        .beat_keep     (lane_keep[3]),
         .slot_decision (slot_decision[3]),
         .slot_data     (slot_data),
         .idle_header   (idle_header),
         .idle_crc      (idle_crc),
+        .staged_data   (staged_data),
+        .staged_fresh  (staged_fresh),
+        .pool_valid    (pool_valid[BANKS * 3 +: BANKS]),
+        .pool_write    (pool_write[BANKS * 3 +: BANKS]),
+        .pool_upper    (pool_upper[BANKS * 3 +: BANKS]),
+        .pool_entry    (pool_entry[4 * BANKS * 3 +: 4 * BANKS]),
+        .pool_data     (pool_data),
+        .bank_data     (bank_data[BANKS * 3 +: BANKS]),
         .lane_data     (lane_data[3]),
         .lane_valid    (lane_valid[3]),
         .underrun      (underrun[3])

@@ -1,94 +1,48 @@
 // ============================================================================
 // tx_engine_pkg.sv
-// Transmit bank map and slot timing constants
+// Transmit ring map, pool and slot timing constants
 // ============================================================================
 
 package tx_engine_pkg;
 
-    localparam int PAIRS          = 30;
-    localparam int GROUPS         = 15;
+    localparam int QUADS          = 15;
+    localparam int LANES          = 4;
     localparam int BANKS          = 4;
     localparam int SEGMENT_BEATS  = 52;
     localparam int SEGMENT_WORDS  = 104;
-    localparam int CODEWORD_WORDS = 26;
+    localparam int CODEWORD_BEATS = 13;
     localparam int SLOT_CYCLES    = 240;
-    localparam int NO_BANK        = 4;
 
-    // Slot timing, in cycles from the lane's decision cycle
-    localparam int DECISION_LEAD  = 17;
+    // Pool entries sit above the rings in every bank
+    localparam int RING_WORDS     = 240;
+    localparam int ENTRIES        = 16;
 
-    // Ring bank of each branch pair, pair 0 first. Pair 0 has no ring.
-    // The map keeps the bank of the interleaver access two cycles apart
-    // different, and fills the four banks to 218, 218, 218 and 216 words.
-    localparam logic [3*PAIRS-1:0] PAIR_BANK_TABLE = {
-        3'd2, 3'd3, 3'd1, 3'd1, 3'd0, 3'd0, 3'd3, 3'd3, 3'd2, 3'd2,
-        3'd1, 3'd1, 3'd0, 3'd0, 3'd3, 3'd3, 3'd2, 3'd2, 3'd1, 3'd2,
-        3'd0, 3'd0, 3'd0, 3'd3, 3'd1, 3'd2, 3'd1, 3'd0, 3'd0, 3'd4
-    };
+    // Slot timing, in cycles after the lane's decision cycle
+    localparam int LOOKUP_DELAY   = 2;
+    localparam int PICK_DELAY     = 11;
+    localparam int FORM_DELAY     = 13;
+    localparam int LINE_DELAY     = 17;
 
-    function automatic logic [2:0] pair_bank(input int pair);
-        return PAIR_BANK_TABLE[3 * pair +: 3];
+    // Pool reads are due in the window that starts WINDOW_DELAY cycles
+    // after the decision, and the ring block turns 18 cycles after edge 0.
+    localparam int WINDOW_DELAY   = 8;
+    localparam int BLOCK_TURN     = 14;
+
+    // Ring of quad g: 8(g + 1) words, 2(g + 1) in each bank
+    function automatic int ring_length(input int quad);
+        return 8 * (quad + 1);
     endfunction
 
-    // Ring of pair h holds 2h words
-    function automatic int pair_base(input int pair);
-        int base;
-        base = 0;
-        for (int other = 1; other < pair; other++) begin
-            if (pair_bank(other) == pair_bank(pair)) begin
-                base = base + 2 * other;
-            end
-        end
-        return base;
+    function automatic int ring_base(input int quad);
+        return quad * (quad + 1);
     endfunction
 
-    function automatic int ring_words(input int bank);
-        int words;
-        words = 0;
-        for (int pair = 1; pair < PAIRS; pair++) begin
-            if (int'(pair_bank(pair)) == bank) begin
-                words = words + 2 * pair;
-            end
-        end
-        return words;
-    endfunction
-
-    // Pair that the interleaver accesses at stream position x of a codeword
-    function automatic int access_pair(input int position);
-        int group;
-        int turn;
-        group = position % GROUPS;
-        turn  = position / GROUPS;
-        if (turn == 0 || turn == 3) begin
-            return 2 * group;
-        end
-        return 2 * group + 1;
-    endfunction
-
-    function automatic logic [2:0] access_bank(input int position);
-        int pair;
-        pair = access_pair(position);
-        if (pair == 0) begin
-            return 3'(NO_BANK);
-        end
-        return pair_bank(pair);
-    endfunction
-
-    // Staging word r of a codeword is read in the access cycle of stream
-    // position 2r - 7, so it must not sit in that cycle's ring bank.
-    function automatic logic [2:0] staging_forbidden_bank(input int word);
-        return access_bank((2 * word + 60 - 7) % 60);
-    endfunction
-
-    // Banks barred for the low (bits 3:0) and high (bits 7:4) word of beat m
-    // of a codeword
-    function automatic logic [7:0] beat_forbidden(input int member);
-        logic [2:0] low;
-        logic [2:0] high;
-        low  = staging_forbidden_bank(2 * member);
-        high = staging_forbidden_bank(2 * member + 1);
-        return {(high < 3'(BANKS)) ? (4'b0001 << high) : 4'b0000,
-                (low < 3'(BANKS)) ? (4'b0001 << low) : 4'b0000};
+    // Ring bank that the lane of a word's pool LQ writes while the word is
+    // read, from its codeword c and its place r in that codeword
+    function automatic logic [1:0] read_ring_bank(input logic [1:0] codeword, input logic [4:0] place);
+        logic [1:0] word_low;
+        word_low = 2'(2 * codeword) + place[1:0];
+        return codeword - 2'd1 + 2'(place >= 5'd3) - word_low;
     endfunction
 
 endpackage

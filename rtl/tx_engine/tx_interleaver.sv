@@ -1,6 +1,6 @@
 // ============================================================================
 // tx_interleaver.sv
-// Convolutional interleaver of one lane, 60 branches
+// Convolutional interleaver of one lane, 15 branch quads
 // ============================================================================
 
 module tx_interleaver
@@ -8,17 +8,15 @@ module tx_interleaver
 (
     input  logic                   clk,
     input  logic                   reset,
-    input  logic                   scan_en,
 
     input  logic                   form_valid,
-    input  logic [3:0]             form_group,
-    input  logic [1:0]             form_turn,
+    input  logic [3:0]             form_quad,
+    input  logic                   form_read,
     input  logic [31:0]            stream_word,
 
-    output logic                   ring_valid,
-    output logic [2:0]             ring_bank,
+    output logic [BANKS-1:0]       ring_valid,
     output logic                   ring_write,
-    output logic [7:0]             ring_address,
+    output logic [BANKS-1:0][7:0]  ring_address,
     output logic [63:0]            ring_data,
     input  logic [BANKS-1:0][63:0] bank_data,
 
@@ -26,195 +24,193 @@ module tx_interleaver
     output logic [31:0]            lane_word
 );
 
-    function automatic logic [8*PAIRS-1:0] base_table();
-        logic [8*PAIRS-1:0] table_value;
-        for (int pair = 0; pair < PAIRS; pair++) begin
-            table_value[8 * pair +: 8] = 8'(pair_base(pair));
+    function automatic logic [7*QUADS-1:0] length_table();
+        logic [7*QUADS-1:0] table_value;
+        for (int quad = 0; quad < QUADS; quad++) begin
+            table_value[7 * quad +: 7] = 7'(ring_length(quad));
         end
         return table_value;
     endfunction
 
-    localparam logic [8*PAIRS-1:0] PAIR_BASE = base_table();
+    function automatic logic [8*QUADS-1:0] base_table();
+        logic [8*QUADS-1:0] table_value;
+        for (int quad = 0; quad < QUADS; quad++) begin
+            table_value[8 * quad +: 8] = 8'(ring_base(quad));
+        end
+        return table_value;
+    endfunction
 
-    // Write side, 48 bits a pair: three visits of each of its two branches
-    logic [96*GROUPS-1:0] write_shift;
+    localparam logic [7*QUADS-1:0] LENGTH = length_table();
+    localparam logic [8*QUADS-1:0] BASE   = base_table();
 
-    // Read side heads, 24 bits a pair: early branch, late branch, next word
-    logic [48*GROUPS-1:0] read_heads;
+    // ------------------------------------------------------------------------
+    // Ring pointers
+    // ------------------------------------------------------------------------
 
-    logic [PAIRS-1:0][7:0]                 ring_pointer;
-    logic [4:0]                            access_pair_index;
-    logic                                  access_second;
+    // The pointer of a quad is the ring position that its next word takes.
+    // A ring position p lies in bank p[2:1] at base + 2 * (p / 8) + p[0].
+    logic [QUADS-1:0][6:0] pointer;
+    logic [6:0]            position;
+    logic [6:0]            length;
+    logic [7:0]            base;
 
-    // Ring access of this formation cycle
-    assign access_second     = form_turn == 2'd1 || form_turn == 2'd2;
-    assign access_pair_index = 5'(2 * form_group) + 5'(access_second);
-    assign ring_valid        = form_valid && access_pair_index != 5'd0;
-    assign ring_write        = form_turn[0];
-    assign ring_bank         = PAIR_BANK_TABLE[3 * access_pair_index +: 3];
-    assign ring_address      = ring_pointer[access_pair_index];
+    assign position = pointer[form_quad];
+    assign length   = LENGTH[7 * form_quad +: 7];
+    assign base     = BASE[8 * form_quad +: 8];
 
-    logic [47:0] stored;
-    logic [15:0] current;
-
-    assign stored  = write_shift[96 * form_group + 48 * access_second +: 48];
-    assign current = access_second ? stream_word[31:16] : stream_word[15:0];
-
-    // Word layout: byte 2v + b holds visit v of the pair's branch b
-    assign ring_data = {current[15:8], current[7:0],
-                        stored[31:24], stored[7:0],
-                        stored[39:32], stored[15:8],
-                        stored[47:40], stored[23:16]};
-
-    // Ring pointers hold bank addresses and advance after each write of
-    // their pair
     always_ff @(posedge clk) begin
-        for (int pair = 0; pair < PAIRS; pair++) begin
-            if (reset) begin
-                ring_pointer[pair] <= PAIR_BASE[8 * pair +: 8];
-            end else if (form_valid && form_group == 4'(pair / 2) && form_turn == ((pair % 2 == 0) ? 2'd3 : 2'd1)
-                         && pair != 0) begin
-                if (ring_pointer[pair] == PAIR_BASE[8 * pair +: 8] + 8'(2 * pair - 1)) begin
-                    ring_pointer[pair] <= PAIR_BASE[8 * pair +: 8];
-                end else begin
-                    ring_pointer[pair] <= ring_pointer[pair] + 8'd1;
-                end
+        if (reset) begin
+            pointer <= '0;
+        end else if (form_valid && !form_read) begin
+            pointer[form_quad] <= (position == length - 7'd1) ? 7'd0 : position + 7'd1;
+        end
+    end
+
+    function automatic logic [7:0] ring_offset(input logic [6:0] ring_position);
+        return {3'b000, ring_position[6:3], ring_position[0]};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Ring accesses
+    // ------------------------------------------------------------------------
+
+    // At the first visit of a word the four branches read the words 8g + 2i
+    // back, one from each bank. At the second visit the word is written.
+    logic [3:0][6:0] read_position;
+
+    for (genvar branch = 0; branch < 4; branch++) begin : g_read_position
+        logic [7:0] back;
+        logic [7:0] difference;
+        assign back       = {form_quad, 3'b000} + 8'(2 * branch);
+        assign difference = {1'b0, position} - back;
+        assign read_position[branch] = difference[7] ? 7'(difference + {1'b0, length}) : difference[6:0];
+    end
+
+    assign ring_write = !form_read;
+
+    always_comb begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+            logic [1:0] branch;
+            branch = position[2:1] - 2'(bank);
+            if (form_read) begin
+                ring_valid[bank]   = form_valid && !(form_quad == 4'd0 && branch == 2'd0);
+                ring_address[bank] = base + ring_offset(read_position[branch]);
+            end else begin
+                ring_valid[bank]   = form_valid && position[2:1] == 2'(bank);
+                ring_address[bank] = base + ring_offset(position);
             end
         end
     end
 
-    // Output stage timing, three cycles behind formation
-    logic [2:0]       out_valid_pipe;
-    logic [2:0][3:0]  out_group_pipe;
-    logic [2:0][1:0]  out_turn_pipe;
-    logic [2:0][2:0]  out_bank_pipe;
-    logic [2:0][7:0]  branch_zero_pipe;
-    logic             out_valid;
-    logic [3:0]       out_group;
-    logic [1:0]       out_turn;
-    logic [7:0]       visit_count;
+    // ------------------------------------------------------------------------
+    // Write staging
+    // ------------------------------------------------------------------------
+
+    // The first visit of a word waits in a line of 15 words and leaves it
+    // at the second visit, one round later.
+    logic [QUADS-1:0][31:0] first_visit;
+
+    always_ff @(posedge clk) begin
+        first_visit <= {first_visit[QUADS-2:0], stream_word};
+    end
+
+    always_ff @(posedge clk) begin
+        ring_data <= {stream_word, first_visit[QUADS-1]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+
+    // Output stage, two cycles behind formation, in the cycle in which the
+    // macros return the words that formation asked for
+    logic [1:0]      out_valid_pipe;
+    logic [1:0][3:0] out_quad_pipe;
+    logic [1:0]      out_read_pipe;
+    logic [1:0][1:0] rotation_pipe;
+    logic [1:0][7:0] branch_zero_pipe;
+    logic            out_valid;
+    logic [3:0]      out_quad;
+    logic            out_read;
+    logic [7:0]      out_visit;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             out_valid_pipe <= '0;
         end else begin
-            out_valid_pipe <= {out_valid_pipe[1:0], form_valid};
+            out_valid_pipe <= {out_valid_pipe[0], form_valid};
         end
     end
 
     always_ff @(posedge clk) begin
-        out_group_pipe   <= {out_group_pipe[1:0], form_group};
-        out_turn_pipe    <= {out_turn_pipe[1:0], form_turn};
-        out_bank_pipe    <= {out_bank_pipe[1:0], ring_bank};
-        branch_zero_pipe <= {branch_zero_pipe[1:0], stream_word[7:0]};
+        out_quad_pipe    <= {out_quad_pipe[0], form_quad};
+        out_read_pipe    <= {out_read_pipe[0], form_read};
+        rotation_pipe    <= {rotation_pipe[0], position[2:1]};
+        branch_zero_pipe <= {branch_zero_pipe[0], stream_word[7:0]};
     end
 
-    assign out_valid = out_valid_pipe[2];
-    assign out_group = out_group_pipe[2];
-    assign out_turn  = out_turn_pipe[2];
+    assign out_valid = out_valid_pipe[1];
+    assign out_quad  = out_quad_pipe[1];
+    assign out_read  = out_read_pipe[1];
 
     // Visits since the first codeword, for the unwritten-branch mask
     always_ff @(posedge clk) begin
         if (reset) begin
-            visit_count <= 8'd0;
-        end else if (out_valid && out_group == 4'd14 && visit_count != 8'd255) begin
-            visit_count <= visit_count + 8'd1;
+            out_visit <= 8'd0;
+        end else if (out_valid && out_quad == 4'd14 && out_visit != 8'd255) begin
+            out_visit <= out_visit + 8'd1;
         end
     end
 
-    // Branch 1 delay line, five visits long because the output stage reads
-    // it three cycles after the shift
-    logic [4:0][7:0] branch_one_line;
-    logic            group_zero_clk;
+    // Each branch keeps both of its bytes from the word it read
+    logic [63:0]          read_bytes;
+    logic [64*BANKS-1:0]  bank_words;
 
-    clock_gate u_branch_one_gate (
-        .clk         (clk),
-        .enable      (form_valid && form_group == 4'd0),
-        .test_enable (scan_en),
-        .gated_clk   (group_zero_clk)
-    );
-
-    always_ff @(posedge group_zero_clk) begin
-        branch_one_line <= {branch_one_line[3:0], stream_word[15:8]};
-    end
-
-    // Group registers
-    logic [63:0] read_word;
-
-    assign read_word = bank_data[out_bank_pipe[2][1:0]];
-
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-
-        logic write_clk;
-        logic read_clk;
-
-        clock_gate u_write_gate (
-            .clk         (clk),
-            .enable      (form_valid && form_group == 4'(group)),
-            .test_enable (scan_en),
-            .gated_clk   (write_clk)
-        );
-
-        clock_gate u_read_gate (
-            .clk         (clk),
-            .enable      (out_valid && out_group == 4'(group)),
-            .test_enable (scan_en),
-            .gated_clk   (read_clk)
-        );
-
-        for (genvar member = 0; member < 2; member++) begin : g_member
-
-            logic [23:0] early_shift;
-            logic [23:0] late_shift;
-            logic [23:0] write_first;
-            logic [23:0] write_second;
-            logic [31:0] next_word;
-
-            // Visit shift registers, newest byte in bits 7:0
-            always_ff @(posedge write_clk) begin
-                write_first  <= {write_first[15:0], stream_word[16 * member +: 8]};
-                write_second <= {write_second[15:0], stream_word[16 * member + 8 +: 8]};
-            end
-
-            // At the pair's word phase 0 the new ring word arrives
-            always_ff @(posedge read_clk) begin
-                if (out_turn == 2'(2 * member)) begin
-                    early_shift <= {read_word[48 +: 8], read_word[32 +: 8], read_word[16 +: 8]};
-                    late_shift  <= next_word[31:8];
-                    next_word   <= {read_word[56 +: 8], read_word[40 +: 8], read_word[24 +: 8], read_word[8 +: 8]};
-                end else begin
-                    early_shift <= {8'h00, early_shift[23:8]};
-                    late_shift  <= {8'h00, late_shift[23:8]};
-                end
-            end
-
-            assign write_shift[96 * group + 48 * member +: 48] = {write_second, write_first};
-            assign read_heads[48 * group + 24 * member +: 24]  = {next_word[7:0], late_shift[7:0], early_shift[7:0]};
-
-        end
-
-    end
-
-    // Output word
-    logic [31:0] selected;
-    logic [31:0] visible;
-
-    logic [47:0] heads;
-
-    assign heads = read_heads[48 * out_group +: 48];
+    assign bank_words = bank_data;
 
     always_comb begin
-        selected[7:0]   = (out_turn == 2'd0) ? read_word[7:0] : heads[7:0];
-        selected[15:8]  = (out_turn == 2'd0) ? heads[23:16]   : heads[15:8];
-        selected[23:16] = (out_turn == 2'd2) ? read_word[7:0] : heads[31:24];
-        selected[31:24] = (out_turn == 2'd2) ? heads[47:40]   : heads[39:32];
-        if (out_group == 4'd0) begin
-            selected[7:0]  = branch_zero_pipe[2];
-            selected[15:8] = branch_one_line[4];
+        for (int branch = 0; branch < 4; branch++) begin
+            logic [1:0] bank;
+            bank = rotation_pipe[1] - 2'(branch);
+            read_bytes[16 * branch +: 8]     = bank_words[64 * bank + 8 * branch +: 8];
+            read_bytes[16 * branch + 8 +: 8] = bank_words[64 * bank + 8 * (4 + branch) +: 8];
         end
-        for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
-            visible[8 * lane_byte +: 8] = (visit_count >= 8'(16 * out_group + 4 * lane_byte))
-                                        ? selected[8 * lane_byte +: 8] : 8'h00;
+    end
+
+    // The bytes of the second visit wait one round in the same way
+    logic [QUADS-1:0][31:0] second_visit;
+    logic [31:0]            later_bytes;
+
+    always_comb begin
+        for (int branch = 0; branch < 4; branch++) begin
+            later_bytes[8 * branch +: 8] = read_bytes[16 * branch + 8 +: 8];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        second_visit <= {second_visit[QUADS-2:0], later_bytes};
+    end
+
+    // ------------------------------------------------------------------------
+    // Output word
+    // ------------------------------------------------------------------------
+
+    logic [31:0] selected;
+    logic [31:0] visible;
+    logic [31:0] held;
+
+    assign held = second_visit[QUADS-1];
+
+    always_comb begin
+        for (int branch = 0; branch < 4; branch++) begin
+            selected[8 * branch +: 8] = out_read ? read_bytes[16 * branch +: 8] : held[8 * branch +: 8];
+        end
+        if (out_quad == 4'd0) begin
+            selected[7:0] = branch_zero_pipe[1];
+        end
+        for (int branch = 0; branch < 4; branch++) begin
+            visible[8 * branch +: 8] = (out_visit >= {out_quad, 4'b0000} + 8'(4 * branch))
+                                     ? selected[8 * branch +: 8] : 8'h00;
         end
     end
 

@@ -44,9 +44,6 @@ module tx_rs_encoder
     logic             data_q;
     logic [31:0][7:0] remainder;
     logic [3:0][7:0]  folded;
-    logic [31:0]      delayed_data;
-    logic [31:0]      parity_top;
-    logic             delayed_flag;
 
     // Input register
     always_ff @(posedge clk) begin
@@ -85,18 +82,10 @@ module tx_rs_encoder
         end
     end
 
-    // Output selection
+    // Output word: data as it entered, then the remainder four bytes at a time
     always_ff @(posedge clk) begin
         if (enable) begin
-            delayed_data <= symbols_q;
-            delayed_flag <= data_q;
-            parity_top   <= {remainder[28], remainder[29], remainder[30], remainder[31]};
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (enable) begin
-            stream_word <= delayed_flag ? delayed_data : parity_top;
+            stream_word <= data_q ? symbols_q : {remainder[28], remainder[29], remainder[30], remainder[31]};
         end
     end
 
