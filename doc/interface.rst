@@ -585,14 +585,19 @@ Branch 2h is delayed by 2(29 - h) + 1 words of its own and branch 2h + 1 by
 ring is split by word parity between two banks, 30 - h words in each. Pairs
 of even commutator cycles use banks 0 and 1 (248 words each), and pairs of
 odd cycles banks 2 and 3 (217 words each). A cycle serves the 4 branches of
-two pairs, whose word boundaries are two visits apart. A pair writes its word
-at the fourth visit of the word and reads its two next words, one from each
-of its banks, in the following cycle. A cycle therefore makes at most three
-accesses, its own pair's write and the two reads of the pair served in the
-cycle before, and these always fall in three different banks. The average is 1.5 accesses per word. Each
-pair keeps one 64-bit register in which the bytes read for the next 4 visits
-are replaced visit by visit by the bytes to be written, which is 1,920 flops
-beside 256 flops that register the bank outputs.
+two pairs, whose word boundaries are two visits apart. A pair's word is
+complete at the fourth visit of the word. The word, its bank and its address
+are selected in the next cycle and written in the cycle after, because every
+bank input is a register. The pair's two next words are read, one from each
+of its banks, in the cycle after the write. A cycle therefore makes at most
+three accesses, the write of one pair and the two reads of the pair that
+wrote in the cycle before, and these always fall in three different banks.
+The average is 1.5 accesses per word. The words read reach the pair five
+cycles after its fourth visit, before its next visit, which comes at least 15
+line words later. Each pair keeps one 64-bit register in which the bytes read
+for the next 4 visits are replaced visit by visit by the bytes to be written,
+which is 1,920 flops beside 256 flops that register the bank outputs and 64
+that hold the word being written.
 
 A bank word of flags holds 8 visits of a branch quad g (branches 4g to
 4g + 3), flag of visit t and branch 4g + k in bit 4t + k, with bits 33:32
@@ -655,9 +660,9 @@ Port                         Dir    Width   Function
 4.2 Operation
 --------------------------------------------------------------------------------
 
-The partition deals each segment to a lane slot, stages it in that lane's own
-banks, encodes it into four codewords and sends them through the lane's
-interleaver. Every lane carries one segment slot of 240 cycles after another,
+The partition deals each segment to a lane slot, stages it in a pool spread
+over the banks of all four lanes, encodes it into four codewords and sends
+them through the lane's interleaver. Every lane carries one segment slot of 240 cycles after another,
 and a slot without a segment carries an idle segment.
 
 Times are counted in rising edges of ``clk``. Edge 1 is the first rising edge
@@ -727,55 +732,120 @@ the first data segment after reset is always new. The header of an idle in
 slot j carries N as it stood at D(j). Host segments are sent as they arrive,
 whatever their kind byte.
 
-Bank schedule
-~~~~~~~~~~~~~
+Interleaver memory
+~~~~~~~~~~~~~~~~~~
 
-Each lane has four single-port banks of 256 words of 64 bits. An interleaver
-word holds four visits of the two branches of a branch pair (pair h holds
-branches 2h and 2h + 1). Branch 2h is delayed by 2h words and branch 2h + 1 by
-2h + 1 words. The word read at the start of a window therefore supplies branch
-2h for this window and branch 2h + 1 for the next one, and it is read exactly
-once. Each pair makes one read and one write in every 60 cycles. Pair 0 has
-delays of zero and four visits and is held in registers. The 29 other pairs
-make 58 accesses in 60 cycles, never more than one in a cycle. The slot read
-at the start of a window is written again at its fourth visit, 45 cycles
-later, so the ring of pair h holds 2h words, 870 words a lane. Reading both
-branches of a pair separately would leave 6 instead of 10 bytes of read
-registers per pair, but would raise the ring load to 1.5 accesses per cycle. A
-lane that receives a segment at one beat per cycle would then need
-1.5 + 2 + 0.5 = 4.0 accesses per cycle from four banks, with no bank to spare.
+Each lane has four single-port banks of 256 words of 64 bits. Words 0 to 239
+of every bank hold the lane's interleaver rings, and words 240 to 255 belong
+to the staging pool. An interleaver word holds two visits of a quad, the four
+branches that the lane serves in one cycle (quad g holds branches 4g to
+4g + 3). Byte 4h + i of a word is visit h of the word for branch 4g + i. In
+lane k the words of quad g begin at the visits v with v mod 2 = (g + k) mod 2.
+A quad reads at the first visit of a word and writes the word at its second.
 
-The pairs are spread over the banks so that the ring bank of any cycle differs
-from that of the cycle two later. The fill of the banks is given in this table.
+Branch 4g + i is delayed by 16g + 4i visits. At the first visit of word n it
+therefore needs word n - 8g - 2i, and that word also supplies the byte of the
+second visit. Quad g keeps 8g + 7 words alive, and its ring is 8(g + 1) words
+long. Ring position P lies in bank (P div 2) mod 4, at word
+g(g + 1) + 2(P div 8) + (P mod 2) of that bank. The four words of a first
+visit lie at positions P - 8g - 2i and so in four different banks. Each ring
+takes 2(g + 1) words of every bank, which gives 240 words per bank and 960 per
+lane. Branch 0 has no delay and bypasses the ring.
 
-======  ==========  ===============
-Bank    Ring words  Staging words
-======  ==========  ===============
-0       218         38
-1       218         38
-2       218         38
-3       216         40
-======  ==========  ===============
+The cycles of a lane alternate between four ring reads (three at quad 0) and
+one ring write, 2.5 accesses per cycle on average. Lane k writes in the access
+cycles whose number plus k is odd, so in every cycle one lane of each pair (0
+and 1, 2 and 3) is in its write phase. The ring write of lane k goes to bank
+(B - k) mod 4, where B is the ring block, the number of whole 60-cycle blocks
+since edge 18, modulo 4. The ring start of each quad is chosen so that every
+quad of a lane writes the same bank within a block.
 
-In a cycle a lane makes at most one ring access, one staging read and two
-staging writes (one beat), which is exactly its four banks. Staging reads
-follow fixed times in the slot, two cycles apart, 26 in each codeword. The
-writer places each word in a bank that is used neither by the ring nor by the
-staging read of its write cycle, nor by the ring in the later cycle in which
-the word is read. The two words of a beat are read two cycles apart, so their
-excluded read banks differ and a beat always finds two banks. A testbench
-assertion on every bank checks that no bank sees two accesses in one cycle.
+A quad's first visit waits 15 cycles for the write, and the second byte of
+each read waits 15 cycles for the next visit. Both wait in lines of 15 words
+of 32 bits, which are the 960 word-register flops of a lane. The macro outputs
+are registered after the byte selection, in the output register of the lane
+and in the pool read registers.
 
-At full rate a segment's words are all written two cycles after its last beat,
-by which time 24 have been read, so 80 words are staged. The earliest first
-beat for slot j comes one cycle after D(j - 1). The segment is then staged
-whole before its slot starts, while the lane's previous segment is almost read
-out, and at most 106 words are staged. Both fit in the 142 staging words that
-the writer uses, because it treats a bank as full three words early. The
-decision edge is the last at which a first beat can make the slot, because
-the first word of the slot is looked up 4 cycles after it. The remaining 13
-cycles of the 17 up to the first line word are lookup and fetch (6), encoder
-(3), interleaver (3) and the lane output register (1).
+Staging pool
+~~~~~~~~~~~~
+
+The pool holds 256 words, 16 in each bank. Beat b = 13c + x of a segment,
+with x from 0 to 12, is kept in the banks of lane b mod 4, which is its pool
+lane. It is read in the window of four cycles that starts at edge
+D(j) + 6 + 60c + 4x, whose word 2x goes to the encoder 5 cycles after the
+window starts. In window V a lane k reads beat b with
+b mod 4 = (V - 2(V div 15) + 3k) mod 4, so the four lanes read from four
+different pool lanes at any time.
+
+Each pool lane has two write-phase cycles in a window. The first reads the
+window's beat, both words at once, and the second writes one arriving beat.
+An arriving beat is written in the first write-phase cycle of its pool lane
+after the cycle in which it transfers, one or two cycles later. When that is
+the first cycle of a window, the read moves to the second. Consecutive beats
+go to pool lanes of opposite phase, so at most one beat is written per cycle,
+and beats of one pool lane come at least four cycles apart.
+
+The two words of a beat go to the two banks of its pool lane that the rule
+in this table gives. The rule starts from the ring write bank w of the write
+cycle and the block distance d, the read window's ring block less the write
+cycle's, modulo 4. Both banks then differ from the ring write of the write
+cycle and of the read window.
+
+========  ================
+d         Banks
+========  ================
+0 or 1    w + 2, w + 3
+2         w + 1, w + 3
+3         w + 1, w + 2
+========  ================
+
+A word takes the first free entry of its bank and a tag of 7 bits with its
+window number, plus a bit for its half of the beat. Two cycles before the
+first write-phase cycle of a window, the pool lane compares the window number
+with the tags of its 64 entries, and the words found are read and their
+entries freed. A beat placed in the cycle before the compare is found by a
+bypass, because its tags are entered one cycle after its place is chosen.
+
+Occupancy and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate every first beat transfers at the decision edge. A segment is
+written in 52 cycles and read over 232, so when a slot starts the segments of
+the three slots before it still hold 78, 52 and 26 words. The new segment
+writes 2 words and reads 0.5 words per cycle, while the older three read 1.5,
+so the pool holds a constant 156 words (1,248 bytes). A segment can be
+accepted up to 59 cycles before its decision only after an idle slot, and it
+then adds up to 2 words per cycle ahead, while the idle slot leaves out one
+segment's share. A cycle model of the allocation over 3,200 random slot
+patterns (idle slots, first beats 0 to 59 cycles early, pauses within
+segments) gave the peaks in this table. The model frees an entry at the read
+and enters it at the transfer, which is no sooner than the RTL.
+
+=====================  ===========  ===========  ==========
+Figure                 Full rate    All runs     Capacity
+=====================  ===========  ===========  ==========
+words in the pool      164          186          256
+words in one bank      14           15           16
+=====================  ===========  ===========  ==========
+
+At full rate the ingress writes 2 words per cycle and the four lanes read 2.
+Each pool lane writes one beat and reads one beat in every four cycles, which
+is exactly 2 words each way per cycle over the four pool lanes. The pool
+therefore keeps up with one segment every 60 cycles, or 110.9 Gb/s, and never
+holds back ``seg_ready``.
+
+The decision edge is the last at which a first beat can make its slot. Word
+0 is due at edge D(j) + 1, its beat is written by the access cycle D(j) + 3,
+and its window starts at edge D(j) + 6. The 17 edges from the decision to the
+first line word are the presence lookup (2), the beat read (4 more), the
+pick from the pool read register (5 more), the encoder (2), and the ring read
+with the lane output register (3) before the word is sampled at the next
+edge.
+
+Every bank asserts in the RTL that it sees at most one access per cycle. The
+pool also asserts that every kept word finds a free entry, that at most one
+beat is written per cycle, and that each lane's pick agrees with the presence
+lookup of the same words.
 
 4.3 Registers
 --------------------------------------------------------------------------------

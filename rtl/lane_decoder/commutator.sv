@@ -14,6 +14,7 @@ module commutator (
     output logic [31:0] step_data,
     output logic [3:0]  step_erase,
     output logic [3:0]  step_cycle,
+    output logic [14:0] step_cycle_hot,
     output logic [2:0]  step_round,
     output logic [3:0]  slip_count
 );
@@ -63,6 +64,17 @@ module commutator (
             end else begin
                 step_cycle <= step_cycle + 4'd1;
             end
+        end
+    end
+
+    // The banks select their pairs and quads by a one-hot copy of the
+    // cycle, which is kept as a register so that no wide decode of
+    // step_cycle lies in front of the bank selection.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            step_cycle_hot <= 15'd1;
+        end else if (step) begin
+            step_cycle_hot <= {step_cycle_hot[13:0], step_cycle_hot[14]};
         end
     end
 

@@ -10,6 +10,7 @@ module deinterleaver (
     input  logic             step,
     input  logic [31:0]      step_data,
     input  logic [3:0]       step_cycle,
+    input  logic [14:0]      step_cycle_hot,
     input  logic [1:0]       step_round,
     output logic [31:0]      out_data,
     output logic [3:0]       bank_enable,
@@ -43,6 +44,12 @@ module deinterleaver (
     logic [63:0]           pair_held [PAIRS];
     logic [PAIRS-1:0]      pair_land;
 
+    // Write stage, one cycle after the visit that completes a word
+    logic                  stage_valid;
+    logic [PAIRS-1:0]      stage_pair;
+    logic [4:0]            stage_index;
+    logic [15:0]           stage_bytes;
+
     // Read request, issued in the cycle after the pair's write
     logic                  request_valid;
     logic [4:0]            request_pair;
@@ -51,13 +58,16 @@ module deinterleaver (
     logic [7:0]            request_address_a;
     logic [7:0]            request_address_b;
 
-    // Read return, two cycles after the request
+    // Read return, three cycles after the request
     logic                  return_valid_1;
     logic [4:0]            return_pair_1;
     logic [1:0]            return_bank_1;
     logic                  return_valid_2;
     logic [4:0]            return_pair_2;
     logic [1:0]            return_bank_2;
+    logic                  return_valid_3;
+    logic [4:0]            return_pair_3;
+    logic [1:0]            return_bank_3;
     logic [3:0]            read_issued;
     logic [3:0][63:0]      captured;
     logic [63:0]           land_word_a;
@@ -65,8 +75,8 @@ module deinterleaver (
     logic [31:0]           land_a;
     logic [31:0]           land_b;
 
-    assign land_word_a = captured[return_bank_2];
-    assign land_word_b = captured[return_bank_2 ^ 2'd1];
+    assign land_word_a = captured[return_bank_3];
+    assign land_word_b = captured[return_bank_3 ^ 2'd1];
     assign land_a      = land_word_a[31:0];
     assign land_b      = land_word_b[63:32];
 
@@ -90,20 +100,20 @@ module deinterleaver (
         logic [7:0]  in_a;
         logic [7:0]  in_b;
 
-        assign visit = step && (step_cycle == 4'(pair / 2));
+        assign visit = step && step_cycle_hot[pair / 2];
         assign phase = (pair % 2 == 1) ? (step_round ^ 2'd2) : step_round;
         assign in_a  = step_data[LANE +: 8];
         assign in_b  = step_data[LANE + 8 +: 8];
 
         assign pair_write[pair] = visit && (phase == 2'd3);
-        assign pair_land[pair]  = return_valid_2 && (return_pair_2 == 5'(pair));
+        assign pair_land[pair]  = return_valid_3 && (return_pair_3 == 5'(pair));
 
-        // Ring position
+        // Ring position, moved on by the write stage
         always_ff @(posedge clk) begin
             if (reset) begin
                 parity <= 1'b0;
                 slot   <= 5'd0;
-            end else if (pair_write[pair]) begin
+            end else if (stage_pair[pair]) begin
                 parity <= !parity;
                 if (parity) begin
                     slot <= slot_next;
@@ -158,22 +168,26 @@ module deinterleaver (
     // Output word and write data
     // ------------------------------------------------------------------------
 
-    // The two pairs of a cycle are selected once, and both the output bytes
-    // and the written word come from that selection.
     logic [63:0] even_held;
     logic [63:0] odd_held;
     logic [1:0]  even_phase;
     logic [1:0]  odd_phase;
     logic [7:0]  odd_out_b;
-    logic [63:0] write_data;
 
-    assign even_held  = pair_held[{step_cycle, 1'b0}];
-    assign odd_held   = pair_held[{step_cycle, 1'b1}];
+    always_comb begin
+        even_held = 64'd0;
+        odd_held  = 64'd0;
+        for (int cycle = 0; cycle < PAIRS / 2; cycle++) begin
+            even_held = even_held | ({64{step_cycle_hot[cycle]}} & pair_held[2 * cycle]);
+            odd_held  = odd_held  | ({64{step_cycle_hot[cycle]}} & pair_held[2 * cycle + 1]);
+        end
+    end
+
     assign even_phase = step_round;
     assign odd_phase  = step_round ^ 2'd2;
 
     // Branch 59 has no delay and passes straight through
-    assign odd_out_b = (step_cycle == 4'd14) ? step_data[31:24] : odd_held[32 + 8 * odd_phase +: 8];
+    assign odd_out_b = step_cycle_hot[14] ? step_data[31:24] : odd_held[32 + 8 * odd_phase +: 8];
 
     always_ff @(posedge clk) begin
         if (step) begin
@@ -182,54 +196,119 @@ module deinterleaver (
         end
     end
 
-    assign write_data = (step_round == 2'd3)
-                      ? {step_data[15:8], even_held[55:32], step_data[7:0], even_held[23:0]}
-                      : {step_data[31:24], odd_held[55:32], step_data[23:16], odd_held[23:0]};
-
     // ------------------------------------------------------------------------
-    // Bank schedule
+    // Write stage
     // ------------------------------------------------------------------------
 
-    logic        write_any;
-    logic [4:0]  write_pair;
-    logic [3:0]  write_request;
-    logic [3:0]  read_a_request;
-    logic [3:0]  read_b_request;
+    // The writing pair is registered one-hot with its two new bytes, and its
+    // word, bank and addresses are selected from it in the next cycle. Its
+    // held bytes stay until its next visit, and its ring position moves on
+    // only at the end of this stage.
+    logic write_any;
 
     // The even pair of a cycle writes in round 3 and the odd pair in round 1
-    assign write_any  = step && (step_round[0] == 1'b1);
-    assign write_pair = {step_cycle, (step_round != 2'd3)};
+    assign write_any = step && (step_round[0] == 1'b1);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            request_valid <= 1'b0;
+            stage_valid <= 1'b0;
+            stage_pair  <= '0;
         end else begin
-            request_valid <= write_any;
+            stage_valid <= write_any;
+            stage_pair  <= pair_write;
         end
     end
 
     always_ff @(posedge clk) begin
         if (write_any) begin
-            request_pair      <= write_pair;
-            request_bank_a    <= pair_bank[write_pair];
-            request_skip_b    <= (write_pair == 5'(PAIRS - 1));
-            request_address_a <= pair_read_address_a[write_pair];
-            request_address_b <= pair_read_address_b[write_pair];
+            stage_index <= {step_cycle, (step_round != 2'd3)};
+            stage_bytes <= (step_round == 2'd3) ? step_data[15:0] : step_data[31:16];
+        end
+    end
+
+    logic [63:0] stage_held;
+    logic [3:0]  stage_bank;
+    logic [1:0]  stage_bank_index;
+    logic [7:0]  stage_write_address;
+    logic [7:0]  stage_read_address_a;
+    logic [7:0]  stage_read_address_b;
+    logic [63:0] write_data;
+
+    always_comb begin
+        stage_held           = 64'd0;
+        stage_bank           = 4'd0;
+        stage_write_address  = 8'd0;
+        stage_read_address_a = 8'd0;
+        stage_read_address_b = 8'd0;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            stage_held           = stage_held           | ({64{stage_pair[pair]}} & pair_held[pair]);
+            stage_bank           = stage_bank           | ({4{stage_pair[pair]}} & (4'd1 << pair_bank[pair]));
+            stage_write_address  = stage_write_address  | ({8{stage_pair[pair]}} & pair_write_address[pair]);
+            stage_read_address_a = stage_read_address_a | ({8{stage_pair[pair]}} & pair_read_address_a[pair]);
+            stage_read_address_b = stage_read_address_b | ({8{stage_pair[pair]}} & pair_read_address_b[pair]);
+        end
+    end
+
+    assign stage_bank_index = {stage_bank[3] || stage_bank[2], stage_bank[3] || stage_bank[1]};
+    assign write_data       = {stage_bytes[15:8], stage_held[55:32], stage_bytes[7:0], stage_held[23:0]};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            request_valid <= 1'b0;
+        end else begin
+            request_valid <= stage_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_valid) begin
+            request_pair      <= stage_index;
+            request_bank_a    <= stage_bank_index;
+            request_skip_b    <= (stage_index == 5'(PAIRS - 1));
+            request_address_a <= stage_read_address_a;
+            request_address_b <= stage_read_address_b;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bank schedule
+    // ------------------------------------------------------------------------
+
+    // Bank inputs are registers, so a bank sees each request one cycle
+    // after it is made here. Writes and reads keep their order.
+    logic [3:0]  write_request;
+    logic [3:0]  read_a_request;
+    logic [3:0]  read_b_request;
+    logic [63:0] write_word;
+
+    always_ff @(posedge clk) begin
+        if (stage_valid) begin
+            write_word <= write_data;
         end
     end
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-        assign write_request[bank]  = write_any && (pair_bank[write_pair] == 2'(bank));
+        assign write_request[bank]  = stage_bank[bank];
         assign read_a_request[bank] = request_valid && (request_bank_a == 2'(bank));
         assign read_b_request[bank] = request_valid && !request_skip_b
                                    && ((request_bank_a ^ 2'd1) == 2'(bank));
 
-        assign bank_enable[bank]     = write_request[bank] || read_a_request[bank] || read_b_request[bank];
-        assign bank_write[bank]      = write_request[bank];
-        assign bank_write_data[bank] = write_data;
-        assign bank_address[bank]    = write_request[bank]  ? pair_write_address[write_pair]
-                                     : read_a_request[bank] ? request_address_a
-                                     : request_address_b;
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                bank_enable[bank] <= 1'b0;
+            end else begin
+                bank_enable[bank] <= write_request[bank] || read_a_request[bank] || read_b_request[bank];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            bank_write[bank]   <= write_request[bank];
+            bank_address[bank] <= write_request[bank]  ? stage_write_address
+                                : read_a_request[bank] ? request_address_a
+                                : request_address_b;
+        end
+
+        assign bank_write_data[bank] = write_word;
 
         // One access per bank and cycle
         always_ff @(posedge clk) begin
@@ -249,11 +328,13 @@ module deinterleaver (
         if (reset) begin
             return_valid_1 <= 1'b0;
             return_valid_2 <= 1'b0;
+            return_valid_3 <= 1'b0;
             read_issued    <= 4'd0;
         end else begin
             return_valid_1 <= request_valid;
             return_valid_2 <= return_valid_1;
-            read_issued    <= read_a_request | read_b_request;
+            return_valid_3 <= return_valid_2;
+            read_issued    <= bank_enable & ~bank_write;
         end
     end
 
@@ -262,6 +343,8 @@ module deinterleaver (
         return_bank_1 <= request_bank_a;
         return_pair_2 <= return_pair_1;
         return_bank_2 <= return_bank_1;
+        return_pair_3 <= return_pair_2;
+        return_bank_3 <= return_bank_2;
     end
 
     // SRAM outputs are registered before any selection

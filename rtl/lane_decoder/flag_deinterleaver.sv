@@ -10,6 +10,7 @@ module flag_deinterleaver (
     input  logic        step,
     input  logic [3:0]  step_erase,
     input  logic [3:0]  step_cycle,
+    input  logic [14:0] step_cycle_hot,
     input  logic [2:0]  step_round,
     output logic [3:0]  out_erase,
     output logic        flag_enable,
@@ -81,7 +82,7 @@ module flag_deinterleaver (
         logic        extra_2;
         logic [1:0]  extra_3;
 
-        assign visit   = step && (step_cycle == 4'(quad));
+        assign visit   = step && step_cycle_hot[quad];
         assign phase   = step_round;
         assign shifted = {~phase[2], phase[1:0]};
         assign quad_land[quad] = return_valid_2 && (return_quad_2 == 4'(quad));
@@ -183,7 +184,7 @@ module flag_deinterleaver (
     logic [3:0]  delay_58;
     logic        last_visit;
 
-    assign last_visit = step && (step_cycle == 4'd14);
+    assign last_visit = step && step_cycle_hot[14];
 
     always_ff @(posedge clk) begin
         if (last_visit) begin
@@ -199,9 +200,26 @@ module flag_deinterleaver (
     // Output flags
     // ------------------------------------------------------------------------
 
+    logic [3:0]  cycle_out;
+    logic [7:0]  cycle_address;
+    logic [27:0] cycle_written;
+
+    always_comb begin
+        cycle_out     = 4'd0;
+        cycle_address = 8'd0;
+        cycle_written = 28'd0;
+        for (int quad = 0; quad <= QUADS; quad++) begin
+            cycle_out = cycle_out | ({4{step_cycle_hot[quad]}} & quad_out[quad]);
+        end
+        for (int quad = 0; quad < QUADS; quad++) begin
+            cycle_address = cycle_address | ({8{step_cycle_hot[quad]}} & quad_address[quad]);
+            cycle_written = cycle_written | ({28{step_cycle_hot[quad]}} & quad_written[quad]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (step) begin
-            out_erase <= quad_out[step_cycle];
+            out_erase <= cycle_out;
         end
     end
 
@@ -213,7 +231,7 @@ module flag_deinterleaver (
 
     always_comb begin
         case (step_round)
-            3'd2, 3'd3, 3'd5, 3'd6, 3'd7: open_slot = step && (step_cycle < 4'(QUADS));
+            3'd2, 3'd3, 3'd5, 3'd6, 3'd7: open_slot = step && !step_cycle_hot[QUADS];
             default:                      open_slot = 1'b0;
         endcase
     end
@@ -230,8 +248,8 @@ module flag_deinterleaver (
         if (open_slot) begin
             slot_write   <= (step_round == 3'd7);
             slot_quad    <= step_cycle;
-            slot_address <= quad_address[step_cycle];
-            slot_data    <= {step_erase, quad_written[step_cycle]};
+            slot_address <= cycle_address;
+            slot_data    <= {step_erase, cycle_written};
             case (step_round)
                 3'd3:    slot_branch <= 2'd0;
                 3'd6:    slot_branch <= 2'd1;

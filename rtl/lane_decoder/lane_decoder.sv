@@ -51,22 +51,24 @@ module lane_decoder #(
     logic [31:0] step_data;
     logic [3:0]  step_erase;
     logic [3:0]  step_cycle;
+    logic [14:0] step_cycle_hot;
     logic [2:0]  step_round;
     logic [3:0]  commutator_phase;
 
     commutator u_commutator (
-        .clk        (clk),
-        .reset      (reset),
-        .rx_data    (rx_data),
-        .rx_erase   (rx_erase),
-        .rx_valid   (rx_valid),
-        .slip       (slip),
-        .step       (step),
-        .step_data  (step_data),
-        .step_erase (step_erase),
-        .step_cycle (step_cycle),
-        .step_round (step_round),
-        .slip_count (commutator_phase)
+        .clk            (clk),
+        .reset          (reset),
+        .rx_data        (rx_data),
+        .rx_erase       (rx_erase),
+        .rx_valid       (rx_valid),
+        .slip           (slip),
+        .step           (step),
+        .step_data      (step_data),
+        .step_erase     (step_erase),
+        .step_cycle     (step_cycle),
+        .step_cycle_hot (step_cycle_hot),
+        .step_round     (step_round),
+        .slip_count     (commutator_phase)
     );
 
     // ------------------------------------------------------------------------
@@ -93,6 +95,7 @@ module lane_decoder #(
         .step            (step),
         .step_data       (step_data),
         .step_cycle      (step_cycle),
+        .step_cycle_hot  (step_cycle_hot),
         .step_round      (step_round[1:0]),
         .out_data        (deinterleaved_data),
         .bank_enable     (bank_enable),
@@ -145,6 +148,7 @@ module lane_decoder #(
         .step            (step),
         .step_erase      (step_erase),
         .step_cycle      (step_cycle),
+        .step_cycle_hot  (step_cycle_hot),
         .step_round      (step_round),
         .out_erase       (deinterleaved_erase),
         .flag_enable     (flag_enable),

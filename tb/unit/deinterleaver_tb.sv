@@ -19,6 +19,7 @@ module deinterleaver_tb;
     logic [31:0] step_data;
     logic [3:0]  step_erase;
     logic [3:0]  step_cycle;
+    logic [14:0] step_cycle_hot;
     logic [2:0]  step_round;
     logic [3:0]  slip_count;
     logic [31:0] out_data;
@@ -41,18 +42,19 @@ module deinterleaver_tb;
     // ------------------------------------------------------------------------
 
     commutator u_commutator (
-        .clk        (clk),
-        .reset      (reset),
-        .rx_data    (rx_data),
-        .rx_erase   (rx_erase),
-        .rx_valid   (rx_valid),
-        .slip       (1'b0),
-        .step       (step),
-        .step_data  (step_data),
-        .step_erase (step_erase),
-        .step_cycle (step_cycle),
-        .step_round (step_round),
-        .slip_count (slip_count)
+        .clk            (clk),
+        .reset          (reset),
+        .rx_data        (rx_data),
+        .rx_erase       (rx_erase),
+        .rx_valid       (rx_valid),
+        .slip           (1'b0),
+        .step           (step),
+        .step_data      (step_data),
+        .step_erase     (step_erase),
+        .step_cycle     (step_cycle),
+        .step_cycle_hot (step_cycle_hot),
+        .step_round     (step_round),
+        .slip_count     (slip_count)
     );
 
     deinterleaver u_deinterleaver (
@@ -62,6 +64,7 @@ module deinterleaver_tb;
         .step            (step),
         .step_data       (step_data),
         .step_cycle      (step_cycle),
+        .step_cycle_hot  (step_cycle_hot),
         .step_round      (step_round[1:0]),
         .out_data        (out_data),
         .bank_enable     (bank_enable),
@@ -89,6 +92,7 @@ module deinterleaver_tb;
         .step            (step),
         .step_erase      (step_erase),
         .step_cycle      (step_cycle),
+        .step_cycle_hot  (step_cycle_hot),
         .step_round      (step_round),
         .out_erase       (out_erase),
         .flag_enable     (flag_enable),
