@@ -10,7 +10,14 @@ source flow/load.tcl
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell [lindex $buffer 0]
-repair_design
+
+# At the top, nets that cross it (rst_n to every partition) get a repeater
+# every 100 um, as the kit's wire RC makes 500 um of wire cost 700 ps.
+if {[llength $partitions]} {
+    repair_design -max_wire_length 100
+} else {
+    repair_design
+}
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 

@@ -157,10 +157,10 @@ flow-check-%: $(FLOW_BUILD)/%/$(CHECK_STAGE).odb
 # Drawn large, as save_image leaves out cells of a few pixels, then shrunk.
 IMAGE_WIDTH_lane_decoder  := 900
 IMAGE_WIDTH_tx_engine     := 540
-IMAGE_WIDTH_arq_link      := 1400
+IMAGE_WIDTH_arq_link      := 2000
 IMAGE_SHRINK_lane_decoder := 2
 IMAGE_SHRINK_tx_engine    := 3
-IMAGE_SHRINK_arq_link     := 3
+IMAGE_SHRINK_arq_link     := 4
 
 .PHONY: flow-image-%
 flow-image-%: $(FLOW_BUILD)/%/3_place.odb

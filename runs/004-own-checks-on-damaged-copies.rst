@@ -27,14 +27,26 @@ synthesized area raised by 10%         ``FAIL starting utilization 59.17% within
 every RVT cell swapped to SLVT         ``FAIL check_slvt: SLVT 86.09% of cells, limit 28.0%``
 =====================================  ==========================================================
 
-The run of run 002 on the first transmit placement also failed on real faults
+A placement of the trial top of run 006 passed the floorplan check and was
+damaged in the same way. Its verdicts are listed in this table, again with
+exit code 1.
+
+=====================================  ==========================================================
+Damage                                 Check lines
+=====================================  ==========================================================
+die 30 um taller                       ``FAIL outline height/width 1.4796 in 1.386..1.414``
+``u_dec1`` moved 5 um south            ``FAIL channel above u_dec1 is 16.88 um``
+``u_dec2`` turned MX                   ``FAIL u_dec2 is R0 (MX)``
+``egr_tdata[0]`` moved above the band  ``FAIL host pins on the south part of the east edge (1
+                                       above the band)``
+=====================================  ==========================================================
+
+The check of run 002 on the first transmit placement also failed on real faults
 (a macro 30 nm beyond the core and a pin 6 nm beyond its region), which were
 fixed in the flow.
 
 2. Not checked
 ================================================================================
 
-The top-level items (outline aspect, decoder orientations, lane channels,
-host pins in the band, chains from ``u_tx``) were run on a placement of a
-trial top only, since the top RTL has not landed. Supply layers were not
-damaged.
+The top-level items were damaged on the trial top only. Supply layers and the
+top's chains were not damaged.

@@ -85,7 +85,23 @@ threads (synthesis 118 s, floorplan 35 s, power grid with its check 49 s,
 global placement 98 s). ``tx_engine`` took 710 s through global placement
 and 1,077 s to its views.
 
-4. Not checked
+4. Early sign-off
+================================================================================
+
+The decoder was placed again with the partition ``rst_n`` budget of 700 ps
+(the port comes straight from the top's port, 450 ps outside, and crosses the
+top), which left its figures unchanged. The early sign-off of that database
+passed every item it runs:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 14 s
+   PASS  exceptions   3 of 3 items passed, 101 s
+   PASS  constrained  19 of 19 items passed, 101 s
+   PASS  sdc          20 of 20 items passed, 101 s
+   SIGNOFF PARTIAL lane_decoder (not signed off): 5 passed
+
+5. Not checked
 ================================================================================
 
 Later commits of ``tx_engine`` (5e92c4c) were not run. No timing repair

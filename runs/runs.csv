@@ -6,3 +6,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 002-2,tx_engine,4373b0a,3_place,-1057.9,-2386360.9,-12.3,,,16438.8,56.96
 005-1,lane_decoder,53ad8c9,3_place,-262.7,-22187.6,-10.4,,,7169.6,57.57
 005-2,tx_engine,1484e4a,3_place,-407.2,-242729.9,-12.0,,,18114.7,56.95
+006-1,arq_link,b1fac48,3_place,-652.3,-112597.3,-5.9,,,4017.5,70.31
+006-2,arq_link,b1fac48,3_place,-625.0,-104590.8,-5.9,,,4135.6,70.37
