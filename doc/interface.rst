@@ -662,8 +662,9 @@ Port                         Dir    Width   Function
 
 The partition deals each segment to a lane slot, stages it in a pool spread
 over the banks of all four lanes, encodes it into four codewords and sends
-them through the lane's interleaver. Every lane carries one segment slot of 240 cycles after another,
-and a slot without a segment carries an idle segment.
+them through the lane's interleaver. Every lane carries one segment slot of
+240 cycles after another, and a slot without a segment carries an idle
+segment.
 
 Times are counted in rising edges of ``clk``. Edge 1 is the first rising edge
 that samples ``rst_n`` high after a reset of at least 8 cycles. A transfer at
@@ -773,7 +774,8 @@ The pool holds 256 words, 16 in each bank. Beat b = 13c + x of a segment,
 with x from 0 to 12, is kept in the banks of lane b mod 4, which is its pool
 lane. It is read in the window of four cycles that starts at edge
 D(j) + 6 + 60c + 4x, whose word 2x goes to the encoder 5 cycles after the
-window starts. In window V a lane k reads beat b with
+window starts. Counting the windows V from one that starts a
+slot of lane 0, lane k reads in window V a beat b with
 b mod 4 = (V - 2(V div 15) + 3k) mod 4, so the four lanes read from four
 different pool lanes at any time.
 
@@ -818,15 +820,21 @@ accepted up to 59 cycles before its decision only after an idle slot, and it
 then adds up to 2 words per cycle ahead, while the idle slot leaves out one
 segment's share. A cycle model of the allocation over 3,200 random slot
 patterns (idle slots, first beats 0 to 59 cycles early, pauses within
-segments) gave the peaks in this table. The model frees an entry at the read
-and enters it at the transfer, which is no sooner than the RTL.
+segments) gave the peaks in this table. The first two rows free an entry in
+the cycle before its window's first write-phase cycle, the last two hold every
+entry to the end of its window, which is later than the RTL frees it. In
+these runs no bank needed more than its 16 entries and the pool kept at least
+64 words spare. The margin of a bank is one entry at most, so the placement
+assertion of the RTL checks it in every testbench run.
 
-=====================  ===========  ===========  ==========
-Figure                 Full rate    All runs     Capacity
-=====================  ===========  ===========  ==========
-words in the pool      164          186          256
-words in one bank      14           15           16
-=====================  ===========  ===========  ==========
+==========================  ===========  ===========  ==========
+Figure                      Full rate    All runs     Capacity
+==========================  ===========  ===========  ==========
+words in the pool           164          186          256
+words in one bank           14           15           16
+words in the pool, held     172          192          256
+words in one bank, held     14           16           16
+==========================  ===========  ===========  ==========
 
 At full rate the ingress writes 2 words per cycle and the four lanes read 2.
 Each pool lane writes one beat and reads one beat in every four cycles, which
