@@ -143,6 +143,7 @@ module lane_decoder_tb;
     int              erasure_high;
     int              special_queue [$];
     int              fade_codewords_left;
+    bit              fade_in_progress;
     int              codeword_tags [$];
     codeword_record  sent_codewords [$];
     longint          deaf_until;
@@ -282,8 +283,12 @@ module lane_decoder_tb;
                 // Twelve uncorrectable codewords from codeword 2 of a segment,
                 // so that the eighth is codeword 1 of a later segment and lock
                 // drops inside it
+                // The fade outlives its segment, so its entry leaves the queue
+                // as soon as it starts and cannot start it again
                 if (position == 2) begin
                     fade_codewords_left = 11;
+                    fade_in_progress = 1'b1;
+                    void'(special_queue.pop_front());
                     erase_random(codeword, flags, 40, stimulus_state);
                     tag = TAG_FADE;
                     return;
@@ -350,7 +355,9 @@ module lane_decoder_tb;
             transmitter.push_codeword(codeword, flags);
             codeword_tags.push_back(tag);
         end
-        if (special_queue.size() > 0 && fade_codewords_left == 0) begin
+        if (fade_in_progress) begin
+            fade_in_progress = fade_codewords_left > 0;
+        end else if (special_queue.size() > 0) begin
             void'(special_queue.pop_front());
         end
     endfunction
@@ -1149,6 +1156,7 @@ module lane_decoder_tb;
         erasure_low = 0;
         erasure_high = 0;
         fade_codewords_left = 0;
+        fade_in_progress = 1'b0;
         deaf_until = 0;
         reset_low_cycle = -1;
         reset_high_cycle = -1;
