@@ -8,6 +8,19 @@
 set ::env(FLOW_VIEW) 1
 set input  $::env(FLOW_OUT)/3_place.odb
 set timing 1
+
+# Sign-off also times the top at the typical corner, which only the views need.
+source flow/libraries.tcl
+set libs(typical) {}
+foreach tag $vt_tags {
+    set vt [dict get $vt_names $tag]
+    lappend libs(typical) \
+        $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
 source flow/load.tcl
 
 estimate_parasitics -placement

@@ -121,8 +121,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 define flow_views
 $$(B_$(1))/.views.sha: $$(B_$(1))/3_place.odb flow/3_4_views.tcl $$(LEVEL_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
-$$(B_$(1))/$(1).lef $$(B_$(1))/$(1)_slow.lib $$(B_$(1))/$(1)_fast.lib &: $$(B_$(1))/.views.sha
+$$(B_$(1))/$(1).lef $$(B_$(1))/$(1)_slow.lib $$(B_$(1))/$(1)_typical.lib $$(B_$(1))/$(1)_fast.lib &: $$(B_$(1))/.views.sha
 	$$(call flow_tool,$(1),3_4_views_slow,$(OPENROAD) flow/3_4_views.tcl,slow)
+	$$(call flow_tool,$(1),3_4_views_typical,$(OPENROAD) flow/3_4_views.tcl,typical)
 	$$(call flow_tool,$(1),3_4_views_fast,$(OPENROAD) flow/3_4_views.tcl,fast)
 endef
 
