@@ -109,7 +109,27 @@ reach the far decoders through a register near the port (with one stage
 fewer in the partitions' pipelines, so every level still sees the same
 edge), or its pin must move nearer the middle of the column.
 
-4. Not checked
+4. Early sign-off
+================================================================================
+
+The early sign-off of the placed top needs each partition as a ``[[macro]]``
+with its abstract and a slow, typical and fast view, and stops without them
+("the layout holds macros with no [[macro]] entry"). With those entries added
+to a copy of the configuration, pointing at the views of run 005, every item
+it runs passed:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 13 s
+   PASS  constrained  19 of 19 items passed, 70 s
+   PASS  exceptions   3 of 3 items passed, 70 s
+   PASS  sdc          20 of 20 items passed, 70 s
+   SIGNOFF PARTIAL arq_link_early (not signed off): 5 passed
+
+The typical views are written for this, each view in a session of its own
+corner.
+
+5. Not checked
 ================================================================================
 
 The partition views carry ideal clocks and placement parasitics, so paths
