@@ -39,16 +39,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Functional mode: scan shift is off.
+# Scan shift is off in the functional mode.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode: every flop shifts and every clock gate is open.
+# Every flop shifts and every clock gate is open in the shift mode.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
-# Flow mode: scan_en stays free so shift paths get hold repair, but it only
-# changes with the 100 MHz shift clock, so its fanout tree gets ten cycles.
+# The flow's own mode leaves scan_en free for hold repair of the shift paths.
+# The enable only changes with the 100 MHz shift clock, so its fanout tree
+# gets ten cycles.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]

@@ -50,7 +50,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last  [expr {($chain + 1) * $total / $chains - 1}]
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
 
-    # Chain start: the port, or at the top the partition chain ahead of it
+    # Each chain starts at its port, or at the top after the partition chain
     if {$join_partition eq ""} {
         set feed [[$block findBTerm "scan_in\[$chain\]"] getNet]
     } else {
@@ -79,7 +79,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # Chain end: a lockup latch in a partition, a port buffer at the top
+    # Each chain ends in a lockup latch in a partition, in a port buffer at the top
     set last_flop [lindex $flops $last 2]
     lassign [$last_flop getLocation] x y
     if {$lockup} {

@@ -1,6 +1,6 @@
 # ==============================================================================
 # report.tcl
-# Stage figures: timing, utilization and Vt share
+# Timing, utilization and Vt share of a stage
 # ==============================================================================
 
 file mkdir $out/reports

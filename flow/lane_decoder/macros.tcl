@@ -3,7 +3,7 @@
 # Lane decoder macro row along the south edge
 # ==============================================================================
 
-# Data flows west to east: the flag bank and the four deinterleaver banks sit
+# Data flows west to east. The flag bank and the four deinterleaver banks sit
 # next to the receive registers, the in-flight buffer next to the outputs.
 # Each macro has its pin channel of logic on its west side.
 set flags    {}
