@@ -41,12 +41,12 @@ module tx_bank_port
         end
     end
 
+    // The ring and the pool never share a cycle, so the early ring request
+    // selects the address.
     always_ff @(posedge clk) begin
-        if (ring_valid || pool_valid) begin
-            pool_q    <= pool_valid;
-            upper_q   <= pool_upper;
-            address_q <= pool_valid ? 8'(RING_WORDS) + {4'h0, pool_entry} : ring_address;
-        end
+        pool_q    <= pool_valid;
+        upper_q   <= pool_upper;
+        address_q <= ring_valid ? ring_address : 8'(RING_WORDS) + {4'h0, pool_entry};
     end
 
     sram_256x64 u_sram (

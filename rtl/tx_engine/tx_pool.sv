@@ -159,6 +159,19 @@ module tx_pool
     assign low_bank  = ring_write_bank + low_offset;
     assign high_bank = ring_write_bank + high_offset;
 
+    // Free entries, per bank of each pool lane, bank b of lane q at 4q + b
+    logic [LANES*BANKS-1:0]   has_free;
+    logic [4*LANES*BANKS-1:0] first_free;
+    logic [3:0]               low_slot;
+    logic [3:0]               high_slot;
+    logic [1:0]               beat_room;
+
+    assign low_slot   = {beat_lq, low_bank};
+    assign high_slot  = {beat_lq, high_bank};
+    assign low_entry  = first_free[4 * low_slot +: 4];
+    assign high_entry = first_free[4 * high_slot +: 4];
+    assign beat_room  = {has_free[high_slot], has_free[low_slot]};
+
     // ------------------------------------------------------------------------
     // Writes
     // ------------------------------------------------------------------------
@@ -169,6 +182,7 @@ module tx_pool
     logic                   placed;
     logic                   placed_later;
     logic [1:0]             placed_keep;
+    logic [1:0]             placed_room;
     logic [1:0]             placed_lq;
     logic [1:0]             placed_low_bank;
     logic [1:0]             placed_high_bank;
@@ -178,12 +192,10 @@ module tx_pool
     logic [127:0]           placed_data;
     logic                   waiting;
     logic                   write_now;
-    logic [1:0]             write_keep;
+    logic [1:0]             write_room;
     logic [1:0]             write_lq;
     logic [1:0]             write_low_bank;
     logic [1:0]             write_high_bank;
-    logic [3:0]             write_low_entry;
-    logic [3:0]             write_high_entry;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -197,6 +209,7 @@ module tx_pool
         if (beat_valid) begin
             placed_later      <= beat_later;
             placed_keep       <= beat_keep;
+            placed_room       <= beat_room;
             placed_lq         <= beat_lq;
             placed_low_bank   <= low_bank;
             placed_high_bank  <= high_bank;
@@ -220,12 +233,13 @@ module tx_pool
     // LQs of opposite parity.
     assign waiting          = placed && placed_later;
     assign write_now        = waiting || (beat_valid && !beat_later);
-    assign write_keep       = waiting ? placed_keep : beat_keep;
+    // Both words of a beat are written to their free entries, kept or not,
+    // so that the bank requests do not wait for the drop rule. An entry
+    // holds a word only once it is marked used.
+    assign write_room       = waiting ? placed_room : beat_room;
     assign write_lq         = waiting ? placed_lq : beat_lq;
     assign write_low_bank   = waiting ? placed_low_bank : low_bank;
     assign write_high_bank  = waiting ? placed_high_bank : high_bank;
-    assign write_low_entry  = waiting ? placed_low_entry : low_entry;
-    assign write_high_entry = waiting ? placed_high_entry : high_entry;
 
     single_write : assert property (@(posedge clk) disable iff (reset)
         !(waiting && beat_valid && !beat_later));
@@ -241,21 +255,12 @@ module tx_pool
     // ------------------------------------------------------------------------
 
     // Per bank of each LQ, flat, bank 4q + b at position 4q + b
-    logic [LANES*BANKS-1:0]   has_free;
-    logic [4*LANES*BANKS-1:0] first_free;
     logic [LANES*BANKS-1:0]   look_hit;
     logic [4*LANES*BANKS-1:0] look_entry;
     logic [LANES*BANKS-1:0]   look_upper;
     logic [LANES*BANKS-1:0]   read_bank;
     logic [LANES-1:0]         search_now;
     logic [7*LANES-1:0]       search_window;
-    logic [3:0]               low_slot;
-    logic [3:0]               high_slot;
-
-    assign low_slot   = {beat_lq, low_bank};
-    assign high_slot  = {beat_lq, high_bank};
-    assign low_entry  = first_free[4 * low_slot +: 4];
-    assign high_entry = first_free[4 * high_slot +: 4];
 
     for (genvar lq = 0; lq < LANES; lq++) begin : g_lq
         for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -359,6 +364,9 @@ module tx_pool
     // Bank requests
     // ------------------------------------------------------------------------
 
+    // A pool lane never reads and writes in one cycle, so each bank takes the
+    // entry of the write when its lane writes and that of the read otherwise.
+    // The entries then do not wait for the bank choice.
     logic [3:0] write_low_slot;
     logic [3:0] write_high_slot;
 
@@ -369,17 +377,23 @@ module tx_pool
         pool_valid = read_bank;
         pool_write = '0;
         pool_upper = '0;
-        pool_entry = look_entry;
-        if (write_now && write_keep[0]) begin
-            pool_valid[write_low_slot]             = 1'b1;
-            pool_write[write_low_slot]             = 1'b1;
-            pool_entry[4 * write_low_slot +: 4]    = write_low_entry;
-        end
-        if (write_now && write_keep[1]) begin
-            pool_valid[write_high_slot]            = 1'b1;
-            pool_write[write_high_slot]            = 1'b1;
-            pool_upper[write_high_slot]            = 1'b1;
-            pool_entry[4 * write_high_slot +: 4]   = write_high_entry;
+        for (int slot = 0; slot < LANES * BANKS; slot++) begin
+            logic       low_here;
+            logic       high_here;
+            logic [3:0] entry;
+            low_here  = write_now && write_room[0] && write_low_slot == 4'(slot);
+            high_here = write_now && write_room[1] && write_high_slot == 4'(slot);
+            if (waiting) begin
+                entry = (placed_high_bank == 2'(slot % BANKS)) ? placed_high_entry : placed_low_entry;
+            end else begin
+                entry = first_free[4 * slot +: 4];
+            end
+            pool_entry[4 * slot +: 4] = (write_now && write_lq == 2'(slot / BANKS)) ? entry : look_entry[4 * slot +: 4];
+            if (low_here || high_here) begin
+                pool_valid[slot] = 1'b1;
+                pool_write[slot] = 1'b1;
+                pool_upper[slot] = high_here;
+            end
         end
     end
 
