@@ -1,6 +1,6 @@
 # ==============================================================================
 # 3_2_resize.tcl
-# Port buffers and electrical repair
+# Port buffers, electrical and setup repair
 # ==============================================================================
 
 set input  $::env(FLOW_OUT)/3_1_gplace.odb
@@ -20,6 +20,9 @@ if {[llength $partitions]} {
 }
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 10
 
 write_db $out/3_2_resize.odb
 set stage 3_2_resize

@@ -8,3 +8,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 005-2,tx_engine,1484e4a,3_place,-407.2,-242729.9,-12.0,,,18114.7,56.95
 006-1,arq_link,b1fac48,3_place,-652.3,-112597.3,-5.9,,,4017.5,70.31
 006-2,arq_link,b1fac48,3_place,-625.0,-104590.8,-5.9,,,4135.6,70.37
+007-1,lane_decoder,53ad8c9,3_place,0.1,0.0,-10.4,,,7170.9,57.58
+007-2,arq_link,b1fac48,3_place,-81.4,-104.9,-5.6,,,4146.9,70.38
