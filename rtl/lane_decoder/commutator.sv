@@ -15,6 +15,7 @@ module commutator (
     output logic [3:0]  step_erase,
     output logic [3:0]  step_cycle,
     output logic [14:0] step_cycle_hot,
+    output logic [59:0] step_position_hot,
     output logic [2:0]  step_round,
     output logic [3:0]  slip_count
 );
@@ -67,14 +68,17 @@ module commutator (
         end
     end
 
-    // The banks select their pairs and quads by a one-hot copy of the
-    // cycle, which is kept as a register so that no wide decode of
-    // step_cycle lies in front of the bank selection.
+    // One-hot copies of the cycle and of the position 15 x round + cycle
+    // (round modulo 4) for the pair and quad selects. They are registers so
+    // that no decode of step_cycle or step_round lies in front of those wide
+    // selects, and each drives only the loads of its own cycle or position.
     always_ff @(posedge clk) begin
         if (reset) begin
-            step_cycle_hot <= 15'd1;
+            step_cycle_hot    <= 15'd1;
+            step_position_hot <= 60'd1;
         end else if (step) begin
-            step_cycle_hot <= {step_cycle_hot[13:0], step_cycle_hot[14]};
+            step_cycle_hot    <= {step_cycle_hot[13:0], step_cycle_hot[14]};
+            step_position_hot <= {step_position_hot[58:0], step_position_hot[59]};
         end
     end
 

@@ -10,7 +10,7 @@ module deinterleaver (
     input  logic             step,
     input  logic [31:0]      step_data,
     input  logic [3:0]       step_cycle,
-    input  logic [14:0]      step_cycle_hot,
+    input  logic [59:0]      step_position_hot,
     input  logic [1:0]       step_round,
     output logic [31:0]      out_data,
     output logic [3:0]       bank_enable,
@@ -90,8 +90,6 @@ module deinterleaver (
         localparam int BANK_PAIR = (pair / 2) % 2;
         localparam int LANE      = 16 * (pair % 2);
 
-        logic        visit;
-        logic [1:0]  phase;
         logic        parity;
         logic [4:0]  slot;
         logic [4:0]  slot_next;
@@ -100,12 +98,15 @@ module deinterleaver (
         logic [7:0]  in_a;
         logic [7:0]  in_b;
 
-        assign visit = step && step_cycle_hot[pair / 2];
-        assign phase = (pair % 2 == 1) ? (step_round ^ 2'd2) : step_round;
         assign in_a  = step_data[LANE +: 8];
         assign in_b  = step_data[LANE + 8 +: 8];
 
-        assign pair_write[pair] = visit && (phase == 2'd3);
+        // Visit slot k of an even pair comes in round k, of an odd pair in
+        // round k ^ 2
+        localparam int ROUND_FLIP     = 2 * (pair % 2);
+        localparam int WRITE_POSITION = 15 * (3 ^ ROUND_FLIP) + pair / 2;
+
+        assign pair_write[pair] = step && step_position_hot[WRITE_POSITION];
         assign pair_land[pair]  = return_valid_3 && (return_pair_3 == 5'(pair));
 
         // Ring position, moved on by the write stage
@@ -140,7 +141,13 @@ module deinterleaver (
             logic update;
             logic slot_clk;
 
-            assign update = (visit && (phase == 2'(visit_slot)) && (visit_slot != 3)) || pair_land[pair];
+            localparam int POSITION = 15 * (visit_slot ^ ROUND_FLIP) + pair / 2;
+
+            if (visit_slot == 3) begin : g_land
+                assign update = pair_land[pair];
+            end else begin : g_visit
+                assign update = (step && step_position_hot[POSITION]) || pair_land[pair];
+            end
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -165,34 +172,34 @@ module deinterleaver (
     end
 
     // ------------------------------------------------------------------------
-    // Output word and write data
+    // Output word
     // ------------------------------------------------------------------------
 
-    logic [63:0] even_held;
-    logic [63:0] odd_held;
-    logic [1:0]  even_phase;
-    logic [1:0]  odd_phase;
-    logic [7:0]  odd_out_b;
+    // Each position selects the two bytes of its even and odd pair
+    logic [15:0] even_out;
+    logic [15:0] odd_out;
 
     always_comb begin
-        even_held = 64'd0;
-        odd_held  = 64'd0;
-        for (int cycle = 0; cycle < PAIRS / 2; cycle++) begin
-            even_held = even_held | ({64{step_cycle_hot[cycle]}} & pair_held[2 * cycle]);
-            odd_held  = odd_held  | ({64{step_cycle_hot[cycle]}} & pair_held[2 * cycle + 1]);
+        even_out = 16'd0;
+        odd_out  = 16'd0;
+        for (int round = 0; round < 4; round++) begin
+            for (int cycle = 0; cycle < PAIRS / 2; cycle++) begin
+                even_out = even_out | ({16{step_position_hot[15 * round + cycle]}}
+                                       & {pair_held[2 * cycle][32 + 8 * round +: 8],
+                                          pair_held[2 * cycle][8 * round +: 8]});
+
+                // Branch 59 has no delay and passes straight through
+                odd_out  = odd_out  | ({16{step_position_hot[15 * round + cycle]}}
+                                       & {(cycle == PAIRS / 2 - 1) ? step_data[31:24]
+                                                                   : pair_held[2 * cycle + 1][32 + 8 * (round ^ 2) +: 8],
+                                          pair_held[2 * cycle + 1][8 * (round ^ 2) +: 8]});
+            end
         end
     end
 
-    assign even_phase = step_round;
-    assign odd_phase  = step_round ^ 2'd2;
-
-    // Branch 59 has no delay and passes straight through
-    assign odd_out_b = step_cycle_hot[14] ? step_data[31:24] : odd_held[32 + 8 * odd_phase +: 8];
-
     always_ff @(posedge clk) begin
         if (step) begin
-            out_data <= {odd_out_b, odd_held[8 * odd_phase +: 8],
-                         even_held[32 + 8 * even_phase +: 8], even_held[8 * even_phase +: 8]};
+            out_data <= {odd_out, even_out};
         end
     end
 

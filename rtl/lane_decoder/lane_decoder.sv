@@ -52,23 +52,25 @@ module lane_decoder #(
     logic [3:0]  step_erase;
     logic [3:0]  step_cycle;
     logic [14:0] step_cycle_hot;
+    logic [59:0] step_position_hot;
     logic [2:0]  step_round;
     logic [3:0]  commutator_phase;
 
     commutator u_commutator (
-        .clk            (clk),
-        .reset          (reset),
-        .rx_data        (rx_data),
-        .rx_erase       (rx_erase),
-        .rx_valid       (rx_valid),
-        .slip           (slip),
-        .step           (step),
-        .step_data      (step_data),
-        .step_erase     (step_erase),
-        .step_cycle     (step_cycle),
-        .step_cycle_hot (step_cycle_hot),
-        .step_round     (step_round),
-        .slip_count     (commutator_phase)
+        .clk               (clk),
+        .reset             (reset),
+        .rx_data           (rx_data),
+        .rx_erase          (rx_erase),
+        .rx_valid          (rx_valid),
+        .slip              (slip),
+        .step              (step),
+        .step_data         (step_data),
+        .step_erase        (step_erase),
+        .step_cycle        (step_cycle),
+        .step_cycle_hot    (step_cycle_hot),
+        .step_position_hot (step_position_hot),
+        .step_round        (step_round),
+        .slip_count        (commutator_phase)
     );
 
     // ------------------------------------------------------------------------
@@ -89,20 +91,20 @@ module lane_decoder #(
     logic [33:0]      flag_read_data;
 
     deinterleaver u_deinterleaver (
-        .clk             (clk),
-        .reset           (reset),
-        .scan_en         (scan_en),
-        .step            (step),
-        .step_data       (step_data),
-        .step_cycle      (step_cycle),
-        .step_cycle_hot  (step_cycle_hot),
-        .step_round      (step_round[1:0]),
-        .out_data        (deinterleaved_data),
-        .bank_enable     (bank_enable),
-        .bank_write      (bank_write),
-        .bank_address    (bank_address),
-        .bank_write_data (bank_write_data),
-        .bank_read_data  (bank_read_data)
+        .clk               (clk),
+        .reset             (reset),
+        .scan_en           (scan_en),
+        .step              (step),
+        .step_data         (step_data),
+        .step_cycle        (step_cycle),
+        .step_position_hot (step_position_hot),
+        .step_round        (step_round[1:0]),
+        .out_data          (deinterleaved_data),
+        .bank_enable       (bank_enable),
+        .bank_write        (bank_write),
+        .bank_address      (bank_address),
+        .bank_write_data   (bank_write_data),
+        .bank_read_data    (bank_read_data)
     );
 
     sram_256x64 u_bank0 (

@@ -63,23 +63,35 @@ module rs_erasure_decoder
     logic [5:0] word_index;
     logic       word_accepted;
     logic       word_last;
+    logic       count_last;
     logic       fill_slot;
 
+    // count_last is word_count == 59 kept as a register. A count of 59 means
+    // the codeword is open, so the last word, which loads the whole loop, is
+    // one gate behind the input registers.
     assign word_accepted = word_valid && (word_first || codeword_open);
     assign word_index    = word_first ? 6'd0 : word_count;
-    assign word_last     = word_accepted && (word_index == 6'(CODEWORD_WORDS - 1));
+    assign word_last     = word_valid && !word_first && count_last;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             codeword_open <= 1'b0;
             word_count    <= 6'd0;
+            count_last    <= 1'b0;
             fill_slot     <= 1'b0;
         end else if (word_accepted) begin
             codeword_open <= !word_last;
             word_count    <= word_index + 6'd1;
+            count_last    <= (word_index == 6'(CODEWORD_WORDS - 2));
             if (word_last) begin
                 fill_slot <= !fill_slot;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (word_last == (word_accepted && (word_index == 6'(CODEWORD_WORDS - 1))));
         end
     end
 
@@ -91,6 +103,7 @@ module rs_erasure_decoder
 
     rs_syndrome u_syndrome (
         .clk           (clk),
+        .scan_en       (scan_en),
         .word_accepted (word_accepted),
         .word_first    (word_restart),
         .word_data     (word_data),

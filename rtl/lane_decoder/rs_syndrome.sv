@@ -7,6 +7,7 @@ module rs_syndrome
     import rs_decoder_pkg::*;
 (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic             word_accepted,
     input  logic             word_first,
     input  logic [31:0]      word_data,
@@ -33,10 +34,19 @@ module rs_syndrome
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (word_accepted) begin
-            syndrome <= syndrome_next;
-        end
+    // The syndrome flops are gated by word_accepted instead of taking it as
+    // a load enable, because an enable net of 256 loads was a critical path.
+    logic syndrome_clk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_accepted),
+        .test_enable (scan_en),
+        .gated_clk   (syndrome_clk)
+    );
+
+    always_ff @(posedge syndrome_clk) begin
+        syndrome <= syndrome_next;
     end
 
 endmodule

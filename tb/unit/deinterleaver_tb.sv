@@ -20,6 +20,7 @@ module deinterleaver_tb;
     logic [3:0]  step_erase;
     logic [3:0]  step_cycle;
     logic [14:0] step_cycle_hot;
+    logic [59:0] step_position_hot;
     logic [2:0]  step_round;
     logic [3:0]  slip_count;
     logic [31:0] out_data;
@@ -42,36 +43,37 @@ module deinterleaver_tb;
     // ------------------------------------------------------------------------
 
     commutator u_commutator (
-        .clk            (clk),
-        .reset          (reset),
-        .rx_data        (rx_data),
-        .rx_erase       (rx_erase),
-        .rx_valid       (rx_valid),
-        .slip           (1'b0),
-        .step           (step),
-        .step_data      (step_data),
-        .step_erase     (step_erase),
-        .step_cycle     (step_cycle),
-        .step_cycle_hot (step_cycle_hot),
-        .step_round     (step_round),
-        .slip_count     (slip_count)
+        .clk               (clk),
+        .reset             (reset),
+        .rx_data           (rx_data),
+        .rx_erase          (rx_erase),
+        .rx_valid          (rx_valid),
+        .slip              (1'b0),
+        .step              (step),
+        .step_data         (step_data),
+        .step_erase        (step_erase),
+        .step_cycle        (step_cycle),
+        .step_cycle_hot    (step_cycle_hot),
+        .step_position_hot (step_position_hot),
+        .step_round        (step_round),
+        .slip_count        (slip_count)
     );
 
     deinterleaver u_deinterleaver (
-        .clk             (clk),
-        .reset           (reset),
-        .scan_en         (1'b0),
-        .step            (step),
-        .step_data       (step_data),
-        .step_cycle      (step_cycle),
-        .step_cycle_hot  (step_cycle_hot),
-        .step_round      (step_round[1:0]),
-        .out_data        (out_data),
-        .bank_enable     (bank_enable),
-        .bank_write      (bank_write),
-        .bank_address    (bank_address),
-        .bank_write_data (bank_write_data),
-        .bank_read_data  (bank_read_data)
+        .clk               (clk),
+        .reset             (reset),
+        .scan_en           (1'b0),
+        .step              (step),
+        .step_data         (step_data),
+        .step_cycle        (step_cycle),
+        .step_position_hot (step_position_hot),
+        .step_round        (step_round[1:0]),
+        .out_data          (out_data),
+        .bank_enable       (bank_enable),
+        .bank_write        (bank_write),
+        .bank_address      (bank_address),
+        .bank_write_data   (bank_write_data),
+        .bank_read_data    (bank_read_data)
     );
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
