@@ -345,9 +345,11 @@ order between a lane's egress beats and its scoreboard events is free.
 --------------------------------------------------------------------------------
 
 ``rst_n`` is synchronous and must stay low for at least 8 cycles. The top
-passes it through two register stages, and the partitions take it straight
-from the port. Edges are counted below from the first rising edge at which
-``rst_n`` is sampled low (edge 1), or high (edge 0).
+passes it through two register stages. The partitions take it through one
+register of the top, so they see every reset edge one cycle after the top's
+port, and their own edges (sections 3.5 and 4.2) count from that cycle.
+Edges are counted below from the first rising edge at which ``rst_n`` is
+sampled low (edge 1), or high (edge 0).
 
 ==========================  ====================================================
 Item                        State after reset

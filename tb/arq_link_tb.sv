@@ -196,7 +196,8 @@ module arq_link_tb;
     // samples it high again. The port registers go low at edge 3 of the low
     // phase, so they are sampled low from edge 4, and stay low through the
     // scoreboard clearing to edge 129. The first ingress beat is taken at edge
-    // 131.
+    // 131. The partitions take rst_n through one register of the top, so the
+    // lane outputs are sampled low from edge 5.
     int     reset_length      = 0;
     longint quiet_until       = -1;
     bit     quiet_reported    = 0;
@@ -216,7 +217,7 @@ module arq_link_tb;
             reset_length = 0;
         end
         if ((!rst_n && reset_length >= 4) || (rst_n && cycle <= quiet_until)) begin
-            if ((ing_tready || egr_tvalid || req_valid || (!rst_n && reset_length >= 4 && tx_valid != 0)) && !quiet_reported) begin
+            if ((ing_tready || egr_tvalid || req_valid || (!rst_n && reset_length >= 5 && tx_valid != 0)) && !quiet_reported) begin
                 quiet_reported = 1;
                 report_error($sformatf("port active in reset or clearing: ing_tready %0b egr_tvalid %0b req_valid %0b tx_valid %04b",
                                        ing_tready, egr_tvalid, req_valid, tx_valid));

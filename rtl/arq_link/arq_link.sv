@@ -81,11 +81,21 @@ module arq_link (
 
     logic [5:0][7:0]  scan_chain;
 
+    // Partition reset
+    // The partitions lie up to about 520 um from the rst_n pin, more than one
+    // cycle of wire can cross after the outside delay, so their reset is
+    // registered once here and they leave reset one cycle after the top.
+    logic partition_rst_n;
+
+    always_ff @(posedge clk) begin
+        partition_rst_n <= rst_n;
+    end
+
     assign scan_chain[0] = scan_in;
 
     lane_decoder u_dec0 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (partition_rst_n),
         .scan_en      (scan_en),
         .scan_in      (scan_chain[0]),
         .scan_out     (scan_chain[1]),
@@ -111,7 +121,7 @@ module arq_link (
 
     lane_decoder u_dec1 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (partition_rst_n),
         .scan_en      (scan_en),
         .scan_in      (scan_chain[1]),
         .scan_out     (scan_chain[2]),
@@ -137,7 +147,7 @@ module arq_link (
 
     lane_decoder u_dec2 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (partition_rst_n),
         .scan_en      (scan_en),
         .scan_in      (scan_chain[2]),
         .scan_out     (scan_chain[3]),
@@ -163,7 +173,7 @@ module arq_link (
 
     lane_decoder u_dec3 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (partition_rst_n),
         .scan_en      (scan_en),
         .scan_in      (scan_chain[3]),
         .scan_out     (scan_chain[4]),
@@ -198,7 +208,7 @@ module arq_link (
 
     tx_engine u_tx (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (partition_rst_n),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[4]),
         .scan_out    (scan_chain[5]),
