@@ -17,6 +17,7 @@ module commutator (
     output logic [14:0] step_cycle_hot,
     output logic [59:0] step_position_hot,
     output logic [2:0]  step_round,
+    output logic [7:0]  step_round_hot,
     output logic [3:0]  slip_count
 );
 
@@ -68,17 +69,21 @@ module commutator (
         end
     end
 
-    // One-hot copies of the cycle and of the position 15 x round + cycle
-    // (round modulo 4) for the pair and quad selects. They are registers so
-    // that no decode of step_cycle or step_round lies in front of those wide
-    // selects, and each drives only the loads of its own cycle or position.
+    // One-hot copies of the cycle, the round and the position 15 x round +
+    // cycle (round modulo 4) for the pair and quad selects. They are
+    // registers so that no decode of step_cycle or step_round lies in front
+    // of those wide selects.
     always_ff @(posedge clk) begin
         if (reset) begin
             step_cycle_hot    <= 15'd1;
+            step_round_hot    <= 8'd1;
             step_position_hot <= 60'd1;
         end else if (step) begin
             step_cycle_hot    <= {step_cycle_hot[13:0], step_cycle_hot[14]};
             step_position_hot <= {step_position_hot[58:0], step_position_hot[59]};
+            if (step_cycle_hot[14]) begin
+                step_round_hot <= {step_round_hot[6:0], step_round_hot[7]};
+            end
         end
     end
 

@@ -12,6 +12,7 @@ module flag_deinterleaver (
     input  logic [3:0]  step_cycle,
     input  logic [14:0] step_cycle_hot,
     input  logic [2:0]  step_round,
+    input  logic [7:0]  step_round_hot,
     output logic [3:0]  out_erase,
     output logic        flag_enable,
     output logic        flag_write,
@@ -72,7 +73,6 @@ module flag_deinterleaver (
 
         logic        visit;
         logic [2:0]  phase;
-        logic [2:0]  shifted;
         logic [4:0]  pointer;
         logic [4:0]  pointer_next;
         logic [4:0]  pointer_after;
@@ -84,7 +84,6 @@ module flag_deinterleaver (
 
         assign visit   = step && step_cycle_hot[quad];
         assign phase   = step_round;
-        assign shifted = {~phase[2], phase[1:0]};
         assign quad_land[quad] = return_valid_2 && (return_quad_2 == 4'(quad));
 
         assign pointer_next  = (pointer == 5'(SIZE - 1)) ? 5'd0 : pointer + 5'd1;
@@ -167,12 +166,21 @@ module flag_deinterleaver (
             end
         end
 
-        assign quad_out[quad][0] = held[0][shifted];
-        assign quad_out[quad][1] = (phase == 3'd7) ? extra_1 : held[1][phase];
-        assign quad_out[quad][2] = (phase == 3'd3) ? extra_2 : held[2][shifted];
-        assign quad_out[quad][3] = (phase == 3'd6) ? extra_3[0]
-                                 : (phase == 3'd7) ? extra_3[1]
-                                 : held[3][phase];
+        // Flags of the visit, selected by the one-hot round
+        logic [3:0] visit_out;
+
+        always_comb begin
+            visit_out = 4'd0;
+            for (int round = 0; round < 8; round++) begin
+                visit_out = visit_out | ({4{step_round_hot[round]}}
+                                         & {(round == 6) ? extra_3[0] : (round == 7) ? extra_3[1] : held[3][round],
+                                            (round == 3) ? extra_2 : held[2][round ^ 4],
+                                            (round == 7) ? extra_1 : held[1][round],
+                                            held[0][round ^ 4]});
+            end
+        end
+
+        assign quad_out[quad] = visit_out;
     end
 
     // ------------------------------------------------------------------------

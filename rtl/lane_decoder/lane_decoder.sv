@@ -54,6 +54,7 @@ module lane_decoder #(
     logic [14:0] step_cycle_hot;
     logic [59:0] step_position_hot;
     logic [2:0]  step_round;
+    logic [7:0]  step_round_hot;
     logic [3:0]  commutator_phase;
 
     commutator u_commutator (
@@ -70,6 +71,7 @@ module lane_decoder #(
         .step_cycle_hot    (step_cycle_hot),
         .step_position_hot (step_position_hot),
         .step_round        (step_round),
+        .step_round_hot    (step_round_hot),
         .slip_count        (commutator_phase)
     );
 
@@ -152,6 +154,7 @@ module lane_decoder #(
         .step_cycle      (step_cycle),
         .step_cycle_hot  (step_cycle_hot),
         .step_round      (step_round),
+        .step_round_hot  (step_round_hot),
         .out_erase       (deinterleaved_erase),
         .flag_enable     (flag_enable),
         .flag_write      (flag_write),

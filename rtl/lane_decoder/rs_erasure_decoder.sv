@@ -203,16 +203,23 @@ module rs_erasure_decoder
     // Evaluator check and status
     // ------------------------------------------------------------------------
 
-    logic [5:0] loop_erasures;
-    logic       check_pass;
-    logic       erasure_overflow;
-    logic       correct;
+    logic [5:0]  loop_erasures;
+    logic [31:0] check_degrees;
+    logic        check_pass;
+    logic        erasure_overflow;
+    logic        correct;
 
+    // The degrees from e up are marked when the loop starts, so that the
+    // check at its end has no compare against e in front of it.
     always_ff @(posedge clk) begin
         if (reset) begin
             loop_erasures <= 6'd0;
+            check_degrees <= 32'd0;
         end else if (close_pulse) begin
             loop_erasures <= closed_count;
+            for (int degree = 0; degree < 32; degree++) begin
+                check_degrees[degree] <= (6'(degree) >= closed_count);
+            end
         end
     end
 
@@ -220,7 +227,7 @@ module rs_erasure_decoder
     always_comb begin
         check_pass = 1'b1;
         for (int degree = 0; degree < 32; degree++) begin
-            if ((6'(degree) >= loop_erasures) && (omega[degree] != 8'h00)) begin
+            if (check_degrees[degree] && (omega[degree] != 8'h00)) begin
                 check_pass = 1'b0;
             end
         end

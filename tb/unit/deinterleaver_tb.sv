@@ -22,6 +22,7 @@ module deinterleaver_tb;
     logic [14:0] step_cycle_hot;
     logic [59:0] step_position_hot;
     logic [2:0]  step_round;
+    logic [7:0]  step_round_hot;
     logic [3:0]  slip_count;
     logic [31:0] out_data;
     logic [3:0]  out_erase;
@@ -56,6 +57,7 @@ module deinterleaver_tb;
         .step_cycle_hot    (step_cycle_hot),
         .step_position_hot (step_position_hot),
         .step_round        (step_round),
+        .step_round_hot    (step_round_hot),
         .slip_count        (slip_count)
     );
 
@@ -96,6 +98,7 @@ module deinterleaver_tb;
         .step_cycle      (step_cycle),
         .step_cycle_hot  (step_cycle_hot),
         .step_round      (step_round),
+        .step_round_hot  (step_round_hot),
         .out_erase       (out_erase),
         .flag_enable     (flag_enable),
         .flag_write      (flag_write),
