@@ -87,12 +87,46 @@ module arq_registers (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int index = 0; index < COUNTERS; index++) begin
+    // The low byte adds the event, and each upper byte takes its increment
+    // when the carry reaches it through the all-ones flags of the bytes
+    // below. Flags and increments are registered with the bytes, so no carry
+    // runs past the low byte. An increment lags its byte by a cycle, which
+    // is safe because a carry reaches an upper byte at most once in eight
+    // cycles.
+    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+        logic [31:0]     value;
+        logic [8:0]      low_sum;
+        logic [3:0]      carry;
+        logic [3:1]      full;
+        logic [3:1][7:0] step;
+
+        assign counter[index] = value;
+
+        if (index == 1) begin : g_sum
+            assign low_sum = {1'b0, value[7:0]} + {3'd0, increment[index]};
+        end else begin : g_event
+            assign low_sum = increment[index][0] ? {1'b0, value[7:0]} + 9'd1 : {1'b0, value[7:0]};
+        end
+
+        assign carry[0] = low_sum[8];
+        for (genvar part = 1; part < 4; part++) begin : g_carry
+            assign carry[part] = carry[part - 1] && full[part];
+        end
+
+        always_ff @(posedge clk) begin
             if (reset || counter_clear[index]) begin
-                counter[index] <= '0;
+                value <= '0;
+                full  <= '0;
+                step  <= {3{8'd1}};
             end else begin
-                counter[index] <= counter[index] + {26'd0, increment[index]};
+                value[7:0] <= low_sum[7:0];
+                for (int part = 1; part < 4; part++) begin
+                    if (carry[part - 1]) begin
+                        value[8 * part +: 8] <= step[part];
+                    end
+                    step[part] <= value[8 * part +: 8] + 8'd1;
+                    full[part] <= carry[part - 1] ? value[8 * part +: 8] == 8'hFE : value[8 * part +: 8] == 8'hFF;
+                end
             end
         end
     end

@@ -46,10 +46,14 @@ module arq_request_list (
     logic output_free;
     logic move;
 
-    assign full        = count == 9'(CAPACITY);
-    assign bypass      = push_valid && count == '0 && !held && !req_valid;
+    // Full and empty are registered with the count, and the count takes one
+    // of its two neighbours, so the push decides nothing through a sum.
+    logic       empty;
+    logic [8:0] count_next;
+
+    assign bypass      = push_valid && empty && !held && !req_valid;
     assign write       = push_valid && !bypass && !full;
-    assign read        = !write && count != '0 && !held;
+    assign read        = !write && !empty && !held;
     assign output_free = !req_valid || req_ready;
     assign move        = held && output_free;
 
@@ -66,9 +70,20 @@ module arq_request_list (
     // Pointers
     // ------------------------------------------------------------------------
 
+    always_comb begin
+        count_next = count;
+        if (write) begin
+            count_next = count + 9'd1;
+        end else if (read) begin
+            count_next = count - 9'd1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             count         <= '0;
+            full          <= 1'b0;
+            empty         <= 1'b1;
             write_address <= '0;
             read_address  <= '0;
             held          <= 1'b0;
@@ -79,7 +94,9 @@ module arq_request_list (
             if (read) begin
                 read_address <= read_address + 8'd1;
             end
-            count <= count + {8'd0, write} - {8'd0, read};
+            count <= count_next;
+            full  <= count_next == 9'(CAPACITY);
+            empty <= count_next == '0;
             if (read) begin
                 held <= 1'b1;
             end else if (move) begin

@@ -54,22 +54,52 @@ module arq_rescan
     logic        below_window;
     logic        word_ready;
     logic [10:0] floor_word;
+    logic [10:0] follow_word;
 
-    assign trail        = high_sequence - {4'd0, distance};
-    assign word_base    = {scan_word, 5'd0};
-    assign lag          = high_sequence - word_base;
-    assign slack        = trail - (word_base + 16'd31);
-    assign below_window = lag > WINDOW_BELOW && !lag[15];
-    assign word_ready   = !slack[15];
-    assign floor_word   = 11'((high_sequence - WINDOW_BELOW + 16'd31) >> 5);
+    assign word_base = {scan_word, 5'd0};
+    assign lag       = high_sequence - word_base;
+    assign slack     = trail - {scan_word, 5'd31};
+
+    // The pointer tests are registered. Their inputs reach them up to two
+    // cycles late, so the scan waits two quiet cycles after the pointer, H or
+    // the distance moves.
+    logic [15:0] high_seen;
+    logic [10:0] word_seen;
+    logic [11:0] distance_seen;
+    logic        moved;
+    logic        moved_before;
+    logic        settled;
+
+    assign moved   = high_sequence != high_seen || scan_word != word_seen || distance != distance_seen;
+    assign settled = !moved && !moved_before;
+
+    always_ff @(posedge clk) begin
+        trail         <= high_sequence - {4'd0, distance};
+        follow_word   <= trail[15:5] + 11'd1;
+        below_window  <= lag > WINDOW_BELOW && !lag[15];
+        word_ready    <= !slack[15];
+        floor_word    <= 11'((high_sequence - WINDOW_BELOW + 16'd31) >> 5);
+        high_seen     <= high_sequence;
+        word_seen     <= scan_word;
+        distance_seen <= distance;
+        moved_before  <= moved;
+    end
 
     // A request dropped on a full list for a number the scan has passed
     // pulls the pointer back, or that entry would not be asked for again.
+    // The drop is registered first, since it comes late from the list.
+    logic        pull_held;
+    logic [15:0] pull_number;
     logic [15:0] pull_distance;
     logic        pull_back;
 
-    assign pull_distance = word_base - pull_first;
-    assign pull_back     = pull_valid && pull_distance != '0 && !pull_distance[15];
+    always_ff @(posedge clk) begin
+        pull_held   <= !reset && pull_valid;
+        pull_number <= pull_first;
+    end
+
+    assign pull_distance = word_base - pull_number;
+    assign pull_back     = pull_held && pull_distance != '0 && !pull_distance[15];
 
     // With the scan off the pointer follows the trailing point, so turning it
     // on again does not rescan the whole window at once.
@@ -79,9 +109,9 @@ module arq_rescan
             scan_word <= '0;
         end else if (!high_valid || !enable) begin
             phase     <= SCAN_IDLE;
-            scan_word <= trail[15:5] + 11'd1;
+            scan_word <= follow_word;
         end else if (pull_back) begin
-            scan_word <= pull_first[15:5];
+            scan_word <= pull_number[15:5];
             if (phase == SCAN_WAIT && result_valid && !result_retry && result_lost != '0) begin
                 phase <= SCAN_EMIT;
             end else if (phase == SCAN_WAIT && result_valid) begin
@@ -90,7 +120,7 @@ module arq_rescan
         end else begin
             case (phase)
                 SCAN_IDLE: begin
-                    if (below_window) begin
+                    if (below_window && settled) begin
                         scan_word <= floor_word;
                     end else if (scan_grant) begin
                         phase <= SCAN_WAIT;
@@ -122,63 +152,111 @@ module arq_rescan
         end
     end
 
-    assign scan_valid = high_valid && enable && phase == SCAN_IDLE && !below_window && word_ready;
+    assign scan_valid = high_valid && enable && phase == SCAN_IDLE && settled && !below_window && word_ready;
 
     // ------------------------------------------------------------------------
     // Runs of lost numbers
     // ------------------------------------------------------------------------
 
-    logic [15:0] emit_base;
-    logic [31:0] lowest;
-    logic [31:0] lowest_held;
-    logic [31:0] run;
-    logic [31:0] run_held;
-    logic [4:0]  run_first;
-    logic [12:0] run_count;
+    logic [10:0]     emit_word;
+    logic [3:0][7:0] byte_lowest;
+    logic [3:0]      byte_used;
+    logic [3:0]      byte_full;
+    logic [3:0]      byte_first;
+    logic [31:0]     lowest;
+    logic [31:0]     run;
+    logic [31:0]     run_held;
+    logic [4:0]      run_first;
+    logic [4:0]      run_last;
+    logic [5:0]      run_count;
 
-    // A run takes three cycles: its lowest bit, its extent and its record,
-    // so that no carry chain follows another.
-    assign lowest = remaining & (~remaining + 32'd1);
-    assign run    = remaining & (remaining ^ (remaining + lowest_held));
-
+    // A run is cut from the word in two cycles, a byte at a time, so no
+    // carry runs further than eight bits. The first cycle registers each
+    // byte's lowest bit and whether it is empty or full. The second starts
+    // the run in the lowest byte in use and carries it through full bytes
+    // into the trailing ones of the byte after them. The record is built
+    // while the next run is cut.
     always_comb begin
-        run_first = '0;
-        run_count = '0;
-        for (int index = 31; index >= 0; index--) begin
-            if (run_held[index]) begin
-                run_first = 5'(index);
+        logic       carry;
+        logic       used_below;
+        logic [8:0] own_sum;
+        logic [8:0] trailing_sum;
+        carry      = 1'b0;
+        used_below = 1'b0;
+        for (int part = 0; part < 4; part++) begin
+            logic [7:0] value;
+            value            = remaining[8 * part +: 8];
+            byte_first[part] = byte_used[part] && !used_below;
+            used_below       = used_below || byte_used[part];
+            own_sum          = {1'b0, value} + {1'b0, byte_lowest[part]};
+            trailing_sum     = {1'b0, value} + 9'd1;
+            if (byte_first[part]) begin
+                run[8 * part +: 8] = value & (value ^ own_sum[7:0]);
+            end else if (carry) begin
+                run[8 * part +: 8] = value & (value ^ trailing_sum[7:0]);
+            end else begin
+                run[8 * part +: 8] = '0;
+            end
+            lowest[8 * part +: 8] = byte_first[part] ? byte_lowest[part] : 8'd0;
+            carry = byte_first[part] ? own_sum[8] : carry && byte_full[part];
+        end
+    end
+
+    // The record takes the run's first and last positions from one-hot bits
+    function automatic logic [4:0] encode(input logic [31:0] one_hot);
+        logic [4:0] index;
+        index = '0;
+        for (int position = 0; position < 32; position++) begin
+            if (one_hot[position]) begin
+                index = index | 5'(position);
             end
         end
-        for (int index = 0; index < 32; index++) begin
-            run_count = run_count + {12'd0, run_held[index]};
+        return index;
+    endfunction
+
+    assign run_last  = encode(run_held & ~(run_held >> 1));
+    assign run_count = {1'b0, run_last} - {1'b0, run_first} + 6'd1;
+
+    always_ff @(posedge clk) begin
+        if (reset || !high_valid || !enable) begin
+            remaining    <= '0;
+            lowest_valid <= 1'b0;
+        end else if (phase == SCAN_WAIT && result_valid && !result_retry) begin
+            remaining <= result_lost;
+            emit_word <= scan_word;
+        end else if (lowest_valid) begin
+            if (!run_valid) begin
+                lowest_valid <= 1'b0;
+                remaining    <= remaining & ~run;
+            end
+        end else if (remaining != '0) begin
+            lowest_valid <= 1'b1;
+            for (int part = 0; part < 4; part++) begin
+                byte_lowest[part] <= remaining[8 * part +: 8] & (~remaining[8 * part +: 8] + 8'd1);
+                byte_used[part]   <= remaining[8 * part +: 8] != '0;
+                byte_full[part]   <= remaining[8 * part +: 8] == '1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset || !high_valid || !enable) begin
-            remaining       <= '0;
-            lowest_valid    <= 1'b0;
             run_valid       <= 1'b0;
             candidate_valid <= 1'b0;
-        end else if (phase == SCAN_WAIT && result_valid && !result_retry) begin
-            remaining <= result_lost;
-            emit_base <= word_base;
-        end else if (candidate_valid) begin
-            if (push_accepted) begin
+        end else begin
+            if (lowest_valid && !run_valid) begin
+                run_valid <= 1'b1;
+                run_held  <= run;
+                run_first <= encode(lowest);
+            end else if (run_valid && (!candidate_valid || push_accepted)) begin
+                run_valid <= 1'b0;
+            end
+            if (run_valid && (!candidate_valid || push_accepted)) begin
+                candidate_valid <= 1'b1;
+                push_record     <= {CAUSE_RESCAN, 7'd0, run_count, emit_word, run_first};
+            end else if (push_accepted) begin
                 candidate_valid <= 1'b0;
             end
-        end else if (run_valid) begin
-            run_valid       <= 1'b0;
-            candidate_valid <= 1'b1;
-            push_record     <= {CAUSE_RESCAN, run_count, emit_base + {11'd0, run_first}};
-        end else if (lowest_valid) begin
-            lowest_valid <= 1'b0;
-            run_valid    <= 1'b1;
-            run_held     <= run;
-            remaining    <= remaining & ~run;
-        end else if (remaining != '0) begin
-            lowest_valid <= 1'b1;
-            lowest_held  <= lowest;
         end
     end
 

@@ -63,24 +63,6 @@ module arq_scoreboard
     // Sequence arithmetic
     // ------------------------------------------------------------------------
 
-    function automatic logic in_window(input logic valid, input logic [15:0] high, input logic [15:0] number);
-        logic [15:0] offset;
-        offset = number - (high - BEHIND);
-        return !valid || offset[15:12] == '0;
-    endfunction
-
-    function automatic logic is_beyond(input logic [15:0] high, input logic [15:0] number);
-        logic [15:0] offset;
-        offset = number - high;
-        return offset != '0 && !offset[15];
-    endfunction
-
-    function automatic logic is_ahead(input logic valid, input logic [15:0] high, input logic [15:0] number);
-        logic [15:0] offset;
-        offset = number - high;
-        return valid && offset > AHEAD && !offset[15];
-    endfunction
-
     // Entries of word w inside the slot range of the given start and length
     function automatic logic [31:0] range_mask(input logic [6:0] word, input logic [11:0] start,
                                                input logic [11:0] finish, input logic [12:0] length);
@@ -149,9 +131,6 @@ module arq_scoreboard
     logic [3:0]         issued;
 
     logic               sweep_active;
-    logic [15:0]        sweep_old;
-    logic [15:0]        sweep_new;
-    logic               sweep_include;
     logic [6:0]         sweep_word;
     logic [6:0]         sweep_skip;
     logic [7:0]         sweep_left;
@@ -164,10 +143,14 @@ module arq_scoreboard
     // Pipeline registers
     // ------------------------------------------------------------------------
 
+    // A lane event's type, damage and number travel with it, since its
+    // queue entry stays put until the modify stage finishes it.
     logic         arbitrated_valid;
     logic         arbitrated_moves;
     logic [15:0]  arbitrated_subject;
-    logic         arbitrated_ahead;
+    event_t       arbitrated_event;
+    logic         arbitrated_damaged;
+    logic         arbitrated_with_last;
     op_kind_t     arbitrated_kind;
     logic [1:0]   arbitrated_lane;
     logic [6:0]   arbitrated_word;
@@ -176,11 +159,17 @@ module arq_scoreboard
     op_kind_t     reading_kind;
     logic [1:0]   reading_lane;
     logic [6:0]   reading_word;
+    event_t       reading_event;
+    logic         reading_damaged;
+    logic [15:0]  reading_subject;
 
     logic         modifying_valid;
     op_kind_t     modifying_kind;
     logic [1:0]   modifying_lane;
     logic [6:0]   modifying_word;
+    event_t       modifying_event;
+    logic         modifying_damaged;
+    logic [15:0]  modifying_subject;
 
     logic         writing_valid;
     logic [6:0]   writing_word;
@@ -194,31 +183,47 @@ module arq_scoreboard
     // modify stage, in two halves, so that stage starts from the word. An
     // operation that moves H cancels the ones behind it, so these values
     // never go stale.
-    event_t       arbitrated_event;
-    logic [15:0]  reading_number;
-    logic [15:0]  reading_sequence;
 
-    assign arbitrated_event = event_t'(event_type[arbitrated_lane]);
-    assign reading_number   = event_sequence[reading_lane];
-    assign reading_sequence = lane_sequence[reading_lane];
+    // Sums of H alone are registered. H moves only in a cycle that cancels
+    // the front of the pipeline, so they have caught up before the next
+    // operation reaches the first half.
+    logic [15:0]  high_next;
+    logic [15:0]  high_front;
+    logic [15:0]  window_base;
 
-    logic         prepared_number_in_window;
-    logic         prepared_number_ahead;
-    logic         prepared_number_beyond;
-    logic         prepared_sequence_in_window;
-    logic         prepared_sequence_beyond;
+    always_ff @(posedge clk) begin
+        high_next   <= high + 16'd1;
+        high_front  <= high + 16'd65;
+        window_base <= high - BEHIND;
+    end
+
+    // The words of a sweep take the ranges of the advance that started it,
+    // held from that operation's own first half.
+    logic [11:0]  sweep_front_start;
+    logic [11:0]  sweep_front_finish;
+    logic [12:0]  sweep_front_length;
+    logic [11:0]  sweep_gap_finish;
+    logic [15:0]  sweep_gap_first;
+    logic [12:0]  sweep_gap_count;
+
+    logic         prepared_in_window;
+    logic         prepared_ahead;
+    logic         prepared_beyond;
     logic         prepared_release_below;
     logic [15:0]  prepared_window_number;
-    logic [4:0]   prepared_index;
+    logic [31:0]  prepared_slot;
     logic [31:0]  prepared_front_mask;
     logic [31:0]  prepared_gap_mask;
+    logic [11:0]  prepared_front_start;
+    logic [11:0]  prepared_front_finish;
+    logic [12:0]  prepared_front_length;
+    logic [11:0]  prepared_gap_finish;
     logic [15:0]  prepared_gap_first;
     logic [12:0]  prepared_gap_count;
     logic [6:0]   prepared_sweep_first;
     logic [7:0]   prepared_sweep_words;
 
     // First half, as the operation leaves arbitration
-    logic [15:0]  window_base;
     logic [15:0]  staged_window_number;
     logic [4:0]   staged_index;
     logic [11:0]  staged_front_start;
@@ -229,77 +234,83 @@ module arq_scoreboard
     logic [12:0]  staged_gap_count;
     logic [15:0]  staged_sweep_low;
     logic [15:0]  staged_sweep_high;
-
-    assign window_base = high - BEHIND;
+    logic         staged_in_window;
+    logic         staged_beyond;
+    logic         staged_ahead;
 
     always_ff @(posedge clk) begin
         logic [15:0] subject;
-        logic [15:0] from;
-        logic [15:0] to;
         logic        with_last;
         logic [15:0] distance;
+        logic [15:0] distance_less;
+        logic [15:0] offset;
         logic        clipped;
         logic [15:0] gap_first;
-        logic [12:0] gap_count;
-        logic [15:0] gap_last;
         logic        gap_empty;
 
-        subject = arbitrated_subject;
+        subject       = arbitrated_subject;
+        with_last     = arbitrated_with_last;
+        distance      = subject - high;
+        distance_less = subject + ~high;
+        offset        = subject - window_base;
+        clipped       = distance > BEHIND + 16'd1;
+        gap_first     = clipped ? subject - BEHIND : high_next;
+        gap_empty     = !clipped && !with_last && subject == high_next;
 
-        // A sweep operation takes the advance recorded for it, any other
-        // operation the advance it would make itself
-        if (arbitrated_kind == OP_SWEEP) begin
-            from      = sweep_old;
-            to        = sweep_new;
-            with_last = sweep_include;
-        end else begin
-            from      = high;
-            to        = subject;
-            with_last = arbitrated_event == EVENT_IDLE || arbitrated_ahead;
-        end
-        distance  = to - from;
-        clipped   = distance > BEHIND + 16'd1;
-        gap_first = clipped ? to - BEHIND : from + 16'd1;
-        gap_count = clipped ? 13'(BEHIND) + {12'd0, with_last} : distance[12:0] - {12'd0, !with_last};
-        gap_last  = with_last ? to : to - 16'd1;
-        gap_empty = !clipped && !with_last && distance == 16'd1;
-
-        if (arbitrated_moves) begin
-            staged_window_number <= window_base + {4'd0, subject[11:0] - window_base[11:0]};
+        if (arbitrated_moves && arbitrated_kind == OP_SWEEP) begin
+            staged_front_start  <= sweep_front_start;
+            staged_front_finish <= sweep_front_finish;
+            staged_front_length <= sweep_front_length;
+            staged_gap_finish   <= sweep_gap_finish;
+            staged_gap_first    <= sweep_gap_first;
+            staged_gap_count    <= sweep_gap_count;
+        end else if (arbitrated_moves) begin
+            staged_window_number <= {subject[11:0] >= window_base[11:0] ? window_base[15:12] : high_front[15:12],
+                                     subject[11:0]};
             staged_index         <= subject[4:0];
-            staged_front_start   <= from[11:0] + 12'd65;
-            staged_front_finish  <= to[11:0] + 12'd64;
-            staged_front_length  <= distance > 16'd4095 ? 13'd4096 : distance[12:0];
-            staged_gap_finish    <= gap_last[11:0];
+            staged_front_start   <= high_front[11:0];
+            staged_front_finish  <= subject[11:0] + 12'd64;
+            staged_front_length  <= distance[15:12] != '0 ? 13'd4096 : distance[12:0];
+            staged_gap_finish    <= with_last ? subject[11:0] : subject[11:0] - 12'd1;
             staged_gap_first     <= gap_first;
-            staged_gap_count     <= gap_count;
-            staged_sweep_low     <= gap_empty ? from + 16'd65 : gap_first;
-            staged_sweep_high    <= to + AHEAD;
+            staged_gap_count     <= clipped ? 13'(BEHIND) + {12'd0, with_last}
+                                  : (with_last ? distance[12:0] : distance_less[12:0]);
+            staged_sweep_low     <= gap_empty ? high_front : gap_first;
+            staged_sweep_high    <= subject + AHEAD;
+            staged_in_window     <= !valid || offset[15:12] == '0;
+            staged_beyond        <= distance != '0 && !distance[15];
+            staged_ahead         <= valid && distance > AHEAD && !distance[15];
         end
     end
 
-    // Second half, during the read
+    // Second half, during the read. The window number shares its low bits
+    // with the subject, so it lies at or below H exactly when its offset
+    // from the window base does.
     always_ff @(posedge clk) begin
         logic [10:0] sweep_span;
+        logic [11:0] window_offset;
 
-        sweep_span = staged_sweep_high[15:5] - staged_sweep_low[15:5];
+        sweep_span    = staged_sweep_high[15:5] - staged_sweep_low[15:5];
+        window_offset = staged_window_number[11:0] - window_base[11:0];
 
-        prepared_number_in_window   <= in_window(valid, high, reading_number);
-        prepared_number_ahead       <= is_ahead(valid, high, reading_number);
-        prepared_number_beyond      <= is_beyond(high, reading_number);
-        prepared_sequence_in_window <= in_window(valid, high, reading_sequence);
-        prepared_sequence_beyond    <= is_beyond(high, reading_sequence);
-        prepared_release_below      <= high - staged_window_number <= BEHIND;
-        prepared_window_number      <= staged_window_number;
-        prepared_index              <= staged_index;
-        prepared_front_mask         <= range_mask(reading_word, staged_front_start, staged_front_finish,
-                                                  staged_front_length);
-        prepared_gap_mask           <= range_mask(reading_word, staged_gap_first[11:0], staged_gap_finish,
-                                                  staged_gap_count);
-        prepared_gap_first          <= staged_gap_first;
-        prepared_gap_count          <= staged_gap_count;
-        prepared_sweep_first        <= staged_sweep_low[11:5];
-        prepared_sweep_words        <= sweep_span > 11'd127 ? 8'd128 : 8'(sweep_span) + 8'd1;
+        prepared_in_window     <= staged_in_window;
+        prepared_ahead         <= staged_ahead;
+        prepared_beyond        <= staged_beyond;
+        prepared_release_below <= window_offset <= 12'(BEHIND);
+        prepared_window_number <= staged_window_number;
+        prepared_slot          <= 32'd1 << staged_index;
+        prepared_front_mask    <= range_mask(reading_word, staged_front_start, staged_front_finish,
+                                             staged_front_length);
+        prepared_gap_mask      <= range_mask(reading_word, staged_gap_first[11:0], staged_gap_finish,
+                                             staged_gap_count);
+        prepared_front_start   <= staged_front_start;
+        prepared_front_finish  <= staged_front_finish;
+        prepared_front_length  <= staged_front_length;
+        prepared_gap_finish    <= staged_gap_finish;
+        prepared_gap_first     <= staged_gap_first;
+        prepared_gap_count     <= staged_gap_count;
+        prepared_sweep_first   <= staged_sweep_low[11:5];
+        prepared_sweep_words   <= sweep_span > 11'd127 ? 8'd128 : 8'(sweep_span) + 8'd1;
     end
 
     // ------------------------------------------------------------------------
@@ -310,7 +321,6 @@ module arq_scoreboard
     logic [63:0]  word_result;
     logic         advancing;
     logic [15:0]  advance_to;
-    logic         advance_include;
     logic         set_first;
     logic [15:0]  first_number;
     logic         release_request;
@@ -332,8 +342,15 @@ module arq_scoreboard
     logic [31:0]  inflight_mask;
 
     // A read never shares a cycle with a write, so the only word that can be
-    // newer than the macro output is the one being written now.
-    assign word_data = (writing_valid && writing_word == modifying_word) ? writing_data : sram_read_data;
+    // newer than the macro output is the one being written now. The match is
+    // taken a cycle early, while that word is still in the modify stage.
+    logic forward_write;
+
+    always_ff @(posedge clk) begin
+        forward_write <= !reset && modifying_valid && modifying_kind != OP_SCAN && modifying_word == reading_word;
+    end
+
+    assign word_data = forward_write ? writing_data : sram_read_data;
 
     event_t       op_event;
     logic         op_damaged;
@@ -342,11 +359,11 @@ module arq_scoreboard
     logic [15:0]  op_sequence;
     entry_t       op_earlier;
 
-    assign op_event    = event_t'(event_type[modifying_lane]);
-    assign op_damaged  = event_damaged[modifying_lane];
-    assign op_number   = event_sequence[modifying_lane];
+    assign op_event    = modifying_event;
+    assign op_damaged  = modifying_damaged;
+    assign op_number   = modifying_subject;
     assign op_flag     = flag_t'(lane_flag[modifying_lane]);
-    assign op_sequence = lane_sequence[modifying_lane];
+    assign op_sequence = modifying_subject;
     assign op_earlier  = entry_t'(lane_earlier[modifying_lane]);
 
     assign gap_first = prepared_gap_first;
@@ -354,8 +371,8 @@ module arq_scoreboard
 
     always_comb begin
         logic [63:0]  data;
-        logic [4:0]   index;
         entry_t       state;
+        logic         claim;
         logic         entry_write;
         entry_t       entry_value;
         event_t       effective;
@@ -365,7 +382,6 @@ module arq_scoreboard
         data              = word_data;
         advancing         = 1'b0;
         advance_to        = op_sequence;
-        advance_include   = 1'b0;
         set_first         = 1'b0;
         first_number      = op_sequence;
         release_request   = 1'b0;
@@ -380,12 +396,17 @@ module arq_scoreboard
         lane_finished     = 1'b0;
         counted_delivered = 1'b0;
         counted_abort     = 1'b0;
+        claim             = 1'b0;
         entry_write       = 1'b0;
         entry_value       = ENTRY_EMPTY;
         receive           = 1'b0;
 
-        index = prepared_index;
-        state = entry_t'(data[2 * index +: 2]);
+        state = ENTRY_EMPTY;
+        for (int slot = 0; slot < 32; slot++) begin
+            if (prepared_slot[slot]) begin
+                state = entry_t'(state | data[2 * slot +: 2]);
+            end
+        end
 
         effective = op_event;
         if (op_flag == FLAG_FORWARDED && op_damaged
@@ -400,15 +421,14 @@ module arq_scoreboard
                 // Header
                 EVENT_HEADER: begin
                     header_done = 1'b1;
-                    if (prepared_number_in_window) begin
+                    if (prepared_in_window) begin
+                        claim = 1'b1;
                         if (state == ENTRY_EMPTY || state == ENTRY_LOST) begin
                             header_forward = 1'b1;
                             header_flag    = FLAG_FORWARDED;
                             header_earlier = state;
-                            entry_write    = 1'b1;
-                            entry_value    = ENTRY_INFLIGHT;
                         end
-                    end else if (prepared_number_ahead) begin
+                    end else if (prepared_ahead) begin
                         header_flag = FLAG_AHEAD;
                     end
                 end
@@ -419,9 +439,8 @@ module arq_scoreboard
                     first_number = op_number;
                     if (!valid) begin
                         set_first = 1'b1;
-                    end else if (prepared_number_beyond) begin
-                        advancing       = 1'b1;
-                        advance_include = 1'b1;
+                    end else if (prepared_beyond) begin
+                        advancing = 1'b1;
                     end
                 end
 
@@ -431,7 +450,7 @@ module arq_scoreboard
                         counted_abort = 1'b1;
                         entry_write   = 1'b1;
                         release_cause = CAUSE_ABORT;
-                        if (valid && !prepared_sequence_in_window) begin
+                        if (valid && !prepared_in_window) begin
                             if (prepared_release_below) begin
                                 entry_value     = ENTRY_LOST;
                                 release_request = 1'b1;
@@ -449,9 +468,8 @@ module arq_scoreboard
                 // Verdicts
                 default: begin
                     if (op_flag == FLAG_AHEAD) begin
-                        if (effective == EVENT_GOOD && valid && prepared_sequence_beyond) begin
-                            advancing       = 1'b1;
-                            advance_include = 1'b1;
+                        if (effective == EVENT_GOOD && valid && prepared_beyond) begin
+                            advancing = 1'b1;
                         end
                     end else if (op_flag == FLAG_FORWARDED) begin
                         if (!valid) begin
@@ -466,7 +484,7 @@ module arq_scoreboard
                                 entry_write = 1'b1;
                                 entry_value = op_earlier;
                             end
-                        end else if (!prepared_sequence_in_window || effective == EVENT_BAD_UNTRUSTED) begin
+                        end else if (!prepared_in_window || effective == EVENT_BAD_UNTRUSTED) begin
                             entry_write = 1'b1;
                             if (prepared_release_below) begin
                                 entry_value     = ENTRY_LOST;
@@ -475,12 +493,12 @@ module arq_scoreboard
                             end else begin
                                 entry_value = op_earlier;
                             end
-                            if (effective == EVENT_GOOD && prepared_sequence_beyond) begin
+                            if (effective == EVENT_GOOD && prepared_beyond) begin
                                 advancing = 1'b1;
                                 receive   = 1'b1;
                             end
                         end else if (effective == EVENT_GOOD) begin
-                            advancing = prepared_sequence_beyond;
+                            advancing = prepared_beyond;
                             receive   = 1'b1;
                         end else begin
                             entry_write     = 1'b1;
@@ -493,9 +511,16 @@ module arq_scoreboard
             endcase
         end
 
-        // Release or loss first, on the entry's own word
-        if (entry_write) begin
-            data[2 * index +: 2] = entry_value;
+        // Claim, release or loss first, on the entry's own word. A claim
+        // tests the entry's own bits, EMPTY and LOST having bit 0 clear, so
+        // the word does not wait for the selected state.
+        for (int slot = 0; slot < 32; slot++) begin
+            if (claim && prepared_slot[slot] && !data[2 * slot]) begin
+                data[2 * slot +: 2] = ENTRY_INFLIGHT;
+            end
+            if (entry_write && prepared_slot[slot]) begin
+                data[2 * slot +: 2] = entry_value;
+            end
         end
 
         // Sweep of this word: the front clears, then the gap marks
@@ -521,8 +546,10 @@ module arq_scoreboard
             end
         end
 
-        if (receive) begin
-            data[2 * index +: 2] = ENTRY_RECEIVED;
+        for (int slot = 0; slot < 32; slot++) begin
+            if (receive && prepared_slot[slot]) begin
+                data[2 * slot +: 2] = ENTRY_RECEIVED;
+            end
         end
 
         gap_request = advancing && prepared_gap_count != '0;
@@ -594,9 +621,12 @@ module arq_scoreboard
         if (reset) begin
             sweep_active <= 1'b0;
         end else if (advancing) begin
-            sweep_old     <= high;
-            sweep_new     <= advance_to;
-            sweep_include <= advance_include;
+            sweep_front_start  <= prepared_front_start;
+            sweep_front_finish <= prepared_front_finish;
+            sweep_front_length <= prepared_front_length;
+            sweep_gap_finish   <= prepared_gap_finish;
+            sweep_gap_first    <= prepared_gap_first;
+            sweep_gap_count    <= prepared_gap_count;
             sweep_word    <= prepared_sweep_first;
             sweep_skip    <= modifying_word;
             sweep_left    <= prepared_sweep_words;
@@ -689,8 +719,10 @@ module arq_scoreboard
                 arbitrated_valid   <= 1'b1;
                 arbitrated_kind    <= OP_LANE;
                 arbitrated_lane    <= pick_lane;
-                arbitrated_subject <= pick_subject;
-                arbitrated_ahead   <= flag_t'(lane_flag[pick_lane]) == FLAG_AHEAD;
+                arbitrated_subject   <= pick_subject;
+                arbitrated_event     <= pick_event;
+                arbitrated_damaged   <= event_damaged[pick_lane];
+                arbitrated_with_last <= pick_event == EVENT_IDLE || flag_t'(lane_flag[pick_lane]) == FLAG_AHEAD;
             end else if (scan_grant) begin
                 arbitrated_valid <= 1'b1;
                 arbitrated_kind  <= OP_SCAN;
@@ -727,13 +759,19 @@ module arq_scoreboard
             writing_valid   <= modifying_valid && (modifying_kind != OP_SCAN);
         end
         if (arbitrated_moves) begin
-            reading_kind <= arbitrated_kind;
-            reading_lane <= arbitrated_lane;
-            reading_word <= read_word;
+            reading_kind    <= arbitrated_kind;
+            reading_lane    <= arbitrated_lane;
+            reading_word    <= read_word;
+            reading_event   <= arbitrated_event;
+            reading_damaged <= arbitrated_damaged;
+            reading_subject <= arbitrated_subject;
         end
-        modifying_kind <= reading_kind;
-        modifying_lane <= reading_lane;
-        modifying_word <= reading_word;
+        modifying_kind    <= reading_kind;
+        modifying_lane    <= reading_lane;
+        modifying_word    <= reading_word;
+        modifying_event   <= reading_event;
+        modifying_damaged <= reading_damaged;
+        modifying_subject <= reading_subject;
         writing_word   <= modifying_word;
         writing_data   <= word_result;
     end
@@ -799,20 +837,29 @@ module arq_scoreboard
     // Counter events
     // ------------------------------------------------------------------------
 
-    // The expired entries are counted one cycle after the sweep
-    logic [31:0] expired_held;
-    logic [5:0]  expired_total;
+    // The expired entries are counted two cycles after the sweep, through
+    // a register of byte counts, so the sum is cut in two.
+    logic [31:0]     expired_held;
+    logic [3:0][3:0] expired_bytes;
+    logic [5:0]      expired_total;
 
     always_ff @(posedge clk) begin
         expired_held <= reset ? '0 : expired_mask;
     end
 
-    always_comb begin
-        expired_total = '0;
-        for (int slot = 0; slot < 32; slot++) begin
-            expired_total = expired_total + {5'd0, expired_held[slot]};
+    always_ff @(posedge clk) begin
+        for (int part = 0; part < 4; part++) begin
+            logic [3:0] sum;
+            sum = '0;
+            for (int slot = 0; slot < 8; slot++) begin
+                sum = sum + {3'd0, expired_held[8 * part + slot]};
+            end
+            expired_bytes[part] <= reset ? '0 : sum;
         end
     end
+
+    assign expired_total = {2'd0, expired_bytes[0]} + {2'd0, expired_bytes[1]}
+                         + {2'd0, expired_bytes[2]} + {2'd0, expired_bytes[3]};
 
     always_ff @(posedge clk) begin
         if (reset) begin
