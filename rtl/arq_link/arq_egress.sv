@@ -147,6 +147,19 @@ module arq_egress (
 
     assign lane_pop       = {4{take}} & chosen[3:0];
     assign response_taken = take && chosen[4];
-    assign response_left  = egr_tvalid && egr_tready && egr_tid == 3'd4;
+
+    // The response on the port is flagged with the output register, so
+    // egr_tready reaches ing_tready through one gate.
+    logic response_on_port;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            response_on_port <= 1'b0;
+        end else if (output_free) begin
+            response_on_port <= selected_valid && selected_id == 3'd4;
+        end
+    end
+
+    assign response_left = response_on_port && egr_tready;
 
 endmodule
