@@ -51,6 +51,23 @@ unit-top: $(TOP_UNIT_BUILD)/arq_control_tb
 	done; \
 	exit $$failed
 
+# Run records of the rescan against the runs of each lost mask
+TOP_RESCAN_FILES := rtl/arq_link/arq_pkg.sv rtl/arq_link/arq_rescan.sv tb/unit/arq_rescan_tb.sv
+
+.PHONY: unit-top-rescan
+unit: unit-top-rescan
+
+$(TOP_UNIT_BUILD)/arq_rescan_tb: $(TOP_RESCAN_FILES)
+	@mkdir -p $(TOP_UNIT_BUILD)/rescan
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module arq_rescan_tb -Mdir $(TOP_UNIT_BUILD)/rescan -o ../arq_rescan_tb -j 2 $(TOP_RESCAN_FILES)
+
+unit-top-rescan: $(TOP_UNIT_BUILD)/arq_rescan_tb
+	@$(TOP_UNIT_BUILD)/arq_rescan_tb > $(TOP_UNIT_BUILD)/rescan.log 2>&1; \
+	grep "^FIGURE" $(TOP_UNIT_BUILD)/rescan.log; \
+	if grep -q "^BENCH PASS" $(TOP_UNIT_BUILD)/rescan.log; then echo "PASS rescan records"; \
+	else echo "FAIL rescan records"; grep -m 5 "^ERROR" $(TOP_UNIT_BUILD)/rescan.log; exit 1; fi
+
 # Icarus four-state run of the whole top: no control output unknown after reset
 TOP_XCHECK_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
