@@ -49,7 +49,7 @@ if {$mode eq "shift"} {
 }
 # The flow's own mode leaves scan_en free for hold repair of the shift paths.
 # The enable only changes with the 100 MHz shift clock, so its fanout tree
-# gets ten cycles.
+# gets ten cycles. Sign-off never reads this mode.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]
@@ -90,15 +90,4 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 450 $host_out
     set_output_delay {*}$outside -max 450 $control_out
     set_output_delay {*}$outside -min 0   [all_outputs]
-
-    # Partition chains end in lockup latches that open on the falling edge,
-    # and the next level captures them only in shift mode, with ten times the
-    # period. Outside shift the setup check through them is false, the hold
-    # check stays.
-    set_false_path -setup -through [get_pins {u_dec*/scan_out* u_tx/scan_out*}]
-
-    # The top's own chains end at scan_out, which is captured only in shift
-    # mode, with ten times the period. Outside shift its setup check is false,
-    # the hold check stays.
-    set_false_path -setup -to $control_out
 }

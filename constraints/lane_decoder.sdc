@@ -49,8 +49,9 @@ if {$mode eq "shift"} {
 }
 # The flow's own mode leaves scan_en free for hold repair of the shift paths.
 # The enable only changes with the 100 MHz shift clock, so its fanout tree
-# gets ten cycles.
-if {$mode eq "flow"} {
+# gets ten cycles. Sign-off never reads this mode, and the partition views
+# are written without the exception.
+if {$mode eq "flow" && ![info exists ::env(FLOW_VIEW)]} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]
 }
@@ -78,8 +79,9 @@ set results       [get_ports {seg_* vrd_*}]
 set registers_in  [get_ports {cfg_valid cfg_write cfg_address* cfg_wdata*}]
 set registers_out [get_ports cfg_rdata*]
 set reset         [get_ports rst_n]
-set control_in    [get_ports {scan_en scan_in*}]
-set control_out   [get_ports scan_out*]
+set scan_enable   [get_ports scan_en]
+set chains_in     [get_ports scan_in*]
+set chains_out    [get_ports scan_out*]
 
 if {$mode eq "shift"} {
     set_input_delay  {*}$outside -max 2000 [all_inputs -no_clocks]
@@ -89,18 +91,19 @@ if {$mode eq "shift"} {
 } else {
     set_input_delay  {*}$outside -max 750 $receive
     set_input_delay  {*}$outside -max 500 $registers_in
-    set_input_delay  {*}$outside -max 500 $control_in
-    # rst_n comes straight from the top port (450 ps outside) and crosses the
-    # top, so it gets 700 ps here. Its only load is the first reset register.
-    set_input_delay  {*}$outside -max 700 $reset
+    set_input_delay  {*}$outside -max 500 $scan_enable
+    # The top registers rst_n near its pin and crosses up to 520 um to the
+    # partitions, so 600 ps outside leaves that route 500 ps after clock to Q.
+    set_input_delay  {*}$outside -max 600 $reset
+    # Chain outputs leave a lockup latch that opens on the falling edge, so
+    # with 300 ps outside the latch and its wire to the pin get 170 ps of the
+    # second half cycle. The top catches each output in a flop of its own,
+    # and a chain input comes from such a flop with 750 ps outside, which
+    # leaves 220 ps to the first flop of the chain.
+    set_input_delay  {*}$outside -max 750 $chains_in
     set_input_delay  {*}$outside -min 0   [all_inputs -no_clocks]
     set_output_delay {*}$outside -max 500 $results
     set_output_delay {*}$outside -max 500 $registers_out
-    set_output_delay {*}$outside -max 500 $control_out
+    set_output_delay {*}$outside -max 300 $chains_out
     set_output_delay {*}$outside -min 0   [all_outputs]
-
-    # Each chain ends in a lockup latch that opens on the falling edge, and
-    # scan_out is captured only in shift mode, with ten times the period.
-    # Outside shift the setup check to scan_out is false, the hold check stays.
-    set_false_path -setup -to $control_out
 }

@@ -82,6 +82,18 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# ------------------------------------------------------------------------------
+# Macro halos
+# ------------------------------------------------------------------------------
+
+# The placers know no halo, so each one is a hard blockage around its macro.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $placed_macros {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 write_db $out/2_2_macros.odb
 set stage 2_2_macros
 source flow/report.tcl

@@ -23,53 +23,197 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc single_pin {net direction} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {($direction eq "load" && [$iterm isInputSignal]) || ($direction eq "driver" && [$iterm isOutputSignal])} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] == 1} {
+        return [lindex $found 0]
+    }
+    return ""
+}
+
+# The placer leaves a register that drives or samples a port alone where its
+# logic pulls it, which took 150 ps of a 180 ps output budget in tx_engine and
+# put the first reset register 430 um from rst_n. Such registers, found
+# through buffers and inverters, are moved to their pin before legalization.
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
+        continue
+    }
+    set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "driver" : "load"}]
+    set register ""
+    for {set step 0} {$step < 4} {incr step} {
+        set iterm [single_pin $net $direction]
+        if {$iterm eq ""} {
+            break
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DFF)} $master]} {
+            if {$direction eq "load" ? [[$iterm getMTerm] getName] eq "D" : [llength [[$iterm getNet] getITerms]] <= 3} {
+                set register $inst
+            }
+            break
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            break
+        }
+        foreach pin [$inst getITerms] {
+            if {$direction eq "driver" ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+                set net [$pin getNet]
+            }
+        }
+    }
+    if {$register eq ""} {
+        continue
+    }
+    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+    set master [$register getMaster]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $register setLocation $x $y
+    incr moved
+}
+puts "Moved $moved port registers to their pins"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Flops are ordered along a serpentine over bands of rows and cut into equal
-# chains. SDFH has only QN, so every stage of a chain inverts.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set band  [expr {round($scan_band * $dbu)}]
-set flops {}
+set free  {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend flops [list $row $key $inst]
+        lappend free $inst
     }
+}
+
+proc take_nearest {x y} {
+    global free
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach inst $free {
+        lassign [$inst getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set inst [lindex $free $best]
+    set free [lreplace $free $best $best]
+    return $inst
+}
+
+# SDFH has only QN, so every stage of a chain inverts.
+proc follow {inst feed} {
+    global block
+    [$inst findITerm SI] connect $feed
+    set q [$inst findITerm QN]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getName]"]
+        $q connect $net
+    }
+    return $net
+}
+
+set chains 8
+
+# A partition chain ends in a latch that opens on the falling edge, which
+# leaves half a cycle for the route to the next chain input. At the top each
+# decoder output is therefore caught by the nearest top flop, which drives the
+# next partition from its own rising edge with a full cycle.
+set catching {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partitions && [$inst getName] ne $join_partition} {
+        lappend catching $inst
+    }
+}
+foreach partition $catching {
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set iterm [$partition findITerm "scan_out\[$chain\]"]
+        set net [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        foreach load $loads {
+            $load disconnect
+        }
+        set catch [take_nearest {*}[centre [$iterm getBBox]]]
+        set caught [follow $catch $net]
+        foreach load $loads {
+            $load connect $caught
+        }
+    }
+}
+
+# Each chain starts at the free flop nearest to its feed, so the chain input
+# reaches a flop within its budget. The rest follow a serpentine over bands of
+# rows, cut into equal chains.
+set feeds {}
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {$join_partition eq ""} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        set feed  [$bterm getNet]
+        set point [centre [[lindex [$bterm getBPins] 0] getBBox]]
+    } else {
+        set partition_pin [[$block findInst $join_partition] findITerm "scan_out\[$chain\]"]
+        set feed  [odb::dbNet_create $block "scan_link_$chain"]
+        set point [centre [$partition_pin getBBox]]
+        $partition_pin disconnect
+        $partition_pin connect $feed
+    }
+    lappend feeds $feed
+    lappend heads [take_nearest {*}$point]
+}
+
+set band  [expr {round($scan_band * $dbu)}]
+set flops {}
+foreach inst $free {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
 }
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
-set chains 8
-set total  [llength $flops]
+set total [llength $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last  [expr {($chain + 1) * $total / $chains - 1}]
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-
-    # Each chain starts at its port, or at the top after the partition chain
-    if {$join_partition eq ""} {
-        set feed [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    } else {
-        set partition_pin [[$block findInst $join_partition] findITerm "scan_out\[$chain\]"]
-        set feed [odb::dbNet_create $block "scan_link_$chain"]
-        $partition_pin disconnect
-        $partition_pin connect $feed
-    }
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    set out_net   [$out_bterm getNet]
 
     # Stitch
+    set last_flop [lindex $heads $chain]
+    set feed [follow $last_flop [lindex $feeds $chain]]
     foreach entry [lrange $flops $first $last] {
-        set inst [lindex $entry 2]
-        [$inst findITerm SI] connect $feed
-        set q [$inst findITerm QN]
-        set feed [$q getNet]
-        if {$feed eq "NULL"} {
-            set feed [odb::dbNet_create $block "scan_[$inst getName]"]
-            $q connect $feed
-        }
+        set last_flop [lindex $entry 2]
+        set feed [follow $last_flop $feed]
     }
 
     # Synthesis drives a partition's scan outputs low through port buffers.
@@ -79,22 +223,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # Each chain ends in a lockup latch in a partition, in a port buffer at the top
-    set last_flop [lindex $flops $last 2]
-    lassign [$last_flop getLocation] x y
+    # A partition chain ends in a lockup latch at its pin, the top's in a
+    # port buffer at its last flop.
     if {$lockup} {
         set end [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] "scan_lockup_$chain"]
         [$end findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
         [$end findITerm D] connect $feed
         [$end findITerm Q] connect $out_net
+        lassign [centre [[lindex [$out_bterm getBPins] 0] getBBox]] x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$end getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$end getMaster] getHeight])}]
     } else {
         set end [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffer 0]] "scan_out_buffer_$chain"]
         [$end findITerm A] connect $feed
         [$end findITerm Y] connect $out_net
+        lassign [$last_flop getLocation] x y
     }
     $end setLocation $x $y
     $end setPlacementStatus PLACED
-    puts "Chain $chain: [expr {$last - $first + 1}] flops"
+    puts "Chain $chain: [expr {$last - $first + 2}] flops"
 }
 
 # Ties left without a load
@@ -111,6 +258,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Global placement lets cells overlap the macro halos, so the stage ends
+# legalized, as the floorplan check and the repair expect.
+detailed_placement
 
 # Every endpoint constrained, with the chains in place
 check_setup -verbose -unconstrained_endpoints > $out/reports/3_1_gplace.setup.rpt

@@ -13,19 +13,19 @@ listed for the decoder's owners.
 Synthesis gave more than twice the planned size. The figures are listed in
 this table.
 
-=============================  ================  ==============================
-Figure                         Value             Note
-=============================  ================  ==============================
-cells, without macros          53,565            plan: about 24,000
-flops                          6,534             all DFFHQNx1, swapped to SDFH
-clock gates                    47                ICGx1
-cell area                      7,063 um2         kit LEF sizes
-macro area                     3,886 um2         5 x 256x64, 1 x 256x34
-SLVT share                     8.9%              limit 28%
-core                           164.646 x 123.660 um
-die                            166.806 x 125.820 um
-starting utilization           53.8%             target 54%
-=============================  ================  ==============================
+=============================  ====================  ==============================
+Figure                         Value                 Note
+=============================  ====================  ==============================
+cells, without macros          53,565                plan: about 24,000
+flops                          6,534                 all DFFHQNx1, swapped to SDFH
+clock gates                    47                    ICGx1
+cell area                      7,063 um2             kit LEF sizes
+macro area                     3,886 um2             5 x 256x64, 1 x 256x34
+SLVT share                     8.9%                  limit 28%
+core (um)                      164.646 x 123.660
+die (um)                       166.806 x 125.820
+starting utilization           53.8%                 target 54%
+=============================  ====================  ==============================
 
 The core width is set by the macro row: the flag bank and five 256x64 banks
 with a 12 um pin channel west of each, 164.6 um in all. The height follows

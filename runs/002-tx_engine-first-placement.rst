@@ -13,19 +13,19 @@ the project's own floorplan check.
 Synthesis gave almost five times the planned size. The figures are listed in
 this table.
 
-=============================  ================  ==============================
-Figure                         Value             Note
-=============================  ================  ==============================
-cells, without macros          93,442            plan: about 20,000
-flops                          24,108            plan: about 3,600
-clock gates                    140               ICGx1
-cell area                      14,017 um2        kit LEF sizes
-macro area                     11,236 um2        16 x 256x64
-SLVT share                     10.2%             limit 28%
-core                           98.496 x 493.290 um
-die                            100.656 x 495.450 um
-starting utilization           52.0%             target 52%
-=============================  ================  ==============================
+=============================  ====================  ==============================
+Figure                         Value                 Note
+=============================  ====================  ==============================
+cells, without macros          93,442                plan: about 20,000
+flops                          24,108                plan: about 3,600
+clock gates                    140                   ICGx1
+cell area                      14,017 um2            kit LEF sizes
+macro area                     11,236 um2            16 x 256x64
+SLVT share                     10.2%                 limit 28%
+core (um)                      98.496 x 493.290
+die (um)                       100.656 x 495.450
+starting utilization           52.0%                 target 52%
+=============================  ====================  ==============================
 
 The flops lie mostly in the interleavers. They are listed by unit in this
 table, summed over the four lanes.

@@ -95,7 +95,8 @@ config = settings(level)
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 srams = [inst for inst in macros if inst.getMaster().getName().startswith("fakeram")]
-partitions = [inst for inst in macros if inst not in srams]
+partitions = [inst for inst in macros if not inst.getMaster().getName().startswith("fakeram")]
+partition_names = {inst.getName() for inst in partitions}
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 core_area = microns(core.dx()) * microns(core.dy())
 cell_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight()) for i in cells)
@@ -237,7 +238,7 @@ expect(not plain, f"every flop is a scan flop ({len(plain)} plain)")
 
 
 def reached(net, depth=0):
-    """Scan inputs, latches and ports that a net reaches, through buffers."""
+    """Scan inputs, latches, partitions and ports that a net reaches, through buffers."""
     found = []
     if net is None or depth > 6:
         return found
@@ -251,6 +252,8 @@ def reached(net, depth=0):
             found.append(("flop", inst))
         elif master.startswith("DLL") and pin == "D":
             found.append(("latch", inst))
+        elif inst.getName() in partition_names and pin.startswith("scan_in"):
+            found.append(("partition", inst))
         elif master.startswith("BUF") and pin == "A":
             found.extend(reached(inst.findITerm("Y").getNet(), depth + 1))
     for bterm in net.getBTerms():
@@ -263,31 +266,40 @@ seen = set()
 lengths = []
 for chain in range(CHAINS):
     out_name = f"scan_out[{chain}]"
-    if level == "arq_link":
-        link = block.findInst("u_tx").findITerm(out_name)
-        net = link.getNet() if link else None
-    else:
-        start = block.findBTerm(f"scan_in[{chain}]")
-        net = start.getNet() if start else None
+    start = block.findBTerm(f"scan_in[{chain}]")
+    net = start.getNet() if start else None
     length = 0
     ending = None
+    visited = []
+    previous = "port"
+    direct = []
     while net is not None:
         targets = reached(net)
-        following = [inst for kind, inst in targets if kind == "flop"]
+        following = [(kind, inst) for kind, inst in targets if kind in ("flop", "partition")]
         if len(following) != 1:
             ending = targets
             break
-        inst = following[0]
+        kind, inst = following[0]
         if inst.getName() in seen:
             break
         seen.add(inst.getName())
-        length += 1
-        net = inst.findITerm("QN").getNet()
+        if kind == "partition":
+            if previous == "partition":
+                direct.append(inst.getName())
+            visited.append(inst.getName())
+            net = inst.findITerm(out_name).getNet()
+        else:
+            length += 1
+            net = inst.findITerm("QN").getNet()
+        previous = kind
     lengths.append(length)
     ends = ending or []
     if level == "arq_link":
-        ok = any(kind == "port" and item.getName() == out_name for kind, item in ends)
-        expect(ok, f"chain {chain} runs from u_tx to {out_name} ({length} flops)")
+        ok = previous == "flop" and any(kind == "port" and item.getName() == out_name for kind, item in ends)
+        expect(ok and len(visited) == len(partitions),
+               f"chain {chain} passes {len(visited)} partitions and ends in a top flop at {out_name} ({length} flops)")
+        expect(not direct, f"chain {chain} catches every partition output in a top flop ({', '.join(direct)})")
+        seen.difference_update(visited)
     else:
         latches = [item for kind, item in ends if kind == "latch"]
         ok = len(latches) == 1 and any(kind == "port" and item.getName() == out_name
