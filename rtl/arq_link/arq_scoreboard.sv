@@ -47,6 +47,8 @@ module arq_scoreboard
     localparam logic [15:0] BEHIND = 16'd4031;
     localparam logic [15:0] AHEAD  = 16'd64;
 
+    localparam logic [15:0] CLIP_OFFSET = 16'd61504;
+
     typedef enum logic [1:0] {
         FLAG_NONE,
         FLAG_FORWARDED,
@@ -245,6 +247,8 @@ module arq_scoreboard
         logic [15:0] distance_less;
         logic [15:0] offset;
         logic        clipped;
+        logic [17:0] clip_sum;
+        logic [17:0] clip_carry;
         logic [15:0] gap_first;
         logic        gap_empty;
 
@@ -253,7 +257,13 @@ module arq_scoreboard
         distance      = subject - high;
         distance_less = subject + ~high;
         offset        = subject - window_base;
-        clipped       = distance > BEHIND + 16'd1;
+        // The clip test (distance above 4,032) reads the carry out of
+        // subject - H + 61,503, formed in carry-save form, so it does not
+        // wait for the distance.
+        clip_sum      = {2'd0, subject ^ ~high ^ CLIP_OFFSET};
+        clip_carry    = {1'b0, (subject & ~high) | (subject & CLIP_OFFSET) | (~high & CLIP_OFFSET), 1'b0};
+        clip_sum      = clip_sum + clip_carry;
+        clipped       = subject >= high ? clip_sum[17] : clip_sum[17] || clip_sum[16];
         gap_first     = clipped ? subject - BEHIND : high_next;
         gap_empty     = !clipped && !with_last && subject == high_next;
 
