@@ -61,6 +61,29 @@ output_ns = [0.0, 0.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
+# Chain ends leave a lockup latch that opens on the falling edge, and the
+# reset comes from one register of the top.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.750]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
