@@ -31,11 +31,11 @@
     "rtl/tx_engine/tx_event_counter.sv",
     "rtl/tx_engine/tx_idle.sv",
     "rtl/tx_engine/tx_interleaver.sv",
-    "rtl/tx_engine/tx_lane.sv",
-    "rtl/tx_engine/tx_pool.sv",
-    "rtl/tx_engine/tx_pool_bank.sv",
-    "rtl/tx_engine/tx_registers.sv",
     "rtl/tx_engine/tx_rs_encoder.sv",
+    "rtl/tx_engine/tx_lane.sv",
+    "rtl/tx_engine/tx_pool_bank.sv",
+    "rtl/tx_engine/tx_pool.sv",
+    "rtl/tx_engine/tx_registers.sv",
     "rtl/tx_engine/tx_engine.sv",
     "rtl/arq_link/arq_config.sv",
     "rtl/arq_link/arq_control.sv",

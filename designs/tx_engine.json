@@ -9,12 +9,14 @@
     "rtl/common/sram_256x64.sv",
     "rtl/tx_engine/tx_bank_port.sv",
     "rtl/tx_engine/tx_dealer.sv",
+    "rtl/tx_engine/tx_event_counter.sv",
     "rtl/tx_engine/tx_idle.sv",
     "rtl/tx_engine/tx_interleaver.sv",
-    "rtl/tx_engine/tx_lane.sv",
-    "rtl/tx_engine/tx_registers.sv",
     "rtl/tx_engine/tx_rs_encoder.sv",
-    "rtl/tx_engine/tx_staging.sv",
+    "rtl/tx_engine/tx_lane.sv",
+    "rtl/tx_engine/tx_pool_bank.sv",
+    "rtl/tx_engine/tx_pool.sv",
+    "rtl/tx_engine/tx_registers.sv",
     "rtl/tx_engine/tx_engine.sv"
   ],
   "inc": [],
