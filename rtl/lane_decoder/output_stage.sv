@@ -39,6 +39,7 @@ module output_stage (
     logic [5:0]  word_index;
     logic [31:0] word_corrected;
     logic        crc_match;
+    logic        framed_word;
     logic        header_word;
     logic        final_word;
     logic        emit_word;
@@ -73,7 +74,6 @@ module output_stage (
     // Corrected word, with its place in the codeword decoded a stage early
     logic [5:0] index_2;
     logic       index_first;
-    logic       index_last;
 
     assign index_2 = first_2 ? 6'd0 : word_index + 6'd1;
 
@@ -82,7 +82,6 @@ module output_stage (
             word_corrected <= word_data ^ mask_2;
             word_index     <= index_2;
             index_first    <= (index_2 == 6'd0);
-            index_last     <= (index_2 == 6'd51);
         end
     end
 
@@ -90,14 +89,28 @@ module output_stage (
     // Segment framing and CRC
     // ------------------------------------------------------------------------
 
-    assign header_word = word_valid && cw_framed && (cw_position == 2'd0) && index_first;
-    assign final_word  = word_valid && cw_framed && (cw_position == 2'd3) && index_last;
-    assign emit_word   = word_valid && cw_emit;
-    assign close_word  = word_valid && cw_close && index_first;
+    // The CRC strobes are registered from the stage before, next to the CRC,
+    // because cw_framed comes from the lock unit across the partition. The
+    // codeword decision changes only at corr_first, at least two cycles
+    // before the codeword's first word reaches valid_2.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            framed_word <= 1'b0;
+            header_word <= 1'b0;
+            final_word  <= 1'b0;
+        end else begin
+            framed_word <= valid_2 && cw_framed;
+            header_word <= valid_2 && cw_framed && (cw_position == 2'd0) && (index_2 == 6'd0);
+            final_word  <= valid_2 && cw_framed && (cw_position == 2'd3) && (index_2 == 6'd51);
+        end
+    end
+
+    assign emit_word  = word_valid && cw_emit;
+    assign close_word = word_valid && cw_close && index_first;
 
     crc_checker u_crc (
         .clk        (clk),
-        .word_valid (word_valid && cw_framed),
+        .word_valid (framed_word),
         .word_start (header_word),
         .word_data  (word_corrected),
         .crc_match  (crc_match)
