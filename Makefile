@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Build, test and sign-off targets of the link layer
+# Build and test targets of the link layer
 # ============================================================================
 
 SHELL        := /bin/bash
@@ -9,7 +9,7 @@ THREADS      ?= 8
 LEVELS       := lane_decoder tx_engine arq_link
 export THREADS
 
-.PHONY: all help ci test model reference unit bench flow signoff views clean
+.PHONY: all help views
 
 all: help
 
@@ -19,6 +19,15 @@ help:
 	@echo "make reference   Python reference model tests"
 	@echo "make unit        unit testbenches"
 	@echo "make bench       level testbenches outside signoff"
-	@echo "make signoff     every level to GDS and the full sign-off"
+	@echo "make flow        every level through detailed placement"
+	@echo "make views       partition abstracts and timing views"
+	@echo "make pool-model  staging pool occupancy model"
 
 -include mk/*.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the partitions
+# ----------------------------------------------------------------------------
+
+PARTITIONS := lane_decoder tx_engine
+views: $(foreach part,$(PARTITIONS),$(addprefix $(BUILD)/$(part)/$(part),.lef _slow.lib _typical.lib _fast.lib))

@@ -1,0 +1,70 @@
+================================================================================
+Interleaved-ARQ Link Layer: Integration Notes
+================================================================================
+
+``arq_link`` is placed in the slot between the optical DSP and the packet
+engine, with its long sides west and east. The DSP abuts its west edge and the
+packet engine its east edge. These notes give what the chip integrator needs
+beyond the ports and registers of the interface document.
+
+1. Clock and reset
+================================================================================
+
+``clk`` is the 1.0 GHz core clock that the DSP and the packet engine share.
+The port budgets count from the mean clock arrival at the link layer's port
+registers, so the integrator balances the chip tree to that point. Scan shift
+runs the same port at 100 MHz.
+
+``rst_n`` is synchronous and active low and must stay low for at least 8
+cycles. The top registers it twice for its own logic and once for the
+partitions, which then register it twice again. Ingress is first accepted
+131 cycles after ``rst_n`` rises, once the scoreboard has been cleared
+(interface document, section 2.7).
+
+2. Neighbours
+================================================================================
+
+The outside delays that the link layer assumes are listed in this table. A
+neighbour that needs more of the cycle must be budgeted again.
+
+==================  =============  =============  ==============================
+Interface           Input (ps)     Output (ps)    Neighbour
+==================  =============  =============  ==============================
+``dsp_rx*``         650            none           DSP receive registers
+``dsp_tx*``         none           650            DSP transmit registers
+``ing_*``           450            450            packet engine
+``egr_*``           450            450            packet engine
+``req_*``           450            450            packet engine
+==================  =============  =============  ==============================
+
+The packet engine must accept the beats of the four lanes interleaved on
+``egr_`` and sort them by ``egr_tid``. It must also accept a second good copy
+of a segment after a reset of the link layer's receiving end (specification,
+section 5.2), and it keeps its own copies of sent segments until it has no
+more use for them, because requests can arrive until a number leaves the
+window.
+
+3. Physical views
+================================================================================
+
+``make views`` writes the partitions' abstracts and their slow, typical and
+fast timing views into build/, from their placed databases, one corner a
+session and from an SDC without a driving cell. GDS, SPEF and the final
+netlists follow routing, which has not been run yet. Power
+enters the top on M8 and M9 at bump sites every 50 um per rail, VDD and VSS
+alternating. Signals use M1 to M7.
+
+4. Test
+================================================================================
+
+The link layer has full scan with 8 chains. ``scan_en`` selects shift, and it
+also opens every clock gate. Chain k of the top joins chain k of each
+partition with the top's own flops between ``scan_in[k]`` and
+``scan_out[k]``. The chains and their order are described in the floorplan
+document.
+
+5. Status
+================================================================================
+
+The design is not signed off. Its state, the open items and the runs behind
+every figure are given in the README and under runs/.
