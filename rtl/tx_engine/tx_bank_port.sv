@@ -58,8 +58,18 @@ module tx_bank_port
         .read_data  (bank_data)
     );
 
+    // Assertions hold only from the first reset on. The flag starts at zero
+    // in simulation alone, and nothing but the assertions reads it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // One access per bank and cycle
-    single_access : assert property (@(posedge clk) disable iff (reset)
+    single_access : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !(ring_valid && pool_valid));
 
 endmodule

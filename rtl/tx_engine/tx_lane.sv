@@ -64,7 +64,17 @@ module tx_lane
         end
     end
 
-    slot_alignment : assert property (@(posedge clk) disable iff (reset)
+    // Assertions hold only from the first reset on. The flag starts at zero
+    // in simulation alone, and nothing but the assertions reads it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    slot_alignment : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !(slot_decision && running) || (slot_codeword == 2'd0 && slot_offset == 6'd0));
 
     // ------------------------------------------------------------------------
@@ -229,7 +239,7 @@ module tx_lane
         end
     end
 
-    pool_agreement : assert property (@(posedge clk) disable iff (reset)
+    pool_agreement : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !(pick_now && slot_is_data) || staged_present == {present_line[6], present_line[8]});
 
     // ------------------------------------------------------------------------

@@ -54,16 +54,17 @@ module tx_pool
         end
     end
 
-    // Checked from the first reset on
-    logic timed;
+    // Assertions hold only from the first reset on. The flag starts at zero
+    // in simulation alone, and nothing but the assertions reads it.
+    logic reset_seen = 1'b0;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            timed <= 1'b1;
+            reset_seen <= 1'b1;
         end
     end
 
-    decision_alignment : assert property (@(posedge clk) disable iff (reset || !timed)
+    decision_alignment : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !decision || slot_cycle == 6'd0);
 
     // ------------------------------------------------------------------------
@@ -241,7 +242,7 @@ module tx_pool
     assign write_low_bank   = waiting ? placed_low_bank : low_bank;
     assign write_high_bank  = waiting ? placed_high_bank : high_bank;
 
-    single_write : assert property (@(posedge clk) disable iff (reset)
+    single_write : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !(waiting && beat_valid && !beat_later));
 
     always_ff @(posedge clk) begin
@@ -295,7 +296,7 @@ module tx_pool
         end
     end
 
-    placement : assert property (@(posedge clk) disable iff (reset)
+    placement : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !allocate || ((!beat_keep[0] || has_free[low_slot]) && (!beat_keep[1] || has_free[high_slot])));
 
     // ------------------------------------------------------------------------
@@ -357,7 +358,7 @@ module tx_pool
         end
     end
 
-    postponed_free : assert property (@(posedge clk) disable iff (reset)
+    postponed_free : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !(postponed[write_lq] && write_now));
 
     // ------------------------------------------------------------------------
