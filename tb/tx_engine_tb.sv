@@ -612,20 +612,24 @@ module tx_engine_tb;
 
 
     // Register access: the request transfers at the next edge and cfg_rdata
-    // is read two cycles later, then checked to hold
+    // is read two cycles later, then checked to hold. The request is driven
+    // at the falling edge, because Verilator can commit a task's nonblocking
+    // assignment before flops that it schedules with the clock gates sample
+    // the same rising edge, as it does on the Yosys netlist.
     task automatic register_access(input bit write, input logic [5:0] address, input logic [31:0] value,
                                    output logic [31:0] read_value, output longint request_at);
         logic [31:0] held;
         @(posedge clk);
-        cfg_valid <= 1'b1;
-        cfg_write <= write;
-        cfg_address <= address;
-        cfg_wdata <= value;
-        @(posedge clk);
-        cfg_valid <= 1'b0;
-        cfg_write <= 1'b0;
-        cfg_address <= 6'(next_random(stimulus_state));
-        cfg_wdata <= next_random(stimulus_state);
+        @(negedge clk);
+        cfg_valid = 1'b1;
+        cfg_write = write;
+        cfg_address = address;
+        cfg_wdata = value;
+        @(negedge clk);
+        cfg_valid = 1'b0;
+        cfg_write = 1'b0;
+        cfg_address = 6'(next_random(stimulus_state));
+        cfg_wdata = next_random(stimulus_state);
         @(posedge clk);
         @(posedge clk);
         read_value = cfg_rdata;

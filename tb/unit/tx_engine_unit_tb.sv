@@ -292,15 +292,19 @@ module tx_engine_unit_tb;
 
     int access_edge;
 
+    // The request is driven at the falling edge. Verilator can commit a
+    // task's nonblocking assignment before flops that it schedules with the
+    // clock gates sample the same rising edge, as it does on the Yosys netlist.
     task automatic register_access(input bit write, input int address, output int unsigned value);
         @(posedge clk);
         access_edge = edge_count + 1;
-        cfg_valid   <= 1'b1;
-        cfg_write   <= write;
-        cfg_address <= 6'(address);
-        cfg_wdata   <= 32'h0;
-        @(posedge clk);
-        cfg_valid   <= 1'b0;
+        @(negedge clk);
+        cfg_valid   = 1'b1;
+        cfg_write   = write;
+        cfg_address = 6'(address);
+        cfg_wdata   = 32'h0;
+        @(negedge clk);
+        cfg_valid   = 1'b0;
         @(posedge clk);
         @(posedge clk);
         value = cfg_rdata;
