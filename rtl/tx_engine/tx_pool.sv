@@ -368,6 +368,9 @@ module tx_pool
     // A pool lane never reads and writes in one cycle, so each bank takes the
     // entry of the write when its lane writes and that of the read otherwise.
     // The entries then do not wait for the bank choice.
+    // Every part-select below has a constant offset. Yosys writes one that is
+    // assigned at a variable offset as a negative shift, which the simulation
+    // of its netlist reads as zero.
     logic [3:0] write_low_slot;
     logic [3:0] write_high_slot;
 
