@@ -166,6 +166,8 @@ module tx_engine_tb;
     bit          rst_n_sampled;
     longint      request_edge;
     bit          ready_seen;
+    bit          ready_held;
+    int          high_edges;
 
     // ========================================================================
     // Reporting
@@ -544,6 +546,12 @@ module tx_engine_tb;
                 fail($sformatf("seg_ready first high at edge %0d after reset, expected 4", cycle - edge_one + 1));
             end
         end
+        // Once armed, seg_ready stays high until a beat transfers or a reset
+        if (ready_held && rst_n && high_edges >= 3 && !seg_ready) begin
+            fail("seg_ready fell without a transfer");
+        end
+        ready_held = seg_ready && !seg_valid;
+        high_edges = rst_n ? high_edges + 1 : 0;
         rst_n_sampled = rst_n;
         if (cfg_valid) begin
             request_edge = cycle;
