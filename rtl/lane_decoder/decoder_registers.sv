@@ -59,12 +59,13 @@ module decoder_registers (
         end
     end
 
+    // Bus fields are sampled in every cycle with no enable, because logic
+    // between a port and its first flop took the bus one cycle late when
+    // Verilator ran the Yosys netlist. They are read only after a request.
     always_ff @(posedge clk) begin
-        if (cfg_valid) begin
-            request_write   <= cfg_write;
-            request_address <= cfg_address;
-            request_data    <= cfg_wdata;
-        end
+        request_write   <= cfg_write;
+        request_address <= cfg_address;
+        request_data    <= cfg_wdata;
     end
 
     assign status_word = {14'd0, segment_phase, 2'd0, codeword_phase, commutator_phase,
@@ -95,16 +96,8 @@ module decoder_registers (
     assign increment[5] = {31'd0, event_crc_error};
     assign increment[6] = {31'd0, event_lock_loss};
 
-    // Clear strobes come straight from the bus inputs, so that only the
-    // increment lies in front of each counter.
     for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                clear[index] <= 1'b0;
-            end else begin
-                clear[index] <= cfg_valid && cfg_write && (cfg_address == CODEWORDS + 6'(index));
-            end
-        end
+        assign clear[index] = request && request_write && (request_address == CODEWORDS + 6'(index));
 
         // The upper half takes the carry of the lower half one cycle later,
         // and a read adds a carry still in flight, to keep the carry chain
@@ -120,11 +113,11 @@ module decoder_registers (
             if (reset || clear[index]) begin
                 count_low  <= 16'd0;
                 count_high <= 16'd0;
-                carry             <= 1'b0;
+                carry      <= 1'b0;
             end else begin
                 count_low  <= low_sum[15:0];
                 count_high <= count_high + {15'd0, carry};
-                carry             <= low_sum[16];
+                carry      <= low_sum[16];
             end
         end
 
