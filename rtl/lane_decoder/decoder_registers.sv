@@ -60,8 +60,8 @@ module decoder_registers (
     end
 
     // Bus fields are sampled in every cycle with no enable, because logic
-    // between a port and its first flop took the bus one cycle late when
-    // Verilator ran the Yosys netlist. They are read only after a request.
+    // between a port and its first flop took the bus one cycle late in the
+    // Yosys netlist as simulated. They are read only after a request.
     always_ff @(posedge clk) begin
         request_write   <= cfg_write;
         request_address <= cfg_address;
