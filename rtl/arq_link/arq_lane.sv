@@ -173,6 +173,7 @@ module arq_lane
         end
     end
 
+    logic copy_held;
     logic copy_writes;
     logic beat_blocked;
     logic word_write;
@@ -185,7 +186,12 @@ module arq_lane
     logic start_abort;
     logic rollback;
 
-    assign copy_writes        = in_copy && (state_for_beat == COPY_DECIDE || state_for_beat == COPY_FORWARD);
+    // A copy that lost a beat before its decision writes nothing more.
+    // Later beats would stay above the commit point and leave with the next
+    // forwarded copy.
+    assign copy_held          = !copy_start && copy_damaged;
+    assign copy_writes        = in_copy && !copy_held
+                                && (state_for_beat == COPY_DECIDE || state_for_beat == COPY_FORWARD);
     assign beat_blocked       = beat_start && (fifo_full || close_pending);
     assign word_write         = copy_writes && (beat_start ? !beat_blocked : beat_open);
     assign beat_write         = word_write && beat_end;
@@ -267,9 +273,13 @@ module arq_lane
             read_pointer   <= '0;
             close_pending  <= 1'b0;
         end else begin
-            if (rollback) begin
+            // The closing beat wins over a rollback in the same cycle. No
+            // copy holds uncommitted beats while it waits.
+            if (close_write) begin
+                write_pointer <= write_pointer + 3'd1;
+            end else if (rollback) begin
                 write_pointer <= commit_pointer;
-            end else if (beat_write || close_write) begin
+            end else if (beat_write) begin
                 write_pointer <= write_pointer + 3'd1;
             end
 

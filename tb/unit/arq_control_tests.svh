@@ -234,6 +234,10 @@ endtask
 // ----------------------------------------------------------------------------
 
 task automatic test_overflow();
+    int held_words[6] = '{128, 142, 400, 400, 400, 400};
+    int held_delay[6] = '{0, 0, 4, 8, 12, 16};
+    int lost_rounds;
+
     good_copy(0, 16'd999);
     expect_copy(16'd999, 1'b1, 1'b0, 13, "copy before overflow");
     expect_no_request("copy before overflow");
@@ -254,6 +258,99 @@ task automatic test_overflow();
     expect_copy(16'd1000, 1'b1, 1'b0, 13, "retransmission after abort");
     expect_no_request("retransmission after abort");
     expect_register(REG_DELIVERED, 32'd2, "delivered count");
+
+    // Header held back by a long sweep
+    // Each jump sweeps all 128 words, so the header of the next number is
+    // decided about 260 cycles later, long after its FIFO has filled. The
+    // first two copies end before the decision, with a short last run of
+    // beats. The others are still running when it comes, at four different
+    // phases of their beats.
+    for (int round = 0; round < 6; round++) begin
+        logic [15:0] jump;
+        int          words;
+        int          aborts;
+        jump = 16'd6000 + 16'(5000 * round);
+        words = held_words[round];
+        fork
+            send_copy(1, jump, KIND_IDLE, 52, 1'b1, 1'b1, 1'b0);
+            begin
+                idle_cycles(52 + held_delay[round]);
+                send_copy(3, jump + 16'd1, KIND_DATA, words, 1'b1, 1'b1, 1'b0);
+            end
+        join
+        idle_cycles(400);
+        good_copy(3, jump + 16'd2);
+        idle_cycles(100);
+        expect_copy(jump + 16'd2, 1'b1, 1'b0, 13, $sformatf("copy after a held header of %0d words", words));
+        expect_no_copy($sformatf("held header of %0d words", words));
+        check(lane_beats[3] == 0, $sformatf("beats of lane 3 left open after a held header of %0d words", words));
+        lane_beats[3] = 0;
+
+        aborts = 0;
+        foreach (requests[index]) begin
+            if (requests[index].cause == CAUSE_ABORT) begin
+                aborts++;
+                check(requests[index].first == jump + 16'd1 && requests[index].count == 1,
+                      $sformatf("abort request %0d +%0d after a held header", requests[index].first,
+                                requests[index].count));
+            end
+        end
+        check(aborts == 1, $sformatf("%0d abort requests after a held header of %0d words", aborts, words));
+        requests.delete();
+    end
+    expect_register(REG_ABORTS, 32'd7, "aborts after held headers");
+
+    // Room for the closing beat in the first cycle of the next copy
+    // The next copy starts while the FIFO is still full and the aborted
+    // copy's closing beat waits. Egress resumes one cycle later in each
+    // round. The next copy is forwarded in the early rounds and lost in the
+    // late ones, and the first round that loses it frees the entry just as
+    // its first word arrives.
+    lost_rounds = 0;
+    for (int round = 0; round < 12; round++) begin
+        logic [15:0] number;
+        int          aborts;
+        bit          second_lost;
+        number = 16'd31003 + 16'(3 * round);
+        egr_tready = 1'b0;
+        fork
+            begin
+                send_copy(0, number, KIND_DATA, 208, 1'b1, 1'b1, 1'b0);
+                send_copy(0, number + 16'd1, KIND_DATA, 52, 1'b1, 1'b1, 1'b0);
+            end
+            begin
+                idle_cycles(203 + round);
+                egr_tready = 1'b1;
+            end
+        join
+        idle_cycles(100);
+        good_copy(0, number + 16'd2);
+        idle_cycles(100);
+
+        expect_copy(number, 1'b0, 1'b1, 0, $sformatf("aborted copy in round %0d", round));
+        second_lost = copies.size() == 0 || copies[0].sequence_number != number + 16'd1;
+        if (!second_lost) begin
+            expect_copy(number + 16'd1, 1'b1, 1'b0, 13, $sformatf("copy behind the abort in round %0d", round));
+        end
+        expect_copy(number + 16'd2, 1'b1, 1'b0, 13, $sformatf("copy after the abort in round %0d", round));
+        expect_no_copy($sformatf("closing beat in round %0d", round));
+        check(lane_beats[0] == 0, $sformatf("beats of lane 0 left open in round %0d", round));
+        lane_beats[0] = 0;
+
+        aborts = 0;
+        foreach (requests[index]) begin
+            if (requests[index].cause == CAUSE_ABORT) begin
+                check(requests[index].first == number + 16'(aborts) && requests[index].count == 1,
+                      $sformatf("abort request %0d +%0d in round %0d", requests[index].first,
+                                requests[index].count, round));
+                aborts++;
+            end
+        end
+        check(aborts == (second_lost ? 2 : 1), $sformatf("%0d abort requests in round %0d", aborts, round));
+        requests.delete();
+        lost_rounds += int'(second_lost);
+    end
+    check(lost_rounds > 0 && lost_rounds < 12, $sformatf("copy behind the abort lost in %0d of 12 rounds", lost_rounds));
 endtask
 
 // ----------------------------------------------------------------------------
