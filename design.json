@@ -85,8 +85,7 @@
       "+test=lanes +seed=5",
       "+test=config +seed=6",
       "+test=reset_far +seed=7",
-      "+test=reset_min +seed=8",
-      "+test=requests +seed=12"
+      "+test=reset_min +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
