@@ -50,7 +50,8 @@ proc single_pin {net direction} {
 # The placer leaves a register that drives or samples a port alone where its
 # logic pulls it, which took 150 ps of a 180 ps output budget in tx_engine and
 # put the first reset register 430 um from rst_n. Such registers, found
-# through buffers and inverters, are moved to their pin before legalization.
+# through buffers and inverters, are moved to their pin with those cells
+# before legalization.
 set moved 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -58,7 +59,13 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "driver" : "load"}]
+    # At the top the output registers stay where their logic is, since the
+    # host logic behind ing_tready lies in the spine, 200 um from the pins.
+    if {$direction eq "driver" && [llength $partitions]} {
+        continue
+    }
     set register ""
+    set chain {}
     for {set step 0} {$step < 4} {incr step} {
         set iterm [single_pin $net $direction]
         if {$iterm eq ""} {
@@ -75,6 +82,7 @@ foreach bterm [$block getBTerms] {
         if {![regexp {^(BUF|INV|HB)} $master]} {
             break
         }
+        lappend chain $inst
         foreach pin [$inst getITerms] {
             if {$direction eq "driver" ? [$pin isInputSignal] : [$pin isOutputSignal]} {
                 set net [$pin getNet]
@@ -84,14 +92,62 @@ foreach bterm [$block getBTerms] {
     if {$register eq ""} {
         continue
     }
-    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
-    set master [$register getMaster]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $register setLocation $x $y
+    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+    foreach inst [concat $chain [list $register]] {
+        set master [$inst getMaster]
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+    }
     incr moved
 }
 puts "Moved $moved port registers to their pins"
+
+# A top register that drives only partition pins (the partitions' reset) is
+# moved to the median of those pins, because the placer left it at the south
+# end of the die and the net then ran past every decoder to u_tx.
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    set chain [list $inst]
+    set inverter [single_pin $net load]
+    if {$inverter ne "" && [regexp {^(INV|BUF)} [[[$inverter getInst] getMaster] getName]]} {
+        lappend chain [$inverter getInst]
+        foreach pin [[$inverter getInst] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set net [$pin getNet]
+            }
+        }
+    }
+    set xs {}
+    set ys {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [centre [$iterm getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+        } else {
+            incr others
+        }
+    }
+    if {[llength $xs] < 2 || $others > 0} {
+        continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    foreach cell $chain {
+        $cell setLocation $x $y
+    }
+    puts "Moved [$inst getName] to the median of its [llength $xs] partition pins"
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -190,6 +246,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend heads [take_nearest {*}$point]
 }
 
+# The top's chains end at its scan_out pins with 450 ps outside, so each ends
+# in the free flop nearest to its pin.
+set tails {}
+if {!$lockup} {
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set bterm [$block findBTerm "scan_out\[$chain\]"]
+        lappend tails [take_nearest {*}[centre [[lindex [$bterm getBPins] 0] getBBox]]]
+    }
+}
+
 set band  [expr {round($scan_band * $dbu)}]
 set flops {}
 foreach inst $free {
@@ -213,6 +279,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set feed [follow $last_flop [lindex $feeds $chain]]
     foreach entry [lrange $flops $first $last] {
         set last_flop [lindex $entry 2]
+        set feed [follow $last_flop $feed]
+    }
+    if {[llength $tails]} {
+        set last_flop [lindex $tails $chain]
         set feed [follow $last_flop $feed]
     }
 
@@ -241,7 +311,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $end setLocation $x $y
     $end setPlacementStatus PLACED
-    puts "Chain $chain: [expr {$last - $first + 2}] flops"
+    puts "Chain $chain: [expr {$last - $first + 2 + [llength $tails] / $chains}] flops"
 }
 
 # Ties left without a load

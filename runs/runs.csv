@@ -10,3 +10,8 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 006-2,arq_link,b1fac48,3_place,-625.0,-104590.8,-5.9,,,4135.6,70.37
 007-1,lane_decoder,53ad8c9,3_place,0.1,0.0,-10.4,,,7170.9,57.58
 007-2,arq_link,b1fac48,3_place,-81.4,-104.9,-5.6,,,4146.9,70.38
+008-1,lane_decoder,23370b8,3_place,4.9,0.0,-13.9,,,7274.3,57.58
+008-2,lane_decoder,7f0c02c,3_place,9.6,0.0,-13.9,,,7298.9,57.71
+009-1,tx_engine,23370b8,3_place,-73.8,-651.2,-12.6,,,9160.6,56.23
+009-2,tx_engine,7f0c02c,3_2_resize,-424.8,-5068.1,-12.6,,,9216.5,56.39
+009-3,tx_engine,7f0c02c,3_place,-1.6,-1.7,-12.6,,,9156.5,56.22

@@ -238,9 +238,12 @@ expect(not plain, f"every flop is a scan flop ({len(plain)} plain)")
 
 
 def reached(net, depth=0):
-    """Scan inputs, latches, partitions and ports that a net reaches, through buffers."""
+    """Scan inputs, latches, partitions and ports that a net reaches, through buffers.
+
+    Repair buffers a long chain link, nine deep across tx_engine.
+    """
     found = []
-    if net is None or depth > 6:
+    if net is None or depth > 24:
         return found
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
