@@ -19,6 +19,10 @@ TX_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fa
 
 TX_RUNS := test=workload test=pauses,seed=1 test=pauses,seed=2 test=pauses,seed=3 test=faults,seed=4
 
+# Slot patterns of the staging pool model that filled a bank
+TX_POOL  := 1049 1888 2751 2882 2902 2956 3185
+TX_RUNS  += $(foreach pattern,$(TX_POOL),test=pool,pattern=$(pattern))
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------

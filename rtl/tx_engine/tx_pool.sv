@@ -147,8 +147,9 @@ module tx_pool
     assign ring_write_bank = write_block - beat_lq;
 
     // The pair of banks avoids the ring write of the write cycle and of the
-    // read window. Pairs depend only on the block distance, so a bank never
-    // takes more than 15 words (interface section 4.2).
+    // read window, and depends only on the block distance. A bank can need
+    // all 16 of its entries (interface section 4.2), which the placement
+    // assertion checks.
     always_comb begin
         case (2'(read_block - write_block))
             2'd2:    {high_offset, low_offset} = {2'd3, 2'd1};
@@ -261,6 +262,7 @@ module tx_pool
     logic [LANES*BANKS-1:0]   look_upper;
     logic [LANES*BANKS-1:0]   read_bank;
     logic [LANES-1:0]         search_now;
+    logic [LANES-1:0]         look_first;
     logic [7*LANES-1:0]       search_window;
 
     for (genvar lq = 0; lq < LANES; lq++) begin : g_lq
@@ -275,23 +277,23 @@ module tx_pool
                             && ((low_here && placed_keep[0]) || (high_here && placed_keep[1]));
 
             tx_pool_bank u_entries (
-                .clk           (clk),
-                .reset         (reset),
-                .scan_en       (scan_en),
-                .tag_write     (low_here || high_here),
-                .mark_used     ((low_here && placed_keep[0]) || (high_here && placed_keep[1])),
-                .tag_entry     (high_here ? placed_high_entry : placed_low_entry),
-                .tag_value     ({high_here, placed_tag[lq]}),
-                .has_free      (has_free[4 * lq + bank]),
-                .first_free    (first_free[4 * (4 * lq + bank) +: 4]),
-                .search        (search_now[lq]),
-                .search_window (search_window[7 * lq +: 7]),
-                .bypass_hit    (bypass),
-                .bypass_upper  (high_here),
-                .release_entry (read_bank[4 * lq + bank]),
-                .look_hit      (look_hit[4 * lq + bank]),
-                .look_entry    (look_entry[4 * (4 * lq + bank) +: 4]),
-                .look_upper    (look_upper[4 * lq + bank])
+                .clk            (clk),
+                .reset          (reset),
+                .scan_en        (scan_en),
+                .tag_write      (low_here || high_here),
+                .mark_used      ((low_here && placed_keep[0]) || (high_here && placed_keep[1])),
+                .tag_entry      (high_here ? placed_high_entry : placed_low_entry),
+                .tag_value      ({high_here, placed_tag[lq]}),
+                .has_free       (has_free[4 * lq + bank]),
+                .first_free     (first_free[4 * (4 * lq + bank) +: 4]),
+                .search         (search_now[lq]),
+                .search_window  (search_window[7 * lq +: 7]),
+                .bypass_hit     (bypass),
+                .bypass_upper   (high_here),
+                .release_window (look_first[lq]),
+                .look_hit       (look_hit[4 * lq + bank]),
+                .look_entry     (look_entry[4 * (4 * lq + bank) +: 4]),
+                .look_upper     (look_upper[4 * lq + bank])
             );
         end
     end
@@ -306,7 +308,6 @@ module tx_pool
     // Two cycles before its first free cycle of a window, an LQ looks up the
     // beat of that window. It reads it in that cycle unless a write takes
     // the cycle, and then in its next free cycle, two later.
-    logic [LANES-1:0] look_first;
     logic [LANES-1:0] deferred;
     logic [LANES-1:0] postponed;
     logic [LANES-1:0] read_now;
@@ -360,6 +361,11 @@ module tx_pool
 
     postponed_free : assert property (@(posedge clk) disable iff (reset || !reset_seen)
         !(postponed[write_lq] && write_now));
+
+    // The entries of a moved read are freed before the read is made, so no
+    // beat of its pool lane may be placed in between
+    moved_read_kept : assert property (@(posedge clk) disable iff (reset || !reset_seen)
+        !(beat_valid && (deferred[beat_lq] || postponed[beat_lq])));
 
     // ------------------------------------------------------------------------
     // Bank requests

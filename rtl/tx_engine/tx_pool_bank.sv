@@ -21,13 +21,14 @@ module tx_pool_bank
     input  logic [6:0] search_window,
     input  logic       bypass_hit,
     input  logic       bypass_upper,
-    input  logic       release_entry,
+    input  logic       release_window,
     output logic       look_hit,
     output logic [3:0] look_entry,
     output logic       look_upper
 );
 
     logic [ENTRIES-1:0]      used;
+    logic [ENTRIES-1:0]      freed;
     logic [8*ENTRIES-1:0]    tags;
     logic                    found_hit;
     logic [3:0]              found_entry;
@@ -53,14 +54,25 @@ module tx_pool_bank
         assign tags[8 * index +: 8] = value;
     end
 
-    // First free entry, registered a cycle ahead
+    // Entry of the window's word, freed in the window's first write-phase
+    // cycle even when a write moves the read two cycles on. The pool lane
+    // places no beat before the moved read, because its beats come at least
+    // four cycles apart.
+    always_comb begin
+        for (int index = 0; index < ENTRIES; index++) begin
+            freed[index] = release_window && look_hit && look_entry == 4'(index);
+        end
+    end
+
+    // First free entry, registered a cycle ahead. It counts the entry freed
+    // in this cycle, so a beat placed in the next cycle can take it.
     always_ff @(posedge clk) begin
         logic       found;
         logic [3:0] entry;
         found = 1'b0;
         entry = 4'd0;
         for (int index = ENTRIES - 1; index >= 0; index--) begin
-            if (!used[index]) begin
+            if (!used[index] || freed[index]) begin
                 found = 1'b1;
                 entry = 4'(index);
             end
@@ -110,7 +122,7 @@ module tx_pool_bank
             used <= '0;
         end else begin
             for (int index = 0; index < ENTRIES; index++) begin
-                if (release_entry && look_entry == 4'(index)) begin
+                if (freed[index]) begin
                     used[index] <= 1'b0;
                 end
                 if (mark_used && tag_entry == 4'(index)) begin

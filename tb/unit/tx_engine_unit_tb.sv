@@ -192,6 +192,85 @@ module tx_engine_unit_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Staging pool cases
+    // ------------------------------------------------------------------------
+
+    // Slot patterns of the staging pool model, by number. Each data slot is
+    // listed with the cycles by which its first beat comes before the
+    // decision, and each pause as slot, beat and the idle cycles before that
+    // beat. These patterns need all 16 entries of one bank, and 17 when an
+    // entry can be taken only two cycles after its read.
+    int pool_slots  [$];
+    int pool_early  [$];
+    int pool_pauses [$];
+    bit scheduled;
+    int beat_due [MAX_SEGMENTS][64];
+
+    task automatic pool_case(input int number);
+        pool_pauses = {};
+        case (number)
+            1049: begin
+                pool_slots  = '{1, 3, 4, 6, 7, 9, 10, 11, 13, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26,
+                               27, 28, 29};
+                pool_early  = '{3, 0, 0, 41, 0, 59, 0, 0, 0, 40, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+            end
+            1888: begin
+                pool_slots  = '{0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 14, 17, 18, 20, 21, 23, 24, 25, 27, 28, 29};
+                pool_early  = '{0, 0, 0, 0, 0, 0, 0, 10, 0, 0, 0, 0, 0, 0, 30, 0, 59, 0, 0, 0, 0, 0};
+            end
+            2751: begin
+                pool_slots  = '{2, 3, 4, 6, 7, 8, 9, 10, 13, 14, 16, 18, 19, 21, 22, 23, 25, 27, 28, 29};
+                pool_early  = '{9, 0, 0, 54, 0, 0, 0, 0, 12, 0, 19, 32, 0, 59, 0, 0, 58, 20, 0, 0};
+            end
+            2882: begin
+                pool_slots  = '{0, 2, 3, 4, 5, 7, 8, 9, 11, 12, 13, 16, 19, 20, 23, 24, 26, 27};
+                pool_early  = '{0, 0, 0, 0, 0, 0, 0, 0, 29, 0, 0, 49, 4, 0, 56, 0, 59, 0};
+                pool_pauses = '{0, 22, 3, 0, 24, 3, 0, 32, 3, 0, 47, 3, 4, 29, 2, 5, 4, 4, 5, 42, 6, 8, 33, 1,
+                               11, 6, 6, 11, 11, 4, 11, 19, 4, 12, 37, 6, 13, 20, 6, 13, 40, 3, 19, 23, 2, 20,
+                               21, 3, 23, 29, 6, 24, 39, 2, 24, 40, 4};
+            end
+            2902: begin
+                pool_slots  = '{3, 4, 6, 8, 9, 11, 12, 15, 20, 21, 22, 23, 25, 26, 29};
+                pool_early  = '{5, 0, 59, 44, 0, 59, 0, 38, 0, 0, 0, 0, 0, 0, 46};
+            end
+            2956: begin
+                pool_slots  = '{1, 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22, 23, 26, 27,
+                               29};
+                pool_early  = '{40, 0, 0, 0, 0, 0, 0, 0, 14, 0, 0, 0, 50, 0, 0, 0, 0, 0, 0, 0, 43, 0, 59};
+            end
+            3185: begin
+                pool_slots  = '{1, 2, 6, 7, 8, 9, 13, 14, 16, 17, 19, 22, 23, 25, 26, 28, 29};
+                pool_early  = '{18, 0, 19, 0, 0, 0, 43, 0, 0, 0, 0, 17, 0, 46, 0, 59, 0};
+                pool_pauses = '{1, 15, 6, 1, 18, 6, 1, 36, 4, 2, 40, 2, 2, 41, 3, 2, 49, 6, 6, 6, 3, 6, 43, 4,
+                               8, 1, 3, 9, 47, 4, 13, 13, 4, 13, 25, 1, 13, 42, 1, 14, 39, 6, 14, 48, 3, 16,
+                               4, 4, 16, 41, 1, 16, 42, 1, 17, 2, 4, 17, 11, 4, 17, 24, 2, 17, 39, 4, 19, 16,
+                               4, 19, 18, 5, 22, 14, 2, 23, 19, 2, 23, 27, 2, 25, 34, 5, 26, 13, 5, 29, 46, 3};
+            end
+            default: begin
+                fail($sformatf("unknown pool pattern %0d", number));
+            end
+        endcase
+    endtask
+
+    task automatic schedule_pool(input int number);
+        pool_case(number);
+        segment_count = pool_slots.size();
+        for (int index = 0; index < segment_count; index++) begin
+            make_segment(index, 16'(next_number + index), 0);
+            beat_due[index][0] = FIRST_DECISION + SLOT_SPACING * pool_slots[index] - pool_early[index];
+            for (int beat = 1; beat < BEATS; beat++) begin
+                beat_due[index][beat] = beat_due[index][beat - 1] + 1;
+                for (int pause = 0; pause < pool_pauses.size(); pause += 3) begin
+                    if (pool_pauses[pause] == pool_slots[index] && pool_pauses[pause + 1] == beat) begin
+                        beat_due[index][beat] += pool_pauses[pause + 2];
+                    end
+                end
+            end
+        end
+        scheduled = 1;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Ingress driver
     // ------------------------------------------------------------------------
 
@@ -220,6 +299,10 @@ module tx_engine_unit_tb;
                 segment_first_edge[drive_segment] = edge_count + 1;
             end
             beat_edge[drive_segment][drive_beat] = edge_count + 1;
+            if (scheduled && beat_due[drive_segment][drive_beat] != edge_count + 1) begin
+                fail($sformatf("segment %0d beat %0d due at edge %0d", drive_segment, drive_beat,
+                               beat_due[drive_segment][drive_beat]));
+            end
             if (drive_beat + 1 == segment_beats[drive_segment]) begin
                 drive_segment = drive_segment + 1;
                 drive_beat    = 0;
@@ -237,7 +320,8 @@ module tx_engine_unit_tb;
             drive_hold = drive_hold - 1;
         end
         if (drive_enable && drive_segment < segment_count && drive_gap == 0
-            && !(drive_hold > 0 && drive_beat == 4)) begin
+            && !(drive_hold > 0 && drive_beat == 4)
+            && !(scheduled && beat_due[drive_segment][drive_beat] > edge_count + 2)) begin
             seg_valid <= 1'b1;
             seg_data  <= beat_value(drive_segment, drive_beat);
             seg_last  <= drive_beat + 1 == segment_beats[drive_segment];
@@ -486,6 +570,7 @@ module tx_engine_unit_tb;
     int          run_edges;
     int          measure_first;
     int          measure_last;
+    int          pattern_number;
 
     initial begin
         errors            = 0;
@@ -511,6 +596,9 @@ module tx_engine_unit_tb;
         underrun_segment  = -1;
         short_segment     = -1;
         long_segment      = -1;
+        scheduled         = 0;
+        pattern_number    = 1049;
+        void'($value$plusargs("pattern=%d", pattern_number));
         for (int lane = 0; lane < 4; lane++) begin
             line_words[lane]       = 0;
             first_valid_edge[lane] = 0;
@@ -548,6 +636,8 @@ module tx_engine_unit_tb;
             segment_beats[8] = 20;
             long_segment     = 10;
             segment_beats[10] = 55;
+        end else if (test_name == "pool") begin
+            schedule_pool(pattern_number);
         end
 
         // Reset, eight cycles
@@ -580,7 +670,7 @@ module tx_engine_unit_tb;
         register_access(0, 1, value);
         if (value != segment_count) fail($sformatf("SEGMENTS %0d", value));
         register_access(0, 3, value);
-        if (value != expected_underruns || (underrun_segment >= 0) != (value != 0)) begin
+        if (value != expected_underruns || (!scheduled && (underrun_segment >= 0) != (value != 0))) begin
             fail($sformatf("UNDERRUNS %0d, expected %0d", value, expected_underruns));
         end
         register_access(0, 4, value);
