@@ -806,9 +806,13 @@ d         Banks
 A word takes the first free entry of its bank and a tag of 7 bits with its
 window number, plus a bit for its half of the beat. Two cycles before the
 first write-phase cycle of a window, the pool lane compares the window number
-with the tags of its 64 entries, and the words found are read and their
-entries freed. A beat placed in the cycle before the compare is found by a
-bypass, because its tags are entered one cycle after its place is chosen.
+with the tags of its 64 entries, and the words found are read. A beat placed
+in the cycle before the compare is found by a bypass, because its tags are
+entered one cycle after its place is chosen. The entries found are freed in
+the first write-phase cycle of the window, also when a write moves the read
+to the second, and a word placed in the next cycle can take them. No beat of
+the pool lane is placed before a moved read is made, because its beats come
+at least four cycles apart.
 
 Occupancy and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -820,22 +824,19 @@ writes 2 words and reads 0.5 words per cycle, while the older three read 1.5,
 so the pool holds a constant 156 words (1,248 bytes). A segment can be
 accepted up to 59 cycles before its decision only after an idle slot, and it
 then adds up to 2 words per cycle ahead, while the idle slot leaves out one
-segment's share. A cycle model of the allocation over 3,200 random slot
-patterns (idle slots, first beats 0 to 59 cycles early, pauses within
-segments) gave the peaks in this table. The first two rows free an entry in
-the cycle before its window's first write-phase cycle, the last two hold every
-entry to the end of its window, which is later than the RTL frees it. In
-these runs no bank needed more than its 16 entries and the pool kept at least
-64 words spare. The margin of a bank is one entry at most, so the placement
-assertion of the RTL checks it in every testbench run.
+segment's share. A cycle model of the allocation, which frees entries as
+described above, gave the peaks in this table over 3,200 random slot patterns
+(idle slots, first beats 0 to 59 cycles early, pauses within segments). The
+figures are given by model/staging_pool.py, which make pool-model runs. One
+bank needed all of its 16 entries in 14 of these patterns, and the pool kept
+at least 68 words spare. A bank has no entry to spare, so the placement
+assertion of the RTL checks every kept word in every testbench run.
 
 ==========================  ===========  ===========  ==========
 Figure                      Full rate    All runs     Capacity
 ==========================  ===========  ===========  ==========
-words in the pool           164          186          256
-words in one bank           14           15           16
-words in the pool, held     172          192          256
-words in one bank, held     14           16           16
+words in the pool           168          188          256
+words in one bank           14           16           16
 ==========================  ===========  ===========  ==========
 
 At full rate the ingress writes 2 words per cycle and the four lanes read 2.
@@ -854,8 +855,9 @@ edge.
 
 Every bank asserts in the RTL that it sees at most one access per cycle. The
 pool also asserts that every kept word finds a free entry, that at most one
-beat is written per cycle, and that each lane's pick agrees with the presence
-lookup of the same words.
+beat is written per cycle, that no beat of a pool lane is placed while its
+moved read is still to come, and that each lane's pick agrees with the
+presence lookup of the same words.
 
 4.3 Registers
 --------------------------------------------------------------------------------

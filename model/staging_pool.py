@@ -36,17 +36,10 @@ GROUP_KINDS    = 8
 MAXIMUM_EARLY  = 59
 PAUSE_LONGEST  = 6
 
-# Cycles from the first write-phase cycle of a window until its entries can
-# be taken again, for a read in that cycle and for one that a write moves to
-# the second. The document figures come from the first two rules, which
-# ignore the move. The RTL clears an entry at the end of the read request
-# and registers its free flag, so a new word can take it two cycles later.
-RELEASES = {
-    "early": (-1, -1),
-    "held":  (3, 3),
-    "rtl":   (2, 4),
-}
-LABELS = {"early": "", "held": ", held", "rtl": ", RTL release"}
+# An entry is freed in the first write-phase cycle of its window and can be
+# taken by a word placed one cycle later. A write in that cycle moves the
+# read two cycles on, but no beat of the pool lane is placed before it.
+RELEASE = 1
 
 
 def decision_edge(slot):
@@ -142,13 +135,7 @@ def segment_beats(pattern, pause_probability, pause_seed):
 
 def placements(beats):
     # Each kept word as (bank, placed cycle, first write-phase cycle of its
-    # window, read moved), bank b of pool lane q numbered 4q + b
-    writes = set()
-    for arrival, _, beat in beats:
-        lane = beat % LANES
-        writes.add((lane, write_phase(arrival + 1, lane)))
-
-    # Dropped beats are still written, so they count in the writes above
+    # window), bank b of pool lane q numbered 4q + b
     words = []
     for arrival, slot, beat in beats:
         decision = decision_edge(slot)
@@ -161,7 +148,6 @@ def placements(beats):
             continue
         write = write_phase(arrival + 1, lane)
         read = write_phase(window, lane)
-        moved = (lane, read) in writes
 
         distance = (ring_block(window) - ring_block(write)) % 4
         ring_bank = (ring_block(write) - lane) % BANKS
@@ -169,7 +155,7 @@ def placements(beats):
             if half == 0 and arrival > window - 5:
                 continue
             bank = BANKS * lane + (ring_bank + offset) % BANKS
-            words.append((bank, arrival + 1, read, moved))
+            words.append((bank, arrival + 1, read))
     return words
 
 
@@ -188,25 +174,22 @@ def running_peak(events):
     return peak
 
 
-def peaks(words, release):
-    in_place, moved_read = release
+def peaks(words):
     banks = [[] for _ in range(LANES * BANKS)]
-    for bank, placed, read, moved in words:
+    for bank, placed, read in words:
         banks[bank].append(2 * placed + 1)
-        banks[bank].append(2 * (read + (moved_read if moved else in_place)))
+        banks[bank].append(2 * (read + RELEASE))
     bank_peak = max(running_peak(events) for events in banks)
     pool_peak = running_peak(itertools.chain.from_iterable(banks))
     return pool_peak, bank_peak
 
 
-def decision_levels(words, release, slots):
+def decision_levels(words, slots):
     # Words in the pool at the decision edges of these slots
-    in_place, moved_read = release
     levels = []
     for slot in slots:
         edge = decision_edge(slot)
-        levels.append(sum(1 for _, placed, read, moved in words
-                          if placed <= edge < read + (moved_read if moved else in_place)))
+        levels.append(sum(1 for _, placed, read in words if placed <= edge < read + RELEASE))
     return levels
 
 
@@ -218,36 +201,40 @@ def main():
     parser = argparse.ArgumentParser(description="Staging pool occupancy over random slot patterns")
     parser.add_argument("--patterns", type=int, default=3200, help="random slot patterns (default 3200)")
     parser.add_argument("--entries", type=int, default=ENTRIES, help="entries per bank (default 16)")
-    parser.add_argument("--rtl-release", action="store_true", help="add the rows of the RTL release timing")
     arguments = parser.parse_args()
     bank_capacity = arguments.entries
     pool_capacity = LANES * BANKS * bank_capacity
-    rules = ["early", "held"] + (["rtl"] if arguments.rtl_release else [])
 
     # Full rate, every slot with a first beat at its decision
     full_words = placements(segment_beats([0] * SLOTS, 0.0, 0))
-    full_rate = {name: peaks(full_words, RELEASES[name]) for name in rules}
-    levels = decision_levels(full_words, RELEASES["early"], range(3, SLOTS))
+    full_pool, full_bank = peaks(full_words)
+    levels = decision_levels(full_words, range(3, SLOTS))
 
     # Random slot patterns
-    worst = {name: (0, 0) for name in rules}
+    worst_pool = 0
+    worst_bank = 0
+    fullest = []
     runs = 0
     for pattern, pause_probability, pause_seed in slot_patterns(arguments.patterns):
-        words = placements(segment_beats(pattern, pause_probability, pause_seed))
-        for name in rules:
-            pool_peak, bank_peak = peaks(words, RELEASES[name])
-            worst[name] = (max(worst[name][0], pool_peak), max(worst[name][1], bank_peak))
+        pool_peak, bank_peak = peaks(placements(segment_beats(pattern, pause_probability, pause_seed)))
+        worst_pool = max(worst_pool, pool_peak)
+        if bank_peak > worst_bank:
+            worst_bank = bank_peak
+            fullest = []
+        if bank_peak == worst_bank:
+            fullest.append(runs)
         runs += 1
 
     # Results
-    rows = []
-    for name in rules:
-        rows.append(("words in the pool" + LABELS[name], full_rate[name][0], worst[name][0], pool_capacity))
-        rows.append(("words in one bank" + LABELS[name], full_rate[name][1], worst[name][1], bank_capacity))
+    rows = [
+        ("words in the pool", full_pool, worst_pool, pool_capacity),
+        ("words in one bank", full_bank, worst_bank, bank_capacity),
+    ]
 
     print(f"slot patterns {runs}")
     spread = f"{min(levels)}" if min(levels) == max(levels) else f"{min(levels)} to {max(levels)}"
     print(f"words in the pool at a full rate decision from slot 3: {spread}")
+    print(f"patterns with {worst_bank} words in one bank: {len(fullest)}")
     print(f"{'figure':<30}  {'full rate':>9}  {'all runs':>9}  {'capacity':>9}")
     for label, full, peak, capacity in rows:
         print(f"{label:<30}  {full:>9}  {peak:>9}  {capacity:>9}")
