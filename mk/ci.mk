@@ -3,23 +3,26 @@
 # Checks that every landing runs
 # ============================================================================
 
-CI_OUT   ?= $(BUILD)/ci
-CI_CORES ?= 4
-CI_LEVELS := lane_decoder tx_engine arq_link
+CI_OUT     ?= $(BUILD)/ci
+FLOW_BUILD ?= $(BUILD)
+CI_CORES   ?= 4
+CI_LEVELS  := lane_decoder tx_engine arq_link
 
 .PHONY: ci ci-reference ci-function ci-flow ci-early ci-placed
 
-# Independent groups run side by side under make -j
+# Independent groups run side by side, and every group runs even when one fails
 ci:
-	$(MAKE) -j 8 --no-print-directory ci-reference ci-function ci-flow ci-early ci-placed
+	$(MAKE) -k -j 8 --no-print-directory ci-reference ci-function ci-flow ci-early ci-placed
 	@echo "ci: 5 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
-# Reference model
+# Reference and occupancy models, documents
 # ----------------------------------------------------------------------------
 
 ci-reference:
 	python3 -m unittest discover -s tests -p 'test_*.py'
+	python3 scripts/check_docs.py doc/*.rst runs/*.rst
+	$(MAKE) --no-print-directory pool-model
 
 # ----------------------------------------------------------------------------
 # Sign-off on the sources: lock, design, bench and mutants
