@@ -16,8 +16,8 @@ A partition chain ends in a DLLx1 lockup latch, which opens on the falling
 edge. Its output therefore leaves the partition more than half a cycle after
 the clock. At the top a decoder's scan pins face the channel below it when
 the decoder is mirrored, and the link from ``u_dec3`` on the south edge to
-``u_tx`` on the north edge is about 700 um. The kit's wire with repeaters
-needs about 380 ps for that, and the half cycle left after the latch holds
+``u_tx`` on the north edge is about 750 um. The kit's wire with repeaters
+needs about 400 ps for that, and the half cycle left after the latch holds
 less than 300 ps for both partitions and the top together.
 
 The flow now catches each decoder's chain output in the nearest top flop,

@@ -15,3 +15,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 009-1,tx_engine,23370b8,3_place,-73.8,-651.2,-12.6,,,9160.6,56.23
 009-2,tx_engine,7f0c02c,3_2_resize,-424.8,-5068.1,-12.6,,,9216.5,56.39
 009-3,tx_engine,7f0c02c,3_place,-1.6,-1.7,-12.6,,,9156.5,56.22
+010-1,arq_link,0f722be,3_place,-131.2,-279.3,-6.0,,,4439.0,61.99
+011-1,lane_decoder,29bebd9,3_place,24.8,0.0,-12.9,,,7298.3,57.71
+011-2,tx_engine,29bebd9,3_place,0.9,0.0,-12.8,,,9190.2,56.36
+011-3,arq_link,1b9c248,3_place,-3.0,-3.0,-6.4,,,4426.5,61.97

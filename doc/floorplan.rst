@@ -1,0 +1,360 @@
+================================================================================
+Interleaved-ARQ Link Layer: Floorplan
+================================================================================
+
+The link layer is placed as three levels. Four placements of ``lane_decoder``
+stand in a column along the west edge of the top, facing the DSP, and
+``tx_engine`` stands east of them, above the host band on the south part of
+the east edge. Each level is built by the project's own flow (flow/, driven
+by mk/flow.mk), whose scripts find macros, pins and flops by query. The
+outlines follow from the first synthesis at the starting utilizations of the
+specification, and scripts/outline.py derives them again from every new
+netlist.
+
+1. Outlines
+================================================================================
+
+1.1 Lane decoder
+--------------------------------------------------------------------------------
+
+The decoder's width is set by its macro row along the south edge. The row
+holds the flag bank (8.93 um), the four deinterleaver banks and the in-flight
+buffer (16.72 um each), 92.53 um of macros in all, and a 12 um pin channel of
+logic west of each macro, since every fakeram pin is on its west edge. Each
+channel is rounded up to the 0.054 um site, which gives a core width of
+164.646 um. The core height is the synthesized area of cells and macros at
+54% over that width, rounded up to two rows (0.54 um). The derivation is
+listed in this table for the netlist of run 011.
+
+===========================  ==================  ==============================
+Figure                       Value               Derivation
+===========================  ==================  ==============================
+macro row                    92.53 um            8.93 + 5 x 16.72
+pin channels                 6 x 12 um           on the site grid
+core width                   164.646 um          row end on the site grid
+synthesized area             10,434.7 um2        6,548.5 cells, 3,886.3 macros
+core height                  117.720 um          area / 0.54 / width, two rows
+starting utilization         53.84%              target 54%
+block margin                 1.08 um             each side
+die                          166.806 x 119.880   core and margins
+===========================  ==================  ==============================
+
+1.2 Transmit partition
+--------------------------------------------------------------------------------
+
+The height of ``tx_engine`` follows the top. Its die is the top core height
+less the 56 um host band and one row, on the row grid, and its width is the
+synthesized area at 52% over the core height. Its sixteen banks stand in two
+columns along the east side, so the width must also hold two bank columns
+with a 12 um channel between them. The figures are listed in this table for
+the netlist of run 011.
+
+===========================  ==================  ==============================
+Figure                       Value               Derivation
+===========================  ==================  ==============================
+die height                   470.880 um          527.04 - 56 - 0.27, row grid
+core height                  468.720 um          less 1.08 um each side
+synthesized area             18,844.7 um2        7,608.9 cells, 11,235.8 macros
+core width                   77.328 um           area / 0.52 / height
+starting utilization         51.99%              target 52%
+die                          79.488 x 470.880
+===========================  ==================  ==============================
+
+1.3 Top level
+--------------------------------------------------------------------------------
+
+The top core height is set by the decoder column, four decoder dies and four
+lane channels of 11.88 um, which is 527.04 um. The channel is 11.88 um rather
+than 12 um because ``place_macro`` moves each block up by about 24 nm onto
+the pin tracks, which would make a 12 um channel wider than the limit. The
+die adds 2.16 um at each edge, and its width is the die height divided by
+1.4, on the site grid. The figures are listed in this table.
+
+===========================  ==================  ==============================
+Figure                       Value (um)          Derivation
+===========================  ==================  ==============================
+core height                  527.040             4 x (119.88 + 11.88)
+die height                   531.360             core and 2.16 each edge
+die width                    379.566             height / 1.4, site grid
+aspect                       1.3999              limits 1.386 to 1.414
+core width                   375.246
+decoder column               166.806             flush with the west core edge
+spine                        128.844             the rest, less two sites
+``u_tx``                     79.488 x 470.880    one row below the core top
+host band                    79.596 x 55.890     under ``u_tx``
+===========================  ==================  ==============================
+
+The decoders stand R0 (``u_dec0``, ``u_dec2``) and MX (``u_dec1``,
+``u_dec3``), so that the macro rows of ``u_dec0`` and ``u_dec1`` face each
+other across their channel and every receive lane has the same short path
+from the west edge. ``u_tx`` stands a row and two sites inside the core edges
+for the same track shift.
+
+2. Macro placement
+================================================================================
+
+Macros are placed by data flow. Every SRAM stands R0 with its pins facing
+west to the logic that drives it, and keeps a 2.16 um halo, which the flow
+makes a hard placement blockage. In front of the pins a 4 um strip is held at
+half density during global placement, so that every fakeram input keeps room
+for its hold buffers. The strips are removed before legalization, because the
+legalizer treats a partial blockage as a full one. The placements are listed
+in this table.
+
+===================  ===========================================================
+Level                Placement
+===================  ===========================================================
+``lane_decoder``     one row on the south core edge, from west to east the flag
+                     bank, the deinterleaver banks 0 to 3 and the in-flight
+                     buffer, so that data enters beside the receive registers
+                     and leaves next to the east output pins
+``tx_engine``        two columns of eight along the east edge, 12 um apart. The
+                     four banks of lane k form two rows centred on the height of
+                     lane channel k, where that lane's pins leave
+``arq_link``         the decoders in the west column, ``u_tx`` east of the
+                     spine, the scoreboard and request list SRAMs on the south
+                     core edge of the host band, each with tapped rows of at
+                     least 14 um on both sides
+===================  ===========================================================
+
+3. Pin plan
+================================================================================
+
+Pins are placed on M4 (west and east) and M5 (north and south) by
+``place_pins`` inside regions that the level's pin script derives from the
+floorplan. The sides are listed in this table.
+
+===================  =====================================  ====================
+Level                Ports                                  Side and region
+===================  =====================================  ====================
+``lane_decoder``     ``rx_*``                               west, above the
+                                                            macro row
+``lane_decoder``     ``seg_*``, ``vrd_*``, ``cfg_*``        east, above the
+                                                            macro row
+``lane_decoder``     ``clk``, ``rst_n``, ``scan_*``         north, 40% to 60%
+``tx_engine``        ``tx0_*`` to ``tx3_*``                 west, at the height
+                                                            of lane channel k
+``tx_engine``        ``seg_*``, ``cfg_*``                   west, between lanes
+                                                            1 and 2
+``tx_engine``        ``clk``, ``rst_n``, ``scan_*``         north, 30% to 50%
+``arq_link``         ``dsp_rx0_*`` to ``dsp_rx3_*``         west, beside the
+                                                            receive pins of
+                                                            ``u_deck``
+``arq_link``         ``dsp_tx0_*`` to ``dsp_tx3_*``         west, at lane
+                                                            channel k
+``arq_link``         ``ing_*``, ``egr_*``, ``req_*``        east, beside the
+                                                            host band
+``arq_link``         ``clk``, ``rst_n``, ``scan_*``         north, over the
+                                                            spine
+===================  =====================================  ====================
+
+Each receive lane's region at the top is 2 um wider at both ends than the
+span of its decoder's receive pins, because the decoder packs them tighter
+than the top's track pitch allows.
+
+4. Power grid
+================================================================================
+
+Every level has M1 and M2 rails on the cell rows and straps on M5 and M6.
+The partitions end on M6, which carries their supply pins, so the top joins
+them through M6 to M7 vias over each partition. The top adds M7 and a mesh on
+M8 and M9, fed at bumps every 50 um for each rail on M9, with VDD and VSS
+alternating. SRAM supply pins are on M4 and are joined from M5 straps over
+each macro. The layers are listed in this table.
+
+=========  ===========  ===========  ===========  =========================
+Layer      Width (um)   Pitch (um)   Levels       Use
+=========  ===========  ===========  ===========  =========================
+M1, M2     0.018        0.54         every level  rails on the cell rows
+M5         0.120        5.40         every level  straps, SRAM pins below
+M6         0.288        5.40         every level  straps, partition pins
+M7         0.544        10.80        top          straps over partitions
+M8         1.600        25.00        top          mesh
+M9         1.600        50.00        top          mesh and bumps
+=========  ===========  ===========  ===========  =========================
+
+The static drop of 3% per rail is shared as 1.0% inside a partition and 2.0%
+at the top, because the drops of the two levels add. Each SRAM is taken at
+2 mW. The vias from M6 to M7 and from M8 to M9 are spread to the deck's cut
+spacing (cut pitch 0.078 um and 0.114 um). The flow checks every supply net
+with ``check_power_grid`` and fails on any supply pin without a net. The
+drop itself is judged only by the sign-off run on a routed database.
+
+5. Scan chains
+================================================================================
+
+Every level has eight chains. Flops are swapped from DFFHQN to SDFH in the
+floorplan stage, and stitched after global placement. SDFH has only QN, so
+every stage of a chain inverts. The stitching is listed in this table.
+
+=====================  ========================================================
+Part of the chain      Rule
+=====================  ========================================================
+first flop             the free flop nearest to the chain's feed, the
+                       ``scan_in`` pin in a partition or the ``u_tx`` chain
+                       output at the top
+body                   a serpentine over bands of 10.8 um of rows, cut into
+                       eight equal parts
+partition end          a DLLx1 lockup latch at the ``scan_out`` pin
+top end                the free flop nearest to the ``scan_out`` pin, then a
+                       port buffer
+partition output at    caught by the nearest top flop, which then drives the
+the top                next partition's ``scan_in``
+=====================  ========================================================
+
+The lockup latch opens on the falling edge, so a partition's chain output
+leaves half a cycle later than a flop's. A decoder's scan pins sit on its
+north edge, which faces the channel below it when the decoder is mirrored,
+and the link from ``u_dec3`` on the south edge to the north edge of ``u_tx``
+is about 750 um. Half a cycle cannot carry that route, so each decoder output
+is caught by a top flop beside it, and only full-cycle paths from rising
+edges cross the top. In the functional mode the chain ports have the budgets
+listed in this table.
+
+==================  ============  =============  ===============================
+Port                Input (ps)    Output (ps)    Inside the partition
+==================  ============  =============  ===============================
+``scan_in``         750                          220 ps to the first flop
+``scan_out``                      300            170 ps after the falling edge
+``rst_n``           600                          370 ps to the first register
+==================  ============  =============  ===============================
+
+At the top the ``scan_out`` budget leaves 300 ps less the setup time for the
+wire to the catching flop, and the ``scan_in`` budget leaves 750 ps less clock
+to output for the route to the next partition. The ``rst_n`` budget leaves the
+top 545 ps after clock to output from its reset register, at the median of
+the partition pins, to the farthest of them.
+
+6. Flow
+================================================================================
+
+6.1 Stages
+--------------------------------------------------------------------------------
+
+Each stage is one script with a checkpoint, and make reruns a stage when the
+content of one of its inputs changes. The stages are listed in this table.
+
+=================  =============================================================
+Stage              Work
+=================  =============================================================
+``1_synth``        Yosys with the slang reader, flat synthesis, flops mapped to
+                   DFFHQN, ABC at 1,000 ps on the SS Liberty of LVT, RVT and
+                   SLVT
+``2_1_floorplan``  outline, rows and tracks, swap to scan flops
+``2_2_macros``     macros, halos, hold strips, tap and end cap cells
+``2_3_pins``       pin regions by side and lane
+``2_4_pdn``        power grid and its connection checks
+``3_1_gplace``     timing-driven global placement, port registers moved to
+                   their pins, scan stitching, legalization, the check for
+                   unconstrained endpoints
+``3_2_resize``     port buffers, electrical repair, setup repair
+``3_3_dplace``     detailed placement
+``3_4_views``      abstract and a slow, typical and fast timing view of a
+                   partition, each in a session of its own corner
+=================  =============================================================
+
+6.2 Settings
+--------------------------------------------------------------------------------
+
+The settings of each level are kept in flow/config by stage. The values that
+differ from the tools' defaults are listed in this table.
+
+======================  ==================  ==================  ==================
+Setting                 ``lane_decoder``    ``tx_engine``       ``arq_link``
+======================  ==================  ==================  ==================
+ABC delay target        1,000 ps            1,000 ps            1,000 ps
+macro halo              2.16 um             2.16 um             2.16 um
+hold strip              4.0 um, 50%         4.0 um, 50%         4.0 um, 50%
+placement density       0.62                0.62                0.60
+scan band               10.8 um             10.8 um             10.8 um
+repeater distance                                               100 um
+output registers        at their pins       at their pins       in place
+supply pin layer        M6                  M6                  M9
+======================  ==================  ==================  ==================
+
+A register that drives or samples a port alone, through buffers and
+inverters only, is moved with those cells to its pin after global placement.
+Without that the placer left a ``tx_engine`` lane output register 133 um from
+its pin, which took 150 ps of the 180 ps that the output budget leaves inside
+the partition. At the top, output registers stay where their logic is,
+because the host logic behind ``ing_tready`` lies in the spine, 200 um from
+the band's pins. A top register that drives only partition pins (the
+partitions' reset) is moved to the median of those pins. Setup repair runs
+at the end of the resize stage with no margin. At the top
+every net gets a repeater at least every 100 um, because the kit's wire RC
+makes 500 um of unbuffered wire cost about 700 ps. The corners are slow (SS)
+for setup and fast (FF) for hold, with the SRAMs' typical Liberty in both.
+
+6.3 Flow mode of the constraints
+--------------------------------------------------------------------------------
+
+Each SDC has three modes. Sign-off names ``func`` or ``shift`` and holds
+``scan_en`` by case analysis, at 0 in ``func`` and at 1 in ``shift``. The flow
+names no mode and gets a mode of its own, in which ``scan_en`` is left free.
+OpenSTA passes no clock edge through an ICG cell whose test enable is held
+at 1, so a flow that held the enable would leave the shift paths through
+gated registers without hold repair.
+
+In the flow's mode, paths from ``scan_en`` have a multicycle of 10 for setup
+and 9 for hold. The enable changes only with the 100 MHz shift clock, and
+without the exception its fanout tree of up to 11,000 SE pins would be
+repaired for the 1 ns period. Sign-off never reads this mode, and the
+partition views are written without the exception.
+
+7. Own checks
+================================================================================
+
+``make flow-check-LEVEL`` holds a database to the floorplan and scan targets
+with scripts/check_floorplan.py and to the Vt target with scripts/check_slvt.py.
+CI runs it on the decoder after global placement. The items are listed in
+this table.
+
+=======================  =======================================================
+Item                     Rule
+=======================  =======================================================
+utilization              starting utilization within 1.0 point of 54% or 52%
+outline                  top height over width from 1.386 to 1.414, long side
+                         west and east
+macros                   R0 inside the core, halo empty, hold strip at most 65%
+                         full
+partitions               decoders R0 and MX alternating and flush west,
+                         ``u_tx`` R0, channel above each decoder at most 12 um
+pins                     every pin on its side, no signal pin above M6 (M7 at
+                         the top), host pins beside the band, lane pins at their
+                         channel
+supply                   supply pins and grid end on the level's supply layer
+scan                     every flop a scan flop and on a chain, chains balanced
+                         within one flop, partition chains ending in a lockup
+                         latch, top chains passing every partition and ending
+                         in a top flop, every partition output caught at the top
+Vt                       SLVT at most 28% of cells
+=======================  =======================================================
+
+Each item was seen to fail on a damaged copy of a placed database (runs 004
+and 010).
+
+8. Placed results
+================================================================================
+
+The figures of run 011 at the slow corner, with scan flops, clock gates, OCV
+and uncertainty, are listed in this table. Hold is the fast corner's before
+any hold repair. The history of every level is in runs/runs.csv.
+
+=====================  ==================  ==================  ==================
+Figure                 ``lane_decoder``    ``tx_engine``       ``arq_link``
+=====================  ==================  ==================  ==================
+commit                 29bebd9             29bebd9             1b9c248
+die (um)               166.806 x 119.880   79.488 x 470.880    379.566 x 531.360
+starting utilization   53.84%              51.99%
+placed utilization     57.71%              56.36%              61.97%
+SLVT share             9.35%               6.70%               7.64%
+WNS (ps)               +24.8               +0.9                -3.0
+TNS (ns)               0.0                 0.0                 -0.003
+hold, fast (ps)        -12.9               -12.8               -6.4
+=====================  ==================  ==================  ==================
+
+The placed levels of run 011 are shown in runs/lane_decoder-placed.png,
+runs/tx_engine-placed.png and runs/arq_link-placed.png. A global route of the
+placed decoder (run 011, two congestion passes) used 37% of the routing
+resources, with 211 overflowing edges, almost all in the pin channels west
+of deinterleaver banks 1 and 2.
