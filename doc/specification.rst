@@ -388,8 +388,10 @@ tied to ``scan_en``.
 9.2 Sizing parameter
 --------------------------------------------------------------------------------
 
-``CHIEN_PARALLELISM`` sets the decoder's size. The value chosen and the trial
-synthesis behind it are recorded in runs/.
+``CHIEN_PARALLELISM`` sets the decoder's size. It is 4. Trial synthesis of
+the decoder core gave 24,970 cells at 4, 26,719 at 5 and 28,441 at 6, with the
+same latency at every value, so 4 brings the lane decoder nearest its planned
+size (run 012).
 
 9.3 Power
 --------------------------------------------------------------------------------
