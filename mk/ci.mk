@@ -52,7 +52,7 @@ ci-early-tx_engine: $(FLOW_BUILD)/tx_engine/1_synth.v
 	signoff run signoff/tx_engine.toml --early $< -j $(CI_CORES) --out $(CI_OUT)/tx_engine-early
 
 ci-early-arq_link: $(FLOW_BUILD)/arq_link/1_synth.v
-	signoff run signoff/arq_link.toml --early $< -j $(CI_CORES) --out $(CI_OUT)/arq_link-early
+	signoff run signoff/arq_link.toml -D views=rtl --early $< -j $(CI_CORES) --out $(CI_OUT)/arq_link-early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed lane decoder

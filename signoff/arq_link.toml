@@ -3,8 +3,13 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/arq_link.limits.toml"
+# The partitions' views come from their placed databases, or with views =
+# "rtl" (as in CI, which builds no partition views) from their RTL ports.
+include = ["signoff/arq_link.limits.toml", "signoff/arq_link-views-$views.toml"]
 design  = "design.json"
+
+[vars]
+views = "placed"
 
 # ----------------------------------------------------------------------------
 # Modes

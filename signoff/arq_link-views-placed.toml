@@ -1,0 +1,14 @@
+# ============================================================================
+# arq_link-views-placed.toml
+# Partition views from the placed partitions
+# ============================================================================
+
+[[macro]]
+name = "lane_decoder"
+lef  = "build/lane_decoder/lane_decoder.lef"
+lib  = { slow = "build/lane_decoder/lane_decoder_slow.lib", typical = "build/lane_decoder/lane_decoder_typical.lib", fast = "build/lane_decoder/lane_decoder_fast.lib" }
+
+[[macro]]
+name = "tx_engine"
+lef  = "build/tx_engine/tx_engine.lef"
+lib  = { slow = "build/tx_engine/tx_engine_slow.lib", typical = "build/tx_engine/tx_engine_typical.lib", fast = "build/tx_engine/tx_engine_fast.lib" }
