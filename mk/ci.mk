@@ -30,8 +30,11 @@ ci-reference:
 
 ci-function: $(foreach level,$(CI_LEVELS),ci-function-$(level))
 
+# CI builds no partition views, so the top names its partitions by their RTL
+CI_VARS_arq_link := -D views=rtl
+
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/$*-function
+	signoff run signoff/$*.toml $(CI_VARS_$*) --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/$*-function
 
 # ----------------------------------------------------------------------------
 # Flow of the lane decoder through global placement
@@ -52,7 +55,7 @@ ci-early-tx_engine: $(FLOW_BUILD)/tx_engine/1_synth.v
 	signoff run signoff/tx_engine.toml --early $< -j $(CI_CORES) --out $(CI_OUT)/tx_engine-early
 
 ci-early-arq_link: $(FLOW_BUILD)/arq_link/1_synth.v
-	signoff run signoff/arq_link.toml -D views=rtl --early $< -j $(CI_CORES) --out $(CI_OUT)/arq_link-early
+	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --early $< -j $(CI_CORES) --out $(CI_OUT)/arq_link-early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed lane decoder
