@@ -154,6 +154,10 @@ module lane_decoder_tb;
     bit              faded_any;
     longint          line_fade_start;
     longint          line_fade_length;
+    bit              start_pending;
+    bit              start_aligned;
+    bit              start_check_pending;
+    longint          first_heard_index;
 
     // Codewords from the reference model's vector file
     logic [1919:0]   vector_received [$];
@@ -404,6 +408,9 @@ module lane_decoder_tb;
             record.correctable = reference.last_correctable;
             record.trusted = reference.last_trusted();
             record.tag = TAG_NONE;
+            if (record.heard && first_heard_index < 0) begin
+                first_heard_index = record.index;
+            end
             if (record.index >= 0) begin
                 codeword_record sent;
                 record.tag = codeword_tags.pop_front();
@@ -573,6 +580,15 @@ module lane_decoder_tb;
         end
         last_index = record.index;
         continuity = 1'b1;
+
+        // First output after a reset on a segment boundary
+        if (start_check_pending) begin
+            start_check_pending = 1'b0;
+            if (start_aligned && record.index != first_heard_index + 2 * CODEWORDS_PER_SEGMENT) begin
+                fail($sformatf("first codeword after lock is %0d, expected %0d from the third whole segment heard since reset",
+                               record.index, first_heard_index + 2 * CODEWORDS_PER_SEGMENT));
+            end
+        end
         tags_seen[record.tag]++;
         erasures_seen += (record.erasures > MAX_ERASURES) ? MAX_ERASURES + 1 : record.erasures;
         if (record.erasures > 0 && record.correctable) begin
@@ -736,6 +752,10 @@ module lane_decoder_tb;
         end
         if (valid) begin
             heard = rst_n && cycle > deaf_until;
+            if (start_pending) begin
+                start_pending = 1'b0;
+                start_aligned = heard && (line_words % WORDS_PER_SEGMENT == 0);
+            end
             next_line_word(heard, cycle, data, erase);
             if (heard) begin
                 heard_since_reset++;
@@ -771,6 +791,10 @@ module lane_decoder_tb;
         segment_codewords = 0;
         continuity = 1'b0;
         phase_known = 1'b0;
+        start_pending = 1'b1;
+        start_aligned = 1'b0;
+        start_check_pending = 1'b1;
+        first_heard_index = -1;
         repeat (length) @(posedge clk);
         rst_n <= 1'b1;
         reset_high_cycle = cycle;
@@ -1025,6 +1049,17 @@ module lane_decoder_tb;
         wait_good_segments(1, LOCK_LIMIT);
         lock_changes_allowed = 1'b0;
         wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
+
+        // Second reset, with the line held until a segment boundary
+        driving = 1'b0;
+        lock_changes_allowed = 1'b1;
+        apply_reset(8 + random_below(stimulus_state, 40));
+        wait_cycles(6);
+        preroll((WORDS_PER_SEGMENT - int'(line_words % WORDS_PER_SEGMENT)) % WORDS_PER_SEGMENT);
+        driving = 1'b1;
+        wait_good_segments(1, LINE_DELAY_WORDS + 4 * WORDS_PER_SEGMENT);
+        lock_changes_allowed = 1'b0;
+        wait_good_segments(4, 6 * WORDS_PER_SEGMENT);
     endtask
 
     // Random traffic and register writes, then a reset of exactly 8 cycles
@@ -1167,6 +1202,10 @@ module lane_decoder_tb;
         vectors_loaded = 0;
         line_fade_start = -1;
         line_fade_length = 0;
+        start_pending = 1'b0;
+        start_aligned = 1'b0;
+        start_check_pending = 1'b0;
+        first_heard_index = -1;
         latency = -1;
         latency_max = 0;
         last_index = -1;
