@@ -94,7 +94,9 @@
     "fakeram_256x64",
     "fakeram7_256x34",
     "fakeram7_128x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "lane_decoder",
+    "tx_engine"
   ],
   "platform": "asap7",
   "flow": null,
