@@ -76,6 +76,10 @@ weaknesses known so far are listed here.
   exception (floorplan document, section 6.3).
 - The top's scoreboard RTL was written from the working copies of the
   Murphi models and committed a few minutes after them.
+- The spine between the decoder column and `u_tx` is 129 um wide and mostly
+  empty since the transmit partition shrank to 79 um. The top's outline
+  follows from the decoder column and the aspect, so the next floorplan pass
+  should give that width to `u_tx` or the host band.
 - Not yet run: clock trees, hold repair, routing, flat timing across the
   levels, static IR drop, the scan shift simulation and the full sign-off.
 
