@@ -20,7 +20,7 @@ and 14 of 20 in control logic.
 ==================  ==========  ===========  ============  ====================
 Level               Commit      All modules  Control       Check time
 ==================  ==========  ===========  ============  ====================
-``lane_decoder``    5661409     25 of 30     18 of 20      not recorded
+``lane_decoder``    3832931     26 of 30     18 of 20      1,321 s
 ``tx_engine``       aaf86b4     27 of 30     17 of 20      about 9 minutes
 ``arq_link``        4ae0b54     23 of 30     14 of 20      2,073 s
 ==================  ==========  ===========  ============  ====================
@@ -34,11 +34,13 @@ eight bench runs take about 60 s.
 
 Most survivors lie in the upper bits of the 32-bit event counters, which no
 short run reaches, and in logic whose effect a bench at the ports sees only
-under rare timing. The lane decoder's survivor 27 (``tag_write`` reset value
-in ``frame_lock``) is caught by a check of the first codeword after a
-mid-traffic reset that was added to its bench afterwards (3832931). That
-check failed the mutant when it was run alone, and the whole mutant check has
-not been repeated since. The top's survivors that want a test are the
+under rare timing. The lane decoder caught 25 of 30 at 5661409. Its survivor
+27 (``tag_write`` reset value in ``frame_lock``) is caught since a check of
+the first codeword after a mid-traffic reset joined its bench (3832931), and
+the whole check then gave 26 of 30. Its other survivors are the output
+stage's first valid flag after reset, a bank clock inverted (no zero-delay
+simulation can tell), an idle bank enable, and a queue count that every
+codeword restarts. The top's survivors that want a test are the
 ingress skid (``arq_ingress.sv`` lines 87 and 88), the rescan
 (``arq_rescan.sv`` line 76), the expired count (``arq_scoreboard.sv`` line
 865) and the decoder CRC error count. The open item stands in

@@ -60,14 +60,13 @@ weaknesses known so far are listed here.
   flops.
 - The level benches run longer than the 40 s that the sign-off command
   advises (the top's eight runs take about 60 s), which slows mutants and
-  gate-level simulation. The top's mutant check alone took 35 minutes on a
-  loaded machine, so `make ci` runs well over its 20-minute aim.
+  gate-level simulation. The mutant checks took 22 minutes (lane decoder) and
+  35 minutes (top) on a loaded machine, so `make ci` runs well over its
+  20-minute aim.
 - The top's benches catch 23 of 30 mutants over all modules, against a bar of
   26 (`signoff/pending`). The transmit partition catches 27 of 30 and 17 of
-  20 in control logic. The lane decoder caught 25 of 30 before its bench
-  gained a check of the first codeword after a mid-traffic reset, which
-  catches one more survivor when run alone; the whole check has not been
-  repeated since.
+  20 in control logic, and the lane decoder 26 of 30 and 18 of 20 (run
+  013).
 - The top loopback bench gives the four lanes channel delays that are equal
   modulo 15 words, so the top runs lock without a commutator hunt. The hunt
   over all 15 commutator phases is tested in the lane decoder bench.
