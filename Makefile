@@ -14,7 +14,7 @@ export THREADS
 all: help
 
 help:
-	@echo "make ci          checks that CI runs (about 20 minutes)"
+	@echo "make ci          checks that CI runs (about 30 minutes)"
 	@echo "make model       Murphi models of the ARQ rules (rumur)"
 	@echo "make reference   Python reference model tests"
 	@echo "make unit        unit testbenches"
