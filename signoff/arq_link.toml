@@ -39,7 +39,7 @@ sdc  = ["constraints/arq_link.sdc"]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, "u_dec*/scan_in*" = 0, "u_dec*/scan_out*" = 0, "u_tx/scan_in*" = 0 }
+hold   = { scan_en = 0, "u_dec*/scan_in*" = 0, "u_tx/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into eight chains by the flow after synthesis, through the partitions' scan pins, which carry only the chains; each partition's own run proves its scan inputs idle while scan_en is 0, and the scan shift simulation tests the chains through them"
