@@ -42,11 +42,12 @@ BAND_HEIGHT = 56.0
 ASPECT = 1.4
 LANES = 4
 
-# Outlines are fixed at RTL freeze (b027133). The sizes that the synthesized
-# areas gave then stand, so that a later RTL change keeps the floorplan: the
-# dealer fix of f9bee9b made run 021's transmit partition one site narrower.
+# Outlines are fixed at the sizes that run 021 placed and routed, so that a
+# later RTL change keeps the floorplan. The dealer fix of f9bee9b made the
+# transmit partition one site narrower than at RTL freeze (b027133), and the
+# routed layout keeps that width.
 FROZEN_DECODER_CORE_HEIGHT = 117.72
-FROZEN_TX_CORE_WIDTH = 77.328
+FROZEN_TX_CORE_WIDTH = 77.274
 
 
 def snap_up(value, step):
