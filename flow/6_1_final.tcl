@@ -3,7 +3,7 @@
 # Extraction, final timing and hand-off files
 # ==============================================================================
 
-set input   $::env(FLOW_OUT)/5_2_drt.odb
+set input   $::env(FLOW_OUT)/5_3_drt.odb
 set timing  1
 set closure 1
 set ::clock_tree_built 1

@@ -165,7 +165,12 @@ $$(B_$(1))/.5_2_drt.sha: $$(B_$(1))/5_1_grt.odb flow/5_2_drt.tcl flow/config/$(1
 $$(B_$(1))/5_2_drt.odb: $$(B_$(1))/.5_2_drt.sha
 	$$(call flow_tool,$(1),5_2_drt,$(OPENROAD) flow/5_2_drt.tcl)
 
-$$(B_$(1))/.6_final.sha: $$(B_$(1))/5_2_drt.odb flow/6_1_final.tcl $$(CLOSURE_INPUTS_$(1)) FORCE
+$$(B_$(1))/.5_3_drt.sha: $$(B_$(1))/5_2_drt.odb flow/5_3_drt_repair.tcl flow/config/$(1)_route_repair.tcl $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/5_3_drt.odb: $$(B_$(1))/.5_3_drt.sha
+	$$(call flow_tool,$(1),5_3_drt,$(OPENROAD) flow/5_3_drt_repair.tcl)
+
+$$(B_$(1))/.6_final.sha: $$(B_$(1))/5_3_drt.odb flow/6_1_final.tcl $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.def $$(B_$(1))/6_final.v $$(B_$(1))/6_final.spef &: $$(B_$(1))/.6_final.sha
 	$$(call flow_tool,$(1),6_final,$(OPENROAD) flow/6_1_final.tcl)

@@ -1,0 +1,8 @@
+# ==============================================================================
+# arq_link_route_repair.tcl
+# Settings of the detailed route continued after 5_2 (flow/5_3_drt_repair.tcl)
+# ==============================================================================
+
+# The top's route runs to its end in 5_2 (flow/config/arq_link_route.tcl)
+set drt_repair_end_iter -1
+set drt_repair_threads  5
