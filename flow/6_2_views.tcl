@@ -45,3 +45,28 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }
+
+# Whole-block obstructions
+# The bloated obstructions end at the lowest shape, which moves once the
+# block is routed (y 1.057 um after repair, 0.139 um after routing), and the
+# top must be built on the same obstructions that its hand-off view has. So
+# every layer that the block uses is obstructed over the whole block.
+if {$corner eq "slow"} {
+    set lef_file [open $view_dir/$level.lef]
+    set lef [read $lef_file]
+    close $lef_file
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set block_box [format "%g %g %g %g" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    regexp {\n  OBS\n(.*?)\n  END\n} $lef obstructions body
+    set layers [lsort -unique [regexp -all -inline -- {LAYER \S+} $body]]
+    set whole "\n  OBS\n"
+    foreach layer $layers {
+        append whole "    $layer ;\n     RECT  $block_box ;\n"
+    }
+    append whole "  END\n"
+    set lef_file [open $view_dir/$level.lef w]
+    puts -nonewline $lef_file [string map [list $obstructions $whole] $lef]
+    close $lef_file
+}
