@@ -169,12 +169,16 @@ M1, M2     0.018        0.54         every level  rails on the cell rows
 M5         0.120        5.40         every level  straps, SRAM pins below
 M6         0.288        5.40         every level  straps, partition pins
 M7         0.544        10.80        top          straps over partitions
-M8         1.600        25.00        top          mesh
-M9         1.600        50.00        top          mesh and bumps
+M8         1.800        6.25         top          mesh
+M9         1.800        50.00        top          three per bump column
 =========  ===========  ===========  ===========  =========================
 
-The static drop of 3% per rail is shared as 1.0% inside a partition and 2.0%
-at the top, because the drops of the two levels add. Each SRAM is taken at
+M8 and M9 may be at most 2 um wide. Each bump column has three M9 straps
+under its pads, 4 um apart, and M8 carries a strap of each rail every
+6.25 um. With one strap per rail every 25 um on M8 and one per column on M9,
+most of the top's drop lay along M8 between the M9 straps (4.76% on VSS in
+run 021). The static drop of 3% per rail is shared as 1.0% inside a
+partition and 2.0% at the top, because the drops of the two levels add. Each SRAM is taken at
 2 mW. The vias from M6 to M7 and from M8 to M9 are spread to the deck's cut
 spacing (cut pitch 0.078 um and 0.114 um). The flow checks every supply net
 with ``check_power_grid`` and fails on any supply pin without a net. The

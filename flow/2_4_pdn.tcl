@@ -32,10 +32,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Vias from M6 to M7 and from M8 to M9 are spread to the deck's cut spacing.
+# M8 and M9 may be at most 2 um wide. With one 1.6 um strap per rail every
+# 25 um on M8 and every 50 um on M9 the top dropped 4.76% (run 021), most of
+# it along M8 towards the M9 straps, so M8 has a strap per rail every 6.25 um
+# and each bump column on M9 three straps, all under the bump's pad.
 if {$supply_pin_layer eq "M9"} {
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 5.0
+    add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.325 -pitch 6.25 -offset 5.0
+    foreach offset {1.0 5.0 9.0} {
+        add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 23.2 -pitch 50.0 -offset $offset
+    }
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -21,8 +21,11 @@ if {[llength $partitions]} {
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# The top's setup repair keeps the repeaters on its long wires. Removed, they
+# left 229 um of a lane output on one buffer (-97.3 ps after routing, run 021).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_passes 10
+set keep_buffers [expr {[llength $partitions] ? {-skip_buffer_removal} : {}}]
+repair_timing -setup -setup_margin 0 -max_passes 10 {*}$keep_buffers
 
 write_db $out/3_2_resize.odb
 set stage 3_2_resize

@@ -6,9 +6,10 @@
 
 # Run as: openroad -python -exit scripts/bump_sources.py ODB OUTPUT_TOML
 #
-# Each rail has a bump every 50 um along each of its M9 straps, and the two
-# rails alternate, so VSS bumps sit half a pitch above the VDD bumps. A bump
-# pad covers 16 um of its strap and is modelled by three feed points on it.
+# Each rail has a bump column every 50 um, three M9 straps under each, and a
+# bump every 50 um along the column. The two rails alternate, so VSS bumps
+# sit half a pitch above the VDD bumps. A bump pad covers 16 um of each strap
+# under it and is modelled by three feed points on each.
 
 import sys
 
@@ -66,4 +67,5 @@ with open(sys.argv[2], "w") as output:
         entries = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in found)
         output.write(f"sources.{rail} = [{entries}]\n")
 for rail, found in points.items():
-    print(f"{rail}: {len(found) // POINTS_PER_PAD} bumps, {len(found)} feed points")
+    straps = len({x for x, _ in found})
+    print(f"{rail}: {len(found)} feed points on {straps} straps")
