@@ -9,8 +9,9 @@ CHECKS_LEVELS := lane_decoder tx_engine arq_link
 PYTHON        ?= python3
 
 # The databases are read where the flow left them and are never rebuilt from
-# here, so a missing one fails the check instead of starting the flow.
-CHECKS_DB = $(FLOW_BUILD)/$(1)/$(CHECKS_STAGE).odb
+# here, so a missing one fails the check instead of starting the flow. A
+# level's own stage (CHECKS_STAGE_arq_link) overrides CHECKS_STAGE.
+CHECKS_DB = $(FLOW_BUILD)/$(1)/$(or $(CHECKS_STAGE_$(1)),$(CHECKS_STAGE)).odb
 
 define checks_need
 	@for database in $(1); do \

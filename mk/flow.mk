@@ -9,12 +9,17 @@ FLOW_LEVELS  := lane_decoder tx_engine arq_link
 FLOW_PARTS   := lane_decoder tx_engine
 FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 
-# The stage that is signed off and handed over. The timing ECO on the routed
-# layout (7_eco) rerouted the top's 488 changed nets clean in four passes
-# (run 021), but its electrical repair put a BUFx2 on a lane output and the
-# top's setup fell from -97.3 to -167.6 ps, so the extracted route (6_final)
-# is signed off; FINAL_STAGE=7_eco runs the ECO.
-FINAL_STAGE  ?= 6_final
+# The stage that is signed off and handed over, of the partitions and of the
+# top. The timing ECO on the routed layout (7_eco) rerouted the top's 488
+# changed nets clean in four passes (run 021), but its electrical repair put
+# a BUFx2 on a lane output and the top's setup fell from -97.3 to -167.6 ps,
+# so the extracted route (6_final) is signed off; TOP_FINAL_STAGE=7_eco runs
+# the top's ECO and FINAL_STAGE=7_eco the partitions'.
+FINAL_STAGE     ?= 6_final
+TOP_FINAL_STAGE ?= $(FINAL_STAGE)
+FINAL_STAGE_lane_decoder := $(FINAL_STAGE)
+FINAL_STAGE_tx_engine    := $(FINAL_STAGE)
+FINAL_STAGE_arq_link     := $(TOP_FINAL_STAGE)
 PYTHON       ?= python3
 
 # ------------------------------------------------------------------------------
@@ -194,7 +199,7 @@ $$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def 
 
 .PHONY: flow-$(1) place-$(1)
 place-$(1): $$(B_$(1))/3_place.odb
-flow-$(1): $$(B_$(1))/$(FINAL_STAGE).gds
+flow-$(1): $$(B_$(1))/$(FINAL_STAGE_$(1)).gds
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
