@@ -9,17 +9,15 @@ FLOW_LEVELS  := lane_decoder tx_engine arq_link
 FLOW_PARTS   := lane_decoder tx_engine
 FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 
-# The stage that is signed off and handed over, of the partitions and of the
-# top. The timing ECO on the routed layout (7_eco) rerouted the top's 488
-# changed nets clean in four passes (run 021), but its electrical repair put
-# a BUFx2 on a lane output and the top's setup fell from -97.3 to -167.6 ps,
-# so the extracted route (6_final) is signed off; TOP_FINAL_STAGE=7_eco runs
-# the top's ECO and FINAL_STAGE=7_eco the partitions'.
-FINAL_STAGE     ?= 6_final
-TOP_FINAL_STAGE ?= $(FINAL_STAGE)
-FINAL_STAGE_lane_decoder := $(FINAL_STAGE)
-FINAL_STAGE_tx_engine    := $(FINAL_STAGE)
-FINAL_STAGE_arq_link     := $(TOP_FINAL_STAGE)
+# The stage of each level that is signed off and handed over. The timing ECO
+# on the routed layout (7_eco) rerouted the top's 488 changed nets clean in
+# four passes (run 021), but its electrical repair put a BUFx2 on a lane
+# output and the top's setup fell from -97.3 to -167.6 ps, so the extracted
+# route (6_final) is signed off; FINAL_STAGE_<level>=7_eco runs a level's ECO.
+FINAL_STAGE ?= 6_final
+FINAL_STAGE_lane_decoder ?= $(FINAL_STAGE)
+FINAL_STAGE_tx_engine    ?= $(FINAL_STAGE)
+FINAL_STAGE_arq_link     ?= $(FINAL_STAGE)
 PYTHON       ?= python3
 
 # ------------------------------------------------------------------------------
@@ -66,7 +64,7 @@ GDS_LEFS_tx_engine    :=
 GDS_LEFS_arq_link     := $(foreach part,$(FLOW_PARTS),$(FLOW_BUILD)/$(part)/$(part).lef)
 GDS_PARTS_lane_decoder :=
 GDS_PARTS_tx_engine    :=
-GDS_PARTS_arq_link     := $(foreach part,$(FLOW_PARTS),$(FLOW_BUILD)/$(part)/$(FINAL_STAGE).gds)
+GDS_PARTS_arq_link     := $(foreach part,$(FLOW_PARTS),$(FLOW_BUILD)/$(part)/$(FINAL_STAGE_$(part)).gds)
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -215,15 +213,15 @@ $$(B_$(1))/$(1).lef $$(B_$(1))/$(1)_slow.lib $$(B_$(1))/$(1)_fast.lib &: $$(B_$(
 	$$(call flow_tool,$(1),views_slow,FLOW_VIEW_STAGE=$(VIEW_STAGE) FLOW_VIEW_DIR=$$(B_$(1)) $(OPENROAD) flow/6_2_views.tcl,slow)
 	$$(call flow_tool,$(1),views_fast,FLOW_VIEW_STAGE=$(VIEW_STAGE) FLOW_VIEW_DIR=$$(B_$(1)) $(OPENROAD) flow/6_2_views.tcl,fast)
 
-$$(B_$(1))/.handoff.sha: $$(B_$(1))/$(FINAL_STAGE).odb $$(B_$(1))/$(FINAL_STAGE).spef flow/6_2_views.tcl $$(CLOSURE_INPUTS_$(1)) FORCE
-	$$(call flow_hash,$$^,$(FINAL_STAGE))
+$$(B_$(1))/.handoff.sha: $$(B_$(1))/$(FINAL_STAGE_$(1)).odb $$(B_$(1))/$(FINAL_STAGE_$(1)).spef flow/6_2_views.tcl $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^,$(FINAL_STAGE_$(1)))
 $$(B_$(1))/handoff/$(1).lef $$(B_$(1))/handoff/$(1)_slow.lib $$(B_$(1))/handoff/$(1)_typical.lib $$(B_$(1))/handoff/$(1)_fast.lib &: $$(B_$(1))/.handoff.sha
-	$$(call flow_tool,$(1),6_2_handoff_slow,FLOW_VIEW_STAGE=$(FINAL_STAGE) FLOW_VIEW_DIR=$$(B_$(1))/handoff $(OPENROAD) flow/6_2_views.tcl,slow)
-	$$(call flow_tool,$(1),6_2_handoff_typical,FLOW_VIEW_STAGE=$(FINAL_STAGE) FLOW_VIEW_DIR=$$(B_$(1))/handoff $(OPENROAD) flow/6_2_views.tcl,typical)
-	$$(call flow_tool,$(1),6_2_handoff_fast,FLOW_VIEW_STAGE=$(FINAL_STAGE) FLOW_VIEW_DIR=$$(B_$(1))/handoff $(OPENROAD) flow/6_2_views.tcl,fast)
+	$$(call flow_tool,$(1),6_2_handoff_slow,FLOW_VIEW_STAGE=$(FINAL_STAGE_$(1)) FLOW_VIEW_DIR=$$(B_$(1))/handoff $(OPENROAD) flow/6_2_views.tcl,slow)
+	$$(call flow_tool,$(1),6_2_handoff_typical,FLOW_VIEW_STAGE=$(FINAL_STAGE_$(1)) FLOW_VIEW_DIR=$$(B_$(1))/handoff $(OPENROAD) flow/6_2_views.tcl,typical)
+	$$(call flow_tool,$(1),6_2_handoff_fast,FLOW_VIEW_STAGE=$(FINAL_STAGE_$(1)) FLOW_VIEW_DIR=$$(B_$(1))/handoff $(OPENROAD) flow/6_2_views.tcl,fast)
 
 .PHONY: handoff-$(1)
-handoff-$(1): $$(B_$(1))/handoff/$(1).lef $$(B_$(1))/$(FINAL_STAGE).gds
+handoff-$(1): $$(B_$(1))/handoff/$(1).lef $$(B_$(1))/$(FINAL_STAGE_$(1)).gds
 endef
 
 $(foreach part,$(FLOW_PARTS),$(eval $(call flow_views,$(part))))

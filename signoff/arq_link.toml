@@ -12,10 +12,11 @@ design  = "design.json"
 patience = 3
 
 [vars]
-views      = "placed"
-flow_build = "build"
-stage      = "6_final"
-part_stage = "6_final"
+views         = "placed"
+flow_build    = "build"
+stage         = "6_final"
+decoder_stage = "6_final"
+tx_stage      = "6_final"
 
 [files]
 synth = "$flow_build/arq_link/1_synth.v"
