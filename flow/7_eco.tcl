@@ -7,6 +7,24 @@ set input   $::env(FLOW_OUT)/6_final.odb
 set timing  1
 set closure 1
 set ::clock_tree_built 1
+
+# Partition views
+# The top was built on the partitions' clock-stage views, and sign-off times
+# it on their hand-off views, where a scan input's hold read 21 ps worse (run
+# 021). The ECO reads the hand-off views in their place.
+source flow/config/$::env(FLOW_LEVEL).tcl
+set view_build $::env(FLOW_OUT)/handoff_views
+foreach partition $partitions {
+    file mkdir $view_build/$partition
+    foreach corner {slow fast} {
+        set view $view_build/$partition/${partition}_$corner.lib
+        file delete $view
+        file link -symbolic $view [file normalize $::env(FLOW_BUILD)/$partition/handoff/${partition}_$corner.lib]
+    }
+}
+if {[llength $partitions]} {
+    set ::env(FLOW_BUILD) $view_build
+}
 source flow/load.tcl
 source flow/hold_trim.tcl
 
@@ -51,7 +69,16 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# At the top a BUFx2 from repair_design drove a lane output into its port
+# buffer (231.6 ps, run 021), so its weakest buffers are kept out there.
+set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+if {[llength $partitions]} {
+    set_dont_use $weak_buffers
+}
 repair_design
+if {[llength $partitions]} {
+    unset_dont_use $weak_buffers
+}
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
