@@ -20,20 +20,6 @@ module deinterleaver (
     input  logic [3:0][63:0] bank_read_data
 );
 
-    // Assertions hold from the first reset on, so that a simulation from
-    // random state does not fire them. Synthesis sees a constant.
-`ifdef SYNTHESIS
-    localparam logic reset_seen = 1'b1;
-`else
-    logic reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`endif
-
     localparam int PAIRS = 30;
 
     // Pair h holds branches 2h and 2h+1 in a ring of 30 - h words split over
@@ -334,7 +320,7 @@ module deinterleaver (
         // One access per bank and cycle
         always_ff @(posedge clk) begin
             if (!reset) begin
-                assert (!reset_seen || !(write_request[bank] && read_a_request[bank])
+                assert (!(write_request[bank] && read_a_request[bank])
                      && !(write_request[bank] && read_b_request[bank])
                      && !(read_a_request[bank] && read_b_request[bank]));
             end

@@ -42,20 +42,6 @@ module frame_lock #(
     output logic       event_lock_loss
 );
 
-    // Assertions hold from the first reset on, so that a simulation from
-    // random state does not fire them. Synthesis sees a constant.
-`ifdef SYNTHESIS
-    localparam logic reset_seen = 1'b1;
-`else
-    logic reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`endif
-
     localparam int          FILL_WORDS = 3540;
     localparam logic [1:0]  HUNT       = 2'd0;
     localparam logic [1:0]  ALIGN      = 2'd1;
@@ -169,11 +155,11 @@ module frame_lock #(
     // Every codeword returns at the core's fixed latency
     always_ff @(posedge clk) begin
         if (!reset && corr_first) begin
-            assert (!reset_seen || tag_count != 3'd0);
-            assert (!reset_seen || 7'(cycle_time - tag_time[tag_read]) == 7'(CORE_LATENCY));
+            assert (tag_count != 3'd0);
+            assert (7'(cycle_time - tag_time[tag_read]) == 7'(CORE_LATENCY));
         end
         if (!reset) begin
-            assert (!reset_seen || !(tag_push && (tag_count == 3'd4)));
+            assert (!(tag_push && (tag_count == 3'd4)));
         end
     end
 

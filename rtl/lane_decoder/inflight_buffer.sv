@@ -20,20 +20,6 @@ module inflight_buffer (
     input  logic [63:0] buffer_read_data
 );
 
-    // Assertions hold from the first reset on, so that a simulation from
-    // random state does not fire them. Synthesis sees a constant.
-`ifdef SYNTHESIS
-    localparam logic reset_seen = 1'b1;
-`else
-    logic reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`endif
-
     logic [7:0]  write_pointer;
     logic [7:0]  committed_pointer;
     logic [7:0]  read_pointer;
@@ -94,8 +80,8 @@ module inflight_buffer (
 
     always_ff @(posedge clk) begin
         if (!reset) begin
-            assert (!reset_seen || !(pair_done && pending_valid && !write_now));
-            assert (!reset_seen || !(core_valid && core_word == 6'd59 && pending_valid));
+            assert (!(pair_done && pending_valid && !write_now));
+            assert (!(core_valid && core_word == 6'd59 && pending_valid));
         end
     end
 
@@ -144,7 +130,7 @@ module inflight_buffer (
 
     always_ff @(posedge clk) begin
         if (!reset) begin
-            assert (!reset_seen || !(read_now && write_now));
+            assert (!(read_now && write_now));
         end
     end
 

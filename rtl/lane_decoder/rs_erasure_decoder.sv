@@ -27,20 +27,6 @@ module rs_erasure_decoder
     output logic        status_checked
 );
 
-    // Assertions hold from the first reset on, so that a simulation from
-    // random state does not fire them. Synthesis sees a constant.
-`ifdef SYNTHESIS
-    localparam logic reset_seen = 1'b1;
-`else
-    logic reset_seen = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`endif
-
     // ------------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------------
@@ -105,7 +91,7 @@ module rs_erasure_decoder
 
     always_ff @(posedge clk) begin
         if (!reset) begin
-            assert (!reset_seen || word_last == (word_accepted && (word_index == 6'(CODEWORD_WORDS - 1))));
+            assert (word_last == (word_accepted && (word_index == 6'(CODEWORD_WORDS - 1))));
         end
     end
 
