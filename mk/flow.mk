@@ -9,15 +9,15 @@ FLOW_LEVELS  := lane_decoder tx_engine arq_link
 FLOW_PARTS   := lane_decoder tx_engine
 FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 
-# The stage of each level that is signed off and handed over. The timing ECO
-# on the routed layout (7_eco) rerouted the top's 488 changed nets clean in
-# four passes (run 021), but its electrical repair put a BUFx2 on a lane
-# output and the top's setup fell from -97.3 to -167.6 ps, so the extracted
-# route (6_final) is signed off; FINAL_STAGE_<level>=7_eco runs a level's ECO.
+# The stage of each level that is signed off and handed over. The top's
+# timing ECO on the partitions' hand-off views (7_eco) took hold at the fast
+# corner from -36.0 to -6.3 ps and lost 19 ps of setup on the lane outputs
+# (run 022), so the top is signed off after it. The partitions' ECO has not
+# been run; FINAL_STAGE_<level>=7_eco runs it.
 FINAL_STAGE ?= 6_final
 FINAL_STAGE_lane_decoder ?= $(FINAL_STAGE)
 FINAL_STAGE_tx_engine    ?= $(FINAL_STAGE)
-FINAL_STAGE_arq_link     ?= $(FINAL_STAGE)
+FINAL_STAGE_arq_link     ?= 7_eco
 PYTHON       ?= python3
 
 # ------------------------------------------------------------------------------
