@@ -190,7 +190,8 @@ $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.def $$(B_$(1))/7_eco.v $$(B_$(1))/7_eco.sp
 
 # The layout of a routed stage is streamed by the flow's own merge script with
 # a technology file that names this level's LEFs relative to the DEF's folder.
-# The ECO's is the final one, and the one before the ECO serves trial runs.
+# Each level's vias are then named after it, and library cells that the merge
+# read more than once are cleared of their repeated shapes.
 $$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def $$(GDS_PARTS_$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$(@D)/klayout.lyt \
@@ -199,6 +200,8 @@ $$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def 
 	    -rd in_files="$(GDS_CELLS) $$(GDS_PARTS_$(1))" -rd seal_file="" -rd out_file=$$@ \
 	    -rd tech_file=$$(@D)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/logs/$$*_gds.log 2>&1 || { tail -20 $$(@D)/logs/$$*_gds.log; rm -f $$@; exit 1; }
+	$(PYTHON_EXE) scripts/gds_cells.py $(1) $$@ $$@.cells > $$(@D)/logs/$$*_gds_cells.log 2>&1 \
+	    && mv $$@.cells $$@ || { tail -5 $$(@D)/logs/$$*_gds_cells.log; rm -f $$@ $$@.cells; exit 1; }
 
 .PHONY: flow-$(1) place-$(1)
 place-$(1): $$(B_$(1))/3_place.odb
