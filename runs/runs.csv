@@ -48,3 +48,11 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 021-8,tx_engine,c6d8570,6_final,-188.7,-16450.6,-13.9,,9031,,
 021-9,arq_link,c6d8570,6_final,-97.3,-2952.2,-19.1,,0,,
 021-10,arq_link,8d9b0d3,7_eco,-167.6,-1640.9,-3.3,,0,,
+022-1,arq_link,c6ee350,3_2_resize,-21.0,-255.0,-47.6,,,4435.9,61.96
+022-2,arq_link,c6ee350,4_2_repair,-81.0,-2971.9,-51.8,,,5107.9,62.30
+022-3,arq_link,c6ee350,5_1_grt,-81.5,-2123.2,2.7,0,,,
+022-4,arq_link,c6ee350,5_2_drt,,,,,0,,
+022-5,lane_decoder,7f2ab39,5_3_drt,,,,,0,,
+022-6,lane_decoder,7f2ab39,6_final,-175.5,-2205.1,-4.6,,0,,
+022-7,arq_link,7f2ab39,6_final,-38.3,-617.7,-21.4,,0,,
+022-8,arq_link,ffd6261,7_eco,-82.6,-2375.7,-6.3,,0,,

@@ -91,23 +91,24 @@ report, a review or a failing test, and is listed here with that reason.
 The open items that a check shows stand in `signoff/pending`. The other
 weaknesses known so far are listed here.
 
-- Detailed routing is the whole length of a run: every stage ahead of it
-  took minutes at every level in run 021. On 5 threads each, the
-  decoder's first two passes took 85 minutes (16,141 and then 2,885
-  violations) and the transmit partition's 93 minutes (30,651 and then
-  9,031), and the top routed clean in five passes in 65 minutes. In run 020
-  the transmit route ended clean after eight passes in 4 hours 50 minutes.
-  The partitions' routes stop after their second pass
-  (`flow/config/<level>_route.tcl`), so their layouts keep the router's
-  leftovers, which the sign-off's routing, drc and lvs checks report. Each
+- Detailed routing is the whole length of a run. The partitions' routes
+  stop after their second pass (`flow/config/<level>_route.tcl`) and go on
+  in a stage of their own (`flow/5_3_drt_repair.tcl`) on the routed
+  database. There the router's passes 1 and 2 change nothing (about 25
+  minutes each on a partition, run 022), because its incremental mode only
+  routes nets without wires; the repair passes start at pass 3. The
+  decoder's continued route ended clean in 129 minutes (run 022). Each
   router holds 17 to 25 GB, and three side by side needed the swap file.
-- The router keeps nothing of a pass when it is stopped.
-- The timing ECO on the routed layout (`flow/7_eco.tcl`) rerouted the top's
-  488 changed nets clean in four passes in run 021, and took fast-corner
-  hold from -19.1 to -3.3 ps and TNS from -2.95 to -1.64 ns. Its electrical
-  repair put a BUFx2 on the lane output `dsp_tx2_data[12]`, and the top's
-  WNS fell from -97.3 to -167.6 ps, so the flow signs off the extracted
-  route (6_final). It has not been run on a partition.
+- The router keeps nothing of a pass when it is stopped, and a make target
+  that reaches a partition's stage through its hand-off views starts that
+  stage again while it runs (run 022): give make `-o` for the partition's
+  `.handoff.sha` while its route runs.
+- The top's ECO (`flow/7_eco.tcl`) reads the partitions' hand-off views. In
+  run 022 it took the fast-corner hold from -36.0 to -6.3 ps and lost about
+  20 ps of setup on the lane outputs that it rerouted (-63.4 to -82.6 ps),
+  likely because its incremental global route does not assign layers by
+  resistance as the top's global route stage does. It has not been run on
+  a partition.
 - The top's global route assigns its critical nets to layers by resistance
   (run 021). Before that, its long nets lay on M2 to M5 (M6 and M7 under 1%
   used) and the lane outputs crossed the die on about 250 um of unbuffered
@@ -154,13 +155,19 @@ weaknesses known so far are listed here.
 - Transmit global routing did not converge with the decoder's layer
   adjustments (run 018), nor with 0.1 kept back on M4 to M6 (run 021), so
   the transmit partition keeps 0.25 of M2, 0.15 of M3 and 0.05 above.
-- Run 021's transmit partition is 79.434 um wide, one site narrower than
-  its outline at RTL freeze (79.488 um), because the outline script derived
-  the width from the synthesized area, which the dealer fix changed. The
-  frozen sizes are now fixed in `scripts/outline.py`, so the next build
-  returns to 79.488 um.
-- Not yet run: the partitions' detailed routes to their end, the ECO on a
-  partition, and the rebudget.
+- The transmit partition is 79.434 um wide, one site narrower than its
+  outline at RTL freeze (79.488 um), because the outline script derived the
+  width from the synthesized area, which the dealer fix changed. The routed
+  width is now fixed in `scripts/outline.py`.
+- The decoder's assertions fire in the top's gate simulation, which runs the
+  decoders as RTL from random initial values. The guard that the transmit
+  partition's assertions have changes the synthesized decoder netlist, and
+  a form under `` `ifdef SYNTHESIS`` fails the design check (run 022), so
+  the guard waits for the decoder's next synthesis.
+- The worst slew nets of the decoder are deinterleaver outputs driven by x1
+  scan flops over detoured wires (53.6 fF of wire between pins 27 um apart,
+  run 022); the repair on the global route does not see the detours.
+- Not yet run: the ECO on a partition, and the rebudget.
 
 ## Tools
 
@@ -182,7 +189,7 @@ listed in this table.
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
-| `make flow` | every level to GDS at the final stage (`FINAL_STAGE`, 6_final; 7_eco adds the timing ECO) |
+| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: 6_final for the partitions, 7_eco with the timing ECO for the top) |
 | `make views` | hand-off views of the routed partitions |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
