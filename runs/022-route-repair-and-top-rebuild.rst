@@ -89,14 +89,14 @@ for both partitions and gave byte-identical databases, so the partitions'
 builds were kept. The top's stages gave the figures in this table (slow
 corner, on the partitions' clock-stage views).
 
-============  ==========  ==========  ==========  ==========
-Stage         WNS 021     WNS 022     Hold FF 021 Hold FF 022
-============  ==========  ==========  ==========  ==========
-3_2_resize    -72.8       -21.0       --          -47.6
-4_2_repair    -81.0       -81.0       --          -51.8
-5_1_grt       -74.5       -81.5       2.5         2.7
-6_final       -97.3       -38.3       -19.1       -21.4
-============  ==========  ==========  ==========  ==========
+============  ==========  ==========  ===========  ===========
+Stage         WNS 021     WNS 022     Hold FF 021  Hold FF 022
+============  ==========  ==========  ===========  ===========
+3_2_resize    -72.8       -21.0       --           -47.6
+4_2_repair    -81.0       -81.0       --           -51.8
+5_1_grt       -74.5       -81.5       2.5          2.7
+6_final       -97.3       -38.3       -19.1        -21.4
+============  ==========  ==========  ===========  ===========
 
 The worst paths at 4_2_repair and 5_1_grt are ``egr_tready`` into the lane
 read pointers and the receive inputs of ``u_dec1`` to ``u_dec3``; the lane
