@@ -72,5 +72,7 @@ for cell in layout.each_cell():
         removed += len(extra)
     cleaned += 1
 
-layout.write(target)
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+layout.write(target, options)
 print(f"gds_cells {level}: {renamed} vias renamed, {removed} repeated shapes out of {cleaned} cells")
