@@ -117,7 +117,7 @@ FLAT_CLOCK = $(if $(filter 3_%,$(CHECKS_STAGE)),ideal,propagated)
 
 # With FLAT_SIGNOFF set to a folder of sign-off runs (FOLDER/LEVEL), each
 # level's final netlist and extracted parasitics are read in place of the
-# netlists and estimates written here.
+# netlists and estimates written here. Sign-off names its corners SS and FF.
 FLAT_SIGNOFF ?=
 
 # Nets that cross a partition pin get one network from both levels' SPEF.
@@ -160,7 +160,8 @@ else
 	    rm -f $(@D)/$$level.v $(@D)/$$level.*spef; \
 	    ln -s $(abspath $(FLAT_SIGNOFF))/$$level/layout/final.v $(@D)/$$level.v; \
 	    for corner in $(FLAT_CORNERS); do \
-	        ln -s $(abspath $(FLAT_SIGNOFF))/$$level/parasitics/$$corner.spef $(@D)/$$level.$$corner.spef; \
+	        case $$corner in slow) name=SS;; fast) name=FF;; esac; \
+	        ln -s $(abspath $(FLAT_SIGNOFF))/$$level/parasitics/$$name.spef $(@D)/$$level.$$corner.spef; \
 	    done; \
 	    echo $(FLAT_SIGNOFF)/$$level > $(@D)/$$level.source; \
 	done; \

@@ -43,7 +43,9 @@ tx_engine      7     427         7.0
 tx_engine      8     308         7.0
 tx_engine      9     275         12.2
 tx_engine      10    128         10.8
-tx_engine      11    99          about 12
+tx_engine      11    99          12.1
+tx_engine      12    75          24.4
+tx_engine      13    61          13.6
 =============  ====  ==========  =======
 
 The decoder's route ended clean after 129 minutes (peak 18.6 GB). The first
@@ -53,14 +55,18 @@ nothing and took 50 minutes, because the incremental mode reroutes only
 nets that have no wires; a continued route that starts its repair passes at
 once would save that time. This was not tried.
 
-The transmit partition's route was still running at the time of this
-record; its violations lie in one area near its west edge (x 0 to 20 um,
-y 240 to 300 um), mostly M3 spacing and M2 end-of-line keep-out. A second
-router on the same partition was started by mistake at 22:35 by a make
-target that reached the partition's stage through its hand-off views; it
-was stopped within a minute, and the first router went on, but its log
-lost the lines above (the table comes from this record's earlier reading
-of the log and from the router's reports ``5_3_drt.drc.rpt-<pass>.rpt``).
+The transmit partition's route was stopped for time after pass 13, 3 hours
+54 minutes after it started, with 61 violations left, so no database of it
+was written and the partition stays at run 021's layout. After pass 9 the
+violations lay in one area near the west edge, and the last 61 in one
+cluster of the staging pool's gated clock buffers and clock gates (x 12 to
+18 um, y 294 to 299 um): spacing and end-of-line rules between the
+double-spaced clock nets there, and shorts to the M3 supply straps. A
+second router on the same partition was started by mistake at 22:35 by a
+make target that reached the partition's stage through its hand-off views;
+it was stopped within a minute and the first router went on, but its log
+lost its earlier lines, so the table's last passes come from the router's
+reports (``5_3_drt.drc.rpt-<pass>.rpt``) and their times.
 
 2. Top rebuilt from its floorplan
 ================================================================================
@@ -161,3 +167,70 @@ pins 27 um apart). The decoder's static drop is 0.44%.
 The top's equiv and rtl checks passed (``--only equiv,rtl`` on run 021's
 top) once the ``[[inserted]]`` hold entry named only the partitions' scan
 inputs.
+
+The transmit partition's run 021 layout was signed off again with its rows
+in place (``-j 5 --record``): ``SIGNOFF OPEN`` with 22 checks passed, and
+routing, drc, lvs, slack, clocks and electrical open with run 021's
+figures.
+
+The top after its ECO (``-D stage=7_eco -j 9 --record``) ended ``SIGNOFF
+OPEN`` with 21 checks passed. The results against run 021 are given in
+this table.
+
+====================  ==============================  ==============================
+Item                  Run 021 (6_final)               Run 022 (7_eco)
+====================  ==============================  ==============================
+Output setup at SS    -128.9 ps, 102 of 324 ports     -86.2 ps, 79 of 324 ports
+Setup at SS           -22.0 ps (``egr_tready``)       -37.0 ps (``dsp_rx0_data``)
+Hold at FF            -40.3 ps (``scan_in[3]``)       -12.7 ps (``dsp_rx3_data``)
+Slew                  18 pins, up to 0.421 ns         1 pin, 0.374 ns
+Clock slew at TT      67.8 ps at one pin              83.0 ps at the same pin
+Static drop           3.50% VDD, 4.76% VSS            VDD passes, 2.42% VSS
+Macros                12 LEF differences a partition  pass
+equiv, rtl            stopped on a config entry       pass
+====================  ==============================  ==============================
+
+The VSS drop is worst at the centre of ``u_dec3`` (16.9 mV), between the
+VSS bump columns at 57 and 107 um, so the current still crosses about 25 um
+of M8 to an M9 column. The top's drc markers lie inside ``u_tx`` at its
+router's leftovers (x 299 to 306 um, y 298 to 305 um), and 17 M6 bends at
+x 160 to 166 um, y 179 um lie inside ``u_dec2``, whose own run checks 45 of
+its 221 windows. The top's lvs found the partitions not drawn as in their
+own GDS again.
+
+6. The stream merge
+================================================================================
+
+The top's GDS was compared with each partition's GDS cell by cell
+(KLayout, shapes per layer, box and children). 122 of the decoder's 127
+cells differed: the merge reads the cell libraries and both partitions'
+GDS files, each of which holds the library cells it uses, and adds the
+shapes of a cell that it meets again to that cell, so each standard cell
+held its shapes once for each file read. Where a library cell holds a shape
+twice itself, a plain removal of repeats took it below the partition's
+copy. One via, ``VIA_VIA56_2_2_66_58``, has two definitions (0.144 um high
+in the decoder, 0.150 um in the transmit partition), and the top held both.
+``scripts/gds_cells.py`` now names each level's vias after the level and
+divides each library cell's shape counts by the number of times it was
+read. Streamed again in this way, the top shares every cell with each
+partition unchanged, and ``--only drc,lvs`` on the decoder's renamed GDS
+passed lvs. The full runs above read the layouts streamed before this
+change.
+
+7. Own checks
+================================================================================
+
+On the final databases (partitions 6_final, top 7_eco) the floorplan checks
+pass at every level, the SLVT share is 8.53%, 6.15% and 8.84% of cells, and
+the scan shift simulation passes every chain of every level, the top flat
+through its partitions (chains of 5,479 to 5,480 flops and 5 lockup
+latches). ``.ci/run`` passed on a clean clone of b1fb8a2 with an empty HOME
+in 1,041 s (``ci: every step passed``).
+
+8. Not run
+================================================================================
+
+The transmit partition's route to its end (stopped at 61 violations), the
+ECO on a partition, a full sign-off run of the top on renamed GDS files, the
+decoder guard with its new synthesis, and the rebudget.
+

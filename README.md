@@ -12,60 +12,56 @@ segments again. The top level `arq_link` holds four placements of the
 hardened partition `lane_decoder` and one of `tx_engine`, with 42 SRAM macros
 in all.
 
-![arq_link after detailed routing and extraction, run 021](runs/arq_link-placed.png)
+![arq_link after its timing ECO, run 022](runs/arq_link-placed.png)
 
 ## Status
 
-The design is not signed off. In run 021 every level was built from
-synthesis to GDS and through a full run of the sign-off command. The top's
-detailed route is clean. The routes of the lane decoder and the transmit
-partition stop after their second pass, by a setting, so that every level
-reaches GDS within a session; they leave 2,885 and 9,031 router
-violations, which the sign-off's routing, drc and lvs checks report. The
-sign-off verdicts of run 021 are listed below, and every check that failed
-or stayed open has a row in `signoff/pending` with its figure.
+The design is not signed off. In run 022 every level's last full run of the
+sign-off command ended `SIGNOFF OPEN`: every check that did not pass has a
+row in `signoff/pending` with its figure.
 
-- `lane_decoder`: 21 checks pass; gatesim, drc, lvs, clocks and electrical
-  failed, routing and slack are open.
-- `tx_engine`: 22 checks pass; drc, lvs, clocks and electrical failed,
-  routing and slack are open.
-- `arq_link`: 17 checks pass; gatesim, equiv, rtl, macros, ir, drc, lvs,
-  clocks, electrical and levels failed (equiv and rtl stopped on an entry
-  of the configuration), slack is open. Its own route is clean.
+- `lane_decoder`: its detailed route now runs to its end and is clean; 25
+  checks pass, and slack, clocks and electrical are open.
+- `tx_engine`: 22 checks pass on run 021's layout, whose route stops after
+  its second pass with 9,031 violations; routing, drc, lvs, slack, clocks
+  and electrical are open. Its continued route reached 61 violations in 14
+  passes and was stopped for time, so no database of it was written.
+- `arq_link`: rebuilt on a denser M8 and M9 grid and on partition abstracts
+  that are the same at every stage, and signed off after its timing ECO; 21
+  checks pass, and gatesim, ir, drc, lvs, slack, clocks, electrical and
+  levels are open. Its own route is clean, and its drc markers lie inside
+  `u_tx`.
 
-The runs read `signoff/pending` as it stood when they started, before the
-rows of run 021 were written, so they end in `SIGNOFF FAIL`. The decoder's
-gatesim failure came from its bench, which now drives its inputs away
-from the clock edge; a gatesim run alone then passed on the routed
-netlist. The timing ECO
-on the routed layout (7_eco) now reroutes only the nets that it changes
-(488 at the top, clean in four passes), but at the top it lost setup on a
-lane output, so the flow signs off the extracted route (6_final). Flat
-timing across the levels on the extracted parasitics and the table of port
-budgets against flat slack have been run (run 021). The RTL is frozen (see
-"RTL freeze" below). The targets against the measured results are listed in
-this table, each with the run or commit that gave it.
+The top's lvs found the partitions not drawn as in their own GDS, because
+the stream merge repeated the shapes of library cells and merged a via of
+two definitions. The flow now renames each level's vias and clears those
+repeats (`scripts/gds_cells.py`); the full runs of run 022 read the layouts
+streamed before that change. Flat timing across the levels and the table of
+port budgets against flat slack were run on the sign-off runs' netlists and
+parasitics (run 022). The RTL is frozen (see "RTL freeze" below). The
+targets against the measured results are listed in this table, each with
+the run or commit that gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | routed and extracted, in sign-off at SS: -174.3 ps (`lane_decoder`, clock gate enables), -188.7 ps (`tx_engine`, reset to the lane 3 encoder), -128.9 ps (`arq_link`, lane outputs to `dsp_tx*`) | run 021 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: -5.5 ps at FF (`lane_decoder`), -13.9 ps at SS and -26.5 ps at FF (`tx_engine`), -35.7 ps at SS and -40.3 ps at FF (`arq_link`, `scan_in[3]` into `u_dec0`) | run 021 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | routed and extracted, in sign-off at SS: -175.5 ps (`lane_decoder`, clock gate enables), -188.7 ps (`tx_engine`, reset to the lane 3 encoder, run 021's layout), -86.2 ps (`arq_link`, lane outputs to `dsp_tx*`) | run 022 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: -4.6 ps at FF (`lane_decoder`), -13.9 ps at SS and -26.5 ps at FF (`tx_engine`), +9.7 ps at SS and -12.7 ps at FF (`arq_link`, `dsp_rx3_data` into `u_dec3`) | run 022 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 8.53% (`lane_decoder`), 6.15% (`tx_engine`), 8.23% (`arq_link`) of cells in the routed databases (own check) | run 021 |
+| SLVT share | at most 28% of cells | 8.53% (`lane_decoder`), 6.15% (`tx_engine`), 8.84% (`arq_link`) of cells in the final databases (own check) | run 022 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999 | run 011 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
-| Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), grids as planned | run 021 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.44% (`lane_decoder`) and 0.58% (`tx_engine`) alone; at the top 3.50% on VDD and 4.76% on VSS, worst inside `u_dec2` and `u_dec3` | run 021 |
-| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 18/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 18/20 (top) in sign-off | run 021 |
+| Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.44% (`lane_decoder`) and 0.58% (`tx_engine`) alone; at the top VDD within 2% and 2.42% on VSS at `u_dec3` (4.76% in run 021) | run 022 |
+| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 18/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 18/20 (top) in sign-off | run 022 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 97.9% and 96.4% | runs 014, 015 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the routed databases, the top flat through its partitions | run 021 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases, the top flat through its partitions | run 022 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on extracted parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec1` to `u_dec3` -76.6 to -87.5 ps flat against -1.6 ps alone | run 021 |
-| Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 31,884, 52,654 and 66,417 placed with buffers and taps | run 021 |
-| Sign-off | `SIGNOFF PASS` at every level | `SIGNOFF FAIL` at every level in run 021, each miss listed in `signoff/pending` | run 021 |
+| Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
+| Sign-off | `SIGNOFF PASS` at every level | `SIGNOFF OPEN` at every level, each miss listed in `signoff/pending` (25, 22 and 21 checks passed) | run 022 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
