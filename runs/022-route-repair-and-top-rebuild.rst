@@ -213,11 +213,26 @@ in the decoder, 0.150 um in the transmit partition), and the top held both.
 ``scripts/gds_cells.py`` now names each level's vias after the level and
 divides each library cell's shape counts by the number of times it was
 read. Streamed again in this way, the top shares every cell with each
-partition unchanged, and ``--only drc,lvs`` on the decoder's renamed GDS
-passed lvs. The full runs above read the layouts streamed before this
-change.
+partition unchanged. ``--only drc,lvs`` on the decoder's renamed GDS passed
+both, and ``--only lvs`` on the top's passed gds/cells, traced the top to
+its partitions' pins and found 3 shorts at ``u_tx``'s pins, where the
+partition holds run 021's router leftovers. The full runs above read the
+layouts streamed before this change.
 
-7. Own checks
+7. Flat timing
+================================================================================
+
+``make check-flat-timing budget-table CHECKS_STAGE=6_final
+FLAT_SIGNOFF=build/signoff`` read every level's netlist and parasitics from
+the sign-off runs above; the make rule had looked for them under the flow's
+corner names and now maps them to sign-off's SS and FF. The flat top reads
+-188.7 ps of setup and -13.9 ps of hold at the slow corner in func mode,
+the worst paths inside ``u_tx`` (run 021's layout), and the check fails on
+them. The budget table gives the decoders' receive inputs -3.2 ps alone and
+-126.2, -87.6, -81.0 and -70.4 ps flat in ``u_dec0`` to ``u_dec3`` (run 021:
+-1.6 ps alone, -16.2 to -87.5 ps flat).
+
+8. Own checks
 ================================================================================
 
 On the final databases (partitions 6_final, top 7_eco) the floorplan checks
@@ -227,7 +242,7 @@ through its partitions (chains of 5,479 to 5,480 flops and 5 lockup
 latches). ``.ci/run`` passed on a clean clone of b1fb8a2 with an empty HOME
 in 1,041 s (``ci: every step passed``).
 
-8. Not run
+9. Not run
 ================================================================================
 
 The transmit partition's route to its end (stopped at 61 violations), the

@@ -59,7 +59,7 @@ the run or commit that gave it.
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 97.9% and 96.4% | runs 014, 015 |
 | Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases, the top flat through its partitions | run 022 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
-| Flat timing | setup and hold across the levels | on extracted parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec1` to `u_dec3` -76.6 to -87.5 ps flat against -1.6 ps alone | run 021 |
+| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec0` to `u_dec3` -70.4 to -126.2 ps flat against -3.2 ps alone | run 022 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
 | Sign-off | `SIGNOFF PASS` at every level | `SIGNOFF OPEN` at every level, each miss listed in `signoff/pending` (25, 22 and 21 checks passed) | run 022 |
 
@@ -109,12 +109,12 @@ weaknesses known so far are listed here.
   (run 021). Before that, its long nets lay on M2 to M5 (M6 and M7 under 1%
   used) and the lane outputs crossed the die on about 250 um of unbuffered
   wire (run 020).
-- The top's clock reaches its registers about 760 ps after the clock pin at
+- The top's clock reaches its registers about 770 ps after the clock pin at
   the slow corner, and each partition's registers add its own tree of 330 to
   460 ps. The decoders' clock pins are reached about 450 ps before the top's
-  registers, so the receive inputs of `u_dec1` to `u_dec3` miss by 77 to 88
-  ps in flat timing while a decoder alone meets its budget with -1.6 ps
-  (budget table of run 021). The rebudget has not been made.
+  registers, so the receive inputs of `u_dec0` to `u_dec3` miss by 70 to 126
+  ps in flat timing while a decoder alone misses its budget by 3.2 ps
+  (budget table of run 022). The rebudget has not been made.
 - The decoder's worst path runs from `u_commutator.rx_valid_q` through a
   chain of five buffers from synthesis, each with a fanout of ten, to the
   deinterleaver's clock gate enables, which are clocked about 100 ps ahead
@@ -163,7 +163,15 @@ weaknesses known so far are listed here.
 - The worst slew nets of the decoder are deinterleaver outputs driven by x1
   scan flops over detoured wires (53.6 fF of wire between pins 27 um apart,
   run 022); the repair on the global route does not see the detours.
-- Not yet run: the ECO on a partition, and the rebudget.
+- The transmit partition's continued route stalled in one cluster of the
+  staging pool's gated clock buffers and clock gates near its west edge (x
+  12 to 18 um, y 294 to 299 um), where double-spaced clock nets meet the M3
+  supply straps; it reached 61 violations after 14 passes (run 022) and was
+  stopped for time.
+- The top's VSS drop (2.42%, run 022) is worst at the centre of each
+  decoder, about 25 um of M8 from the nearest VSS bump column.
+- Not yet run: the ECO on a partition, a full sign-off run of the top on
+  the layouts streamed with the renamed vias, and the rebudget.
 
 ## Tools
 
