@@ -239,8 +239,8 @@ On the final databases (partitions 6_final, top 7_eco) the floorplan checks
 pass at every level, the SLVT share is 8.53%, 6.15% and 8.84% of cells, and
 the scan shift simulation passes every chain of every level, the top flat
 through its partitions (chains of 5,479 to 5,480 flops and 5 lockup
-latches). ``.ci/run`` passed on a clean clone of b1fb8a2 with an empty HOME
-in 1,041 s (``ci: every step passed``).
+latches). ``.ci/run`` passed on clean clones of b1fb8a2 (1,041 s) and 00b5453 (762
+s) with an empty HOME (``ci: every step passed``).
 
 9. Not run
 ================================================================================

@@ -137,9 +137,9 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of 230ce25 in 1,049 s with an empty
-  HOME, beside a sign-off run of the top on six cores. That clone had no
-  lock folder beside it, so its lock check was not applicable there.
+- `.ci/run` passed on a clean clone of 00b5453 in 762 s with an empty HOME.
+  That clone had no lock folder beside it, so its lock check was not
+  applicable there.
 - The top loopback bench gives the four lanes channel delays that are equal
   modulo 15 words, so the top runs lock without a commutator hunt. The hunt
   over all 15 commutator phases is tested in the lane decoder bench.
