@@ -37,7 +37,28 @@ add_pdn_connect -grid core -layers {M5 M6}
 # it along M8 towards the M9 straps, so M8 has a strap per rail every 6.25 um
 # and each bump column on M9 three straps, all under the bump's pad.
 if {$supply_pin_layer eq "M9"} {
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+    # The drop analysis feeds a partition at the middle of each M6 supply pin,
+    # so one M7 pair of VSS and VDD is set to straddle the decoders' centre
+    # line. With the nearest pair 5 um away, the 0.288 um pins carried that
+    # current to it and made more than half of the decoders' drop (run 022).
+    set block   [ord::get_db_block]
+    set dbu     [$block getDbUnitsPerMicron]
+    set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set decoder_centres {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lane_decoder"} {
+            set box [$inst getBBox]
+            lappend decoder_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+    set decoder_centres [lsort -unique $decoder_centres]
+    if {[llength $decoder_centres] != 1} {
+        error "decoders are not in one column: centres $decoder_centres"
+    }
+    set m7_offset [expr {fmod([lindex $decoder_centres 0] - $core_x0 - 0.544, 10.8)}]
+
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $m7_offset
     add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.325 -pitch 6.25 -offset 5.0
     foreach offset {1.0 5.0 9.0} {
         add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 23.2 -pitch 50.0 -offset $offset
