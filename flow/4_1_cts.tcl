@@ -75,6 +75,48 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 
+# The builder gives each tree's root nets a double-spacing rule, the trees
+# below clock gates included. Where many gates sit together, their root nets
+# leave one small area side by side: the decoder's 120 deinterleaver slot
+# gates stood within 20 x 20 um, and most of its router's violations were
+# spacing and end-of-line rules on those nets there (run 023). A level may
+# route the trees below its clock gates without the rule.
+proc below_clock_gate {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+if {[info exists gated_tree_ndr] && !$gated_tree_ndr} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [below_clock_gate $net]} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "Double-spacing rule taken off $cleared nets below clock gates"
+}
+
 # The builder leaves its roots away from the clock pin, where the port's
 # driver (BUFx2 in the SDC) took 110 ps in a partition and 540 ps at the top
 # to reach them. A root buffer at the pin takes the port net's loads, and

@@ -50,23 +50,110 @@ proc net_shape {net} {
     return [lsort $pins]
 }
 
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
+# ------------------------------------------------------------------------------
+# Clock nets
+# ------------------------------------------------------------------------------
+
+source flow/clock_split.tcl
+source flow/config/$::env(FLOW_LEVEL)_route.tcl
+
+# Only new and resized cells, and those named, may move.
+proc place_changed {masters {movable {}}} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {$name in $movable} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-    dict set before [$net getName] [net_shape $net]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The router reroutes a net only once its old wires are gone.
+proc unroute_changed {before} {
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    return $rerouted
+}
+
+proc snapshot {} {
+    set before {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set before [$net getName] [net_shape $net]
+    }
+    return $before
+}
+
+proc instance_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Clock pins at the typical corner read about 0.85 of their slow-corner slew
+# (101.6 against 119.9 ps on the transmit partition's worst pin, run 023), so
+# a clock net is split where a load pin's slow-corner slew exceeds 62 ps,
+# about 53 ps at the typical corner against the limit of 60. The split nets
+# are routed and extracted before the timing repair, which then sees their
+# real delay.
+set clock_split_slew_ps 62
+set split_before  [snapshot]
+set split_masters [instance_masters]
+remove_fillers
+global_route -start_incremental
+set split [split_slow_clock_nets $clock_split_slew_ps]
+puts "Clock nets split: $split"
+if {$split} {
+    place_changed $split_masters $::clock_split_moved
+    puts "Nets to reroute for the split clock nets: [unroute_changed $split_before]"
+    global_route -end_incremental -congestion_report_file $out/reports/7_eco.split_congestion.rpt
+    set_thread_count $drt_threads
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/7_eco.split_drc.rpt -verbose 1
+    puts "Router violations after the split: [drt::detailed_route_num_drvs]"
+    write_db $out/7_eco.split.odb
+    set ::env(FLOW_EXTRACT_ODB)  $out/7_eco.split.odb
+    set ::env(FLOW_EXTRACT_SPEF) $out/7_eco.split.spef
+    exec openroad -no_init -exit flow/extract.tcl > $out/logs/7_eco_split_extract.log 2>@1
+    foreach corner $corners {
+        read_spef -corner $corner $out/7_eco.split.spef
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+} else {
+    global_route -end_incremental
 }
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-remove_fillers
+set masters [instance_masters]
+set before  [snapshot]
 global_route -start_incremental
 
 # At the top a BUFx2 from repair_design drove a lane output into its port
@@ -84,35 +171,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
 puts "Hold trim removed [trim_hold_buffers $hold_trim_margin $hold_trim_step] buffers"
 
-# Only new and resized cells may move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# The router reroutes a net only once its old wires are gone.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
-    }
-}
+place_changed $masters
+set rerouted [unroute_changed $before]
 puts "Nets to reroute: $rerouted"
 
 # As in 5_1_grt.tcl, the top's rerouted nets are assigned to layers by their
@@ -134,7 +194,6 @@ global_route -end_incremental {*}$route_options -congestion_report_file $out/rep
 # Route, filler and extraction
 # ------------------------------------------------------------------------------
 
-source flow/config/$::env(FLOW_LEVEL)_route.tcl
 set_thread_count $drt_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/7_eco.drc.rpt -verbose 1

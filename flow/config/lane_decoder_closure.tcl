@@ -28,6 +28,10 @@ set direct_gate_span       0
 set direct_gate_cells      {}
 set balance_buffer         BUFx4_ASAP7_75t_L
 set balance_step_ps        16
+# The 120 deinterleaver slot gates stand within 20 x 20 um, and their trees'
+# double-spaced root nets carried most of the router's violations (run 023),
+# so the trees below clock gates are routed without that rule.
+set gated_tree_ndr         0
 
 # ------------------------------------------------------------------------------
 # Routing
