@@ -255,6 +255,24 @@ slow corner and 34 to 35 ps after them at the fast corner, and the top's
 registers were clocked 717 to 909 ps after the pin (after the tree, with
 placement parasitics).
 
+The builder gives each tree's root nets a double-spacing rule, the trees
+below clock gates included. In the decoder the 120 deinterleaver slot gates
+stand within 20 x 20 um, and most of the router's violations were spacing and
+end-of-line rules on their trees' root nets there (run 023: 15,886
+violations after the first pass and more than four hours of routing). The
+decoder's trees below clock gates therefore have no such rule
+(``gated_tree_ndr``); on the same placement its route then read 11,593
+violations after the first pass and ended clean in 41 minutes (run 024).
+
+The global router keeps only the root nets on the clock layers, and the
+nets below them run on M2 to M5. After the route a leaf of 20 to 40 sinks
+over 25 to 35 um of M3 gave up to 120 ps of clock slew at the slow corner in
+the transmit partition (run 023). The ECO stage therefore splits every clock
+net whose slowest load pin exceeds 62 ps at the slow corner, from the root
+down: the half of the loads away from the buffer gets a buffer of the same
+cell at its centre, the buffer moves to the centre of the half it keeps, and
+the split nets are routed and extracted before the timing repair.
+
 Repair follows in a session of its own, which reads the SDC on the finished
 tree. The port budgets then count from the same mean arrival as in
 sign-off. Hold repair on the receive inputs of the lane decoder added up to
@@ -332,16 +350,21 @@ Stage              Work
 ``3_2_resize``     port buffers, electrical repair, setup repair
 ``3_3_dplace``     detailed placement
 ``4_1_cts``        clock gates to LVT, clock tree, root buffer at the pin, SRAM
-                   and partition clock pins, leaf and partition balance
+                   and partition clock pins, leaf and partition balance; in
+                   the decoder the trees below clock gates lose the
+                   double-spacing rule
 ``4_2_repair``     setup and hold repair on the tree, hold trim
 ``5_1_grt``        global route, repair on routed wires, hold trim, filler
 ``5_2_drt``        detailed route with the filler taken out, filler after it
 ``6_final``        extraction, final timing, database, DEF, netlist and SPEF
-``7_eco``          timing ECO on the extracted layout: setup and hold repair,
-                   hold trim, only new and resized cells placed, changed nets
-                   rerouted, filler, extraction; set aside until its reroute
-                   keeps the unchanged nets (run 020), so the final stage
-                   (``FINAL_STAGE``) is ``6_final``
+``7_eco``          ECO on the extracted layout: clock nets whose load pins
+                   exceed 62 ps of slew at SS split in two and routed and
+                   extracted first (extraction in a session of its own);
+                   then electrical, setup and hold repair, hold trim, only
+                   new, resized and split cells placed, changed nets
+                   rerouted, filler, extraction. It is the final stage
+                   (``FINAL_STAGE_<level>``) of the transmit partition and
+                   the top
 ``6_final.gds``    GDS of the final stage by the flow's merge script
                    (``7_eco.gds`` with ``FINAL_STAGE=7_eco``)
 ``views``          abstract and slow and fast timing views of a partition after

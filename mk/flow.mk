@@ -16,7 +16,7 @@ FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 # took its setup from -81.3 to -36.8 ps and its fast-corner hold from -3.2 to
 # +2.2 ps (run 023). The decoder's ECO has not been run.
 FINAL_STAGE ?= 6_final
-FINAL_STAGE_lane_decoder ?= $(FINAL_STAGE)
+FINAL_STAGE_lane_decoder ?= 7_eco
 FINAL_STAGE_tx_engine    ?= 7_eco
 FINAL_STAGE_arq_link     ?= 7_eco
 PYTHON       ?= python3

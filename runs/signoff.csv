@@ -19,18 +19,18 @@ arq_link,timed_endpoints,23706
 arq_link,wire_length_um,435834
 lane_decoder,bench_decode_latency_cycles,48
 lane_decoder,bench_payload_gbps,27.733
-lane_decoder,cell_area_um2,7841.14
+lane_decoder,cell_area_um2,7968.45
 lane_decoder,core_area_um2,19382.1
 lane_decoder,die_area_um2,19996.7
 lane_decoder,excepted_endpoints,0
 lane_decoder,exceptions,2
-lane_decoder,hold_slack_ns,-0.00464
+lane_decoder,hold_slack_ns,0.002807
 lane_decoder,period_ns,1
-lane_decoder,power_mw,42.9639
-lane_decoder,setup_slack_ns,-0.175539
-lane_decoder,synth_cells,46870
-lane_decoder,timed_endpoints,29106
-lane_decoder,wire_length_um,490768
+lane_decoder,power_mw,43.2028
+lane_decoder,setup_slack_ns,0.007637
+lane_decoder,synth_cells,46994
+lane_decoder,timed_endpoints,29150
+lane_decoder,wire_length_um,331846
 tx_engine,bench_payload_gbps,110.933
 tx_engine,cell_area_um2,9580.26
 tx_engine,core_area_um2,36219.9

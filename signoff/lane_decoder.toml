@@ -12,7 +12,7 @@ patience = 2
 # The flow's build folder and final stage, which a trial run may name otherwise
 [vars]
 flow_build = "build"
-stage      = "6_final"
+stage      = "7_eco"
 
 [files]
 synth = "$flow_build/lane_decoder/1_synth.v"
