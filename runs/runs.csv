@@ -65,3 +65,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 023-7,arq_link,fbfbab6,4_2_repair,-159.9,-9574.2,-10.4,,,5525.8,62.51
 023-8,arq_link,fbfbab6,5_1_grt,-54.1,-1709.2,0.6,0,,,
 023-9,arq_link,fbfbab6,6_final,-65.3,-455.3,-26.6,,1,,
+024-1,lane_decoder,e0e67eb,5_1_grt,-5.2,-7.6,-2.6,0,,,
+024-2,lane_decoder,e0e67eb,6_final,-26.6,-364.6,-11.2,,0,,
+024-3,lane_decoder,e0e67eb,7_eco,-2.4,-2.4,2.8,,0,,
+024-4,tx_engine,e0e67eb,7_eco,-38.2,-52.5,-2.7,,0,,
+024-5,arq_link,bfe388a,4_2_repair,-159.9,-9574.2,-10.4,,,5525.8,62.51
+024-6,arq_link,bfe388a,5_1_grt,-55.7,-1731.0,0.5,0,,,

@@ -16,41 +16,40 @@ in all.
 
 ## Status
 
-The design is not signed off. Run 023 rebuilt every level from an empty
-build folder with the RTL changes of the freeze list below, new partition
-clock trees and a new top clock distribution (`runs/023-clock-structure-and-rtl-causes.rst`).
+The design is not signed off as a whole. Run 024 took the lane decoder to
+`SIGNOFF PASS`; the transmit partition and the top stay open
+(`runs/024-decoder-route-and-signoff.rst`).
 
-- `tx_engine`: routed clean in 62.5 minutes and judged after its own ECO
-  (7_eco). Its full sign-off run of run 023 ends `SIGNOFF OPEN` with 25
-  checks passed, routing, drc, lvs and ir (0.74%) among them for the first
-  time; slack (-36.8 ps at SS on 7 endpoints, lane outputs
-  -6.7 ps), clocks (clock slew at TT up to 101.6 ps against 60 ps) and
-  electrical (one pin at 0.339 ns against 0.32 ns) stay open in
-  `signoff/pending`.
-- `lane_decoder`: placed and globally routed with no overflow after its
-  RTL changes (setup -24.7 ps after repair, run 023); its detailed route was
-  still in its fourth pass when run 023 landed, so its run 022 sign-off
-  (`SIGNOFF OPEN`, 25 checks passed) and pending rows stand.
-- `arq_link`: rebuilt with the transmit output stage and the new clock
-  distribution (decoder pins 0.3 ps apart, registers 717 to 909 ps after
-  the clock pin at SS); its detailed route ended with one M6 short at
-  `u_dec2`'s west edge (run 023). After extraction the flow's own report,
-  on the partitions' clock-stage views, reads -65.3 ps of setup
-  (`egr_tready` into the lanes' read pointers), -26.6 ps of hold at FF and
-  no lane output below its budget (-86.2 ps in run 022). Its sign-off run
-  needs the decoder's routed hand-off views and was not made, so its run
-  022 rows stand.
+- `lane_decoder`: its trees below clock gates now route without the
+  double-spacing rule, and its detailed route ended clean in 40.8 minutes
+  (run 023's had not ended after four hours). After its ECO (7_eco, now its
+  final stage) the full sign-off run of run 024 ends `SIGNOFF PASS` with 28
+  checks passed: setup +7.6 ps at SS, hold +2.8 ps at FF, clock slew,
+  electrical, drc, lvs and ir within their limits.
+- `tx_engine`: its ECO now splits slow clock nets before the timing repair.
+  The full sign-off run of run 024 ends `SIGNOFF OPEN` with 25 checks
+  passed (routing, drc, lvs and ir among them); open: slack (-38.2 ps at SS
+  inside a lane encoder on 5 endpoints, -2.7 ps of hold at FF on 4), clocks
+  (98.4 ps of clock slew at TT on 28 pins, against 214 pins up to 101.6 ps
+  in run 023) and electrical (one pin at 0.3204 ns against 0.32 ns).
+- `arq_link`: rebuilt on a grid with one M7 pair across the decoders'
+  centre line (own analysis: worst VSS node 4.36 mV against 5.94 mV on run
+  023's grid). Its global route had no overflow (-55.7 ps of setup on the
+  partitions' clock-stage views); its detailed route, ECO on the new
+  hand-off views and sign-off were not finished in run 024, so its pending
+  rows keep run 022's figures, and run 023's flow figures (-65.3 ps of
+  setup, `egr_tready` into the lanes' read pointers) are the latest after a
+  route.
 
-Flat timing across the levels, the one rebudget of the partition port
-budgets, the top's grid change for its VSS drop and a full sign-off of the
-top were not run in run 023; the figures of run 022 stand for them where the
-table says so. The targets against the measured results are listed in this
-table, each with the run or commit that gave it.
+Flat timing across the levels and the one rebudget of the partition port
+budgets have not been run on these layouts; the figures of run 022 stand
+for them where the table says so. The targets against the measured results
+are listed in this table, each with the run or commit that gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: -36.8 ps (`tx_engine` after its ECO, inside a lane encoder, 7 endpoints; run 023); -175.5 ps (`lane_decoder`, clock gate enables) and -86.2 ps (`arq_link`, lane outputs) before the RTL changes (run 022) | runs 022, 023 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.2 ps at FF (`tx_engine`, run 023); -4.6 ps at FF (`lane_decoder`) and -12.7 ps at FF (`arq_link`) in run 022 | runs 022, 023 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); -38.2 ps (`tx_engine` after its ECO, inside a lane encoder, 5 endpoints; run 024); -86.2 ps (`arq_link`, lane outputs, before the RTL changes; run 022) | runs 022, 024 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); -2.7 ps at FF on 4 endpoints (`tx_engine`, run 024); -12.7 ps at FF (`arq_link`, run 022) | runs 022, 024 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
@@ -59,14 +58,14 @@ table, each with the run or commit that gave it.
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999 | run 011 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.74% (`tx_engine`, run 023) and 0.44% (`lane_decoder`, run 022) alone; at the top VDD within 2% and 2.42% on VSS at `u_dec3` (run 022) | runs 022, 023 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`) and 0.62% (`tx_engine`) alone in sign-off (run 024); at the top VDD within 2% and 2.42% on VSS at `u_dec3` in sign-off (run 022), 0.62% worst VSS node in an own analysis of run 024's grid (not a sign-off figure) | runs 022, 024 |
 | Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
 | Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases, the top flat through its partitions | run 022 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec0` to `u_dec3` -70.4 to -126.2 ps flat against -3.2 ps alone | run 022 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `tx_engine` `SIGNOFF OPEN` with 25 checks passed and slack, clocks and electrical open (run 023); `lane_decoder` and `arq_link` `SIGNOFF OPEN` in run 022 (25 and 21 checks passed), not run again on the run 023 layouts | runs 022, 023 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF OPEN` with 25 checks passed and slack, clocks and electrical open (run 024); `arq_link` `SIGNOFF OPEN` in run 022 (21 checks passed), not run again since | runs 022, 024 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -136,14 +135,13 @@ run again after them.
 The open items that a check shows stand in `signoff/pending`. The other
 weaknesses known so far are listed here.
 
-- Detailed routing is the whole length of a run. The partitions' routes
-  stop after their second pass (`flow/config/<level>_route.tcl`) and go on
-  in a stage of their own (`flow/5_3_drt_repair.tcl`) on the routed
-  database. There the router's passes 1 and 2 change nothing (about 25
-  minutes each on a partition, run 022), because its incremental mode only
-  routes nets without wires; the repair passes start at pass 3. The
-  decoder's continued route ended clean in 129 minutes (run 022). Each
-  router holds 17 to 25 GB, and three side by side needed the swap file.
+- Detailed routing is the longest stage. The partitions' routes run to
+  the router's own end (`flow/config/<level>_route.tcl`); the decoder's
+  ended clean in 40.8 minutes once the trees below its clock gates lost the
+  double-spacing rule (run 024), where run 023's had not ended after more
+  than four hours. Each router or ECO session holds 17 to 26 GB; three side
+  by side took the machine to 46 GB and 21 GB of swap with the processor
+  mostly idle (run 024), so two of them were paused in turn.
 - The router keeps nothing of a pass when it is stopped, and a make target
   that reaches a partition's stage through its hand-off views starts that
   stage again while it runs (run 022): give make `-o` for the partition's
@@ -152,11 +150,18 @@ weaknesses known so far are listed here.
   run 022 it took the fast-corner hold from -36.0 to -6.3 ps and lost about
   20 ps of setup on the lane outputs that it rerouted (-63.4 to -82.6 ps).
   Its incremental global route now assigns the top's nets to layers by
-  resistance, which has not been run at the top yet. On the transmit
-  partition (run 023) it took setup from -81.3 to -36.8 ps and hold at the
-  fast corner from -3.2 to +2.2 ps. A net that the ECO changes loses its
-  extracted parasitics and falls back to a wire-load estimate (`EST-0027`),
-  so its setup repair stops after its first round.
+  resistance, which has not been run at the top yet. A net that the ECO
+  changes loses its extracted parasitics and falls back to a wire-load
+  estimate (`EST-0027`), so its setup repair stops after its first round.
+- The ECO first splits clock nets whose load pins exceed 62 ps of slew at
+  SS, and routes and extracts them before its timing repair (run 024). The
+  split shortens some branches and not others: hold after it read -31.0 ps
+  in the decoder (372 hold buffers followed) and -33.9 ps in the transmit
+  partition (952), and it did not bring the transmit partition's clock pins
+  within the limit (114.2 ps at SS after it, against 119.9 ps; a form that
+  split only the leaves reached 80.0 ps). The transmit tree's leaves of up
+  to 40 sinks and 40 um, sized on M5 wires while the router puts them on M2
+  and M3, are the cause; the tree has not been rebuilt to a slew target.
 - The top's global route assigns its critical nets to layers by resistance
   (run 021). Before that, its long nets lay on M2 to M5 (M6 and M7 under 1%
   used) and the lane outputs crossed the die on about 250 um of unbuffered
@@ -219,23 +224,23 @@ weaknesses known so far are listed here.
 - The decoder's assertions now wait for a first reset, as the transmit
   partition's do (run 023 synthesis); the top's gate simulation, which
   stopped on them in run 022, has not been run again.
-- The worst slew nets of the decoder are deinterleaver outputs driven by x1
-  scan flops over detoured wires (53.6 fF of wire between pins 27 um apart,
-  run 022); the repair on the global route does not see the detours.
-- The top's VSS drop (2.42%, run 022) is worst where the drop analysis
-  feeds each decoder, at the middle of its M6 supply pins, about 5 um of
-  0.288 um pin from the nearest M7 pair and 22 to 25 um of M8 from the
-  nearest VSS column. An own analysis put one M7 pair on the decoders'
-  centre line and lowered ``u_dec3``'s VSS from 5.94 to 3.80 mV (run 023
-  record, section 7); the grid has not been changed.
+- The decoder's electrical check passes after its ECO (run 024); in run
+  022 its worst slew nets were deinterleaver outputs driven by x1 scan flops
+  over detoured wires. Why those wires detoured was not analysed further.
+- The top's VSS drop (2.42%, run 022) was worst where the drop analysis
+  feeds each decoder, at the middle of its M6 supply pins, about 5 um from
+  the nearest M7 pair. One M7 pair now straddles the decoders' centre line
+  (run 024); an own analysis of the new grid reads 4.36 mV worst on VSS and
+  3.72 mV on VDD against 5.94 and 4.90 mV before (run 024 record, section
+  1). The top's sign-off has not been run on it.
 - The output stage's flops and port buffers lie within 15 um of their DSP
   pins; the check's first limit of 10 um failed on four cells at 10.0 to
   10.3 um and was set to 15 um (run 023).
 - The top's rule that moves its partitions' reset register to their pins
   now allows a few other loads, and it moved the configuration bus
   registers (`cfg_address`, `cfg_wdata`, `cfg_write`) to the same median.
-- Not yet run: the decoder's ECO, a full sign-off run of the top on the
-  run 023 layouts, flat timing and the rebudget.
+- Not yet run: the top's ECO and full sign-off on the run 024 layouts,
+  flat timing and the rebudget.
 
 ## Tools
 
