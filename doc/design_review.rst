@@ -92,9 +92,9 @@ T2     The transmit output stage flops see the same  minor     the flow moves ea
        and at the ``u_tx`` end the output path                 global placement                        the top after extraction (run 023)
        crosses about 296 um of top wire and needs
        about 306 ps of the 290 ps available
-T3     One reset register for the staging pool,      minor     a unit with parts in several lanes      transmit ECO layout of run 023: none of
-       whose 16 bank blocks span 350 to 395 um                 gets one reset register per lane,       the seven endpoints that miss setup has a
-       beside all four lanes, leaves a 175 um reset            placed at that lane's banks             worst path from a reset register
+T3     One reset register for the staging pool,      minor     a unit with parts in several lanes      transmit sign-off of run 024: none of the
+       whose 16 bank blocks span 350 to 395 um                 gets one reset register per lane,       five endpoints that miss setup has a worst
+       beside all four lanes, leaves a 175 um reset            placed at that lane's banks             path from a reset register
        tree, like the one that failed at -188.7 ps
 T4     The revised outlines took the top height      minor     plan corrected, floorplan tables take   floorplan check against the outline and the
        from three 12 um channels and the transmit              the pinned outline (spine 128.898 um)   die area goal in sign-off (run 023)
