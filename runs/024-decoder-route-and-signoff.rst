@@ -119,6 +119,32 @@ undo; the tree was not built again in this run. The committed form is the
 second, since the decoder's signed-off ECO ran with it (9 nets split there,
 hold after the split -31.0 ps, 372 hold buffers, clean in four passes).
 
+Four trial clock stages on copies of the transmit partition's placed
+database (``flow/4_1_cts.tcl`` with changed settings, outside the build
+folder) were judged by an own estimate that puts every clock wire on M3
+(``set_wire_rc -clock -layer M3``, placement parasitics). On run 023's tree
+that estimate read 123.1 ps at the worst clock pin at SS, against 119.9 ps
+after the route, so it ranks trees well enough for a first choice; none of
+these trees was routed.
+
+==========================  ==========  ============  =========  ===========
+Leaves (sinks, um), wires   Worst (ps)  Pins over 62  Spread SS  Clock cells
+                                        ps            (ps)
+==========================  ==========  ============  =========  ===========
+20, 40, M5 (run 023)        123.1       627           86.6       802
+12, 40, M5                  110.0       288           86.5       1,201
+20, 40, M3 while built      123.1       627           81.6       901
+10, 25, M5                  84.6        168           107.9      1,426
+==========================  ==========  ============  =========  ===========
+
+The worst pins in every trial sit on leaves that carry more sinks than
+their cluster size (41 on ``clkbuf_leaf_18`` with 20, 27 with 10): the flow
+joins the gates that drive their registers directly, and the SRAMs, to the
+nearest leaf after the tree is built, and nothing bounds how many join one
+leaf. Estimating the wires on M3 while the tree is built changed only the
+upper levels. A next tree therefore needs both smaller leaves and a bound on
+what joins a leaf.
+
 4. Decoder ECO and sign-off
 ================================================================================
 
