@@ -14,8 +14,8 @@ patience = 3
 [vars]
 views         = "placed"
 flow_build    = "build"
-stage         = "6_final"
-decoder_stage = "6_final"
+stage         = "7_eco"
+decoder_stage = "7_eco"
 tx_stage      = "7_eco"
 
 [files]

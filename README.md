@@ -262,7 +262,7 @@ listed in this table.
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
-| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: 6_final for the partitions, 7_eco with the timing ECO for the top) |
+| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: 7_eco, the ECO on the extracted route, at every level) |
 | `make views` | hand-off views of the routed partitions |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
