@@ -53,7 +53,7 @@ are listed in this table, each with the run or commit that gave it.
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 8.53% (`lane_decoder`), 6.15% (`tx_engine`), 8.84% (`arq_link`) of cells in the final databases (own check) | run 022 |
+| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`) and 4.06% (`tx_engine`) of cells in their ECO databases (own check, run 024); 8.84% (`arq_link`, run 022) | runs 022, 024 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999 | run 011 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
@@ -61,7 +61,7 @@ are listed in this table, each with the run or commit that gave it.
 | Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`) and 0.62% (`tx_engine`) alone in sign-off (run 024); at the top VDD within 2% and 2.42% on VSS at `u_dec3` in sign-off (run 022), 0.62% worst VSS node in an own analysis of run 024's grid (not a sign-off figure) | runs 022, 024 |
 | Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases, the top flat through its partitions | run 022 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of both partitions shifts with no mismatch on their ECO databases (run 024); the top flat through its partitions on run 022's databases | runs 022, 024 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec0` to `u_dec3` -70.4 to -126.2 ps flat against -3.2 ps alone | run 022 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
