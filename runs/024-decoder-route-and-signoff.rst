@@ -197,7 +197,21 @@ and read -55.7 ps of setup and +0.5 ps of hold at FF on the partitions'
 clock-stage views (run 023: -54.1 and +0.6 ps). Its detailed route ran
 beside the two ECOs and was paused twice for memory.
 
-7. Not done in this run
+7. Own checks on the partitions' ECO databases
+================================================================================
+
+``scripts/check_floorplan.py`` and ``scripts/check_slvt.py`` on each
+partition's 7_eco database, and ``make check-scan-lane_decoder
+check-scan-tx_engine CHECKS_STAGE=7_eco``:
+
+- floorplan checks: ``PASS check_floorplan lane_decoder: 0 failed``, the
+  same for ``tx_engine``;
+- SLVT share: 2.49% of cells (decoder) and 4.06% (transmit), limit 28%;
+- scan shift: every chain of both partitions, 512 bits compared each, 0
+  mismatches (``PASS scan shift lane_decoder``, ``PASS scan shift
+  tx_engine``).
+
+8. Not done in this run
 ================================================================================
 
 - The top's ECO on the new hand-off views and its full sign-off; the top's
