@@ -195,7 +195,34 @@ The decoder's full run read 0.54% on VDD and 0.50% on VSS.
 The top's global route had no overflow (6.31% of all tracks, 489,584 um)
 and read -55.7 ps of setup and +0.5 ps of hold at FF on the partitions'
 clock-stage views (run 023: -54.1 and +0.6 ps). Its detailed route ran
-beside the two ECOs and was paused twice for memory.
+beside the two ECOs, was paused for memory for about 35 minutes, and took
+2 hours 55 minutes in all (8,115, 561, 227, 37 and 3 violations in its first
+passes). It ended after the router's last pass with 2 shorts, both on M6 at
+``u_dec2``'s west edge, the core's edge (x 2.160 um): net ``net110`` at y
+190.91 um, the same net as run 023's one short, and ``net76`` at y 192.70 um.
+Each is a wire to a decoder pin on M4 at the block's edge that the router
+brought down from M6 against the partition's obstruction. The short is now
+seen in two runs, so it is taken as a fault of the floorplan (decoder pins
+on the core's edge, with no room west of them), not of one route.
+
+After extraction (6_final, the flow's own report on the partitions'
+clock-stage views) the top read:
+
+===========================  ==============  ==============
+Figure                       Run 023         Run 024
+===========================  ==============  ==============
+setup, SS                    -65.3 ps        -52.5 ps
+TNS                          -455.3 ps       -311.9 ps
+hold, SS / FF                -13.9 / -26.6   -9.7 / -22.9
+top registers, SS            597 to 866 ps   601 to 863 ps
+decoder pins apart, SS / FF  4.6 / 3.8 ps    5.0 / 4.1 ps
+partition pins vs target,    +4..+19 /       +4..+21 /
+SS / FF                      +40..+47 ps     +42..+49 ps
+route shorts                 1               2
+===========================  ==============  ==============
+
+The worst path is again ``egr_tready`` into
+``u_control.g_lane[2].u_lane.read_pointer[1]``.
 
 7. Own checks on the partitions' ECO databases
 ================================================================================

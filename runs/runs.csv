@@ -71,3 +71,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 024-4,tx_engine,e0e67eb,7_eco,-38.2,-52.5,-2.7,,0,,
 024-5,arq_link,bfe388a,4_2_repair,-159.9,-9574.2,-10.4,,,5525.8,62.51
 024-6,arq_link,bfe388a,5_1_grt,-55.7,-1731.0,0.5,0,,,
+024-7,arq_link,bfe388a,6_final,-52.5,-311.9,-22.9,,2,,

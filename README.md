@@ -12,7 +12,7 @@ segments again. The top level `arq_link` holds four placements of the
 hardened partition `lane_decoder` and one of `tx_engine`, with 42 SRAM macros
 in all.
 
-![arq_link after its detailed route and extraction, run 023](runs/arq_link-placed.png)
+![arq_link after its detailed route and extraction, run 024](runs/arq_link-placed.png)
 
 ## Status
 
@@ -34,12 +34,13 @@ The design is not signed off as a whole. Run 024 took the lane decoder to
   in run 023) and electrical (one pin at 0.3204 ns against 0.32 ns).
 - `arq_link`: rebuilt on a grid with one M7 pair across the decoders'
   centre line (own analysis: worst VSS node 4.36 mV against 5.94 mV on run
-  023's grid). Its global route had no overflow (-55.7 ps of setup on the
-  partitions' clock-stage views); its detailed route, ECO on the new
-  hand-off views and sign-off were not finished in run 024, so its pending
-  rows keep run 022's figures, and run 023's flow figures (-65.3 ps of
-  setup, `egr_tready` into the lanes' read pointers) are the latest after a
-  route.
+  023's grid), routed with 2 shorts on M6 at `u_dec2`'s west edge (decoder
+  pins on the core's edge; one such short in run 023 too) and extracted.
+  The flow's own report on the partitions' clock-stage views reads -52.5 ps
+  of setup (`egr_tready` into the lanes' read pointers), -22.9 ps of hold at
+  FF, decoder pins 5.0 ps apart (run 024; run 023: -65.3 and -26.6 ps). Its
+  ECO on the new hand-off views and its sign-off were not run, so its
+  pending rows keep run 022's figures.
 
 Flat timing across the levels and the one rebudget of the partition port
 budgets have not been run on these layouts; the figures of run 022 stand
@@ -240,6 +241,12 @@ weaknesses known so far are listed here.
 - The top's rule that moves its partitions' reset register to their pins
   now allows a few other loads, and it moved the configuration bus
   registers (`cfg_address`, `cfg_wdata`, `cfg_write`) to the same median.
+- The decoders' receive pins lie on M4 at their west edge, which is the
+  core's edge, so the top's router reaches some of them from M6 against
+  the partition's obstruction: `u_dec2` kept one such short in run 023 and
+  two in run 024 (`net110`, `net76`, x 2.16 um). The floorplan leaves no
+  room west of the decoder column; a gap there, or the pins set in from the
+  edge, has not been tried.
 - Not yet run: the top's ECO and full sign-off on the run 024 layouts,
   flat timing and the rebudget.
 
