@@ -189,6 +189,13 @@ and lvs pass.
 
 The decoder's full run read 0.54% on VDD and 0.50% on VSS.
 
+A second ECO round on a copy of the transmit partition's ECO database,
+outside the flow (``flow/7_eco.tcl`` with no clock split, its 7_eco as
+input), resized 4 cells, added 48 hold buffers and rerouted 108 nets; the
+flow's report then read -26.4 ps of setup on one endpoint and -6.3 ps of
+hold at FF, against -38.2 and -2.7 ps before it. It is not a stage of the
+flow and was not signed off.
+
 6. Top route
 ================================================================================
 

@@ -203,9 +203,9 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of c59ea9c with an empty HOME ("ci:
-  every step passed", 1085 s at reduced priority beside a detailed route;
-  run 024). That clone had no lock folder beside it, so its lock check was
+- `.ci/run` passed on a clean clone of 8ea9a90 with an empty HOME ("ci:
+  every step passed", 904 s; run 024); the later commits change the README
+  and the run record only. That clone had no lock folder beside it, so its lock check was
   not applicable there. A run from an emptied environment (no FLOW_HOME)
   failed its synthesis steps before `.ci/run` set the image's places.
 - The top loopback bench gives the four lanes channel delays that are equal
