@@ -7,5 +7,6 @@
 # (run 020), so it runs to the router's own end.
 set drt_end_iter 64
 
-# Three routers share the machine's 15 cores
-set drt_threads 5
+# The top routes beside one partition ECO (7 threads) on the machine's 15
+# cores. On 5 threads its first two passes took 95 and 46 minutes (run 024).
+set drt_threads 8
