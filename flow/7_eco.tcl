@@ -41,11 +41,38 @@ set block [ord::get_db_block]
 # Snapshot of every net's pins, places and cells
 # ------------------------------------------------------------------------------
 
+# Settings of a level's ECO, where it has any (flow/config/LEVEL_eco.tcl):
+#   clock_split_rounds  rounds of clock net splits, each routed and extracted
+#   eco_keep_vt_swaps   a cell swapped to another threshold voltage keeps its
+#                       place and wires (the kit's VT variants of a cell have
+#                       the same size and pins; only the implant layer differs)
+#   eco_slew_margin     percent of slew margin for repair_design
+#   eco_hold_margin     hold margin (ps) of the hold repair
+set clock_split_rounds 1
+set eco_keep_vt_swaps  0
+set eco_slew_margin    0
+set eco_hold_margin    $hold_margin
+#   eco_spef_refresh    times the extracted parasitics are read again after
+#                       the setup repair, which is then run again
+set eco_spef_refresh   0
+if {[file exists flow/config/$::env(FLOW_LEVEL)_eco.tcl]} {
+    source flow/config/$::env(FLOW_LEVEL)_eco.tcl
+}
+
+# A cell's footprint: its master, or with eco_keep_vt_swaps the master less
+# its threshold voltage suffix.
+proc footprint {master} {
+    if {$::eco_keep_vt_swaps} {
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
+    }
+    return $master
+}
+
 proc net_shape {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[footprint [[$inst getMaster] getName]]"
     }
     return [lsort $pins]
 }
@@ -66,7 +93,7 @@ proc place_changed {masters {movable {}}} {
             continue
         }
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -121,31 +148,39 @@ proc instance_masters {} {
 # are routed and extracted before the timing repair, which then sees their
 # real delay.
 set clock_split_slew_ps 62
-set split_before  [snapshot]
-set split_masters [instance_masters]
-remove_fillers
-global_route -start_incremental
-set split [split_slow_clock_nets $clock_split_slew_ps]
-puts "Clock nets split: $split"
-if {$split} {
+set eco_spef $out/6_final.spef
+# A split adds a load to its parent net and the router may take a longer way
+# for a half, so a level may run further rounds on the routed and extracted
+# result of the one before (flow/config/LEVEL_eco.tcl).
+for {set round 1} {$round <= $clock_split_rounds} {incr round} {
+    set tag [expr {$round == 1 ? "split" : "split$round"}]
+    set split_before  [snapshot]
+    set split_masters [instance_masters]
+    remove_fillers
+    global_route -start_incremental
+    set split [split_slow_clock_nets $clock_split_slew_ps clkbuf_${tag}_ clknet_${tag}_]
+    puts "Clock nets split: $split"
+    if {!$split} {
+        global_route -end_incremental
+        break
+    }
     place_changed $split_masters $::clock_split_moved
     puts "Nets to reroute for the split clock nets: [unroute_changed $split_before]"
-    global_route -end_incremental -congestion_report_file $out/reports/7_eco.split_congestion.rpt
+    global_route -end_incremental -congestion_report_file $out/reports/7_eco.${tag}_congestion.rpt
     set_thread_count $drt_threads
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/7_eco.split_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/7_eco.${tag}_drc.rpt -verbose 1
     puts "Router violations after the split: [drt::detailed_route_num_drvs]"
-    write_db $out/7_eco.split.odb
-    set ::env(FLOW_EXTRACT_ODB)  $out/7_eco.split.odb
-    set ::env(FLOW_EXTRACT_SPEF) $out/7_eco.split.spef
-    exec openroad -no_init -exit flow/extract.tcl > $out/logs/7_eco_split_extract.log 2>@1
+    write_db $out/7_eco.$tag.odb
+    set ::env(FLOW_EXTRACT_ODB)  $out/7_eco.$tag.odb
+    set ::env(FLOW_EXTRACT_SPEF) $out/7_eco.$tag.spef
+    exec openroad -no_init -exit flow/extract.tcl > $out/logs/7_eco_${tag}_extract.log 2>@1
+    set eco_spef $out/7_eco.$tag.spef
     foreach corner $corners {
-        read_spef -corner $corner $out/7_eco.split.spef
+        read_spef -corner $corner $eco_spef
     }
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-} else {
-    global_route -end_incremental
 }
 
 # ------------------------------------------------------------------------------
@@ -162,12 +197,28 @@ set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 if {[llength $partitions]} {
     set_dont_use $weak_buffers
 }
-repair_design
+if {$eco_slew_margin > 0} {
+    repair_design -slew_margin $eco_slew_margin
+} else {
+    repair_design
+}
 if {[llength $partitions]} {
     unset_dont_use $weak_buffers
 }
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+# A net whose cell the repair has swapped loses its extracted parasitics, and
+# with no estimate the repair times it without wire: on the transmit
+# partition its own view read +0.1 ps where the extracted database then read
+# -9.8 ps (run 025 trial). Nets that kept their pins get their extracted
+# parasitics back, and the setup repair runs again on them.
+for {set refresh 0} {$refresh < $eco_spef_refresh} {incr refresh} {
+    foreach corner $corners {
+        read_spef -corner $corner $eco_spef
+    }
+    report_worst_slack -max -digits 1
+    repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
 puts "Hold trim removed [trim_hold_buffers $hold_trim_margin $hold_trim_step] buffers"
 

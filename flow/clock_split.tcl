@@ -51,7 +51,7 @@ proc clock_buffers_above {iterm depth_var} {
     }
 }
 
-proc split_slow_clock_nets {limit_ps} {
+proc split_slow_clock_nets {limit_ps {buffer_prefix clkbuf_split_} {net_prefix clknet_split_}} {
     set block [ord::get_db_block]
     set ::clock_split_moved {}
 
@@ -137,8 +137,8 @@ proc split_slow_clock_nets {limit_ps} {
             set moved $low
         }
 
-        set buffer_name "clkbuf_split_$split"
-        set net_name    "clknet_split_$split"
+        set buffer_name "$buffer_prefix$split"
+        set net_name    "$net_prefix$split"
         set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
         set net    [odb::dbNet_create $block $net_name]
         $net setSigType CLOCK
