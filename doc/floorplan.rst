@@ -161,6 +161,14 @@ Each receive lane's region at the top is 2 um wider at both ends than the
 span of its decoder's receive pins, because the decoder packs them tighter
 than the top's track pitch allows.
 
+The receive ports get no input buffer at the top: each net is one wire from
+the port across the 2.16 um margin to its decoder pin, and the decoder
+buffers its own inputs. The decoder column fills the core from its west
+edge, so a top-level buffer could only sit in a lane channel; in runs 023
+and 024 those buffers' wires ran up to 65 um along the margin and the
+router left two M6 shorts at ``u_dec2``'s edge. The pin stage marks the
+receive nets as not to be touched (``flow/arq_link/pins.tcl``).
+
 A partition's ``clk`` pin sits at the middle of an edge on M4, so that the
 decoder's pin is at the same place whether the decoder is placed R0 or MX,
 and the four decoder pins of the top lie in one column beside the spine.
@@ -363,8 +371,12 @@ Stage              Work
                    then electrical, setup and hold repair, hold trim, only
                    new, resized and split cells placed, changed nets
                    rerouted, filler, extraction. It is the final stage
-                   (``FINAL_STAGE_<level>``) of the transmit partition and
-                   the top
+                   (``FINAL_STAGE_<level>``) of every level. A level's
+                   ``flow/config/<level>_eco.tcl`` may set further rounds
+                   of splits, keep threshold voltage swaps in place with
+                   their wires, set slew and hold margins, and run the
+                   setup repair again on the re-read extracted parasitics
+                   (transmit partition and top; the decoder has none)
 ``6_final.gds``    GDS of the final stage by the flow's merge script
                    (``7_eco.gds`` with ``FINAL_STAGE=7_eco``)
 ``views``          abstract and slow and fast timing views of a partition after
