@@ -3,7 +3,12 @@
 # Timing ECO on the routed and extracted layout
 # ==============================================================================
 
-set input   $::env(FLOW_OUT)/6_final.odb
+# The stage reads the routed and extracted database of FLOW_ECO_FROM
+# (6_final) and writes FLOW_ECO_STAGE (7_eco); a level may follow it with a
+# second ECO on its result (8_eco from 7_eco).
+set eco_from  [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "6_final"}]
+set eco_stage [expr {[info exists ::env(FLOW_ECO_STAGE)] ? $::env(FLOW_ECO_STAGE) : "7_eco"}]
+set input   $::env(FLOW_OUT)/$eco_from.odb
 set timing  1
 set closure 1
 set ::clock_tree_built 1
@@ -29,7 +34,7 @@ source flow/load.tcl
 source flow/hold_trim.tcl
 
 foreach corner $corners {
-    read_spef -corner $corner $out/6_final.spef
+    read_spef -corner $corner $out/$eco_from.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -54,7 +59,9 @@ set eco_slew_margin    0
 set eco_hold_margin    $hold_margin
 #   eco_spef_refresh    times the extracted parasitics are read again after
 #                       the setup repair, which is then run again
+#   eco_refresh_kept    read again only the nets that the repair left alone
 set eco_spef_refresh   0
+set eco_refresh_kept   1
 if {[file exists flow/config/$::env(FLOW_LEVEL)_eco.tcl]} {
     source flow/config/$::env(FLOW_LEVEL)_eco.tcl
 }
@@ -148,7 +155,7 @@ proc instance_masters {} {
 # are routed and extracted before the timing repair, which then sees their
 # real delay.
 set clock_split_slew_ps 62
-set eco_spef $out/6_final.spef
+set eco_spef $out/$eco_from.spef
 # A split adds a load to its parent net and the router may take a longer way
 # for a half, so a level may run further rounds on the routed and extracted
 # result of the one before (flow/config/LEVEL_eco.tcl).
@@ -158,7 +165,8 @@ for {set round 1} {$round <= $clock_split_rounds} {incr round} {
     set split_masters [instance_masters]
     remove_fillers
     global_route -start_incremental
-    set split [split_slow_clock_nets $clock_split_slew_ps clkbuf_${tag}_ clknet_${tag}_]
+    set prefix [expr {$eco_stage eq "7_eco" ? $tag : "${eco_stage}_$tag"}]
+    set split [split_slow_clock_nets $clock_split_slew_ps clkbuf_${prefix}_ clknet_${prefix}_]
     puts "Clock nets split: $split"
     if {!$split} {
         global_route -end_incremental
@@ -166,16 +174,16 @@ for {set round 1} {$round <= $clock_split_rounds} {incr round} {
     }
     place_changed $split_masters $::clock_split_moved
     puts "Nets to reroute for the split clock nets: [unroute_changed $split_before]"
-    global_route -end_incremental -congestion_report_file $out/reports/7_eco.${tag}_congestion.rpt
+    global_route -end_incremental -congestion_report_file $out/reports/$eco_stage.${tag}_congestion.rpt
     set_thread_count $drt_threads
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/7_eco.${tag}_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.${tag}_drc.rpt -verbose 1
     puts "Router violations after the split: [drt::detailed_route_num_drvs]"
-    write_db $out/7_eco.$tag.odb
-    set ::env(FLOW_EXTRACT_ODB)  $out/7_eco.$tag.odb
-    set ::env(FLOW_EXTRACT_SPEF) $out/7_eco.$tag.spef
-    exec openroad -no_init -exit flow/extract.tcl > $out/logs/7_eco_${tag}_extract.log 2>@1
-    set eco_spef $out/7_eco.$tag.spef
+    write_db $out/$eco_stage.$tag.odb
+    set ::env(FLOW_EXTRACT_ODB)  $out/$eco_stage.$tag.odb
+    set ::env(FLOW_EXTRACT_SPEF) $out/$eco_stage.$tag.spef
+    exec openroad -no_init -exit flow/extract.tcl > $out/logs/${eco_stage}_${tag}_extract.log 2>@1
+    set eco_spef $out/$eco_stage.$tag.spef
     foreach corner $corners {
         read_spef -corner $corner $eco_spef
     }
@@ -211,12 +219,42 @@ repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
 # partition its own view read +0.1 ps where the extracted database then read
 # -9.8 ps (run 025 trial). Nets that kept their pins get their extracted
 # parasitics back, and the setup repair runs again on them.
-for {set refresh 0} {$refresh < $eco_spef_refresh} {incr refresh} {
-    foreach corner $corners {
-        read_spef -corner $corner $eco_spef
+# A net whose pins the repair changed would get its old network back and
+# read slower than it is (a launch flop's output net that the repair had
+# split kept its three loads' wire and hid a -5.0 ps hold miss at the fast
+# corner, run 025), so only the nets the repair left alone are read again,
+# and once more before the hold repair.
+proc refresh_parasitics {before spef} {
+    if {!$::eco_refresh_kept} {
+        foreach corner $::corners {
+            read_spef -corner $corner $spef
+        }
+        report_worst_slack -max -digits 1
+        return
+    }
+    set names $::out/$::eco_stage.kept_nets.txt
+    set file [open $names w]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_shape $net]} {
+            puts $file $name
+        }
+    }
+    close $file
+    exec python3 scripts/spef_keep.py --spef $spef --nets $names \
+        --out $::out/$::eco_stage.kept.spef >@stdout 2>@stderr
+    foreach corner $::corners {
+        read_spef -corner $corner $::out/$::eco_stage.kept.spef
     }
     report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+for {set refresh 0} {$refresh < $eco_spef_refresh} {incr refresh} {
+    refresh_parasitics $before $eco_spef
     repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
+}
+if {$eco_spef_refresh > 0 && $eco_refresh_kept} {
+    refresh_parasitics $before $eco_spef
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
@@ -233,7 +271,7 @@ set route_options {}
 if {[llength $partitions]} {
     lappend route_options -resistance_aware
 }
-global_route -end_incremental {*}$route_options -congestion_report_file $out/reports/7_eco.congestion.rpt
+global_route -end_incremental {*}$route_options -congestion_report_file $out/reports/$eco_stage.congestion.rpt
 
 # Two earlier tries on the top (run 020) gave the router every net, with
 # 197,151 and 373,286 violations early in its first pass. Their 6_final
@@ -247,24 +285,24 @@ global_route -end_incremental {*}$route_options -congestion_report_file $out/rep
 
 set_thread_count $drt_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/7_eco.drc.rpt -verbose 1
+detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.drc.rpt -verbose 1
 puts "Router violations: [drt::detailed_route_num_drvs]"
 
 filler_placement $filler_cells
 global_connect
 
 # Database and DEF ahead of extraction, as in 6_1_final.tcl
-write_db $out/7_eco.odb
-write_def $out/7_eco.def
-write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/7_eco.v
+write_db $out/$eco_stage.odb
+write_def $out/$eco_stage.def
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$eco_stage.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/7_eco.spef
+write_spef $out/$eco_stage.spef
 foreach corner $corners {
-    read_spef -corner $corner $out/7_eco.spef
+    read_spef -corner $corner $out/$eco_stage.spef
 }
 
-set stage      7_eco
+set stage      $eco_stage
 set parasitics extracted
 source flow/report.tcl

@@ -14,10 +14,11 @@ FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 # corner from -36.0 to -6.3 ps and lost 19 ps of setup on the lane outputs
 # (run 022), so the top is signed off after it. The transmit partition's ECO
 # took its setup from -81.3 to -36.8 ps and its fast-corner hold from -3.2 to
-# +2.2 ps (run 023). The decoder's ECO has not been run.
+# +2.2 ps (run 023). The transmit partition takes a second ECO on the first
+# one's result (8_eco, run 025).
 FINAL_STAGE ?= 6_final
 FINAL_STAGE_lane_decoder ?= 7_eco
-FINAL_STAGE_tx_engine    ?= 7_eco
+FINAL_STAGE_tx_engine    ?= 8_eco
 FINAL_STAGE_arq_link     ?= 7_eco
 PYTHON       ?= python3
 
@@ -184,16 +185,23 @@ $$(B_$(1))/.6_final.sha: $$(B_$(1))/5_3_drt.odb flow/6_1_final.tcl $$(CLOSURE_IN
 $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.def $$(B_$(1))/6_final.v $$(B_$(1))/6_final.spef &: $$(B_$(1))/.6_final.sha
 	$$(call flow_tool,$(1),6_final,$(OPENROAD) flow/6_1_final.tcl)
 
-$$(B_$(1))/.7_eco.sha: $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.spef $$(HANDOFF_LIBS_$(1)) flow/7_eco.tcl flow/clock_split.tcl flow/extract.tcl flow/hold_trim.tcl flow/config/$(1)_route.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+$$(B_$(1))/.7_eco.sha: $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.spef $$(HANDOFF_LIBS_$(1)) flow/7_eco.tcl flow/clock_split.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py flow/config/$(1)_route.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.def $$(B_$(1))/7_eco.v $$(B_$(1))/7_eco.spef &: $$(B_$(1))/.7_eco.sha
 	$$(call flow_tool,$(1),7_eco,$(OPENROAD) flow/7_eco.tcl)
+
+# A second ECO on the first one's routed and extracted result, where a level
+# takes it as its final stage
+$$(B_$(1))/.8_eco.sha: $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.spef $$(HANDOFF_LIBS_$(1)) flow/7_eco.tcl flow/clock_split.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py flow/config/$(1)_route.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.def $$(B_$(1))/8_eco.v $$(B_$(1))/8_eco.spef &: $$(B_$(1))/.8_eco.sha
+	$$(call flow_tool,$(1),8_eco,FLOW_ECO_FROM=7_eco FLOW_ECO_STAGE=8_eco $(OPENROAD) flow/7_eco.tcl)
 
 # The layout of a routed stage is streamed by the flow's own merge script with
 # a technology file that names this level's LEFs relative to the DEF's folder.
 # Each level's vias are then named after it, and library cells that the merge
 # read more than once are cleared of their repeated shapes.
-$$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def $$(GDS_PARTS_$(1))
+$$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds $$(B_$(1))/8_eco.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def $$(GDS_PARTS_$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$(@D)/klayout.lyt \
 	    --reference-dir $$(@D) --lef-files $(GDS_TECH_LEF) $(GDS_CELL_LEFS) $$(GDS_LEFS_$(1))

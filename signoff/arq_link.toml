@@ -16,7 +16,7 @@ views         = "placed"
 flow_build    = "build"
 stage         = "7_eco"
 decoder_stage = "7_eco"
-tx_stage      = "7_eco"
+tx_stage      = "8_eco"
 
 [files]
 synth = "$flow_build/arq_link/1_synth.v"

@@ -3,16 +3,9 @@
 # Post-route ECO settings of the transmit partition (see flow/7_eco.tcl)
 # ==============================================================================
 
-# One round of clock net splits left 28 clock pins over 60 ps at the typical
-# corner, up to 98.4 ps (run 024): a split adds a load to its parent net, so
-# parents of 22 loads read 72 ps at the slow corner, and some halves still
-# reached 114 ps. A second round splits those on the routed and extracted
-# result of the first.
-set clock_split_rounds 2
-
-# The repair's 72 threshold voltage swaps (run 024) had their nets rerouted
-# and their cells moved by legalization; with the same size and pins they
-# keep both.
+# The repair's threshold voltage swaps (72 in run 024) had their nets
+# rerouted and their cells moved by legalization; with the same size and
+# pins they keep both.
 set eco_keep_vt_swaps 1
 
 # One pin read 0.3204 ns against the 0.32 ns slew limit after the route
@@ -24,5 +17,24 @@ set eco_slew_margin 5
 # routed.
 set eco_hold_margin 8
 
-# See flow/7_eco.tcl: one more setup repair on the extracted parasitics.
+# One more setup repair on the re-read extracted parasitics (flow/7_eco.tcl).
 set eco_spef_refresh 1
+
+if {$eco_stage eq "7_eco"} {
+    # One round of clock net splits left 28 clock pins over 60 ps at the
+    # typical corner, up to 98.4 ps (run 024): a split adds a load to its
+    # parent net, so parents of 22 loads read 72 ps at the slow corner, and
+    # some halves still reached 114 ps. A second round splits those on the
+    # routed and extracted result of the first.
+    set clock_split_rounds 2
+    # Run 025's 7_eco read every net's parasitics again, also those of nets
+    # the repair had changed; it is kept so, and 8_eco reads only the nets
+    # left alone.
+    set eco_refresh_kept 0
+} else {
+    # 8_eco on 7_eco's result (run 025): three clock pins still read up to
+    # 80.9 ps at the typical corner, under a leaf of five sinks spread over
+    # 91 um (clkbuf_leaf_232_clk_regs), and setup -5.1 ps, lane outputs
+    # -17.0 ps and hold -5.0 ps at the fast corner remained.
+    set clock_split_rounds 1
+}
