@@ -167,7 +167,11 @@ buffers its own inputs. The decoder column fills the core from its west
 edge, so a top-level buffer could only sit in a lane channel; in runs 023
 and 024 those buffers' wires ran up to 65 um along the margin and the
 router left two M6 shorts at ``u_dec2``'s edge. The pin stage marks the
-receive nets as not to be touched (``flow/arq_link/pins.tcl``).
+receive nets as not to be touched (``flow/arq_link/pins.tcl``). The top's
+route is clean since (run 025), but the sign-off requires a buffer at each
+port and the receive paths need hold buffers at the top (-44.2 ps at FF,
+run 025), so this form stays open: the floorplan needs rows between the
+core's west edge and the decoder column for those buffers.
 
 A partition's ``clk`` pin sits at the middle of an edge on M4, so that the
 decoder's pin is at the same place whether the decoder is placed R0 or MX,

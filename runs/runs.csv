@@ -72,3 +72,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 024-5,arq_link,bfe388a,4_2_repair,-159.9,-9574.2,-10.4,,,5525.8,62.51
 024-6,arq_link,bfe388a,5_1_grt,-55.7,-1731.0,0.5,0,,,
 024-7,arq_link,bfe388a,6_final,-52.5,-311.9,-22.9,,2,,
+025-1,arq_link,b80c124,4_2_repair,-92.0,-1630.5,-119.2,,,5345.9,62.42
+025-2,arq_link,b80c124,5_1_grt,-19.4,-48.0,-33.7,0,,,
+025-3,arq_link,1e614b9,6_final,-33.2,-80.1,-57.7,,0,,
+025-4,tx_engine,2193503,7_eco,-5.1,-21.1,-5.0,,0,,
+025-5,tx_engine,8ca8f46,8_eco,-3.0,-3.4,-1.0,,0,,
+025-6,arq_link,8ca8f46,7_eco,-36.8,-159.2,-53.5,,0,,
