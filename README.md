@@ -12,35 +12,40 @@ segments again. The top level `arq_link` holds four placements of the
 hardened partition `lane_decoder` and one of `tx_engine`, with 42 SRAM macros
 in all.
 
-![arq_link after its detailed route and extraction, run 024](runs/arq_link-placed.png)
+![arq_link after its ECO (7_eco), run 025](runs/arq_link-placed.png)
 
 ## Status
 
-The design is not signed off as a whole. Run 024 took the lane decoder to
-`SIGNOFF PASS`; the transmit partition and the top stay open
-(`runs/024-decoder-route-and-signoff.rst`).
+The design is not signed off as a whole. The lane decoder passed its
+sign-off in run 024; in run 025 the transmit partition's sign-off ends
+`SIGNOFF OPEN` with only slack open, and the top was routed clean and
+taken through its ECO (`runs/025-top-route-transmit-eco-top-signoff.rst`).
 
-- `lane_decoder`: its trees below clock gates now route without the
-  double-spacing rule, and its detailed route ended clean in 40.8 minutes
-  (run 023's had not ended after four hours). After its ECO (7_eco, now its
-  final stage) the full sign-off run of run 024 ends `SIGNOFF PASS` with 28
-  checks passed: setup +7.6 ps at SS, hold +2.8 ps at FF, clock slew,
-  electrical, drc, lvs and ir within their limits.
-- `tx_engine`: its ECO now splits slow clock nets before the timing repair.
-  The full sign-off run of run 024 ends `SIGNOFF OPEN` with 25 checks
-  passed (routing, drc, lvs and ir among them); open: slack (-38.2 ps at SS
-  inside a lane encoder on 5 endpoints, -2.7 ps of hold at FF on 4), clocks
-  (98.4 ps of clock slew at TT on 28 pins, against 214 pins up to 101.6 ps
-  in run 023) and electrical (one pin at 0.3204 ns against 0.32 ns).
-- `arq_link`: rebuilt on a grid with one M7 pair across the decoders'
-  centre line (own analysis: worst VSS node 4.36 mV against 5.94 mV on run
-  023's grid), routed with 2 shorts on M6 at `u_dec2`'s west edge (decoder
-  pins on the core's edge; one such short in run 023 too) and extracted.
-  The flow's own report on the partitions' clock-stage views reads -52.5 ps
-  of setup (`egr_tready` into the lanes' read pointers), -22.9 ps of hold at
-  FF, decoder pins 5.0 ps apart (run 024; run 023: -65.3 and -26.6 ps). Its
-  ECO on the new hand-off views and its sign-off were not run, so its
-  pending rows keep run 022's figures.
+- `lane_decoder`: unchanged since run 024, where its full sign-off run ended
+  `SIGNOFF PASS` with 28 checks passed (setup +7.6 ps at SS, hold +2.8 ps at
+  FF). The ECO script it was built with has since gained settings that the
+  decoder does not use; its ECO was not run again with the changed script.
+- `tx_engine`: a second ECO stage (8_eco, now its final stage) follows the
+  first on its routed result. The full sign-off run of run 025 ends
+  `SIGNOFF OPEN` with 27 checks passed; clocks (55.1 ps of clock slew at TT
+  against 60) and electrical now pass; open: slack (setup -3.0 ps on 2
+  endpoints, the lane outputs -15.6 ps against their budget on 13 of 173
+  ports, hold -1.0 ps at FF on 1 endpoint).
+- `arq_link`: the receive ports now reach the decoder pins without a top
+  buffer, which removed the cause of the two shorts at `u_dec2`; the top
+  routed clean in 47.7 minutes. After its ECO on the partitions' hand-off
+  views, sign-off's timing reads setup -53.5 ps at SS (`egr_tready` into a
+  lane's read pointer, whose register is clocked about 100 ps early), the
+  lane outputs within their budget (run 022: -86.2 ps), and hold -44.2 ps
+  at FF on the 148 receive ports, which without a top buffer take no hold
+  buffer either; the sign-off's electrical check fails those ports as
+  unbuffered (`port_buffers`). The change removed the shorts and needs room
+  for the receive buffers beside the decoder pins, which a new top
+  floorplan would give; it was not run. The top's full sign-off run of run 025 had not ended
+  when this was written; of its checks, lock, design, bench, coverage,
+  mutants, gatesim, equiv, rtl, structure, crossings, size, placement,
+  grid, macros, power, drc and lvs had passed (drc and lvs on the GDS
+  merged with both partitions').
 
 Flat timing across the levels and the one rebudget of the partition port
 budgets have not been run on these layouts; the figures of run 022 stand
@@ -49,24 +54,24 @@ are listed in this table, each with the run or commit that gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); -38.2 ps (`tx_engine` after its ECO, inside a lane encoder, 5 endpoints; run 024); -86.2 ps (`arq_link`, lane outputs, before the RTL changes; run 022) | runs 022, 024 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); -2.7 ps at FF on 4 endpoints (`tx_engine`, run 024); -12.7 ps at FF (`arq_link`, run 022) | runs 022, 024 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); -3.0 ps on 2 endpoints and the lane outputs -15.6 ps on 13 of 173 ports (`tx_engine` after its two ECO stages, run 025); -53.5 ps (`arq_link`, `egr_tready` into a lane read pointer, 40 endpoints; lane outputs within budget; run 025) | runs 024, 025 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); -1.0 ps at FF on 1 endpoint (`tx_engine`, run 025); -44.2 ps at FF on the 148 unbuffered receive ports (`arq_link`, run 025) | runs 024, 025 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`) and 4.06% (`tx_engine`) of cells in their ECO databases (own check, run 024); 8.84% (`arq_link`, run 022) | runs 022, 024 |
+| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024) and 4.01% (`tx_engine`, 8_eco, run 025) of cells (own check); 8.84% (`arq_link`, run 022) | runs 022, 024, 025 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999 | run 011 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`) and 0.62% (`tx_engine`) alone in sign-off (run 024); at the top VDD within 2% and 2.42% on VSS at `u_dec3` in sign-off (run 022), 0.62% worst VSS node in an own analysis of run 024's grid (not a sign-off figure) | runs 022, 024 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 025) alone in sign-off; at the top 1.48% VDD and 1.61% VSS in sign-off's `--only ir` on the top's 6_final layout (run 025; the ECO adds no supply shapes) | runs 024, 025 |
 | Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of both partitions shifts with no mismatch on their ECO databases (run 024); the top flat through its partitions on run 022's databases | runs 022, 024 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of both partitions shifts with no mismatch on their final databases (decoder 7_eco run 024, transmit 8_eco run 025); the top flat through its partitions on run 022's databases | runs 022, 024, 025 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec0` to `u_dec3` -70.4 to -126.2 ps flat against -3.2 ps alone | run 022 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF OPEN` with 25 checks passed and slack, clocks and electrical open (run 024); `arq_link` `SIGNOFF OPEN` in run 022 (21 checks passed), not run again since | runs 022, 024 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF OPEN` with 27 checks passed, slack open (run 025); `arq_link`: its full run of run 025 had not ended when this was written (drc, lvs and gatesim among the checks passed so far); `--only slack,clocks,electrical` on its 7_eco layout reads all three open (run 025) | runs 024, 025 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -151,18 +156,35 @@ weaknesses known so far are listed here.
   run 022 it took the fast-corner hold from -36.0 to -6.3 ps and lost about
   20 ps of setup on the lane outputs that it rerouted (-63.4 to -82.6 ps).
   Its incremental global route now assigns the top's nets to layers by
-  resistance, which has not been run at the top yet. A net that the ECO
-  changes loses its extracted parasitics and falls back to a wire-load
-  estimate (`EST-0027`), so its setup repair stops after its first round.
+  resistance (run 025).
+- A net that the ECO changes loses its extracted parasitics and is timed
+  without wire (`EST-0027`), so the repair's own view is optimistic for
+  setup: on the transmit partition it read +0.108 ps where the routed
+  result read -38.2 ps (run 024). Threshold voltage swaps now keep their
+  place and wires, and the parasitics of the nets the repair left alone are
+  read again before a second setup repair and the hold repair (run 025).
+  The nets it did change are still timed without wire until they are
+  routed; after 8_eco the transmit partition read -3.0 ps of setup and
+  -1.0 ps of hold where the repair's view read +0.45 and +8.0 ps.
+  Extracted parasitics under a global-route estimate stopped the repair
+  (`EST-0104`).
+- OpenROAD reads a stage script as it runs: an edit of `flow/7_eco.tcl`
+  while the top's ECO ran ended that run with `STA-0341 incomplete command
+  at end of file` (run 025). Scripts are not edited while a stage that
+  reads them runs.
 - The ECO first splits clock nets whose load pins exceed 62 ps of slew at
   SS, and routes and extracts them before its timing repair (run 024). The
   split shortens some branches and not others: hold after it read -31.0 ps
-  in the decoder (372 hold buffers followed) and -33.9 ps in the transmit
-  partition (952), and it did not bring the transmit partition's clock pins
-  within the limit (114.2 ps at SS after it, against 119.9 ps; a form that
-  split only the leaves reached 80.0 ps). The transmit tree's leaves of up
-  to 40 sinks and 40 um, sized on M5 wires while the router puts them on M2
-  and M3, are the cause; the tree has not been rebuilt to a slew target.
+  in the decoder (372 hold buffers followed) and -42.4 ps in the transmit
+  partition after two rounds (1,956). The transmit partition's clock pins
+  are within the limit after three rounds over its two ECO stages (55.1 ps
+  at TT, run 025), but a split above the leaves puts its new buffer at the
+  middle of its loads, away from the driver, and makes that branch later
+  (53.9 against 29.8 ps for `clkbuf_split2_1`); the lane outputs launched
+  under it miss their budget by up to 15.6 ps. The transmit tree's leaves of
+  up to 40 sinks and 40 um, sized on M5 wires while the router puts them on
+  M2 and M3, are the cause; the tree has not been rebuilt to a slew target,
+  since the top is built on the partition's clock-stage views.
 - The top's global route assigns its critical nets to layers by resistance
   (run 021). Before that, its long nets lay on M2 to M5 (M6 and M7 under 1%
   used) and the lane outputs crossed the die on about 250 um of unbuffered
@@ -203,9 +225,10 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of 8ea9a90 with an empty HOME ("ci:
-  every step passed", 904 s; run 024); the later commits change the README
-  and the run record only. That clone had no lock folder beside it, so its lock check was
+- `.ci/run` passed on a clean clone of 8ca8f46 with an empty HOME ("ci:
+  every step passed", 1,976 s at low priority beside an ECO and a sign-off
+  run; 904 s alone on 8ea9a90 in run 024); the later commits change the
+  README, the run record, the pending rows and the sign-off figures. That clone had no lock folder beside it, so its lock check was
   not applicable there. A run from an emptied environment (no FLOW_HOME)
   failed its synthesis steps before `.ci/run` set the image's places.
 - The top loopback bench gives the four lanes channel delays that are equal
@@ -225,7 +248,8 @@ weaknesses known so far are listed here.
   width is now fixed in `scripts/outline.py`.
 - The decoder's assertions now wait for a first reset, as the transmit
   partition's do (run 023 synthesis); the top's gate simulation, which
-  stopped on them in run 022, has not been run again.
+  stopped on them in run 022, passes (`--only gatesim` on the top's 6_final
+  netlist, run 025).
 - The decoder's electrical check passes after its ECO (run 024); in run
   022 its worst slew nets were deinterleaver outputs driven by x1 scan flops
   over detoured wires. Why those wires detoured was not analysed further.
@@ -242,13 +266,24 @@ weaknesses known so far are listed here.
   now allows a few other loads, and it moved the configuration bus
   registers (`cfg_address`, `cfg_wdata`, `cfg_write`) to the same median.
 - The decoders' receive pins lie on M4 at their west edge, which is the
-  core's edge, so the top's router reaches some of them from M6 against
-  the partition's obstruction: `u_dec2` kept one such short in run 023 and
-  two in run 024 (`net110`, `net76`, x 2.16 um). The floorplan leaves no
-  room west of the decoder column; a gap there, or the pins set in from the
-  edge, has not been tried.
-- Not yet run: the top's ECO and full sign-off on the run 024 layouts,
-  flat timing and the rebudget.
+  core's edge. Top-level input buffers on the receive ports could only be
+  placed in the lane channels, and their wires ran up to 65 um along the
+  2.16 um margin to the pins, where the router left one short in run 023
+  and two in run 024. The receive nets are now single port-to-pin wires
+  without a top buffer (floorplan document, section 3), and the top's
+  route ended clean (run 025). The decoder's own input buffer is the first
+  cell a receive port sees.
+- The top's receive ports have no top buffer since run 025, so the
+  sign-off's electrical check fails 148 ports (`port_buffers`) and the
+  top's hold repair cannot reach them (-44.2 ps at FF). Room west of the
+  decoder column for the buffers, by a new top floorplan, has not been
+  tried.
+- The top's `egr_tready` reaches the lanes' read pointers with about 430
+  ps of logic and wire after its 450 ps input budget, into registers
+  clocked about 100 ps before the registers' mean (run 025); the top's
+  registers spread over 202 ps at SS after its ECO.
+- Not yet run: flat timing across the levels on the run 025 layouts and the
+  one rebudget.
 
 ## Tools
 
