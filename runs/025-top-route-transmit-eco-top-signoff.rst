@@ -214,16 +214,18 @@ and hold buffers sit at its decoder pin. That needs a new top floorplan and
 was not run.
 
 The top's full sign-off run (``signoff run signoff/arq_link.toml
---record``) was started at 18:53 and had not ended when this record was
-written. Of its checks lock, design, bench, coverage, mutants, gatesim,
-equiv, rtl, structure, crossings, size, placement, grid, macros, power, drc
-and lvs had passed; drc and lvs ran on the top's GDS merged with the
-decoder's 7_eco and the transmit partition's 8_eco GDS. Its ``--only
-slack,clocks,electrical`` run read: clocks open with the port registers up
+--record``, 18:53 to 20:00) ends ``SIGNOFF OPEN arq_link (not signed off):
+25 passed; open: slack, clocks, electrical, levels``. Routing, drc and lvs
+pass, drc and lvs on the top's GDS merged with the decoder's 7_eco and the
+transmit partition's 8_eco GDS (run 022 had found 3 shorts at ``u_tx``'s
+pins and the partitions not drawn as in their library); ir passes at 1.49%
+VDD and 1.61% VSS against 2% (run 022: 2.42% VSS); gatesim passes. The
+top's rows of drc, lvs, ir and gatesim are gone from ``signoff/pending``.
+Its ``--only slack,clocks,electrical`` run, and the full run, read: clocks open with the port registers up
 to 94.7 ps from their mean at SS (95 of 611 over 50 ps) and one clock pin
 at 118.0 ps of slew at TT (``rescan_distance[4]``); slack and electrical as
-above. The top's ``--only gatesim,ir`` run on its 6_final layout passed
-both (IR 1.48% VDD, 1.61% VSS against 2%).
+above. The top's ``--only gatesim,ir`` run on its 6_final layout had
+passed both before (IR 1.48% VDD, 1.61% VSS).
 
 5. Runs stopped or lost
 ================================================================================

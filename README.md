@@ -18,8 +18,8 @@ in all.
 
 The design is not signed off as a whole. The lane decoder passed its
 sign-off in run 024; in run 025 the transmit partition's sign-off ends
-`SIGNOFF OPEN` with only slack open, and the top was routed clean and
-taken through its ECO (`runs/025-top-route-transmit-eco-top-signoff.rst`).
+`SIGNOFF OPEN` with only slack open, and the top, routed clean and taken
+through its ECO, ends `SIGNOFF OPEN` with 25 checks passed (`runs/025-top-route-transmit-eco-top-signoff.rst`).
 
 - `lane_decoder`: unchanged since run 024, where its full sign-off run ended
   `SIGNOFF PASS` with 28 checks passed (setup +7.6 ps at SS, hold +2.8 ps at
@@ -41,11 +41,11 @@ taken through its ECO (`runs/025-top-route-transmit-eco-top-signoff.rst`).
   buffer either; the sign-off's electrical check fails those ports as
   unbuffered (`port_buffers`). The change removed the shorts and needs room
   for the receive buffers beside the decoder pins, which a new top
-  floorplan would give; it was not run. The top's full sign-off run of run 025 had not ended
-  when this was written; of its checks, lock, design, bench, coverage,
-  mutants, gatesim, equiv, rtl, structure, crossings, size, placement,
-  grid, macros, power, drc and lvs had passed (drc and lvs on the GDS
-  merged with both partitions').
+  floorplan would give; it was not run. The top's full sign-off run of run 025 ends
+  `SIGNOFF OPEN` with 25 checks passed (routing, drc, lvs on the GDS
+  merged with both partitions', ir at 1.49% VDD and 1.61% VSS, gatesim);
+  open: slack, clocks (port registers up to 94.7 ps from their mean at SS,
+  one clock pin at 118.0 ps at TT), electrical and levels.
 
 Flat timing across the levels and the one rebudget of the partition port
 budgets have not been run on these layouts; the figures of run 022 stand
@@ -64,14 +64,14 @@ are listed in this table, each with the run or commit that gave it.
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999 | run 011 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 025) alone in sign-off; at the top 1.48% VDD and 1.61% VSS in sign-off's `--only ir` on the top's 6_final layout (run 025; the ECO adds no supply shapes) | runs 024, 025 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 025) alone in sign-off; at the top 1.49% VDD and 1.61% VSS in sign-off (run 025) | runs 024, 025 |
 | Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
 | Scan | 8 chains a level, checked by a shift simulation | every chain of both partitions shifts with no mismatch on their final databases (decoder 7_eco run 024, transmit 8_eco run 025); the top flat through its partitions on run 022's databases | runs 022, 024, 025 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec0` to `u_dec3` -70.4 to -126.2 ps flat against -3.2 ps alone | run 022 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF OPEN` with 27 checks passed, slack open (run 025); `arq_link`: its full run of run 025 had not ended when this was written (drc, lvs and gatesim among the checks passed so far); `--only slack,clocks,electrical` on its 7_eco layout reads all three open (run 025) | runs 024, 025 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF OPEN` with 27 checks passed, slack open (run 025); `arq_link` `SIGNOFF OPEN` with 25 checks passed, slack, clocks, electrical and levels open (run 025) | runs 024, 025 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
