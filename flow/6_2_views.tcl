@@ -32,8 +32,14 @@ source flow/load.tcl
 # A routed partition is timed on its extracted wires, a placed one on
 # estimates. Clock wires are estimated on M5, as the tree was built, since
 # the platform's clock wire RC put 120 ps more into the views' clock paths.
+# Every stage from 6_final on is routed and has its SPEF: the transmit views
+# of run 025, written from 8_eco when only 6_final and 7_eco were read on
+# their wires here, were timed on placement estimates.
 set corner [lindex $corners 0]
-if {$view_stage in {6_final 7_eco}} {
+if {[regexp {^[6-9]_} $view_stage]} {
+    if {![file exists $out/$view_stage.spef]} {
+        error "routed stage $view_stage has no parasitics at $out/$view_stage.spef"
+    }
     read_spef -corner $corner $out/$view_stage.spef
 } else {
     set_wire_rc -clock -layer M5
