@@ -54,6 +54,9 @@ CLOCK_PIN_CENTRE = 0.1
 # 023); 15 um of wire costs under 2 ps, against 100 to 300 um along the lane
 # channel where placement alone left them.
 STAGE_DISTANCE = 15.0
+# The decoder column stands this far east of the core's west edge, and each
+# receive port's input buffer lies in the rows between, next to its pin.
+RX_GAP = 5.184
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -172,9 +175,28 @@ if level == "arq_link":
     for lane, inst in enumerate(decoders):
         wanted = "R0" if lane % 2 == 0 else "MX"
         expect(inst.getOrient() == wanted, f"{inst.getName()} is {wanted} ({inst.getOrient()})")
-        expect(inst.getBBox().xMin() == core.xMin(), f"{inst.getName()} is flush with the west core edge")
+        gap = microns(inst.getBBox().xMin() - core.xMin())
+        expect(abs(gap - RX_GAP) < 0.001, f"{inst.getName()} stands {gap:.3f} um east of the west core edge ({RX_GAP})")
     tx = [p for p in partitions if p.getName() == "u_tx"]
     expect(len(tx) == 1 and tx[0].getOrient() == "R0", "u_tx is placed R0")
+
+    # Receive ports: one top cell on the port's net, in the receive rows
+    column_x = min(p.getBBox().xMin() for p in decoders)
+    rx_ports = [b for b in block.getBTerms() if b.getName().startswith("dsp_rx")]
+    unbuffered = []
+    outside = []
+    for bterm in rx_ports:
+        loads = [i for i in bterm.getNet().getITerms() if i.isInputSignal()]
+        cells = [i.getInst() for i in loads if not i.getInst().getMaster().isBlock()]
+        if len(loads) != 1 or len(cells) != 1:
+            unbuffered.append(bterm.getName())
+        elif cells[0].getBBox().xMax() > column_x:
+            outside.append(bterm.getName())
+    expect(rx_ports and not unbuffered,
+           f"{len(rx_ports)} receive ports each drive one top cell ({len(unbuffered)} do not"
+           + (f", first {unbuffered[0]})" if unbuffered else ")"))
+    expect(not outside, f"receive port buffers lie in the rows west of the decoders ({len(outside)} outside"
+           + (f", first {outside[0]})" if outside else ")"))
 
     # Plain channels: the lane channel above each decoder
     ordered = sorted(decoders, key=lambda p: -p.getBBox().yMax())

@@ -37,6 +37,14 @@ TX_MACRO_CHANNEL = 12.0
 TX_STACK = 8
 MACRO_HALO = 2.16
 LANE_CHANNEL = 11.88
+# Rows between the core's west edge and the decoder column, for the receive
+# ports' input and hold buffers next to their pins. With the decoders on the
+# core edge a top input buffer could only sit in a lane channel, and its wires
+# ran up to 65 um along the 2.16 um die margin (M6 shorts at u_dec2's edge in
+# runs 023 and 024). The gap is a whole number of every vertical layer's pitch
+# and of the site (1.728 um), and the spine gives up the same width, so the
+# die and u_tx keep their places.
+RX_GAP = 5.184
 SPINE_MIN = 25.0
 BAND_HEIGHT = 56.0
 ASPECT = 1.4
@@ -143,7 +151,7 @@ def arrangement(build):
         tx_core_height = tx_die_height - 2 * BLOCK_MARGIN
         tx_core_width = FROZEN_TX_CORE_WIDTH
         tx_die_width = tx_core_width + 2 * BLOCK_MARGIN
-        spine = core_width - decoder_width - tx_die_width - 2 * SITE_WIDTH
+        spine = core_width - RX_GAP - decoder_width - tx_die_width - 2 * SITE_WIDTH
         if spine >= SPINE_MIN:
             break
         core_height = snap_up(core_height + 2 * ROW_HEIGHT, 2 * ROW_HEIGHT)
@@ -155,16 +163,16 @@ def arrangement(build):
     channels = []
     for lane in range(LANES):
         channel_top = top_of_core - lane * (decoder_height + LANE_CHANNEL)
-        channel = box(x0, channel_top - LANE_CHANNEL, decoder_width, LANE_CHANNEL)
+        channel = box(x0, channel_top - LANE_CHANNEL, RX_GAP + decoder_width, LANE_CHANNEL)
         origin_y = channel[1] - decoder_height
         decoders.append({
             "name": f"u_dec{lane}",
-            "origin": [round(x0, 4), round(origin_y, 4)],
+            "origin": [round(x0 + RX_GAP, 4), round(origin_y, 4)],
             "orient": "R0" if lane % 2 == 0 else "MX",
-            "box": box(x0, origin_y, decoder_width, decoder_height),
+            "box": box(x0 + RX_GAP, origin_y, decoder_width, decoder_height),
         })
         channels.append(channel)
-    tx_x = x0 + decoder_width + spine
+    tx_x = x0 + RX_GAP + decoder_width + spine
     # One row below and two sites inside the core edges, as place_macro moves
     # a block up and east onto the pin tracks.
     tx_y = top_of_core - ROW_HEIGHT - tx_die_height
@@ -175,7 +183,7 @@ def arrangement(build):
         "box": box(tx_x, tx_y, tx_die_width, tx_die_height),
     }
     band = box(tx_x, y0, core_width - (tx_x - x0), tx_y - y0)
-    spine_box = box(x0 + decoder_width, y0, spine, core_height)
+    spine_box = box(x0 + RX_GAP + decoder_width, y0, spine, core_height)
     top = {
         "level": "arq_link",
         "synthesized": synthesized(build, "arq_link") if (build / "arq_link" / "1_synth.stat.json").exists() else None,
@@ -188,6 +196,7 @@ def arrangement(build):
         "spine": spine_box,
         "band": band,
         "lane_channel": LANE_CHANNEL,
+        "rx_gap": RX_GAP,
     }
     tx_level = {
         "level": "tx_engine",

@@ -30,14 +30,10 @@ set_io_pin_constraint -pin_names [get_ports {ing_* egr_* req_*}] -region right:$
 lassign $outline(spine) spine_x0 spine_y0 spine_x1 spine_y1
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] -region top:$spine_x0-$spine_x1
 
-# A receive port feeds its decoder pin across the 2.16 um margin west of the
-# decoder column, and the decoder buffers its own inputs. A top-level input
-# buffer can only be placed in a lane channel, so its two wires ran up to
-# 65 um along that margin and left two M6 shorts at u_dec2's edge after
-# detailed route (runs 023 and 024). The receive nets are kept as single
-# port-to-pin wires.
-foreach bterm [$block getBTerms] {
-    if {[string match dsp_rx* [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-    }
-}
+# The receive ports' input and hold buffers sit in the rows between the
+# core's west edge and the decoder column (scripts/outline.py, RX_GAP). Up to
+# run 025 the decoders stood on the core edge, so a top input buffer could
+# only be placed in a lane channel and its wires ran up to 65 um along the
+# 2.16 um margin (two M6 shorts at u_dec2's edge, runs 023 and 024); run 025
+# kept those nets as bare port-to-pin wires, which left the ports without a
+# buffer and without hold repair.
