@@ -123,12 +123,12 @@ $$(B_$(1))/.2_1_floorplan.sha: $$(B_$(1))/1_synth.v $$(B_$(1))/outline.tcl $$(VI
 $$(B_$(1))/2_1_floorplan.odb: $$(B_$(1))/.2_1_floorplan.sha
 	$$(call flow_tool,$(1),2_1_floorplan,$(OPENROAD) flow/2_1_floorplan.tcl)
 
-$$(B_$(1))/.2_2_macros.sha: $$(B_$(1))/2_1_floorplan.odb flow/2_2_macros.tcl flow/$(1)/macros.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+$$(B_$(1))/.2_2_macros.sha: $$(B_$(1))/2_1_floorplan.odb $$(B_$(1))/outline.tcl flow/2_2_macros.tcl flow/$(1)/macros.tcl $$(LEVEL_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/2_2_macros.odb: $$(B_$(1))/.2_2_macros.sha
 	$$(call flow_tool,$(1),2_2_macros,$(OPENROAD) flow/2_2_macros.tcl)
 
-$$(B_$(1))/.2_3_pins.sha: $$(B_$(1))/2_2_macros.odb flow/2_3_pins.tcl flow/$(1)/pins.tcl $$(LEVEL_INPUTS_$(1)) FORCE
+$$(B_$(1))/.2_3_pins.sha: $$(B_$(1))/2_2_macros.odb $$(B_$(1))/outline.tcl flow/2_3_pins.tcl flow/$(1)/pins.tcl $$(LEVEL_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/2_3_pins.odb: $$(B_$(1))/.2_3_pins.sha
 	$$(call flow_tool,$(1),2_3_pins,$(OPENROAD) flow/2_3_pins.tcl)
