@@ -62,6 +62,10 @@ set eco_hold_margin    $hold_margin
 #   eco_refresh_kept    read again only the nets that the repair left alone
 set eco_spef_refresh   0
 set eco_refresh_kept   1
+#   eco_port_clock_window  ps from their mean beyond which the port
+#                       registers' leaves are balanced on the extracted
+#                       layout (0: not at all)
+set eco_port_clock_window 0
 if {[file exists flow/config/$::env(FLOW_LEVEL)_eco.tcl]} {
     source flow/config/$::env(FLOW_LEVEL)_eco.tcl
 }
@@ -156,6 +160,43 @@ proc instance_masters {} {
 # real delay.
 set clock_split_slew_ps 62
 set eco_spef $out/$eco_from.spef
+# The SDC counts the port budgets from the register clock pin nearest the
+# registers' mean arrival (at_mean_arrival), which it picks when it is read.
+# Read with the database, ahead of any parasitics, it picked a pin that the
+# extracted wires put away from the mean, so the ECO's port budgets differed
+# from sign-off's. It is read again whenever the clock or the parasitics
+# change.
+proc reread_sdc {} {
+    read_sdc constraints/$::level.sdc
+}
+reread_sdc
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# A clock change is legalized, routed and extracted before the timing repair,
+# which then sees its real delay.
+proc route_clock_change {tag before masters movable} {
+    global out eco_stage corners drt_threads signal_layers clock_layers drt_end_iter eco_spef
+    place_changed $masters $movable
+    puts "Nets to reroute for the clock change $tag: [unroute_changed $before]"
+    global_route -end_incremental -congestion_report_file $out/reports/$eco_stage.${tag}_congestion.rpt
+    set_thread_count $drt_threads
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.${tag}_drc.rpt -verbose 1
+    puts "Router violations after the clock change $tag: [drt::detailed_route_num_drvs]"
+    write_db $out/$eco_stage.$tag.odb
+    set ::env(FLOW_EXTRACT_ODB)  $out/$eco_stage.$tag.odb
+    set ::env(FLOW_EXTRACT_SPEF) $out/$eco_stage.$tag.spef
+    exec openroad -no_init -exit flow/extract.tcl > $out/logs/${eco_stage}_${tag}_extract.log 2>@1
+    set eco_spef $out/$eco_stage.$tag.spef
+    foreach corner $corners {
+        read_spef -corner $corner $eco_spef
+    }
+    reread_sdc
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # A split adds a load to its parent net and the router may take a longer way
 # for a half, so a level may run further rounds on the routed and extracted
 # result of the one before (flow/config/LEVEL_eco.tcl).
@@ -172,23 +213,25 @@ for {set round 1} {$round <= $clock_split_rounds} {incr round} {
         global_route -end_incremental
         break
     }
-    place_changed $split_masters $::clock_split_moved
-    puts "Nets to reroute for the split clock nets: [unroute_changed $split_before]"
-    global_route -end_incremental -congestion_report_file $out/reports/$eco_stage.${tag}_congestion.rpt
-    set_thread_count $drt_threads
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.${tag}_drc.rpt -verbose 1
-    puts "Router violations after the split: [drt::detailed_route_num_drvs]"
-    write_db $out/$eco_stage.$tag.odb
-    set ::env(FLOW_EXTRACT_ODB)  $out/$eco_stage.$tag.odb
-    set ::env(FLOW_EXTRACT_SPEF) $out/$eco_stage.$tag.spef
-    exec openroad -no_init -exit flow/extract.tcl > $out/logs/${eco_stage}_${tag}_extract.log 2>@1
-    set eco_spef $out/$eco_stage.$tag.spef
-    foreach corner $corners {
-        read_spef -corner $corner $eco_spef
+    route_clock_change $tag $split_before $split_masters $::clock_split_moved
+}
+
+# Port registers' clock arrivals toward their mean (flow/clock_balance.tcl),
+# where a level sets eco_port_clock_window.
+if {$eco_port_clock_window > 0} {
+    source flow/clock_balance.tcl
+    set balance_before  [snapshot]
+    set balance_masters [instance_masters]
+    remove_fillers
+    global_route -start_incremental
+    set prefix [expr {$eco_stage eq "7_eco" ? "balance" : "${eco_stage}_balance"}]
+    set changed [balance_port_clocks $eco_port_clock_window $balance_step_ps $feed_step_ps \
+        $balance_buffer clock_balance_ clock_${prefix}_]
+    if {$changed} {
+        route_clock_change balance $balance_before $balance_masters {}
+    } else {
+        global_route -end_incremental
     }
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
 }
 
 # ------------------------------------------------------------------------------

@@ -16,3 +16,14 @@ set eco_slew_margin 5
 # Hold buffers' nets are timed without wire before they are routed, as on
 # the transmit partition.
 set eco_hold_margin 8
+
+# A clock net split in one round still spread its kept half over 130 um
+# (clknet_4_6_0_clk_regs, run 025), which left a clock pin at 118.0 ps of slew
+# at the typical corner: a second round splits such halves, as on the
+# transmit partition.
+set clock_split_rounds 2
+
+# After the route the port registers lay up to 94.7 ps from their mean at the
+# slow corner (50 ps allowed, run 025), so their leaves are balanced on the
+# extracted layout toward the mean (flow/clock_balance.tcl).
+set eco_port_clock_window 20
