@@ -83,8 +83,9 @@ die height                   531.360             core and 2.16 each edge
 die width                    379.566             height / 1.4, site grid
 aspect                       1.3999              limits 1.386 to 1.414
 core width                   375.246
-decoder column               166.806             flush with the west core edge
-spine                        128.898             the rest, less two sites
+receive rows                 5.184               west core edge to decoders
+decoder column               166.806             5.184 east of the core edge
+spine                        123.714             the rest, less two sites
 ``u_tx``                     79.434 x 470.880    one row below the core top
 host band                    79.542 x 55.890     under ``u_tx``
 ===========================  ==================  ==============================
@@ -161,17 +162,19 @@ Each receive lane's region at the top is 2 um wider at both ends than the
 span of its decoder's receive pins, because the decoder packs them tighter
 than the top's track pitch allows.
 
-The receive ports get no input buffer at the top: each net is one wire from
-the port across the 2.16 um margin to its decoder pin, and the decoder
-buffers its own inputs. The decoder column fills the core from its west
-edge, so a top-level buffer could only sit in a lane channel; in runs 023
-and 024 those buffers' wires ran up to 65 um along the margin and the
-router left two M6 shorts at ``u_dec2``'s edge. The pin stage marks the
-receive nets as not to be touched (``flow/arq_link/pins.tcl``). The top's
-route is clean since (run 025), but the sign-off requires a buffer at each
-port and the receive paths need hold buffers at the top (-44.2 ps at FF,
-run 025), so this form stays open: the floorplan needs rows between the
-core's west edge and the decoder column for those buffers.
+Each receive port has its input buffer, and where hold asks for them its
+hold buffers, at the top in the receive rows: 5.184 um between the core's
+west edge and the decoder column, less the decoders' 2.16 um halo, over the
+whole core height (``RX_GAP`` in ``scripts/outline.py``, a whole number of
+every vertical layer's pitch and of the site). The spine gives up the same
+width, so the die and ``u_tx`` keep their places. Up to run 025 the decoder
+column filled the core from its west edge, so a top-level buffer could only
+sit in a lane channel: in runs 023 and 024 those buffers' wires ran up to
+65 um along the 2.16 um margin and the router left two M6 shorts at
+``u_dec2``'s edge, and run 025 kept the receive nets as bare port-to-pin
+wires, which the sign-off's port buffer rule and the top's hold at the fast
+corner (-44.2 ps) both failed. The floorplan check requires one top cell on
+each receive port's net, lying in the receive rows.
 
 A partition's ``clk`` pin sits at the middle of an edge on M4, so that the
 decoder's pin is at the same place whether the decoder is placed R0 or MX,
@@ -453,8 +456,10 @@ outline                  top height over width from 1.386 to 1.414, long side
                          west and east
 macros                   R0 inside the core, halo empty, hold strip at most 65%
                          full
-partitions               decoders R0 and MX alternating and flush west,
-                         ``u_tx`` R0, channel above each decoder at most 12 um
+partitions               decoders R0 and MX alternating, 5.184 um east of the
+                         west core edge, ``u_tx`` R0, channel above each
+                         decoder at most 12 um; each receive port drives one
+                         top cell, in the receive rows
 pins                     every pin on its side, no signal pin above M6 (M7 at
                          the top), host pins beside the band, lane pins at their
                          channel

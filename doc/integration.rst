@@ -34,26 +34,28 @@ tracks, so the placed boxes differ from these by that much.
 ==========  ===========  ========================  ========================
 Instance    Orientation  x (um)                    y (um)
 ==========  ===========  ========================  ========================
-``u_dec0``  R0           2.160 to 168.966          397.440 to 517.320
-``u_dec1``  MX           2.160 to 168.966          265.680 to 385.560
-``u_dec2``  R0           2.160 to 168.966          133.920 to 253.800
-``u_dec3``  MX           2.160 to 168.966          2.160 to 122.040
+``u_dec0``  R0           7.344 to 174.150          397.440 to 517.320
+``u_dec1``  MX           7.344 to 174.150          265.680 to 385.560
+``u_dec2``  R0           7.344 to 174.150          133.920 to 253.800
+``u_dec3``  MX           7.344 to 174.150          2.160 to 122.040
 ``u_tx``    R0           297.864 to 377.298        58.050 to 528.930
 ==========  ===========  ========================  ========================
 
 The rest of the core is divided into the regions of this table. Lane channel
 k lies directly above ``u_deck``.
 
-==================  ========================  ========================  ========
+==================  ========================  ========================  ==========
 Region              x (um)                    y (um)                    Use
-==================  ========================  ========================  ========
-lane channel 0      2.160 to 168.966          517.320 to 529.200        lane 0
-lane channel 1      2.160 to 168.966          385.560 to 397.440        lane 1
-lane channel 2      2.160 to 168.966          253.800 to 265.680        lane 2
-lane channel 3      2.160 to 168.966          122.040 to 133.920        lane 3
-spine               168.966 to 297.864        2.160 to 529.200          logic
+==================  ========================  ========================  ==========
+lane channel 0      2.160 to 174.150          517.320 to 529.200        lane 0
+lane channel 1      2.160 to 174.150          385.560 to 397.440        lane 1
+lane channel 2      2.160 to 174.150          253.800 to 265.680        lane 2
+lane channel 3      2.160 to 174.150          122.040 to 133.920        lane 3
+receive rows        2.160 to 7.344            2.160 to 529.200          receive
+                                                                          buffers
+spine               174.150 to 297.864        2.160 to 529.200          logic
 host band           297.864 to 377.406        2.160 to 58.050           host
-==================  ========================  ========================  ========
+==================  ========================  ========================  ==========
 
 2. Pins
 ================================================================================
@@ -79,7 +81,7 @@ Ports                              Edge   Layer  Region
 ``dsp_txk_*``                      west   M4     lane channel k (section 1)
 ``ing_*``, ``egr_*``, ``req_*``    east   M4     beside the host band, y 2.160
                                                  to 58.050 um
-``clk``, ``rst_n``, ``scan_en``,   north  M5     over the spine, x 168.966 to
+``clk``, ``rst_n``, ``scan_en``,   north  M5     over the spine, x 174.150 to
 ``scan_in``, ``scan_out``                        297.864 um
 ``VDD``, ``VSS``                   face   M9     bump columns (section 8)
 =================================  =====  =====  ===============================
@@ -124,7 +126,7 @@ Level             Ports                            Edge   Layer  Region
 ``u_dec1`` and ``u_dec3`` stand MX, so their ``rst_n`` and scan pins face
 south at the top. The decoder's clock pin at the middle of its east edge
 stays in the same place in both orientations, so the four decoder clock pins
-lie on one line facing the spine, at x 168.966 um and y 457.38, 325.62,
+lie on one line facing the spine, at x 174.150 um and y 457.38, 325.62,
 193.86 and 62.10 um in the top's outline. The clock pin of ``u_tx`` faces the
 spine at x 297.864 um, y 293.49 um.
 

@@ -423,8 +423,10 @@ engine. The regions are listed in this table.
 ====================  ========================================================
 Region                Placement
 ====================  ========================================================
-west column           ``u_dec0`` (north) to ``u_dec3`` (south), each flush
-                      with the west core edge, orientations R0 and MX
+receive rows          5.184 um between the west core edge and the decoders,
+                      with each receive port's input and hold buffers
+west column           ``u_dec0`` (north) to ``u_dec3`` (south), each 5.184 um
+                      east of the west core edge, orientations R0 and MX
                       alternating, so every instance's receive pins are the
                       same short distance from its DSP pins
 lane channels         a channel of at most 12 um above each decoder carries

@@ -267,9 +267,10 @@ foreach entry $held {
 # The SDC is read again once the tree stands, so its port budgets count from
 # the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/budgets.tcl
+sdc_on_parasitics
 report_worst_slack -max -digits 1
 
 # The builder's balance of gated branches against the free tree left the free

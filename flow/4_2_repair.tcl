@@ -11,6 +11,8 @@ source flow/load.tcl
 source flow/hold_trim.tcl
 
 estimate_parasitics -placement
+source flow/budgets.tcl
+sdc_on_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

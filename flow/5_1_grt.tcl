@@ -34,6 +34,8 @@ global_route -congestion_iterations 50 -verbose {*}$route_options \
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+source flow/budgets.tcl
+sdc_on_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -32,6 +32,8 @@ write_spef $out/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $out/6_final.spef
 }
+source flow/budgets.tcl
+sdc_on_parasitics
 
 set stage      6_final
 set parasitics extracted

@@ -12,9 +12,10 @@
 # parasitics loaded, this procedure moves them toward their mean:
 #   - a balance buffer (one load, named by balance_prefix) whose port
 #     registers below are all late by more than its delay, and which feeds no
-#     SRAM or partition, is taken out of the tree, from the root down;
-#   - a leaf whose port registers are early by more than the window gets
-#     balance buffers ahead of its driver, as the tree's own balance does.
+#     partition, is taken out of the tree, from the root down;
+#   - a leaf with a port register early by more than the window gets
+#     balance buffers ahead of its driver, as the tree's own balance does,
+#     enough to centre its port registers on the mean.
 # Returns the number of changes and sets ::clock_balance_moved to the cells
 # that may move (none; new cells always may).
 
@@ -145,11 +146,13 @@ proc balance_port_clocks {window_ps step_first_ps step_next_ps master balance_pr
     puts [format "Port registers: %d, %.1f to %.1f ps, mean %.1f ps" [llength $times] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 
-    # Clock cells with a macro below them may not change.
+    # Clock cells with a partition below them may not change; the partitions'
+    # feeds are balanced against the registers' target on their own. An SRAM
+    # on a leaf moves with the flops around it.
     set fixed {}
     foreach inst [$block getInsts] {
         set m [$inst getMaster]
-        if {!([$m isBlock] || [string match fakeram* [$m getName]])} {
+        if {![$m isBlock] || [string match fakeram* [$m getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -236,11 +239,16 @@ proc balance_port_clocks {window_ps step_first_ps step_next_ps master balance_pr
         foreach name $names {
             lappend offsets [dict get $offset $name]
         }
-        set leaf_mean [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
-        if {$leaf_mean >= -$window_ps || [dict exists $fixed $cell]} {
+        # The leaf's range is centred on the mean.
+        set least [tcl::mathfunc::min {*}$offsets]
+        set most  [tcl::mathfunc::max {*}$offsets]
+        if {$least >= -$window_ps || [dict exists $fixed $cell]} {
             continue
         }
-        set need [expr {-$leaf_mean}]
+        set need [expr {-($least + $most) / 2.0}]
+        if {$need < $step_first_ps / 2.0} {
+            continue
+        }
         set steps 1
         while {abs($step_first_ps + $steps * $step_next_ps - $need) < abs($step_first_ps + ($steps - 1) * $step_next_ps - $need)} {
             incr steps
@@ -263,8 +271,22 @@ proc balance_port_clocks {window_ps step_first_ps step_next_ps master balance_pr
         }
         $input disconnect
         $input connect $feed
+        set delay [expr {$step_first_ps + ($steps - 1) * $step_next_ps}]
+        foreach name $names {
+            dict set offset $name [expr {[dict get $offset $name] + $delay}]
+        }
         incr leaves
     }
+    set offsets [dict values $offset]
+    set shifted [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+    set spread [expr {max([tcl::mathfunc::max {*}$offsets] - $shifted, $shifted - [tcl::mathfunc::min {*}$offsets])}]
+    set ::clock_balance_leaves $leaf_of
+    set ::clock_balance_offsets {}
+    dict for {name value} $offset {
+        lappend ::clock_balance_offsets [list [expr {$value - $shifted}] $name]
+    }
+    puts [format "Port registers expected within %.1f ps of their mean (%.1f ps before)" $spread \
+        [expr {max([tcl::mathfunc::max {*}$times] - $mean, $mean - [tcl::mathfunc::min {*}$times])}]]
     puts "Port register balance: $removed balance buffers taken out, $added added ahead of $leaves leaves"
     return [expr {$removed + $added}]
 }

@@ -112,8 +112,9 @@ FLAT_NETLISTS := $(FLAT_OUT)/netlists
 FLAT_CORNERS  := slow fast
 FLAT_MODES    := func shift
 
-# From the clock tree on, the clocks are propagated.
-FLAT_CLOCK = $(if $(filter 3_%,$(CHECKS_STAGE)),ideal,propagated)
+# From the clock tree on, and always on sign-off's layouts, the clocks are
+# propagated.
+FLAT_CLOCK = $(if $(FLAT_SIGNOFF),propagated,$(if $(filter 3_%,$(CHECKS_STAGE)),ideal,propagated))
 
 # With FLAT_SIGNOFF set to a folder of sign-off runs (FOLDER/LEVEL), each
 # level's final netlist and extracted parasitics are read in place of the

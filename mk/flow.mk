@@ -153,7 +153,7 @@ $$(B_$(1))/.3_place.sha: $$(B_$(1))/3_2_resize.odb flow/3_3_dplace.tcl $$(LEVEL_
 $$(B_$(1))/3_place.odb: $$(B_$(1))/.3_place.sha
 	$$(call flow_tool,$(1),3_place,$(OPENROAD) flow/3_3_dplace.tcl)
 
-CLOSURE_INPUTS_$(1) := $$(LEVEL_INPUTS_$(1)) flow/config/$(1)_closure.tcl
+CLOSURE_INPUTS_$(1) := $$(LEVEL_INPUTS_$(1)) flow/config/$(1)_closure.tcl flow/budgets.tcl
 
 $$(B_$(1))/.4_1_cts.sha: $$(B_$(1))/3_place.odb $$(CTS_SCRIPT_$(1)) flow/clock_gates.tcl $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
