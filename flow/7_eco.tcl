@@ -53,10 +53,12 @@ set block [ord::get_db_block]
 #                       the same size and pins; only the implant layer differs)
 #   eco_slew_margin     percent of slew margin for repair_design
 #   eco_hold_margin     hold margin (ps) of the hold repair
+#   eco_setup_margin    setup margin (ps) of the setup repairs
 set clock_split_rounds 1
 set eco_keep_vt_swaps  0
 set eco_slew_margin    0
 set eco_hold_margin    $hold_margin
+set eco_setup_margin   0
 #   eco_spef_refresh    times the extracted parasitics are read again after
 #                       the setup repair, which is then run again
 #   eco_refresh_kept    read again only the nets that the repair left alone
@@ -166,8 +168,9 @@ set eco_spef $out/$eco_from.spef
 # extracted wires put away from the mean, so the ECO's port budgets differed
 # from sign-off's. It is read again whenever the clock or the parasitics
 # change.
+source flow/budgets.tcl
 proc reread_sdc {} {
-    read_sdc constraints/$::level.sdc
+    sdc_on_parasitics
 }
 reread_sdc
 report_worst_slack -max -digits 1
@@ -256,7 +259,7 @@ if {$eco_slew_margin > 0} {
 if {[llength $partitions]} {
     unset_dont_use $weak_buffers
 }
-repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10 -skip_buffer_removal
 # A net whose cell the repair has swapped loses its extracted parasitics, and
 # with no estimate the repair times it without wire: on the transmit
 # partition its own view read +0.1 ps where the extracted database then read
@@ -294,13 +297,13 @@ proc refresh_parasitics {before spef} {
 }
 for {set refresh 0} {$refresh < $eco_spef_refresh} {incr refresh} {
     refresh_parasitics $before $eco_spef
-    repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10 -skip_buffer_removal
 }
 if {$eco_spef_refresh > 0 && $eco_refresh_kept} {
     refresh_parasitics $before $eco_spef
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10 -skip_buffer_removal
 puts "Hold trim removed [trim_hold_buffers $hold_trim_margin $hold_trim_step] buffers"
 
 place_changed $masters

@@ -38,3 +38,13 @@ if {$eco_stage eq "7_eco"} {
     # -17.0 ps and hold -5.0 ps at the fast corner remained.
     set clock_split_rounds 1
 }
+
+# 8_eco run again with the SDC read on the extracted parasitics (run 026):
+# the lane outputs passed, but sign-off still read setup -3.5 ps on the two
+# u_pool.placed to u_lane0.u_bank2.write_q endpoints and hold -1.0 ps at the
+# fast corner into an SRAM write data pin, where the ECO's own view read
+# +0.4 ps and over +8 ps. The ECO keeps margins beyond those differences.
+if {$eco_stage eq "8_eco"} {
+    set eco_setup_margin 6
+    set eco_hold_margin  12
+}
