@@ -15,11 +15,12 @@ FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 # (run 022), so the top is signed off after it. The transmit partition's ECO
 # took its setup from -81.3 to -36.8 ps and its fast-corner hold from -3.2 to
 # +2.2 ps (run 023). The transmit partition takes a second ECO on the first
-# one's result (8_eco, run 025).
+# one's result (8_eco, run 025), and threshold voltage swaps on that
+# (9_eco, run 026).
 FINAL_STAGE ?= 6_final
 FINAL_STAGE_lane_decoder ?= 7_eco
-FINAL_STAGE_tx_engine    ?= 8_eco
-FINAL_STAGE_arq_link     ?= 7_eco
+FINAL_STAGE_tx_engine    ?= 9_eco
+FINAL_STAGE_arq_link     ?= 7_vt
 PYTHON       ?= python3
 
 # ------------------------------------------------------------------------------
@@ -197,11 +198,25 @@ $$(B_$(1))/.8_eco.sha: $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.spef $$(HANDOFF_LIB
 $$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.def $$(B_$(1))/8_eco.v $$(B_$(1))/8_eco.spef &: $$(B_$(1))/.8_eco.sha
 	$$(call flow_tool,$(1),8_eco,FLOW_ECO_FROM=7_eco FLOW_ECO_STAGE=8_eco $(OPENROAD) flow/7_eco.tcl)
 
+# Threshold voltage swaps on the second ECO's result, which keep every place
+# and wire (flow/vt_eco.tcl), where a level takes them as its final stage
+$$(B_$(1))/.9_eco.sha: $$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.spef flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/9_eco.odb $$(B_$(1))/9_eco.def $$(B_$(1))/9_eco.v $$(B_$(1))/9_eco.spef &: $$(B_$(1))/.9_eco.sha
+	$$(call flow_tool,$(1),9_eco,FLOW_ECO_FROM=8_eco FLOW_ECO_STAGE=9_eco $(OPENROAD) flow/vt_eco.tcl)
+
+# Threshold voltage swaps on the routed 6_final, where a level takes them as
+# its final stage in place of 7_eco
+$$(B_$(1))/.7_vt.sha: $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.spef $$(HANDOFF_LIBS_$(1)) flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/7_vt.odb $$(B_$(1))/7_vt.def $$(B_$(1))/7_vt.v $$(B_$(1))/7_vt.spef &: $$(B_$(1))/.7_vt.sha
+	$$(call flow_tool,$(1),7_vt,FLOW_ECO_FROM=6_final FLOW_ECO_STAGE=7_vt $(OPENROAD) flow/vt_eco.tcl)
+
 # The layout of a routed stage is streamed by the flow's own merge script with
 # a technology file that names this level's LEFs relative to the DEF's folder.
 # Each level's vias are then named after it, and library cells that the merge
 # read more than once are cleared of their repeated shapes.
-$$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds $$(B_$(1))/8_eco.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def $$(GDS_PARTS_$(1))
+$$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds $$(B_$(1))/8_eco.gds $$(B_$(1))/9_eco.gds $$(B_$(1))/7_vt.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def $$(GDS_PARTS_$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$(@D)/klayout.lyt \
 	    --reference-dir $$(@D) --lef-files $(GDS_TECH_LEF) $(GDS_CELL_LEFS) $$(GDS_LEFS_$(1))

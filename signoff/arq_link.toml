@@ -14,9 +14,9 @@ patience = 3
 [vars]
 views         = "placed"
 flow_build    = "build"
-stage         = "7_eco"
+stage         = "7_vt"
 decoder_stage = "7_eco"
-tx_stage      = "8_eco"
+tx_stage      = "9_eco"
 
 [files]
 synth = "$flow_build/arq_link/1_synth.v"

@@ -12,7 +12,7 @@ patience = 2
 # The flow's build folder and final stage, which a trial run may name otherwise
 [vars]
 flow_build = "build"
-stage      = "8_eco"
+stage      = "9_eco"
 
 [files]
 synth = "$flow_build/tx_engine/1_synth.v"

@@ -27,3 +27,10 @@ set clock_split_rounds 2
 # slow corner (50 ps allowed, run 025), so their leaves are balanced on the
 # extracted layout toward the mean (flow/clock_balance.tcl).
 set eco_port_clock_window 20
+
+# 7_vt (flow/vt_eco.tcl) on 6_final: the ECO of run 026 spent 68 minutes in
+# the detailed route of its first clock round (654, 461, 460 violations after
+# three passes, for 23 rerouted nets) and was stopped for time, so the top
+# takes threshold voltage swaps on its routed result, which need no routing.
+set vt_setup_margin 3
+set vt_hold_margin  3

@@ -39,12 +39,13 @@ if {$eco_stage eq "7_eco"} {
     set clock_split_rounds 1
 }
 
-# 8_eco run again with the SDC read on the extracted parasitics (run 026):
-# the lane outputs passed, but sign-off still read setup -3.5 ps on the two
-# u_pool.placed to u_lane0.u_bank2.write_q endpoints and hold -1.0 ps at the
-# fast corner into an SRAM write data pin, where the ECO's own view read
-# +0.4 ps and over +8 ps. The ECO keeps margins beyond those differences.
-if {$eco_stage eq "8_eco"} {
-    set eco_setup_margin 6
-    set eco_hold_margin  12
-}
+
+# 9_eco (flow/vt_eco.tcl) on 8_eco: 8_eco run again with margins of 6 ps
+# setup and 12 ps hold (run 026) stopped in its detailed route with DRT-1231
+# on a scan pin it had not touched, so the last violations of 8_eco (setup
+# -3.5 ps on two endpoints, hold -1.0 ps on one, sign-off) are taken by
+# threshold voltage swaps, which need no routing. With the SDC read on the
+# extracted parasitics, the stage's own view reads those endpoints as
+# sign-off does (-3.5 and -1.0 ps).
+set vt_setup_margin 3
+set vt_hold_margin  3
