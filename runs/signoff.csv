@@ -32,15 +32,15 @@ lane_decoder,synth_cells,46994
 lane_decoder,timed_endpoints,29150
 lane_decoder,wire_length_um,331846
 tx_engine,bench_payload_gbps,110.933
-tx_engine,cell_area_um2,9757.59
+tx_engine,cell_area_um2,9757.61
 tx_engine,core_area_um2,36219.9
 tx_engine,die_area_um2,37403.9
 tx_engine,excepted_endpoints,0
 tx_engine,exceptions,2
-tx_engine,hold_slack_ns,-0.001015
+tx_engine,hold_slack_ns,0.003167
 tx_engine,period_ns,1
-tx_engine,power_mw,115.61
-tx_engine,setup_slack_ns,-0.015552
+tx_engine,power_mw,115.628
+tx_engine,setup_slack_ns,0.003342
 tx_engine,synth_cells,54212
 tx_engine,timed_endpoints,46762
-tx_engine,wire_length_um,594796
+tx_engine,wire_length_um,594799
