@@ -84,7 +84,83 @@ port drives one top cell, lying in the receive rows). On run 025's top
 ``7_eco`` it fails five items (four decoders at 0.000 um, 148 ports with no
 top cell); on run 026's ``5_1_grt`` and ``6_final`` it passes.
 
-4. Port registers' clocks after the route
+4. Top build and its ECO
+================================================================================
+
+The top was built again from its tree stage with the re-read budgets and
+the receive rows. Flow figures (own view, budgets re-read on the stage's
+parasitics):
+
+=============================  ===============  ===============
+Figure (flow reports)          Run 025          Run 026
+=============================  ===============  ===============
+setup after global route       -19.4 ps         -22.6 ps
+hold after global route (FF)   -33.7 ps         +1.2 ps
+detailed route                 clean, 47.7 min  clean, about 50 min
+setup at 6_final (SS)          -33.2 ps         -30.6 ps
+hold at 6_final (FF)           -57.7 ps         -10.9 ps
+port registers (SS, 6_final)   594 to 766 ps    533.6 to 832.9 ps
+=============================  ===============  ===============
+
+Run 025's figures were read with the budgets picked at load, run 026's
+with the budgets re-read, so the setup rows compare different references.
+The port register range is the own script's (606 registers that a signal
+port reaches or that reach one, through combinational cells only); the
+late end is the transmit output stage's flops at the DSP pins (63 of the 65
+registers over 760 ps), each behind a chain of four ``clock_balance``
+buffers that the tree stage gave them on placement estimates.
+
+The ECO (``flow/7_eco.tcl``) was to run two clock split rounds, the new
+port register balance round (``flow/clock_balance.tcl``: take out balance
+buffers above subtrees whose port registers are all late, add them ahead of
+leaves whose port registers are early; a dry run on run 025's top ``7_eco``
+took out 17, added 18 ahead of 8 leaves and expected the port registers
+within 37.5 ps of their mean, against 114.1 ps), and then its timing repair.
+Its first clock round split 8 nets and rerouted 23, but the detailed route
+read 654, 461 and 460 violations after three passes (19, 24 and 6.5
+minutes; 312 of the first pass's violations M1 spacing, 146 M2 spacing, the
+rest shorts and cut spacing on M2 to M6). Run 025's ECO routed its split
+round clean. The route was stopped 68 minutes into the stage, since the
+remaining rounds and the sign-off would not have fitted in the session;
+the cause was not found.
+
+In its place the top takes ``7_vt``: the threshold voltage swaps of
+``flow/vt_eco.tcl`` on ``6_final`` (section 5), which need no routing.
+``7_vt`` read setup -30.6 to -30.9 ps (the worst path is ``egr_tready``
+into ``u_control.u_config.state[0]``, through a chain of seven
+single-fanout ``rebuffer`` cells and into a register clocked 127 ps before
+the budgets' reference) and hold -10.9 to -5.0 ps at FF, with 4 cells to SL
+and 189 one step slower.
+
+5. Transmit partition: 9_eco
+================================================================================
+
+``8_eco`` run again with the re-read budgets (commit e876493, margins 0 and
+8 ps) passed the lane outputs (-15.6 ps in run 025) and left sign-off's
+setup at -3.5 ps on two endpoints and hold at -1.0 ps on one, as before.
+Run once more with margins of 6 and 12 ps, its detailed route stopped with
+DRT-1231 on ``u_lane0.u_encoder.remainder[76]``'s SI pin, a cell it had not
+changed; that result was not used.
+
+``flow/vt_eco.tcl`` (stage ``9_eco`` on ``8_eco``) swaps cells between the
+kit's L, R and SL variants, which have the same size and pins, so places,
+wires and the extracted parasitics stay: every cell of a path under the
+setup margin becomes SL, and on a path under the hold margin a flop,
+buffer or inverter whose own setup slack is at least 30 ps becomes one step
+slower. Clock network cells are left as built. With 3 ps margins it made
+154 cells SL and 3 flops (``ring_data[5]``, ``[13]``, ``[28]`` of the
+interleavers) R.
+
+A path's points include its launch clock network, so cells that drive a
+clock net are skipped and the tree stays as built; and hold swaps are
+limited to flops, buffers and inverters, since the kit's fast RVT views of
+some XOR, XNOR and half adder cells have arcs that their slow views lack
+(STA-1111). The timing read right after the swaps gave -1391.8 and
+-1361.3 ps of setup in two runs, where the same database with its SDC and
+parasitics read again gave +2.5 and +3.0 ps; the cause of the first read
+was not found, and the stage's figures come from the second.
+
+6. Flat timing on run 025's sign-off layouts
 ================================================================================
 
 (to be completed)

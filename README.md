@@ -265,25 +265,45 @@ weaknesses known so far are listed here.
 - The top's rule that moves its partitions' reset register to their pins
   now allows a few other loads, and it moved the configuration bus
   registers (`cfg_address`, `cfg_wdata`, `cfg_write`) to the same median.
-- The decoders' receive pins lie on M4 at their west edge, which is the
-  core's edge. Top-level input buffers on the receive ports could only be
-  placed in the lane channels, and their wires ran up to 65 um along the
-  2.16 um margin to the pins, where the router left one short in run 023
-  and two in run 024. The receive nets are now single port-to-pin wires
-  without a top buffer (floorplan document, section 3), and the top's
-  route ended clean (run 025). The decoder's own input buffer is the first
-  cell a receive port sees.
-- The top's receive ports have no top buffer since run 025, so the
-  sign-off's electrical check fails 148 ports (`port_buffers`) and the
-  top's hold repair cannot reach them (-44.2 ps at FF). Room west of the
-  decoder column for the buffers, by a new top floorplan, has not been
-  tried.
-- The top's `egr_tready` reaches the lanes' read pointers with about 430
-  ps of logic and wire after its 450 ps input budget, into registers
-  clocked about 100 ps before the registers' mean (run 025); the top's
-  registers spread over 202 ps at SS after its ECO.
-- Not yet run: flat timing across the levels on the run 025 layouts and the
-  one rebudget.
+- The decoders' receive pins lie on M4 at their west edge. Up to run 025
+  the decoder column stood on the core's edge, so top-level input buffers
+  on the receive ports could only sit in the lane channels (shorts at
+  `u_dec2` in runs 023 and 024), and run 025 kept the receive nets as bare
+  port-to-pin wires (148 ports failed `port_buffers`, hold -44.2 ps at FF).
+  Since run 026 the decoders stand 5.184 um east of the core edge, the
+  receive ports are buffered in the rows between, and the floorplan check
+  requires it (floorplan document, section 3).
+- The SDC picks the port budgets' reference pin (`at_mean_arrival`) when it
+  is read. Up to run 025 every stage read it ahead of its parasitics, so
+  the flow repaired against budgets that sign-off does not use (top `7_eco`
+  of run 025: -36.8 ps in its own view, -53.7 ps read again on the wires,
+  -53.5 ps in sign-off). From the clock tree on the stages now read it
+  again once their parasitics are in (run 026). The partitions' databases
+  were built before that change; a rebuild from the committed scripts
+  would differ from them.
+- The top's port registers lie 533.6 to 832.9 ps after the clock pin at SS
+  on the routed top of run 026 (mean 692.8 ps, 606 registers; own script
+  on `6_final`): the transmit output stage's flops at the DSP pins came
+  out 100 to 140 ps late behind four balance buffers that the tree stage
+  had given them on placement estimates. The ECO's clock balance round on
+  the extracted layout (`flow/clock_balance.tcl`; in a dry run on run
+  025's top it brought the expected spread from 114.1 to 37.5 ps from the
+  mean) did not run: the top's ECO spent 68 minutes in the detailed route
+  of its first clock round (654, 461 and 460 violations after three passes,
+  312 of them M1 spacing, for 23 rerouted nets) and was stopped for time.
+  The cause was not found. The top's final stage of run 026 is `7_vt`,
+  threshold voltage swaps on `6_final` that need no routing.
+- The top's `egr_tready` path into `u_control.u_config.state[0]` carries a
+  chain of seven single-fanout `rebuffer` cells (about 95 ps at SS) that
+  the placement-stage repair left, into a register clocked 127 ps before
+  the budgets' reference (run 026, `7_vt`).
+- `flow/vt_eco.tcl` reads the timing just after its swaps, and that read
+  once gave -1361.3 ps of setup where the same database, with its SDC and
+  parasitics read again, gave +3.0 ps (transmit `9_eco`, run 026). The
+  stage's figures come from the second read.
+- The transmit partition's `8_eco` run again with margins (run 026) stopped
+  in its detailed route with DRT-1231 (a scan flop's SI pin without access
+  point, on a cell it had not changed). The stage has no retry for it.
 
 ## Tools
 
