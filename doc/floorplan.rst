@@ -377,13 +377,23 @@ Stage              Work
                    extracted first (extraction in a session of its own);
                    then electrical, setup and hold repair, hold trim, only
                    new, resized and split cells placed, changed nets
-                   rerouted, filler, extraction. It is the final stage
-                   (``FINAL_STAGE_<level>``) of every level. A level's
+                   rerouted, filler, extraction. It is the decoder's
+                   final stage (``FINAL_STAGE_<level>``). A level's
                    ``flow/config/<level>_eco.tcl`` may set further rounds
                    of splits, keep threshold voltage swaps in place with
                    their wires, set slew and hold margins, and run the
                    setup repair again on the re-read extracted parasitics
-                   (transmit partition and top; the decoder has none)
+                   (transmit partition and top; the decoder has none), and
+                   balance the top's port registers' leaves on the
+                   extracted layout (``flow/clock_balance.tcl``). Every
+                   stage from the tree on reads the SDC again once its
+                   parasitics are in (``flow/budgets.tcl``)
+``8_eco``          the same ECO on ``7_eco``'s result (transmit partition)
+``9_eco``          threshold voltage swaps on ``8_eco`` that keep places and
+                   wires (``flow/vt_eco.tcl``); the transmit partition's final
+                   stage
+``7_vt``           the same swaps on ``6_final``; the top's final stage in
+                   run 026, whose ``7_eco`` was stopped in its route
 ``6_final.gds``    GDS of the final stage by the flow's merge script
                    (``7_eco.gds`` with ``FINAL_STAGE=7_eco``)
 ``views``          abstract and slow and fast timing views of a partition after

@@ -160,7 +160,84 @@ some XOR, XNOR and half adder cells have arcs that their slow views lack
 parasitics read again gave +2.5 and +3.0 ps; the cause of the first read
 was not found, and the stage's figures come from the second.
 
-6. Flat timing on run 025's sign-off layouts
+6. Sign-off
 ================================================================================
 
-(to be completed)
+``signoff run`` at full scope, each with ``--record``:
+
+``tx_engine`` (``9_eco``): ``SIGNOFF PASS`` with 28 checks passed; setup
++3.3 ps at SS and hold +3.2 ps at FF (func), clock slew 55.1 ps at TT, port
+registers within 45.1 ps of their mean at SS, IR drop 0.607% VDD and 0.573%
+VSS, drc and lvs clean on the re-streamed GDS, 115.63 mW. The quick run
+ahead of it (slack, clocks, electrical) failed only on the pending row that
+no longer had a miss, which was then removed. Own checks on ``9_eco``:
+floorplan PASS, SLVT 4.28% of cells, scan shift 0 mismatches on all 8
+chains.
+
+``arq_link`` (``7_vt``): ``SIGNOFF OPEN`` with 26 checks passed; open
+slack, clocks and electrical; ``levels`` passes now that both partitions
+pass, and ``port_buffers`` passes with the receive rows.
+
+=================================  ==================  ==================
+Top, sign-off                      Run 025 (7_eco)     Run 026 (7_vt)
+=================================  ==================  ==================
+setup at SS                        -53.5 ps, 40 ends   -33.1 ps, 4 ends
+hold at FF                         -44.2 ps (rx)       -6.2 ps, 15 ends
+port registers from mean (SS)      94.7 ps             136.4 ps
+clock slew at TT                   118.0 ps, 1 pin     157.0 ps, 4 pins
+electrical                         148 ports unbuf.,   3 clock leaf inputs
+                                   1 slew pin          0.367 ns, 1 cap pin
+IR drop VDD / VSS                  1.49% / 1.61%       1.47% / 1.56%
+routing, drc, lvs                  pass                pass
+checks passed                      25                  26
+=================================  ==================  ==================
+
+The worst setup path is ``egr_tready`` into ``u_control.u_config.state[0]``
+through seven single-fanout ``rebuffer`` cells (about 95 ps); the worst
+hold paths are receive inputs into ``u_dec0``. The port register and
+clock leaf misses are the transmit output stage's flops at the DSP pins,
+which the balance round of the stopped ECO would have taken up.
+
+7. Flat timing
+================================================================================
+
+``make check-flat-timing`` with ``FLAT_SIGNOFF=build/signoff`` reads each
+level's sign-off netlist and SPEF. A first call without ``CHECKS_STAGE`` ran
+with ideal clocks (the rule chose the clock mode from the stage name alone);
+flat timing on sign-off's layouts now always propagates the clocks, and
+only propagated results are given here. Run 025's layouts were read as well,
+since that was the first set of routed and extracted layouts of all three
+levels. Tables of each port group's budget and flat slack:
+``runs/026-budget-table.rst``.
+
+=======================  ==================  ==================
+Flat, worst slack (ps)   Run 025 layouts     Run 026 layouts
+=======================  ==================  ==================
+func setup SS            -88.4               -58.1 (47 ends)
+func hold SS             -23.3               +14.4
+func hold FF             -28.0               -2.7 (1 end)
+shift hold FF            -35.5               -6.7 (24 ends)
+decoder alone, SS / FF   +7.6 / +2.8         +7.6 / +2.8
+transmit alone, SS / FF  -15.0 / -1.0        +3.7 / +3.2
+=======================  ==================  ==================
+
+In context the decoders' receive inputs went from -20.2 to -28.0 ps of
+hold (run 025) to 0.0 to +4.3 ps, and their setup from +79.5 to +88.3 ps to
+-2.0 to -5.6 ps: the receive window in context is closed, since at FF the
+decoders' clock pins come about 40 ps after the top's registers and at SS a
+few ps. The one rebudget was not made (``signoff/pending``).
+
+8. Not done
+================================================================================
+
+- The top's ECO with its clock rounds and timing repair (section 4): its
+  detailed route did not converge and the cause was not found.
+- The one rebudget of the partition port budgets (``signoff/pending``).
+- The decoder's stages were not run again with the changed scripts.
+- A make target run for the transmit partition's own checks
+  (``flow-check-tx_engine CHECK_STAGE=9_eco``) started the partition's
+  stages from ``2_2_macros`` again, since their inputs' hashes had changed;
+  it was stopped in ``5_2_drt``. Its ``2_2_macros`` to ``5_1_grt``
+  databases in the build folder are from that rebuild; ``6_final`` to
+  ``9_eco``, which sign-off read, are not. The own checks were then run by
+  their scripts directly.

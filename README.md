@@ -17,61 +17,63 @@ in all.
 ## Status
 
 The design is not signed off as a whole. The lane decoder passed its
-sign-off in run 024; in run 025 the transmit partition's sign-off ends
-`SIGNOFF OPEN` with only slack open, and the top, routed clean and taken
-through its ECO, ends `SIGNOFF OPEN` with 25 checks passed (`runs/025-top-route-transmit-eco-top-signoff.rst`).
+sign-off in run 024 and the transmit partition in run 026; the top, rebuilt
+on a floorplan with rows for its receive buffers, ends `SIGNOFF OPEN`
+(`runs/026-receive-rows-budget-reference-port-clocks.rst`).
 
 - `lane_decoder`: unchanged since run 024, where its full sign-off run ended
   `SIGNOFF PASS` with 28 checks passed (setup +7.6 ps at SS, hold +2.8 ps at
-  FF). The ECO script it was built with has since gained settings that the
-  decoder does not use; its ECO was not run again with the changed script.
-- `tx_engine`: a second ECO stage (8_eco, now its final stage) follows the
-  first on its routed result. The full sign-off run of run 025 ends
-  `SIGNOFF OPEN` with 27 checks passed; clocks (55.1 ps of clock slew at TT
-  against 60) and electrical now pass; open: slack (setup -3.0 ps on 2
-  endpoints, the lane outputs -15.6 ps against their budget on 13 of 173
-  ports, hold -1.0 ps at FF on 1 endpoint).
-- `arq_link`: the receive ports now reach the decoder pins without a top
-  buffer, which removed the cause of the two shorts at `u_dec2`; the top
-  routed clean in 47.7 minutes. After its ECO on the partitions' hand-off
-  views, sign-off's timing reads setup -53.5 ps at SS (`egr_tready` into a
-  lane's read pointer, whose register is clocked about 100 ps early), the
-  lane outputs within their budget (run 022: -86.2 ps), and hold -44.2 ps
-  at FF on the 148 receive ports, which without a top buffer take no hold
-  buffer either; the sign-off's electrical check fails those ports as
-  unbuffered (`port_buffers`). The change removed the shorts and needs room
-  for the receive buffers beside the decoder pins, which a new top
-  floorplan would give; it was not run. The top's full sign-off run of run 025 ends
-  `SIGNOFF OPEN` with 25 checks passed (routing, drc, lvs on the GDS
-  merged with both partitions', ir at 1.49% VDD and 1.61% VSS, gatesim);
-  open: slack, clocks (port registers up to 94.7 ps from their mean at SS,
-  one clock pin at 118.0 ps at TT), electrical and levels.
+  FF). The flow scripts it was built with have changed since (ECO settings,
+  the SDC read again on each stage's parasitics); its stages were not run
+  again with them.
+- `tx_engine`: `SIGNOFF PASS` with 28 checks passed on `9_eco` (run 026):
+  setup +3.3 ps at SS, hold +3.2 ps at FF, clock slew 55.1 ps at TT, IR
+  drop 0.607% VDD and 0.573% VSS, 115.63 mW. `9_eco` is threshold voltage
+  swaps on `8_eco` (154 cells to SL, 3 flops to RVT), which keep every place
+  and wire; `8_eco`, run again with the SDC read on its parasitics, had
+  brought the lane outputs within their budget.
+- `arq_link`: `SIGNOFF OPEN` with 26 checks passed on `7_vt` (run 026), `levels`
+  now among them; open: slack (setup -33.1 ps at SS on 4 endpoints,
+  `egr_tready` into `u_control.u_config.state[0]`; hold -6.2 ps at FF on 15
+  receive endpoints; run 025: -53.5 and -44.2 ps), clocks (port registers
+  up to 136.4 ps from their mean at SS, the transmit output stage's flops;
+  four clock pins up to 157.0 ps of slew at TT) and electrical (three clock
+  leaf inputs at 0.367 ns against 0.32, one pin at 23.58 fF against
+  23.04). The receive ports are buffered in new rows west of the decoders
+  (`port_buffers` passes); IR drop 1.47% VDD and 1.56% VSS; routing, drc and
+  lvs on the merged GDS pass. `7_vt` is threshold voltage swaps on the
+  routed `6_final`: the top's ECO, with a new balance of the port
+  registers' clock leaves on the extracted layout, was stopped in the
+  detailed route of its first clock round (460 violations after three
+  passes, cause not found).
 
-Flat timing across the levels and the one rebudget of the partition port
-budgets have not been run on these layouts; the figures of run 022 stand
-for them where the table says so. The targets against the measured results
-are listed in this table, each with the run or commit that gave it.
+Flat timing with propagated clocks on sign-off's netlists and parasitics
+(run 026) misses setup by 58.1 ps at SS (`egr_tready`) and hold by 2.7 ps
+(func) and 6.7 ps (shift) at FF on the receive inputs; the one rebudget of
+the partition port budgets is not made (`signoff/pending`,
+`runs/026-budget-table.rst`). The targets against the measured results are
+listed in this table, each with the run or commit that gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); -3.0 ps on 2 endpoints and the lane outputs -15.6 ps on 13 of 173 ports (`tx_engine` after its two ECO stages, run 025); -53.5 ps (`arq_link`, `egr_tready` into a lane read pointer, 40 endpoints; lane outputs within budget; run 025) | runs 024, 025 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); -1.0 ps at FF on 1 endpoint (`tx_engine`, run 025); -44.2 ps at FF on the 148 unbuffered receive ports (`arq_link`, run 025) | runs 024, 025 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); -33.1 ps on 4 endpoints (`arq_link`, `7_vt`, `egr_tready`, run 026) | runs 024, 026 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); -6.2 ps at FF on 15 receive endpoints (`arq_link`, run 026) | runs 024, 026 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024) and 4.01% (`tx_engine`, 8_eco, run 025) of cells (own check); 8.84% (`arq_link`, run 022) | runs 022, 024, 025 |
+| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024) and 4.28% (`tx_engine`, 9_eco, run 026) of cells (own check); 8.84% (`arq_link`, run 022) | runs 022, 024, 026 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
-| Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999 | run 011 |
+| Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999; decoders 5.184 um east of the core edge since run 026 | runs 011, 026 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 025) alone in sign-off; at the top 1.49% VDD and 1.61% VSS in sign-off (run 025) | runs 024, 025 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.47% VDD and 1.56% VSS in sign-off (run 026) | runs 024, 026 |
 | Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of both partitions shifts with no mismatch on their final databases (decoder 7_eco run 024, transmit 8_eco run 025); the top flat through its partitions on run 022's databases | runs 022, 024, 025 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of both partitions shifts with no mismatch on their final databases (decoder 7_eco run 024, transmit 9_eco run 026); the top flat through its partitions on run 022's databases | runs 022, 024, 026 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
-| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics: func setup -188.7 ps at SS (inside `tx_engine`), hold -13.9 ps at SS and -13.5 ps at FF; receive inputs of `u_dec0` to `u_dec3` -70.4 to -126.2 ps flat against -3.2 ps alone | run 022 |
+| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks: func setup -58.1 ps at SS (`egr_tready`, 47 endpoints), hold -2.7 ps at FF (func, 1 endpoint) and -6.7 ps (shift, 24 endpoints) on the receive inputs; the partitions alone pass | run 026 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF OPEN` with 27 checks passed, slack open (run 025); `arq_link` `SIGNOFF OPEN` with 25 checks passed, slack, clocks, electrical and levels open (run 025) | runs 024, 025 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF OPEN` with 26 checks passed, slack, clocks and electrical open (run 026) | runs 024, 026 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -176,15 +178,11 @@ weaknesses known so far are listed here.
   SS, and routes and extracts them before its timing repair (run 024). The
   split shortens some branches and not others: hold after it read -31.0 ps
   in the decoder (372 hold buffers followed) and -42.4 ps in the transmit
-  partition after two rounds (1,956). The transmit partition's clock pins
-  are within the limit after three rounds over its two ECO stages (55.1 ps
-  at TT, run 025), but a split above the leaves puts its new buffer at the
-  middle of its loads, away from the driver, and makes that branch later
-  (53.9 against 29.8 ps for `clkbuf_split2_1`); the lane outputs launched
-  under it miss their budget by up to 15.6 ps. The transmit tree's leaves of
-  up to 40 sinks and 40 um, sized on M5 wires while the router puts them on
-  M2 and M3, are the cause; the tree has not been rebuilt to a slew target,
-  since the top is built on the partition's clock-stage views.
+  partition after two rounds (1,956). A split above the leaves puts its new
+  buffer at the middle of its loads, away from the driver, and makes that
+  branch later (53.9 against 29.8 ps for `clkbuf_split2_1` in the transmit
+  partition); its lane outputs launched there met their budget only once
+  the SDC was read on the extracted parasitics (run 026).
 - The top's global route assigns its critical nets to layers by resistance
   (run 021). Before that, its long nets lay on M2 to M5 (M6 and M7 under 1%
   used) and the lane outputs crossed the die on about 250 um of unbuffered
@@ -325,7 +323,7 @@ listed in this table.
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
-| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: 7_eco, the ECO on the extracted route, at every level) |
+| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `7_vt` for the top) |
 | `make views` | hand-off views of the routed partitions |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
