@@ -227,7 +227,16 @@ hold (run 025) to 0.0 to +4.3 ps, and their setup from +79.5 to +88.3 ps to
 decoders' clock pins come about 40 ps after the top's registers and at SS a
 few ps. The one rebudget was not made (``signoff/pending``).
 
-8. Not done
+8. Stage figures and CI
+================================================================================
+
+``runs/runs.csv`` rows 026-1 to 026-5 give the stages' own figures
+(worst setup and total negative slack at SS, worst hold at FF, global
+route overflow, router violations). ``.ci/run`` passed on a clean clone of
+03c7e51 with an empty HOME ("ci: every step passed", 1,320 s at low
+priority beside the top's sign-off run).
+
+9. Not done
 ================================================================================
 
 - The top's ECO with its clock rounds and timing repair (section 4): its

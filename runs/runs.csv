@@ -78,3 +78,8 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 025-4,tx_engine,2193503,7_eco,-5.1,-21.1,-5.0,,0,,
 025-5,tx_engine,8ca8f46,8_eco,-3.0,-3.4,-1.0,,0,,
 025-6,arq_link,8ca8f46,7_eco,-36.8,-159.2,-53.5,,0,,
+026-1,arq_link,ee6f41e,5_1_grt,-22.6,-114.1,1.2,0,,,
+026-2,arq_link,ee6f41e,6_final,-30.6,-76.1,-10.9,,0,,
+026-3,tx_engine,e876493,8_eco,-3.5,-3.8,-1.0,,0,,
+026-4,tx_engine,9bae08c,9_eco,3.0,0.0,3.2,,0,,
+026-5,arq_link,9bae08c,7_vt,-30.9,-84.7,-5.0,,0,,

@@ -223,12 +223,11 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of 8ca8f46 with an empty HOME ("ci:
-  every step passed", 1,976 s at low priority beside an ECO and a sign-off
-  run; 904 s alone on 8ea9a90 in run 024); the later commits change the
-  README, the run record, the pending rows and the sign-off figures. That clone had no lock folder beside it, so its lock check was
-  not applicable there. A run from an emptied environment (no FLOW_HOME)
-  failed its synthesis steps before `.ci/run` set the image's places.
+- `.ci/run` passed on a clean clone of 03c7e51 with an empty HOME ("ci:
+  every step passed", 1,320 s at low priority beside the top's sign-off
+  run, run 026); the later commits change the README, the run record, the
+  pending rows, the documents and the sign-off figures. That clone had no
+  lock folder beside it, so its lock check was not applicable there.
 - The top loopback bench gives the four lanes channel delays that are equal
   modulo 15 words, so the top runs lock without a commutator hunt. The hunt
   over all 15 commutator phases is tested in the lane decoder bench.
