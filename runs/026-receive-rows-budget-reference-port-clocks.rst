@@ -198,6 +198,11 @@ hold paths are receive inputs into ``u_dec0``. The port register and
 clock leaf misses are the transmit output stage's flops at the DSP pins,
 which the balance round of the stopped ECO would have taken up.
 
+Own checks on ``7_vt``: floorplan PASS (decoders 5.184 um east of the core
+edge, each of the 148 receive ports drives one top cell in the receive
+rows), SLVT 3.71% of cells. The top's scan shift through its partitions was
+not run on ``7_vt``.
+
 7. Flat timing
 ================================================================================
 

@@ -61,7 +61,7 @@ listed in this table, each with the run or commit that gave it.
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024) and 4.28% (`tx_engine`, 9_eco, run 026) of cells (own check); 8.84% (`arq_link`, run 022) | runs 022, 024, 026 |
+| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024), 4.28% (`tx_engine`, 9_eco, run 026) and 3.71% (`arq_link`, 7_vt, run 026) of cells (own check) | runs 024, 026 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999; decoders 5.184 um east of the core edge since run 026 | runs 011, 026 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
