@@ -121,8 +121,15 @@ read 654, 461 and 460 violations after three passes (19, 24 and 6.5
 minutes; 312 of the first pass's violations M1 spacing, 146 M2 spacing, the
 rest shorts and cut spacing on M2 to M6). Run 025's ECO routed its split
 round clean. The route was stopped 68 minutes into the stage, since the
-remaining rounds and the sign-off would not have fitted in the session;
-the cause was not found.
+remaining rounds and the sign-off would not have fitted in the session.
+
+A probe after the sign-off run read ``6_final``, took the filler out,
+opened and closed an incremental global route with no change, and ran the
+detailed route's first pass: 459 violations, 312 of them M1 spacing, 146
+M2 spacing and 1 M3, the same set that the ECO's route kept. The stuck
+violations therefore come with the filler's removal on this database, not
+with the clock changes; their places were not read (the probe was stopped
+after its first pass for time).
 
 In its place the top takes ``7_vt``: the threshold voltage swaps of
 ``flow/vt_eco.tcl`` on ``6_final`` (section 5), which need no routing.
@@ -201,7 +208,9 @@ which the balance round of the stopped ECO would have taken up.
 Own checks on ``7_vt``: floorplan PASS (decoders 5.184 um east of the core
 edge, each of the 148 receive ports drives one top cell in the receive
 rows), SLVT 3.71% of cells. The top's scan shift through its partitions was
-not run on ``7_vt``.
+run on ``7_vt`` with the partitions' final databases (decoder ``7_eco``,
+transmit ``9_eco``): all 8 chains, 5,501 to 5,506 flops each, 0
+mismatches.
 
 7. Flat timing
 ================================================================================
@@ -245,7 +254,8 @@ priority beside the top's sign-off run).
 ================================================================================
 
 - The top's ECO with its clock rounds and timing repair (section 4): its
-  detailed route did not converge and the cause was not found.
+  detailed route did not converge; the probe ties the violations to the
+  filler's removal, and their places and cause are not known.
 - The one rebudget of the partition port budgets (``signoff/pending``).
 - The decoder's stages were not run again with the changed scripts.
 - A make target run for the transmit partition's own checks

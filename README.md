@@ -45,7 +45,8 @@ on a floorplan with rows for its receive buffers, ends `SIGNOFF OPEN`
   routed `6_final`: the top's ECO, with a new balance of the port
   registers' clock leaves on the extracted layout, was stopped in the
   detailed route of its first clock round (460 violations after three
-  passes, cause not found).
+  passes, which a probe with no change also read once the filler was
+  taken out).
 
 Flat timing with propagated clocks on sign-off's netlists and parasitics
 (run 026) misses setup by 58.1 ps at SS (`egr_tready`) and hold by 2.7 ps
@@ -69,7 +70,7 @@ listed in this table, each with the run or commit that gave it.
 | Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.47% VDD and 1.56% VSS in sign-off (run 026) | runs 024, 026 |
 | Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of both partitions shifts with no mismatch on their final databases (decoder 7_eco run 024, transmit 9_eco run 026); the top flat through its partitions on run 022's databases | runs 022, 024, 026 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 7_vt run 026) | runs 024, 026 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks: func setup -58.1 ps at SS (`egr_tready`, 47 endpoints), hold -2.7 ps at FF (func, 1 endpoint) and -6.7 ps (shift, 24 endpoints) on the receive inputs; the partitions alone pass | run 026 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
@@ -288,7 +289,10 @@ weaknesses known so far are listed here.
   mean) did not run: the top's ECO spent 68 minutes in the detailed route
   of its first clock round (654, 461 and 460 violations after three passes,
   312 of them M1 spacing, for 23 rerouted nets) and was stopped for time.
-  The cause was not found. The top's final stage of run 026 is `7_vt`,
+  A probe with no change at all (filler out, first detailed route pass on
+  `6_final`) read the same 459 M1, M2 and M3 spacing violations, so they
+  come with the filler's removal on this database; where they lie was not
+  read. The top's final stage of run 026 is `7_vt`,
   threshold voltage swaps on `6_final` that need no routing.
 - The top's `egr_tready` path into `u_control.u_config.state[0]` carries a
   chain of seven single-fanout `rebuffer` cells (about 95 ps at SS) that
