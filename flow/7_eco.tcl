@@ -95,6 +95,20 @@ set eco_clock_routes 1
 set eco_drt_end_iter {}
 set eco_drt_threads  {}
 set eco_clear_ndr    0
+#   eco_gate_push       {max_slack_ps min_hold_ps step_ps max_levels}: clock
+#                       gates whose enable misses are clocked later, by a
+#                       level of balance buffers moved from below them to
+#                       ahead of them (flow/clock_eco.tcl), or empty for none
+#   eco_branch_leaf_ps  registers on clock nets that also feed clock cells,
+#                       whose clock pin is slower than this at the slow
+#                       corner, get a leaf buffer of their own (0: none)
+#   eco_layers_first    1: the routing layers and the global route's layer
+#                       adjustments are set ahead of the first incremental
+#                       global route, as in 5_1_grt.tcl; 0: only ahead of
+#                       the detailed routes
+set eco_gate_push      {}
+set eco_branch_leaf_ps 0
+set eco_layers_first   0
 if {[file exists flow/config/$::env(FLOW_LEVEL)_eco.tcl]} {
     source flow/config/$::env(FLOW_LEVEL)_eco.tcl
 }
@@ -128,6 +142,13 @@ if {$eco_drt_end_iter ne ""} {
 }
 if {$eco_drt_threads ne ""} {
     set drt_threads $eco_drt_threads
+}
+
+if {$eco_layers_first} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 
 if {$eco_clear_ndr} {
@@ -310,6 +331,21 @@ if {$eco_part eq "repair"} {
         set split [split_slow_clock_nets $clock_split_slew_ps clkbuf_${eco_stage}_split_ clknet_${eco_stage}_split_]
         puts "Clock nets split: $split"
         incr changed $split
+    }
+    if {[llength $eco_gate_push] || $eco_branch_leaf_ps > 0} {
+        source flow/clock_eco.tcl
+    }
+    if {[llength $eco_gate_push]} {
+        set pushed [hoist_gate_balance {*}$eco_gate_push $balance_buffer \
+            clock_${eco_stage}_gate_ clknet_${eco_stage}_gate_]
+        puts "Clock gates clocked later: $pushed"
+        incr changed $pushed
+    }
+    if {$eco_branch_leaf_ps > 0} {
+        set leaves [leaf_branch_registers $eco_branch_leaf_ps $balance_buffer \
+            clkbuf_${eco_stage}_leaf_ clknet_${eco_stage}_leaf_]
+        puts "Clock nets with registers given a leaf: $leaves"
+        incr changed $leaves
     }
     if {$changed} {
         route_clock_change clock $clock_before $clock_masters $::clock_split_moved

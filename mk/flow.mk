@@ -17,13 +17,15 @@ FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 # +2.2 ps (run 023). The transmit partition takes a second ECO on the first
 # one's result (8_eco, run 025), and threshold voltage swaps on that
 # (9_eco, run 026). The top takes threshold voltage swaps on its ECO's
-# result (8_vt, run 027).
+# result (8_vt, run 027) and a second ECO on those (9_eco, run 028).
 FINAL_STAGE ?= 6_final
 FINAL_STAGE_lane_decoder ?= 7_eco
 FINAL_STAGE_tx_engine    ?= 9_eco
-FINAL_STAGE_arq_link     ?= 8_vt
+FINAL_STAGE_arq_link     ?= 9_eco
 # The top saves its ECO's clock changes (7_eco.clock) between its two routes.
 ECO_CLOCK_STAGE_arq_link := yes
+# The top's second ECO (9_eco, run 028) works on 8_vt.
+ECO_AFTER_VT_arq_link := yes
 PYTHON       ?= python3
 
 # ------------------------------------------------------------------------------
@@ -189,7 +191,7 @@ $$(B_$(1))/.6_final.sha: $$(B_$(1))/5_3_drt.odb flow/6_1_final.tcl $$(CLOSURE_IN
 $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.def $$(B_$(1))/6_final.v $$(B_$(1))/6_final.spef &: $$(B_$(1))/.6_final.sha
 	$$(call flow_tool,$(1),6_final,$(OPENROAD) flow/6_1_final.tcl)
 
-ECO_SCRIPTS := flow/7_eco.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/buffer_chains.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py
+ECO_SCRIPTS := flow/7_eco.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/buffer_chains.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py
 
 ifeq ($$(ECO_CLOCK_STAGE_$(1)),yes)
 # The ECO's clock changes, routed and extracted, saved as a stage of their
@@ -216,12 +218,25 @@ $$(B_$(1))/.8_eco.sha: $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.spef $$(HANDOFF_LIB
 $$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.def $$(B_$(1))/8_eco.v $$(B_$(1))/8_eco.spef &: $$(B_$(1))/.8_eco.sha
 	$$(call flow_tool,$(1),8_eco,FLOW_ECO_FROM=7_eco FLOW_ECO_STAGE=8_eco $(OPENROAD) flow/7_eco.tcl)
 
+ifeq ($$(ECO_AFTER_VT_$(1)),yes)
+# A second ECO on the threshold voltage swaps of the first (8_vt), with its
+# clock changes saved as 9_eco.clock ahead of its repair
+$$(B_$(1))/.9_eco.clock.sha: $$(B_$(1))/8_vt.odb $$(B_$(1))/8_vt.spef $$(HANDOFF_LIBS_$(1)) $$(ECO_SCRIPTS) flow/config/$(1)_route.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/9_eco.clock.odb $$(B_$(1))/9_eco.clock.spef &: $$(B_$(1))/.9_eco.clock.sha
+	$$(call flow_tool,$(1),9_eco_clock,FLOW_ECO_PART=clock FLOW_ECO_FROM=8_vt FLOW_ECO_STAGE=9_eco $(OPENROAD) flow/7_eco.tcl)
+$$(B_$(1))/.9_eco.sha: $$(B_$(1))/9_eco.clock.odb $$(B_$(1))/9_eco.clock.spef $$(HANDOFF_LIBS_$(1)) $$(ECO_SCRIPTS) flow/config/$(1)_route.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/9_eco.odb $$(B_$(1))/9_eco.def $$(B_$(1))/9_eco.v $$(B_$(1))/9_eco.spef &: $$(B_$(1))/.9_eco.sha
+	$$(call flow_tool,$(1),9_eco,FLOW_ECO_PART=repair FLOW_ECO_FROM=9_eco.clock FLOW_ECO_STAGE=9_eco $(OPENROAD) flow/7_eco.tcl)
+else
 # Threshold voltage swaps on the second ECO's result, which keep every place
 # and wire (flow/vt_eco.tcl), where a level takes them as its final stage
 $$(B_$(1))/.9_eco.sha: $$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.spef flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/9_eco.odb $$(B_$(1))/9_eco.def $$(B_$(1))/9_eco.v $$(B_$(1))/9_eco.spef &: $$(B_$(1))/.9_eco.sha
 	$$(call flow_tool,$(1),9_eco,FLOW_ECO_FROM=8_eco FLOW_ECO_STAGE=9_eco $(OPENROAD) flow/vt_eco.tcl)
+endif
 
 # Threshold voltage swaps on the routed 6_final, where a level takes them as
 # its final stage in place of 7_eco

@@ -81,3 +81,26 @@ set vt_hold_margin  3
 # corner, where 60 ps is allowed), on clknet_4_6_0_clk_regs and its split
 # half (own script on 7_eco.clock): their drivers take the SL variant.
 set vt_clock_slew_ps 62
+
+# A second ECO (9_eco, run 028) on 8_vt, for the last two misses of run 027:
+# egr_tready into the enable of u_control.u_egress.u_selected_gate (setup
+# -12.4 ps; the gate is clocked 215 ps ahead of the budgets' reference, each
+# of the 16 paths below it carries one balance buffer, and its enable's hold
+# has 132.5 ps to spare) and u_control.u_registers.rescan_distance[2]
+# (64.4 ps of clock slew at the typical corner on clknet_4_6_0_clk_regs,
+# which that one register made a leaf net, routed on M2 and M3). Its clock
+# part clocks such a gate later by a level of balance buffers moved from
+# below it to ahead of it, and gives such a register a leaf buffer
+# (flow/clock_eco.tcl); the port register balance and the splits of 7_eco
+# are not run again. A first try moved the gate's last two balance buffers
+# behind it, which clocked it 46 ps earlier (setup -58.9 ps after the clock
+# route). Its routes get the routing layers and adjustments ahead of the
+# incremental global route.
+if {[info exists ::env(FLOW_ECO_STAGE)] && $::env(FLOW_ECO_STAGE) eq "9_eco"} {
+    set eco_port_clock_window 0
+    set clock_split_rounds 0
+    set eco_gate_push {10 60 16 3}
+    set eco_branch_leaf_ps 62
+    set eco_layers_first 1
+    set eco_drt_threads 10
+}
