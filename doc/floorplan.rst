@@ -397,8 +397,15 @@ Stage              Work
 ``7_eco.clock``    the top's ECO clock changes (port register balance and
                    one split round), routed and extracted, saved ahead of
                    its repair (``FLOW_ECO_PART``; since run 027)
-``8_vt``           the same swaps on ``7_eco``; the top's final stage since
+``8_vt``           the same swaps on ``7_eco``; the top's final stage in
                    run 027
+``9_eco.clock``    the top's second ECO clock changes on ``8_vt``: a clock
+                   gate whose enable misses takes the single-load balance
+                   buffers below it as one buffer ahead of it, a register
+                   on a branch clock net gets a leaf buffer
+                   (``flow/clock_eco.tcl``), routed and extracted (run 028)
+``9_eco``          the repair of the top's second ECO on ``9_eco.clock``;
+                   the top's final stage since run 028
 ``6_final.gds``    GDS of the final stage by the flow's merge script
                    (``7_eco.gds`` with ``FINAL_STAGE=7_eco``)
 ``views``          abstract and slow and fast timing views of a partition after

@@ -453,9 +453,9 @@ Level             Limit   Measured                                          Run
 
 ``make handoff`` (mk/handoff.mk) runs scripts/handoff.py on each level's final
 stage (``FINAL_STAGE_<level>`` in mk/flow.mk: ``7_eco`` for the decoder,
-``9_eco`` for the transmit partition and ``8_vt`` for the top) and then scripts/check_views.py on the result. It
-writes one folder for each level, a manifest and the logs of its own tools
-into ``$(FLOW_BUILD)/handoff/`` (``HANDOFF_DIR``). It names the flow's files
+``9_eco`` for the transmit partition and ``9_eco`` for the top) and then
+scripts/check_views.py on the result. It writes one folder for each level, a
+manifest and the logs of its own tools into ``$(FLOW_BUILD)/handoff/`` (``HANDOFF_DIR``). It names the flow's files
 only in its recipe, so make never starts a layout stage for it. The
 collection stops on a missing view or on one older than the database it was
 made from, and says what must be run again. The partitions'

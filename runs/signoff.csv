@@ -4,19 +4,19 @@ arq_link,bench_lock_cycles,4650
 arq_link,bench_payload_gbps,110.93
 arq_link,bench_request_after_bad_beat_cycles,3
 arq_link,bench_request_latency_cycles,7
-arq_link,cell_area_um2,5373.63
+arq_link,cell_area_um2,5374.76
 arq_link,core_area_um2,197770
 arq_link,die_area_um2,201686
 arq_link,excepted_endpoints,0
 arq_link,exceptions,2
-arq_link,hold_slack_ns,0.003532
+arq_link,hold_slack_ns,0.006667
 arq_link,outline_aspect,1.39991
 arq_link,period_ns,1
-arq_link,power_mw,315.389
-arq_link,setup_slack_ns,-0.012385
+arq_link,power_mw,315.369
+arq_link,setup_slack_ns,0.00338
 arq_link,synth_cells,21645
 arq_link,timed_endpoints,24234
-arq_link,wire_length_um,416703
+arq_link,wire_length_um,416747
 lane_decoder,bench_decode_latency_cycles,48
 lane_decoder,bench_payload_gbps,27.733
 lane_decoder,cell_area_um2,7968.45

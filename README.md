@@ -12,14 +12,16 @@ segments again. The top level `arq_link` holds four placements of the
 hardened partition `lane_decoder` and one of `tx_engine`, with 42 SRAM macros
 in all.
 
-![arq_link after its ECO (7_eco), run 025](runs/arq_link-placed.png)
+![arq_link after its second ECO (9_eco), run 028](runs/arq_link-placed.png)
 
 ## Status
 
-The design is not signed off as a whole. The lane decoder passed its
-sign-off in run 024 and the transmit partition in run 026; the top, after
-its first ECO with routed clock changes (run 027), ends `SIGNOFF OPEN` on
-two items (`runs/027-top-eco.rst`).
+Every level ends `SIGNOFF PASS` in its last full sign-off run: the lane
+decoder in run 024, the transmit partition in run 026 and the top, after its
+second ECO, in run 028 (`runs/028-top-second-eco.rst`). Flat timing across
+the levels still misses setup on the decoders' receive inputs, and the one
+rebudget of the partition port budgets is not made; both stand in
+`signoff/pending`.
 
 - `lane_decoder`: unchanged since run 024, where its full sign-off run ended
   `SIGNOFF PASS` with 28 checks passed (setup +7.6 ps at SS, hold +2.8 ps at
@@ -32,47 +34,49 @@ two items (`runs/027-top-eco.rst`).
   swaps on `8_eco` (154 cells to SL, 3 flops to RVT), which keep every place
   and wire; `8_eco`, run again with the SDC read on its parasitics, had
   brought the lane outputs within their budget.
-- `arq_link`: `SIGNOFF OPEN` with 27 checks passed on `8_vt` (run 027; run 026:
-  26 on `7_vt`); electrical now passes. Open: slack (setup -12.4 ps at SS on
-  1 of 11,793 endpoints, `egr_tready` into the enable of
-  `u_control.u_egress.u_selected_gate`; hold +3.5 ps at FF; run 026: -33.1
-  and -6.2 ps) and clocks (one register clock pin,
-  `u_control.u_registers.rescan_distance[2]`, at 64.4 ps of slew at TT
-  against 60; the port registers now lie within 50 ps of their mean; run
-  026: 136.4 ps and 157.0 ps). IR drop 1.46% VDD and 1.56% VSS, 315.39 mW;
-  routing, drc and lvs on the merged GDS pass. `8_vt` is threshold voltage
-  swaps on `7_eco`, the top's first ECO with routed clock changes: the
-  transmit output stage's balance buffers taken out, eight clock nets
-  split, a chain of seven buffers on `egr_tready` taken out, setup and hold
-  repaired, on the partitions' hand-off views.
-Flat timing with propagated clocks on sign-off's netlists and parasitics
-(run 026, on the top's `7_vt`; not run on `8_vt`) misses setup by 58.1 ps
-at SS (`egr_tready`) and hold by 2.7 ps (func) and 6.7 ps (shift) at FF on
-the receive inputs; the one rebudget of
-the partition port budgets is not made (`signoff/pending`,
-`runs/026-budget-table.rst`). The targets against the measured results are
+- `arq_link`: `SIGNOFF PASS` with 29 checks passed on `9_eco` (run 028,
+  layout made from commit 27edf59; run 027: `SIGNOFF OPEN`, 27 passed, on
+  `8_vt`): setup +3.4 ps at SS, hold +6.7 ps at FF, worst register clock
+  slew 52.5 ps at TT, port registers within 49.3 ps of their mean, IR drop
+  1.46% VDD and 1.56% VSS, 315.37 mW; routing, drc and lvs on the merged GDS
+  pass. `9_eco` is a second ECO on `8_vt`: the clock gate
+  `u_control.u_egress.u_selected_gate` is clocked one buffer later (its 16
+  single-load balance buffers below it become one ahead of it, and it takes
+  its SL variant), the register `u_control.u_registers.rescan_distance[2]`
+  gets a leaf clock buffer of its own, and hold is repaired with 35 buffers,
+  on the partitions' hand-off views.
+
+Flat timing with propagated clocks on sign-off's netlists and parasitics of
+run 028 misses setup by 27.9 ps at SS in func mode on 98 endpoints, all of
+them receive inputs into the decoders' commutators, whose paths carry three
+or four hold buffers at the top; hold passes flat at every corner and mode
+(+1.2 ps at FF), and the partitions alone pass. Sign-off, which times the
+decoders as their views, reads 6.7 ps of hold on the same inputs, so the
+top's hold buffers cannot simply come off: the window closes only with the
+one rebudget, which is not made (`signoff/pending`,
+`runs/028-budget-table.rst`). The targets against the measured results are
 listed in this table, each with the run or commit that gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); -12.4 ps on 1 endpoint (`arq_link`, `8_vt`, `egr_tready` into a clock gate's enable, run 027) | runs 024, 026, 027 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); +3.5 ps at FF (`arq_link`, `8_vt`, run 027) | runs 024, 026, 027 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); +3.4 ps (`arq_link`, `9_eco`, run 028, layout of 27edf59) | runs 024, 026, 028 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); +6.7 ps at FF (`arq_link`, `9_eco`, run 028) | runs 024, 026, 028 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024), 4.28% (`tx_engine`, 9_eco, run 026) and 3.61% (`arq_link`, 8_vt, run 027) of cells (own check) | runs 024, 026, 027 |
+| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024), 4.28% (`tx_engine`, 9_eco, run 026) and 3.61% (`arq_link`, 9_eco, run 028) of cells (own check) | runs 024, 026, 028 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999; decoders 5.184 um east of the core edge since run 026 | runs 011, 026 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.46% VDD and 1.56% VSS in sign-off (run 027) | runs 024, 026, 027 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.46% VDD and 1.56% VSS in sign-off (run 028) | runs 024, 026, 028 |
 | Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 8_vt run 027) | runs 024, 026, 027 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 9_eco run 028) | runs 024, 026, 028 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
-| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 026's layouts (top `7_vt`): func setup -58.1 ps at SS (`egr_tready`, 47 endpoints), hold -2.7 ps at FF (func, 1 endpoint) and -6.7 ps (shift, 24 endpoints) on the receive inputs; the partitions alone pass | run 026 |
+| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 028's layouts (top `9_eco`): func setup -27.9 ps at SS on 98 endpoints (the decoders' receive inputs), hold +1.2 ps at FF in both modes; the partitions alone pass; open | run 028 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF OPEN` with 27 checks passed, slack and clocks open (run 027) | runs 024, 026, 027 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 29 checks passed (`9_eco`, run 028) | runs 024, 026, 028 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -301,16 +305,22 @@ weaknesses known so far are listed here.
   balance still moved leaves enough that the ECO's hold repair met 1,221
   endpoints under hold at FF (-41.9 ps, most of them scan inputs) and
   inserted 1,430 hold buffers.
-- `u_control.u_registers.rescan_distance[2]`'s clock pin reads 64.4 ps of
-  slew at TT on `clknet_4_6_0_clk_regs` (60 ps allowed), whose driver the
-  threshold voltage stage already made SL (run 027); a further split or a
-  stronger driver needs another routed ECO round.
-- The chain removal (`flow/buffer_chains.tcl`) takes out only buffers whose
-  input net they alone load; on `egr_tready` into the enable of
-  `u_control.u_egress.u_selected_gate` a pair remains whose first buffer
-  drives two loads, and that path misses setup by 12.4 ps at SS in
-  sign-off (run 027), into a clock gate clocked about 213 ps ahead of the
-  budgets' reference.
+- The global router keeps a clock net on the clock layers only where it
+  clocks no register itself, so one register on a branch net makes the
+  whole net a leaf on M2 and M3 (`clknet_4_6_0_clk_regs`, 64.4 ps of slew
+  at TT on `u_control.u_registers.rescan_distance[2]` in run 027). The
+  top's second ECO gives such a register a leaf buffer of its own
+  (`leaf_branch_registers` in `flow/clock_eco.tcl`, run 028); the tree
+  stage itself does not.
+- The tree builder balances a clock gate's subtree by taking its delay off
+  ahead of the gate, so a gate with a deep subtree is clocked early and
+  its enable needs that much more time (`u_control.u_egress.u_selected_gate`
+  at 468 ps at SS against a reference of about 683 ps, run 027). The second
+  ECO moves single-load balance buffers from below such a gate to one ahead
+  of it (`hoist_gate_balance`, run 028); the tree stage does not.
+- `9_eco.clock` and `9_eco` of the top ran outside make with make's
+  environment (run 028), so a later `make` in that build folder runs the
+  top's stages from `7_eco.clock` on again.
 - `flow/vt_eco.tcl` reads the timing just after its swaps, and that read
   once gave -1361.3 ps of setup where the same database, with its SDC and
   parasitics read again, gave +3.0 ps (transmit `9_eco`, run 026). The
@@ -339,7 +349,7 @@ listed in this table.
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
-| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `8_vt` for the top) |
+| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `9_eco` for the top) |
 | `make views` | hand-off views of the routed partitions |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
