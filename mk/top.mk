@@ -25,7 +25,8 @@ TOP_UNIT_FILES  := rtl/arq_link/arq_pkg.sv \
                    rtl/arq_link/arq_control.sv \
                    tb/unit/arq_control_tb.sv
 
-TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan lockloss reset pipeline
+TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan lockloss reset pipeline \
+                   reset_duplicate unset_claim_release claim_on_lost scan_spin
 
 .PHONY: unit-top xcheck-top
 unit: unit-top

@@ -73,6 +73,9 @@ module arq_egress_monitor (
             if (egr_tdata != '0) begin
                 report_error($sformatf("lane %0d copy of %0d closes with abort and data %032x", lane, number, egr_tdata));
             end
+            if (crc_good) begin
+                report_error($sformatf("lane %0d copy of %0d closes with abort and crc_good set", lane, number));
+            end
             aborted_copies++;
             aborted_number[index_of(number)] = aborted_number.exists(index_of(number))
                                              ? aborted_number[index_of(number)] + 1 : 1;

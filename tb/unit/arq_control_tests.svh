@@ -110,6 +110,80 @@ task automatic good_copy(input int lane, input logic [15:0] number);
     send_copy(lane, number, KIND_DATA, 52, 1'b1, 1'b1, 1'b0);
 endtask
 
+// A full segment of four codewords, sent in two calls. The first codeword
+// carries the header, and the time between the calls is a valid gap.
+localparam int CODEWORD_WORDS = 52;
+
+task automatic open_copy(input int lane, input logic [15:0] number);
+    for (int word = 0; word < CODEWORD_WORDS; word++) begin
+        @(negedge clk);
+        seg_valid[lane] = 1'b1;
+        seg_first[lane] = word == 0;
+        seg_last[lane]  = 1'b0;
+        seg_abort[lane] = 1'b0;
+        seg_data[lane]  = word == 0 ? {8'h00, KIND_DATA, number} : {number, 16'(word)};
+        if (trace && word == 0) begin
+            $display("EVENT %0d %0d header %0d", cycle, lane, number);
+        end
+    end
+    @(negedge clk);
+    seg_valid[lane] = 1'b0;
+    seg_first[lane] = 1'b0;
+endtask
+
+// Codewords 1 to 3, with the decoder's 8 cycles without valid between them
+task automatic close_copy(input int lane, input logic [15:0] number, input bit crc_good, input bit trusted);
+    for (int word = CODEWORD_WORDS; word < 4 * CODEWORD_WORDS; word++) begin
+        if (word % CODEWORD_WORDS == 0 && word != CODEWORD_WORDS) begin
+            @(negedge clk);
+            seg_valid[lane] = 1'b0;
+            idle_cycles(7);
+        end
+        @(negedge clk);
+        seg_valid[lane] = 1'b1;
+        seg_last[lane]  = word == 4 * CODEWORD_WORDS - 1;
+        seg_data[lane]  = {number, 16'(word)};
+        if (word == 4 * CODEWORD_WORDS - 1) begin
+            if (trace) begin
+                $display("EVENT %0d %0d verdict %0d %0d %0d %0d", cycle, lane, KIND_DATA, crc_good, trusted, number);
+            end
+            vrd_valid[lane]     = 1'b1;
+            vrd_seq[lane]       = number;
+            vrd_kind[lane]      = KIND_DATA[1:0];
+            vrd_trusted[lane]   = trusted;
+            vrd_crc_good[lane]  = crc_good;
+            verdict_cycle[lane] = cycle;
+        end
+    end
+    @(negedge clk);
+    seg_valid[lane] = 1'b0;
+    seg_last[lane]  = 1'b0;
+    vrd_valid[lane] = 1'b0;
+endtask
+
+// Good copies on lanes 1 to 3, each lane starting one every 54 cycles
+task automatic run_beside_lane_zero(input logic [15:0] first_number, input int numbers);
+    for (int index = 0; index < numbers; index++) begin
+        spawn_copy(1 + index % 3, first_number + 16'(index), 52, 1'b1);
+        idle_cycles(18);
+    end
+    wait (active_sends == 0);
+endtask
+
+// The list holds 256 records besides its head and output registers
+localparam int LIST_HOLDS = 258;
+
+// Requests first, first + step and so on, each of count one. The check stops
+// at the first miss.
+task automatic expect_request_series(input logic [15:0] first, input int step, input int total, input int cause,
+                                     input string what);
+    int errors_before;
+    errors_before = errors;
+    for (int index = 0; index < total && errors == errors_before; index++) begin
+        expect_request(first + 16'(step * index), 1, cause, $sformatf("%s, request %0d of %0d", what, index + 1, total));
+    end
+endtask
+
 // ----------------------------------------------------------------------------
 // Configuration
 // ----------------------------------------------------------------------------
@@ -889,6 +963,195 @@ task automatic test_pipeline();
     expect_no_request("later copy of 100");
 endtask
 
+task automatic test_scan_spin();
+    localparam int LOSSES = 300;
+    logic [31:0] value;
+    bit          error;
+    int          latency;
+
+    // List filled by gap requests for 1001 to 1599
+    good_copy(0, 16'd1000);
+    req_ready = 1'b0;
+    for (int index = 1; index <= LOSSES; index++) begin
+        spawn_copy(index % 4, 16'd1000 + 16'(2 * index), 52, 1'b1);
+        idle_cycles(15);
+    end
+    wait (active_sends == 0);
+    idle_cycles(50);
+    expect_register(REG_LIST_FULL, 32'(LOSSES - LIST_HOLDS), "gap requests dropped");
+
+    // Rescan distance of 64
+    // Words 31 to 47 now trail H by the distance. 1505 stays INFLIGHT, so the
+    // scan must read word 47 again until its copy ends.
+    open_copy(0, 16'd1505);
+    config_access(8'h02, 4'd0, REG_CONTROL, 32'h0001_0040, value, error);
+    idle_cycles(1500);
+
+    // 1001 is received while the list is still full, so the scan, which waits
+    // for room before it reads, must not ask for it.
+    good_copy(1, 16'd1001);
+    idle_cycles(20);
+    check(requests.size() == 0, "request left while req_ready was low");
+
+    req_ready = 1'b1;
+    expect_request_series(16'd1001, 2, LIST_HOLDS, CAUSE_GAP, "gap requests");
+    expect_request_series(16'd1003, 2, 251, CAUSE_SCAN, "scan of words 31 to 46");
+    idle_cycles(100);
+    expect_no_request("scan of word 47 while 1505 is in flight");
+
+    // Bad verdict while the scan reads word 47 again
+    send_copy(2, 16'd1601, KIND_DATA, 52, 1'b0, 1'b1, 1'b0);
+    latency = -1;
+    for (int waited = 0; waited < 40 && requests.size() == 0; waited++) begin
+        @(posedge clk);
+    end
+    if (requests.size() != 0) begin
+        latency = requests[0].seen - verdict_cycle[2];
+    end
+    $display("FIGURE request_latency_scan_busy_cycles %0d", latency);
+    check(latency > 0 && latency <= 9, $sformatf("verdict to request in %0d cycles with the scan busy", latency));
+    expect_request(16'd1601, 1, CAUSE_BAD, "bad verdict ahead of the scan");
+
+    close_copy(0, 16'd1505, 1'b1, 1'b1);
+    expect_request_series(16'd1507, 2, 15, CAUSE_SCAN, "scan of word 47 after 1505");
+    idle_cycles(100);
+    expect_no_request("scan after word 47");
+    expect_register(REG_LIST_FULL, 32'(LOSSES - LIST_HOLDS), "no scan request dropped");
+    copies.delete();
+endtask
+
+// ----------------------------------------------------------------------------
+// Message model cases
+// ----------------------------------------------------------------------------
+
+task automatic test_reset_duplicate();
+    good_copy(0, 16'd9);
+
+    // 10 waits out a valid gap of two codewords while 11 overtakes it
+    fork
+        begin
+            open_copy(1, 16'd10);
+            idle_cycles(120);
+            close_copy(1, 16'd10, 1'b1, 1'b1);
+        end
+        begin
+            idle_cycles(14);
+            good_copy(2, 16'd11);
+        end
+    join
+    expect_request(16'd10, 1, CAUSE_GAP, "gap over 10 in flight");
+    expect_copy(16'd9, 1'b1, 1'b0, 13, "copy of 9");
+    expect_copy(16'd11, 1'b1, 1'b0, 13, "copy of 11");
+    expect_copy(16'd10, 1'b1, 1'b0, 52, "copy of 10 before reset");
+    expect_no_request("copies before reset");
+
+    // The decoders are not part of this bench, so there is no lock to regain.
+    // The resend is sent once the clearing after reset has ended.
+    apply_reset(8);
+    good_copy(0, 16'd10);
+    expect_copy(16'd10, 1'b1, 1'b0, 13, "resend of 10 after reset");
+    idle_cycles(20);
+    expect_no_copy("resend of 10 after reset");
+    expect_no_request("resend of 10 after reset");
+    expect_register(REG_DELIVERED, 32'd1, "deliveries counted from reset");
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd10}, "H set by the resend");
+endtask
+
+task automatic test_unset_claim_release();
+    int sent;
+
+    apply_reset(8);
+    requests.delete();
+    copies.delete();
+
+    // The header of 1 reads 4097 and its verdict comes last
+    open_copy(1, 16'd4097);
+    good_copy(0, 16'd0);
+    good_copy(2, 16'd2);
+    expect_request(16'd1, 1, CAUSE_GAP, "gap over the entry taken by 4097");
+    close_copy(1, 16'd4097, 1'b0, 1'b0);
+    expect_request(16'd1, 1, CAUSE_BAD, "entry of 4097 released as 1");
+    expect_copy(16'd0, 1'b1, 1'b0, 13, "copy of 0");
+    expect_copy(16'd2, 1'b1, 1'b0, 13, "copy of 2");
+    expect_copy(16'd4097, 1'b0, 1'b0, 52, "copy of 4097");
+
+    // Every resend of 1 is lost on the line. Word 0 is scanned once its last
+    // number, 31, trails H by the distance of 2,048.
+    run_slots(16'd3, 2076, 52, 1'b0, 1'b0, sent);
+    idle_cycles(200);
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd2078}, "H short of the scan of word 0");
+    expect_no_request("scan before word 0 trails H by the distance");
+    run_slots(16'd2079, 21, 52, 1'b0, 1'b0, sent);
+    idle_cycles(200);
+    expect_request(16'd1, 1, CAUSE_SCAN, "scan of the released entry");
+    expect_no_request("scan after the released entry");
+    expect_register(REG_EXPIRED, 32'd0, "entries expired");
+    copies.delete();
+endtask
+
+task automatic test_claim_on_lost();
+    // List filled while H is unset
+    // Bad copies of 200 to 457 leave LOST entries, which the advance of H
+    // clears before the scan can reach them.
+    req_ready = 1'b0;
+    for (int index = 0; index < LIST_HOLDS; index++) begin
+        spawn_copy(index % 4, 16'd200 + 16'(index), 52, 1'b0);
+        idle_cycles(14);
+    end
+    wait (active_sends == 0);
+    idle_cycles(50);
+    expect_register(REG_REQUESTS, 32'(LIST_HOLDS), "requests waiting");
+    expect_register(REG_LIST_FULL, 32'd0, "requests dropped while filling");
+
+    // Range request for 101 and 102 dropped
+    good_copy(0, 16'd100);
+    idle_cycles(2 * SLOT_CYCLES);
+    good_copy(3, 16'd103);
+    idle_cycles(20);
+    expect_register(REG_LIST_FULL, 32'd1, "range request for 101 and 102 dropped");
+
+    // Garbled header holds 101
+    // At H = 2,175 word 3 comes within the scan's reach, but the full list
+    // keeps the scan waiting.
+    open_copy(0, 16'd101);
+    run_beside_lane_zero(16'd104, 2097);
+    close_copy(0, 16'd101, 1'b0, 1'b0);
+    idle_cycles(20);
+    expect_register(REG_LIST_FULL, 32'd2, "release request for 101 dropped");
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd2200}, "H after the run");
+    check(requests.size() == 0, "request left while req_ready was low");
+
+    req_ready = 1'b1;
+    expect_request_series(16'd200, 1, LIST_HOLDS, CAUSE_BAD, "requests of the bad copies");
+    expect_request(16'd101, 2, CAUSE_SCAN, "scan of 101 and 102");
+    idle_cycles(200);
+    expect_no_request("scan after 101 and 102");
+    expect_register(REG_EXPIRED, 32'(LIST_HOLDS), "entries of the bad copies expired");
+
+    // Pull-back of the scan
+    // The scan has passed 101 now. Another copy with a garbled header takes
+    // 101 and gives it back LOST, and its request meets a full list again.
+    req_ready = 1'b0;
+    for (int index = 0; index < LIST_HOLDS; index++) begin
+        spawn_copy(index % 4, 16'd2202 + 16'(2 * index), 52, 1'b1);
+        idle_cycles(14);
+    end
+    wait (active_sends == 0);
+    idle_cycles(50);
+    send_copy(1, 16'd101, KIND_DATA, 52, 1'b0, 1'b0, 1'b0);
+    idle_cycles(20);
+    expect_register(REG_LIST_FULL, 32'd3, "second release request for 101 dropped");
+    check(requests.size() == 0, "request left while req_ready was low");
+
+    req_ready = 1'b1;
+    expect_request_series(16'd2201, 2, LIST_HOLDS, CAUSE_GAP, "gap requests");
+    expect_request(16'd101, 2, CAUSE_SCAN, "scan of 101 and 102 after the pull-back");
+    idle_cycles(300);
+    expect_no_request("scan after the pull-back");
+    expect_register(REG_STATUS, {14'd0, 1'b0, 1'b1, 16'd2716}, "H below 4,133");
+    copies.delete();
+endtask
+
 // ----------------------------------------------------------------------------
 // Selection
 // ----------------------------------------------------------------------------
@@ -906,6 +1169,10 @@ task automatic run_test(input string name);
         "lockloss": test_lockloss();
         "reset":    test_reset();
         "pipeline": test_pipeline();
+        "reset_duplicate":     test_reset_duplicate();
+        "unset_claim_release": test_unset_claim_release();
+        "claim_on_lost":       test_claim_on_lost();
+        "scan_spin":           test_scan_spin();
         default: begin
             $display("ERROR unknown test %s", name);
             errors++;

@@ -230,6 +230,15 @@ weaknesses known so far are listed here.
   every step passed", 781 s, run 027); the later commits change the README
   and two documents. That clone had no lock folder beside it, so its lock
   check was not applicable there.
+- Four mutants survive the top's sign-off mutant check (run 028), within
+  the bars: `tx_pool.sv` line 298 (`placed_keep[1]` stuck at 1, and stuck
+  at 0 in the control draw), `deinterleaver.sv` line 272 (`stage_valid`
+  stuck at 1) and `arq_rescan.sv` line 76 (`moved_before` stuck at 0). No
+  test aimed at them has been written (`runs/028-test-work.rst`).
+- The timing views of the decoder give its receive inputs about 8 ps more
+  hold time at FF than the flat paths need, and a looser setup at SS, so
+  the top's hold repair put three or four hold buffers on each receive
+  input, and flat timing misses setup there by up to 27.9 ps (run 028).
 - The top loopback bench gives the four lanes channel delays that are equal
   modulo 15 words, so the top runs lock without a commutator hunt. The hunt
   over all 15 commutator phases is tested in the lane decoder bench.
