@@ -306,6 +306,12 @@ partition pins arrive 34 to 35 ps after their targets, because the top's tree
 is mostly wire and the partitions' trees mostly cells. Hold repair covers that
 difference.
 
+In sign-off of run 028 (``9_eco``) the mean arrival at the top's registers,
+the reference of the port budgets, is 640.0 ps at SS, 484.0 ps at TT and
+393.7 ps at FF. Its hold reports at FF reach the clock pins of ``u_dec0``
+and ``u_dec2`` at 245.7 and 244.6 ps (early arrival). The other arrivals of
+the table were not read from that run.
+
 Because the port budgets count from the mean arrival at the top's registers,
 the chip tree must reach the top's ``clk`` pin ahead of the neighbours'
 registers by that arrival, which run 023 estimates at a median of 743 ps at
@@ -570,34 +576,27 @@ It compares neither timing nor geometry, nor the GDS against the LEF.
 10. Status and open items
 ================================================================================
 
-The design is not signed off. In run 022 every level's last full run of the
-sign-off command ended ``SIGNOFF OPEN``, with 25 checks passed for
-``lane_decoder``, 22 for ``tx_engine`` (on run 021's layout) and 21 for
-``arq_link``. Every check that did not pass has a row in signoff/pending with
-its figure, and the README gives the state of each level. The items that
-concern integration most are listed here.
+Every level ends ``SIGNOFF PASS`` in its last full run of the sign-off
+command: ``lane_decoder`` (``7_eco``, run 024, 28 checks), ``tx_engine``
+(``9_eco``, run 026, 28 checks) and ``arq_link`` (``9_eco``, run 028, 29
+checks). The rows left in signoff/pending are the project's own, and the
+README gives the state of each level. The items that concern integration
+most are listed here.
 
-- The partition budgets have not been rebudgeted. On sign-off's netlists and
-  parasitics the decoders' receive inputs read -126.2 ps (``u_dec0``),
-  -87.6 ps, -81.0 ps and -70.4 ps (``u_dec3``) of setup in flat timing against
-  -3.2 ps for a decoder alone (run 022).
-- The top's lane outputs missed their 650 ps budget by up to 86.2 ps at SS in
-  run 022. The transmit output stage that the RTL added since has not been
-  through a sign-off run.
-- The route of ``tx_engine`` is not finished. Run 021's layout, on which its
-  sign-off ran, holds 9,031 violations after the router's second pass, and
-  the continued route of run 022 was stopped at 61. The top's drc and lvs
-  findings lie mostly at ``u_tx``.
-- The top's VSS drop of 2.42% exceeds its 2% share (run 022).
-- The pin plan, the clock distribution and the insertion delays of this
-  document are those of the current scripts and of run 023. The partitions'
-  clock pins were moved to their east and west edges after run 022, and the
-  RTL changes listed in the README also came after it, so run 022's layouts
-  differ from this document in these points.
-- No run recorded under runs/ has yet collected the views with
-  ``make handoff``.
-- The top has no Liberty view, and the insertion delay at the typical corner
-  is not reported.
+- The partition budgets have not been rebudgeted. Flat timing on sign-off's
+  netlists and parasitics of run 028 misses setup at SS by 23.4 to 27.9 ps on
+  the decoders' receive inputs (98 endpoints), which carry three or four
+  hold buffers at the top, while a decoder alone passes (+7.6 ps) and hold
+  passes flat (+1.2 ps at FF). The decoder's timing view asks about 8 ps
+  more hold time on these inputs at FF than the flat paths need
+  (runs/028-budget-table.rst).
+- The views were collected by ``make handoff`` at commit 901dcc3 (run 028):
+  30 files of 3 levels, and scripts/check_views.py passed its 5 checks. The
+  flat timing reports and the budget table are not part of the collection.
+- The pin plan, the clock distribution and the insertion delays of section
+  5.2 are those of the current scripts and of run 023's clock stage; the
+  sign-off figures of run 028 are given beside them.
+- The top has no Liberty view.
 - The handed-off mode SDCs count their port delays from the ideal clock, as
   read from scripts/handoff_sdc.tcl and the SDC library (section 9.2). This
   has not been checked on a written file.
