@@ -147,6 +147,22 @@ hold buffers at the top and three inside the decoder:
    622.1 1622.1   clock network delay (propagated)
    -27.9   slack (VIOLATED)
 
+An own probe on ``9_eco`` with the decoders as their timing views (the
+flow's loading, sign-off's SDC library) timed ``dsp_rx2_data[28]`` at +21.4
+ps of setup at SS, 49.3 ps more than flat. The difference has two parts of
+about equal size:
+
+- The reference of the budgets. The top's SDC counts the port delays from
+  the register whose clock arrival lies nearest the mean of the level's
+  registers. On the top with views that is
+  ``u_control.u_ingress.skid_data[43]`` (684.3 ps at SS, as in sign-off's
+  effective SDC); on the flat netlist the mean takes in the partitions'
+  registers as well and the reference lands at 712.4 ps, so every input
+  arrives 28.1 ps later in flat timing.
+- The decoder's slow view. Measured from the decoder's clock pin, the flat
+  paths need the data at the ``rx_data`` pin 145.8 ps after the clock, and
+  the view allows 169.2 ps, 23.4 ps more.
+
 The same inputs keep 14.3 to 15.1 ps of hold at FF flat, but only 6.7 ps in
 sign-off, where the decoder is its timing view: the view's hold time at
 ``rx_data`` at FF (144.6 ps after the decoder's clock pin) is about 8 ps more
@@ -155,8 +171,9 @@ paths. Taking one hold buffer off each receive bit at the top would give
 the flat paths about 30 ps of setup at SS for about 12.5 ps of hold at FF,
 which closes flat timing by about 2 ps each way but takes sign-off's hold
 on the same inputs to about -6 ps. The receive window therefore closes only
-with views and budgets that agree with the flat paths, which is the one
-rebudget that is still to be made. Hold passes flat at every corner and mode
+with a budget reference that means the same flat and on views, and with
+views that agree with the flat paths, which is the one rebudget that is
+still to be made. Hold passes flat at every corner and mode
 (+1.2 ps at FF in both modes), and the partitions alone pass flat (decoder
 +7.6 and +2.8 ps, transmit +3.7 and +3.2 ps).
 

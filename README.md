@@ -239,6 +239,10 @@ weaknesses known so far are listed here.
   hold time at FF than the flat paths need, and a looser setup at SS, so
   the top's hold repair put three or four hold buffers on each receive
   input, and flat timing misses setup there by up to 27.9 ps (run 028).
+  The top's SDC counts its port delays from the register nearest the mean
+  clock arrival of the level's registers; on the flat netlist that mean
+  takes in the partitions' registers and moves the reference 28.1 ps later
+  at SS than in sign-off, which accounts for about half of that miss.
 - The top loopback bench gives the four lanes channel delays that are equal
   modulo 15 words, so the top runs lock without a commutator hunt. The hunt
   over all 15 commutator phases is tested in the lane decoder bench.
