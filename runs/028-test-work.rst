@@ -118,16 +118,17 @@ writes ``crc_good`` = 1, ``TOP egress`` fails with 11 errors::
 
    ERROR cycle 7361: lane 1 copy of 12395 closes with abort and crc_good set
 
-A second copy, which set ``crc_good`` on the abort of a lock loss inside a
-segment, passed ``TOP egress``, because that test aborts copies only by
-overflow. ``TOP lanes``, which loses lock inside a segment, was not run on
-that copy.
+A second copy, which sets ``crc_good`` on the abort of a lock loss inside a
+segment, passes ``TOP egress``, because that test aborts copies only by
+overflow, and fails ``TOP lanes``, which loses lock inside a segment, with
+2 errors::
+
+   ERROR cycle 18849: lane 2 copy of 5238 closes with abort and crc_good set
 
 4. Gaps
 ================================================================================
 
 - The top's reset was not run below its 8-cycle minimum.
-- ``TOP lanes`` was not run on the lock-loss abort copy of section 3.
 - The mutant runs of section 2 used copies of the RTL under ``/var/cache``
   and their own build commands; they are not part of ``make``.
 - Four mutants survive the top's sign-off mutant check, one of the whole
