@@ -32,7 +32,7 @@ R2     A header codeword with 3 erasures and one     serious   uncorrectable unl
 R3     A LOST entry whose request was dropped or     serious   re-request scan trailing H, idles       top bench ``requests`` (full list, scan,
        spent is never requested again                          carry the highest new number            fade on a retransmission) and ``headers``
                                                                                                        (loss before an idle gap), Murphi message
-                                                                                                       model
+                                                                                                       model, unit test ``claim_on_lost``
 R4     Dealing segment i to lane i mod 4 reorders    serious   next lane slot that the segment can     transmit bench ``pauses`` (every pause of 1
        segments after an ingress pause                         make, in ingress order                  to 60 cycles)
 R5     A Chien parallelism of 2 or 3 holds the       serious   parallelism chosen from 4, 5 and 6      decoder bench ``workload`` (erasures in
@@ -46,8 +46,8 @@ R7     32 erasures at the end of codeword n and 32   serious   two 32-entry queu
 R8     An aborted copy's good verdict marks the      serious   a verdict acts only for a copy          top bench ``egress`` (stall during a
        number RECEIVED after a later copy fails                forwarded and not aborted, by a flag    retransmission), Murphi message model
                                                                per lane
-R9     Holding scan_en in the flow's shift SDC       serious   the flow's SDC leaves scan_en free,     constraints (flow mode); the sign-off run of
-       leaves gated registers without hold repair              only the sign-off modes hold it         ``shift`` at the fast corner is not yet run
+R9     Holding scan_en in the flow's shift SDC       serious   the flow's SDC leaves scan_en free,     constraints (flow mode); sign-off in
+       leaves gated registers without hold repair              only the sign-off modes hold it         ``shift`` at FF, hold +6.7 ps (run 028)
 R10    The interleaver's word registers were         serious   word registers listed, outlines set     synthesis records in runs/ and the floorplan
        missing from the area estimate                          from the first synthesis                check
 R11    Lane order between decoders rests on a        minor     one fixed latency for every codeword    RTL assertion of the core latency, decoder
@@ -57,8 +57,8 @@ R12    The kit's SRAM models OR writes and read      minor     own model for eve
 R13    A range request after a fade longer than the  minor     requests clipped to the window          top unit bench (clipped gap, EXPIRED),
        window asks for numbers then dropped                                                            Murphi pipeline model, reference model tests
 R14    Lane 3's channel lay below ``u_tx``, and its  minor     channels above each decoder, LVT port   partition SDC and placed timing of the
-       output budget was short in RVT                          registers, 180 ps inside and 170 ps at  ``tx*_`` ports; flat timing is not yet run
-                                                               the top
+       output budget was short in RVT                          registers, 180 ps inside and 170 ps at  ``tx*_`` ports; flat timing of run 028
+                                                               the top                                 (``u_tx`` outputs +365.7 ps at SS)
 R15    The spine had no room for tapped rows beside  minor     scoreboard and request list moved to    floorplan check of taps and keep-outs
        its SRAMs                                               the host band
 R16    A lane whose valid drops for more than one    minor     no fix, one needless request and no     top bench ``lanes`` (valid gaps)
@@ -79,12 +79,12 @@ S5     After a reset of one end, segments are        serious   first good number
        numbers                                                 data segment
 S6     An untrusted bad verdict returns entry 101    serious   the entry becomes LOST with a request   top unit bench (release below H), top bench
        to EMPTY after H passed it                              when it is at or below H                ``lanes`` (untrusted header), Murphi message
-                                                                                                       model
+                                                                                                       model, unit test ``unset_claim_release``
 T1     The MX decoders have their ``clk`` pins on    serious   decoder ``clk`` pin at the middle of    clock report of each partition pin against
        their south edges, 145 to 660 um of route               its east edge, the four pins fed by an  its target (run 023: decoder pins 4.6 ps
        from the north clock pin. Balanced at SS                H-tree of equal wire, register target   apart at SS, +4 to +19 ps at SS and +40 to
        with about 190 ps of buffers on the                     about 600 ps at SS                      +47 ps at FF after extraction, aim of 10 ps
-       ``u_dec0`` branch, ``u_dec3`` lands an                                                          missed at FF); flat hold not run
+       ``u_dec0`` branch, ``u_dec3`` lands an                                                          missed at FF); flat hold passes (run 028)
        estimated 30 to 45 ps after ``u_dec0`` at FF
        and costs lane 3 receive hold
 T2     The transmit output stage flops see the same  minor     the flow moves each stage flop and its  floorplan check of that distance (15 um, run
