@@ -22,14 +22,14 @@ help:
 	@echo "make flow        every level to GDS, with the timing ECO"
 	@echo "make signoff     every level through the sign-off command, then own checks"
 	@echo "make checks      scan shift, four-state reset and flat timing checks"
-	@echo "make views       hand-off views of the routed partitions"
+	@echo "make views       timing views and abstracts of the routed levels"
 	@echo "make pool-model  staging pool occupancy model"
 
 -include mk/*.mk
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the partitions
+# Hand-off views of the levels
 # ----------------------------------------------------------------------------
 
 PARTITIONS := lane_decoder tx_engine
-views: $(foreach part,$(PARTITIONS),handoff-$(part))
+views: $(foreach part,$(PARTITIONS),handoff-$(part)) handoff-arq_link

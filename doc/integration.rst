@@ -461,14 +461,15 @@ Level             Limit   Measured                                          Run
 stage (``FINAL_STAGE_<level>`` in mk/flow.mk: ``7_eco`` for the decoder,
 ``9_eco`` for the transmit partition and ``9_eco`` for the top) and then
 scripts/check_views.py on the result. It writes one folder for each level, a
-manifest and the logs of its own tools into ``$(FLOW_BUILD)/handoff/`` (``HANDOFF_DIR``). It names the flow's files
-only in its recipe, so make never starts a layout stage for it. The
-collection stops on a missing view or on one older than the database it was
-made from, and says what must be run again. The partitions'
-abstracts and timing views are written first by ``make views``
-(``make handoff-lane_decoder`` and ``make handoff-tx_engine``), each corner by
-its own session of flow/6_2_views.tcl. ``make handoff-check`` checks the
-collected views again, checksums included.
+manifest and the logs of its own tools into ``$(FLOW_BUILD)/handoff/``
+(``HANDOFF_DIR``). It names the flow's files only in its recipe, so make never
+starts a layout stage for it. The collection stops on a missing view or on one
+older than the database it was made from, and says what must be run again.
+The partitions' abstracts and the timing views of every level are written
+first by ``make views`` (``make handoff-lane_decoder``, ``make
+handoff-tx_engine`` and ``make handoff-arq_link``), each corner by its own
+session of flow/6_2_views.tcl. ``make handoff-check`` checks the collected
+views again, checksums included.
 
 9.2 Contents
 --------------------------------------------------------------------------------
@@ -491,11 +492,13 @@ File                             Levels      Made by
                                              (flow/6_2_views.tcl), and the
                                              top's by ``write_abstract_lef
                                              -bloat_occupied_layers``
-``LEVEL_slow.lib``,              partitions  ``write_timing_model`` on the
+``LEVEL_slow.lib``,              all         ``write_timing_model`` on the
 ``LEVEL_typical.lib``,                       routed database and its SPEF at SS,
 ``LEVEL_fast.lib``                           TT and FF, each corner in a
                                              session of its own, from the SDC
-                                             without a driving cell
+                                             without a driving cell. The top's
+                                             are timed on the partitions'
+                                             hand-off views at that corner
 ``LEVEL.v``                      all         the final netlist without tap and
                                              filler cells
 ``LEVEL_physical.v``             all         ``write_verilog -include_pwr_gnd``,
@@ -529,9 +532,11 @@ slow clock-to-output. The views read the SDC in the flow's own mode with
 files are typical only and stand in every corner with a 10% derate, so the SRAM
 paths of every timing view are estimates.
 
-The top has no Liberty view. Chip timing of ``arq_link`` reads the top's
-netlist and SPEF with the partitions' netlists and SPEF, or with their timing
-views. As scripts/handoff_sdc.tcl is written, its session reads no parasitics
+Chip timing of ``arq_link`` can read its timing views, or the top's netlist
+and SPEF with the partitions' netlists and SPEF or with their timing views.
+The top's timing views count the partitions as their views, so the
+difference between the decoder's views and its flat paths (section 10)
+stays in them. As scripts/handoff_sdc.tcl is written, its session reads no parasitics
 and leaves the clock ideal, so the port delays in ``LEVEL_func.sdc`` and
 ``LEVEL_shift.sdc`` count from the ideal clock edge. Timing with a built tree
 reads the source SDC (``LEVEL.sdc``) with the clock propagated and
@@ -549,7 +554,7 @@ Item                    Rule
 ======================  ========================================================
 files                   GDS, LEF, both netlists, SPEF and both mode SDCs of
                         every level, and the three Liberty views of each
-                        partition, are present
+                        level, are present
 netlist                 declarations and port list agree, and no filler, decap
                         or tap cell is in ``LEVEL.v``
 LEF                     the macro's signal pins agree with the netlist in name,
@@ -590,13 +595,13 @@ most are listed here.
   passes flat (+1.2 ps at FF). The decoder's timing view asks about 8 ps
   more hold time on these inputs at FF than the flat paths need
   (runs/028-budget-table.rst).
-- The views were collected by ``make handoff`` at commit 901dcc3 (run 028):
-  30 files of 3 levels, and scripts/check_views.py passed its 5 checks. The
-  flat timing reports and the budget table are not part of the collection.
+- The views were collected by ``make handoff`` in run 028, with the top's
+  timing views at SS, TT and FF: 33 files of 3 levels, and
+  scripts/check_views.py passed its 5 checks. The flat timing reports and the
+  budget table are not part of the collection.
 - The pin plan, the clock distribution and the insertion delays of section
   5.2 are those of the current scripts and of run 023's clock stage; the
   sign-off figures of run 028 are given beside them.
-- The top has no Liberty view.
 - The handed-off mode SDCs count their port delays from the ideal clock, as
   read from scripts/handoff_sdc.tcl and the SDC library (section 9.2). This
   has not been checked on a written file.

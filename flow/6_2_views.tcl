@@ -1,6 +1,6 @@
 # ==============================================================================
 # 6_2_views.tcl
-# Abstract and timing view of a partition
+# Abstract and timing views of a level
 # ==============================================================================
 
 # The views leave out the SDC's driving cell, which write_timing_model would
@@ -27,6 +27,19 @@ foreach tag $vt_tags {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
 }
+# Partition views
+# A level with partitions is timed on their hand-off views, as in sign-off.
+source flow/config/$::env(FLOW_LEVEL).tcl
+set view_build $::env(FLOW_OUT)/handoff_views
+foreach partition $partitions {
+    file mkdir $view_build/$partition
+    set view $view_build/$partition/${partition}_$::env(FLOW_CORNER).lib
+    file delete $view
+    file link -symbolic $view [file normalize $::env(FLOW_BUILD)/$partition/handoff/${partition}_$::env(FLOW_CORNER).lib]
+}
+if {[llength $partitions]} {
+    set ::env(FLOW_BUILD) $view_build
+}
 source flow/load.tcl
 
 # A routed partition is timed on its extracted wires, a placed one on
@@ -48,7 +61,7 @@ if {[regexp {^[6-9]_} $view_stage]} {
 
 file mkdir $view_dir
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
-if {$corner eq "slow"} {
+if {$corner eq "slow" && ![llength $partitions]} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }
 
@@ -57,7 +70,7 @@ if {$corner eq "slow"} {
 # block is routed (y 1.057 um after repair, 0.139 um after routing), and the
 # top must be built on the same obstructions that its hand-off view has. So
 # every layer that the block uses is obstructed over the whole block.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && ![llength $partitions]} {
     set lef_file [open $view_dir/$level.lef]
     set lef [read $lef_file]
     close $lef_file

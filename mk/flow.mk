@@ -298,6 +298,23 @@ endef
 
 $(foreach part,$(FLOW_PARTS),$(eval $(call flow_views,$(part))))
 
+# Timing views of the top at its final stage, on the partitions' hand-off
+# views, each corner in a session of its own. The top's abstract comes from
+# scripts/handoff.py.
+TOP_HANDOFF_LIBS := $(foreach corner,slow typical fast,$(B_arq_link)/handoff/arq_link_$(corner).lib)
+PART_HANDOFF_LIBS := $(foreach part,$(FLOW_PARTS),$(foreach corner,slow typical fast,$(FLOW_BUILD)/$(part)/handoff/$(part)_$(corner).lib))
+
+$(B_arq_link)/.handoff.sha: $(B_arq_link)/$(FINAL_STAGE_arq_link).odb $(B_arq_link)/$(FINAL_STAGE_arq_link).spef \
+        flow/6_2_views.tcl $(PART_HANDOFF_LIBS) $(CLOSURE_INPUTS_arq_link) FORCE
+	$(call flow_hash,$^,$(FINAL_STAGE_arq_link))
+$(TOP_HANDOFF_LIBS) &: $(B_arq_link)/.handoff.sha
+	$(call flow_tool,arq_link,6_2_handoff_slow,FLOW_VIEW_STAGE=$(FINAL_STAGE_arq_link) FLOW_VIEW_DIR=$(B_arq_link)/handoff $(OPENROAD) flow/6_2_views.tcl,slow)
+	$(call flow_tool,arq_link,6_2_handoff_typical,FLOW_VIEW_STAGE=$(FINAL_STAGE_arq_link) FLOW_VIEW_DIR=$(B_arq_link)/handoff $(OPENROAD) flow/6_2_views.tcl,typical)
+	$(call flow_tool,arq_link,6_2_handoff_fast,FLOW_VIEW_STAGE=$(FINAL_STAGE_arq_link) FLOW_VIEW_DIR=$(B_arq_link)/handoff $(OPENROAD) flow/6_2_views.tcl,fast)
+
+.PHONY: handoff-arq_link
+handoff-arq_link: $(TOP_HANDOFF_LIBS)
+
 # ------------------------------------------------------------------------------
 # Entry points
 # ------------------------------------------------------------------------------

@@ -190,7 +190,21 @@ still to be made. Hold passes flat at every corner and mode
   5,500 to 5,506 flops, 512 bits compared each, 0 mismatches.
 - Layout picture ``runs/arq_link-placed.png`` redrawn from ``9_eco``.
 
-7. Not done in this run
+7. Hand-off views
+================================================================================
+
+``make handoff`` collected the views of the signed-off stages (decoder
+``7_eco``, transmit ``9_eco``, top ``9_eco``). The top now has timing views
+as well: ``flow/6_2_views.tcl`` writes them at SS, TT and FF, each corner in
+a session of its own, on the top's extraction and the partitions' hand-off
+views at that corner (make rule ``handoff-arq_link``; here run with make's
+environment from ``/var/cache``, about 30 s a corner). Their clock-to-output
+on ``dsp_tx0_data[0]`` at the smallest load reads 723.0, 558.7 and 464.0 ps.
+The collection holds 33 files of 3 levels, and scripts/check_views.py passed
+its 5 checks; its unit tests now include a missing and a damaged top
+Liberty view (18 tests pass).
+
+8. Not done in this run
 ================================================================================
 
 - Flat timing misses setup on the receive inputs (section 5), and the one

@@ -131,7 +131,7 @@ def compare(label, found, reference, problems):
             problems.append(f"{label} pin {name} is {width} bits, the netlist's {expected_width}")
 
 
-def check_level(folder, level, top):
+def check_level(folder, level):
     problems = []
     names = {
         "gds": f"{level}.gds",
@@ -141,8 +141,7 @@ def check_level(folder, level, top):
         "spef": f"{level}.spef",
     }
     names.update({f"sdc_{mode}": f"{level}_{mode}.sdc" for mode in MODES})
-    if level != top:
-        names.update({f"liberty_{corner}": f"{level}_{corner}.lib" for corner in CORNERS})
+    names.update({f"liberty_{corner}": f"{level}_{corner}.lib" for corner in CORNERS})
     missing = [name for name in names.values() if not (folder / name).is_file()]
     problems.extend(f"missing {name}" for name in missing)
 
@@ -170,7 +169,7 @@ def check_level(folder, level, top):
     for name in sorted(supplies & set(reference)):
         problems.append(f"{names['netlist']} has the supply port {name}")
 
-    for corner in CORNERS if level != top else ():
+    for corner in CORNERS:
         kind = f"liberty_{corner}"
         if not present(kind):
             continue
@@ -267,7 +266,7 @@ def main():
         results["levels"].append(f"missing level {args.top}")
     results["manifest"] = check_manifest(args.handoff, levels, args.hashes) if levels else []
     for level in levels:
-        results[level] = check_level(args.handoff / level, level, args.top)
+        results[level] = check_level(args.handoff / level, level)
     for item, found in results.items():
         for text in found:
             print(f"FAIL  {item}: {text}")

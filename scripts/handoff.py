@@ -100,15 +100,15 @@ def sources(build, level, stages):
         (require(folder / f"{stage}.v"), f"{level}.v", "netlist", final),
         (require(folder / f"{stage}.spef"), f"{level}.spef", "spef", dict(final, extraction=EXTRACTION)),
     ]
+    views = flow_stage(folder, "6_2_handoff", "handoff", "6_2_handoff_slow.log")
     if level in PARTITIONS:
-        views = flow_stage(folder, "6_2_handoff", "handoff", "6_2_handoff_slow.log")
         lef = require(folder / "handoff" / f"{level}.lef")
         not_older(lef, database, f"make handoff-{level}")
         files.append((lef, f"{level}.lef", "lef", views))
-        for corner in CORNERS:
-            lib = require(folder / "handoff" / f"{level}_{corner}.lib")
-            not_older(lib, database, f"make handoff-{level}")
-            files.append((lib, f"{level}_{corner}.lib", f"liberty_{corner}", views))
+    for corner in CORNERS:
+        lib = require(folder / "handoff" / f"{level}_{corner}.lib")
+        not_older(lib, database, f"make handoff-{level}")
+        files.append((lib, f"{level}_{corner}.lib", f"liberty_{corner}", views))
     return database, files
 
 

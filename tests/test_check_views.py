@@ -111,6 +111,17 @@ class CheckViews(unittest.TestCase):
         refresh_manifest(self.views)
         self.assert_fails("arq_link: missing arq_link.lef")
 
+    def test_missing_top_liberty(self):
+        (self.top / "arq_link_typical.lib").unlink()
+        refresh_manifest(self.views)
+        self.assert_fails("arq_link: missing arq_link_typical.lib")
+
+    def test_top_liberty_direction(self):
+        edit(self.top / "arq_link_fast.lib",
+             'pin("egr_tvalid") {\n      direction : output;', 'pin("egr_tvalid") {\n      direction : input;')
+        refresh_manifest(self.views)
+        self.assert_fails("arq_link_fast.lib pin egr_tvalid is input, the netlist's output")
+
     def test_netlist_width(self):
         edit(self.top / "arq_link.v", "input [3:0] dsp_rx0_data;", "input [4:0] dsp_rx0_data;")
         refresh_manifest(self.views)

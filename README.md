@@ -363,7 +363,7 @@ listed in this table.
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
 | `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `9_eco` for the top) |
-| `make views` | hand-off views of the routed partitions |
+| `make views` | timing views of every routed level and the partitions' abstracts |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
 | `make pool-model` | staging pool occupancy model |
