@@ -516,6 +516,11 @@ File                             Levels      Made by
                                              slow views. A constraint that
                                              matches nothing stops it
 ``LEVEL.sdc``                    all         a copy of constraints/LEVEL.sdc
+``flat/``                        once        the flat timing sessions' summary,
+                                             setup, hold and port reports and
+                                             the budget table
+                                             (``HANDOFF_FLAT``, the output of
+                                             ``make check-flat-timing``)
 ``manifest.json``                once        every file with its SHA-256, size
                                              and what made it (stage, tool or
                                              log, commit, source), and the
@@ -597,8 +602,8 @@ most are listed here.
   (runs/028-budget-table.rst).
 - The views were collected by ``make handoff`` in run 028, with the top's
   timing views at SS, TT and FF: 33 files of 3 levels, and
-  scripts/check_views.py passed its 5 checks. The flat timing reports and the
-  budget table are not part of the collection.
+  scripts/check_views.py passed its 5 checks. The flat timing reports of
+  run 028 and the budget table are collected with them (``flat/``).
 - The pin plan, the clock distribution and the insertion delays of section
   5.2 are those of the current scripts and of run 023's clock stage; the
   sign-off figures of run 028 are given beside them.

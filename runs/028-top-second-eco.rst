@@ -198,11 +198,14 @@ still to be made. Hold passes flat at every corner and mode
 as well: ``flow/6_2_views.tcl`` writes them at SS, TT and FF, each corner in
 a session of its own, on the top's extraction and the partitions' hand-off
 views at that corner (make rule ``handoff-arq_link``; here run with make's
-environment from ``/var/cache``, about 30 s a corner). Their clock-to-output
+environment from ``/var/cache``, 46 to 52 s a corner). Their clock-to-output
 on ``dsp_tx0_data[0]`` at the smallest load reads 723.0, 558.7 and 464.0 ps.
-The collection holds 33 files of 3 levels, and scripts/check_views.py passed
-its 5 checks; its unit tests now include a missing and a damaged top
-Liberty view (18 tests pass).
+The collection holds 33 files of 3 levels and, in ``flat/``, the flat
+timing reports of section 5 with the budget table (``make handoff
+HANDOFF_FLAT=build/checks028/flat``); scripts/check_views.py passed its 5
+checks. Its unit tests now include a missing and a damaged top Liberty view,
+a manifest without flat timing and one without the budget table (20 tests
+pass), and the collection stops on a missing flat timing folder.
 
 8. Not done in this run
 ================================================================================

@@ -249,6 +249,19 @@ def check_manifest(root, levels, hashes):
         if (root / level).is_dir():
             for name in sorted({p.name for p in (root / level).iterdir()} - listed):
                 problems.append(f"{level}/{name} is not in the manifest")
+
+    # Flat timing reports and the budget table go with the views.
+    if "flat_timing" not in manifest:
+        problems.append("manifest has no flat timing reports")
+        return problems
+    for item in manifest["flat_timing"]:
+        file = root / "flat" / item["file"]
+        if not file.is_file():
+            problems.append(f"manifest lists flat/{item['file']}, which is missing")
+        elif file.stat().st_size != item["bytes"] or (hashes and sha256(file) != item["sha256"]):
+            problems.append(f"flat/{item['file']} differs from the manifest")
+    if not any(item["file"] == "budget_table.rst" for item in manifest["flat_timing"]):
+        problems.append("manifest has no budget table")
     return problems
 
 
@@ -262,6 +275,7 @@ def main():
     levels = sorted(p.name for p in args.handoff.iterdir() if p.is_dir() and p.name != "logs") \
         if args.handoff.is_dir() else []
     results = {"levels": [] if levels else [f"no levels in {args.handoff}"]}
+    levels = [level for level in levels if level != "flat"]
     if levels and args.top not in levels:
         results["levels"].append(f"missing level {args.top}")
     results["manifest"] = check_manifest(args.handoff, levels, args.hashes) if levels else []

@@ -19,6 +19,12 @@ PARTITIONS = ("lane_decoder", "tx_engine")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 
+# Flat timing sessions of mk/checks.mk and the files each one leaves
+FLAT_SESSIONS = [f"{TOP}/{mode}_{corner}" for mode in MODES for corner in ("slow", "fast")] + \
+                [f"{part}/func_{corner}" for part in PARTITIONS for corner in ("slow", "fast")]
+FLAT_FILES = ("summary.txt", "setup.rpt", "hold.rpt", "ports.csv")
+FLAT_TABLES = ("budget_table.rst", "budget_table.csv")
+
 # The kit has one set of extraction rules, which every timing corner reads.
 EXTRACTION = "rcx_patterns.rules, one corner read at SS, TT and FF"
 
@@ -165,8 +171,29 @@ def entry(folder, name, kind, made_by):
     return {"file": name, "kind": kind, "sha256": sha256(path), "bytes": path.stat().st_size, "made_by": made_by}
 
 
-def write_manifest(out, levels, collected):
+def collect_flat(flat, out, commit):
+    """Flat timing reports and the budget table, copied beside the views."""
+    sources = []
+    for session in FLAT_SESSIONS:
+        level, run = session.split("/")
+        for name in FLAT_FILES:
+            sources.append((require(flat / level / run / name), f"{level}_{run}_{name}"))
+    for name in FLAT_TABLES:
+        sources.append((require(flat / name), name))
+    shutil.rmtree(out, ignore_errors=True)
+    out.mkdir(parents=True)
+    files = []
+    for source, name in sources:
+        shutil.copyfile(source, out / name)
+        files.append(entry(out, name, "flat_timing", {"stage": "flat timing", "source": str(source),
+                                                      "time": timestamp(source), "commit": commit}))
+    return files
+
+
+def write_manifest(out, levels, collected, flat=None):
     manifest = {"collected": collected, "levels": levels}
+    if flat is not None:
+        manifest["flat_timing"] = flat
     (out / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
     return manifest
 
@@ -176,6 +203,7 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--stage", action="append", default=[], metavar="LEVEL=STAGE", required=True)
+    parser.add_argument("--flat", type=Path, required=True, help="output folder of make check-flat-timing")
     args = parser.parse_args()
     stages = dict(item.split("=", 1) for item in args.stage)
 
@@ -205,12 +233,13 @@ def main():
             entries.extend(derived(folder, level, database, libraries, logs, collected["commit"]))
             levels[level] = {"stage": stage,
                              "files": [entry(folder, name, kind, made_by) for name, kind, made_by in entries]}
+        flat = collect_flat(args.flat, args.out / "flat", collected["commit"])
     except (Stale, RuntimeError) as error:
         print(f"handoff: {error}")
         return 1
 
     collected["time"] = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
-    write_manifest(args.out, levels, collected)
+    write_manifest(args.out, levels, collected, flat)
     count = sum(len(level["files"]) for level in levels.values())
     print(f"handoff: {count} files of {len(levels)} levels in {args.out}")
     return 0

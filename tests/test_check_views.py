@@ -25,27 +25,31 @@ specification.loader.exec_module(handoff)
 GDS_STUB = bytes.fromhex("000600020258" "00040400")
 
 
+def flat_entries(folder):
+    return [handoff.entry(folder / "flat", name, "flat_timing", {"stage": "fixture"})
+            for name in sorted(path.name for path in (folder / "flat").iterdir())]
+
+
 def lay_out(folder):
-    """The views of tests/cases/views, with a GDS stub and a manifest."""
+    """The views of tests/cases/views, with a GDS stub, flat timing stubs and a manifest."""
     shutil.copytree(CASES, folder)
-    levels = {}
     for level in ("lane_decoder", "arq_link"):
         (folder / level / f"{level}.gds").write_bytes(GDS_STUB)
-        names = sorted(path.name for path in (folder / level).iterdir())
-        levels[level] = {"stage": "fixture",
-                         "files": [handoff.entry(folder / level, name, "view", {"stage": "fixture"}) for name in names]}
-    handoff.write_manifest(folder, levels, {"commit": None})
+    (folder / "flat").mkdir()
+    (folder / "flat" / "budget_table.rst").write_text("budget table\n")
+    (folder / "flat" / "arq_link_func_slow_summary.txt").write_text("setup_wns_ps  1.0\n")
+    refresh_manifest(folder)
     return folder
 
 
-def refresh_manifest(folder):
+def refresh_manifest(folder, flat=True):
     """Manifest rewritten after a damage that the manifest itself must not show."""
     levels = {}
     for level in ("lane_decoder", "arq_link"):
         names = sorted(path.name for path in (folder / level).iterdir())
         levels[level] = {"stage": "fixture",
                          "files": [handoff.entry(folder / level, name, "view", {"stage": "fixture"}) for name in names]}
-    handoff.write_manifest(folder, levels, {"commit": None})
+    handoff.write_manifest(folder, levels, {"commit": None}, flat_entries(folder) if flat else None)
 
 
 def edit(path, old, new):
@@ -110,6 +114,15 @@ class CheckViews(unittest.TestCase):
         (self.top / "arq_link.lef").unlink()
         refresh_manifest(self.views)
         self.assert_fails("arq_link: missing arq_link.lef")
+
+    def test_missing_flat_timing(self):
+        refresh_manifest(self.views, flat=False)
+        self.assert_fails("manifest has no flat timing reports")
+
+    def test_missing_budget_table(self):
+        (self.views / "flat" / "budget_table.rst").unlink()
+        refresh_manifest(self.views)
+        self.assert_fails("manifest has no budget table")
 
     def test_missing_top_liberty(self):
         (self.top / "arq_link_typical.lib").unlink()
