@@ -207,11 +207,25 @@ checks. Its unit tests now include a missing and a damaged top Liberty view,
 a manifest without flat timing and one without the budget table (20 tests
 pass), and the collection stops on a missing flat timing folder.
 
-8. Not done in this run
+8. Release runs
+================================================================================
+
+``signoff run signoff/NAME.toml --release`` ran on every level's final stage
+with its own ``--out`` (build/signoff_release): the decoder (``7_eco``) and
+the transmit partition (``9_eco``) side by side on 7 threads each, then the
+top (``9_eco``) on 14. All three ended ``SIGNOFF PASS``, with 29, 29 and 30
+checks passed (the top's release run adds its record check, whose 20 items
+compare the figures with runs/signoff.csv). The status lines are in
+``runs/excerpts/028-*-release.txt``. ``.ci/run`` passed on a clean clone of
+356663c with an empty HOME in 1,697 s, at the lowest priority beside the
+top's release run.
+
+9. Not done in this run
 ================================================================================
 
 - Flat timing misses setup on the receive inputs (section 5), and the one
-  rebudget is not made. Their pending rows carry this run's figures.
+  rebudget is not made. This is the third layout on which flat timing has
+  missed after a fix aimed at it (runs 025, 026, 028). Their pending rows carry this run's figures.
 - The partitions were not rebuilt. ``flow/clock_eco.tcl`` acts only where a
   level sets ``eco_gate_push`` or ``eco_branch_leaf_ps``, which only the top
   does, and ``eco_layers_first`` defaults to the earlier order.
@@ -219,3 +233,5 @@ pass), and the collection stops on a missing flat timing folder.
   environment (the same commands as the make rules of ``mk/flow.mk``), not
   through make, so the build folder holds no stamps for them. ``make flow``
   on a clean checkout runs every stage again.
+- ``make signoff`` from a clean checkout was not run (about ten hours of
+  flow over the three levels).

@@ -23,6 +23,24 @@ the levels still misses setup on the decoders' receive inputs, and the one
 rebudget of the partition port budgets is not made; both stand in
 `signoff/pending`.
 
+Release 1.0 is the commit tagged `v1.0` in this repository, on the layouts
+of run 028 made with the flow scripts of 27edf59. `signoff run
+signoff/NAME.toml --release` ended `SIGNOFF PASS` at every level in run 028:
+`lane_decoder` and `tx_engine` with 29 checks passed each, `arq_link` with
+30 (`runs/excerpts/028-*-release.txt`). The release carries these known
+misses:
+
+- flat timing misses setup by 27.9 ps on the decoders' receive inputs at SS
+  (run 028; runs 025 and 026 read -88.4 and -58.1 ps after their own
+  fixes), and the one rebudget that would close it is not made;
+- `make signoff` has not been run from a clean checkout, since the flow of
+  all three levels takes about ten hours of machine time (the last run of
+  each stage: 2.1 h decoder, 4.1 h transmit, 3.6 h top) and a session ends
+  at eight; the figures come from the build folder that the runs named in
+  `runs/` filled stage by stage, and `9_eco.clock` and `9_eco` of the top
+  ran outside make with make's environment;
+- the weaknesses listed below.
+
 - `lane_decoder`: unchanged since run 024, where its full sign-off run ended
   `SIGNOFF PASS` with 28 checks passed (setup +7.6 ps at SS, hold +2.8 ps at
   FF). The flow scripts it was built with have changed since (ECO settings,
@@ -76,7 +94,7 @@ listed in this table, each with the run or commit that gave it.
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 028's layouts (top `9_eco`): func setup -27.9 ps at SS on 98 endpoints (the decoders' receive inputs), hold +1.2 ps at FF in both modes; the partitions alone pass; open | run 028 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 29 checks passed (`9_eco`, run 028) | runs 024, 026, 028 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 29 checks passed (`9_eco`, run 028); `--release` `SIGNOFF PASS` at every level (29, 29 and 30 checks, run 028) | runs 024, 026, 028 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -226,10 +244,11 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of 9013a54 with an empty HOME ("ci:
-  every step passed", 781 s, run 027); the later commits change the README
-  and two documents. That clone had no lock folder beside it, so its lock
-  check was not applicable there.
+- `.ci/run` passed on a clean clone of 356663c with an empty HOME ("ci:
+  every step passed", run 028) in 1,697 s, run at the lowest priority beside
+  the top's 14-thread release run; on an idle machine it took 781 s (run
+  027, 9013a54). The clone had no lock folder beside it, so its lock check
+  was not applicable there.
 - Four mutants survive the top's sign-off mutant check (run 028), within
   the bars: `tx_pool.sv` line 298 (`placed_keep[1]` stuck at 1, and stuck
   at 0 in the control draw), `deinterleaver.sv` line 272 (`stage_valid`
