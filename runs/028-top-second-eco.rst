@@ -218,7 +218,7 @@ checks passed (the top's release run adds its record check, whose 20 items
 compare the figures with runs/signoff.csv). The status lines are in
 ``runs/excerpts/028-*-release.txt``. ``.ci/run`` passed on a clean clone of
 356663c with an empty HOME in 1,697 s, at the lowest priority beside the
-top's release run.
+top's release run, and on one of dd468bd on the idle machine in 870 s.
 
 9. Not done in this run
 ================================================================================

@@ -35,11 +35,12 @@ misses:
   fixes), and the one rebudget that would close it is not made;
 - `make signoff` has not been run from a clean checkout, since the flow of
   all three levels takes about ten hours of machine time (the last run of
-  each stage: 2.1 h decoder, 4.1 h transmit, 3.6 h top) and a session ends
-  at eight; the figures come from the build folder that the runs named in
+  each stage: 2.1 h decoder, 4.1 h transmit, 3.6 h top); the figures come from the build folder that the runs named in
   `runs/` filled stage by stage, and `9_eco.clock` and `9_eco` of the top
   ran outside make with make's environment;
 - the weaknesses listed below.
+
+The levels stand as follows.
 
 - `lane_decoder`: unchanged since run 024, where its full sign-off run ended
   `SIGNOFF PASS` with 28 checks passed (setup +7.6 ps at SS, hold +2.8 ps at
@@ -244,11 +245,11 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of 356663c with an empty HOME ("ci:
-  every step passed", run 028) in 1,697 s, run at the lowest priority beside
-  the top's 14-thread release run; on an idle machine it took 781 s (run
-  027, 9013a54). The clone had no lock folder beside it, so its lock check
-  was not applicable there.
+- `.ci/run` passed on a clean clone of dd468bd with an empty HOME on an
+  idle machine ("ci: every step passed", 870 s, run 028), and on one of
+  356663c in 1,697 s at the lowest priority beside the top's 14-thread
+  release run. The later commits change the README only. The clones had no
+  lock folder beside them, so their lock check was not applicable there.
 - Four mutants survive the top's sign-off mutant check (run 028), within
   the bars: `tx_pool.sv` line 298 (`placed_keep[1]` stuck at 1, and stuck
   at 0 in the control draw), `deinterleaver.sv` line 272 (`stage_valid`
