@@ -39,6 +39,7 @@ package arq_bench_pkg;
 
     typedef byte unsigned segment_t [SEGMENT_BYTES];
     typedef byte unsigned slot_t [SLOT_BYTES];
+    typedef longint       beat_times_t [SEGMENT_BEATS];
 
     // ------------------------------------------------------------------------
     // Run state
@@ -160,6 +161,10 @@ package arq_bench_pkg;
     int     requested_causes [int];
     longint request_cycle [int];
 
+    // Numbers that the scan must not ask for while the distance is raised
+    int     scan_guard_first = -1;
+    int     scan_guard_count = 0;
+
     // Numbers that the host skipped, and numbers that left the window unsent
     int     skip_from = -1;
     int     skip_to   = -1;
@@ -233,22 +238,25 @@ package arq_bench_pkg;
 
     localparam int VARIANT_EXACT    = 0;
     localparam int VARIANT_MODIFIED = 1;
-    localparam int VARIANT_RELAXED  = 2;
+    localparam int VARIANT_TIMED    = 2;
 
-    segment_t ingress_expected [int];
-    int       ingress_index [int];
-    int       ingress_variant [int];
-    longint   ingress_first_beat [int];
-    int       ingress_head     = 0;
-    int       ingress_tail     = 0;
-    longint   first_beat_cycle = -1;
+    segment_t    ingress_expected [int];
+    int          ingress_index [int];
+    int          ingress_variant [int];
+    longint      ingress_first_beat [int];
+    beat_times_t ingress_beat_times [int];
+    int          ingress_head     = 0;
+    int          ingress_tail     = 0;
+    longint      first_beat_cycle = -1;
 
     // A segment is pushed at its last beat, so first_beat_cycle is its own
-    function automatic void ingress_push(input segment_t segment, int index, int variant);
+    function automatic void ingress_push(input segment_t segment, int index, int variant,
+                                         input beat_times_t beat_times);
         ingress_expected[ingress_tail]   = segment;
         ingress_index[ingress_tail]      = index;
         ingress_variant[ingress_tail]    = variant;
         ingress_first_beat[ingress_tail] = first_beat_cycle;
+        ingress_beat_times[ingress_tail] = beat_times;
         ingress_tail++;
     endfunction
 
@@ -257,6 +265,7 @@ package arq_bench_pkg;
         ingress_index.delete();
         ingress_variant.delete();
         ingress_first_beat.delete();
+        ingress_beat_times.delete();
         ingress_head = ingress_tail;
     endfunction
 
@@ -267,6 +276,16 @@ package arq_bench_pkg;
     int     line_n          = 0;
     int     line_data_slots = 0;
     int     line_idle_slots = 0;
+
+    // Decision cycle of the next slot at or after a cycle, from lane 0's first word
+    function automatic longint next_decision(longint from);
+        longint first;
+        first = tx_first_valid[0] - TX_DECISION_TO_PIN;
+        if (tx_first_valid[0] < 0) begin
+            return -1;
+        end
+        return from <= first ? first : first + 60 * ((from - first + 59) / 60);
+    endfunction
 
     // ------------------------------------------------------------------------
     // Configuration packets and responses
@@ -326,6 +345,7 @@ package arq_bench_pkg;
     localparam int SHAPE_SHORT    = 1;
     localparam int SHAPE_LONG     = 2;
     localparam int SHAPE_UNDERRUN = 3;
+    localparam int SHAPE_LATE     = 4;
 
     bit     judged               = 0;
     int     watch_copy_number    = -1;
@@ -333,6 +353,8 @@ package arq_bench_pkg;
     bit     egress_hold          = 0;
     int     egress_ready_percent = 100;
     bit     request_hold         = 0;
+    bit     pulse_on_config      = 0;
+    int     late_segments        = 0;
     bit     segments_to_ingress  = 1;
     int     next_shape           = SHAPE_NORMAL;
     int     host_gap_max         = 0;
@@ -515,6 +537,10 @@ package arq_bench_pkg;
             int index;
             request_count++;
             requests_by_cause[cause]++;
+            if (cause == CAUSE_RESCAN && scan_guard_count > 0
+                && (((first - scan_guard_first) & 32'hFFFF) < scan_guard_count || ((scan_guard_first - first) & 32'hFFFF) < count)) begin
+                report_error($sformatf("scan asked for %0d (count %0d) before it trailed H by the rescan distance", first, count));
+            end
             longest_request = count > longest_request ? count : longest_request;
             for (int offset = 0; offset < count; offset++) begin
                 number = (first + offset) & 32'hFFFF;
@@ -573,6 +599,19 @@ package arq_bench_pkg;
             end
         endfunction
 
+        // Word w = 26c + r of a segment is sent as read from ingress when its
+        // beat was taken at or before cycle decision + 60c + 2r, and as zeros
+        // otherwise. The ingress port is one cycle ahead of u_tx.
+        static function void timed_segment(inout segment_t segment, input beat_times_t beat_times, longint decision);
+            for (int word = 0; word < 2 * SEGMENT_BEATS; word++) begin
+                if (beat_times[word / 2] > decision + 60 * (word / 26) + 2 * (word % 26)) begin
+                    for (int position = 8 * word; position < 8 * word + 8; position++) begin
+                        segment[position] = 8'h00;
+                    end
+                end
+            end
+        endfunction
+
         static function void check_line_slot(int lane, int slot, input slot_t received);
             slot_t        expected;
             segment_t     segment;
@@ -620,15 +659,9 @@ package arq_bench_pkg;
                         encode_slot(wanted, expected);
                         compare_slot(lane, expected, received, slot, "malformed data");
                     end else begin
-                        encode_slot(segment, expected);
-                        compare_slot(lane, expected, received, slot, "underrun parity");
-                        for (int position = 0; position < SEGMENT_BYTES; position++) begin
-                            if (segment[position] != 0 && segment[position] != wanted[position]) begin
-                                report_error($sformatf("lane %0d slot %0d: underrun byte %0d is %02x, expected %02x or zero",
-                                                       lane, slot, position, segment[position], wanted[position]));
-                                break;
-                            end
-                        end
+                        timed_segment(wanted, ingress_beat_times[entry], decision);
+                        encode_slot(wanted, expected);
+                        compare_slot(lane, expected, received, slot, "late beats");
                     end
                     ingress_expected.delete(entry);
                     ingress_index.delete(entry);

@@ -38,6 +38,8 @@ module arq_host (
     int             pause_left   = 0;
     int             pause_at     = -1;
     int             gap_left     = 0;
+    beat_times_t    beat_times;
+    longint         beat_due [SEGMENT_BEATS];
 
     bit             opened           = 0;
     bit             previous_stalled = 0;
@@ -79,6 +81,8 @@ module arq_host (
         pause_at    = -1;
         total_beats = SEGMENT_BEATS;
         for (int position = 0; position < SEGMENT_BEATS; position++) begin
+            beat_times[position] = -1;
+            beat_due[position]   = -1;
             for (int lane_byte = 0; lane_byte < 16; lane_byte++) begin
                 beats[position][8 * lane_byte +: 8] = segment[16 * position + lane_byte];
             end
@@ -99,9 +103,27 @@ module arq_host (
                 pause_at = 20;
                 underruns_sent++;
             end
+            SHAPE_LATE: begin
+                underruns_sent++;
+            end
             default: begin
             end
         endcase
+    endfunction
+
+    // Beat 13c + x of a late segment is taken e cycles after the last cycle
+    // that keeps its low word (decision + 60c + 4x). Beats of pool lane 0
+    // come at e = 3, which drops both words in the cycle in which the pool
+    // lane compares their window, and the others at 0, 1 or 2.
+    function automatic void schedule_late(longint first_cycle);
+        longint decision;
+        int     lateness;
+        decision = next_decision(first_cycle + 1);
+        for (int position = 1; position < SEGMENT_BEATS; position++) begin
+            lateness = (position % 4 == 0) ? 3 : (position + late_segments) % 3;
+            beat_due[position] = decision + 60 * (position / 13) + 4 * (position % 13) + lateness;
+        end
+        late_segments++;
     endfunction
 
     // Record of a finished segment packet, as the line must carry it
@@ -113,13 +135,13 @@ module arq_host (
                 for (int position = 16 * total_beats; position < SEGMENT_BYTES; position++) begin
                     expected[position] = 8'h00;
                 end
-                ingress_push(expected, index, VARIANT_MODIFIED);
+                ingress_push(expected, index, VARIANT_MODIFIED, beat_times);
             end
-            SHAPE_UNDERRUN: begin
-                ingress_push(expected, index, VARIANT_RELAXED);
+            SHAPE_UNDERRUN, SHAPE_LATE: begin
+                ingress_push(expected, index, VARIANT_TIMED, beat_times);
             end
             default: begin
-                ingress_push(expected, index, VARIANT_EXACT);
+                ingress_push(expected, index, VARIANT_EXACT, beat_times);
             end
         endcase
     endfunction
@@ -159,6 +181,12 @@ module arq_host (
             end
             if (!is_config && beat == 0) begin
                 first_beat_cycle = cycle;
+                if (shape == SHAPE_LATE) begin
+                    schedule_late(cycle);
+                end
+            end
+            if (!is_config && beat < SEGMENT_BEATS) begin
+                beat_times[beat] = cycle;
             end
             if (is_config && beat == 0 && total_beats == 1) begin
                 if (config_outstanding > 0) begin
@@ -206,7 +234,7 @@ module arq_host (
             ing_tdata  <= {4{random_next()}};
             ing_tlast  <= 1'(random_next());
             ing_tuser  <= 1'(random_next());
-        end else if (active && pause_left == 0) begin
+        end else if (active && pause_left == 0 && (is_config || beat >= SEGMENT_BEATS || cycle + 1 >= beat_due[beat])) begin
             ing_tvalid <= 1'b1;
             ing_tdata  <= beats[beat];
             ing_tlast  <= beat == total_beats - 1;
@@ -265,7 +293,13 @@ module arq_host (
             previous_handshake = 1;
             valid_since        = -1;
         end
-        req_ready <= judged ? !request_hold : 1'(random_next());
+        // One request is taken at the edge after a configuration packet
+        if (judged && pulse_on_config && ing_tvalid && ing_tready && ing_tuser) begin
+            pulse_on_config = 0;
+            req_ready <= 1'b1;
+        end else begin
+            req_ready <= judged ? !request_hold : 1'(random_next());
+        end
     end
 
 endmodule

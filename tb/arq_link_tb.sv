@@ -690,6 +690,7 @@ module arq_link_tb;
             report_error($sformatf("%0d requests raised on the held port, but REQUESTS grew by %0d and LIST_FULL is %0d",
                                    raised, taken, refused));
         end
+        raise_distance(dropped, 7);
         request_hold = 0;
 
         drain();
@@ -703,6 +704,23 @@ module arq_link_tb;
             end
         end
         final_checks();
+    endtask
+
+    // The scan waits on the full list at the word of the first dropped
+    // number, and CONTROL raises the distance past that word. The write acts
+    // at the edge after ingress takes the packet, and at that edge the list
+    // also hands out one request, which gives it room two cycles later. The
+    // scan must not read the word then or before the distance is set back.
+    task automatic raise_distance(int first, int count);
+        pulse_on_config = 1;
+        set_rescan(4095);
+        scan_guard_first = number_of(first);
+        scan_guard_count = count;
+        wait_cycles(100);
+        request_hold = 0;
+        wait_cycles(800);
+        scan_guard_count = 0;
+        set_rescan(16);
     endtask
 
     // Numbers lost just before the jump
@@ -1063,6 +1081,15 @@ module arq_link_tb;
         send_new(8);
         next_shape = SHAPE_UNDERRUN;
         send_new(8);
+
+        // Beats taken up to three cycles after the last cycle that keeps them
+        for (int count = 0; count < 8; count++) begin
+            next_shape = SHAPE_LATE;
+            send_new(1);
+            while (next_shape != SHAPE_NORMAL) begin
+                wait_cycles(10);
+            end
+        end
         host_gap_max      = 0;
         pause_after_first = 0;
         send_new(30);

@@ -250,11 +250,18 @@ weaknesses known so far are listed here.
   356663c in 1,697 s at the lowest priority beside the top's 14-thread
   release run. The later commits change the README only. The clones had no
   lock folder beside them, so their lock check was not applicable there.
-- Four mutants survive the top's sign-off mutant check (run 028), within
-  the bars: `tx_pool.sv` line 298 (`placed_keep[1]` stuck at 1, and stuck
-  at 0 in the control draw), `deinterleaver.sv` line 272 (`stage_valid`
-  stuck at 1) and `arq_rescan.sv` line 76 (`moved_before` stuck at 0). No
-  test aimed at them has been written (`runs/028-test-work.rst`).
+- Run 028's top mutant check left four survivors. The top testbench now
+  catches two of them (`tx_pool.sv` line 298 with `placed_keep[1]` stuck at
+  1, by late segments in the `egress` run, and `arq_rescan.sv` line 76, by a
+  raised rescan distance in the `requests` run), and the check then read
+  30 of 30 and 18 of 20 (`runs/029-mutant-tests.rst`, sign-off run of
+  design, bench and mutants only). The other two change no output:
+  `deinterleaver.sv` line 272 (`stage_valid` stuck at 1) was shown so by a
+  SymbiYosys proof on a copy of the module that is not kept in the
+  repository, and `tx_pool.sv` line 298 stuck at 0 by a timing argument and
+  a count over every bench run, not by a proof. The rescan test relies on
+  two register write timings taken from the RTL, which the interface
+  document does not fix.
 - The timing views of the decoder give its receive inputs about 8 ps more
   hold time at FF than the flat paths need, and a looser setup at SS, so
   the top's hold repair put three or four hold buffers on each receive
