@@ -24,6 +24,7 @@ help:
 	@echo "make checks      scan shift, four-state reset and flat timing checks"
 	@echo "make views       timing views and abstracts of the routed levels"
 	@echo "make pool-model  staging pool occupancy model"
+	@echo "make formal      proof that a deinterleaver mutant changes no output"
 
 -include mk/*.mk
 

@@ -24,9 +24,9 @@ CI_CORES_SMALL   := 2
 CI_FAILED := $(CI_OUT)/failed.txt
 CI_NOTE    = $(if $(CI_QUEUED),|| echo "$@" >> $(CI_FAILED))
 
-CI_STEPS := ci-mutants-arq_link ci-function-lane_decoder ci-reference ci-function-arq_link
+CI_STEPS := ci-mutants-arq_link ci-function-lane_decoder ci-reference ci-formal ci-function-arq_link
 
-.PHONY: ci $(CI_STEPS) ci-reference ci-synth-tx_engine ci-synth-arq_link
+.PHONY: ci $(CI_STEPS) ci-reference ci-formal ci-synth-tx_engine ci-synth-arq_link
 .PHONY: ci-function-arq_link ci-flow ci-placed ci-early-lane_decoder ci-early-tx_engine
 
 ci:
@@ -46,6 +46,7 @@ ci-function-arq_link: | ci-early-arq_link
 # Queue of the transmit partition, beside its synthesis, then the small checks
 ci-early-tx_engine: | ci-function-tx_engine ci-synth-tx_engine
 ci-reference: | ci-early-tx_engine
+ci-formal: | ci-reference
 
 # ----------------------------------------------------------------------------
 # Reference and occupancy models, documents
@@ -55,6 +56,13 @@ ci-reference:
 	python3 -m unittest discover -s tests -p 'test_*.py' $(CI_NOTE)
 	python3 scripts/check_docs.py doc/*.rst runs/*.rst $(CI_NOTE)
 	$(MAKE) --no-print-directory pool-model $(CI_NOTE)
+
+# ----------------------------------------------------------------------------
+# Proofs on generated copies of the RTL
+# ----------------------------------------------------------------------------
+
+ci-formal:
+	$(MAKE) --no-print-directory formal $(CI_NOTE)
 
 # ----------------------------------------------------------------------------
 # Sign-off on the sources: lock, design, bench, coverage and mutants

@@ -97,17 +97,35 @@ set. ``request_pair`` is read only through ``return_pair_1`` to
 ``return_pair_3`` and ``pair_land``, which is gated by ``return_valid_3``.
 The mutant changes no output of the deinterleaver from any start state.
 
-This was proved with SymbiYosys (``smtbmc z3``, prove mode, depth 4) on a
-copy of ``deinterleaver.sv`` with shadow registers for the mutant's
-``request_pair`` and its three return stages, started equal to the
-design's. The copy drops the module's one-access assertion, which holds
-only under the lane schedule, and replaces the clock gates by the clock,
-which gates no register of the property. The assertion that each stage
-equals its shadow while its valid bit is set passed basecase and
-induction. A shadow that loads the next ``stage_index`` one cycle early
-failed at step 1, so the property is not vacuous. The mutant also passes
-all seven runs, among them the mid-traffic resets of ``reset_far`` and
-``reset_min`` from a random start. No test can catch it.
+This is proved with SymbiYosys (``smtbmc z3``, prove mode) by ``make
+formal``, which CI runs. ``scripts/deinterleaver_proof.py`` builds the
+proof copy from ``rtl/lane_decoder/deinterleaver.sv`` at each run and adds
+shadow registers for the mutant's ``request_pair`` and its three return
+stages, started equal to the design's. The assertion that each stage
+equals its shadow while its valid bit is set passes basecase and
+induction. Induction closes at depth 4, so the result holds for every
+cycle from any start state in which the shadows equal the design, with
+every input free. A second copy, whose shadow loads the next
+``stage_index`` one cycle early, must fail and does so at step 1, so the
+property is not vacuous. The target fails on any other outcome, among them
+a tool error, a timeout (60 s) or an undecided induction, and the
+generator stops when the loads that it copies are no longer in the RTL.
+The lines of the target were::
+
+   [deinterleaver_proof] summary: engine_0 (smtbmc z3) returned pass for basecase
+   [deinterleaver_proof] summary: engine_0 (smtbmc z3) returned pass for induction
+   [deinterleaver_wrong] summary: engine_0 (smtbmc z3) returned FAIL for basecase
+   [deinterleaver_wrong] summary:   failed assertion deinterleaver._witness_.check_3142 at deinterleaver.sv:405.28-405.73 step 1
+
+The copy leaves out two parts of the module. It drops the one-access
+assertion, which holds only under the lane schedule and would fail with
+free inputs, so the proof says nothing of the bank schedule. It replaces
+the clock gates by the clock, because no register of the property sits
+behind one. The word registers behind the gates therefore load in every
+cycle of the copy, which changes nothing that the property reads. The
+mutant also passes all seven runs, among them the mid-traffic resets of
+``reset_far`` and ``reset_min`` from a random start. No test can catch
+it.
 
 4. Rescan distance (100)
 ================================================================================
@@ -195,9 +213,10 @@ reset takes 62,150 cycles, and which this run did not change.
 ================================================================================
 
 - Mutants 95 and 101 change no output, and no test can catch them. The
-  proof of 95 and the probe of 101 ran outside ``make`` on copies under a
-  build folder of their own. 101 rests on the timing argument of section 2
-  and on the probe, not on a proof.
+  proof of 95 runs as ``make formal`` (section 3). The probe of 101 ran
+  outside ``make`` on copies under a build folder of its own, and 101
+  rests on the timing argument of section 2 and on the probe, not on a
+  proof.
 - The test of mutant 100 depends on the RTL latencies given in section 4.
 - The rescan unit testbench (``tb/unit/arq_rescan_tb.sv``) was not changed.
 - Coverage, gate simulation and the partitions' own mutant checks were not
