@@ -47,7 +47,7 @@ R8     An aborted copy's good verdict marks the      serious   a verdict acts on
        number RECEIVED after a later copy fails                forwarded and not aborted, by a flag    retransmission), Murphi message model
                                                                per lane
 R9     Holding scan_en in the flow's shift SDC       serious   the flow's SDC leaves scan_en free,     constraints (flow mode); sign-off in
-       leaves gated registers without hold repair              only the sign-off modes hold it         ``shift`` at FF, hold +6.7 ps (run 028)
+       leaves gated registers without hold repair              only the sign-off modes hold it         ``shift`` at FF, hold +4.7 ps (run 029)
 R10    The interleaver's word registers were         serious   word registers listed, outlines set     synthesis records in runs/ and the floorplan
        missing from the area estimate                          from the first synthesis                check
 R11    Lane order between decoders rests on a        minor     one fixed latency for every codeword    RTL assertion of the core latency, decoder
@@ -57,7 +57,7 @@ R12    The kit's SRAM models OR writes and read      minor     own model for eve
 R13    A range request after a fade longer than the  minor     requests clipped to the window          top unit bench (clipped gap, EXPIRED),
        window asks for numbers then dropped                                                            Murphi pipeline model, reference model tests
 R14    Lane 3's channel lay below ``u_tx``, and its  minor     channels above each decoder, LVT port   partition SDC and placed timing of the
-       output budget was short in RVT                          registers, 180 ps inside and 170 ps at  ``tx*_`` ports; flat timing of run 028
+       output budget was short in RVT                          registers, 180 ps inside and 170 ps at  ``tx*_`` ports; flat timing of run 029
                                                                the top                                 (``u_tx`` outputs +365.7 ps at SS)
 R15    The spine had no room for tapped rows beside  minor     scoreboard and request list moved to    floorplan check of taps and keep-outs
        its SRAMs                                               the host band
@@ -84,7 +84,7 @@ T1     The MX decoders have their ``clk`` pins on    serious   decoder ``clk`` p
        their south edges, 145 to 660 um of route               its east edge, the four pins fed by an  its target (run 023: decoder pins 4.6 ps
        from the north clock pin. Balanced at SS                H-tree of equal wire, register target   apart at SS, +4 to +19 ps at SS and +40 to
        with about 190 ps of buffers on the                     about 600 ps at SS                      +47 ps at FF after extraction, aim of 10 ps
-       ``u_dec0`` branch, ``u_dec3`` lands an                                                          missed at FF); flat hold passes (run 028)
+       ``u_dec0`` branch, ``u_dec3`` lands an                                                          missed at FF); flat hold passes (run 029)
        estimated 30 to 45 ps after ``u_dec0`` at FF
        and costs lane 3 receive hold
 T2     The transmit output stage flops see the same  minor     the flow moves each stage flop and its  floorplan check of that distance (15 um, run

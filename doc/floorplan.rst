@@ -405,7 +405,12 @@ Stage              Work
                    on a branch clock net gets a leaf buffer
                    (``flow/clock_eco.tcl``), routed and extracted (run 028)
 ``9_eco``          the repair of the top's second ECO on ``9_eco.clock``;
-                   the top's final stage since run 028
+                   the top's final stage in run 028
+``10_eco``         the top's receive input trim on ``9_eco``: hold buffers
+                   on the receive inputs swapped from RVT to SLVT toward
+                   flat timing, keeping places and wires
+                   (``flow/10_trim.tcl``); the top's final stage since run
+                   029
 ``6_final.gds``    GDS of the final stage by the flow's merge script
                    (``7_eco.gds`` with ``FINAL_STAGE=7_eco``)
 ``views``          abstract and slow and fast timing views of a partition after

@@ -12,32 +12,39 @@ segments again. The top level `arq_link` holds four placements of the
 hardened partition `lane_decoder` and one of `tx_engine`, with 42 SRAM macros
 in all.
 
-![arq_link after its second ECO (9_eco), run 028](runs/arq_link-placed.png)
+![arq_link after its receive input trim (10_eco), run 029](runs/arq_link-placed.png)
 
 ## Status
 
 Every level ends `SIGNOFF PASS` in its last full sign-off run: the lane
 decoder in run 024, the transmit partition in run 026 and the top, after its
-second ECO, in run 028 (`runs/028-top-second-eco.rst`). Flat timing across
-the levels still misses setup on the decoders' receive inputs, and the one
-rebudget of the partition port budgets is not made; both stand in
-`signoff/pending`.
+receive input trim, in run 029 (`runs/029-flat-timing.rst`). Flat timing
+across the levels still misses setup on 18 top inputs into the top's own
+registers, and the one rebudget of the partition port budgets is not made;
+both stand in `signoff/pending`.
 
-Release 1.0 is the commit tagged `v1.0` in this repository, on the layouts
-of run 028 made with the flow scripts of 27edf59. `signoff run
-signoff/NAME.toml --release` ended `SIGNOFF PASS` at every level in run 028:
-`lane_decoder` and `tx_engine` with 29 checks passed each, `arq_link` with
-30 (`runs/excerpts/028-*-release.txt`). The release carries these known
-misses:
+Release 1.1 is the commit tagged `v1.1` in this repository. It keeps the
+partitions of release 1.0 (tag `v1.0`, run 028), whose `signoff run
+signoff/NAME.toml --release` ended `SIGNOFF PASS` for `lane_decoder` and
+`tx_engine` with 29 checks passed each on the same layouts and sources
+(`runs/excerpts/028-*-release.txt`). Run 029 changed the top only, its
+testbench and its final stage (`10_eco`), and the top's release run on
+commit 25f4a8b ended `SIGNOFF PASS` with 30 checks passed
+(`runs/excerpts/029-arq_link-release.txt`). The partitions' release runs
+were not repeated. The known misses are these:
 
-- flat timing misses setup by 27.9 ps on the decoders' receive inputs at SS
-  (run 028; runs 025 and 026 read -88.4 and -58.1 ps after their own
-  fixes), and the one rebudget that would close it is not made;
+- flat timing misses setup by 22.8 ps at SS on 18 endpoints, from
+  `egr_tready` and `req_ready` into the top's own registers (run 029; run
+  028 read -27.9 ps on 98 endpoints, 80 of them the decoders' receive
+  inputs, which now pass flat with +7.3 ps), and the one rebudget of the
+  partition port budgets is not made;
 - `make signoff` has not been run from a clean checkout, since the flow of
   all three levels takes about ten hours of machine time (the last run of
-  each stage: 2.1 h decoder, 4.1 h transmit, 3.6 h top); the figures come from the build folder that the runs named in
-  `runs/` filled stage by stage, and `9_eco.clock` and `9_eco` of the top
-  ran outside make with make's environment;
+  each stage: 2.1 h decoder, 4.1 h transmit, 3.6 h top); the figures come
+  from the build folder that the runs named in `runs/` filled stage by
+  stage, and `9_eco.clock`, `9_eco` and `10_eco` of the top ran outside
+  make with make's environment (a second run of `10_eco` wrote the same
+  netlist);
 - the weaknesses listed below.
 
 The levels stand as follows.
@@ -53,49 +60,57 @@ The levels stand as follows.
   swaps on `8_eco` (154 cells to SL, 3 flops to RVT), which keep every place
   and wire; `8_eco`, run again with the SDC read on its parasitics, had
   brought the lane outputs within their budget.
-- `arq_link`: `SIGNOFF PASS` with 29 checks passed on `9_eco` (run 028,
-  layout made from commit 27edf59; run 027: `SIGNOFF OPEN`, 27 passed, on
-  `8_vt`): setup +3.4 ps at SS, hold +6.7 ps at FF, worst register clock
-  slew 52.5 ps at TT, port registers within 49.3 ps of their mean, IR drop
-  1.46% VDD and 1.56% VSS, 315.37 mW; routing, drc and lvs on the merged GDS
-  pass. `9_eco` is a second ECO on `8_vt`: the clock gate
-  `u_control.u_egress.u_selected_gate` is clocked one buffer later (its 16
-  single-load balance buffers below it become one ahead of it, and it takes
-  its SL variant), the register `u_control.u_registers.rescan_distance[2]`
-  gets a leaf clock buffer of its own, and hold is repaired with 35 buffers,
-  on the partitions' hand-off views.
+- `arq_link`: `SIGNOFF PASS` with 30 checks passed on `10_eco` (run 029,
+  commit 25f4a8b's stage on run 028's `9_eco`; run 028: `SIGNOFF PASS`, 29
+  passed, on `9_eco`): setup +3.4 ps at SS, hold +4.7 ps at FF, worst
+  register clock slew 52.5 ps at TT, port registers within 49.3 ps of their
+  mean, IR drop 1.46% VDD and 1.56% VSS, 315.38 mW; routing, drc and lvs on
+  the merged GDS pass. `10_eco` swaps 214 hold buffers on 115 receive
+  inputs from RVT to SLVT and keeps every place and wire. `9_eco` was a
+  second ECO on `8_vt`: the clock gate `u_control.u_egress.u_selected_gate`
+  is clocked one buffer later, the register
+  `u_control.u_registers.rescan_distance[2]` gets a leaf clock buffer of its
+  own, and hold is repaired with 35 buffers, on the partitions' hand-off
+  views. `signoff run signoff/arq_link.toml --release` on commit 25f4a8b
+  ended `SIGNOFF PASS` with 30 checks passed (run 029,
+  `runs/excerpts/029-arq_link-release.txt`), with 30 of 30 mutants caught
+  (18 of 20 in control logic) and 98.2% of lines and 96.8% of branches
+  covered.
 
 Flat timing with propagated clocks on sign-off's netlists and parasitics of
-run 028 misses setup by 27.9 ps at SS in func mode on 98 endpoints, all of
-them receive inputs into the decoders' commutators, whose paths carry three
-or four hold buffers at the top; hold passes flat at every corner and mode
-(+1.2 ps at FF), and the partitions alone pass. Sign-off, which times the
-decoders as their views, reads 6.7 ps of hold on the same inputs, so the
-top's hold buffers cannot simply come off: the window closes only with the
-one rebudget, which is not made (`signoff/pending`,
-`runs/028-budget-table.rst`). The targets against the measured results are
-listed in this table, each with the run or commit that gave it.
+run 029 misses setup by 22.8 ps at SS in func mode on 18 endpoints, all of
+them top inputs (`egr_tready`, `req_ready`) into the top's own registers;
+hold passes flat at every corner and mode (+1.2 ps at FF), and the
+partitions alone pass. On these paths flat timing and the top's sign-off
+differ only by the port budgets' reference: the SDC counts the budgets from
+the register nearest the mean clock arrival, which flat takes over every
+register and the top alone over its own, 26 to 28 ps earlier at SS. The
+top's own registers would have to be clocked that much later, with the
+decoder outputs into them given more hold; two tries at it did not reach
+sign-off (`runs/029-flat-timing.rst`, section 4). The targets against the
+measured results are listed in this table, each with the run or commit that
+gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); +3.4 ps (`arq_link`, `9_eco`, run 028, layout of 27edf59) | runs 024, 026, 028 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); +6.7 ps at FF (`arq_link`, `9_eco`, run 028) | runs 024, 026, 028 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); +3.4 ps (`arq_link`, `10_eco`, run 029, on run 028's layout of 27edf59) | runs 024, 026, 029 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); +4.7 ps at FF (`arq_link`, `10_eco`, run 029) | runs 024, 026, 029 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024), 4.28% (`tx_engine`, 9_eco, run 026) and 3.61% (`arq_link`, 9_eco, run 028) of cells (own check) | runs 024, 026, 028 |
+| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024), 4.28% (`tx_engine`, 9_eco, run 026) and 4.18% (`arq_link`, 10_eco, run 029) of cells (own check) | runs 024, 026, 029 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999; decoders 5.184 um east of the core edge since run 026 | runs 011, 026 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.46% VDD and 1.56% VSS in sign-off (run 028) | runs 024, 026, 028 |
-| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit), 29/30 and 17/20 (top) on the RTL of run 023 | run 023 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.46% VDD and 1.56% VSS in sign-off (run 029) | runs 024, 026, 029 |
+| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit) on the RTL of run 023; 30/30 and 18/20 (top) with run 029's testbench | runs 023, 029 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 9_eco run 028) | runs 024, 026, 028 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 10_eco run 029) | runs 024, 026, 029 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
-| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 028's layouts (top `9_eco`): func setup -27.9 ps at SS on 98 endpoints (the decoders' receive inputs), hold +1.2 ps at FF in both modes; the partitions alone pass; open | run 028 |
+| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 029's layouts (top `10_eco`): func setup -22.8 ps at SS on 18 endpoints (`egr_tready` and `req_ready` into top registers; the decoders' receive inputs +7.3 ps), hold +1.2 ps at FF in both modes; the partitions alone pass; open | run 029 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 29 checks passed (`9_eco`, run 028); `--release` `SIGNOFF PASS` at every level (29, 29 and 30 checks, run 028) | runs 024, 026, 028 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 30 checks passed (`10_eco`, run 029); `--release` `SIGNOFF PASS` at every level in run 028 (29, 29 and 30 checks), and at the top on `10_eco` in run 029 (30 checks) | runs 024, 026, 028, 029 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -256,20 +271,24 @@ weaknesses known so far are listed here.
   raised rescan distance in the `requests` run), and the check then read
   30 of 30 and 18 of 20 (`runs/029-mutant-tests.rst`, sign-off run of
   design, bench and mutants only). The other two change no output:
-  `deinterleaver.sv` line 272 (`stage_valid` stuck at 1) was shown so by a
-  SymbiYosys proof on a copy of the module that is not kept in the
-  repository, and `tx_pool.sv` line 298 stuck at 0 by a timing argument and
-  a count over every bench run, not by a proof. The rescan test relies on
-  two register write timings taken from the RTL, which the interface
-  document does not fix.
-- The timing views of the decoder give its receive inputs about 8 ps more
-  hold time at FF than the flat paths need, and a looser setup at SS, so
-  the top's hold repair put three or four hold buffers on each receive
-  input, and flat timing misses setup there by up to 27.9 ps (run 028).
-  The top's SDC counts its port delays from the register nearest the mean
+  `deinterleaver.sv` line 272 (`stage_valid` stuck at 1) is shown so by a
+  SymbiYosys proof (`make formal`, run in CI) on a copy generated from the
+  RTL, which drops the module's one-access assertion and replaces its clock
+  gates by the clock, and `tx_pool.sv` line 298 stuck at 0 by a timing
+  argument and a count over every bench run, not by a proof. The rescan
+  test relies on two register write timings taken from the RTL, which the
+  interface document does not fix.
+- The top's SDC counts its port delays from the register nearest the mean
   clock arrival of the level's registers; on the flat netlist that mean
   takes in the partitions' registers and moves the reference 28.1 ps later
-  at SS than in sign-off, which accounts for about half of that miss.
+  at SS than in sign-off (run 028). Flat timing therefore reads the top's
+  inputs 26 to 28 ps worse than sign-off, and the receive inputs, with the
+  decoder's timing views, 44 to 51 ps worse. The receive inputs were
+  trimmed for it at the top (`10_eco`, run 029, +7.3 ps flat); the inputs
+  into the top's own registers still miss flat (-22.8 ps).
+- The receive trim rests on the flat differences of run 028's layouts,
+  typed into `flow/config/arq_link_trim.tcl`; the stage does not read flat
+  timing itself, so a new layout needs the figures measured again.
 - The top loopback bench gives the four lanes channel delays that are equal
   modulo 15 words, so the top runs lock without a commutator hunt. The hunt
   over all 15 commutator phases is tested in the lane decoder bench.
@@ -359,8 +378,8 @@ weaknesses known so far are listed here.
   ECO moves single-load balance buffers from below such a gate to one ahead
   of it (`hoist_gate_balance`, run 028); the tree stage does not.
 - `9_eco.clock` and `9_eco` of the top ran outside make with make's
-  environment (run 028), so a later `make` in that build folder runs the
-  top's stages from `7_eco.clock` on again.
+  environment (run 028), and `10_eco` too (run 029), so a later `make` in
+  that build folder runs the top's stages from `7_eco.clock` on again.
 - `flow/vt_eco.tcl` reads the timing just after its swaps, and that read
   once gave -1361.3 ps of setup where the same database, with its SDC and
   parasitics read again, gave +3.0 ps (transmit `9_eco`, run 026). The
@@ -375,7 +394,9 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. It also uses Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with
 docutils, and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. `make model` needs rumur, a Debian package.
+`$FLOW_HOME`. `make model` needs rumur, a Debian package, and `make formal`
+SymbiYosys (`sby`, `yosys-smtbmc`) with z3, which `.ci/run` installs from
+Debian when it is missing.
 
 ## Use
 
@@ -384,16 +405,17 @@ listed in this table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | reference model tests, sign-off of lock, design, bench, coverage and mutants at every level, the lane decoder flow through global placement with its gates and floorplan checks, and early sign-off of every level |
+| `make ci` | reference model tests, the deinterleaver proof of `make formal`, sign-off of lock, design, bench, coverage and mutants at every level, the lane decoder flow through global placement with its gates and floorplan checks, and early sign-off of every level |
 | `make model` | Murphi models of the ARQ rules (about five minutes, outside CI) |
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
-| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `9_eco` for the top) |
+| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `10_eco` for the top) |
 | `make views` | timing views of every routed level and the partitions' abstracts |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
 | `make pool-model` | staging pool occupancy model |
+| `make formal` | SymbiYosys proof, on a copy generated from the RTL, that the deinterleaver's `request_pair` mutant changes no output, and the failing run of a wrong copy (`scripts/deinterleaver_proof.py`) |
 
 ## Documents
 
