@@ -260,11 +260,12 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of dd468bd with an empty HOME on an
-  idle machine ("ci: every step passed", 870 s, run 028), and on one of
-  356663c in 1,697 s at the lowest priority beside the top's 14-thread
-  release run. The later commits change the README only. The clones had no
-  lock folder beside them, so their lock check was not applicable there.
+- `.ci/run` passed on a clean clone of cc2149b with an empty HOME on an
+  idle machine ("ci: every step passed", 700 s, run 029), and on one of
+  d30e605, before `make formal` joined CI, in 1,508 s at the lowest
+  priority beside the top's 12-thread release run. The later commits
+  change the README only. The clones had no lock folder beside them, so
+  their lock check was not applicable there.
 - Run 028's top mutant check left four survivors. The top testbench now
   catches two of them (`tx_pool.sv` line 298 with `placed_keep[1]` stuck at
   1, by late segments in the `egress` run, and `arq_rescan.sv` line 76, by a
