@@ -123,9 +123,15 @@ Two scripted tries went no further than their own timing:
   swapped in its session, so the hold buffers that the shift needs would
   have to be routed in a session of their own.
 
-A shift that holds both trees to within a few ps of each other, with the
-decoder outputs' hold buffered to 12 ps on the top's timing, remains the
-next step; neither try was signed off, and the scripts were not kept.
+Neither try was signed off, and their scripts were not kept. The next
+try has to hold both trees to within a few ps of each other (one strong
+buffer at each tree's root rather than one weak buffer for both), buffer
+the decoder outputs into the top's registers to about 12 ps of hold on the
+top's timing, and win about a fifth of the shift back on the receive
+inputs, which their swaps no longer can. That last part needs removals of
+receive hold buffers, and the incremental global route stopped on cells
+swapped in its own session, so it is best planned from ``9_eco``: the
+removals and new buffers routed first, every swap made after the route.
 
 5. Not checked
 ================================================================================

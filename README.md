@@ -44,7 +44,9 @@ were not repeated. The known misses are these:
   from the build folder that the runs named in `runs/` filled stage by
   stage, and `9_eco.clock`, `9_eco` and `10_eco` of the top ran outside
   make with make's environment (a second run of `10_eco` wrote the same
-  netlist);
+  netlist). A `make -j2 signoff` in a clean clone of d7238b7 with an empty
+  build folder was started in run 029 and had not finished when this was
+  written;
 - the weaknesses listed below.
 
 The levels stand as follows.
@@ -264,7 +266,7 @@ weaknesses known so far are listed here.
   idle machine ("ci: every step passed", 700 s, run 029), and on one of
   d30e605, before `make formal` joined CI, in 1,508 s at the lowest
   priority beside the top's 12-thread release run. The later commits
-  change the README only. The clones had no lock folder beside them, so
+  change documents only. The clones had no lock folder beside them, so
   their lock check was not applicable there.
 - Run 028's top mutant check left four survivors. The top testbench now
   catches two of them (`tx_pool.sv` line 298 with `placed_keep[1]` stuck at
