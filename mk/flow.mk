@@ -17,18 +17,20 @@ FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 # +2.2 ps (run 023). The transmit partition takes a second ECO on the first
 # one's result (8_eco, run 025), and threshold voltage swaps on that
 # (9_eco, run 026). The top takes threshold voltage swaps on its ECO's
-# result (8_vt, run 027), a second ECO on those (9_eco, run 028) and a
-# receive input trim for flat timing (10_eco, run 029).
+# result (8_vt, run 027), a second ECO on those (9_eco, run 028), a
+# receive input trim for flat timing (10_eco, run 029) and swaps that time
+# its own inputs from the flat reference (11_eco, run 030).
 FINAL_STAGE ?= 6_final
 FINAL_STAGE_lane_decoder ?= 7_eco
 FINAL_STAGE_tx_engine    ?= 9_eco
-FINAL_STAGE_arq_link     ?= 10_eco
+FINAL_STAGE_arq_link     ?= 11_eco
 # The top saves its ECO's clock changes (7_eco.clock) between its two routes.
 ECO_CLOCK_STAGE_arq_link := yes
 # The top's second ECO (9_eco, run 028) works on 8_vt, and its receive
-# input trim (10_eco) on 9_eco.
+# input trim (10_eco) on 9_eco, and its input swaps (11_eco) on 10_eco.
 ECO_AFTER_VT_arq_link := yes
 ECO_TRIM_arq_link     := yes
+ECO_SKEW_arq_link     := yes
 PYTHON       ?= python3
 
 # ------------------------------------------------------------------------------
@@ -251,6 +253,16 @@ $$(B_$(1))/10_eco.odb $$(B_$(1))/10_eco.def $$(B_$(1))/10_eco.v $$(B_$(1))/10_ec
 
 endif
 
+ifeq ($$(ECO_SKEW_$(1)),yes)
+# The top's own inputs timed from the flat reference by threshold voltage
+# swaps on the input trim's result (flow/11_skew.tcl)
+$$(B_$(1))/.11_eco.sha: $$(B_$(1))/10_eco.odb $$(B_$(1))/10_eco.spef $$(HANDOFF_LIBS_$(1)) flow/11_skew.tcl flow/config/$(1)_skew.tcl flow/eco_common.tcl $$(CLOSURE_INPUTS_$(1)) FORCE
+	$$(call flow_hash,$$^)
+$$(B_$(1))/11_eco.odb $$(B_$(1))/11_eco.def $$(B_$(1))/11_eco.v $$(B_$(1))/11_eco.spef &: $$(B_$(1))/.11_eco.sha
+	$$(call flow_tool,$(1),11_eco,FLOW_ECO_FROM=10_eco FLOW_ECO_STAGE=11_eco $(OPENROAD) flow/11_skew.tcl)
+
+endif
+
 # Threshold voltage swaps on the routed 6_final, where a level takes them as
 # its final stage in place of 7_eco
 $$(B_$(1))/.7_vt.sha: $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.spef $$(HANDOFF_LIBS_$(1)) flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
@@ -269,7 +281,7 @@ $$(B_$(1))/8_vt.odb $$(B_$(1))/8_vt.def $$(B_$(1))/8_vt.v $$(B_$(1))/8_vt.spef &
 # a technology file that names this level's LEFs relative to the DEF's folder.
 # Each level's vias are then named after it, and library cells that the merge
 # read more than once are cleared of their repeated shapes.
-$$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds $$(B_$(1))/8_eco.gds $$(B_$(1))/9_eco.gds $$(B_$(1))/10_eco.gds $$(B_$(1))/7_vt.gds $$(B_$(1))/8_vt.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def $$(GDS_PARTS_$(1))
+$$(B_$(1))/6_final.gds $$(B_$(1))/7_eco.gds $$(B_$(1))/8_eco.gds $$(B_$(1))/9_eco.gds $$(B_$(1))/10_eco.gds $$(B_$(1))/11_eco.gds $$(B_$(1))/7_vt.gds $$(B_$(1))/8_vt.gds: $$(B_$(1))/%.gds: $$(B_$(1))/%.def $$(GDS_PARTS_$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$(@D)/klayout.lyt \
 	    --reference-dir $$(@D) --lef-files $(GDS_TECH_LEF) $(GDS_CELL_LEFS) $$(GDS_LEFS_$(1))

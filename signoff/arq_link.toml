@@ -14,7 +14,7 @@ patience = 3
 [vars]
 views         = "placed"
 flow_build    = "build"
-stage         = "10_eco"
+stage         = "11_eco"
 decoder_stage = "7_eco"
 tx_stage      = "9_eco"
 
