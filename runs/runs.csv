@@ -89,3 +89,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizat
 028-1,arq_link,27edf59,9_eco.clock,3.2,,6.0,,0,,
 028-2,arq_link,27edf59,9_eco,3.4,0.0,7.6,,0,,
 029-1,arq_link,25f4a8b,10_eco,3.4,0.0,5.6,,0,,
+030-1,arq_link,2d99e7f,11_eco,3.4,0.0,5.1,,0,,

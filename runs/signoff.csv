@@ -9,11 +9,11 @@ arq_link,core_area_um2,197770
 arq_link,die_area_um2,201686
 arq_link,excepted_endpoints,0
 arq_link,exceptions,2
-arq_link,hold_slack_ns,0.006667
+arq_link,hold_slack_ns,0.004333
 arq_link,outline_aspect,1.39991
 arq_link,period_ns,1
-arq_link,power_mw,315.369
-arq_link,setup_slack_ns,0.00338
+arq_link,power_mw,315.382
+arq_link,setup_slack_ns,0.003367
 arq_link,synth_cells,21645
 arq_link,timed_endpoints,24234
 arq_link,wire_length_um,416747
