@@ -409,8 +409,14 @@ Stage              Work
 ``10_eco``         the top's receive input trim on ``9_eco``: hold buffers
                    on the receive inputs swapped from RVT to SLVT toward
                    flat timing, keeping places and wires
-                   (``flow/10_trim.tcl``); the top's final stage since run
+                   (``flow/10_trim.tcl``); the top's final stage in run
                    029
+``11_eco``         the top's input swaps on ``10_eco``: the paths from
+                   ``egr_tready`` and ``req_ready`` timed from the flat
+                   reference by SLVT data cells and one-step-slower
+                   clock buffers that serve only their capture cells,
+                   keeping places and wires (``flow/11_skew.tcl``); the
+                   top's final stage since run 030
 ``6_final.gds``    GDS of the final stage by the flow's merge script
                    (``7_eco.gds`` with ``FINAL_STAGE=7_eco``)
 ``views``          abstract and slow and fast timing views of a partition after

@@ -309,7 +309,9 @@ difference.
 In sign-off of run 028 (``9_eco``) the mean arrival at the top's registers,
 the reference of the port budgets, is 640.0 ps at SS, 484.0 ps at TT and
 393.7 ps at FF, and run 029 (``10_eco``, whose swaps touch no clock cell)
-reads the same figures. Its hold reports at FF reach the clock pins of ``u_dec0``
+reads the same figures. Run 030 (``11_eco``, which makes seven clock
+buffers above three read pointer registers and the two egress clock gates
+one step slower) reads 640.8 ps at SS, 484.4 ps at TT and 393.9 ps at FF. Its hold reports at FF reach the clock pins of ``u_dec0``
 and ``u_dec2`` at 245.7 and 244.6 ps (early arrival). The other arrivals of
 the table were not read from that run.
 
@@ -460,7 +462,7 @@ Level             Limit   Measured                                          Run
 
 ``make handoff`` (mk/handoff.mk) runs scripts/handoff.py on each level's final
 stage (``FINAL_STAGE_<level>`` in mk/flow.mk: ``7_eco`` for the decoder,
-``9_eco`` for the transmit partition and ``10_eco`` for the top) and then
+``9_eco`` for the transmit partition and ``11_eco`` for the top) and then
 scripts/check_views.py on the result. It writes one folder for each level, a
 manifest and the logs of its own tools into ``$(FLOW_BUILD)/handoff/``
 (``HANDOFF_DIR``). It names the flow's files only in its recipe, so make never
@@ -589,29 +591,31 @@ It compares neither timing nor geometry, nor the GDS against the LEF.
 
 Every level ends ``SIGNOFF PASS`` in its last full run of the sign-off
 command: ``lane_decoder`` (``7_eco``, run 024, 28 checks), ``tx_engine``
-(``9_eco``, run 026, 28 checks) and ``arq_link`` (``10_eco``, run 029, 30
+(``9_eco``, run 026, 28 checks) and ``arq_link`` (``11_eco``, run 030, 30
 checks). The rows left in signoff/pending are the project's own, and the
 README gives the state of each level. The items that concern integration
 most are listed here.
 
 - The partition budgets have not been rebudgeted. Flat timing on sign-off's
-  netlists and parasitics of run 029 misses setup at SS by up to 22.8 ps on
-  18 endpoints, from ``egr_tready`` and ``req_ready`` into the top's own
-  registers, and hold passes flat (+1.2 ps at FF). These paths read 26 to
-  28 ps worse flat than in the top's sign-off, because flat timing counts
-  the port budgets from the mean clock arrival over every register, the
-  partitions' included, and the top alone from its own registers. An
-  integrator who times the block flat should expect that difference on the
-  top's inputs and outputs. The decoders' receive inputs pass flat
-  (+7.3 ps) since the top's receive trim (runs/029-budget-table.rst).
-- The views were collected by ``make handoff`` in run 029, with the top's
-  timing views at SS, TT and FF written from ``10_eco``: 33 files of 3
+  netlists and parasitics of run 030 passes setup and hold in both modes at
+  SS and FF, with thin margins: +1.3 ps of setup at SS (the enable of
+  ``u_control.u_egress.u_selected_gate`` from ``egr_tready``) and +1.2 ps of
+  hold at FF. Flat timing counts the port budgets from the mean clock
+  arrival over every register, the partitions' included, and the top alone
+  from its own registers, 28 to 34 ps earlier at SS (runs 029 and 030);
+  the top's receive trim (``10_eco``) and its input swaps (``11_eco``) were
+  made so that both pass.
+  An integrator who times the block flat should expect that difference on
+  the top's inputs and outputs (runs/030-budget-table.rst,
+  runs/030-flat-timing.rst).
+- The views were collected by ``make handoff`` in run 030, with the top's
+  timing views at SS, TT and FF written from ``11_eco``: 33 files of 3
   levels, and scripts/check_views.py passed its 5 checks. The flat timing
-  reports of run 029 and the budget table are collected with them
+  reports of run 030 and the budget table are collected with them
   (``flat/``).
 - The pin plan, the clock distribution and the insertion delays of section
   5.2 are those of the current scripts and of run 023's clock stage; the
-  sign-off figures of runs 028 and 029 are given beside them.
+  sign-off figures of runs 028 to 030 are given beside them.
 - The handed-off mode SDCs count their port delays from the ideal clock, as
   read from scripts/handoff_sdc.tcl and the SDC library (section 9.2). This
   has not been checked on a written file.

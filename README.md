@@ -12,41 +12,43 @@ segments again. The top level `arq_link` holds four placements of the
 hardened partition `lane_decoder` and one of `tx_engine`, with 42 SRAM macros
 in all.
 
-![arq_link after its receive input trim (10_eco), run 029](runs/arq_link-placed.png)
+![arq_link at its final stage (11_eco; the picture is byte for byte that of 10_eco, run 029, since 11_eco swaps threshold voltages only), run 030](runs/arq_link-placed.png)
 
 ## Status
 
 Every level ends `SIGNOFF PASS` in its last full sign-off run: the lane
 decoder in run 024, the transmit partition in run 026 and the top, after its
-receive input trim, in run 029 (`runs/029-flat-timing.rst`). Flat timing
-across the levels still misses setup on 18 top inputs into the top's own
-registers, and the one rebudget of the partition port budgets is not made;
-both stand in `signoff/pending`.
+receive input trim (run 029) and its input swaps, in run 030
+(`runs/030-flat-timing.rst`). Flat timing across the levels passes setup and
+hold in both modes at SS and FF on run 030's sign-off layouts, with thin
+margins (+1.3 ps of setup, +1.2 ps of hold). The one rebudget of the
+partition port budgets is not made; it stands in `signoff/pending`.
 
 Release 1.1 is the commit tagged `v1.1` in this repository. It keeps the
 partitions of release 1.0 (tag `v1.0`, run 028), whose `signoff run
 signoff/NAME.toml --release` ended `SIGNOFF PASS` for `lane_decoder` and
 `tx_engine` with 29 checks passed each on the same layouts and sources
-(`runs/excerpts/028-*-release.txt`). Run 029 changed the top only, its
-testbench and its final stage (`10_eco`), and the top's release run on
-commit 25f4a8b ended `SIGNOFF PASS` with 30 checks passed
-(`runs/excerpts/029-arq_link-release.txt`). The partitions' release runs
-were not repeated. The known misses are these:
+(`runs/excerpts/028-*-release.txt`). Run 030 changed the top's final stage
+only (`11_eco`, commit 2d99e7f), and the top's release run on that commit
+ended `SIGNOFF PASS` with 30 checks passed
+(`runs/excerpts/030-arq_link-release.txt`). The partitions' release runs
+were not repeated, and release 1.1 (run 029, top `10_eco`) is not the
+latest state: its flat timing missed setup by 22.8 ps. The known misses
+are these:
 
-- flat timing misses setup by 22.8 ps at SS on 18 endpoints, from
-  `egr_tready` and `req_ready` into the top's own registers (run 029; run
-  028 read -27.9 ps on 98 endpoints, 80 of them the decoders' receive
-  inputs, which now pass flat with +7.3 ps), and the one rebudget of the
-  partition port budgets is not made;
+- the one rebudget of the partition port budgets is not made;
 - `make signoff` has not been run from a clean checkout, since the flow of
   all three levels takes about ten hours of machine time (the last run of
   each stage: 2.1 h decoder, 4.1 h transmit, 3.6 h top); the figures come
   from the build folder that the runs named in `runs/` filled stage by
-  stage, and `9_eco.clock`, `9_eco` and `10_eco` of the top ran outside
-  make with make's environment (a second run of `10_eco` wrote the same
-  netlist). A `make -j2 signoff` in a clean clone of d7238b7 with an empty
-  build folder was started in run 029 and had not finished when this was
-  written;
+  stage, and `9_eco.clock`, `9_eco`, `10_eco` and `11_eco` of the top ran
+  outside make with make's environment (a second run of `10_eco` wrote the
+  same netlist). A `make -j2 signoff` in a clean clone of d7238b7 with an
+  empty build folder, started in run 029 and resumed in run 030, took the
+  decoder from synthesis to `6_final` and the transmit partition to its
+  detailed route, and then stopped on writing
+  `7_eco.split.odb` and `5_3_drt.odb` when the machine's disk filled
+  (`basic_ios::clear: iostream error`);
 - the weaknesses listed below.
 
 The levels stand as follows.
@@ -62,57 +64,57 @@ The levels stand as follows.
   swaps on `8_eco` (154 cells to SL, 3 flops to RVT), which keep every place
   and wire; `8_eco`, run again with the SDC read on its parasitics, had
   brought the lane outputs within their budget.
-- `arq_link`: `SIGNOFF PASS` with 30 checks passed on `10_eco` (run 029,
-  commit 25f4a8b's stage on run 028's `9_eco`; run 028: `SIGNOFF PASS`, 29
-  passed, on `9_eco`): setup +3.4 ps at SS, hold +4.7 ps at FF, worst
-  register clock slew 52.5 ps at TT, port registers within 49.3 ps of their
-  mean, IR drop 1.46% VDD and 1.56% VSS, 315.38 mW; routing, drc and lvs on
-  the merged GDS pass. `10_eco` swaps 214 hold buffers on 115 receive
-  inputs from RVT to SLVT and keeps every place and wire. `9_eco` was a
-  second ECO on `8_vt`: the clock gate `u_control.u_egress.u_selected_gate`
-  is clocked one buffer later, the register
-  `u_control.u_registers.rescan_distance[2]` gets a leaf clock buffer of its
-  own, and hold is repaired with 35 buffers, on the partitions' hand-off
-  views. `signoff run signoff/arq_link.toml --release` on commit 25f4a8b
-  ended `SIGNOFF PASS` with 30 checks passed (run 029,
-  `runs/excerpts/029-arq_link-release.txt`), with 30 of 30 mutants caught
+- `arq_link`: `SIGNOFF PASS` with 30 checks passed on `11_eco` (run 030,
+  commit 2d99e7f; run 029: `SIGNOFF PASS`, 30 passed, on `10_eco`): setup
+  +3.4 ps at SS, hold +4.3 ps at FF, worst register clock slew 52.5 ps at
+  TT, IR drop 1.46% VDD and 1.56% VSS, 315.38 mW; routing, drc and lvs on
+  the merged GDS pass. `11_eco` swaps 49 cells on the paths from
+  `egr_tready` and `req_ready` to SLVT and makes seven clock buffers that
+  serve only their capture registers and gates one step slower (LVT to
+  RVT), keeping every place and wire. `10_eco` swapped 214 hold buffers on
+  115 receive inputs from RVT to SLVT. `9_eco` was a second ECO on `8_vt`:
+  the clock gate `u_control.u_egress.u_selected_gate` is clocked one buffer
+  later, the register `u_control.u_registers.rescan_distance[2]` gets a
+  leaf clock buffer of its own, and hold is repaired with 35 buffers, on the
+  partitions' hand-off views. `signoff run signoff/arq_link.toml --release`
+  on commit 2d99e7f ended `SIGNOFF PASS` with 30 checks passed (run 030,
+  `runs/excerpts/030-arq_link-release.txt`), with 30 of 30 mutants caught
   (18 of 20 in control logic) and 98.2% of lines and 96.8% of branches
   covered.
 
 Flat timing with propagated clocks on sign-off's netlists and parasitics of
-run 029 misses setup by 22.8 ps at SS in func mode on 18 endpoints, all of
-them top inputs (`egr_tready`, `req_ready`) into the top's own registers;
-hold passes flat at every corner and mode (+1.2 ps at FF), and the
-partitions alone pass. On these paths flat timing and the top's sign-off
-differ only by the port budgets' reference: the SDC counts the budgets from
-the register nearest the mean clock arrival, which flat takes over every
-register and the top alone over its own, 26 to 28 ps earlier at SS. The
-top's own registers would have to be clocked that much later, with the
-decoder outputs into them given more hold; two tries at it did not reach
-sign-off (`runs/029-flat-timing.rst`, section 4). The targets against the
+run 030 passes setup and hold in both modes at SS and FF: func setup +1.3 ps
+at SS (run 029: -22.8 ps on 18 endpoints), hold +1.2 ps at FF, and the
+partitions alone pass. The SDC counts the port budgets from the register
+nearest the mean clock arrival, which flat takes over every register and
+the top alone over its own, 28 to 34 ps earlier at SS. `10_eco` trimmed
+the receive inputs for that difference and `11_eco` the top's own inputs
+`egr_tready` and `req_ready`; the third of three tries for the latter, after
+two clock shifts of all top registers that did not reach sign-off
+(`runs/029-flat-timing.rst`, `runs/030-flat-timing.rst`). The targets against the
 measured results are listed in this table, each with the run or commit that
 gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); +3.4 ps (`arq_link`, `10_eco`, run 029, on run 028's layout of 27edf59) | runs 024, 026, 029 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); +4.7 ps at FF (`arq_link`, `10_eco`, run 029) | runs 024, 026, 029 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 024, 026, 030 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 024, 026, 030 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
-| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024), 4.28% (`tx_engine`, 9_eco, run 026) and 4.18% (`arq_link`, 10_eco, run 029) of cells (own check) | runs 024, 026, 029 |
+| SLVT share | at most 28% of cells | 2.49% (`lane_decoder`, 7_eco, run 024), 4.28% (`tx_engine`, 9_eco, run 026) and 4.31% (`arq_link`, 11_eco, run 030) of cells (own check) | runs 024, 026, 030 |
 | Starting utilization | 54% decoder, 52% transmit | 53.84%, 51.99% (60.35% and 58.38% after the tree and repair) | runs 011, 017 |
 | Top outline | 1.4:1, long side west | 379.566 x 531.360 um, 1.3999; decoders 5.184 um east of the core edge since run 026 | runs 011, 026 |
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.46% VDD and 1.56% VSS in sign-off (run 029) | runs 024, 026, 029 |
-| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit) on the RTL of run 023; 30/30 and 18/20 (top) with run 029's testbench | runs 023, 029 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.46% VDD and 1.56% VSS in sign-off (run 030) | runs 024, 026, 030 |
+| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit) on the RTL of run 023; 30/30 and 18/20 (top) with run 029's testbench (release runs 029 and 030) | runs 023, 029, 030 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
-| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 10_eco run 029) | runs 024, 026, 029 |
+| Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 11_eco run 030) | runs 024, 026, 030 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
-| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 029's layouts (top `10_eco`): func setup -22.8 ps at SS on 18 endpoints (`egr_tready` and `req_ready` into top registers; the decoders' receive inputs +7.3 ps), hold +1.2 ps at FF in both modes; the partitions alone pass; open | run 029 |
+| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`): func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 029: -22.8 ps on 18 endpoints) | runs 029, 030 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 30 checks passed (`10_eco`, run 029); `--release` `SIGNOFF PASS` at every level in run 028 (29, 29 and 30 checks), and at the top on `10_eco` in run 029 (30 checks) | runs 024, 026, 028, 029 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030); `--release` `SIGNOFF PASS` at every level in run 028 (29, 29 and 30 checks), and at the top on `10_eco` in run 029 and on `11_eco` in run 030 (30 checks each) | runs 024, 026, 028, 029, 030 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -284,14 +286,22 @@ weaknesses known so far are listed here.
 - The top's SDC counts its port delays from the register nearest the mean
   clock arrival of the level's registers; on the flat netlist that mean
   takes in the partitions' registers and moves the reference 28.1 ps later
-  at SS than in sign-off (run 028). Flat timing therefore reads the top's
-  inputs 26 to 28 ps worse than sign-off, and the receive inputs, with the
-  decoder's timing views, 44 to 51 ps worse. The receive inputs were
-  trimmed for it at the top (`10_eco`, run 029, +7.3 ps flat); the inputs
-  into the top's own registers still miss flat (-22.8 ps).
-- The receive trim rests on the flat differences of run 028's layouts,
-  typed into `flow/config/arq_link_trim.tcl`; the stage does not read flat
-  timing itself, so a new layout needs the figures measured again.
+  at SS than in sign-off (run 028), and about 33.6 ps after `11_eco` moved
+  the egress gates' registers (run 030). Flat timing therefore reads the
+  top's inputs that much worse than sign-off, and the receive inputs, with
+  the decoder's timing views, 44 to 51 ps worse. The receive inputs were
+  trimmed for it at the top (`10_eco`, run 029) and the top's own inputs
+  swapped (`11_eco`, run 030); flat setup now passes with +1.3 ps, a margin
+  that any change of the top's clock arrivals can take away.
+- The receive trim and the input swaps rest on flat differences measured on
+  run 028's and run 029's layouts and typed into
+  `flow/config/arq_link_trim.tcl` and `flow/config/arq_link_skew.tcl`; the
+  stages do not run flat timing themselves, so a new layout needs the
+  figures measured again. `11_eco` judges hold in a session with both
+  corners loaded, which read +5.6 ps where sign-off reads +4.7 ps, and
+  which stopped a clock step at 2.0 ps of hold that a fast-corner session
+  alone read at 5.1 ps (own probe); the stage takes its endpoints again in
+  a second pass, where that step passed.
 - The top loopback bench gives the four lanes channel delays that are equal
   modulo 15 words, so the top runs lock without a commutator hunt. The hunt
   over all 15 commutator phases is tested in the lane decoder bench.
@@ -381,7 +391,8 @@ weaknesses known so far are listed here.
   ECO moves single-load balance buffers from below such a gate to one ahead
   of it (`hoist_gate_balance`, run 028); the tree stage does not.
 - `9_eco.clock` and `9_eco` of the top ran outside make with make's
-  environment (run 028), and `10_eco` too (run 029), so a later `make` in
+  environment (run 028), and `10_eco` and `11_eco` too (runs 029 and 030),
+  so a later `make` in
   that build folder runs the top's stages from `7_eco.clock` on again.
 - `flow/vt_eco.tcl` reads the timing just after its swaps, and that read
   once gave -1361.3 ps of setup where the same database, with its SDC and
@@ -413,7 +424,7 @@ listed in this table.
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
-| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `10_eco` for the top) |
+| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `11_eco` for the top) |
 | `make views` | timing views of every routed level and the partitions' abstracts |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
