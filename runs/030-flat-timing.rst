@@ -42,15 +42,15 @@ The probe read the failing paths:
 
 What the probe read for each remedy, flat at SS and FF on run 029:
 
-=====================================================  ==================  ===================
-Remedy                                                 Setup, SS           Hold, FF
-=====================================================  ==================  ===================
-Data cells of the failing paths to SLVT                every ``req_ready``  ``ing_tready`` flop
-                                                       endpoint passes;     as SLVT: 2.8 ps on
-                                                       worst -15.1 ps       ``config_hold``
-One buffer of a dedicated chain one step slower        about +7 ps at its   -2.2 to -2.4 ps on
-(LVT to RVT)                                           capture cells        the registers behind
-=====================================================  ==================  ===================
+================================================  ======================  ======================
+Remedy                                            Setup, SS               Hold, FF
+================================================  ======================  ======================
+Data cells of the failing paths to SLVT           every ``req_ready``     ``ing_tready`` flop
+                                                  endpoint passes;        as SLVT: 2.8 ps on
+                                                  worst -15.1 ps          ``config_hold``
+One buffer of a dedicated chain one step slower   about +7 ps at its      -2.2 to -2.4 ps on
+(LVT to RVT)                                      capture cells           the registers behind
+================================================  ======================  ======================
 
 Slowing the gates' chains costs hold on the registers behind each gate
 (``egr_tdata`` behind the output gate, ``selected_data`` behind the selected
