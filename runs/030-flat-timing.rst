@@ -31,7 +31,8 @@ The probe read the failing paths:
 - ``egr_tready`` into the read pointers of lanes 0, 2 and 3, the enables
   of the egress clock gates ``u_output_gate`` and ``u_selected_gate``, and
   ``u_ingress.ing_tready`` (8 endpoints, up to -22.8 ps). These paths were
-  SLVT but for one BUFx2 and their LVT capture cells. 162 ps of each is the
+  SLVT but for a BUFx2 in LVT, an AND5x1 in RVT and their LVT capture
+  cells. 162 ps of each is the
   input buffer and four BUFx12f repeaters that carry ``egr_tready`` about
   340 um from its pin at (379.5, 53.2) um to the logic at (217, 230) um;
   their wires already lie on M6 and M7 (own odb read). The capture cells
