@@ -24,17 +24,17 @@ hold in both modes at SS and FF on run 030's sign-off layouts, with thin
 margins (+1.3 ps of setup, +1.2 ps of hold). The one rebudget of the
 partition port budgets is not made; it stands in `signoff/pending`.
 
-Release 1.1 is the commit tagged `v1.1` in this repository. It keeps the
+Release 1.2 is the commit tagged `v1.2` in this repository. It keeps the
 partitions of release 1.0 (tag `v1.0`, run 028), whose `signoff run
 signoff/NAME.toml --release` ended `SIGNOFF PASS` for `lane_decoder` and
 `tx_engine` with 29 checks passed each on the same layouts and sources
 (`runs/excerpts/028-*-release.txt`). Run 030 changed the top's final stage
 only (`11_eco`, commit 2d99e7f), and the top's release run on that commit
 ended `SIGNOFF PASS` with 30 checks passed
-(`runs/excerpts/030-arq_link-release.txt`). The partitions' release runs
-were not repeated, and release 1.1 (run 029, top `10_eco`) is not the
-latest state: its flat timing missed setup by 22.8 ps. The known misses
-are these:
+(`runs/excerpts/030-arq_link-release.txt`); the later commits change
+records and documents only. The partitions' release runs were not repeated.
+Release 1.1 (tag `v1.1`, run 029, top `10_eco`) missed flat setup by
+22.8 ps. The known misses are these:
 
 - the one rebudget of the partition port budgets is not made;
 - `make signoff` has not been run from a clean checkout, since the flow of
@@ -48,7 +48,11 @@ are these:
   decoder from synthesis to `6_final` and the transmit partition to its
   detailed route, and then stopped on writing
   `7_eco.split.odb` and `5_3_drt.odb` when the machine's disk filled
-  (`basic_ios::clear: iostream error`);
+  (`basic_ios::clear: iostream error`). Its decoder netlist equals the
+  signed-off one after synthesis and differs from it at `6_final` (setup
+  -13.4 ps against -26.6 ps in that stage's log), since the flow scripts
+  changed after run 024, so a clean build signs off a decoder layout of its
+  own;
 - the weaknesses listed below.
 
 The levels stand as follows.
@@ -264,11 +268,10 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of cc2149b with an empty HOME on an
-  idle machine ("ci: every step passed", 700 s, run 029), and on one of
-  d30e605, before `make formal` joined CI, in 1,508 s at the lowest
-  priority beside the top's 12-thread release run. The later commits
-  change documents only. The clones had no lock folder beside them, so
+- `.ci/run` passed on a clean clone of 3e94138 with an empty HOME on an
+  idle machine ("ci: every step passed", 653 s, run 030), and on one of
+  cc2149b in 700 s (run 029). The later commits change documents only.
+  The clones had no lock folder beside them, so
   their lock check was not applicable there.
 - Run 028's top mutant check left four survivors. The top testbench now
   catches two of them (`tx_pool.sv` line 298 with `placed_keep[1]` stuck at
