@@ -256,7 +256,11 @@ weaknesses known so far are listed here.
   the partition pins come 27 to 35 ps after their targets (run 023, after
   the global route), because the top's trunk and tree are mostly wire and
   BUFx4 and the partitions' trees mostly cells; the aim of 10 ps at both
-  corners is missed there, and hold repair covers the difference.
+  corners is missed there, and hold repair covers the difference. The final
+  stage's clock report (`build/arq_link/reports/11_eco.clock.rpt`, run 030)
+  reads every partition pin within 6.3 ps of its target at SS and 37.3 to
+  43.4 ps after it at FF, and the four decoder pins within 5.2 ps of each
+  other at SS and 2.9 ps at FF.
 - The top's clock stage is a copy of the partitions' with fixes for partition
   pins and a balance in passes (`flow/4_1_cts_top.tcl`). Merging them would
   rerun both partitions, so it waits for their next pass.
