@@ -241,6 +241,33 @@ reread_sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The detailed route of an ECO can stop with DRT-1231 (a pin without an
+# access point) on a cell that the ECO did not touch: the transmit
+# partition's 8_eco in run 026, and its 7_eco in a clean build of run 030.
+# The route is then taken again once with every signal and clock wire
+# destroyed and the global route's guides kept.
+proc eco_detailed_route {args} {
+    if {![catch {detailed_route {*}$args} message]} {
+        return
+    }
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "Detailed route stopped with DRT-1231: $destroyed wires destroyed, routed again from the guides"
+    detailed_route {*}$args
+}
+
 # A clock change is legalized, routed and extracted before the timing repair,
 # which then sees its real delay.
 proc route_clock_change {tag before masters movable} {
@@ -250,7 +277,7 @@ proc route_clock_change {tag before masters movable} {
     global_route -end_incremental -congestion_report_file $out/reports/$eco_stage.${tag}_congestion.rpt
     set_thread_count $drt_threads
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.${tag}_drc.rpt -verbose 1
+    eco_detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.${tag}_drc.rpt -verbose 1
     puts "Router violations after the clock change $tag: [drt::detailed_route_num_drvs]"
     write_db $out/$eco_stage.$tag.odb
     set ::env(FLOW_EXTRACT_ODB)  $out/$eco_stage.$tag.odb
@@ -464,7 +491,7 @@ global_route -end_incremental {*}$route_options -congestion_report_file $out/rep
 
 set_thread_count $drt_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.drc.rpt -verbose 1
+eco_detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.drc.rpt -verbose 1
 puts "Router violations: [drt::detailed_route_num_drvs]"
 
 filler_placement $filler_cells

@@ -407,7 +407,12 @@ weaknesses known so far are listed here.
   stage's figures come from the second read.
 - The transmit partition's `8_eco` run again with margins (run 026) stopped
   in its detailed route with DRT-1231 (a scan flop's SI pin without access
-  point, on a cell it had not changed). The stage has no retry for it.
+  point, on a cell it had not changed), and so did the transmit
+  partition's `7_eco` in the clean-checkout build of run 030 (an SE pin in
+  `u_lane3.u_interleaver`). Since run 030 the ECO stage routes again once
+  from the global route's guides with every signal and clock wire destroyed
+  when its detailed route stops with DRT-1231 (`flow/7_eco.tcl`); whether
+  that retry routes clean had not been seen when this was written.
 
 ## Tools
 
