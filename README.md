@@ -52,7 +52,9 @@ Release 1.1 (tag `v1.1`, run 029, top `10_eco`) missed flat setup by
   signed-off one after synthesis and differs from it at `6_final` (setup
   -13.4 ps against -26.6 ps in that stage's log), since the flow scripts
   changed after run 024, so a clean build signs off a decoder layout of its
-  own;
+  own. Its decoder `7_eco` read -7.7 ps of setup in the stage's own
+  two-corner session, where the signed-off one read -2.4 ps there and
+  +7.6 ps in sign-off; whether it passes sign-off was not run;
 - the weaknesses listed below.
 
 The levels stand as follows.
