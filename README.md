@@ -37,24 +37,17 @@ Release 1.1 (tag `v1.1`, run 029, top `10_eco`) missed flat setup by
 22.8 ps. The known misses are these:
 
 - the one rebudget of the partition port budgets is not made;
-- `make signoff` has not been run from a clean checkout, since the flow of
-  all three levels takes about ten hours of machine time (the last run of
-  each stage: 2.1 h decoder, 4.1 h transmit, 3.6 h top); the figures come
-  from the build folder that the runs named in `runs/` filled stage by
-  stage, and `9_eco.clock`, `9_eco`, `10_eco` and `11_eco` of the top ran
-  outside make with make's environment (a second run of `10_eco` wrote the
-  same netlist). A `make -j2 signoff` in a clean clone of d7238b7 with an
-  empty build folder, started in run 029 and resumed in run 030, took the
-  decoder from synthesis to `6_final` and the transmit partition to its
-  detailed route, and then stopped on writing
-  `7_eco.split.odb` and `5_3_drt.odb` when the machine's disk filled
-  (`basic_ios::clear: iostream error`). Its decoder netlist equals the
-  signed-off one after synthesis and differs from it at `6_final` (setup
-  -13.4 ps against -26.6 ps in that stage's log), since the flow scripts
-  changed after run 024, so a clean build signs off a decoder layout of its
-  own. Its decoder `7_eco` read -7.7 ps of setup in the stage's own
-  two-corner session, where the signed-off one read -2.4 ps there and
-  +7.6 ps in sign-off; whether it passes sign-off was not run;
+- `make signoff` from a clean checkout does not reproduce the released
+  figures (`runs/030-clean-build.rst`): a `make -j2 signoff` in a clean
+  clone with an empty build folder synthesized the same decoder netlist,
+  but with the flow scripts as they now stand the decoder's sign-off ended
+  `SIGNOFF FAIL` with 27 checks passed (setup -8.2 ps at SS), and the
+  transmit partition's `7_eco` stopped with DRT-1231 and, routed again by
+  the retry, ended with 270 router violations; the run was stopped there.
+  The released figures come from the build folder that the runs named in
+  `runs/` filled stage by stage, and `9_eco.clock`, `9_eco`, `10_eco` and
+  `11_eco` of the top ran outside make with make's environment (a second
+  run of `10_eco` wrote the same netlist);
 - the weaknesses listed below.
 
 The levels stand as follows.
@@ -413,8 +406,9 @@ weaknesses known so far are listed here.
   partition's `7_eco` in the clean-checkout build of run 030 (an SE pin in
   `u_lane3.u_interleaver`). Since run 030 the ECO stage routes again once
   from the global route's guides with every signal and clock wire destroyed
-  when its detailed route stops with DRT-1231 (`flow/7_eco.tcl`); whether
-  that retry routes clean had not been seen when this was written.
+  when its detailed route stops with DRT-1231 (`flow/7_eco.tcl`); on the
+  clean-checkout build that retry ended with 270 violations, so it does
+  not cure the cause.
 
 ## Tools
 
