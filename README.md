@@ -22,7 +22,9 @@ receive input trim (run 029) and its input swaps, in run 030
 (`runs/030-flat-timing.rst`). Flat timing across the levels passes setup and
 hold in both modes at SS and FF on run 030's sign-off layouts, with thin
 margins (+1.3 ps of setup, +1.2 ps of hold). The one rebudget of the
-partition port budgets is not made; it stands in `signoff/pending`.
+partition port budgets is not made, and `make signoff` from a clean
+checkout does not reproduce the released figures; both stand in
+`signoff/pending`.
 
 Release 1.2 is the commit tagged `v1.2` in this repository. It keeps the
 partitions of release 1.0 (tag `v1.0`, run 028), whose `signoff run
