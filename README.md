@@ -271,7 +271,9 @@ weaknesses known so far are listed here.
   flops.
 - `.ci/run` passed on a clean clone of 3e94138 with an empty HOME on an
   idle machine ("ci: every step passed", 653 s, run 030), and on one of
-  cc2149b in 700 s (run 029). The later commits change documents only.
+  cc2149b in 700 s (run 029). It passed again on a clean clone of 5bc5bd8,
+  with the ECO stage's route retry, in 802 s (run 030); the later commits
+  change documents only.
   The clones had no lock folder beside them, so
   their lock check was not applicable there.
 - Run 028's top mutant check left four survivors. The top testbench now
