@@ -74,6 +74,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The functional budgets come from the one rebudget of flat timing: each
+# port group has budget(GROUP,DIRECTION) = {max min}, in ps outside the
+# partition (tx_engine_budgets.tcl, written by scripts/rebudget.py).
+source [file join [file dirname [file normalize [info script]]] tx_engine_budgets.tcl]
+
 set segments_in   [get_ports {seg_data* seg_valid seg_last}]
 set segments_out  [get_ports seg_ready]
 set registers_in  [get_ports {cfg_valid cfg_write cfg_address* cfg_wdata*}]
@@ -90,22 +95,29 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 2000 [all_outputs]
     set_output_delay {*}$outside -min 0    [all_outputs]
 } else {
-    set_input_delay  {*}$outside -max 500 $segments_in
-    set_input_delay  {*}$outside -max 500 $registers_in
-    set_input_delay  {*}$outside -max 500 $scan_enable
-    # The top registers rst_n near its pin and crosses up to 520 um to the
-    # partitions, so 600 ps outside leaves that route 500 ps after clock to Q.
-    set_input_delay  {*}$outside -max 600 $reset
-    # Chain outputs leave a lockup latch that opens on the falling edge, so
-    # with 300 ps outside the latch and its wire to the pin get 170 ps of the
-    # second half cycle. The top catches each output in a flop of its own,
-    # and a chain input comes from such a flop with 750 ps outside, which
-    # leaves 220 ps to the first flop of the chain.
-    set_input_delay  {*}$outside -max 750 $chains_in
-    set_input_delay  {*}$outside -min 0   [all_inputs -no_clocks]
-    set_output_delay {*}$outside -max 820 $lanes
-    set_output_delay {*}$outside -max 500 $segments_out
-    set_output_delay {*}$outside -max 500 $registers_out
-    set_output_delay {*}$outside -max 300 $chains_out
-    set_output_delay {*}$outside -min 0   [all_outputs]
+    # The top registers rst_n near its pin and crosses to the partitions.
+    # Chain outputs leave a lockup latch that opens on the falling edge; the
+    # top catches each in a flop of its own, and a chain input comes from
+    # such a flop. The lanes go to the top's transmit output stage.
+    foreach {ports group} {
+        segments_in   seg_*
+        registers_in  cfg_*
+        scan_enable   scan_en
+        reset         rst_n
+        chains_in     scan_in*
+    } {
+        lassign $budget($group,input) max min
+        set_input_delay {*}$outside -max $max [set $ports]
+        set_input_delay {*}$outside -min $min [set $ports]
+    }
+    foreach {ports group} {
+        segments_out  seg_*
+        registers_out cfg_*
+        lanes         tx*
+        chains_out    scan_out*
+    } {
+        lassign $budget($group,output) max min
+        set_output_delay {*}$outside -max $max [set $ports]
+        set_output_delay {*}$outside -min $min [set $ports]
+    }
 }

@@ -137,7 +137,8 @@ ifeq ($(FLAT_SIGNOFF),)
 	    if [ "$$(cat $(@D)/$$level.source 2>/dev/null)" != "$$database" -o $$database -nt $(@D)/$$level.source \
 	        -o scripts/flat_netlist.tcl -nt $(@D)/$$level.source ]; then \
 	        echo "flat netlist $$level from $$database"; \
-	        rm -f $(@D)/$$level.v $(@D)/$$level.*spef; \
+	        rm -f $(@D)/$$level.v $(@D)/$$level.*spef $(@D)/$$level.odb; \
+	        ln -s $(abspath $$database) $(@D)/$$level.odb; \
 	        if [ -f $${database%.odb}.v -a -f $${database%.odb}.spef ]; then \
 	            ln -s $(abspath $(FLOW_BUILD))/$$level/$(CHECKS_STAGE).v $(@D)/$$level.v; \
 	            ln -s $(abspath $(FLOW_BUILD))/$$level/$(CHECKS_STAGE).spef $(@D)/$$level.spef; \
@@ -158,8 +159,9 @@ ifeq ($(FLAT_SIGNOFF),)
 else
 	$(call checks_need,$(foreach level,$(CHECKS_LEVELS),$(FLAT_SIGNOFF)/$(level)/layout/final.v))
 	@for level in $(CHECKS_LEVELS); do \
-	    rm -f $(@D)/$$level.v $(@D)/$$level.*spef; \
+	    rm -f $(@D)/$$level.v $(@D)/$$level.*spef $(@D)/$$level.odb; \
 	    ln -s $(abspath $(FLAT_SIGNOFF))/$$level/layout/final.v $(@D)/$$level.v; \
+	    ln -s $(abspath $(FLAT_SIGNOFF))/$$level/layout/final.odb $(@D)/$$level.odb; \
 	    for corner in $(FLAT_CORNERS); do \
 	        case $$corner in slow) name=SS;; fast) name=FF;; esac; \
 	        ln -s $(abspath $(FLAT_SIGNOFF))/$$level/parasitics/$$name.spef $(@D)/$$level.$$corner.spef; \
@@ -176,15 +178,19 @@ endif
 flat-netlists: $(FLAT_NETLISTS)/stamp
 
 # One session for each level, mode and corner: the top flat in both modes,
-# the partitions alone in func for their side of the port budgets.
+# the partitions alone in func for their side of the port budgets. A
+# partition alone is read from its database in openroad, so that its budget
+# reference is sign-off's (scripts/flat_timing.tcl).
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),arq_link/$(mode)_$(corner))) \
                  $(foreach part,lane_decoder tx_engine,$(foreach corner,$(FLAT_CORNERS),$(part)/func_$(corner)))
 
 $(FLAT_OUT)/%/summary.txt: $(FLAT_NETLISTS)/stamp scripts/flat_timing.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
 	@session=$*; level=$${session%/*}; mode=$${session#*/}; \
+	if [ $$level = arq_link ]; then timer="sta -no_init -exit"; \
+	else timer="env FLAT_DB=$(FLAT_NETLISTS)/$$level.odb openroad -no_init -exit"; fi; \
 	FLAT_LEVEL=$$level FLAT_MODE=$${mode%_*} FLAT_CORNER=$${mode#*_} FLAT_CLOCK=$(FLAT_CLOCK) FLAT_DIR=$(FLAT_NETLISTS) \
-	    FLAT_OUT=$(@D) sta -no_init -exit scripts/flat_timing.tcl > $(@D).log 2>&1 \
+	    FLAT_OUT=$(@D) $$timer scripts/flat_timing.tcl > $(@D).log 2>&1 \
 	    || { rm -f $@; tail -20 $(@D).log; exit 1; }; \
 	grep "^flat timing" $(@D).log
 

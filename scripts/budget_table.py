@@ -24,7 +24,10 @@ HOLD_CORNER = "fast"
 def budgets(partition):
     """The func entries of [[timing.port]], in the order that binds."""
     configuration = tomllib.loads(Path(f"signoff/{partition}.toml").read_text())
-    entries = configuration.get("timing", {}).get("port", [])
+    entries = []
+    for name in configuration.get("include", []):
+        entries += tomllib.loads(Path(name).read_text()).get("timing", {}).get("port", [])
+    entries += configuration.get("timing", {}).get("port", [])
     return [entry for entry in entries if MODE in entry.get("modes", [MODE])]
 
 

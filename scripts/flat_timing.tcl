@@ -26,11 +26,20 @@ suppress_msg 1212
 foreach lib [concat $libs($corner) $sram_libs] {
     read_liberty $lib
 }
-foreach partition $partitions {
-    read_verilog $dir/$partition.v
+# A partition alone is read from its database where FLAT_DB names one (in
+# openroad), so that the SDC's mean clock arrival leaves out the SRAM macros
+# as sign-off's does. From the netlist alone (in sta) every register clock
+# pin counts, the macros' too, which put the decoder's budget reference
+# 0.7 ps later at the fast corner than sign-off's (run 031).
+if {[info exists ::env(FLAT_DB)] && ![llength $partitions]} {
+    read_db $::env(FLAT_DB)
+} else {
+    foreach partition $partitions {
+        read_verilog $dir/$partition.v
+    }
+    read_verilog $dir/$level.v
+    link_design $level
 }
-read_verilog $dir/$level.v
-link_design $level
 
 set instances {}
 foreach cell [get_cells *] {

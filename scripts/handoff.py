@@ -227,6 +227,12 @@ def main():
             shutil.copyfile(f"constraints/{level}.sdc", folder / f"{level}.sdc")
             entries.append((f"{level}.sdc", "sdc_source",
                             {"stage": "source", "commit": collected["commit"], "source": f"constraints/{level}.sdc"}))
+            # A partition's source SDC reads its port budgets from the file beside it.
+            budgets = Path(f"constraints/{level}_budgets.tcl")
+            if budgets.exists():
+                shutil.copyfile(budgets, folder / budgets.name)
+                entries.append((budgets.name, "sdc_source",
+                                {"stage": "source", "commit": collected["commit"], "source": str(budgets)}))
 
             # The top's constraints are linked against the partitions' views as handed off.
             libraries = [args.out / part / f"{part}_slow.lib" for part in PARTITIONS] if level == TOP else []

@@ -3,7 +3,7 @@
 # Sign-off configuration of the lane decoder partition
 # ============================================================================
 
-include = ["signoff/lane_decoder.limits.toml", "signoff/lane_decoder-coverage.toml"]
+include = ["signoff/lane_decoder.limits.toml", "signoff/lane_decoder-coverage.toml", "signoff/lane_decoder-budgets.toml"]
 design  = "designs/lane_decoder.json"
 
 # About 60,000 cells and a long detailed route
@@ -59,66 +59,9 @@ reason = "no decoder register takes write data above bit 16"
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 
-[[timing.port]]
-name      = "rx_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.750]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "seg_*"
-modes     = ["func"]
-output_ns = [0.0, 0.500]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "vrd_*"
-modes     = ["func"]
-output_ns = [0.0, 0.500]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "cfg_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-# Chain ends leave a lockup latch that opens on the falling edge, and the
-# reset comes from one register of the top.
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.300]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 0.750]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "rst_n"
-modes     = ["func"]
-input_ns  = [0.0, 0.600]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
+# The functional budgets are those of the one rebudget from flat timing,
+# in signoff/lane_decoder-budgets.toml (written by scripts/rebudget.py with the
+# SDC's constraints/lane_decoder_budgets.tcl). Shift mode keeps 2 ns outside.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the transmit partition
 # ============================================================================
 
-include = ["signoff/tx_engine.limits.toml", "signoff/tx_engine-coverage.toml"]
+include = ["signoff/tx_engine.limits.toml", "signoff/tx_engine-coverage.toml", "signoff/tx_engine-budgets.toml"]
 design  = "designs/tx_engine.json"
 
 # About 60,000 cells and a long detailed route
@@ -59,59 +59,9 @@ reason = "transmit registers are cleared by any write and take no write data"
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 
-[[timing.port]]
-name      = "tx*"
-modes     = ["func"]
-output_ns = [0.0, 0.820]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "seg_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "cfg_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-# Chain ends leave a lockup latch that opens on the falling edge, and the
-# reset comes from one register of the top.
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.300]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 0.750]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "rst_n"
-modes     = ["func"]
-input_ns  = [0.0, 0.600]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
-
+# The functional budgets are those of the one rebudget from flat timing,
+# in signoff/tx_engine-budgets.toml (written by scripts/rebudget.py with the
+# SDC's constraints/tx_engine_budgets.tcl). Shift mode keeps 2 ns outside.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# rebudget.py
+# The one rebudget of the partitions' port budgets from flat timing
+# ==============================================================================
+
+# Run as: scripts/rebudget.py --flat runs/030-budget-table.csv
+#             [--constraints constraints] [--signoff signoff] [--table FILE.rst]
+#
+# Reads the budget table that scripts/budget_table.py wrote from the flat
+# timing sessions (one row per partition instance and port group: the budget,
+# the flat setup and hold slack, the partition's slack alone) and writes, for
+# each partition:
+#   constraints/PARTITION_budgets.tcl   the SDC's budget of each port group
+#   signoff/PARTITION-budgets.toml      the same budgets as [[timing.port]]
+# and, with --table, the table of budgets and slack before and after.
+#
+# Rule. A budget is the delay outside the partition, counted from the
+# registers' mean clock arrival: -max for setup, -min for hold. Moving a
+# group's budget shifts the partition's slack alone on every path of that
+# group by the same amount, and leaves the flat path unchanged. Each group
+# gets the budget that leaves the partition half of the group's worst flat
+# slack over all instances of the partition (so every lane placement counts)
+# and the top the other half:
+#   setup: max' = max + alone_setup - share(flat_setup)
+#   hold:  min' = min + share(flat_hold) - alone_hold
+# where share(s) is half of s rounded down to 0.1 ps, the resolution of the
+# table, so that the top keeps at least the other half. A group with no flat
+# path keeps its budget.
+# Only the functional mode is rebudgeted: shift mode keeps 2 ns outside in a
+# 10 ns cycle.
+
+import argparse
+import csv
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# Before the rebudget every -min budget was 0 ps (signoff/*.toml of runs 022
+# to 030, [[timing.port]] input_ns and output_ns [0.0, max]); the table
+# carries the -max budget only.
+BEFORE_MIN_PS = 0
+
+DRIVER = "BUFx2_ASAP7_75t_R"
+LOAD_FF = 5
+
+
+def read_table(path):
+    rows = defaultdict(list)
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            rows[(row["partition"], row["ports"], row["direction"])].append(row)
+    if not rows:
+        sys.exit(f"FAIL {path} holds no rows")
+    return rows
+
+
+def number(text):
+    return None if text in ("", "none") else float(text)
+
+
+def rebudget(rows):
+    """Per partition, a list of group records in table order."""
+    result = defaultdict(list)
+    for (partition, group, direction), instances in rows.items():
+        budgets = {instance["budget_ps"] for instance in instances}
+        if len(budgets) != 1 or not budgets.pop().isdigit():
+            sys.exit(f"FAIL {partition} {group} {direction}: budget column is not one number")
+        before_max = int(instances[0]["budget_ps"])
+        alone_setup = number(instances[0]["partition_setup_ps"])
+        alone_hold = number(instances[0]["partition_hold_ps"])
+        flat_setup = [number(instance["flat_setup_ps"]) for instance in instances]
+        flat_hold = [number(instance["flat_hold_ps"]) for instance in instances]
+        record = dict(partition=partition, group=group, direction=direction,
+                      instances=[instance["instance"] for instance in instances],
+                      before_max=before_max, before_min=BEFORE_MIN_PS,
+                      alone_setup=alone_setup, alone_hold=alone_hold,
+                      flat_setup=flat_setup, flat_hold=flat_hold)
+        timed = alone_setup is not None and None not in flat_setup
+        held = alone_hold is not None and None not in flat_hold
+        if timed != held or (timed and (None in flat_hold or alone_hold is None)):
+            sys.exit(f"FAIL {partition} {group} {direction}: setup and hold figures are not both present")
+        if timed:
+            # In tenths of a picosecond, to keep the sums exact.
+            tenths = lambda value: round(value * 10)
+            share_setup = tenths(min(flat_setup)) // 2
+            share_hold = tenths(min(flat_hold)) // 2
+            record["after_max"] = (tenths(before_max) + tenths(alone_setup) - share_setup) / 10
+            record["after_min"] = (tenths(BEFORE_MIN_PS) + share_hold - tenths(alone_hold)) / 10
+            record["expect_setup"] = share_setup / 10
+            record["expect_hold"] = share_hold / 10
+        else:
+            record["after_max"] = before_max
+            record["after_min"] = BEFORE_MIN_PS
+            record["expect_setup"] = None
+            record["expect_hold"] = None
+        result[partition].append(record)
+    return result
+
+
+def write_tcl(path, partition, records, source):
+    lines = [
+        "# " + "=" * 78,
+        f"# {partition}_budgets.tcl",
+        f"# Port budgets of {partition} in func mode (ps outside the partition)",
+        "# " + "=" * 78,
+        "",
+        f"# Generated by scripts/rebudget.py from {source}; do not edit.",
+        "# budget(GROUP,DIRECTION) is {max min}: the -max and -min delay outside,",
+        "# counted from the registers' mean clock arrival.",
+        "",
+    ]
+    for record in records:
+        lines.append(f"set budget({record['group']},{record['direction']}) "
+                     f"{{{record['after_max']:g} {record['after_min']:g}}}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def ns(value):
+    return f"{value / 1000:.4f}"
+
+
+def write_toml(path, partition, records, source):
+    lines = [
+        "# " + "=" * 76,
+        f"# {partition}-budgets.toml",
+        f"# Port budgets of {partition} in func mode",
+        "# " + "=" * 76,
+        "",
+        f"# Generated by scripts/rebudget.py from {source}; do not edit.",
+        "# Each entry is [min, max] outside the partition; the SDC sets the same",
+        "# numbers from constraints/" + partition + "_budgets.tcl.",
+        "",
+    ]
+    by_group = defaultdict(dict)
+    for record in records:
+        by_group[record["group"]][record["direction"]] = record
+    # The catch-all is the loosest budget of each direction, so that every
+    # named entry tightens it.
+    loosest = {}
+    for direction in ("input", "output"):
+        chosen = [record for record in records if record["direction"] == direction]
+        loosest[direction] = (max(record["after_min"] for record in chosen),
+                              min(record["after_max"] for record in chosen))
+    for group, directions in by_group.items():
+        if group == "scan_en":
+            continue
+        lines += ["[[timing.port]]", f'name      = "{group}"', 'modes     = ["func"]']
+        for direction in ("input", "output"):
+            if direction in directions:
+                record = directions[direction]
+                key = "input_ns " if direction == "input" else "output_ns"
+                lines.append(f"{key} = [{ns(record['after_min'])}, {ns(record['after_max'])}]")
+        lines += [f'driver    = "{DRIVER}"', f"load_ff   = {LOAD_FF}", ""]
+    lines += ["# The rest (scan_en) and the catch-all.", "[[timing.port]]", 'name      = "*"', 'modes     = ["func"]',
+              f"input_ns  = [{ns(loosest['input'][0])}, {ns(loosest['input'][1])}]",
+              f"output_ns = [{ns(loosest['output'][0])}, {ns(loosest['output'][1])}]",
+              f'driver    = "{DRIVER}"', f"load_ff   = {LOAD_FF}", ""]
+    path.write_text("\n".join(lines))
+
+
+def figure(value):
+    return "" if value is None else f"{value:.1f}"
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def table(result):
+    lines = []
+    for partition, records in result.items():
+        rows = []
+        for record in records:
+            worst_setup = None if None in record["flat_setup"] else min(record["flat_setup"])
+            worst_hold = None if None in record["flat_hold"] else min(record["flat_hold"])
+            rows.append([record["group"], record["direction"],
+                         record["before_max"], record["before_min"],
+                         figure(record["alone_setup"]), figure(record["alone_hold"]),
+                         figure(worst_setup), figure(worst_hold),
+                         f"{record['after_max']:g}", f"{record['after_min']:g}",
+                         figure(record["expect_setup"]), figure(record["expect_hold"])])
+        lines += [f"{partition}: budgets (ps outside, max and min) and slack (ps), func mode, "
+                  "setup at the slow corner, hold at the fast corner.", ""]
+        lines += rst_table(["Ports", "Direction", "Max", "Min", "Alone setup", "Alone hold",
+                            "Flat setup", "Flat hold", "New max", "New min",
+                            "Alone setup new", "Alone hold new"], rows)
+        lines.append("")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flat", required=True, help="budget table CSV of scripts/budget_table.py")
+    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--signoff", default="signoff")
+    parser.add_argument("--table")
+    arguments = parser.parse_args()
+    source = Path(arguments.flat).as_posix()
+    result = rebudget(read_table(arguments.flat))
+    for partition, records in result.items():
+        write_tcl(Path(arguments.constraints) / f"{partition}_budgets.tcl", partition, records, source)
+        write_toml(Path(arguments.signoff) / f"{partition}-budgets.toml", partition, records, source)
+    lines = table(result)
+    if arguments.table:
+        Path(arguments.table).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
