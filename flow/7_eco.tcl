@@ -242,30 +242,99 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # The detailed route of an ECO can stop with DRT-1231 (a pin without an
-# access point) on a cell that the ECO did not touch: the transmit
-# partition's 8_eco in run 026, and its 7_eco in a clean build of run 030.
-# The route is then taken again once with every signal and clock wire
-# destroyed and the global route's guides kept.
+# access point) on a cell that the ECO did not move: the transmit
+# partition's 8_eco in run 026, and its 7_eco in a clean build of run 030,
+# where the cell, a scan flop, kept the place that it had in the routed
+# 6_final, beside cells that the ECO's legalization could move. Routed
+# again from the guides with every signal and clock wire destroyed, that
+# route ended with the 270 violations it had met at 30% of its first pass
+# (run 030), so the cause lies in the cells' places and not in the wires.
+# The router names the pin in its log only, which is read back here. The
+# cell kept the place where its pin had access in 6_final, so the cell is
+# moved by one site, to the side with more room, and legalized again with
+# only the cells of its row within 3 um free to move; the nets whose pins
+# moved lose their wires, and the route is taken again, for up to three
+# such cells in one route.
 proc eco_detailed_route {args} {
-    if {![catch {detailed_route {*}$args} message]} {
-        return
+    for {set round 0} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![string match *DRT-1231* $message] || $round >= 3
+            || ![regexp {Pin (\S+)/\S+ does not have access point} $text -> name]} {
+            error $message
+        }
+        eco_respace $name
     }
-    if {![string match *DRT-1231* $message]} {
-        error $message
+}
+
+proc eco_respace {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "DRT-1231 names $name, which the block does not hold"
     }
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    set box [$inst getBBox]
+    set reach [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set step [[[lindex [$block getRows] 0] getSite] getWidth]
+    set locked {}
+    set free 0
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {PLACED LOCKED}} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
+        set near [$other getBBox]
+        if {[$near yMin] == [$box yMin] && [$near xMax] > [$box xMin] - $reach
+            && [$near xMin] < [$box xMax] + $reach && [$other getPlacementStatus] eq "PLACED"} {
+            incr free
+            continue
+        }
+        if {[$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+            lappend locked $other
         }
     }
-    puts "Detailed route stopped with DRT-1231: $destroyed wires destroyed, routed again from the guides"
-    detailed_route {*}$args
+    # Room on each side: the gap to the nearest cell of the row.
+    set gap_left  [expr {[$box xMin] - [eco_row_edge $block $box $reach left]}]
+    set gap_right [expr {[eco_row_edge $block $box $reach right] - [$box xMax]}]
+    set shift [expr {$gap_right >= $gap_left ? $step : -$step}]
+    set before [snapshot]
+    set from [$inst getLocation]
+    global_route -start_incremental
+    $inst setLocation [expr {[lindex $from 0] + $shift}] [lindex $from 1]
+    set placed [catch {detailed_placement} message]
+    foreach other $locked {
+        $other setPlacementStatus PLACED
+    }
+    if {$placed} {
+        error "DRT-1231 on $name: legalization after the move failed: $message"
+    }
+    set rerouted [unroute_changed $before]
+    global_route -end_incremental
+    puts "DRT-1231 on $name: moved from $from to [$inst getLocation] (room\
+        [expr {$gap_left / $step}] sites left, [expr {$gap_right / $step}] right),\
+        $free cells of its row free to move, $rerouted nets to route again"
+}
+
+# The nearest edge of another cell in the row of box, within reach, on one side.
+proc eco_row_edge {block box reach side} {
+    set edge [expr {$side eq "left" ? [$box xMin] - $reach : [$box xMax] + $reach}]
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near yMin] != [$box yMin] || $near eq $box} {
+            continue
+        }
+        if {$side eq "left" && [$near xMax] <= [$box xMin] && [$near xMax] > $edge} {
+            set edge [$near xMax]
+        }
+        if {$side eq "right" && [$near xMin] >= [$box xMax] && [$near xMin] < $edge} {
+            set edge [$near xMin]
+        }
+    }
+    return $edge
 }
 
 # A clock change is legalized, routed and extracted before the timing repair,
