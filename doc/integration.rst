@@ -178,9 +178,10 @@ command's SDC library (/opt/signoff/sdc.tcl) and sets its port delays through
 ``-reference_pin`` the register whose clock arrival lies nearest the mean of
 the level's registers at every corner. Before the clock tree, or with the
 clock ideal, the delays count from the ideal clock edge. Every input is driven
-by a BUFx2_ASAP7_75t_R, every output carries 5 fF, and every minimum delay is
-0 ps. In the shift mode every port has 2,000 ps on each side of the 10 ns
-period.
+by a BUFx2_ASAP7_75t_R and every output carries 5 fF. The top's minimum
+delays are 0 ps; the partitions' functional budgets have a maximum and a
+minimum each (section 4.3). In the shift mode every port has 2,000 ps on
+each side of the 10 ns period.
 
 Note that the top's SDC, applied to a flat netlist, takes the mean over every
 register, the partitions' included, where the top alone counts only its own
@@ -219,24 +220,47 @@ window. The DSP must ignore ``dsp_txk_data`` while ``dsp_txk_valid`` is 0.
 --------------------------------------------------------------------------------
 
 Each partition has one set of constraints, used unchanged in all of its
-placements. Its functional budgets are listed in this table. They have not yet
-been rebudgeted from flat timing (section 10), and their derivation is given
-in the specification, section 7.1, and the floorplan document, section 6.
+placements. Its functional budgets were rebudgeted once from flat timing in
+run 031 (runs/031-rebudget.rst): each port group's budget leaves the
+partition half of the group's worst flat slack over all of its placements,
+and the top the other half. The numbers are in
+constraints/PARTITION_budgets.tcl, which the partition's SDC sources, and
+in signoff/PARTITION-budgets.toml; both are written by scripts/rebudget.py
+from runs/031-budget-table-before.csv. Max is the ``-max`` delay outside,
+min the ``-min`` delay outside, both in ps from the partition's mean clock
+arrival.
 
-================  ============================  ============  ============
-Level             Ports                         Input (ps)    Output (ps)
-================  ============================  ============  ============
-``lane_decoder``  ``rx_*``                      750           none
-``lane_decoder``  ``seg_*``, ``vrd_*``          none          500
-``lane_decoder``  ``cfg_*``                     500           500
-``tx_engine``     ``tx0_*`` to ``tx3_*``        none          820
-``tx_engine``     ``seg_*``                     500           500
-``tx_engine``     ``cfg_*``                     500           500
-both              ``scan_en``                   500           none
-both              ``rst_n``                     600           none
-both              ``scan_in``                   750           none
-both              ``scan_out``                  none          300
-================  ============================  ============  ============
+================  ==============  =========  ========  ========
+Level             Ports           Direction  Max (ps)  Min (ps)
+================  ==============  =========  ========  ========
+``lane_decoder``  ``rx_*``        input      755.1     -5.3
+``lane_decoder``  ``seg_*``       output     494.0     -46.5
+``lane_decoder``  ``vrd_*``       output     493.2     -51.4
+``lane_decoder``  ``cfg_*``       input      599.7     -12.0
+``lane_decoder``  ``cfg_*``       output     726.2     23.5
+``lane_decoder``  ``scan_in*``    input      682.4     5.9
+``lane_decoder``  ``scan_out*``   output     350.2     -290.8
+``lane_decoder``  ``rst_n``       input      691.0     0.5
+``tx_engine``     ``seg_*``       input      412.1     -3.6
+``tx_engine``     ``seg_ready``   output     571.0     -7.2
+``tx_engine``     ``cfg_*``       input      469.1     29.6
+``tx_engine``     ``cfg_*``       output     518.1     0.2
+``tx_engine``     ``tx0_*`` to    output     640.5     4.2
+                  ``tx3_*``
+``tx_engine``     ``scan_in*``    input      629.9     90.5
+``tx_engine``     ``scan_out*``   output     291.0     -258.0
+``tx_engine``     ``rst_n``       input      551.8     71.9
+both              ``scan_en``     input      500.0     0.0
+================  ==============  =========  ========  ========
+
+A negative minimum lets the top's path be shorter than the clock skew to
+the partition; a positive one is hold margin that the top's path gives the
+partition. The thinnest shares are those of the flat paths with the least
+slack: the decoder's receive inputs (2.5 ps of setup left to the decoder,
+5.1 ps flat in ``u_dec0``), its ``cfg_rdata`` outputs (3.6 ps; 7.2 ps flat
+in ``u_dec0``), and the hold of its ``cfg_*`` inputs (0.6 ps; 1.2 ps flat in
+``u_dec3``) and of its ``seg_*`` and ``vrd_*`` outputs (1.4 ps; 2.8 ps flat
+in ``u_dec1``).
 
 5. Clock
 ================================================================================
@@ -590,15 +614,20 @@ It compares neither timing nor geometry, nor the GDS against the LEF.
 ================================================================================
 
 Every level ends ``SIGNOFF PASS`` in its last full run of the sign-off
-command: ``lane_decoder`` (``7_eco``, run 024, 28 checks), ``tx_engine``
-(``9_eco``, run 026, 28 checks) and ``arq_link`` (``11_eco``, run 030, 30
+command: ``lane_decoder`` (``7_eco`` of run 024, signed off with the
+rebudgeted set in run 031, 29 checks), ``tx_engine`` (``9_eco`` of run 026,
+signed off in run 031, 29 checks) and ``arq_link`` (``11_eco``, run 030, 30
 checks). The rows left in signoff/pending are the project's own, and the
 README gives the state of each level. The items that concern integration
 most are listed here.
 
-- The partition budgets have not been rebudgeted. Flat timing on sign-off's
-  netlists and parasitics of run 030 passes setup and hold in both modes at
-  SS and FF, with thin margins: +1.3 ps of setup at SS (the enable of
+- The partition budgets were rebudgeted once from flat timing (run 031,
+  section 4.3). Each partition keeps half of each port group's worst flat
+  slack over its placements, so its margins alone are thin by design:
+  the decoder's receive inputs 2.5 ps of setup at SS and its ``cfg_*``
+  inputs 0.6 ps of hold at FF. Flat timing on sign-off's netlists and
+  parasitics of run 031 passes setup and hold in both modes at SS and FF,
+  with thin margins: +1.3 ps of setup at SS (the enable of
   ``u_control.u_egress.u_selected_gate`` from ``egr_tready``) and +1.2 ps of
   hold at FF. Flat timing counts the port budgets from the mean clock
   arrival over every register, the partitions' included, and the top alone
@@ -606,7 +635,7 @@ most are listed here.
   the top's receive trim (``10_eco``) and its input swaps (``11_eco``) were
   made so that both pass.
   An integrator who times the block flat should expect that difference on
-  the top's inputs and outputs (runs/030-budget-table.rst,
+  the top's inputs and outputs (runs/031-budget-table.rst,
   runs/030-flat-timing.rst).
 - The views were collected by ``make handoff`` in run 030, with the top's
   timing views at SS, TT and FF written from ``11_eco``: 33 files of 3

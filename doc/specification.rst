@@ -374,8 +374,12 @@ The DSP registers its lane signals deep inside its own outline, which leaves
 350 ps for each lane's path across the top and into its decoder. The same
 budget serves the nearest and the farthest decoder, because every placement
 uses the one set of partition constraints. The first partition budgets are
-listed in this table. They are rebudgeted once from flat timing with
-extracted parasitics across both levels.
+listed in this table, each with a minimum of 0 ps. They were rebudgeted
+once from flat timing with extracted parasitics across both levels in run
+031: each port group now has a maximum and a minimum outside delay that
+leave the partition half of the group's worst flat slack over all of its
+placements (scripts/rebudget.py; the set is listed in the integration
+notes, section 4.3).
 
 ==================  ======================  ==============  ==============
 Level               Ports                   Input (ps)      Output (ps)
@@ -387,7 +391,8 @@ Level               Ports                   Input (ps)      Output (ps)
 ``tx_engine``       ``seg_*``, ``cfg_*``    500             500
 ==================  ======================  ==============  ==============
 
-An ``rx_`` input budget of 750 ps leaves the top 100 ps for the wire from its
+The first budgets were derived as follows. An ``rx_`` input budget of
+750 ps leaves the top 100 ps for the wire from its
 west edge to the decoder pins, and the decoder's own port register has 250 ps
 less the setup and uncertainty. A ``tx*_`` output budget of 820 ps leaves
 ``tx_engine`` 180 ps from its port register through LVT buffers to its pin.

@@ -24,10 +24,10 @@ lane_decoder,core_area_um2,19382.1
 lane_decoder,die_area_um2,19996.7
 lane_decoder,excepted_endpoints,0
 lane_decoder,exceptions,2
-lane_decoder,hold_slack_ns,0.002807
+lane_decoder,hold_slack_ns,0.000601
 lane_decoder,period_ns,1
 lane_decoder,power_mw,43.2028
-lane_decoder,setup_slack_ns,0.007637
+lane_decoder,setup_slack_ns,0.002537
 lane_decoder,synth_cells,46994
 lane_decoder,timed_endpoints,29150
 lane_decoder,wire_length_um,331846
@@ -40,7 +40,7 @@ tx_engine,exceptions,2
 tx_engine,hold_slack_ns,0.003167
 tx_engine,period_ns,1
 tx_engine,power_mw,115.628
-tx_engine,setup_slack_ns,0.003342
+tx_engine,setup_slack_ns,0.003699
 tx_engine,synth_cells,54212
 tx_engine,timed_endpoints,46762
 tx_engine,wire_length_um,594799

@@ -17,14 +17,14 @@ in all.
 ## Status
 
 Every level ends `SIGNOFF PASS` in its last full sign-off run: the lane
-decoder in run 024, the transmit partition in run 026 and the top, after its
-receive input trim (run 029) and its input swaps, in run 030
-(`runs/030-flat-timing.rst`). Flat timing across the levels passes setup and
-hold in both modes at SS and FF on run 030's sign-off layouts, with thin
-margins (+1.3 ps of setup, +1.2 ps of hold). The one rebudget of the
-partition port budgets is not made, and `make signoff` from a clean
-checkout does not reproduce the released figures; both stand in
-`signoff/pending`.
+decoder (`7_eco` of run 024) and the transmit partition (`9_eco` of run
+026) with the one rebudgeted set of partition port budgets in run 031
+(`runs/031-rebudget.rst`), and the top, after its receive input trim (run
+029) and its input swaps, in run 030 (`runs/030-flat-timing.rst`). Flat
+timing across the levels passes setup and hold in both modes at SS and FF
+on those layouts, with thin margins (+1.3 ps of setup, +1.2 ps of hold;
+run 031). `make signoff` from a clean checkout does not reproduce the
+released figures; that stands in `signoff/pending`.
 
 Release 1.2 is the commit tagged `v1.2` in this repository. It keeps the
 partitions of release 1.0 (tag `v1.0`, run 028), whose `signoff run
@@ -36,9 +36,17 @@ ended `SIGNOFF PASS` with 30 checks passed
 (`runs/excerpts/030-arq_link-release.txt`); the later commits change
 records and documents only. The partitions' release runs were not repeated.
 Release 1.1 (tag `v1.1`, run 029, top `10_eco`) missed flat setup by
-22.8 ps. The known misses are these:
+22.8 ps. Run 031 rebudgeted the partitions' port budgets once
+from flat timing (commit cfa0553) and ran each partition's full sign-off
+and its release run again on the same layouts: `SIGNOFF PASS` with 29
+checks passed in each of the four runs
+(`runs/excerpts/031-*-signoff.txt`, `runs/excerpts/031-*-release.txt`).
+The partitions' hand-off views written from the rebudgeted SDC are byte
+for byte those of runs 024 and 026, and each of the 74 inputs that run
+030's top sign-off report lists has the same SHA-256 in the tree of run
+031, so the top's sign-off and release runs were not repeated. The known
+misses are these:
 
-- the one rebudget of the partition port budgets is not made;
 - `make signoff` from a clean checkout does not reproduce the released
   figures (`runs/030-clean-build.rst`): a `make -j2 signoff` in a clean
   clone with an empty build folder synthesized the same decoder netlist,
@@ -54,13 +62,15 @@ Release 1.1 (tag `v1.1`, run 029, top `10_eco`) missed flat setup by
 
 The levels stand as follows.
 
-- `lane_decoder`: unchanged since run 024, where its full sign-off run ended
-  `SIGNOFF PASS` with 28 checks passed (setup +7.6 ps at SS, hold +2.8 ps at
-  FF). The flow scripts it was built with have changed since (ECO settings,
+- `lane_decoder`: layout unchanged since run 024; with the rebudgeted set
+  its full sign-off run ended `SIGNOFF PASS` with 29 checks passed (run 031:
+  setup +2.5 ps at SS, hold +0.6 ps at FF, the decoder's half of the
+  thinnest flat paths; run 024 with the first budgets: +7.6 and +2.8 ps). The flow scripts it was built with have changed since (ECO settings,
   the SDC read again on each stage's parasitics); its stages were not run
   again with them.
-- `tx_engine`: `SIGNOFF PASS` with 28 checks passed on `9_eco` (run 026):
-  setup +3.3 ps at SS, hold +3.2 ps at FF, clock slew 55.1 ps at TT, IR
+- `tx_engine`: `SIGNOFF PASS` with 29 checks passed on `9_eco` with the
+  rebudgeted set (run 031: setup +3.7 ps at SS, hold +3.2 ps at FF; run 026
+  with the first budgets, 28 checks: +3.3 and +3.2 ps); clock slew 55.1 ps at TT, IR
   drop 0.607% VDD and 0.573% VSS, 115.63 mW. `9_eco` is threshold voltage
   swaps on `8_eco` (154 cells to SL, 3 flops to RVT), which keep every place
   and wire; `8_eco`, run again with the SDC read on its parasitics, had
@@ -98,8 +108,8 @@ gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +7.6 ps (`lane_decoder`, run 024); +3.3 ps (`tx_engine`, `9_eco`, run 026); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 024, 026, 030 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.8 ps at FF (`lane_decoder`, run 024); +3.2 ps at FF (`tx_engine`, run 026); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 024, 026, 030 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +2.5 ps (`lane_decoder`, `7_eco` of run 024, rebudgeted set, run 031, commit 4d6709b); +3.7 ps (`tx_engine`, `9_eco` of run 026, run 031, commit 4d6709b); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 031, 030 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +0.6 ps at FF (`lane_decoder`, run 031); +3.2 ps at FF (`tx_engine`, run 031); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 031, 030 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
@@ -113,9 +123,9 @@ gave it.
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
 | Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 11_eco run 030) | runs 024, 026, 030 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
-| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`): func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 029: -22.8 ps on 18 endpoints) | runs 029, 030 |
+| Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`) with the rebudgeted partition set: func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 031; run 029: -22.8 ps on 18 endpoints) | runs 029, 030, 031 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` `SIGNOFF PASS` with 28 checks passed (run 024); `tx_engine` `SIGNOFF PASS` with 28 checks passed (run 026); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030); `--release` `SIGNOFF PASS` at every level in run 028 (29, 29 and 30 checks), and at the top on `10_eco` in run 029 and on `11_eco` in run 030 (30 checks each) | runs 024, 026, 028, 029, 030 |
+| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -233,9 +243,10 @@ weaknesses known so far are listed here.
   the slow corner (run 023, after the tree; 770 ps in run 022), against an
   aim of about 600 ps. The decoders' own trees take about 315 ps at the slow
   corner, and their pins are reached 429 ps after the clock pin through the
-  trunk and the H-tree, so the top's target is set by the decoders. The
-  rebudget from flat timing has not been made; in run 022 the receive inputs
-  of `u_dec0` to `u_dec3` missed by 70 to 126 ps in flat timing.
+  trunk and the H-tree, so the top's target is set by the decoders. In run
+  022 the receive inputs of `u_dec0` to `u_dec3` missed by 70 to 126 ps in
+  flat timing; in run 031 they read +5.1 to +6.3 ps flat, and the one
+  rebudget left the decoder 2.5 ps of them alone.
 - At the top, with the builder's delay buffers taken off its tree of clock
   gates, a gate's clock pin is a gate and a subtree ahead of its registers,
   so enables that come from far read less of the cycle: ``egr_tready`` into
