@@ -637,10 +637,15 @@ most are listed here.
   An integrator who times the block flat should expect that difference on
   the top's inputs and outputs (runs/031-budget-table.rst,
   runs/030-flat-timing.rst).
-- The views were collected by ``make handoff`` in run 030, with the top's
-  timing views at SS, TT and FF written from ``11_eco``: 33 files of 3
-  levels, and scripts/check_views.py passed its 5 checks. The flat timing
-  reports of run 030 and the budget table are collected with them
+- The views were collected by ``make handoff
+  HANDOFF_FLAT=build/checks031/flat`` in run 031, with the top's timing
+  views at SS, TT and FF written from ``11_eco``: 35 files of 3 levels (run
+  030: 33; each partition's budget file now stands beside its SDC, which
+  sources it), and scripts/check_views.py passed its 5 checks. The
+  partitions' mode SDCs carry the rebudgeted delays (for example
+  ``set_input_delay 599.7000 ... -max`` on ``cfg_address[0]`` of the
+  decoder). Their timing views are byte for byte those of run 030. The flat
+  timing reports of run 031 and the budget table are collected with them
   (``flat/``).
 - The pin plan, the clock distribution and the insertion delays of section
   5.2 are those of the current scripts and of run 023's clock stage; the
