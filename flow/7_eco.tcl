@@ -14,6 +14,16 @@ set eco_stage [expr {[info exists ::env(FLOW_ECO_STAGE)] ? $::env(FLOW_ECO_STAGE
 # database between its two routes.
 set eco_part [expr {[info exists ::env(FLOW_ECO_PART)] ? $::env(FLOW_ECO_PART) : "all"}]
 set input   $::env(FLOW_OUT)/$eco_from.odb
+# FLOW_ECO_RESUME: set by the stage itself, not by make. When the final
+# detailed route stops with DRT-1231, the stage takes that route again in a
+# new session, which reads the database written ahead of it
+# (FLOW_ECO_STAGE.preroute.odb), moves the cells named here (see
+# eco_detailed_route) and routes, so that no state of the stopped router is
+# carried over.
+set eco_resume [expr {[info exists ::env(FLOW_ECO_RESUME)] ? $::env(FLOW_ECO_RESUME) : ""}]
+if {$eco_resume ne ""} {
+    set input $::env(FLOW_OUT)/$eco_stage.preroute.odb
+}
 set timing  1
 set closure 1
 set ::clock_tree_built 1
@@ -38,12 +48,14 @@ if {[llength $partitions]} {
 source flow/load.tcl
 source flow/hold_trim.tcl
 
-foreach corner $corners {
-    read_spef -corner $corner $out/$eco_from.spef
+if {$eco_resume eq ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $out/$eco_from.spef
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 
 set block [ord::get_db_block]
 
@@ -255,6 +267,16 @@ report_worst_slack -min -digits 1
 # only the cells of its row within 3 um free to move; the nets whose pins
 # moved lose their wires, and the route is taken again, for up to three
 # such cells in one route.
+# Taken again in the same session, after the router had stopped, the route
+# did not converge: the transmit partition's 7_eco in the clean build of
+# run 031 began the second route with 17,148 violations where the first had
+# had 14,832, and ended its 65 passes at 501, which a new session (its 8_eco)
+# then cleared in four passes; its 8_eco stopped with DRT-1231 in its final
+# route and began the second route with 16,842 violations against 5,458.
+# So the final route (flow/eco_route.tcl) is taken again in a new session
+# from the database written ahead of it, with every cell named so far moved
+# there; the routes of clock changes are still taken again in the same
+# session.
 proc eco_detailed_route {args} {
     for {set round 0} {1} {incr round} {
         utl::teeStringBegin
@@ -264,11 +286,29 @@ proc eco_detailed_route {args} {
             return
         }
         if {![string match *DRT-1231* $message] || $round >= 3
+            || [llength $::eco_resume] >= 3
             || ![regexp {Pin (\S+)/\S+ does not have access point} $text -> name]} {
             error $message
         }
+        if {[info exists ::eco_route_final] && $::eco_route_final} {
+            eco_route_again $name
+        }
         eco_respace $name
     }
+}
+
+# The final route taken again in a new session, with name added to the cells
+# moved; the stage ends with that session's result.
+proc eco_route_again {name} {
+    set ::env(FLOW_ECO_RESUME) [concat $::eco_resume [list $name]]
+    puts "DRT-1231 on $name: the final route is taken again in a new session\
+        from $::eco_stage.preroute.odb, with $::env(FLOW_ECO_RESUME) moved"
+    flush stdout
+    if {[catch {exec openroad -no_init -exit flow/7_eco.tcl >@stdout 2>@stderr}]} {
+        puts "The new session of the final route failed"
+        exit 1
+    }
+    exit 0
 }
 
 proc eco_respace {name} {
@@ -335,6 +375,17 @@ proc eco_row_edge {block box reach side} {
         }
     }
     return $edge
+}
+
+# A new session of the final route: the cells named are moved, then the
+# route and the rest of the stage follow.
+if {$eco_resume ne ""} {
+    puts "Final route taken again from $eco_stage.preroute.odb, cells to move: $eco_resume"
+    foreach name $eco_resume {
+        eco_respace $name
+    }
+    source flow/eco_route.tcl
+    exit
 }
 
 # A clock change is legalized, routed and extracted before the timing repair,
@@ -558,26 +609,7 @@ global_route -end_incremental {*}$route_options -congestion_report_file $out/rep
 # Route, filler and extraction
 # ------------------------------------------------------------------------------
 
-set_thread_count $drt_threads
-set_routing_layers -signal $signal_layers -clock $clock_layers
-eco_detailed_route -droute_end_iter $drt_end_iter -output_drc $out/reports/$eco_stage.drc.rpt -verbose 1
-puts "Router violations: [drt::detailed_route_num_drvs]"
-
-filler_placement $filler_cells
-global_connect
-
-# Database and DEF ahead of extraction, as in 6_1_final.tcl
-write_db $out/$eco_stage.odb
-write_def $out/$eco_stage.def
-write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$eco_stage.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$eco_stage.spef
-foreach corner $corners {
-    read_spef -corner $corner $out/$eco_stage.spef
-}
-
-set stage      $eco_stage
-set parasitics extracted
-source flow/report.tcl
+# The database ahead of the final route, from which a new session takes the
+# route again on DRT-1231
+write_db $out/$eco_stage.preroute.odb
+source flow/eco_route.tcl

@@ -196,7 +196,7 @@ $$(B_$(1))/.6_final.sha: $$(B_$(1))/5_3_drt.odb flow/6_1_final.tcl $$(CLOSURE_IN
 $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.def $$(B_$(1))/6_final.v $$(B_$(1))/6_final.spef &: $$(B_$(1))/.6_final.sha
 	$$(call flow_tool,$(1),6_final,$(OPENROAD) flow/6_1_final.tcl)
 
-ECO_SCRIPTS := flow/7_eco.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/buffer_chains.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py
+ECO_SCRIPTS := flow/7_eco.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/clock_eco.tcl flow/buffer_chains.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py
 
 ifeq ($$(ECO_CLOCK_STAGE_$(1)),yes)
 # The ECO's clock changes, routed and extracted, saved as a stage of their
@@ -218,7 +218,7 @@ endif
 
 # A second ECO on the first one's routed and extracted result, where a level
 # takes it as its final stage
-$$(B_$(1))/.8_eco.sha: $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.spef $$(HANDOFF_LIBS_$(1)) flow/7_eco.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/buffer_chains.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py flow/config/$(1)_route.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+$$(B_$(1))/.8_eco.sha: $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.spef $$(HANDOFF_LIBS_$(1)) flow/7_eco.tcl flow/eco_route.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/buffer_chains.tcl flow/extract.tcl flow/hold_trim.tcl scripts/spef_keep.py flow/config/$(1)_route.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.def $$(B_$(1))/8_eco.v $$(B_$(1))/8_eco.spef &: $$(B_$(1))/.8_eco.sha
 	$$(call flow_tool,$(1),8_eco,FLOW_ECO_FROM=7_eco FLOW_ECO_STAGE=8_eco $(OPENROAD) flow/7_eco.tcl)
