@@ -19,9 +19,12 @@ FLOW_COMMON  := flow/libraries.tcl flow/load.tcl flow/report.tcl
 # (9_eco, run 026). The top takes threshold voltage swaps on its ECO's
 # result (8_vt, run 027), a second ECO on those (9_eco, run 028), a
 # receive input trim for flat timing (10_eco, run 029) and swaps that time
-# its own inputs from the flat reference (11_eco, run 030).
+# its own inputs from the flat reference (11_eco, run 030). The decoder
+# takes threshold voltage swaps on its ECO's result (8_vt, run 031), which
+# close its receive inputs within the rebudgeted set; its released layout of
+# run 024 is 7_eco (make handoff FINAL_STAGE_lane_decoder=7_eco).
 FINAL_STAGE ?= 6_final
-FINAL_STAGE_lane_decoder ?= 7_eco
+FINAL_STAGE_lane_decoder ?= 8_vt
 FINAL_STAGE_tx_engine    ?= 9_eco
 FINAL_STAGE_arq_link     ?= 11_eco
 # The top saves its ECO's clock changes (7_eco.clock) between its two routes.
