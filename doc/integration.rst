@@ -485,8 +485,10 @@ Level             Limit   Measured                                          Run
 --------------------------------------------------------------------------------
 
 ``make handoff`` (mk/handoff.mk) runs scripts/handoff.py on each level's final
-stage (``FINAL_STAGE_<level>`` in mk/flow.mk: ``7_eco`` for the decoder,
-``9_eco`` for the transmit partition and ``11_eco`` for the top) and then
+stage (``FINAL_STAGE_<level>`` in mk/flow.mk: ``8_vt`` for the decoder,
+``9_eco`` for the transmit partition and ``11_eco`` for the top; the
+released decoder of run 024 is its ``7_eco``, collected with
+``FINAL_STAGE_lane_decoder=7_eco`` on the make command line) and then
 scripts/check_views.py on the result. It writes one folder for each level, a
 manifest and the logs of its own tools into ``$(FLOW_BUILD)/handoff/``
 (``HANDOFF_DIR``). It names the flow's files only in its recipe, so make never
@@ -638,7 +640,8 @@ most are listed here.
   the top's inputs and outputs (runs/031-budget-table.rst,
   runs/030-flat-timing.rst).
 - The views were collected by ``make handoff
-  HANDOFF_FLAT=build/checks031/flat`` in run 031, with the top's timing
+  HANDOFF_FLAT=build/checks031/flat`` in run 031 (the decoder's final stage
+  was then ``7_eco`` in mk/flow.mk), with the top's timing
   views at SS, TT and FF written from ``11_eco``: 35 files of 3 levels (run
   030: 33; each partition's budget file now stands beside its SDC, which
   sources it), and scripts/check_views.py passed its 5 checks. The

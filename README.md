@@ -447,7 +447,7 @@ listed in this table.
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
 | `make bench` | level testbenches outside the sign-off command |
-| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `7_eco` for the decoder, `9_eco` for the transmit partition, `11_eco` for the top) |
+| `make flow` | every level to GDS at its final stage (`FINAL_STAGE_<level>`: `8_vt` for the decoder since run 031, `9_eco` for the transmit partition, `11_eco` for the top; the released decoder of run 024 is `7_eco`) |
 | `make views` | timing views of every routed level and the partitions' abstracts |
 | `make signoff` | every level from a clean checkout through the sign-off command, partitions first, then the own checks |
 | `make checks` | scan shift simulation, four-state reset check and flat timing (`CHECKS_STAGE` names the databases) |
