@@ -48,16 +48,19 @@ for byte those of runs 024 and 026, and each of the 74 inputs that run
 misses are these:
 
 - `make signoff` from a clean checkout does not reproduce the released
-  figures (`runs/030-clean-build.rst`): a `make -j2 signoff` in a clean
-  clone with an empty build folder synthesized the same decoder netlist,
-  but with the flow scripts as they now stand the decoder's sign-off ended
-  `SIGNOFF FAIL` with 27 checks passed (setup -8.2 ps at SS), and the
-  transmit partition's `7_eco` stopped with DRT-1231 and, routed again by
-  the retry, ended with 270 router violations; the run was stopped there.
-  The released figures come from the build folder that the runs named in
-  `runs/` filled stage by stage, and `9_eco.clock`, `9_eco`, `10_eco` and
-  `11_eco` of the top ran outside make with make's environment (a second
-  run of `10_eco` wrote the same netlist);
+  figures (`runs/031-clean-build.rst`). In run 031 a clean clone with an
+  empty build folder built both partitions with the current flow: the
+  decoder (final stage `8_vt`) ended `SIGNOFF PASS` with 29 checks passed
+  (setup +3.0 ps, hold +4.5 ps), and the transmit partition's `9_eco`
+  routed clean (its ECO's final route is now taken again in a new session
+  after DRT-1231) but ended `SIGNOFF FAIL` with 27 checks passed: hold in
+  shift mode -35.9 ps from `scan_in` into the first chain flops, since the
+  flow's own mode takes the rebudgeted functional minimum of `scan_in`
+  (90.5 ps) where shift mode has 0 ps. The top was not built from the
+  clean clone. The released figures come from the build folder that the
+  runs named in `runs/` filled stage by stage, and `9_eco.clock`, `9_eco`,
+  `10_eco` and `11_eco` of the top ran outside make with make's
+  environment (a second run of `10_eco` wrote the same netlist);
 - the weaknesses listed below.
 
 The levels stand as follows.
@@ -283,8 +286,10 @@ weaknesses known so far are listed here.
 - `.ci/run` passed on a clean clone of 3e94138 with an empty HOME on an
   idle machine ("ci: every step passed", 653 s, run 030), and on one of
   cc2149b in 700 s (run 029). It passed again on a clean clone of 5bc5bd8,
-  with the ECO stage's route retry, in 802 s (run 030); the later commits
-  change documents only.
+  with the ECO stage's route retry, in 802 s (run 030). It passed on a
+  clean clone of 8836520 (run 031) in 870 s, while the clean build's
+  transmit ECO (7 threads) and a decoder sign-off run (4 jobs) ran beside
+  it; the later commits change documents and records only.
   The clones had no lock folder beside them, so
   their lock check was not applicable there.
 - Run 028's top mutant check left four survivors. The top testbench now
@@ -419,11 +424,16 @@ weaknesses known so far are listed here.
   in its detailed route with DRT-1231 (a scan flop's SI pin without access
   point, on a cell it had not changed), and so did the transmit
   partition's `7_eco` in the clean-checkout build of run 030 (an SE pin in
-  `u_lane3.u_interleaver`). Since run 030 the ECO stage routes again once
-  from the global route's guides with every signal and clock wire destroyed
-  when its detailed route stops with DRT-1231 (`flow/7_eco.tcl`); on the
-  clean-checkout build that retry ended with 270 violations, so it does
-  not cure the cause.
+  `u_lane3.u_interleaver`). The router's own pin access step had reported
+  no pin without an access point (`#stdCellPinNoAp = 0`) before its
+  detailed route stopped. Since run 031 an ECO stage moves the
+  named cell by one site and takes its final route again in a new session
+  from the database written ahead of it (`flow/7_eco.tcl`,
+  `flow/eco_route.tcl`): in the clean build of run 031 that route ended
+  clean in five passes, where the same route taken again in the stopped
+  router's session had ended its 65 passes at 501 violations. The routes
+  of an ECO's clock changes are still taken again in the same session, as
+  in run 030, where that retry ended with 270 violations.
 
 ## Tools
 
