@@ -70,7 +70,13 @@ and -10.8 ps).
   own mode, func with ``scan_en`` free, which takes the functional budgets.
   The rebudget raised the transmit ``scan_in*`` minimum outside delay from
   0 to 90.5 ps, while shift mode keeps 0 ps, so the flow no longer sees the
-  shift mode's hold on the chain inputs. The released layout was built with
+  shift mode's hold on the chain inputs. A probe session (openroad, the
+  flow's flow/load.tcl on the clean ``9_eco`` with its SPEF and the SDC in
+  the flow's own mode) read +56.0 ps of hold at FF on
+  ``u_lane0.u_bank0.enable_q`` from ``scan_in[1]`` and +55.8 ps on
+  ``u_lane0.u_interleaver.first_visit[351]`` from ``scan_in[7]``, where
+  sign-off's shift mode reads -35.9 and -35.5 ps: about the 90.5 ps of the
+  minimum apart. The released layout was built with
   a minimum of 0 ps and passes shift mode. The decoder's ``scan_in*``
   minimum rose by 5.9 ps only, and its clean build passed. The fix is to give
   the flow's own mode, on each input, the lower of its functional and shift
