@@ -75,8 +75,8 @@ and -10.8 ps).
   the flow's own mode) read +56.0 ps of hold at FF on
   ``u_lane0.u_bank0.enable_q`` from ``scan_in[1]`` and +55.8 ps on
   ``u_lane0.u_interleaver.first_visit[351]`` from ``scan_in[7]``, where
-  sign-off's shift mode reads -35.9 and -35.5 ps: about the 90.5 ps of the
-  minimum apart. The released layout was built with
+  sign-off's shift mode reads -35.5 ps at FF on the second (and -35.9 ps
+  at TT on the first): about the 90.5 ps of the minimum apart. The released layout was built with
   a minimum of 0 ps and passes shift mode. The decoder's ``scan_in*``
   minimum rose by 5.9 ps only, and its clean build passed. The fix is to give
   the flow's own mode, on each input, the lower of its functional and shift
