@@ -95,6 +95,15 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 2000 [all_outputs]
     set_output_delay {*}$outside -min 0    [all_outputs]
 } else {
+    # Shift mode takes every port's minimum as 0 ps. The flow's own mode
+    # repairs hold for both modes, so there a minimum above 0 ps is taken
+    # as 0 ps; func and the views keep the budget.
+    proc flow_min {mode min} {
+        if {$mode eq "flow" && ![info exists ::env(FLOW_VIEW)] && $min > 0} {
+            return 0
+        }
+        return $min
+    }
     # The top registers rst_n near its pin and crosses to the partitions.
     # Chain outputs leave a lockup latch that opens on the falling edge; the
     # top catches each in a flop of its own, and a chain input comes from
@@ -107,6 +116,7 @@ if {$mode eq "shift"} {
         chains_in     scan_in*
     } {
         lassign $budget($group,input) max min
+        set min [flow_min $mode $min]
         set_input_delay {*}$outside -max $max [set $ports]
         set_input_delay {*}$outside -min $min [set $ports]
     }
@@ -117,6 +127,7 @@ if {$mode eq "shift"} {
         chains_out    scan_out*
     } {
         lassign $budget($group,output) max min
+        set min [flow_min $mode $min]
         set_output_delay {*}$outside -max $max [set $ports]
         set_output_delay {*}$outside -min $min [set $ports]
     }
