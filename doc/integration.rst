@@ -214,7 +214,10 @@ The packet engine must accept the beats of the four lanes interleaved on
 of a segment after a reset of the link layer's receiving end (specification,
 section 5.2), and it keeps its own copies of sent segments until it has no
 more use for them, because requests can arrive until a number leaves the
-window. The DSP must ignore ``dsp_txk_data`` while ``dsp_txk_valid`` is 0.
+window. It must recover by itself a segment lost with an untrusted header
+before the first good verdict after such a reset, because that segment is
+never requested. The DSP must ignore ``dsp_txk_data`` while
+``dsp_txk_valid`` is 0.
 
 4.3 Partition budgets
 --------------------------------------------------------------------------------
@@ -302,15 +305,22 @@ balance           BUFx4 at the head of the H-tree, of the ``u_tx`` branch or of
 5.2 Insertion delay
 --------------------------------------------------------------------------------
 
-The insertion delays are listed in this table. They are estimates after the
-clock tree of run 023, from the clock reports of its clock stage
-(``4_1_cts.clock.rpt``), on placement parasitics with clock wires estimated on
-M5 and the partitions at the top as their timing views after clock tree and
-repair. They are
-the late arrival of the rising edge at the slow corner (SS) and the early one
-at the fast corner (FF). The typical corner is not reported. The figures will
-change with repair, routing and extraction, and the sign-off figures will
-replace them.
+Every port budget of the top counts from the mean clock arrival at the top's
+registers, which ``at_mean_arrival`` measures (section 4.1). The chip tree
+must therefore reach the top's ``clk`` pin ahead of the neighbours' registers
+by that mean arrival. On the released layout (``11_eco``, sign-off of run
+030) it is 640.8 ps at SS, 484.4 ps at TT and 393.9 ps at FF. The hold
+reports at FF of the sign-off of run 028 (``9_eco``) reach the clock pins of
+``u_dec0`` and ``u_dec2`` at 245.7 and 244.6 ps (early arrival).
+
+The estimates after the clock tree of run 023 are listed in this table. They
+are superseded by the sign-off figures above and are kept only for the
+spread between registers, which sign-off has not read. They come from the
+clock reports of run 023's clock stage (``4_1_cts.clock.rpt``), on
+placement parasitics with clock wires estimated on M5 and the partitions at
+the top as their timing views after clock tree and repair. They are the late
+arrival of the rising edge at the slow corner (SS) and the early one at the
+fast corner (FF). The typical corner is not reported.
 
 ================  ================================  ==============  ==============
 Level             From ``clk`` to                   SS late (ps)    FF early (ps)
@@ -322,27 +332,12 @@ Level             From ``clk`` to                   SS late (ps)    FF early (ps
 ``arq_link``      the top's registers               717 to 909      391 to 516
 ================  ================================  ==============  ==============
 
-The four decoder pins are reached within 0.3 ps of each other. The top's
-registers have a median of 743 ps at SS and 405 ps at FF. A partition's
+The four decoder pins are reached within 0.3 ps of each other. A partition's
 registers at the top are clocked at its pin's arrival plus its own insertion
 delay. The balance is made at the slow corner, and at the fast corner the
 partition pins arrive 34 to 35 ps after their targets, because the top's tree
 is mostly wire and the partitions' trees mostly cells. Hold repair covers that
 difference.
-
-In sign-off of run 028 (``9_eco``) the mean arrival at the top's registers,
-the reference of the port budgets, is 640.0 ps at SS, 484.0 ps at TT and
-393.7 ps at FF, and run 029 (``10_eco``, whose swaps touch no clock cell)
-reads the same figures. Run 030 (``11_eco``, which makes seven clock
-buffers above three read pointer registers and the two egress clock gates
-one step slower) reads 640.8 ps at SS, 484.4 ps at TT and 393.9 ps at FF. Its hold reports at FF reach the clock pins of ``u_dec0``
-and ``u_dec2`` at 245.7 and 244.6 ps (early arrival). The other arrivals of
-the table were not read from that run.
-
-Because the port budgets count from the mean arrival at the top's registers,
-the chip tree must reach the top's ``clk`` pin ahead of the neighbours'
-registers by that arrival, which run 023 estimates at a median of 743 ps at
-SS and 405 ps at FF.
 
 6. Reset
 ================================================================================
@@ -652,7 +647,7 @@ most are listed here.
   (``flat/``).
 - The pin plan, the clock distribution and the insertion delays of section
   5.2 are those of the current scripts and of run 023's clock stage; the
-  sign-off figures of runs 028 to 030 are given beside them.
+  sign-off figures given beside them supersede them.
 - The handed-off mode SDCs count their port delays from the ideal clock, as
   read from scripts/handoff_sdc.tcl and the SDC library (section 9.2). This
   has not been checked on a written file.

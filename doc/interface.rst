@@ -6,7 +6,8 @@ This document gives what is seen at the ports and registers of ``arq_link``,
 ``lane_decoder`` and ``tx_engine``. It is the reference for the testbenches.
 Every level has one clock, ``clk`` (SDC clock ``core_clk``), at 1.000 ns in
 the functional mode and 10.000 ns in scan shift. Every input is sampled and
-every output changes on the rising edge of ``clk``.
+every output changes on the rising edge of ``clk``. At every level
+``scan_out`` is zero in the RTL, because the flow inserts the chains.
 
 1. Data formats
 ================================================================================
@@ -64,10 +65,11 @@ response and ignored in the request.
 ===========  =================  ================================================
 Bits         Field              Content
 ===========  =================  ================================================
-7:0          command            0x01 read, 0x02 write
+7:0          command            0x01 read, 0x02 write, returned unchanged
 11:8         target             0 ``arq_link``, 1 to 4 ``u_dec0`` to ``u_dec3``,
-                                5 ``u_tx``
-21:16        address            register address at the target
+                                5 ``u_tx``, returned unchanged
+21:16        address            register address at the target, returned
+                                unchanged
 31:24        tag                returned unchanged
 63:32        data               write data in a request; in a response, the
                                 register's value after the access
@@ -88,6 +90,9 @@ Bits       Field          Content
 30:29      cause          0 bad CRC, 1 gap, 2 re-request scan, 3 egress abort
 63:31      reserved       zero
 =========  =============  ======================================================
+
+``req_data`` and ``req_valid`` are register outputs and hold while
+``req_valid`` is high and ``req_ready`` is low.
 
 2. Top level ``arq_link``
 ================================================================================
@@ -193,7 +198,8 @@ Address  Name         Access  Reset         Content
 =======  ===========  ======  ============  ====================================
 0x00     ID           read    0x41525101    identifier of the top level
 0x01     CONTROL      write   0x00010800    bits 11:0 rescan distance, bit 16
-                                            rescan enable
+                                            rescan enable, other bits read as
+                                            zero
 0x02     STATUS       read    0x00000000    bits 15:0 H, bit 16 H valid, bit 17
                                             sweep busy (look-ahead clearing or
                                             gap marking still running)
@@ -271,8 +277,9 @@ abort is released in the same way, and a good verdict then still advances H
 if s is beyond it.
 
 When H advances from h to s, the entries of h + 65 to s + 64 are cleared
-first, each LOST one counting in EXPIRED, and a lane flag that points at a
-cleared entry is dropped. Then every EMPTY entry of the gap becomes LOST.
+first, each LOST one counting in EXPIRED. A forwarded lane flag whose entry
+is cleared is dropped, and an ahead flag is kept. Then every EMPTY entry of
+the gap becomes LOST.
 The gap runs from h + 1 to s - 1, or to s where the table says that s is
 included, and is clipped to start no lower than s - 4,031. One request covers
 the whole gap whatever the states in it (cause 1, count 1 to 4,032), so a
@@ -291,7 +298,10 @@ word of 32 numbers at a time. It reads a word once every number in it trails
 H by at least the rescan distance (CONTROL bits 11:0, default 2,048) and lies
 in the window, and it raises one request of cause 2 for each run of
 consecutive LOST entries. A word that holds an INFLIGHT entry is read again
-later. The scan waits while the request list is full. When a request is
+later, and such a read raises nothing. The request list holds up to 258
+requests, 256 in its memory and two in its output stages (the memory's read
+output and the output register). The scan waits while the request list is
+full. When a request is
 dropped on a full list, LIST_FULL counts one, and if the scan has already
 passed that number its pointer moves back to the number's word. With
 CONTROL bit 16 clear the pointer follows H less the distance and nothing is
@@ -316,8 +326,9 @@ table.
 ========================  ======================================================
 Resource                  Order
 ========================  ======================================================
-scoreboard                A sweep goes first, then lane events with the lowest
-                          lane first, then the scan. The events of one lane
+scoreboard                A sweep goes first, then lane events, lowest lane
+                          first among the lanes that have no event in the
+                          pipeline, then the scan. The events of one lane
                           keep their order. An advancing operation cancels the
                           two behind it, which are taken again after its
                           sweep. Of two headers of one number, the first taken
@@ -445,7 +456,6 @@ Port                         Dir    Width   Function
 ===========================  =====  ======  ====================================
 
 Every input is registered at the port and every output is a register output.
-``scan_out`` is zero in the RTL, because the flow inserts the chains.
 
 3.2 Registers
 --------------------------------------------------------------------------------
@@ -459,14 +469,16 @@ in this table.
 =======  ==============  ======  ============  =================================
 Address  Name            Access  Reset         Content
 =======  ==============  ======  ============  =================================
-0x00     STATUS          read    0x00000000    bit 0 locked, bit 1 aligned,
-                                               bit 2 filled, bits 11:8
+0x00     STATUS          read    0x00000000    bit 0 locked, bit 1 aligned
+                                               (also set while locked), bit 2
+                                               filled, bits 11:8
                                                commutator phase, bits 13:12
                                                codeword phase, bits 17:16
                                                segment phase
 0x01     CONTROL         write   0x00000804    bits 7:0 LOCK_GOOD, bits 15:8
                                                LOCK_LOSS, bit 16 relock (reads
-                                               as zero)
+                                               as zero), other bits read as
+                                               zero
 0x02     CODEWORDS       count   0             codewords judged while aligned
 0x03     CORRECTED       count   0             of these, neither clean nor
                                                uncorrectable
@@ -800,8 +812,9 @@ kind is 0x03 with a number of zero until the first data segment after reset
 has been dealt, and 0x01 with number N afterwards. N is the highest new number
 dealt so far. A number s is new when (s - N) mod 2^16 lies in 1 to 32767, and
 the first data segment after reset is always new. The header of an idle in
-slot j carries N as it stood at D(j). Host segments are sent as they arrive,
-whatever their kind byte.
+slot j carries N as it stood at D(j). Host segments are sent as they arrive.
+Every host segment counts as data for N and for the counters SEGMENTS and
+RETRANSMISSIONS, whatever its kind byte.
 
 Interleaver memory
 ~~~~~~~~~~~~~~~~~~
@@ -939,11 +952,12 @@ unlisted addresses read 0.
 Address  Name             Content
 =======  ===============  ======================================================
 0x00     STATUS           bits 15:0 N, bit 16 N valid, other bits 0
-0x01     SEGMENTS         segments dealt
+0x01     SEGMENTS         segments dealt, whatever their kind byte
 0x02     IDLES            idle slots decided
 0x03     UNDERRUNS        slots with words sent as zeros before the last beat
 0x04     MALFORMED        segments whose last beat is not the 52nd
-0x05     RETRANSMISSIONS  segments dealt with a number that is not new
+0x05     RETRANSMISSIONS  segments dealt with a number that is not new,
+                          whatever their kind byte
 =======  ===============  ======================================================
 
 A request that transfers at edge R reads each counter with every event counted

@@ -318,7 +318,9 @@ the re-request scan raises it later.
 A reset of the receiving end forgets every RECEIVED entry. A segment whose
 resend was requested before that reset can therefore be delivered twice with
 good status, once before and once after the reset. The packet engine must
-accept such a duplicate. No other case delivers a number twice.
+accept such a duplicate. No other case delivers a number twice. A segment
+lost with an untrusted header before the first good verdict after reset is
+never requested, so the packet engine must recover it itself.
 
 The rules were model-checked in Murphi. The models, their sizes, what they
 leave out and the rules that their counterexamples led to are described in
