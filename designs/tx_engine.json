@@ -47,6 +47,7 @@
       "+test=pauses +seed=2",
       "+test=idles +seed=3",
       "+test=malformed +seed=4",
+      "+test=malformed_end +seed=9",
       "+test=stalls +seed=8",
       "+test=reset_mid +seed=5",
       "+test=reset_minimum +seed=6",

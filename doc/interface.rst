@@ -763,11 +763,15 @@ Dealing
 A segment whose first beat transfers at edge A is dealt to slot j, the first
 slot with D(j) at or after A. The dealer never gives two segments to one slot
 and keeps ingress order on the line. While a segment is in transfer,
-``seg_ready`` is 1. After its last beat, ``seg_ready`` is 0 until the first
-decision edge that is later than both that beat and the decision of the
-segment's own slot. It then stays 1 until the next first beat. At full rate a
-segment takes 52 of every 60 cycles and every slot carries data, which gives
-832 bytes per 60 cycles, or 110.9 Gb/s of payload at 1 GHz.
+``seg_ready`` is 1. After its last beat, beat b, ``seg_ready`` is 0 until the
+first decision edge that is later than the decision of the segment's own slot
+and at least 4 - (b mod 4) edges later than that beat. It then stays 1 until
+the next first beat. The next first beat goes to pool lane 0 (see Staging
+pool), so the beats of every pool lane stay four cycles apart from one segment
+to the next. A decision edge skipped this way, one to three edges after a
+malformed segment, leaves its slot idle. At full rate a segment takes 52 of
+every 60 cycles and every slot carries data, which gives 832 bytes per 60
+cycles, or 110.9 Gb/s of payload at 1 GHz.
 
 Staging and underrun
 ~~~~~~~~~~~~~~~~~~~~
@@ -853,9 +857,10 @@ Each pool lane has two write-phase cycles in a window. The first reads the
 window's beat, both words at once, and the second writes one arriving beat.
 An arriving beat is written in the first write-phase cycle of its pool lane
 after the cycle in which it transfers, one or two cycles later. When that is
-the first cycle of a window, the read moves to the second. Consecutive beats
-go to pool lanes of opposite phase, so at most one beat is written per cycle,
-and beats of one pool lane come at least four cycles apart.
+the first cycle of a window, the read moves to the second. Beats that
+transfer at consecutive edges go to pool lanes of opposite phase, so at most
+one beat is written per cycle. Beats of one pool lane come at least four
+cycles apart, within a segment and, by the dealing rule, across segments.
 
 The two words of a beat go to the two banks of its pool lane that the rule
 in this table gives. The rule starts from the ring write bank w of the write
@@ -910,8 +915,8 @@ words in one bank           14           16           16
 At full rate the ingress writes 2 words per cycle and the four lanes read 2.
 Each pool lane writes one beat and reads one beat in every four cycles, which
 is exactly 2 words each way per cycle over the four pool lanes. The pool
-therefore keeps up with one segment every 60 cycles, or 110.9 Gb/s, and never
-holds back ``seg_ready``.
+therefore keeps up with one segment every 60 cycles, or 110.9 Gb/s, and holds
+back ``seg_ready`` only after a malformed segment, as given under Dealing.
 
 The decision edge is the last at which a first beat can make its slot. Word
 0 is due at edge D(j) + 1, its beat is written by the access cycle D(j) + 3,

@@ -37,7 +37,7 @@ BENCH_RUNS_lane_decoder := test=workload,seed=1 test=lock_clean,seed=2 test=lock
 
 BENCH_RUNS_tx_engine    := test=workload,seed=1 test=pauses,seed=2 test=idles,seed=3 \
                            test=malformed,seed=4 test=reset_mid,seed=5 test=reset_minimum,seed=6 \
-                           test=registers,seed=7 test=stalls,seed=8
+                           test=registers,seed=7 test=stalls,seed=8 test=malformed_end,seed=9
 
 # ----------------------------------------------------------------------------
 # Targets

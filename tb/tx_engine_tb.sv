@@ -26,6 +26,8 @@ module tx_engine_tb;
         int          stall_after;
         int          stall_length;
         bit          retransmission;
+        longint      offer_edge;
+        longint      last_edge;
         longint      beat_edge [$];
     endclass
 
@@ -227,6 +229,8 @@ module tx_engine_tb;
         item.stall_after = -1;
         item.stall_length = 0;
         item.retransmission = retransmission;
+        item.offer_edge = 0;
+        item.last_edge = 0;
         case (kind)
             ITEM_SHORT: item.beats = 1 + random_below(stimulus_state, BEATS_PER_SEGMENT - 1);
             ITEM_LONG: item.beats = BEATS_PER_SEGMENT + 1 + random_below(stimulus_state, 12);
@@ -305,6 +309,7 @@ module tx_engine_tb;
             end
             beat_index++;
             if (beat_index == current_item.beats) begin
+                current_item.last_edge = cycle;
                 item_active = 1'b0;
                 beat_index = 0;
             end else if (beat_index == current_item.stall_after) begin
@@ -327,6 +332,9 @@ module tx_engine_tb;
             pause_left--;
             seg_valid <= 1'b0;
             seg_data <= item_beat(current_item, BEATS_PER_SEGMENT);
+            seg_last <= 1'b0;
+        end else if (item_active && beat_index == 0 && cycle + 1 < current_item.offer_edge) begin
+            seg_valid <= 1'b0;
             seg_last <= 1'b0;
         end else if (item_active && stall_left > 0) begin
             stall_left--;
@@ -842,6 +850,95 @@ module tx_engine_tb;
         end
     endtask
 
+    // Malformed segments whose last beat transfers up to four edges before a
+    // decision, or a slot later, each followed at once by a whole segment.
+    // Every last beat index modulo 4 is tried at each of these ends.
+    task automatic test_malformed_end();
+        int          lengths [$];
+        int          ends [$];
+        ingress_item malformed_items [$];
+        ingress_item whole_items [$];
+        longint      decision;
+        longint      wanted;
+        int          spacing;
+        logic [31:0] value;
+        longint      request_at;
+
+        lengths = '{15, 27, 50, 55};
+        ends    = '{59, 59, 58, 119};
+        for (int length = 13; length <= 16; length++) begin
+            for (int last = 56; last <= 59; last++) begin
+                lengths.push_back(length);
+                ends.push_back(last);
+                lengths.push_back(length + 40);
+                ends.push_back(last + ((length % 2 == 0) ? WORDS_PER_CODEWORD : 0));
+            end
+        end
+
+        // Each pair after idle slots, the malformed segment's first beat at
+        // the decision edge of a slot on lane 0 for the first four, on any
+        // lane for the others, and its last beat held back to the end wanted
+        host_enable = 1'b1;
+        foreach (lengths[index]) begin
+            ingress_item malformed;
+            ingress_item whole;
+            longint      slot;
+            int          lane;
+            while (item_active || host_queue.size() > 0) begin
+                @(posedge clk);
+            end
+            wait_cycles(2 * WORDS_PER_CODEWORD);
+            lane = (index < 4) ? 0 : random_below(stimulus_state, LANES);
+            slot = 0;
+            while (decision_cycle(slot) < cycle + 5 || slot % LANES != lane) begin
+                slot++;
+            end
+            decision = decision_cycle(slot);
+            malformed = make_item((lengths[index] < BEATS_PER_SEGMENT) ? ITEM_SHORT : ITEM_LONG, 0, 1'b0);
+            malformed.beats = lengths[index];
+            malformed.offer_edge = decision;
+            malformed.stall_after = lengths[index] - 1;
+            malformed.stall_length = ends[index] - (lengths[index] - 1);
+            whole = make_item(ITEM_NORMAL, 0, 1'b0);
+            host_queue.push_back(malformed);
+            host_queue.push_back(whole);
+            malformed_items.push_back(malformed);
+            whole_items.push_back(whole);
+        end
+        drain();
+
+        // The whole segment starts at the first decision edge after the
+        // malformed one's last beat and decision that keeps every pool lane's
+        // beats four edges apart
+        foreach (malformed_items[index]) begin
+            decision = malformed_items[index].offer_edge;
+            if (malformed_items[index].beat_edge[0] != decision
+                || malformed_items[index].last_edge != decision + ends[index]) begin
+                fail($sformatf("%0d-beat segment ran from edge %0d to %0d, meant for %0d to %0d", lengths[index],
+                               malformed_items[index].beat_edge[0] - edge_one + 1,
+                               malformed_items[index].last_edge - edge_one + 1,
+                               decision - edge_one + 1, decision + ends[index] - edge_one + 1));
+            end
+            spacing = 4 - (lengths[index] - 1) % 4;
+            wanted = decision + WORDS_PER_CODEWORD;
+            while (wanted <= malformed_items[index].last_edge || wanted < malformed_items[index].last_edge + spacing) begin
+                wanted += WORDS_PER_CODEWORD;
+            end
+            if (whole_items[index].beat_edge[0] != wanted) begin
+                fail($sformatf("segment after a %0d-beat one ending at D + %0d took its first beat at edge %0d, expected %0d",
+                               lengths[index], ends[index], whole_items[index].beat_edge[0] - edge_one + 1,
+                               wanted - edge_one + 1));
+            end
+        end
+
+        if (malformed_slots != lengths.size() || data_slots != 2 * lengths.size()) begin
+            fail($sformatf("%0d malformed of %0d data segments on the line, expected %0d of %0d",
+                           malformed_slots, data_slots, lengths.size(), 2 * lengths.size()));
+        end
+        register_access(1'b0, 6'h04, 32'h0, value, request_at);
+        expect_register("MALFORMED", value, lengths.size());
+    endtask
+
     // Stalls inside segments after any beat, from one cycle to beyond the
     // lane's next slot decision. Beats then arrive just before and just
     // after their words are due, and the longest stalls leave beats that
@@ -1009,6 +1106,7 @@ module tx_engine_tb;
             "pauses":        test_pauses();
             "idles":         test_idles();
             "malformed":     test_malformed();
+            "malformed_end": test_malformed_end();
             "stalls":        test_stalls();
             "reset_mid":     test_reset_mid();
             "reset_minimum": test_reset_minimum();

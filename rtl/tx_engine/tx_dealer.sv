@@ -48,6 +48,9 @@ module tx_dealer
     logic       pending_next;
     logic       armed;
     logic       armed_next;
+    logic       crowded;
+    logic       held;
+    logic       held_next;
     logic [1:0] segment_lane;
     logic [5:0] beat_count;
     logic [3:0] member_count;
@@ -81,7 +84,16 @@ module tx_dealer
     // that ends early leaves ready low until the following slot's decision.
     assign in_segment_next = (in_segment || first) && !closing;
     assign pending_next    = decision_now ? 1'b0 : (pending || first);
-    assign armed_next      = !in_segment_next && !pending_next && ((armed && !first) || decision_next);
+    assign armed_next      = !in_segment_next && !pending_next
+                          && ((armed && !first) || (decision_next && !held && !crowded));
+
+    // The next first beat goes to pool lane 0, so a last beat on pool lane q
+    // below 3 must come 4 - q edges ahead of it to keep every pool lane's
+    // beats four cycles apart. A decision edge sooner than that is skipped.
+    // A segment of one beat transfers by its own decision and needs no check.
+    assign crowded   = in_segment && deal_count != 6'd0 && deal_count < 6'd4
+                    && 3'(deal_count[1:0]) + 3'(beat_count[1:0]) < 3'd4;
+    assign held_next = !decision_now && (held || (closing && crowded));
 
     always_ff @(posedge clk) begin
         if (dealer_reset) begin
@@ -90,12 +102,14 @@ module tx_dealer
             in_segment <= 1'b0;
             pending    <= 1'b0;
             armed      <= 1'b0;
+            held       <= 1'b0;
             seg_ready  <= 1'b0;
         end else begin
             deal_count <= deal_count_next;
             in_segment <= in_segment_next;
             pending    <= pending_next;
             armed      <= armed_next;
+            held       <= held_next;
             seg_ready  <= in_segment_next || armed_next;
             if (decision_now) begin
                 deal_lane <= deal_lane + 2'd1;
