@@ -84,7 +84,12 @@
       "+test=egress +seed=4",
       "+test=lanes +seed=5",
       "+test=reset_far +seed=7",
-      "+test=reset_min +seed=8"
+      "+test=reset_min +seed=8",
+      "+test=rescan_start +seed=11",
+      "+test=rescan_wrap +seed=12",
+      "+test=rescan_enable +seed=13",
+      "+test=rescan_jump +seed=14",
+      "+test=rescan_quiet +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

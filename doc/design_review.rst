@@ -30,9 +30,10 @@ R2     A header codeword with 3 erasures and one     serious   uncorrectable unl
        ahead and the window jumps                              trusted only at e <= 31 with that       number)
                                                                check, H moves only on a good CRC
 R3     A LOST entry whose request was dropped or     serious   re-request scan trailing H, idles       top bench ``requests`` (full list, scan,
-       spent is never requested again                          carry the highest new number            fade on a retransmission) and ``headers``
-                                                                                                       (loss before an idle gap), Murphi message
-                                                                                                       model, unit test ``claim_on_lost``
+       spent is never requested again                          carry the highest new number, and a     fade on a retransmission), ``headers``
+                                                               quiet pass over the window while H      (loss before an idle gap) and
+                                                               stands                                  ``rescan_quiet``, Murphi message model,
+                                                                                                       unit test ``claim_on_lost``
 R4     Dealing segment i to lane i mod 4 reorders    serious   next lane slot that the segment can     transmit bench ``pauses`` (every pause of 1
        segments after an ingress pause                         make, in ingress order                  to 60 cycles)
 R5     A Chien parallelism of 2 or 3 holds the       serious   parallelism chosen from 4, 5 and 6      decoder bench ``workload`` (erasures in

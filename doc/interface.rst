@@ -293,9 +293,27 @@ in the window, and it raises one request of cause 2 for each run of
 consecutive LOST entries. A word that holds an INFLIGHT entry is read again
 later. The scan waits while the request list is full. When a request is
 dropped on a full list, LIST_FULL counts one, and if the scan has already
-passed that number its pointer moves back to the number's word. With
-CONTROL bit 16 clear the pointer follows H less the distance and nothing is
-read.
+passed that number its pointer moves back to the number's word.
+
+The scan pointer is placed at the word that holds H less the distance when H
+is set, and when a write turns the scan on (CONTROL bit 16 from 0 to 1), with
+the distance of that write. That word is read once all of it trails H by the
+distance. With bit 16 clear the pointer follows the word of H less the
+distance and nothing is read. When H moves so far that the pointer no longer
+lies in the window, whatever the size of the jump, the pointer moves to the
+first whole word of the window (word H/32 - 125), and no word outside the
+window is read.
+
+When H has not changed for 8,192 cycles, a quiet pass starts at the first
+whole word of the window and reads one word in every 64 cycles, up to the
+word that holds H. It then starts again at the first word, for as long as H
+stands and bit 16 is set. It raises requests as the scan does, also for
+entries nearer H than the distance, and its reads go before those of the
+scan. A pass reads 126 words, so while H stands every LOST entry of the
+window is asked for again within 16,384 cycles of the last change of H.
+Time in which the request list is full, or in which the word read holds an
+INFLIGHT entry, adds to this bound. The quiet pass asks for one entry at
+most once in 8,000 cycles and raises at most 16 requests in 64 cycles.
 
 With the scoreboard and the request list idle, ``req_valid`` rises 7 cycles
 after ``vrd_valid`` at a decoder's pins. The count runs from the cycle in
@@ -360,7 +378,10 @@ scoreboard                  all 128 words EMPTY, written after reset
 lane flags, event queues    none and empty
 lane FIFOs and inputs       empty, and a copy in progress is dropped
 request list                empty, and requests waiting are lost
-rescan pointer              follows H less the distance until H is set
+rescan pointer              follows the word of H less the distance until
+                            H is set, and is placed there again when CONTROL
+                            bit 16 changes from 0 to 1
+quiet pass                  idle until H has stood for 8,192 cycles
 CONTROL, counters           0x00010800 and zero
 ingress buffer              empty, and a configuration packet in progress is
                             dropped

@@ -297,6 +297,9 @@ egress overflow during a forwarded copy        abort status, entry LOST with a
                                                request
 re-request scan                                every entry still LOST at
                                                H - distance is requested again
+H unchanged for 8,192 cycles                   every LOST entry of the window
+                                               is requested again, pass after
+                                               pass, while H stands
 =============================================  =================================
 
 After reset H is unset. The first good verdict, data or numbered idle, sets H
@@ -314,6 +317,15 @@ more than one codeword can deliver out of order. That costs one needless
 request and no data, since the late copy is still forwarded. Requests are
 clipped to the window. When the request list is full the entry stays LOST and
 the re-request scan raises it later.
+
+The re-request scan trails H by the rescan distance, starting at the word of
+H less the distance when H is set or the scan is turned on, and it never
+reads outside the window, however far H jumps. On a quiet link H stands and
+the trailing scan reaches nothing more, so once H has stood for 8,192 cycles
+a quiet pass reads the whole window again, one word in 64 cycles. Every entry
+LOST while H stands is requested again within 16,384 cycles of the last move
+of H, while the request list has room, and the quiet pass asks for one entry
+at most once in 8,000 cycles.
 
 A reset of the receiving end forgets every RECEIVED entry. A segment whose
 resend was requested before that reset can therefore be delivered twice with

@@ -170,9 +170,27 @@ package arq_bench_pkg;
     int     skip_to   = -1;
     bit     given_up [int];
 
+    // Further skipped ranges, end index by first index
+    int     skip_more [int];
+
     function automatic bit index_skipped(int index);
-        return index >= skip_from && index < skip_to;
+        if (index >= skip_from && index < skip_to) begin
+            return 1;
+        end
+        foreach (skip_more[first]) begin
+            if (index >= first && index < skip_more[first]) begin
+                return 1;
+            end
+        end
+        return 0;
     endfunction
+
+    // Causes that the host answers with a copy, and the scan's requests in
+    // the order seen
+    int     resend_causes = 32'hF;
+    int     scan_first [$];
+    int     scan_count [$];
+    longint scan_cycle [$];
 
 
     // ------------------------------------------------------------------------
@@ -537,6 +555,11 @@ package arq_bench_pkg;
             int index;
             request_count++;
             requests_by_cause[cause]++;
+            if (cause == CAUSE_RESCAN) begin
+                scan_first.push_back(first);
+                scan_count.push_back(count);
+                scan_cycle.push_back(cycle);
+            end
             if (cause == CAUSE_RESCAN && scan_guard_count > 0
                 && (((first - scan_guard_first) & 32'hFFFF) < scan_guard_count || ((scan_guard_first - first) & 32'hFFFF) < count)) begin
                 report_error($sformatf("scan asked for %0d (count %0d) before it trailed H by the rescan distance", first, count));
@@ -554,7 +577,9 @@ package arq_bench_pkg;
                     requested_causes[index] = requested_causes.exists(index)
                                             ? (requested_causes[index] | (1 << cause)) : (1 << cause);
                     request_cycle[index] = cycle;
-                    queue_retransmission(index);
+                    if (resend_causes[cause]) begin
+                        queue_retransmission(index);
+                    end
                 end
             end
         endfunction

@@ -1228,6 +1228,399 @@ module arq_link_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Re-request scan: pointer placement, window and a quiet link
+    // ------------------------------------------------------------------------
+
+    // A loss is asked for again within this many cycles of the last move of
+    // H, or of the request list taking requests again
+    localparam int QUIET_BOUND = 16384;
+
+    task automatic write_control(int unsigned control);
+        int unsigned value;
+        access(2, 0, TOP_CONTROL, control, 1, control, 32'hFFFF_FFFF, value);
+    endtask
+
+    task automatic read_high(output int high);
+        int unsigned value;
+        read_register(0, TOP_STATUS, value);
+        high = value & 32'hFFFF;
+    endtask
+
+    // One number in every step of the next step * count is lost with its
+    // header, from the first, so each loss is closed by a good number
+    task automatic lose_every(int step, int count, ref int lost [$]);
+        int first;
+        first = next_index;
+        for (int loss = 0; loss < count; loss++) begin
+            arm_trigger(number_of(first + step * loss), DAMAGE_LOSE_HEADER);
+            lost.push_back(first + step * loss);
+        end
+        send_new(step * count);
+    endtask
+
+    // Every lost number from a given one up must have a scan request
+    task automatic expect_scanned(ref int lost [$], input int lowest, input string what);
+        int missed;
+        missed = 0;
+        foreach (lost[position]) begin
+            if (((number_of(lost[position]) - lowest) & 32'hFFFF) < 32768 && !has_cause(lost[position], CAUSE_RESCAN)) begin
+                missed++;
+                if (missed <= 4) begin
+                    report_error($sformatf("%s: lost number %0d has no scan request", what, number_of(lost[position])));
+                end
+            end
+        end
+        if (missed > 0) begin
+            report_error($sformatf("%s: %0d lost numbers not asked for by the scan", what, missed));
+        end
+    endtask
+
+    // A scan request must name lost numbers whose word trails the highest
+    // number sent at that cycle by the distance
+    task automatic expect_scan_trailing(ref int lost [$], input int distance, input string what);
+        bit is_lost [int];
+        foreach (lost[position]) begin
+            is_lost[lost[position]] = 1;
+        end
+        foreach (scan_first[position]) begin
+            int last;
+            int trailed;
+            last    = (scan_first[position] | 31) & 32'hFFFF;
+            trailed = index_of(last) + distance;
+            for (int offset = 0; offset < scan_count[position]; offset++) begin
+                if (!is_lost.exists(index_of(scan_first[position] + offset))) begin
+                    report_error($sformatf("%s: scan asked for %0d (first %0d count %0d), which was not lost", what,
+                                           (scan_first[position] + offset) & 32'hFFFF, scan_first[position],
+                                           scan_count[position]));
+                    return;
+                end
+            end
+            if (!created_cycle.exists(trailed) || created_cycle[trailed] >= scan_cycle[position]) begin
+                report_error($sformatf("%s: scan asked for %0d at cycle %0d, before its word trailed H by %0d", what,
+                                       scan_first[position], scan_cycle[position], distance));
+                return;
+            end
+        end
+    endtask
+
+    // Cycle of the first scan request for an index since a cycle, or -1
+    function automatic longint scan_asked(int index, longint since);
+        foreach (scan_first[position]) begin
+            if (scan_cycle[position] >= since
+                && ((number_of(index) - scan_first[position]) & 32'hFFFF) < scan_count[position]) begin
+                return scan_cycle[position];
+            end
+        end
+        return -1;
+    endfunction
+
+    // Each index must have a scan request within the quiet bound of a cycle
+    task automatic expect_quiet_bound(ref int indices [$], input longint since, input string what);
+        longint latest;
+        latest = 0;
+        foreach (indices[position]) begin
+            longint asked;
+            asked = scan_asked(indices[position], since);
+            if (asked < 0 || asked - since > QUIET_BOUND) begin
+                report_error($sformatf("%s: number %0d asked for by the scan at cycle %0d, more than %0d cycles after cycle %0d",
+                                       what, number_of(indices[position]), asked, QUIET_BOUND, since));
+                return;
+            end
+            latest = asked - since > latest ? asked - since : latest;
+        end
+        $display("FIGURE %s_scan_cycles %0d", what, latest);
+    endtask
+
+    // Every required number that the scan left and that is not delivered is
+    // sent again
+    task automatic resend_missing();
+        for (int index = required_from; index < next_index; index++) begin
+            if (!index_skipped(index) && !given_up.exists(index) && !delivered_good.exists(index)
+                && !has_cause(index, CAUSE_RESCAN)) begin
+                queue_retransmission(index);
+            end
+        end
+    endtask
+
+    // H is first set in the upper half of the sequence space, and the scan
+    // then asks for each loss once it trails H by a distance of 64
+    task automatic run_rescan_start();
+        int lost [$];
+        start_loopback(57600);
+        set_rescan(64);
+        resend_causes = 1 << CAUSE_RESCAN;
+        new_interval  = 0;
+        send_new(10);
+        lose_every(2, 100, lost);
+        send_new(100);
+        wait_cycles(4000);
+        expect_scanned(lost, number_of(lost[0]), "H first set at 57,6xx");
+        expect_scan_trailing(lost, 64, "H first set at 57,6xx");
+        resend_causes = 32'hF;
+        drain();
+        final_checks();
+    endtask
+
+    // H is first set at 30,752 to 30,830 with the default distance, and
+    // 30,784, the first copy that a lane delivers, is lost before that with
+    // a trusted header. No scan request may come before a loss trails H by
+    // 2,048. The distance is then cut to 64, and each request must name the
+    // lost number itself.
+    task automatic run_rescan_wrap();
+        int lost [$];
+        int first_high;
+        resend_causes = 1 << CAUSE_RESCAN;
+        arm_trigger(30784, DAMAGE_LOSE_TRUSTED);
+        start_loopback(30779);
+        lost.push_back(index_of(30784));
+        void'(delivered_good.first(first_high));
+        first_high = number_of(first_high);
+        $display("NOTE H first set to %0d", first_high);
+        if (first_high < 30752 || first_high > 30830 || !has_cause(index_of(30784), CAUSE_CRC)) begin
+            report_error($sformatf("H first set to %0d, outside 30,752 to 30,830, or 30,784 not lost before", first_high));
+        end
+        new_interval  = 0;
+        lose_every(3, 20, lost);
+        send_new(100);
+        wait_cycles(4000);
+        if (scan_first.size() != 0) begin
+            report_error($sformatf("%0d scan requests, the first for %0d, before any loss trailed H by 2,048",
+                                   scan_first.size(), scan_first[0]));
+        end
+        scan_first.delete();
+        scan_count.delete();
+        scan_cycle.delete();
+        set_rescan(64);
+        send_new(100);
+        wait_cycles(4000);
+        expect_scanned(lost, number_of(lost[0]), "H first set near 30,720");
+        expect_scan_trailing(lost, 64, "H first set near 30,720");
+        resend_causes = 32'hF;
+        drain();
+        final_checks();
+    endtask
+
+    // The scan is turned on with H standing, first with the distance kept and
+    // then with a longer one
+    task automatic run_rescan_enable();
+        int lost [$];
+        int high;
+        int jumped;
+        start_loopback(21800);
+        new_interval = 0;
+        send_new(10);
+
+        // Distance 64 kept. The word that holds H - 64 is read once it all
+        // trails H by 64.
+        write_control(32'h0000_0040);
+        resend_causes = 1 << CAUSE_RESCAN;
+        lose_every(2, 50, lost);
+        send_new(1);
+        wait_cycles(4000);
+        read_high(high);
+        $display("NOTE scan on at H %0d, distance 64", high);
+        write_control(32'h0001_0040);
+        send_new(130);
+        wait_cycles(2000);
+        expect_scanned(lost, (high - 64) & 32'hFFE0, "scan on at distance 64");
+        expect_scan_trailing(lost, 64, "scan on at distance 64");
+        resend_missing();
+        while (missing_required(cycle) != 0 && cycle - last_new_cycle < 30000) begin
+            wait_cycles(100);
+        end
+
+        // Distance raised from 64 to 2,048 by the write that turns the scan
+        // on. Then H jumps by 2,300, past every loss by more than 2,048.
+        lost.delete();
+        scan_first.delete();
+        scan_count.delete();
+        scan_cycle.delete();
+        write_control(32'h0000_0040);
+        lose_every(2, 40, lost);
+        send_new(1);
+        wait_cycles(4000);
+        read_high(high);
+        $display("NOTE scan on at H %0d, distance 2,048", high);
+        write_control(32'h0001_0800);
+        skip_from  = next_index;
+        skip_to    = next_index + 2300;
+        next_index = skip_to;
+        jumped     = next_index;
+        send_new(41);
+        wait_cycles(6000);
+        expect_scanned(lost, number_of(lost[0]), "scan on with the distance raised");
+        resend_causes = 32'hF;
+        resend_missing();
+        drain();
+        final_checks();
+    endtask
+
+    // H jumps by 3,001 and, while the scan works through the loss, by
+    // 32,251. The scan must go on from the first whole word of the new
+    // window and ask for nothing outside it.
+    task automatic run_rescan_jump();
+        int  first_jump;
+        int  second_jump;
+        int  high;
+        int  lowest;
+        int  highest;
+        int  missed;
+        bit  covered [int];
+        start_loopback(7950);
+        new_interval = 0;
+        send_new(20);
+
+        skip_from  = next_index;
+        skip_to    = next_index + 3000;
+        next_index = skip_to;
+        first_jump = next_index;
+        send_new(1);
+        wait_cycles(300);
+        skip_more[next_index] = next_index + 32250;
+        next_index  = next_index + 32250;
+        second_jump = next_index;
+        given_up[first_jump] = 1;
+        send_new(1);
+        while (!has_cause(second_jump, CAUSE_GAP) && cycle - last_new_cycle < 20000) begin
+            wait_cycles(10);
+        end
+        high     = number_of(second_jump);
+        expect_high(high);
+        scan_first.delete();
+        scan_count.delete();
+        scan_cycle.delete();
+        send_new(60);
+        wait_cycles(3000);
+
+        // Whole words from the first of the window to the last that trails
+        // the jump by 2,048
+        lowest  = ((high >> 5) - 125) << 5;
+        highest = ((high - 2048 + 1) & 32'hFFE0) - 1;
+        foreach (scan_first[position]) begin
+            int first_offset;
+            int last_offset;
+            first_offset = (scan_first[position] - (high - 4031)) & 32'hFFFF;
+            last_offset  = (scan_first[position] + scan_count[position] - 1 - (high - 4031)) & 32'hFFFF;
+            if (first_offset > last_offset || last_offset > 4031 - 2048 + 60) begin
+                report_error($sformatf("scan asked for %0d (count %0d) outside the window of H %0d", scan_first[position],
+                                       scan_count[position], high));
+            end
+            for (int offset = 0; offset < scan_count[position]; offset++) begin
+                covered[(scan_first[position] + offset) & 32'hFFFF] = 1;
+            end
+        end
+        missed = 0;
+        for (int number = lowest; number <= highest; number++) begin
+            if (!covered.exists(number & 32'hFFFF)) begin
+                missed++;
+            end
+        end
+        $display("NOTE %0d scan requests after the jump to %0d, %0d numbers of %0d to %0d not asked for",
+                 scan_first.size(), high, missed, lowest, highest);
+        if (missed > 0) begin
+            report_error($sformatf("scan left %0d lost numbers of %0d to %0d unasked after the jump to %0d",
+                                   missed, lowest, highest, high));
+        end
+
+        drain();
+        expected_expired += 3001 + ((number_of(next_index - 1) - high) & 32'hFFFF);
+        final_checks();
+    endtask
+
+    // H stands. A resend lost with its header, and gap requests dropped on a
+    // full list, must still be asked for again.
+    task automatic run_rescan_quiet();
+        int          resent [$];
+        int          lost [$];
+        int          dropped [$];
+        int          missed;
+        int unsigned refused;
+        longint      start;
+        start_loopback(20000);
+        new_interval = 0;
+        send_new(20);
+
+        // Six numbers lost with a trusted header, and again on their resend
+        // with the number bytes changed. The host sends one copy for the
+        // request of the bad verdict and none for the gap.
+        resend_causes = (1 << CAUSE_CRC) | (1 << CAUSE_RESCAN);
+        for (int loss = 0; loss < 6; loss++) begin
+            resent.push_back(next_index + 5 + 8 * loss);
+            arm_trigger(number_of(resent[loss]), DAMAGE_LOSE_TRUSTED);
+            arm_trigger(number_of(resent[loss]), DAMAGE_LOSE_HEADER);
+        end
+        send_new(5 + 8 * 6);
+        while (!delivered_good.exists(next_index - 1) && cycle - last_new_cycle < 20000) begin
+            wait_cycles(1);
+        end
+        start = cycle;
+        while (cycle - start < 30000) begin
+            missed = 0;
+            foreach (resent[position]) begin
+                missed += !delivered_good.exists(resent[position]);
+            end
+            if (missed == 0) begin
+                break;
+            end
+            wait_cycles(100);
+        end
+        foreach (resent[position]) begin
+            if (!has_cause(resent[position], CAUSE_RESCAN) || !delivered_good.exists(resent[position])) begin
+                report_error($sformatf("number %0d, whose resend was lost, not asked for again in %0d quiet cycles (causes %0x)",
+                                       number_of(resent[position]), cycle - start, requested_causes[resent[position]]));
+            end
+        end
+        $display("NOTE lost resends delivered %0d cycles after H stood", cycle - start);
+        expect_quiet_bound(resent, start, "lost_resend");
+
+        // Gap requests of 300 losses with the request port held. The host
+        // answers only the scan, so that no resend holds a word INFLIGHT
+        // ahead of the quiet pass.
+        resend_causes = 1 << CAUSE_RESCAN;
+        request_hold  = 1;
+        lose_every(2, 300, lost);
+        send_new(1);
+        while (!delivered_good.exists(next_index - 1) && cycle - last_new_cycle < 20000) begin
+            wait_cycles(20);
+        end
+        wait_cycles(100);
+        read_register(0, TOP_LIST_FULL, refused);
+        $display("NOTE %0d gap requests refused on the full list", refused);
+        if (refused == 0) begin
+            report_error("no gap request met a full list");
+        end
+        request_hold = 0;
+        start = cycle;
+        wait_cycles(1000);
+        foreach (lost[position]) begin
+            if (!requested_causes.exists(lost[position])) begin
+                dropped.push_back(lost[position]);
+            end
+        end
+        while (cycle - start < 45000) begin
+            missed = 0;
+            foreach (lost[position]) begin
+                missed += !delivered_good.exists(lost[position]);
+            end
+            if (missed == 0) begin
+                break;
+            end
+            wait_cycles(100);
+        end
+        if (missed > 0) begin
+            report_error($sformatf("%0d lost numbers not delivered %0d cycles after the list had room", missed, cycle - start));
+        end
+        $display("NOTE every loss of the full list delivered %0d cycles after req_ready rose", cycle - start);
+        if (dropped.size() != refused) begin
+            report_error($sformatf("%0d losses without a request, %0d refused", dropped.size(), refused));
+        end
+        expect_quiet_bound(dropped, start, "dropped_gap");
+        resend_causes = 32'hF;
+        drain();
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
 
@@ -1267,6 +1660,11 @@ module arq_link_tb;
             "lanes":     run_lanes();
             "reset_far": run_reset_far();
             "reset_min": run_reset_min();
+            "rescan_start":  run_rescan_start();
+            "rescan_wrap":   run_rescan_wrap();
+            "rescan_enable": run_rescan_enable();
+            "rescan_jump":   run_rescan_jump();
+            "rescan_quiet":  run_rescan_quiet();
             default:     report_error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

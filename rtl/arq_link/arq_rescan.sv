@@ -29,7 +29,7 @@ module arq_rescan
     input  logic        push_accepted
 );
 
-    localparam logic [15:0] WINDOW_BELOW = 16'd4031;
+    localparam logic [10:0] WINDOW_WORDS = 11'd125;
 
     typedef enum logic [1:0] {
         SCAN_IDLE,
@@ -42,11 +42,18 @@ module arq_rescan
     logic        lowest_valid;
     logic        run_valid;
     logic        candidate_valid;
+    logic [10:0] read_word;
+    logic        read_pass;
+    logic        read_done;
+
+    assign read_done = phase == SCAN_WAIT && result_valid && !result_retry;
 
     // ------------------------------------------------------------------------
     // Pointer
     // ------------------------------------------------------------------------
 
+    logic [10:0] pointer;
+    logic        placing;
     logic [15:0] trail;
     logic [15:0] word_base;
     logic [15:0] lag;
@@ -54,11 +61,10 @@ module arq_rescan
     logic        below_window;
     logic        word_ready;
     logic [10:0] floor_word;
-    logic [10:0] follow_word;
 
-    assign word_base = {scan_word, 5'd0};
+    assign word_base = {pointer, 5'd0};
     assign lag       = high_sequence - word_base;
-    assign slack     = trail - {scan_word, 5'd31};
+    assign slack     = trail - {pointer, 5'd31};
 
     // The pointer tests are registered. Their inputs reach them up to two
     // cycles late, so the scan waits two quiet cycles after the pointer, H or
@@ -70,17 +76,19 @@ module arq_rescan
     logic        moved_before;
     logic        settled;
 
-    assign moved   = high_sequence != high_seen || scan_word != word_seen || distance != distance_seen;
+    assign moved   = high_sequence != high_seen || pointer != word_seen || distance != distance_seen;
     assign settled = !moved && !moved_before;
 
+    // A pointer inside the window lags H by -64 to 4,031. Any other lag,
+    // whatever its sign, means that H has jumped past the pointer, and 4,032
+    // is 63 times 64, so the test needs only the upper ten bits.
     always_ff @(posedge clk) begin
         trail         <= high_sequence - {4'd0, distance};
-        follow_word   <= trail[15:5] + 11'd1;
-        below_window  <= lag > WINDOW_BELOW && !lag[15];
+        below_window  <= lag[15:6] >= 10'd63 && lag[15:6] != '1;
         word_ready    <= !slack[15];
-        floor_word    <= 11'((high_sequence - WINDOW_BELOW + 16'd31) >> 5);
+        floor_word    <= high_sequence[15:5] - WINDOW_WORDS;
         high_seen     <= high_sequence;
-        word_seen     <= scan_word;
+        word_seen     <= pointer;
         distance_seen <= distance;
         moved_before  <= moved;
     end
@@ -92,6 +100,7 @@ module arq_rescan
     logic [15:0] pull_number;
     logic [15:0] pull_distance;
     logic        pull_back;
+    logic        pulled;
 
     always_ff @(posedge clk) begin
         pull_held   <= !reset && pull_valid;
@@ -101,42 +110,85 @@ module arq_rescan
     assign pull_distance = word_base - pull_number;
     assign pull_back     = pull_held && pull_distance != '0 && !pull_distance[15];
 
-    // With the scan off the pointer follows the trailing point, so turning it
-    // on again does not rescan the whole window at once.
+    // ------------------------------------------------------------------------
+    // Quiet pass while H stands
+    // ------------------------------------------------------------------------
+
+    // Once H has stood for 8,192 cycles, a second pointer reads one word in
+    // 64 cycles from the first word of the window up to the word of H, pass
+    // after pass. Entries nearer H than the distance are reached this way.
+    logic        high_still;
+    logic [12:0] quiet_count;
+    logic        quiet;
+    logic        pass_tick;
+    logic        pass_due;
+    logic [10:0] pass_word;
+
+    assign pass_tick = quiet && quiet_count[5:0] == '1;
+
+    always_ff @(posedge clk) begin
+        high_still <= high_sequence == high_seen;
+        if (reset || !high_valid || !enable || !high_still) begin
+            quiet_count <= '0;
+            quiet       <= 1'b0;
+        end else begin
+            quiet_count <= quiet_count + 13'd1;
+            if (quiet_count == '1) begin
+                quiet <= 1'b1;
+            end
+        end
+        pass_due <= !reset && quiet && (pass_tick || (pass_due && !scan_grant));
+    end
+
+    always_ff @(posedge clk) begin
+        if (!quiet) begin
+            pass_word <= floor_word;
+        end else if (read_done && read_pass) begin
+            pass_word <= pass_word == high_sequence[15:5] ? floor_word : pass_word + 11'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Scan control
+    // ------------------------------------------------------------------------
+
+    // With the scan off, and until H and the distance have settled after H is
+    // set or the scan is turned on, the pointer is placed at the word of H
+    // less the distance. A pull-back during a read keeps the pointer where
+    // it was pulled.
     always_ff @(posedge clk) begin
         if (reset) begin
-            phase     <= SCAN_IDLE;
-            scan_word <= '0;
+            phase   <= SCAN_IDLE;
+            placing <= 1'b1;
+            pointer <= '0;
         end else if (!high_valid || !enable) begin
-            phase     <= SCAN_IDLE;
-            scan_word <= follow_word;
-        end else if (pull_back) begin
-            scan_word <= pull_number[15:5];
-            if (phase == SCAN_WAIT && result_valid && !result_retry && result_lost != '0) begin
-                phase <= SCAN_EMIT;
-            end else if (phase == SCAN_WAIT && result_valid) begin
-                phase <= SCAN_IDLE;
-            end
+            phase   <= SCAN_IDLE;
+            placing <= 1'b1;
+            pointer <= trail[15:5];
+        end else if (placing) begin
+            placing <= !settled;
+            pointer <= trail[15:5];
         end else begin
+            if (pull_back) begin
+                pointer <= pull_number[15:5];
+            end else if (phase == SCAN_IDLE && below_window && settled) begin
+                pointer <= floor_word;
+            end else if (read_done && !read_pass && !pulled) begin
+                pointer <= pointer + 11'd1;
+            end
+
             case (phase)
                 SCAN_IDLE: begin
-                    if (below_window && settled) begin
-                        scan_word <= floor_word;
-                    end else if (scan_grant) begin
+                    if (scan_grant) begin
                         phase <= SCAN_WAIT;
                     end
                 end
                 SCAN_WAIT: begin
                     if (result_valid) begin
-                        if (result_retry) begin
-                            phase <= SCAN_IDLE;
+                        if (!result_retry && result_lost != '0) begin
+                            phase <= SCAN_EMIT;
                         end else begin
-                            scan_word <= scan_word + 11'd1;
-                            if (result_lost != '0) begin
-                                phase <= SCAN_EMIT;
-                            end else begin
-                                phase <= SCAN_IDLE;
-                            end
+                            phase <= SCAN_IDLE;
                         end
                     end
                 end
@@ -152,13 +204,22 @@ module arq_rescan
         end
     end
 
-    assign scan_valid = high_valid && enable && phase == SCAN_IDLE && settled && !below_window && word_ready;
+    always_ff @(posedge clk) begin
+        pulled <= !reset && (pull_back || (pulled && !scan_grant));
+        if (scan_grant) begin
+            read_word  <= scan_word;
+            read_pass <= pass_due;
+        end
+    end
+
+    assign scan_word  = pass_due ? pass_word : pointer;
+    assign scan_valid = high_valid && enable && !placing && phase == SCAN_IDLE
+                     && (pass_due || (settled && !below_window && word_ready));
 
     // ------------------------------------------------------------------------
     // Runs of lost numbers
     // ------------------------------------------------------------------------
 
-    logic [10:0]     emit_word;
     logic [3:0][7:0] byte_lowest;
     logic [3:0]      byte_used;
     logic [3:0]      byte_full;
@@ -223,7 +284,6 @@ module arq_rescan
             lowest_valid <= 1'b0;
         end else if (phase == SCAN_WAIT && result_valid && !result_retry) begin
             remaining <= result_lost;
-            emit_word <= scan_word;
         end else if (lowest_valid) begin
             if (!run_valid) begin
                 lowest_valid <= 1'b0;
@@ -253,7 +313,7 @@ module arq_rescan
             end
             if (run_valid && (!candidate_valid || push_accepted)) begin
                 candidate_valid <= 1'b1;
-                push_record     <= {CAUSE_RESCAN, 7'd0, run_count, emit_word, run_first};
+                push_record     <= {CAUSE_RESCAN, 7'd0, run_count, read_word, run_first};
             end else if (push_accepted) begin
                 candidate_valid <= 1'b0;
             end
