@@ -475,8 +475,8 @@ Address  Name            Access  Reset         Content
                                                (33 for more than 32)
 0x06     SEGMENTS        count   0             verdicts, closing words included
 0x07     CRC_ERRORS      count   0             verdicts with ``vrd_crc_good`` = 0
-0x08     LOCK_LOSSES     count   0             drops from aligned to hunting,
-                                               relock included
+0x08     LOCK_LOSSES     count   0             drops to hunting at the same
+                                               phases, relock included
 =======  ==============  ======  ============  =================================
 
 The states behind locked, aligned and filled are defined in section 3.4. The
@@ -570,8 +570,19 @@ in a row the lane is aligned. It then checks the CRC of the next whole segment
 at the current segment phase. A good CRC makes the lane locked, and output
 starts with the segment after it. A bad CRC moves the segment phase on by one
 and the check is repeated with the next whole segment. The segment that gave
-lock is not sent. On a channel without fades the lane locks within 70,000
-line words of reset when no codeword has more than 16 erasures.
+lock is not sent.
+
+While aligned, a wrong codeword has the same effect as while hunting. The
+lane returns to hunting at the next codeword phase (after codeword phase 3,
+the next commutator phase), and this takes precedence over LOCK_LOSS and
+relock. The rule is needed because a cut of 60 words inside the zero payload
+of idle segments is a good codeword at false phases too, so a LOCK_GOOD of 1
+or 2 can align the lane there. Every such phase gives a wrong codeword in
+each segment, where the cut meets a header, CRC or parity.
+
+On a channel without fades, when no codeword has more than 16 erasures, the
+lane locks within 69,587 + 60 x LOCK_GOOD line words of reset. This is within
+70,000 line words for a LOCK_GOOD of up to 6, the reset value included.
 
 While aligned or locked, LOCK_LOSS uncorrectable codewords in a row drop the
 lane to hunting at the same phases. No word is dropped and no refill is

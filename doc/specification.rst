@@ -213,10 +213,34 @@ own check. A codeword counts as good for lock when it has at most 16 erasures
 and the evaluator coefficients from e to 31 are zero. Raw syndromes are never
 used for lock, because a codeword with correctable erasures has nonzero
 syndromes at the right phase. The segment phase is then found by a good CRC.
-The lane drops lock after a run of uncorrectable codewords and first retries
-its current phases, since the deinterleaver content stays valid through a
-fade. Until the lane is locked and the deinterleaver has been refilled since
-its phase was set, no segment or verdict leaves the decoder.
+Until that CRC has passed, a wrong codeword moves the phases on as it does
+while hunting. Idle segments carry a zero payload, and a cut of it is a good
+codeword at a false phase, so a small LOCK_GOOD can align the lane there. The
+lane then leaves at the first cut that meets a header, CRC or parity, which
+every segment holds. The lane drops lock after a run of uncorrectable
+codewords and first retries its current phases, since the deinterleaver
+content stays valid through a fade. Until the lane is locked and the
+deinterleaver has been refilled since its phase was set, no segment or
+verdict leaves the decoder.
+
+The lock time is longest on a line of idle segments whose true phases are
+the last ones tried. Each false trial then passes at most two good codewords
+before its wrong one. The parts are listed in this table, in line words from
+reset.
+
+=========================================================  ====================
+Part                                                       Line words
+=========================================================  ====================
+15 fills of 3,540 words, each up to its first judgement    55,117
+45 further trials, one judgement 135 words after another   6,075
+two good codewords at each of the 59 false trials          7,080
+LOCK_GOOD - 1 further good codewords at the true phases    60 x (LOCK_GOOD - 1)
+up to four CRC checks, the first 474 words after align     1,375
+=========================================================  ====================
+
+The parts add up to the bound given in the interface document (section 3.4).
+A line of data segments has no good codeword at a false phase, so its bound
+is 7,080 words lower.
 
 4.2 Erasure decoding
 --------------------------------------------------------------------------------

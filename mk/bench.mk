@@ -33,7 +33,8 @@ BENCH_FILES_tx_engine    := $(BENCH_COMMON) \
 BENCH_RUNS_lane_decoder := test=workload,seed=1 test=lock_clean,seed=2 test=lock_erasures,seed=3 \
                            test=lock_loss,seed=4 test=review,seed=5 test=gaps,seed=6 \
                            test=reset_mid,seed=7 test=reset_minimum,seed=8 test=registers,seed=9 \
-                           test=relock,seed=10 test=vectors,seed=11 test=hunt_wrap,seed=12
+                           test=relock,seed=10 test=vectors,seed=11 test=hunt_wrap,seed=12 \
+                           test=idle_lock,seed=13
 
 BENCH_RUNS_tx_engine    := test=workload,seed=1 test=pauses,seed=2 test=idles,seed=3 \
                            test=malformed,seed=4 test=reset_mid,seed=5 test=reset_minimum,seed=6 \

@@ -143,6 +143,7 @@ module lane_decoder_tb;
     longint          stream_codewords;
     logic [15:0]     next_number;
     bit              driving;
+    bit              idle_line;
     int              gap_per_mille;
     int              long_gap_left;
     int              erasure_low;
@@ -328,7 +329,8 @@ module lane_decoder_tb;
         if (kind == KIND_DATA) begin
             next_number = next_number + 16'd1;
         end
-        segment = link_segment::make(next_number, kind, seed);
+        segment = idle_line ? link_segment::make(16'h0, KIND_IDLE_NO_NUMBER, seed)
+                            : link_segment::make(next_number, kind, seed);
         for (int position = 0; position < CODEWORDS_PER_SEGMENT; position++) begin
             codeword_record sent;
             sent = new();
@@ -957,6 +959,56 @@ module lane_decoder_tb;
         end
     endtask
 
+    // A line of idles without a number, after a reset with LOCK_GOOD 0, 1
+    // and 2 in turn. Their payload is zero, so a cut of 60 words inside it is
+    // a valid codeword at a false phase, and LOCK_GOOD of 1 or 2 can align
+    // the lane there.
+    task automatic test_idle_lock();
+        logic [31:0] value;
+        longint start_words;
+        longint limit;
+        int lock_good;
+        idle_line = 1'b1;
+        for (int round = 0; round < 6; round++) begin
+            lock_good = round % 3;
+            limit = 69587 + 60 * ((lock_good == 0) ? 1 : lock_good);
+            driving = 1'b0;
+            lock_changes_allowed = 1'b1;
+            apply_reset(8);
+            preroll(random_below(stimulus_state, 4 * WORDS_PER_SEGMENT));
+            driving = 1'b1;
+            start_words = line_words;
+            lock_changes_allowed = 1'b0;
+            repeat (FIRST_TAKEN - 2) @(posedge clk);
+            register_access(1'b1, REGISTER_CONTROL, {16'h0, 8'd8, 8'(lock_good)}, value);
+            if (value !== {16'h0, 8'd8, 8'(lock_good)}) begin
+                fail($sformatf("CONTROL reads %08h after a write of LOCK_GOOD %0d", value, lock_good));
+            end
+
+            // Locked within the bound, with rx_valid high since the reset
+            do begin
+                register_access(1'b0, REGISTER_STATUS, 32'h0, value);
+            end while (!value[0] && line_words - start_words < limit);
+            if (!value[0]) begin
+                fail($sformatf("LOCK_GOOD %0d: not locked within %0d line words of reset on idle segments (STATUS %08h)",
+                               lock_good, limit, value));
+                continue;
+            end
+            $display("LOCK_GOOD %0d: locked after %0d line words", lock_good, line_words - start_words);
+
+            // Lock kept, and every segment leaves whole
+            wait_good_segments(8, 12 * WORDS_PER_SEGMENT);
+            register_access(1'b0, REGISTER_STATUS, 32'h0, value);
+            if (value[2:0] !== 3'b111) begin
+                fail($sformatf("LOCK_GOOD %0d: STATUS reads %08h after 8 idle segments, expected locked", lock_good, value));
+            end
+
+            // Leaving a false alignment is no lock loss
+            register_access(1'b0, REGISTER_LOCK_LOSSES, 32'h0, value);
+            expect_range("LOCK_LOSSES after a lock on idle segments", value, 0, 0);
+        end
+    endtask
+
     task automatic test_review();
         test_lock(0, 4, 1'b0);
         for (int round = 0; round < 2; round++) begin
@@ -1314,6 +1366,7 @@ module lane_decoder_tb;
         line_words = 0;
         next_number = 16'(next_random(stimulus_state));
         driving = 1'b0;
+        idle_line = 1'b0;
         gap_per_mille = 0;
         long_gap_left = 0;
         erasure_low = 0;
@@ -1378,6 +1431,7 @@ module lane_decoder_tb;
             "lock_clean":    fork test_lock(0, 0, 1'b1); join
             "lock_erasures": fork test_lock(6, 10, 1'b1); join
             "hunt_wrap":     fork test_hunt_wrap(); join
+            "idle_lock":     fork test_idle_lock(); join
             "lock_loss":     fork test_lock_loss(); join
             "review":        fork test_review(); join
             "gaps":          fork test_gaps(); join

@@ -180,15 +180,19 @@ module frame_lock #(
     logic good;
     logic wrong;
     logic lose;
+    logic retry;
 
     assign good     = !status_uncorrectable && (status_erasures <= 6'd16);
     assign wrong    = status_uncorrectable && (status_erasures <= 6'd32);
     assign lose     = relock_pending || (status_uncorrectable && (bad_run + 8'd1 >= lock_loss));
+    assign retry    = (state == ALIGN) && wrong;
     assign position = codeword_count - segment_phase;
 
-    // A wrong codeword moves the trial on. Codewords with more than 32
+    // A wrong codeword moves the trial on, while aligned too, because a cut
+    // of idle payload is a good codeword at false phases and a small
+    // LOCK_GOOD can align the lane there. Codewords with more than 32
     // erasures say nothing about the phase, so a fade holds the trial.
-    assign trial_change = judged && (state == HUNT) && wrong;
+    assign trial_change = judged && (state != LOCKED) && wrong;
     assign slip         = trial_change && (codeword_phase == 2'd3);
 
     always_ff @(posedge clk) begin
@@ -225,7 +229,12 @@ module frame_lock #(
                         end
                     end
                     default: begin
-                        if (lose) begin
+                        if (retry) begin
+                            state          <= HUNT;
+                            good_run       <= 8'd0;
+                            generation     <= generation + 3'd1;
+                            codeword_phase <= codeword_phase + 2'd1;
+                        end else if (lose) begin
                             state      <= HUNT;
                             good_run   <= 8'd0;
                             in_segment <= 1'b0;
@@ -272,7 +281,7 @@ module frame_lock #(
             cw_emit   <= 1'b0;
             cw_close  <= 1'b0;
         end else if (corr_first) begin
-            cw_framed <= judged && aligned && !lose;
+            cw_framed <= judged && aligned && !lose && !retry;
             cw_emit   <= judged && locked && !lose && (in_segment || position == 2'd0);
             cw_close  <= judged && locked && lose && in_segment;
         end
@@ -296,7 +305,7 @@ module frame_lock #(
             event_codeword      <= judged && aligned;
             event_corrected     <= judged && aligned && !status_clean && !status_uncorrectable;
             event_uncorrectable <= judged && aligned && status_uncorrectable;
-            event_lock_loss     <= judged && aligned && lose;
+            event_lock_loss     <= judged && aligned && lose && !retry;
         end
     end
 
