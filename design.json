@@ -84,7 +84,8 @@
       "+test=egress +seed=4",
       "+test=lanes +seed=5",
       "+test=reset_far +seed=7",
-      "+test=reset_min +seed=8"
+      "+test=reset_min +seed=8",
+      "+test=phases +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -167,17 +167,20 @@ Bits       Field          Content
 17         abort          on the last beat: the copy was cut short
 =========  =============  ======================================================
 
-Each lane has a FIFO of 4 beats in front of the merge, and the words of a
-beat are written into its entry as they arrive. A beat of a forwarded copy
-whose first word finds the lane's FIFO full aborts the copy. Its later beats are dropped, and a closing
-beat with zero data, ``egr_tlast`` = 1, abort = 1 and crc_good = 0 follows as
-soon as the FIFO has room. The entry then becomes LOST with a request of
-cause 3 (section 2.5) and ABORTS counts one. A copy that the decoder closes
-on loss of lock (``seg_abort``) ends with abort = 1 on its last beat, which
-holds the words received so far padded with zeros, and crc_good from its
-verdict. It is not counted as an abort. With ``egr_tready`` held high the
-FIFOs never fill, because the four lanes together deliver at most one beat
-per cycle.
+Each lane has a FIFO of 8 beats in front of the merge (specification,
+section 5.3), and the words of a beat are written into its entry as they arrive.
+A beat of a forwarded copy whose first word finds the lane's FIFO full aborts
+the copy. Its later beats are dropped, and a closing beat with zero data,
+``egr_tlast`` = 1, abort = 1 and crc_good = 0 follows as soon as the FIFO has
+room. The entry then becomes LOST with a request of cause 3 (section 2.5) and
+ABORTS counts one. A copy that the decoder closes on loss of lock
+(``seg_abort``) ends with abort = 1 on its last beat, which holds the words
+received so far padded with zeros, and crc_good from its verdict. It is not
+counted as an abort. With ``egr_tready`` held high the FIFOs never fill while
+every advance of H moves it by one number, because the four lanes together
+deliver at most one beat per cycle and a header is decided by the word that
+reaches the decoder pins 28 cycles after its first word, before the copy's ninth
+beat starts.
 
 2.4 Registers
 --------------------------------------------------------------------------------
@@ -280,11 +283,11 @@ number that was already LOST can be asked for twice. The advancing
 operation sweeps its own word at once, and the other words of the range are
 swept one per operation before any other event is taken.
 
-A data copy whose header is still undecided when one of its beats finds no
-free FIFO entry leaves no beat at all. This happens only when a long sweep
-holds the header back or egress is stalled. If the header is then
-forwarded, the entry becomes LOST with a cause 3 request and ABORTS counts
-one.
+A data copy whose header is still undecided when one of its beats finds no free
+FIFO entry leaves no beat at all. This happens only when egress is stalled, or
+when sweeps of more than one word (advances of H over skipped numbers) hold the
+header back. If the header is then forwarded, the entry becomes LOST with a
+cause 3 request and ABORTS counts one.
 
 The request record is given in section 1.4. The re-request scan reads one
 word of 32 numbers at a time. It reads a word once every number in it trails

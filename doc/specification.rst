@@ -325,6 +325,55 @@ leave out and the rules that their counterexamples led to are described in
 doc/protocol_model.rst, and the rules as implemented, with their timing, in
 the interface document, section 2.5.
 
+5.3 Lane FIFO depth
+--------------------------------------------------------------------------------
+
+The beats of a forwarded copy wait in their lane FIFO until the scoreboard
+has decided the copy's header, so the FIFO must hold every beat that starts
+before the decision. A beat starts every 4 cycles from the header's first
+word, and a wait of W cycles, from that word at the decoder pins to the word
+on which the decision acts, takes floor(W/4) + 1 entries.
+
+The wait is longest for lane 3, whose events are taken last. The scoreboard
+pipeline takes at most two operations in four cycles, because a read never
+shares the macro with a write. An operation that advances H cancels the two
+behind it, and its first sweep word reaches the modify stage four cycles
+later, so an advance by one number, which sweeps one word, holds the next
+operation for 5 cycles. The operations that can reach the modify stage
+ahead of lane 3's header, and the cycles that each adds to its wait, are
+listed in this table.
+
+=============================================  =========  ==========
+Operation                                      Count      Cycles
+=============================================  =========  ==========
+the header's own path through the input        1          5
+register, event queue, arbitration, read and
+modify stage
+verdicts of lanes 0 to 2, each advancing H by  3          15
+one number
+headers of lanes 0 to 2                        3          6
+re-request scan read already granted           1          2
+total                                                     28
+=============================================  =========  ==========
+
+Lane 3's own verdict reaches the pins at least 9 cycles ahead of its header,
+which is more than the 5 cycles that it holds the pipeline. It therefore
+adds to the wait only through the operations that hold it back, and these
+are counted in the table already. A wait of 28 cycles takes 8 entries, so
+each lane FIFO holds 8 beats (128 data bits, the last flag and 18 user bits
+each). The lane's earlier beats have left before its next header, because
+egress grants a lane with a waiting beat at least once in every 4 cycles,
+as often as the lane writes one, and each of the four gaps of 8 cycles
+between codewords takes away two more.
+
+The count holds while every advance ahead of the header moves H by one
+number, as it does while verdicts arrive in number order at any phase
+offsets between the lanes. An advance over skipped numbers sweeps up to four
+words, and each word beyond the first adds about 2 cycles. A lost segment
+among verdicts that arrive within a few cycles of each other can then hold
+a header past 31 cycles, and its copy is cut as described in the interface
+document, section 2.5.
+
 6. Memories
 ================================================================================
 

@@ -136,12 +136,15 @@ module arq_link_tb;
     // larger skew reorders the verdicts of every slot and floods the request
     // port with needless gap requests. They are equal modulo 15 words, so one
     // choice of reset release puts every lane at commutator phase 0 and spares
-    // the run a hunt of up to 70,000 words.
+    // the run a hunt of up to 70,000 words. A run may set other delays before
+    // its first reset.
+    int channel_delay [4] = '{23, 38, 53, 68};
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         arq_channel u_channel (
             .clk        (clk),
             .lane_index (lane),
-            .delay      (23 + 15 * lane),
+            .delay      (channel_delay[lane]),
             .restart    (line_restart),
             .flush      (!far_mode),
             .tx_data    (line_data[lane]),
@@ -1228,6 +1231,56 @@ module arq_link_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Phases: four lanes in step, every slot a good data segment
+    // ------------------------------------------------------------------------
+
+    // Each delay cancels its lane's 60-cycle dealing offset, so the decoders
+    // give out the segments of one round in the same cycle. Valid gaps then
+    // put lane k's outputs 0 to 2 cycles after lane k - 1's, which keeps the
+    // verdicts in number order, and each of the 30 rounds of a pattern brings
+    // four verdicts and four headers within a few cycles.
+    task automatic run_phases();
+        int offsets [4][LANES] = '{'{0, 1, 2, 3}, '{0, 0, 0, 0}, '{0, 2, 4, 6}, '{0, 1, 1, 2}};
+        int current [LANES]    = '{0, 0, 0, 0};
+        int requests_at_lock;
+        int aborted_at_lock;
+        int bad_at_lock;
+        for (int lane = 0; lane < LANES; lane++) begin
+            channel_delay[lane] = 203 - 60 * lane;
+        end
+        start_loopback(26000);
+        requests_at_lock = request_count;
+        aborted_at_lock  = aborted_copies;
+        bad_at_lock      = bad_copies;
+        new_interval     = 0;
+
+        foreach (offsets[pattern]) begin
+            int lead;
+            lead = 0;
+            for (int lane = 0; lane < LANES; lane++) begin
+                lead = current[lane] - offsets[pattern][lane] > lead ? current[lane] - offsets[pattern][lane] : lead;
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                gap_cycles[lane] = offsets[pattern][lane] - current[lane] + lead;
+                current[lane]    = offsets[pattern][lane];
+            end
+            send_new(120);
+            $display("NOTE cycle %0d: 120 numbers sent with lane offsets %0d %0d %0d %0d, %0d requests and %0d aborted copies so far",
+                     cycle, offsets[pattern][0], offsets[pattern][1], offsets[pattern][2], offsets[pattern][3],
+                     request_count - requests_at_lock, aborted_copies - aborted_at_lock);
+        end
+        drain();
+
+        if (request_count != requests_at_lock || aborted_copies != aborted_at_lock || bad_copies != bad_at_lock) begin
+            report_error($sformatf("lanes in step: %0d requests, %0d aborted and %0d bad copies",
+                                   request_count - requests_at_lock, aborted_copies - aborted_at_lock,
+                                   bad_copies - bad_at_lock));
+        end
+        expect_counter(0, TOP_ABORTS, 0, "ABORTS with lanes in step");
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
 
@@ -1267,6 +1320,7 @@ module arq_link_tb;
             "lanes":     run_lanes();
             "reset_far": run_reset_far();
             "reset_min": run_reset_min();
+            "phases":    run_phases();
             default:     report_error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -146,21 +146,24 @@ module arq_lane
     // Words are written straight into their beat's entry, so the FIFO is
     // also the packer. An entry is taken at the beat's first word, and the
     // beat is lost whole if no entry is free then.
-    localparam int DEPTH = 4;
+    localparam int DEPTH = 8;
+    localparam int INDEX = $clog2(DEPTH);
+
+    typedef logic [INDEX:0] pointer_t;
 
     logic [DEPTH-1:0][127:0] entry_data;
     logic [DEPTH-1:0]        entry_last;
     logic [DEPTH-1:0][17:0]  entry_user;
-    logic [2:0]              write_pointer;
-    logic [2:0]              commit_pointer;
-    logic [2:0]              read_pointer;
+    pointer_t                write_pointer;
+    pointer_t                commit_pointer;
+    pointer_t                read_pointer;
     logic                    fifo_full;
     logic                    close_pending;
     logic [15:0]             close_sequence;
     copy_state_t             state_for_beat;
     logic                    beat_open;
 
-    assign fifo_full = (write_pointer - read_pointer) == 3'(DEPTH);
+    assign fifo_full = pointer_t'(write_pointer - read_pointer) == pointer_t'(DEPTH);
 
     // A copy that starts takes its state in this cycle
     always_comb begin
@@ -225,7 +228,7 @@ module arq_lane
         logic here;
         logic entry_clk;
 
-        assign here = write_pointer[1:0] == 2'(entry);
+        assign here = write_pointer[INDEX-1:0] == INDEX'(entry);
 
         for (genvar position = 0; position < 4; position++) begin : g_word
             logic        word_clk;
@@ -276,21 +279,21 @@ module arq_lane
             // The closing beat wins over a rollback in the same cycle. No
             // copy holds uncommitted beats while it waits.
             if (close_write) begin
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= write_pointer + 1'b1;
             end else if (rollback) begin
                 write_pointer <= commit_pointer;
             end else if (beat_write) begin
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= write_pointer + 1'b1;
             end
 
             if ((beat_write && !beat_tentative) || close_write) begin
-                commit_pointer <= write_pointer + 3'd1;
+                commit_pointer <= write_pointer + 1'b1;
             end else if (copy_state_now == COPY_FORWARD) begin
                 commit_pointer <= write_pointer;
             end
 
             if (beat_pop) begin
-                read_pointer <= read_pointer + 3'd1;
+                read_pointer <= read_pointer + 1'b1;
             end
 
             // A damaged copy left no beats, so only an abort in flight closes
@@ -309,9 +312,9 @@ module arq_lane
     end
 
     assign beat_valid = commit_pointer != read_pointer;
-    assign beat_data  = entry_data[read_pointer[1:0]];
-    assign beat_last  = entry_last[read_pointer[1:0]];
-    assign beat_user  = entry_user[read_pointer[1:0]];
+    assign beat_data  = entry_data[read_pointer[INDEX-1:0]];
+    assign beat_last  = entry_last[read_pointer[INDEX-1:0]];
+    assign beat_user  = entry_user[read_pointer[INDEX-1:0]];
 
     // ------------------------------------------------------------------------
     // Copy bookkeeping

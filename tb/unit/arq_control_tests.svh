@@ -1153,6 +1153,91 @@ task automatic test_claim_on_lost();
 endtask
 
 // ----------------------------------------------------------------------------
+// Four lanes in step
+// ----------------------------------------------------------------------------
+
+// One segment at the decoder's pace: four codewords of 52 words with 8
+// cycles without valid between them and after the last
+task automatic send_segment(input int lane, input logic [15:0] number);
+    for (int word = 0; word < 4 * CODEWORD_WORDS; word++) begin
+        @(negedge clk);
+        seg_valid[lane] = 1'b1;
+        seg_first[lane] = word == 0;
+        seg_last[lane]  = word == 4 * CODEWORD_WORDS - 1;
+        seg_data[lane]  = word == 0 ? {8'h00, KIND_DATA, number} : {number, 16'(word)};
+        vrd_valid[lane] = 1'b0;
+        if (word == 4 * CODEWORD_WORDS - 1) begin
+            vrd_valid[lane]    = 1'b1;
+            vrd_seq[lane]      = number;
+            vrd_kind[lane]     = KIND_DATA[1:0];
+            vrd_trusted[lane]  = 1'b1;
+            vrd_crc_good[lane] = 1'b1;
+        end
+        if (word % CODEWORD_WORDS == CODEWORD_WORDS - 1) begin
+            @(negedge clk);
+            seg_valid[lane] = 1'b0;
+            seg_first[lane] = 1'b0;
+            seg_last[lane]  = 1'b0;
+            vrd_valid[lane] = 1'b0;
+            idle_cycles(7);
+        end
+    end
+endtask
+
+// Every slot holds a good data segment in order, lane k carrying n + k in
+// each round and starting delay[k] cycles after lane 0. With egress and
+// requests always ready, every copy must leave whole and nothing be asked for.
+task automatic run_rounds(input logic [15:0] first_number, input int rounds, input int delay[4]);
+    for (int lane = 0; lane < 4; lane++) begin
+        active_sends++;
+        fork
+            automatic int this_lane = lane;
+            begin
+                idle_cycles(delay[this_lane]);
+                for (int round = 0; round < rounds; round++) begin
+                    send_segment(this_lane, first_number + 16'(4 * round + this_lane));
+                end
+                active_sends--;
+            end
+        join_none
+    end
+    wait (active_sends == 0);
+    idle_cycles(100);
+endtask
+
+task automatic test_phases();
+    int          delays[6][4] = '{'{0, 0, 0, 0}, '{0, 1, 2, 3}, '{0, 2, 4, 6}, '{0, 1, 1, 2},
+                                  '{0, 0, 2, 2}, '{0, 2, 3, 5}};
+    logic [15:0] number;
+    int          whole;
+
+    good_copy(0, 16'd19999);
+    expect_copy(16'd19999, 1'b1, 1'b0, 13, "copy before the rounds");
+    number = 16'd20000;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+        run_rounds(number, 30, delays[pattern]);
+        whole = 0;
+        foreach (copies[index]) begin
+            if (copies[index].crc_good && !copies[index].aborted && copies[index].beats == 52
+                && copies[index].second_word == {copies[index].sequence_number, 16'd1}) begin
+                whole++;
+            end
+        end
+        check(whole == 120, $sformatf("lanes %0d %0d %0d %0d cycles apart: %0d of 120 copies whole",
+                                      delays[pattern][0], delays[pattern][1], delays[pattern][2],
+                                      delays[pattern][3], whole));
+        check(requests.size() == 0, $sformatf("lanes %0d %0d %0d %0d cycles apart: %0d requests",
+                                              delays[pattern][0], delays[pattern][1], delays[pattern][2],
+                                              delays[pattern][3], requests.size()));
+        copies.delete();
+        requests.delete();
+        number += 16'd120;
+    end
+    expect_register(REG_ABORTS, 32'd0, "aborts with four lanes in step");
+    expect_register(REG_DELIVERED, 32'd721, "copies delivered with four lanes in step");
+endtask
+
+// ----------------------------------------------------------------------------
 // Selection
 // ----------------------------------------------------------------------------
 
@@ -1173,6 +1258,7 @@ task automatic run_test(input string name);
         "unset_claim_release": test_unset_claim_release();
         "claim_on_lost":       test_claim_on_lost();
         "scan_spin":           test_scan_spin();
+        "phases":              test_phases();
         default: begin
             $display("ERROR unknown test %s", name);
             errors++;
