@@ -85,7 +85,8 @@
       "+test=lanes +seed=5",
       "+test=reset_far +seed=7",
       "+test=reset_min +seed=8",
-      "+test=phases +seed=9"
+      "+test=phases +seed=9",
+      "+test=reset_ports +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -349,15 +349,15 @@ SS and 405 ps at FF.
 
 ``rst_n`` is synchronous to ``clk`` and active low, and it is timed as an
 ordinary input (section 4.2). It must stay low for at least 8 cycles at the
-top's port. The top registers it twice for its own logic. The partitions and
-the transmit output stage take it through one register of the top
-(``partition_rst_n``), which the flow places at the median of the partitions'
-reset pins, so they see every reset edge one cycle after the top's port. Each
-partition registers it three times more, twice in its reset pipeline and once
-in a register of each unit, placed with that unit. The levels are listed in
-this table. Edges are counted from the first edge that samples ``rst_n`` high,
-which is edge 0 at the top and edge 1 at a partition's pin, so the two
-numberings agree.
+top's port. The top registers it twice for its own logic, and once for its host
+handshake outputs. The partitions and the transmit output stage take it through
+one register of the top (``partition_rst_n``), which the flow places at the
+median of the partitions' reset pins, so they see every reset edge one cycle
+after the top's port. Each partition registers it three times more, twice in its
+reset pipeline and once in a register of each unit, placed with that unit. The
+levels are listed in this table. Edges are counted from the first edge that
+samples ``rst_n`` high, which is edge 0 at the top and edge 1 at a partition's
+pin, so the two numberings agree.
 
 ================  ==========  ===============================================
 Level             Minimum     First transfer after reset
@@ -369,10 +369,10 @@ Level             Minimum     First transfer after reset
                               edge 5
 ================  ==========  ===============================================
 
-The top's 8 cycles cover the 4 that each partition needs. From edge 3 of the
-low phase (the first edge that samples ``rst_n`` low is edge 1),
-``ing_tready``, ``egr_tvalid``, ``req_valid`` and every ``dsp_txk_valid`` are
-low. After the release, ``ing_tready`` is high from edge 130, and
+The top's 8 cycles cover the 4 that each partition needs. ``ing_tready``,
+``egr_tvalid``, ``req_valid`` and every ``dsp_txk_valid`` are sampled low
+from edge 3 of the low phase (the first edge that samples ``rst_n`` low is
+edge 1). After the release, ``ing_tready`` is high from edge 130, and
 ``dsp_txk_valid`` of lane k rises with the lane's first word at edge
 23 + 60k. ``dsp_txk_data`` has no reset. The reset of each level is specified
 in the interface document, sections 2.7, 2.8, 3.5 and 4.2.

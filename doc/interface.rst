@@ -370,13 +370,14 @@ ingress buffer              empty, and a configuration packet in progress is
 egress output register      empty, and a beat on the port is withdrawn
 ==========================  ====================================================
 
-From edge 3 of the low phase, ``ing_tready``, ``egr_tvalid`` and
-``req_valid`` are low. After ``rst_n`` rises, the scoreboard is written with
-EMPTY at edges 2 to 129. ``ing_tready`` is high from edge 130, so the first
-ingress beat can be accepted at edge 131, and ``egr_tvalid`` and
-``req_valid`` can rise from the same cycle. Decoder outputs are ignored
-until the clearing has ended, and a copy whose first word reaches the pins
-after edge 129 is handled in full.
+``ing_tready``, ``egr_tvalid`` and ``req_valid`` are cleared by a register of
+``rst_n`` of their own at edge 2 of the low phase, one edge ahead of the logic
+behind them, so they are sampled low from edge 3 of the low phase. After
+``rst_n`` rises, the scoreboard is written with EMPTY at edges 2 to 129.
+``ing_tready`` is high from edge 130, so the first ingress beat can be accepted
+at edge 131, and ``egr_tvalid`` and ``req_valid`` can rise from the same cycle.
+Decoder outputs are ignored until the clearing has ended, and a copy whose first
+word reaches the pins after edge 129 is handled in full.
 
 2.8 Transmit lanes
 --------------------------------------------------------------------------------

@@ -85,14 +85,16 @@ would leave the shift paths through gated registers without hold repair.
 --------------------------------------------------------------------------------
 
 ``rst_n`` is synchronous to ``clk`` and active low, because no ASAP7 scan flop
-has an asynchronous reset. Every level takes ``rst_n`` from the top's port
-and registers it in two stages before its own fanout tree. The minimum reset
-length is 8 cycles at every level but the two partitions, whose resets are
-described below. That covers the two pipeline stages and the longest internal
-clear that runs during reset. The scoreboard clear of 128 words runs after
-reset ends, and during it no port of the top accepts a transfer. What each
-reset clears and the first cycle in which a port accepts a transfer are given
-in the interface document, section 2.7.
+has an asynchronous reset. Every level takes ``rst_n`` from the top's port and
+registers it in two stages before its own fanout tree. The minimum reset length
+is 8 cycles at every level but the two partitions, whose resets are described
+below. That covers the two pipeline stages and the longest internal clear that
+runs during reset. The scoreboard clear of 128 words runs after reset ends, and
+during it no port of the top accepts a transfer. The top's host handshake
+outputs take ``rst_n`` through one register of their own, so that they are
+cleared one edge ahead of the logic behind them and no transfer is taken at the
+edge that resets that logic. What each reset clears and the first cycle in which
+a port accepts a transfer are given in the interface document, section 2.7.
 
 The transmit partition passes its two-stage reset through one more register
 in each unit, placed with that unit, so that the net that crosses its 471 um

@@ -26,7 +26,7 @@ TOP_UNIT_FILES  := rtl/arq_link/arq_pkg.sv \
                    tb/unit/arq_control_tb.sv
 
 TOP_UNIT_TESTS  := config ingress overflow sequence idle untrusted list rescan lockloss reset pipeline \
-                   reset_duplicate unset_claim_release claim_on_lost scan_spin phases
+                   reset_duplicate unset_claim_release claim_on_lost scan_spin phases reset_edge
 
 .PHONY: unit-top xcheck-top
 unit: unit-top

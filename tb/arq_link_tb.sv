@@ -196,8 +196,8 @@ module arq_link_tb;
     // ------------------------------------------------------------------------
 
     // Edge 1 is the first edge that samples rst_n low and edge 0 the first that
-    // samples it high again. The port registers go low at edge 3 of the low
-    // phase, so they are sampled low from edge 4, and stay low through the
+    // samples it high again. The port registers go low at edge 2 of the low
+    // phase, so they are sampled low from edge 3, and stay low through the
     // scoreboard clearing to edge 129. The first ingress beat is taken at edge
     // 131. The transmit output stage is cleared by the partitions' reset
     // register at edge 2, so the lane outputs are sampled low from edge 3 of
@@ -222,7 +222,7 @@ module arq_link_tb;
             end
             reset_length = 0;
         end
-        if ((!rst_n && reset_length >= 4) || (rst_n && cycle <= quiet_until)) begin
+        if ((!rst_n && reset_length >= 3) || (rst_n && cycle <= quiet_until)) begin
             if ((ing_tready || egr_tvalid || req_valid) && !quiet_reported) begin
                 quiet_reported = 1;
                 report_error($sformatf("port active in reset or clearing: ing_tready %0b egr_tvalid %0b req_valid %0b",
@@ -1281,6 +1281,73 @@ module arq_link_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Reset ports: handshake outputs in the low phase of a reset in traffic
+    // ------------------------------------------------------------------------
+
+    // The reset starts while a segment goes in, a request waits and a copy
+    // goes out, held by egress until edge 1 and then taken again. Every
+    // handshake output must be sampled low from edge 3.
+    bit ports_watch = 0;
+    int ports_edge  = 0;
+    int ports_seen [1:8];
+
+    always @(posedge clk) begin
+        if (ports_watch && !rst_n && ports_edge < 8) begin
+            ports_edge++;
+            ports_seen[ports_edge] = {ing_tvalid, ing_tready, egr_tvalid, req_valid};
+            egress_hold = 0;
+        end
+    end
+
+    task automatic run_reset_ports();
+        int     lost;
+        longint start;
+        start_loopback(4444);
+        new_interval = 0;
+        send_new(20);
+
+        lost = next_index + 4;
+        arm_trigger(number_of(lost), DAMAGE_LOSE_TRUSTED);
+        request_hold = 1;
+        new_limit    = next_index + 100000;
+        start        = cycle;
+        while (!(req_valid && egr_tvalid && ing_tvalid && ing_tready) && cycle - start < 20000) begin
+            wait_cycles(1);
+        end
+        egress_hold = 1;
+        while (!(req_valid && egr_tvalid && !egr_tready && ing_tvalid && ing_tready) && cycle - start < 20000) begin
+            wait_cycles(1);
+        end
+        ports_watch = 1;
+        apply_reset(8, 1);
+        request_hold = 0;
+        ports_watch  = 0;
+        new_limit    = next_index;
+
+        $display("NOTE reset edges 1 to 8, ing_tvalid ing_tready egr_tvalid req_valid: %04b %04b %04b %04b %04b %04b %04b %04b",
+                 ports_seen[1], ports_seen[2], ports_seen[3], ports_seen[4], ports_seen[5], ports_seen[6],
+                 ports_seen[7], ports_seen[8]);
+        if (ports_seen[1] != 4'b1111) begin
+            report_error($sformatf("reset not met in traffic: ing_tvalid ing_tready egr_tvalid req_valid %04b at edge 1",
+                                   ports_seen[1]));
+        end
+        for (int edge_number = 3; edge_number <= 8; edge_number++) begin
+            if (ports_seen[edge_number][2:0] != 3'b000) begin
+                report_error($sformatf("ing_tready %0b egr_tvalid %0b req_valid %0b sampled at edge %0d of the low phase",
+                                       ports_seen[edge_number][2], ports_seen[edge_number][1],
+                                       ports_seen[edge_number][0], edge_number));
+            end
+        end
+
+        check_first_access();
+        wait_locked(600000, 1);
+        new_interval = 0;
+        send_new(30);
+        drain();
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
 
@@ -1321,6 +1388,7 @@ module arq_link_tb;
             "reset_far": run_reset_far();
             "reset_min": run_reset_min();
             "phases":    run_phases();
+            "reset_ports": run_reset_ports();
             default:     report_error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -60,6 +60,14 @@ module arq_control (
         .reset (reset)
     );
 
+    // The host handshake outputs are cleared one edge ahead of the logic
+    // behind them, so no transfer is taken at the edge that resets it.
+    logic port_reset;
+
+    always_ff @(posedge clk) begin
+        port_reset <= !rst_n;
+    end
+
     // ------------------------------------------------------------------------
     // Ingress and configuration
     // ------------------------------------------------------------------------
@@ -76,6 +84,7 @@ module arq_control (
     arq_ingress u_ingress (
         .clk             (clk),
         .reset           (reset),
+        .port_reset      (port_reset),
         .scan_en         (scan_en),
         .open            (open),
         .ing_tdata       (ing_tdata),
@@ -174,6 +183,7 @@ module arq_control (
     arq_egress u_egress (
         .clk            (clk),
         .reset          (reset),
+        .port_reset     (port_reset),
         .scan_en        (scan_en),
         .lane_valid     (beat_valid),
         .lane_data      (beat_data),
@@ -311,6 +321,7 @@ module arq_control (
     arq_request_list u_request_control (
         .clk           (clk),
         .reset         (reset),
+        .port_reset    (port_reset),
         .push_valid    (list_push_valid),
         .push_record   (list_push_record),
         .push_accepted (list_push_accepted),

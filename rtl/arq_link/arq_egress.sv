@@ -6,6 +6,7 @@
 module arq_egress (
     input  logic                clk,
     input  logic                reset,
+    input  logic                port_reset,
     input  logic                scan_en,
 
     input  logic [3:0]          lane_valid,
@@ -83,7 +84,6 @@ module arq_egress (
     always_ff @(posedge clk) begin
         if (reset) begin
             selected_valid <= 1'b0;
-            egr_tvalid     <= 1'b0;
             last_grant     <= 3'(SOURCES - 1);
         end else begin
             if (selected_free) begin
@@ -92,9 +92,14 @@ module arq_egress (
             if (take) begin
                 last_grant <= grant;
             end
-            if (output_free) begin
-                egr_tvalid <= selected_valid;
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || port_reset) begin
+            egr_tvalid <= 1'b0;
+        end else if (output_free) begin
+            egr_tvalid <= selected_valid;
         end
     end
 

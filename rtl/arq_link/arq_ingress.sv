@@ -6,6 +6,7 @@
 module arq_ingress (
     input  logic         clk,
     input  logic         reset,
+    input  logic         port_reset,
     input  logic         scan_en,
     input  logic         open,
 
@@ -91,7 +92,6 @@ module arq_ingress (
         if (reset) begin
             head_valid <= 1'b0;
             skid_valid <= 1'b0;
-            ing_tready <= 1'b0;
         end else begin
             if (head_take || !head_valid) begin
                 head_valid <= skid_valid || accept;
@@ -99,6 +99,13 @@ module arq_ingress (
             end else if (accept) begin
                 skid_valid <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || port_reset) begin
+            ing_tready <= 1'b0;
+        end else begin
             ing_tready <= open && !skid_valid_next && !config_hold_next;
         end
     end

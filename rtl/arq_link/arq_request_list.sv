@@ -6,6 +6,7 @@
 module arq_request_list (
     input  logic        clk,
     input  logic        reset,
+    input  logic        port_reset,
 
     input  logic        push_valid,
     input  logic [30:0] push_record,
@@ -110,7 +111,7 @@ module arq_request_list (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || port_reset) begin
             req_valid <= 1'b0;
         end else if (move || bypass) begin
             req_valid <= 1'b1;

@@ -1238,6 +1238,77 @@ task automatic test_phases();
 endtask
 
 // ----------------------------------------------------------------------------
+// Host handshake outputs at the start of a reset
+// ----------------------------------------------------------------------------
+
+// A reset meets an ingress segment, a held request and a held copy. Egress
+// turns ready with the reset, so a copy's beat still valid at edge 3 would
+// leave there.
+task automatic test_reset_edge();
+    good_copy(0, 16'd3000);
+    expect_copy(16'd3000, 1'b1, 1'b0, 13, "copy before reset");
+
+    req_ready = 1'b0;
+    egr_tready = 1'b0;
+    fork
+        send_copy(1, 16'd3001, KIND_DATA, 52, 1'b0, 1'b1, 1'b0);
+        send_copy(2, 16'd3002, KIND_DATA, 208, 1'b1, 1'b1, 1'b0);
+        begin
+            int index;
+            index = 0;
+            @(negedge clk);
+            ing_tdata  = '0;
+            ing_tlast  = 1'b0;
+            ing_tuser  = 1'b0;
+            ing_tvalid = 1'b1;
+            forever begin
+                @(posedge clk);
+                if (ing_tready) begin
+                    index++;
+                    @(negedge clk);
+                    ing_tdata = {96'd0, 32'(index)};
+                    ing_tlast = index % 52 == 51;
+                end
+            end
+        end
+    join_none
+    idle_cycles(100);
+    @(negedge clk);
+    check(ing_tvalid && ing_tready && egr_tvalid && req_valid, "traffic at every host port when the reset arrives");
+    rst_n = 1'b0;
+    egr_tready = 1'b1;
+
+    // After edge e of the low phase, the outputs are those that edge e + 1 samples
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+        @(negedge clk);
+        if (edge_number >= 2) begin
+            check(!ing_tready && !egr_tvalid && !req_valid,
+                  $sformatf("ing_tready %0b egr_tvalid %0b req_valid %0b sampled at edge %0d of the low phase",
+                            ing_tready, egr_tvalid, req_valid, edge_number + 1));
+        end
+    end
+    rst_n = 1'b1;
+    req_ready = 1'b1;
+    disable fork;
+    lane_beats = '{default: 0};
+    ing_tvalid = 1'b0;
+    seg_valid = '0;
+    vrd_valid = '0;
+    seg_first = '0;
+    seg_last = '0;
+    copies.delete();
+    requests.delete();
+
+    while (!ing_tready) begin
+        @(negedge clk);
+        check(!egr_tvalid && !req_valid, "port active while clearing");
+    end
+    good_copy(2, 16'd3500);
+    expect_copy(16'd3500, 1'b1, 1'b0, 13, "first copy after reset");
+    expect_no_request("first copy after reset");
+endtask
+
+// ----------------------------------------------------------------------------
 // Selection
 // ----------------------------------------------------------------------------
 
@@ -1259,6 +1330,7 @@ task automatic run_test(input string name);
         "claim_on_lost":       test_claim_on_lost();
         "scan_spin":           test_scan_spin();
         "phases":              test_phases();
+        "reset_edge":          test_reset_edge();
         default: begin
             $display("ERROR unknown test %s", name);
             errors++;
