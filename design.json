@@ -89,7 +89,9 @@
       "+test=rescan_wrap +seed=12",
       "+test=rescan_enable +seed=13",
       "+test=rescan_jump +seed=14",
-      "+test=rescan_quiet +seed=15"
+      "+test=rescan_quiet +seed=15",
+      "+test=phases +seed=9",
+      "+test=reset_ports +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1153,6 +1153,162 @@ task automatic test_claim_on_lost();
 endtask
 
 // ----------------------------------------------------------------------------
+// Four lanes in step
+// ----------------------------------------------------------------------------
+
+// One segment at the decoder's pace: four codewords of 52 words with 8
+// cycles without valid between them and after the last
+task automatic send_segment(input int lane, input logic [15:0] number);
+    for (int word = 0; word < 4 * CODEWORD_WORDS; word++) begin
+        @(negedge clk);
+        seg_valid[lane] = 1'b1;
+        seg_first[lane] = word == 0;
+        seg_last[lane]  = word == 4 * CODEWORD_WORDS - 1;
+        seg_data[lane]  = word == 0 ? {8'h00, KIND_DATA, number} : {number, 16'(word)};
+        vrd_valid[lane] = 1'b0;
+        if (word == 4 * CODEWORD_WORDS - 1) begin
+            vrd_valid[lane]    = 1'b1;
+            vrd_seq[lane]      = number;
+            vrd_kind[lane]     = KIND_DATA[1:0];
+            vrd_trusted[lane]  = 1'b1;
+            vrd_crc_good[lane] = 1'b1;
+        end
+        if (word % CODEWORD_WORDS == CODEWORD_WORDS - 1) begin
+            @(negedge clk);
+            seg_valid[lane] = 1'b0;
+            seg_first[lane] = 1'b0;
+            seg_last[lane]  = 1'b0;
+            vrd_valid[lane] = 1'b0;
+            idle_cycles(7);
+        end
+    end
+endtask
+
+// Every slot holds a good data segment in order, lane k carrying n + k in
+// each round and starting delay[k] cycles after lane 0. With egress and
+// requests always ready, every copy must leave whole and nothing be asked for.
+task automatic run_rounds(input logic [15:0] first_number, input int rounds, input int delay[4]);
+    for (int lane = 0; lane < 4; lane++) begin
+        active_sends++;
+        fork
+            automatic int this_lane = lane;
+            begin
+                idle_cycles(delay[this_lane]);
+                for (int round = 0; round < rounds; round++) begin
+                    send_segment(this_lane, first_number + 16'(4 * round + this_lane));
+                end
+                active_sends--;
+            end
+        join_none
+    end
+    wait (active_sends == 0);
+    idle_cycles(100);
+endtask
+
+task automatic test_phases();
+    int          delays[6][4] = '{'{0, 0, 0, 0}, '{0, 1, 2, 3}, '{0, 2, 4, 6}, '{0, 1, 1, 2},
+                                  '{0, 0, 2, 2}, '{0, 2, 3, 5}};
+    logic [15:0] number;
+    int          whole;
+
+    good_copy(0, 16'd19999);
+    expect_copy(16'd19999, 1'b1, 1'b0, 13, "copy before the rounds");
+    number = 16'd20000;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+        run_rounds(number, 30, delays[pattern]);
+        whole = 0;
+        foreach (copies[index]) begin
+            if (copies[index].crc_good && !copies[index].aborted && copies[index].beats == 52
+                && copies[index].second_word == {copies[index].sequence_number, 16'd1}) begin
+                whole++;
+            end
+        end
+        check(whole == 120, $sformatf("lanes %0d %0d %0d %0d cycles apart: %0d of 120 copies whole",
+                                      delays[pattern][0], delays[pattern][1], delays[pattern][2],
+                                      delays[pattern][3], whole));
+        check(requests.size() == 0, $sformatf("lanes %0d %0d %0d %0d cycles apart: %0d requests",
+                                              delays[pattern][0], delays[pattern][1], delays[pattern][2],
+                                              delays[pattern][3], requests.size()));
+        copies.delete();
+        requests.delete();
+        number += 16'd120;
+    end
+    expect_register(REG_ABORTS, 32'd0, "aborts with four lanes in step");
+    expect_register(REG_DELIVERED, 32'd721, "copies delivered with four lanes in step");
+endtask
+
+// ----------------------------------------------------------------------------
+// Host handshake outputs at the start of a reset
+// ----------------------------------------------------------------------------
+
+// A reset meets an ingress segment, a held request and a held copy. Egress
+// turns ready with the reset, so a copy's beat still valid at edge 3 would
+// leave there.
+task automatic test_reset_edge();
+    good_copy(0, 16'd3000);
+    expect_copy(16'd3000, 1'b1, 1'b0, 13, "copy before reset");
+
+    req_ready = 1'b0;
+    egr_tready = 1'b0;
+    fork
+        send_copy(1, 16'd3001, KIND_DATA, 52, 1'b0, 1'b1, 1'b0);
+        send_copy(2, 16'd3002, KIND_DATA, 208, 1'b1, 1'b1, 1'b0);
+        begin
+            int index;
+            index = 0;
+            @(negedge clk);
+            ing_tdata  = '0;
+            ing_tlast  = 1'b0;
+            ing_tuser  = 1'b0;
+            ing_tvalid = 1'b1;
+            forever begin
+                @(posedge clk);
+                if (ing_tready) begin
+                    index++;
+                    @(negedge clk);
+                    ing_tdata = {96'd0, 32'(index)};
+                    ing_tlast = index % 52 == 51;
+                end
+            end
+        end
+    join_none
+    idle_cycles(100);
+    @(negedge clk);
+    check(ing_tvalid && ing_tready && egr_tvalid && req_valid, "traffic at every host port when the reset arrives");
+    rst_n = 1'b0;
+    egr_tready = 1'b1;
+
+    // After edge e of the low phase, the outputs are those that edge e + 1 samples
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+        @(negedge clk);
+        if (edge_number >= 2) begin
+            check(!ing_tready && !egr_tvalid && !req_valid,
+                  $sformatf("ing_tready %0b egr_tvalid %0b req_valid %0b sampled at edge %0d of the low phase",
+                            ing_tready, egr_tvalid, req_valid, edge_number + 1));
+        end
+    end
+    rst_n = 1'b1;
+    req_ready = 1'b1;
+    disable fork;
+    lane_beats = '{default: 0};
+    ing_tvalid = 1'b0;
+    seg_valid = '0;
+    vrd_valid = '0;
+    seg_first = '0;
+    seg_last = '0;
+    copies.delete();
+    requests.delete();
+
+    while (!ing_tready) begin
+        @(negedge clk);
+        check(!egr_tvalid && !req_valid, "port active while clearing");
+    end
+    good_copy(2, 16'd3500);
+    expect_copy(16'd3500, 1'b1, 1'b0, 13, "first copy after reset");
+    expect_no_request("first copy after reset");
+endtask
+
+// ----------------------------------------------------------------------------
 // Selection
 // ----------------------------------------------------------------------------
 
@@ -1173,6 +1329,8 @@ task automatic run_test(input string name);
         "unset_claim_release": test_unset_claim_release();
         "claim_on_lost":       test_claim_on_lost();
         "scan_spin":           test_scan_spin();
+        "phases":              test_phases();
+        "reset_edge":          test_reset_edge();
         default: begin
             $display("ERROR unknown test %s", name);
             errors++;
