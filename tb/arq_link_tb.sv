@@ -1619,6 +1619,11 @@ module arq_link_tb;
         end
         expect_quiet_bound(dropped, start, "dropped_gap");
         resend_causes = 32'hF;
+        drain();
+        final_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Phases: four lanes in step, every slot a good data segment
     // ------------------------------------------------------------------------
 
