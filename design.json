@@ -86,12 +86,10 @@
       "+test=reset_far +seed=7",
       "+test=reset_min +seed=8",
       "+test=rescan_start +seed=11",
-      "+test=rescan_wrap +seed=12",
       "+test=rescan_enable +seed=13",
       "+test=rescan_jump +seed=14",
       "+test=rescan_quiet +seed=15",
-      "+test=phases +seed=9",
-      "+test=reset_ports +seed=10"
+      "+test=phases +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,6 +79,7 @@ ci-function-tx_engine:
 
 ci-function-arq_link:
 	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only lock,design,bench,coverage -j $(CI_CORES_SMALL) --out $(CI_OUT)/arq_link-function $(CI_NOTE)
+	$(MAKE) --no-print-directory bench-top-extra THREADS=$(CI_CORES_SMALL) BENCH_TOP_DIR=$(CI_OUT)/bench_top $(CI_NOTE)
 
 ci-mutants-arq_link:
 	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only mutants -j $(CI_CORES_MUTANTS) --out $(CI_OUT)/arq_link-mutants $(CI_NOTE)
