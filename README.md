@@ -16,6 +16,18 @@ in all.
 
 ## Status
 
+The RTL carries the repairs of run 032 (`runs/032-rtl-repairs.rst`): the
+transmit dealer keeps the staging pool's spacing after a malformed segment,
+a decoder lane that aligned at a false phase on idle segments returns to
+hunting, the re-request scan keeps its pointer in the window and asks for
+every LOST entry again while the link is quiet, the top's lane FIFOs hold 8
+beats, and the host handshake outputs are low from edge 3 of a reset. Each
+has a testbench run that fails on release 1.2's RTL and passes now. The new
+RTL has not been signed off at any level: in run 032 both partitions were
+routed again from synthesis (transmit `6_final` setup -41.7 ps, decoder
+-4.1 ps, before their ECO stages) and the top was not laid out. Every
+layout, sign-off and flat timing figure below is of release 1.2's RTL.
+
 Every level ends `SIGNOFF PASS` in its last full sign-off run: the lane
 decoder (`7_eco` of run 024) and the transmit partition (`9_eco` of run
 026) with the one rebudgeted set of partition port budgets in run 031
@@ -26,8 +38,8 @@ on those layouts, with thin margins (+1.3 ps of setup, +1.2 ps of hold;
 run 031). `make signoff` from a clean checkout does not reproduce the
 released figures; that stands in `signoff/pending`.
 
-Release 1.2 is the commit tagged `v1.2` in this repository. It keeps the
-partitions of release 1.0 (tag `v1.0`, run 028), whose `signoff run
+Release 1.2 is commit 2d99e7f, the top's `11_eco`. It keeps the
+partitions of release 1.0 (run 028), whose `signoff run
 signoff/NAME.toml --release` ended `SIGNOFF PASS` for `lane_decoder` and
 `tx_engine` with 29 checks passed each on the same layouts and sources
 (`runs/excerpts/028-*-release.txt`). Run 030 changed the top's final stage
@@ -35,7 +47,7 @@ only (`11_eco`, commit 2d99e7f), and the top's release run on that commit
 ended `SIGNOFF PASS` with 30 checks passed
 (`runs/excerpts/030-arq_link-release.txt`); the later commits change
 records and documents only. The partitions' release runs were not repeated.
-Release 1.1 (tag `v1.1`, run 029, top `10_eco`) missed flat setup by
+Release 1.1 (run 029, top `10_eco`) missed flat setup by
 22.8 ps. Run 031 rebudgeted the partitions' port budgets once
 from flat timing (commit cfa0553) and ran each partition's full sign-off
 and its release run again on the same layouts: `SIGNOFF PASS` with 29
@@ -61,6 +73,15 @@ misses are these:
   runs named in `runs/` filled stage by stage, and `9_eco.clock`, `9_eco`,
   `10_eco` and `11_eco` of the top ran outside make with make's
   environment (a second run of `10_eco` wrote the same netlist);
+- the new RTL of run 032 is not laid out at the top and not signed off at
+  any level (`signoff/pending`);
+- a lane locks within 69,587 + 60 x LOCK_GOOD line words on a channel
+  without fades, so the 70,000-word bound holds up to a LOCK_GOOD of 6 and
+  not above it (82,787 words at 255 on an idle line, run 032);
+- after a malformed segment whose last beat comes one to three edges before
+  a decision edge, that slot is sent idle and the next segment takes the
+  following slot (interface document, section 4.2), because each pool lane
+  takes one write in four cycles;
 - the weaknesses listed below.
 
 The levels stand as follows.
@@ -193,11 +214,38 @@ run again after them.
   instead of 17 (edge 23 after release), which the top bench checks to the
   edge.
 
+The following changes of run 032 mend documented rules that release 1.2
+broke. Each reason is a testbench run that fails on release 1.2's RTL and
+passes on the new one (`runs/032-rtl-repairs.rst`).
+
+- `tx_dealer.sv`: `seg_ready` skips a decision edge that comes fewer than
+  4 - (b mod 4) edges after a segment's last beat b, so the next segment's
+  beats keep every pool lane's four-cycle spacing (`malformed_end`).
+- `frame_lock.sv`: a wrong codeword while aligned returns the lane to
+  hunting at the next phase, as while hunting (`idle_lock`).
+- `arq_rescan.sv`: the pointer is placed at the word of H less the distance
+  when H is set and when the scan is switched on, is kept in the window for
+  every jump of H, and a quiet pass reads the window again once H has stood
+  for 8,192 cycles (`rescan_start`, `rescan_wrap`, `rescan_enable`,
+  `rescan_jump`, `rescan_quiet`).
+- `arq_lane.sv`: the lane FIFO holds 8 beats (`phases`).
+- `arq_control.sv`, `arq_ingress.sv`, `arq_egress.sv`,
+  `arq_request_list.sv`: `ing_tready`, `egr_tvalid` and `req_valid` clear
+  from a register of `rst_n` of their own, one edge ahead of the logic
+  behind them (`reset_ports`).
+
 ## Known weaknesses
 
 The open items that a check shows stand in `signoff/pending`. The other
 weaknesses known so far are listed here.
 
+- The lane FIFO of 8 beats covers a decision wait of 28 cycles, the worst
+  case while H advances one number at a time. Where an advance sweeps
+  several words, a cycle model read waits of up to 32 cycles, so a copy can
+  still be cut there (interface document, section 2.5). The quiet pass met
+  its 16,384-cycle bound with about 114 cycles to spare in `rescan_quiet`.
+- The top bench has 14 runs since run 032 and takes about two minutes, and
+  CI has not been run on the commits of run 032.
 - Detailed routing is the longest stage. The partitions' routes run to
   the router's own end (`flow/config/<level>_route.tcl`); the decoder's
   ended clean in 40.8 minutes once the trees below its clock gates lost the
