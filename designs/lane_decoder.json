@@ -53,7 +53,6 @@
       "+test=lock_clean +seed=2",
       "+test=lock_erasures +seed=3",
       "+test=hunt_wrap +seed=12",
-      "+test=idle_lock +seed=13",
       "+test=lock_loss +seed=4",
       "+test=review +seed=5",
       "+test=gaps +seed=6",

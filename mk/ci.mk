@@ -73,6 +73,7 @@ CI_VARS_arq_link := -D views=rtl
 
 ci-function-lane_decoder:
 	signoff run signoff/lane_decoder.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES_LEVEL) --out $(CI_OUT)/lane_decoder-function $(CI_NOTE)
+	$(MAKE) --no-print-directory bench-lane_decoder BENCH_RUNS_lane_decoder="test=idle_lock,seed=13" BENCH_JOBS=$(CI_CORES_LEVEL) BENCH_BUILD=$(CI_OUT)/bench $(CI_NOTE)
 
 ci-function-tx_engine:
 	signoff run signoff/tx_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES_SMALL) --out $(CI_OUT)/tx_engine-function $(CI_NOTE)

@@ -59,6 +59,16 @@ commit. The transmit bench and mutant checks of sign-off (``--only
 bench,mutants`` on commit 9556c5f) passed with 28 of 30 mutants caught, 18
 of 20 in control logic.
 
+On commit 9c049f6, ``signoff run signoff/arq_link.toml -D views=rtl --only
+lock,design,bench,coverage,mutants -j 4`` passed all five checks: 12 runs,
+98.1% of lines and 97.1% of branches, mutants 100% caught and 95% in
+control logic (one survivor, ``tx_pool.sv`` line 298 stuck at 0, as in run
+029). ``--only lock,design,bench`` passed for ``tx_engine`` (12 bench items)
+and failed ``design`` for ``lane_decoder`` with 13 runs where sign-off's bench
+takes 12, so ``idle_lock`` now runs under ``make bench-lane_decoder``, which
+CI's decoder function step calls; its bench items passed (16 of 16, latency
+48 cycles) and were not run again after that change.
+
 2. What the repairs do not reach
 ================================================================================
 
