@@ -244,8 +244,12 @@ weaknesses known so far are listed here.
   several words, a cycle model read waits of up to 32 cycles, so a copy can
   still be cut there (interface document, section 2.5). The quiet pass met
   its 16,384-cycle bound with about 114 cycles to spare in `rescan_quiet`.
-- The top bench has 14 runs since run 032 and takes about two minutes, and
-  CI has not been run on the commits of run 032.
+- Sign-off's bench takes twelve runs, so the top's `rescan_wrap` and
+  `reset_ports` and the decoder's `idle_lock` run under make only (`make
+  bench-top-extra`, `make bench-lane_decoder`), which CI calls, and are not
+  seen by sign-off's coverage and mutant checks. The top's sign-off bench
+  now takes about two minutes against sign-off's advice of 40 s, and CI has
+  not been run on the commits of run 032.
 - Detailed routing is the longest stage. The partitions' routes run to
   the router's own end (`flow/config/<level>_route.tcl`); the decoder's
   ended clean in 40.8 minutes once the trees below its clock gates lost the
