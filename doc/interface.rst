@@ -172,7 +172,7 @@ Bits       Field          Content
 17         abort          on the last beat: the copy was cut short
 =========  =============  ======================================================
 
-Each lane has a FIFO of 8 beats in front of the merge (specification,
+Each lane has a FIFO of 16 beats in front of the merge (specification,
 section 5.3), and the words of a beat are written into its entry as they arrive.
 A beat of a forwarded copy whose first word finds the lane's FIFO full aborts
 the copy. Its later beats are dropped, and a closing beat with zero data,
@@ -182,10 +182,10 @@ ABORTS counts one. A copy that the decoder closes on loss of lock
 (``seg_abort``) ends with abort = 1 on its last beat, which holds the words
 received so far padded with zeros, and crc_good from its verdict. It is not
 counted as an abort. With ``egr_tready`` held high the FIFOs never fill while
-every advance of H moves it by one number, because the four lanes together
-deliver at most one beat per cycle and a header is decided by the word that
-reaches the decoder pins 28 cycles after its first word, before the copy's ninth
-beat starts.
+no advance of H sweeps more than four words (section 2.5), because the four
+lanes together deliver at most one beat per cycle and a header is decided by
+the word that reaches the decoder pins 57 cycles after its first word, before
+the copy's sixteenth beat starts.
 
 2.4 Registers
 --------------------------------------------------------------------------------
@@ -292,9 +292,9 @@ swept one per operation before any other event is taken.
 
 A data copy whose header is still undecided when one of its beats finds no free
 FIFO entry leaves no beat at all. This happens only when egress is stalled, or
-when sweeps of more than one word (advances of H over skipped numbers) hold the
-header back. If the header is then forwarded, the entry becomes LOST with a
-cause 3 request and ABORTS counts one.
+when a sweep of more than four words holds the header back, which needs an
+advance of H by more than 33 numbers. If the header is then forwarded, the
+entry becomes LOST with a cause 3 request and ABORTS counts one.
 
 The request record is given in section 1.4. The re-request scan reads one
 word of 32 numbers at a time. It reads a word once every number in it trails

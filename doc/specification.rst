@@ -378,10 +378,12 @@ The wait is longest for lane 3, whose events are taken last. The scoreboard
 pipeline takes at most two operations in four cycles, because a read never
 shares the macro with a write. An operation that advances H cancels the two
 behind it, and its first sweep word reaches the modify stage four cycles
-later, so an advance by one number, which sweeps one word, holds the next
-operation for 5 cycles. The operations that can reach the modify stage
-ahead of lane 3's header, and the cycles that each adds to its wait, are
-listed in this table.
+later, so an advance that sweeps one word holds the next operation for 5
+cycles, and each further word adds at most 2. An advance from h by d numbers
+sweeps the words from h + 1 to h + d + 64, or only the word of h + 65 when
+d is 1, which is at most four words whenever d is 33 or less. The
+operations that can reach the modify stage ahead of lane 3's header, and the
+cycles that each adds to its wait, are listed in this table.
 
 =============================================  =========  ==========
 Operation                                      Count      Cycles
@@ -389,30 +391,30 @@ Operation                                      Count      Cycles
 the header's own path through the input        1          5
 register, event queue, arbitration, read and
 modify stage
-verdicts of lanes 0 to 2, each advancing H by  3          15
-one number
+verdicts of lanes 0 to 2, each advancing H     3          33
+with a sweep of up to four words
+lane 3's own verdict, advancing H the same     1          11
+way
 headers of lanes 0 to 2                        3          6
 re-request scan read already granted           1          2
-total                                                     28
+total                                                     57
 =============================================  =========  ==========
 
 Lane 3's own verdict reaches the pins at least 9 cycles ahead of its header,
-which is more than the 5 cycles that it holds the pipeline. It therefore
-adds to the wait only through the operations that hold it back, and these
-are counted in the table already. A wait of 28 cycles takes 8 entries, so
-each lane FIFO holds 8 beats (128 data bits, the last flag and 18 user bits
-each). The lane's earlier beats have left before its next header, because
-egress grants a lane with a waiting beat at least once in every 4 cycles,
-as often as the lane writes one, and each of the four gaps of 8 cycles
-between codewords takes away two more.
+but a sweep of four words holds the pipeline for 11 cycles, and the verdict
+can itself wait behind the other lanes, so the table counts it whole. A wait
+of 57 cycles takes 15 entries, and each lane FIFO holds 16 beats (128 data
+bits, the last flag and 18 user bits each), since its pointers wrap at a
+power of two. The lane's earlier beats have left before its next header,
+because egress grants a lane with a waiting beat at least once in every 4
+cycles, as often as the lane writes one, and each of the four gaps of 8
+cycles between codewords takes away two more.
 
-The count holds while every advance ahead of the header moves H by one
-number, as it does while verdicts arrive in number order at any phase
-offsets between the lanes. An advance over skipped numbers sweeps up to four
-words, and each word beyond the first adds about 2 cycles. A lost segment
-among verdicts that arrive within a few cycles of each other can then hold
-a header past 31 cycles, and its copy is cut as described in the interface
-document, section 2.5.
+The count covers every mix of advances by one number and advances over
+skipped numbers, at any phase offsets between the lanes. Only a sweep of
+more than four words, which needs an advance of H by more than 33 numbers,
+can hold a header longer, and its copy can then be cut as described in the
+interface document, section 2.5.
 
 6. Memories
 ================================================================================

@@ -146,7 +146,7 @@ module arq_lane
     // Words are written straight into their beat's entry, so the FIFO is
     // also the packer. An entry is taken at the beat's first word, and the
     // beat is lost whole if no entry is free then.
-    localparam int DEPTH = 8;
+    localparam int DEPTH = 16;
     localparam int INDEX = $clog2(DEPTH);
 
     typedef logic [INDEX:0] pointer_t;

@@ -20,7 +20,7 @@ The RTL carries the repairs of run 032 (`runs/032-rtl-repairs.rst`): the
 transmit dealer keeps the staging pool's spacing after a malformed segment,
 a decoder lane that aligned at a false phase on idle segments returns to
 hunting, the re-request scan keeps its pointer in the window and asks for
-every LOST entry again while the link is quiet, the top's lane FIFOs hold 8
+every LOST entry again while the link is quiet, the top's lane FIFOs hold 16
 beats, and the host handshake outputs are low from edge 3 of a reset. Each
 has a testbench run that fails on release 1.2's RTL and passes now. The new
 RTL has not been signed off at any level: in run 032 both partitions were
@@ -228,7 +228,8 @@ passes on the new one (`runs/032-rtl-repairs.rst`).
   every jump of H, and a quiet pass reads the window again once H has stood
   for 8,192 cycles (`rescan_start`, `rescan_wrap`, `rescan_enable`,
   `rescan_jump`, `rescan_quiet`).
-- `arq_lane.sv`: the lane FIFO holds 8 beats (`phases`).
+- `arq_lane.sv`: the lane FIFO holds 16 beats, enough for a header that
+  waits behind advances of H over skipped numbers (`phases`).
 - `arq_control.sv`, `arq_ingress.sv`, `arq_egress.sv`,
   `arq_request_list.sv`: `ing_tready`, `egr_tvalid` and `req_valid` clear
   from a register of `rst_n` of their own, one edge ahead of the logic
@@ -239,11 +240,8 @@ passes on the new one (`runs/032-rtl-repairs.rst`).
 The open items that a check shows stand in `signoff/pending`. The other
 weaknesses known so far are listed here.
 
-- The lane FIFO of 8 beats covers a decision wait of 28 cycles, the worst
-  case while H advances one number at a time. Where an advance sweeps
-  several words, a cycle model read waits of up to 32 cycles, so a copy can
-  still be cut there (interface document, section 2.5). The quiet pass met
-  its 16,384-cycle bound with about 114 cycles to spare in `rescan_quiet`.
+- The quiet pass met its 16,384-cycle bound with about 114 cycles to spare
+  in `rescan_quiet`.
 - Sign-off's bench takes twelve runs, so the top's `rescan_wrap` and
   `reset_ports` and the decoder's `idle_lock` run under make only (`make
   bench-top-extra`, `make bench-lane_decoder`), which CI calls, and are not
