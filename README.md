@@ -75,9 +75,6 @@ misses are these:
   environment (a second run of `10_eco` wrote the same netlist);
 - the new RTL of run 032 is not laid out at the top and not signed off at
   any level (`signoff/pending`);
-- a lane locks within 69,587 + 60 x LOCK_GOOD line words on a channel
-  without fades, so the 70,000-word bound holds up to a LOCK_GOOD of 6 and
-  not above it (82,787 words at 255 on an idle line, run 032);
 - after a malformed segment whose last beat comes one to three edges before
   a decision edge, that slot is sent idle and the next segment takes the
   following slot (interface document, section 4.2), because each pool lane
