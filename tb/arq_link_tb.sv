@@ -1624,20 +1624,51 @@ module arq_link_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Phases: four lanes in step, every slot a good data segment
+    // Phases: four lanes in step, in order and with one loss per round
     // ------------------------------------------------------------------------
+
+    // Valid gaps that move the lanes from their present offsets to new ones
+    task automatic shift_lanes(input int offsets [LANES], ref int current [LANES]);
+        int lead;
+        lead = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lead = current[lane] - offsets[lane] > lead ? current[lane] - offsets[lane] : lead;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            gap_cycles[lane] = offsets[lane] - current[lane] + lead;
+            current[lane]    = offsets[lane];
+        end
+    endtask
 
     // Each delay cancels its lane's 60-cycle dealing offset, so the decoders
     // give out the segments of one round in the same cycle. Valid gaps then
     // put lane k's outputs 0 to 2 cycles after lane k - 1's, which keeps the
     // verdicts in number order, and each of the 30 rounds of a pattern brings
-    // four verdicts and four headers within a few cycles.
+    // four verdicts and four headers within a few cycles. The same patterns
+    // then run with one segment of every round lost. An advance of H over a
+    // lost number sweeps several scoreboard words, and the headers behind it
+    // wait meanwhile with their beats in the lane FIFOs, but no copy may be
+    // cut while egr_tready is high.
     task automatic run_phases();
         int offsets [4][LANES] = '{'{0, 1, 2, 3}, '{0, 0, 0, 0}, '{0, 2, 4, 6}, '{0, 1, 1, 2}};
         int current [LANES]    = '{0, 0, 0, 0};
         int requests_at_lock;
         int aborted_at_lock;
         int bad_at_lock;
+        int places [16]        = '{0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3};
+        int lost [$];
+        int untrusted;
+        int aborted_before;
+        int cut_before;
+        int missed;
+        int marked;
+        int lane_offset;
+        int round_start;
+        int walk;
+        int place;
+        int previous;
+        bit [LANES-1:0] marked_lanes;
+        longint start;
         for (int lane = 0; lane < LANES; lane++) begin
             channel_delay[lane] = 203 - 60 * lane;
         end
@@ -1648,15 +1679,7 @@ module arq_link_tb;
         new_interval     = 0;
 
         foreach (offsets[pattern]) begin
-            int lead;
-            lead = 0;
-            for (int lane = 0; lane < LANES; lane++) begin
-                lead = current[lane] - offsets[pattern][lane] > lead ? current[lane] - offsets[pattern][lane] : lead;
-            end
-            for (int lane = 0; lane < LANES; lane++) begin
-                gap_cycles[lane] = offsets[pattern][lane] - current[lane] + lead;
-                current[lane]    = offsets[pattern][lane];
-            end
+            shift_lanes(offsets[pattern], current);
             send_new(120);
             $display("NOTE cycle %0d: 120 numbers sent with lane offsets %0d %0d %0d %0d, %0d requests and %0d aborted copies so far",
                      cycle, offsets[pattern][0], offsets[pattern][1], offsets[pattern][2], offsets[pattern][3],
@@ -1670,6 +1693,111 @@ module arq_link_tb;
                                    bad_copies - bad_at_lock));
         end
         expect_counter(0, TOP_ABORTS, 0, "ABORTS with lanes in step");
+
+        // Lane of each number, from a mark on the header of one. Every slot
+        // from there on carries the next new number, so the losses below
+        // are armed on their lanes and a missed slot shows as a loss that
+        // never met its segment.
+        aborted_before = aborted_copies;
+        cut_before     = requests_by_cause[CAUSE_ABORT];
+        resend_causes  = 0;
+        marked         = next_index;
+        for (int lane = 0; lane < LANES; lane++) begin
+            arm_trigger(number_of(marked), DAMAGE_MARK, lane);
+        end
+        mark_cycle = -1;
+        new_limit  = next_index + 100000;
+        start      = cycle;
+        while (mark_cycle < 0 && cycle - start < 20000) begin
+            wait_cycles(1);
+        end
+        marked_lanes = '0;
+        for (int position = triggers.size() - 1; position >= 0; position--) begin
+            if (int'(triggers[position].mode) == DAMAGE_MARK) begin
+                marked_lanes[triggers[position].lane] = 1'b1;
+                triggers.delete(position);
+            end
+        end
+        if (mark_cycle < 0 || $countones(marked_lanes) != LANES - 1) begin
+            report_error($sformatf("mark on number %0d not met on exactly one lane (lanes left %04b)",
+                                   number_of(marked), marked_lanes));
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (!marked_lanes[lane]) begin
+                lane_offset = (lane + LANES - marked % LANES) % LANES;
+            end
+        end
+        round_start = next_index + (LANES - (next_index + lane_offset) % LANES) % LANES;
+        new_limit   = next_index;
+
+        // One loss per round, either a number that the host takes after
+        // slot p and holds back, or the first codeword of slot p erased
+        // beyond correction, so that its verdict is bad and untrusted. Either
+        // way the verdict of the next slot moves H over a gap. The places p
+        // follow a de Bruijn sequence, so every pair of places meets in
+        // consecutive rounds of each pattern. The loss after one in slot 3 is
+        // always held back, so that the next round's four verdicts all move
+        // H and two of them over a gap. Lost numbers are sent only after the
+        // rounds.
+        walk      = random_below(16);
+        previous  = 0;
+        untrusted = 0;
+        send_new(round_start - next_index);
+        foreach (offsets[pattern]) begin
+            shift_lanes(offsets[pattern], current);
+            for (int round = 0; round < 30; round++) begin
+                place = places[walk % 16];
+                if (previous == LANES - 1 || random_below(2) == 0) begin
+                    send_new(place + 1);
+                    lost.push_back(create_segment());
+                    created_cycle[lost[$]] = cycle;
+                    sent_cycle[lost[$]]    = cycle;
+                    copies_sent[lost[$]]   = 0;
+                    send_new(LANES - 1 - place);
+                end else begin
+                    lost.push_back(next_index + place);
+                    arm_trigger(number_of(lost[$]), DAMAGE_UNTRUSTED, place);
+                    untrusted++;
+                    send_new(LANES);
+                end
+                previous = place;
+                walk++;
+            end
+            $display("NOTE cycle %0d: 30 lossy rounds sent with lane offsets %0d %0d %0d %0d, %0d aborted copies so far",
+                     cycle, offsets[pattern][0], offsets[pattern][1], offsets[pattern][2], offsets[pattern][3],
+                     aborted_copies - aborted_before);
+        end
+
+        // One clean round moves H past the last loss
+        send_new(LANES);
+        start = cycle;
+        while (!delivered_good.exists(next_index - 1) && cycle - start < 20000) begin
+            wait_cycles(10);
+        end
+        wait_cycles(100);
+
+        $display("NOTE %0d numbers lost, %0d held back and %0d with an untrusted header",
+                 lost.size(), lost.size() - untrusted, untrusted);
+        missed = 0;
+        foreach (lost[position]) begin
+            if (!has_cause(lost[position], CAUSE_GAP)) begin
+                missed++;
+                if (missed <= 4) begin
+                    report_error($sformatf("lost number %0d has no gap request", number_of(lost[position])));
+                end
+            end
+        end
+        if (missed > 4) begin
+            report_error($sformatf("%0d lost numbers in all have no gap request", missed));
+        end
+        resend_missing();
+        resend_causes = 32'hF;
+        drain();
+        if (aborted_copies != aborted_before || requests_by_cause[CAUSE_ABORT] != cut_before) begin
+            report_error($sformatf("one loss per round: %0d aborted copies and %0d requests of cause 3",
+                                   aborted_copies - aborted_before, requests_by_cause[CAUSE_ABORT] - cut_before));
+        end
+        expect_counter(0, TOP_ABORTS, 0, "ABORTS with one loss per round");
         final_checks();
     endtask
 
