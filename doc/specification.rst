@@ -380,10 +380,11 @@ shares the macro with a write. An operation that advances H cancels the two
 behind it, and its first sweep word reaches the modify stage four cycles
 later, so an advance that sweeps one word holds the next operation for 5
 cycles, and each further word adds at most 2. An advance from h by d numbers
-sweeps the words from h + 1 to h + d + 64, or only the word of h + 65 when
-d is 1, which is at most four words whenever d is 33 or less. The
-operations that can reach the modify stage ahead of lane 3's header, and the
-cycles that each adds to its wait, are listed in this table.
+sweeps the words from h + 1 to h + d + 64, which is at most four words
+whenever d is 33 or less. A good data verdict that advances H by one sweeps
+only the word of h + 65. The operations that can reach the modify stage
+ahead of lane 3's header, and the cycles that each adds to its wait, are
+listed in this table.
 
 =============================================  =========  ==========
 Operation                                      Count      Cycles
