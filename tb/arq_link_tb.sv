@@ -284,8 +284,10 @@ module arq_link_tb;
     endtask
 
     // With align set, rst_n stays low past length until the first line word
-    // that the dut takes (the third edge after release) starts a commutator
-    // round on every lane.
+    // that the dut takes (the third edge after release) is the last word of
+    // a commutator round on every lane. Each lane then slips its commutator
+    // once, so the hunt and its refill are tested without the full hunt of
+    // fifteen phases.
     task automatic apply_reset(int length, bit first_access, bit align = 0);
         @(posedge clk);
         rst_n <= 1'b0;
@@ -297,7 +299,7 @@ module arq_link_tb;
             first_access_armed = 1;
         end
         repeat (length - 1) @(posedge clk);
-        while (align && (rx_line_word[0] + (cycle + 2 - rx_line_cycle[0])) % 15 != 0) begin
+        while (align && (rx_line_word[0] + (cycle + 3 - rx_line_cycle[0])) % 15 != 14) begin
             @(posedge clk);
         end
         rst_n <= 1'b1;
@@ -308,6 +310,27 @@ module arq_link_tb;
         wait_cycles(3);
         judged = 1;
     endtask
+
+    // Lock wait after a reset. On a line without fades, with at most 16
+    // erasures in a codeword, a lane locks within 69,587 + 60 x LOCK_GOOD line
+    // words of reset, 69,827 at the reset LOCK_GOOD of 4. Lane k's first word
+    // reaches its decoder TX_FIRST_WORD_EDGE + 60k + its channel delay after
+    // release. The segment after the one that gave lock leaves the decoder
+    // within 240 + 48 + 52 cycles, and 300 cycles more cover egress and the
+    // poll. A line with erasures or a fade gets the long wait.
+    function automatic longint lock_timeout();
+        longint first_word;
+        first_word = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (erasure_rate[lane] != 0 || fade_end[lane] > cycle) begin
+                return 600_000;
+            end
+            if (TX_FIRST_WORD_EDGE + 60 * lane + channel_delay[lane] > first_word) begin
+                first_word = TX_FIRST_WORD_EDGE + 60 * lane + channel_delay[lane];
+            end
+        end
+        return 69_827 + first_word + 340 + 300;
+    endfunction
 
     // Probe segments fill every slot until every lane has delivered one
     task automatic wait_locked(longint timeout, bit probe);
@@ -401,7 +424,7 @@ module arq_link_tb;
         far_mode            = 0;
         segments_to_ingress = 1;
         apply_reset(20, 0);
-        wait_locked(600000, 1);
+        wait_locked(lock_timeout(), 1);
     endtask
 
     task automatic start_far(int first);
@@ -410,7 +433,7 @@ module arq_link_tb;
         segments_to_ingress = 0;
         far_enable          = 1'b1;
         apply_reset(20, 0);
-        wait_locked(600000, 1);
+        wait_locked(lock_timeout(), 1);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1132,7 +1155,7 @@ module arq_link_tb;
         apply_reset(8, 1, 1);
         check_first_access();
         set_rescan(128);
-        wait_locked(600000, 0);
+        wait_locked(lock_timeout(), 0);
         for (int lane = 0; lane < LANES; lane++) begin
             erasure_rate[lane] = 8;
         end
@@ -1223,7 +1246,7 @@ module arq_link_tb;
                  cycle, cycle - first_beat_cycle, (first_beat_cycle - tx_first_valid[0] + TX_DECISION_TO_PIN) % 60);
         apply_reset(8, 1);
         check_first_access();
-        wait_locked(600000, 1);
+        wait_locked(lock_timeout(), 1);
         new_interval = 0;
         send_new(30);
         drain();
@@ -1277,6 +1300,16 @@ module arq_link_tb;
             report_error($sformatf("%s: %0d lost numbers not asked for by the scan", what, missed));
         end
     endtask
+
+    // Lost numbers that the scan has not asked for yet
+    function automatic int unscanned(ref int lost [$]);
+        int count;
+        count = 0;
+        foreach (lost[position]) begin
+            count += !has_cause(lost[position], CAUSE_RESCAN);
+        end
+        return count;
+    endfunction
 
     // A scan request must name lost numbers whose word trails the highest
     // number sent at that cycle by the distance
@@ -1406,9 +1439,10 @@ module arq_link_tb;
     // The scan is turned on with H standing, first with the distance kept and
     // then with a longer one
     task automatic run_rescan_enable();
-        int lost [$];
-        int high;
-        int jumped;
+        int     lost [$];
+        int     high;
+        int     jumped;
+        longint start;
         start_loopback(21800);
         new_interval = 0;
         send_new(10);
@@ -1428,12 +1462,10 @@ module arq_link_tb;
         expect_scanned(lost, (high - 64) & 32'hFFE0, "scan on at distance 64");
         expect_scan_trailing(lost, 64, "scan on at distance 64");
         resend_missing();
-        while (missing_required(cycle) != 0 && cycle - last_new_cycle < 30000) begin
-            wait_cycles(100);
-        end
 
         // Distance raised from 64 to 2,048 by the write that turns the scan
-        // on. Then H jumps by 2,300, past every loss by more than 2,048.
+        // on. Then H jumps by 2,300, past every loss by more than 2,048. The
+        // resends of the first losses still go out meanwhile, below H.
         lost.delete();
         scan_first.delete();
         scan_count.delete();
@@ -1450,7 +1482,10 @@ module arq_link_tb;
         next_index = skip_to;
         jumped     = next_index;
         send_new(41);
-        wait_cycles(6000);
+        start = cycle;
+        while ((unscanned(lost) > 0 || !delivered_good.exists(next_index - 1)) && cycle - start < 6000) begin
+            wait_cycles(20);
+        end
         expect_scanned(lost, number_of(lost[0]), "scan on with the distance raised");
         resend_causes = 32'hF;
         resend_missing();
@@ -1531,14 +1566,17 @@ module arq_link_tb;
     endtask
 
     // H stands. A resend lost with its header, and gap requests dropped on a
-    // full list, must still be asked for again.
+    // full list, must still be asked for again. Both sets of losses are in
+    // place before H stands, so one quiet pass serves both.
     task automatic run_rescan_quiet();
         int          resent [$];
         int          lost [$];
         int          dropped [$];
         int          missed;
+        int          resent_missed;
         int unsigned refused;
         longint      start;
+        longint      resent_done;
         start_loopback(20000);
         new_interval = 0;
         send_new(20);
@@ -1553,35 +1591,30 @@ module arq_link_tb;
             arm_trigger(number_of(resent[loss]), DAMAGE_LOSE_HEADER);
         end
         send_new(5 + 8 * 6);
-        while (!delivered_good.exists(next_index - 1) && cycle - last_new_cycle < 20000) begin
-            wait_cycles(1);
-        end
-        start = cycle;
-        while (cycle - start < 30000) begin
-            missed = 0;
-            foreach (resent[position]) begin
-                missed += !delivered_good.exists(resent[position]);
-            end
-            if (missed == 0) begin
-                break;
-            end
-            wait_cycles(100);
-        end
-        foreach (resent[position]) begin
-            if (!has_cause(resent[position], CAUSE_RESCAN) || !delivered_good.exists(resent[position])) begin
-                report_error($sformatf("number %0d, whose resend was lost, not asked for again in %0d quiet cycles (causes %0x)",
-                                       number_of(resent[position]), cycle - start, requested_causes[resent[position]]));
-            end
-        end
-        $display("NOTE lost resends delivered %0d cycles after H stood", cycle - start);
-        expect_quiet_bound(resent, start, "lost_resend");
 
-        // Gap requests of 300 losses with the request port held. The host
-        // answers only the scan, so that no resend holds a word INFLIGHT
-        // ahead of the quiet pass.
+        // Gap requests of 300 losses follow without a break. The request port
+        // is held once the six requests of the bad verdicts have been taken,
+        // which is before the first gap request. The host then answers only
+        // the scan, so that no resend holds a word INFLIGHT ahead of the
+        // quiet pass.
+        for (int loss = 0; loss < 300; loss++) begin
+            arm_trigger(number_of(next_index + 2 * loss), DAMAGE_LOSE_HEADER);
+            lost.push_back(next_index + 2 * loss);
+        end
+        new_limit = next_index + 600;
+        start     = cycle;
+        do begin
+            wait_cycles(1);
+            resent_missed = 0;
+            foreach (resent[position]) begin
+                resent_missed += !has_cause(resent[position], CAUSE_CRC);
+            end
+        end while (resent_missed > 0 && cycle - start < 20000);
         resend_causes = 1 << CAUSE_RESCAN;
         request_hold  = 1;
-        lose_every(2, 300, lost);
+        while (next_index < new_limit) begin
+            wait_cycles(10);
+        end
         send_new(1);
         while (!delivered_good.exists(next_index - 1) && cycle - last_new_cycle < 20000) begin
             wait_cycles(20);
@@ -1600,16 +1633,37 @@ module arq_link_tb;
                 dropped.push_back(lost[position]);
             end
         end
+
+        // One quiet pass for both sets
+        resent_done = -1;
         while (cycle - start < 45000) begin
             missed = 0;
             foreach (lost[position]) begin
                 missed += !delivered_good.exists(lost[position]);
             end
-            if (missed == 0) begin
+            resent_missed = 0;
+            foreach (resent[position]) begin
+                resent_missed += !delivered_good.exists(resent[position]);
+            end
+            if (resent_missed == 0 && resent_done < 0) begin
+                resent_done = cycle;
+            end
+            if (missed == 0 && resent_missed == 0) begin
                 break;
             end
             wait_cycles(100);
         end
+        foreach (resent[position]) begin
+            if (!has_cause(resent[position], CAUSE_RESCAN) || !delivered_good.exists(resent[position])) begin
+                report_error($sformatf("number %0d, whose resend was lost, not asked for again in %0d quiet cycles (causes %0x)",
+                                       number_of(resent[position]), cycle - start, requested_causes[resent[position]]));
+            end
+        end
+        if (resent_done < 0) begin
+            resent_done = cycle;
+        end
+        $display("NOTE lost resends delivered %0d cycles after req_ready rose", resent_done - start);
+        expect_quiet_bound(resent, start, "lost_resend");
         if (missed > 0) begin
             report_error($sformatf("%0d lost numbers not delivered %0d cycles after the list had room", missed, cycle - start));
         end
@@ -1733,7 +1787,7 @@ module arq_link_tb;
         end
 
         check_first_access();
-        wait_locked(600000, 1);
+        wait_locked(lock_timeout(), 1);
         new_interval = 0;
         send_new(30);
         drain();

@@ -237,14 +237,15 @@ passes on the new one (`runs/032-rtl-repairs.rst`).
 The open items that a check shows stand in `signoff/pending`. The other
 weaknesses known so far are listed here.
 
-- The quiet pass met its 16,384-cycle bound with about 114 cycles to spare
+- The quiet pass met its 16,384-cycle bound with about 230 cycles to spare
   in `rescan_quiet`.
 - Sign-off's bench takes twelve runs, so the top's `rescan_wrap` and
   `reset_ports` and the decoder's `idle_lock` run under make only (`make
   bench-top-extra`, `make bench-lane_decoder`), which CI calls, and are not
-  seen by sign-off's coverage and mutant checks. The top's sign-off bench
-  now takes about two minutes against sign-off's advice of 40 s, and CI has
-  not been run on the commits of run 032.
+  seen by sign-off's coverage and mutant checks. The twelve runs of the
+  top's sign-off bench simulate 440,000 cycles, which took 74 s on a loaded
+  machine against sign-off's advice of 40 s, and CI has not been run on the
+  commits of run 032.
 - Detailed routing is the longest stage. The partitions' routes run to
   the router's own end (`flow/config/<level>_route.tcl`); the decoder's
   ended clean in 40.8 minutes once the trees below its clock gates lost the
