@@ -10,12 +10,13 @@ FLOW_BUILD ?= $(BUILD)
 # Cores and queues
 # ----------------------------------------------------------------------------
 
-# CI takes 15 cores. The top's mutant check is the longest step, so it starts
-# at once with eight of them. The lane decoder's checks take three, and the
-# transmit partition's checks and the flow queue two each. Global placement
-# briefly takes its own eight threads.
-CI_CORES_MUTANTS := 8
-CI_CORES_LEVEL   := 3
+# CI takes 15 cores in four queues, each a chain of steps. The top's mutant
+# check, which repeats the top's bench for some fifty mutants, took 967 s on
+# 8 cores alone and passes twenty minutes on a slower machine, so CI leaves
+# it to sign-off (make signoff-arq_link) and to make ci-mutants-arq_link.
+CI_CORES_TOP     := 4
+CI_CORES_LEVEL   := 5
+CI_CORES_TX      := 3
 CI_CORES_SMALL   := 2
 
 # Under make ci, a step that fails is noted and its queue goes on, so that
@@ -24,10 +25,10 @@ CI_CORES_SMALL   := 2
 CI_FAILED := $(CI_OUT)/failed.txt
 CI_NOTE    = $(if $(CI_QUEUED),|| echo "$@" >> $(CI_FAILED))
 
-CI_STEPS := ci-mutants-arq_link ci-function-lane_decoder ci-reference ci-formal ci-function-arq_link
+CI_STEPS := ci-early-arq_link ci-function-lane_decoder ci-formal ci-early-lane_decoder
 
-.PHONY: ci $(CI_STEPS) ci-reference ci-formal ci-synth-tx_engine ci-synth-arq_link
-.PHONY: ci-function-arq_link ci-flow ci-placed ci-early-lane_decoder ci-early-tx_engine
+.PHONY: ci $(CI_STEPS) ci-reference ci-formal ci-synth-tx_engine ci-synth-arq_link ci-mutants-arq_link
+.PHONY: ci-function-arq_link ci-function-tx_engine ci-flow ci-placed ci-early-tx_engine
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -36,14 +37,16 @@ ci:
 	@if [ -s $(CI_FAILED) ]; then echo "ci: failed: $$(sort -u $(CI_FAILED) | xargs)"; exit 1; fi
 	@echo "ci: every step passed"
 
-# Queue of the flow, the early runs of the decoder and the top, then the
-# top's bench and coverage
-ci-placed: | ci-flow
-ci-early-lane_decoder ci-synth-arq_link: | ci-placed
-ci-early-arq_link: | ci-early-lane_decoder ci-synth-arq_link
-ci-function-arq_link: | ci-early-arq_link
+# Top queue: bench and coverage, the runs outside sign-off's bench, then
+# synthesis and the early run
+ci-synth-arq_link: | ci-function-arq_link
+ci-early-arq_link: | ci-synth-arq_link
 
-# Queue of the transmit partition, beside its synthesis, then the small checks
+# Flow queue: the decoder through global placement, its checks and early run
+ci-placed: | ci-flow
+ci-early-lane_decoder: | ci-placed
+
+# Transmit queue, beside its synthesis, then the small checks
 ci-early-tx_engine: | ci-function-tx_engine ci-synth-tx_engine
 ci-reference: | ci-early-tx_engine
 ci-formal: | ci-reference
@@ -76,14 +79,14 @@ ci-function-lane_decoder:
 	$(MAKE) --no-print-directory bench-lane_decoder BENCH_RUNS_lane_decoder="test=idle_lock,seed=13" BENCH_JOBS=$(CI_CORES_LEVEL) BENCH_BUILD=$(CI_OUT)/bench $(CI_NOTE)
 
 ci-function-tx_engine:
-	signoff run signoff/tx_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES_SMALL) --out $(CI_OUT)/tx_engine-function $(CI_NOTE)
+	signoff run signoff/tx_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES_TX) --out $(CI_OUT)/tx_engine-function $(CI_NOTE)
 
 ci-function-arq_link:
-	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only lock,design,bench,coverage -j $(CI_CORES_SMALL) --out $(CI_OUT)/arq_link-function $(CI_NOTE)
-	$(MAKE) --no-print-directory bench-top-extra THREADS=$(CI_CORES_SMALL) BENCH_TOP_DIR=$(CI_OUT)/bench_top $(CI_NOTE)
+	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only lock,design,bench,coverage -j $(CI_CORES_TOP) --out $(CI_OUT)/arq_link-function $(CI_NOTE)
+	$(MAKE) --no-print-directory bench-top-extra THREADS=$(CI_CORES_TOP) BENCH_TOP_DIR=$(CI_OUT)/bench_top $(CI_NOTE)
 
 ci-mutants-arq_link:
-	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only mutants -j $(CI_CORES_MUTANTS) --out $(CI_OUT)/arq_link-mutants $(CI_NOTE)
+	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only mutants -j 8 --out $(CI_OUT)/arq_link-mutants $(CI_NOTE)
 
 # ----------------------------------------------------------------------------
 # Flow of the lane decoder through global placement, and its own checks

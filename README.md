@@ -500,7 +500,8 @@ listed in this table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | reference model tests, the deinterleaver proof of `make formal`, sign-off of lock, design, bench, coverage and mutants at every level, the lane decoder flow through global placement with its gates and floorplan checks, and early sign-off of every level |
+| `make ci` | reference model tests, the deinterleaver proof of `make formal`, sign-off of lock, design, bench and coverage at every level and of mutants at the partitions, the lane decoder flow through global placement with its gates and floorplan checks, and early sign-off of every level |
+| `make ci-mutants-arq_link` | the top's mutant check on 8 cores (about 17 minutes, outside CI, and part of `make signoff`) |
 | `make model` | Murphi models of the ARQ rules (about five minutes, outside CI) |
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
