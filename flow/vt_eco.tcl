@@ -56,6 +56,9 @@ set eco_stage_saved $eco_stage
 if {[file exists flow/config/$::env(FLOW_LEVEL)_eco.tcl]} {
     source flow/config/$::env(FLOW_LEVEL)_eco.tcl
 }
+if {[file exists flow/config/$::env(FLOW_LEVEL)_vt.tcl]} {
+    source flow/config/$::env(FLOW_LEVEL)_vt.tcl
+}
 set eco_stage $eco_stage_saved
 
 proc vt_report {label} {

@@ -240,7 +240,7 @@ $$(B_$(1))/9_eco.odb $$(B_$(1))/9_eco.def $$(B_$(1))/9_eco.v $$(B_$(1))/9_eco.sp
 else
 # Threshold voltage swaps on the second ECO's result, which keep every place
 # and wire (flow/vt_eco.tcl), where a level takes them as its final stage
-$$(B_$(1))/.9_eco.sha: $$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.spef flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+$$(B_$(1))/.9_eco.sha: $$(B_$(1))/8_eco.odb $$(B_$(1))/8_eco.spef flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl flow/config/$(1)_vt.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/9_eco.odb $$(B_$(1))/9_eco.def $$(B_$(1))/9_eco.v $$(B_$(1))/9_eco.spef &: $$(B_$(1))/.9_eco.sha
 	$$(call flow_tool,$(1),9_eco,FLOW_ECO_FROM=8_eco FLOW_ECO_STAGE=9_eco $(OPENROAD) flow/vt_eco.tcl)
@@ -268,14 +268,14 @@ endif
 
 # Threshold voltage swaps on the routed 6_final, where a level takes them as
 # its final stage in place of 7_eco
-$$(B_$(1))/.7_vt.sha: $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.spef $$(HANDOFF_LIBS_$(1)) flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+$$(B_$(1))/.7_vt.sha: $$(B_$(1))/6_final.odb $$(B_$(1))/6_final.spef $$(HANDOFF_LIBS_$(1)) flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl flow/config/$(1)_vt.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/7_vt.odb $$(B_$(1))/7_vt.def $$(B_$(1))/7_vt.v $$(B_$(1))/7_vt.spef &: $$(B_$(1))/.7_vt.sha
 	$$(call flow_tool,$(1),7_vt,FLOW_ECO_FROM=6_final FLOW_ECO_STAGE=7_vt $(OPENROAD) flow/vt_eco.tcl)
 
 # Threshold voltage swaps on the first ECO's result, where a level takes them
 # as its final stage
-$$(B_$(1))/.8_vt.sha: $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.spef $$(HANDOFF_LIBS_$(1)) flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
+$$(B_$(1))/.8_vt.sha: $$(B_$(1))/7_eco.odb $$(B_$(1))/7_eco.spef $$(HANDOFF_LIBS_$(1)) flow/vt_eco.tcl $$(wildcard flow/config/$(1)_eco.tcl flow/config/$(1)_vt.tcl) $$(CLOSURE_INPUTS_$(1)) FORCE
 	$$(call flow_hash,$$^)
 $$(B_$(1))/8_vt.odb $$(B_$(1))/8_vt.def $$(B_$(1))/8_vt.v $$(B_$(1))/8_vt.spef &: $$(B_$(1))/.8_vt.sha
 	$$(call flow_tool,$(1),8_vt,FLOW_ECO_FROM=7_eco FLOW_ECO_STAGE=8_vt $(OPENROAD) flow/vt_eco.tcl)
