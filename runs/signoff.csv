@@ -19,18 +19,18 @@ arq_link,timed_endpoints,24234
 arq_link,wire_length_um,416747
 lane_decoder,bench_decode_latency_cycles,48
 lane_decoder,bench_payload_gbps,27.733
-lane_decoder,cell_area_um2,7968.45
+lane_decoder,cell_area_um2,8000.59
 lane_decoder,core_area_um2,19382.1
 lane_decoder,die_area_um2,19996.7
 lane_decoder,excepted_endpoints,0
 lane_decoder,exceptions,2
-lane_decoder,hold_slack_ns,0.000601
+lane_decoder,hold_slack_ns,0.002331
 lane_decoder,period_ns,1
-lane_decoder,power_mw,43.2028
-lane_decoder,setup_slack_ns,0.002537
-lane_decoder,synth_cells,46994
+lane_decoder,power_mw,43.346
+lane_decoder,setup_slack_ns,0.00302
+lane_decoder,synth_cells,46972
 lane_decoder,timed_endpoints,29150
-lane_decoder,wire_length_um,331846
+lane_decoder,wire_length_um,338947
 tx_engine,bench_payload_gbps,110.933
 tx_engine,cell_area_um2,9757.61
 tx_engine,core_area_um2,36219.9
