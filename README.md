@@ -243,9 +243,8 @@ weaknesses known so far are listed here.
   `reset_ports` and the decoder's `idle_lock` run under make only (`make
   bench-top-extra`, `make bench-lane_decoder`), which CI calls, and are not
   seen by sign-off's coverage and mutant checks. The twelve runs of the
-  top's sign-off bench simulate 440,000 cycles, which took 74 s on a loaded
-  machine against sign-off's advice of 40 s, and CI has not been run on the
-  commits of run 032.
+  top's sign-off bench simulate about 485,000 cycles, about 70 s against
+  sign-off's advice of 40 s (run 033).
 - Detailed routing is the longest stage. The partitions' routes run to
   the router's own end (`flow/config/<level>_route.tcl`); the decoder's
   ended clean in 40.8 minutes once the trees below its clock gates lost the
@@ -331,15 +330,12 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of 3e94138 with an empty HOME on an
-  idle machine ("ci: every step passed", 653 s, run 030), and on one of
-  cc2149b in 700 s (run 029). It passed again on a clean clone of 5bc5bd8,
-  with the ECO stage's route retry, in 802 s (run 030). It passed on a
-  clean clone of 8836520 (run 031) in 870 s, while the clean build's
-  transmit ECO (7 threads) and a decoder sign-off run (4 jobs) ran beside
-  it; the later commits change documents and records only.
-  The clones had no lock folder beside them, so
-  their lock check was not applicable there.
+- `.ci/run` passed on a clean clone of e74a9b2 with an empty HOME in
+  555 s (run 033), beside a transmit ECO on 8 threads, with the top's
+  mutant check left to sign-off and `make ci-mutants-arq_link`. A clone of
+  a6d99c8, with that check in CI, took 971 s here and 1,443 s on the CI
+  machine. The clones had no lock folder beside them, so their lock check
+  was not applicable there.
 - Run 028's top mutant check left four survivors. The top testbench now
   catches two of them (`tx_pool.sv` line 298 with `placed_keep[1]` stuck at
   1, by late segments in the `egress` run, and `arq_rescan.sv` line 76, by a
