@@ -16,20 +16,27 @@ in all.
 
 ## Status
 
-The RTL carries the repairs of run 032 (`runs/032-rtl-repairs.rst`): the
-transmit dealer keeps the staging pool's spacing after a malformed segment,
-a decoder lane that aligned at a false phase on idle segments returns to
-hunting, the re-request scan keeps its pointer in the window and asks for
-every LOST entry again while the link is quiet, the top's lane FIFOs hold 16
-beats, and the host handshake outputs are low from edge 3 of a reset. Each
-has a testbench run that fails on release 1.2's RTL and passes now. The new
-RTL has not been signed off at any level: in run 032 both partitions were
-routed again from synthesis (transmit `6_final` setup -41.7 ps, decoder
--4.1 ps, before their ECO stages) and the top was not laid out. Every
-layout, sign-off and flat timing figure below is of release 1.2's RTL.
+The RTL carries the repairs of runs 032 and 033
+(`runs/032-rtl-repairs.rst`, `runs/033-lane-fifo-bench-time-layout.rst`):
+the transmit dealer keeps the staging pool's spacing after a malformed
+segment, a decoder lane that aligned at a false phase on idle segments
+returns to hunting, the re-request scan keeps its pointer in the window and
+asks for every LOST entry again while the link is quiet, the top's lane
+FIFOs hold 16 beats, enough for a header that waits behind advances of H
+over lost numbers, and the host handshake outputs are low from edge 3 of a
+reset. Each has a testbench run that fails on release 1.2's RTL and passes
+now. In run 033 every level was laid out again from an empty build folder.
+The decoder's new `8_vt` ends `SIGNOFF PASS` with 28 checks passed (setup
++3.0 ps, hold +2.3 ps). The transmit partition's new `9_eco` reads +4.8 ps
+of setup and +3.8 ps of hold in the flow and had not been through sign-off
+when this was written. The top was placed and globally routed on the new
+RTL (setup -231.0 ps at `5_1_grt`, from `egr_tready` into the lane read
+pointers) and not routed, so it and flat timing stand open in
+`signoff/pending`. The figures below for `tx_engine`, `arq_link` and flat
+timing are of release 1.2's RTL and layouts.
 
-Every level ends `SIGNOFF PASS` in its last full sign-off run: the lane
-decoder (`7_eco` of run 024) and the transmit partition (`9_eco` of run
+On release 1.2's layouts every level ended `SIGNOFF PASS` in its last full
+sign-off run: the lane decoder (`7_eco` of run 024) and the transmit partition (`9_eco` of run
 026) with the one rebudgeted set of partition port budgets in run 031
 (`runs/031-rebudget.rst`), and the top, after its receive input trim (run
 029) and its input swaps, in run 030 (`runs/030-flat-timing.rst`). Flat
@@ -73,8 +80,8 @@ misses are these:
   runs named in `runs/` filled stage by stage, and `9_eco.clock`, `9_eco`,
   `10_eco` and `11_eco` of the top ran outside make with make's
   environment (a second run of `10_eco` wrote the same netlist);
-- the new RTL of run 032 is not laid out at the top and not signed off at
-  any level (`signoff/pending`);
+- the new RTL of runs 032 and 033 is signed off at the decoder only, and
+  the top is not routed (`signoff/pending`);
 - after a malformed segment whose last beat comes one to three edges before
   a decision edge, that slot is sent idle and the next segment takes the
   following slot (interface document, section 4.2), because each pool lane
@@ -83,20 +90,21 @@ misses are these:
 
 The levels stand as follows.
 
-- `lane_decoder`: layout unchanged since run 024; with the rebudgeted set
-  its full sign-off run ended `SIGNOFF PASS` with 29 checks passed (run 031:
-  setup +2.5 ps at SS, hold +0.6 ps at FF, the decoder's half of the
-  thinnest flat paths; run 024 with the first budgets: +7.6 and +2.8 ps). The flow scripts it was built with have changed since (ECO settings,
-  the SDC read again on each stage's parasitics); its stages were not run
-  again with them.
-- `tx_engine`: `SIGNOFF PASS` with 29 checks passed on `9_eco` with the
-  rebudgeted set (run 031: setup +3.7 ps at SS, hold +3.2 ps at FF; run 026
+- `lane_decoder`: the new RTL's layout, `8_vt` of run 033 (threshold
+  voltage swaps on `7_eco`, with two clock leaf drivers to SL for clock
+  slew), ends `SIGNOFF PASS` with 28 checks passed: setup +3.0 ps at SS,
+  hold +2.3 ps at FF, 43.3 mW (`runs/excerpts/033-lane_decoder-signoff.txt`).
+  Release 1.2's decoder layout (`7_eco` of run 024) ended `SIGNOFF PASS`
+  with 29 checks passed in run 031 (+2.5 and +0.6 ps).
+- `tx_engine`: release 1.2's layout, `SIGNOFF PASS` with 29 checks passed on
+  `9_eco` with the rebudgeted set (run 031: setup +3.7 ps at SS, hold +3.2 ps at FF; run 026
   with the first budgets, 28 checks: +3.3 and +3.2 ps); clock slew 55.1 ps at TT, IR
   drop 0.607% VDD and 0.573% VSS, 115.63 mW. `9_eco` is threshold voltage
   swaps on `8_eco` (154 cells to SL, 3 flops to RVT), which keep every place
   and wire; `8_eco`, run again with the SDC read on its parasitics, had
   brought the lane outputs within their budget.
-- `arq_link`: `SIGNOFF PASS` with 30 checks passed on `11_eco` (run 030,
+- `arq_link`: release 1.2's layout, `SIGNOFF PASS` with 30 checks passed on
+  `11_eco` (run 030,
   commit 2d99e7f; run 029: `SIGNOFF PASS`, 30 passed, on `10_eco`): setup
   +3.4 ps at SS, hold +4.3 ps at FF, worst register clock slew 52.5 ps at
   TT, IR drop 1.46% VDD and 1.56% VSS, 315.38 mW; routing, drc and lvs on
@@ -129,8 +137,8 @@ gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +2.5 ps (`lane_decoder`, `7_eco` of run 024, rebudgeted set, run 031, commit 4d6709b); +3.7 ps (`tx_engine`, `9_eco` of run 026, run 031, commit 4d6709b); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 031, 030 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +0.6 ps at FF (`lane_decoder`, run 031); +3.2 ps at FF (`tx_engine`, run 031); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 031, 030 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +3.0 ps (`lane_decoder`, new RTL, `8_vt` of run 033, commit e74a9b2); release 1.2: +2.5 ps (`lane_decoder`, `7_eco` of run 024, rebudgeted set, run 031, commit 4d6709b); +3.7 ps (`tx_engine`, `9_eco` of run 026, run 031, commit 4d6709b); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 031, 030 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.3 ps at FF (`lane_decoder`, new RTL, run 033); release 1.2: +0.6 ps at FF (`lane_decoder`, run 031); +3.2 ps at FF (`tx_engine`, run 031); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 031, 030 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
@@ -146,7 +154,7 @@ gave it.
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`) with the rebudgeted partition set: func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 031; run 029: -22.8 ps on 18 endpoints) | runs 029, 030, 031 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031 |
+| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, run 033), `tx_engine` and `arq_link` not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
