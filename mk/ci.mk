@@ -10,13 +10,13 @@ FLOW_BUILD ?= $(BUILD)
 # Cores and queues
 # ----------------------------------------------------------------------------
 
-# CI takes 15 cores in four queues, each a chain of steps. The top's mutant
-# check, which repeats the top's bench for some fifty mutants, took 967 s on
-# 8 cores alone and passes twenty minutes on a slower machine, so CI leaves
-# it to sign-off (make signoff-arq_link) and to make ci-mutants-arq_link.
-CI_CORES_TOP     := 4
-CI_CORES_LEVEL   := 5
-CI_CORES_TX      := 3
+# CI takes 15 cores in five queues, each a chain of steps. The top's mutant
+# check repeats the top's bench for some fifty mutants and is the longest
+# step, so it has a queue and the most cores of its own and starts first.
+CI_CORES_MUTANTS := 7
+CI_CORES_TOP     := 2
+CI_CORES_LEVEL   := 3
+CI_CORES_TX      := 2
 CI_CORES_SMALL   := 2
 
 # Under make ci, a step that fails is noted and its queue goes on, so that
@@ -25,7 +25,7 @@ CI_CORES_SMALL   := 2
 CI_FAILED := $(CI_OUT)/failed.txt
 CI_NOTE    = $(if $(CI_QUEUED),|| echo "$@" >> $(CI_FAILED))
 
-CI_STEPS := ci-early-arq_link ci-function-lane_decoder ci-formal ci-early-lane_decoder
+CI_STEPS := ci-mutants-arq_link ci-early-arq_link ci-function-lane_decoder ci-formal ci-early-lane_decoder
 
 .PHONY: ci $(CI_STEPS) ci-reference ci-formal ci-synth-tx_engine ci-synth-arq_link ci-mutants-arq_link
 .PHONY: ci-function-arq_link ci-function-tx_engine ci-flow ci-placed ci-early-tx_engine
@@ -37,6 +37,7 @@ ci:
 	@if [ -s $(CI_FAILED) ]; then echo "ci: failed: $$(sort -u $(CI_FAILED) | xargs)"; exit 1; fi
 	@echo "ci: every step passed"
 
+# Mutant queue: the top's mutant check alone.
 # Top queue: bench and coverage, the runs outside sign-off's bench, then
 # synthesis and the early run
 ci-synth-arq_link: | ci-function-arq_link
@@ -86,7 +87,7 @@ ci-function-arq_link:
 	$(MAKE) --no-print-directory bench-top-extra THREADS=$(CI_CORES_TOP) BENCH_TOP_DIR=$(CI_OUT)/bench_top $(CI_NOTE)
 
 ci-mutants-arq_link:
-	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only mutants -j 8 --out $(CI_OUT)/arq_link-mutants $(CI_NOTE)
+	signoff run signoff/arq_link.toml $(CI_VARS_arq_link) --only mutants -j $(CI_CORES_MUTANTS) --out $(CI_OUT)/arq_link-mutants $(CI_NOTE)
 
 # ----------------------------------------------------------------------------
 # Flow of the lane decoder through global placement, and its own checks
