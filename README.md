@@ -338,12 +338,14 @@ weaknesses known so far are listed here.
   core alone is about 25,000 cells at the lowest allowed Chien parallelism
   (run 012), and the transmit interleaver and staging pool need about 10,800
   flops.
-- `.ci/run` passed on a clean clone of e74a9b2 with an empty HOME in
-  555 s (run 033), beside a transmit ECO on 8 threads, with the top's
-  mutant check left to sign-off and `make ci-mutants-arq_link`. A clone of
-  a6d99c8, with that check in CI, took 971 s here and 1,443 s on the CI
-  machine. The clones had no lock folder beside them, so their lock check
-  was not applicable there.
+- CI takes longer than its 20-minute aim. `.ci/run` passed on a clean
+  clone of 7bad531 with an empty HOME in 1,219 s (run 034), beside two
+  partition flows on 8 threads each; the top's mutant check, in its own
+  queue on 7 cores, ended last at about 1,212 s, and every other step had
+  ended by 976 s. The CI machine's time for it is not known; the last
+  landing with the top's mutant check in CI took 1,443 s there. The clones
+  had no lock folder beside them, so their lock check was not applicable
+  there.
 - Run 028's top mutant check left four survivors. The top testbench now
   catches two of them (`tx_pool.sv` line 298 with `placed_keep[1]` stuck at
   1, by late segments in the `egress` run, and `arq_rescan.sv` line 76, by a
@@ -504,8 +506,8 @@ listed in this table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | reference model tests, the deinterleaver proof of `make formal`, sign-off of lock, design, bench and coverage at every level and of mutants at the partitions, the lane decoder flow through global placement with its gates and floorplan checks, and early sign-off of every level |
-| `make ci-mutants-arq_link` | the top's mutant check on 8 cores (about 17 minutes, outside CI, and part of `make signoff`) |
+| `make ci` | reference model tests, the deinterleaver proof of `make formal`, sign-off of lock, design, bench, coverage and mutants at every level, the lane decoder flow through global placement with its gates and floorplan checks, and early sign-off of every level |
+| `make ci-mutants-arq_link` | the top's mutant check alone, as CI runs it (7 cores, about 20 minutes) |
 | `make model` | Murphi models of the ARQ rules (about five minutes, outside CI) |
 | `make reference` | reference model tests |
 | `make unit` | unit testbenches |
