@@ -399,7 +399,8 @@ quiet pass                  idle until H has stood for 8,192 cycles
 CONTROL, counters           0x00010800 and zero
 ingress buffer              empty, and a configuration packet in progress is
                             dropped
-egress output register      empty, and a beat on the port is withdrawn
+egress registers            output and skid registers empty, and a beat on the
+                            port is withdrawn
 ==========================  ====================================================
 
 ``ing_tready``, ``egr_tvalid`` and ``req_valid`` are cleared by a register of

@@ -63,32 +63,42 @@ module arq_egress (
     end
 
     // ------------------------------------------------------------------------
-    // Selected beat and output register
+    // Selected beat, output register and skid register
     // ------------------------------------------------------------------------
 
     // The granted beat waits one stage before the port, so that neither the
-    // arbitration nor the lane read mux sits behind egr_tready.
+    // arbitration nor the lane read mux sits behind egr_tready. A skid
+    // register behind the output register takes the selected beat when the
+    // port stalls, so the selected stage moves on the skid register's state
+    // alone and egr_tready reaches only the output and skid registers.
     logic         selected_valid;
     logic [127:0] selected_data;
     logic         selected_last;
     logic [2:0]   selected_id;
     logic [17:0]  selected_user;
+    logic         skid_valid;
+    logic [127:0] skid_data;
+    logic         skid_last;
+    logic [2:0]   skid_id;
+    logic [17:0]  skid_user;
     logic         output_free;
     logic         selected_free;
     logic         take;
 
     assign output_free   = !egr_tvalid || egr_tready;
-    assign selected_free = !selected_valid || output_free;
+    assign selected_free = !selected_valid || !skid_valid;
     assign take          = selected_free && grant_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             selected_valid <= 1'b0;
+            skid_valid     <= 1'b0;
             last_grant     <= 3'(SOURCES - 1);
         end else begin
             if (selected_free) begin
                 selected_valid <= grant_valid;
             end
+            skid_valid <= !output_free && (skid_valid || selected_valid);
             if (take) begin
                 last_grant <= grant;
             end
@@ -99,11 +109,12 @@ module arq_egress (
         if (reset || port_reset) begin
             egr_tvalid <= 1'b0;
         end else if (output_free) begin
-            egr_tvalid <= selected_valid;
+            egr_tvalid <= skid_valid || selected_valid;
         end
     end
 
     logic selected_clk;
+    logic skid_clk;
     logic output_clk;
 
     clock_gate u_selected_gate (
@@ -113,9 +124,16 @@ module arq_egress (
         .gated_clk   (selected_clk)
     );
 
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (!output_free && selected_valid && !skid_valid),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (output_free && selected_valid),
+        .enable      (output_free && (skid_valid || selected_valid)),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
@@ -143,11 +161,19 @@ module arq_egress (
         selected_user <= chosen_user;
     end
 
+    always_ff @(posedge skid_clk) begin
+        skid_id   <= selected_id;
+        skid_data <= selected_data;
+        skid_last <= selected_last;
+        skid_user <= selected_user;
+    end
+
+    // The skid register holds the older beat, so it leaves first
     always_ff @(posedge output_clk) begin
-        egr_tdata <= selected_data;
-        egr_tlast <= selected_last;
-        egr_tid   <= selected_id;
-        egr_tuser <= selected_user;
+        egr_tdata <= skid_valid ? skid_data : selected_data;
+        egr_tlast <= skid_valid ? skid_last : selected_last;
+        egr_tid   <= skid_valid ? skid_id   : selected_id;
+        egr_tuser <= skid_valid ? skid_user : selected_user;
     end
 
     assign lane_pop       = {4{take}} & chosen[3:0];
@@ -161,7 +187,7 @@ module arq_egress (
         if (reset) begin
             response_on_port <= 1'b0;
         end else if (output_free) begin
-            response_on_port <= selected_valid && selected_id == 3'd4;
+            response_on_port <= skid_valid ? skid_id == 3'd4 : selected_valid && selected_id == 3'd4;
         end
     end
 

@@ -120,9 +120,13 @@ module arq_ingress (
         .gated_clk   (head_clk)
     );
 
+    // The skid register loads whenever the port is ready and the head stays,
+    // whether or not a beat is offered, so that ing_tvalid reaches no clock
+    // gate; skid_valid says whether it holds a beat. While it holds one,
+    // ing_tready is low and it keeps its beat.
     clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (accept && !(head_take || !head_valid)),
+        .enable      (ing_tready && !(head_take || !head_valid)),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
