@@ -31,6 +31,11 @@ if {$eco_stage eq "7_eco"} {
     # the repair had changed; it is kept so, and 8_eco reads only the nets
     # left alone.
     set eco_refresh_kept 0
+    # Run 033's 7_eco took about 2.6 hours, its last route ran all 64
+    # passes and ended with 279 router violations, and 8_eco's route then
+    # cleared them. Its routes stop after 24 passes, and 8_eco clears what
+    # they leave.
+    set eco_drt_end_iter 24
 } else {
     # 8_eco on 7_eco's result (run 025): three clock pins still read up to
     # 80.9 ps at the typical corner, under a leaf of five sinks spread over
