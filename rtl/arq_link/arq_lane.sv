@@ -157,6 +157,7 @@ module arq_lane
     pointer_t                write_pointer;
     pointer_t                commit_pointer;
     pointer_t                read_pointer;
+    logic [DEPTH-1:0]        read_select;
     logic                    fifo_full;
     logic                    close_pending;
     logic [15:0]             close_sequence;
@@ -274,6 +275,7 @@ module arq_lane
             write_pointer  <= '0;
             commit_pointer <= '0;
             read_pointer   <= '0;
+            read_select    <= DEPTH'(1);
             close_pending  <= 1'b0;
         end else begin
             // The closing beat wins over a rollback in the same cycle. No
@@ -294,6 +296,7 @@ module arq_lane
 
             if (beat_pop) begin
                 read_pointer <= read_pointer + 1'b1;
+                read_select  <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
 
             // A damaged copy left no beats, so only an abort in flight closes
@@ -311,10 +314,34 @@ module arq_lane
         end
     end
 
+    // The read side selects its entry with a one-hot copy of the read
+    // pointer's low bits, so each select bit drives one entry's AND-OR term
+    // and no decode of the binary pointer sits ahead of the 16-entry read.
     assign beat_valid = commit_pointer != read_pointer;
-    assign beat_data  = entry_data[read_pointer[INDEX-1:0]];
-    assign beat_last  = entry_last[read_pointer[INDEX-1:0]];
-    assign beat_user  = entry_user[read_pointer[INDEX-1:0]];
+
+    always_comb begin
+        beat_data = '0;
+        beat_last = 1'b0;
+        beat_user = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            beat_data = beat_data | (read_select[entry] ? entry_data[entry] : '0);
+            beat_last = beat_last | (read_select[entry] && entry_last[entry]);
+            beat_user = beat_user | (read_select[entry] ? entry_user[entry] : '0);
+        end
+    end
+
+    // Assertions hold only from the first reset on. The flag starts at zero
+    // in simulation alone, and nothing but the assertion reads it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    read_select_onehot : assert property (@(posedge clk) disable iff (reset || !reset_seen)
+        read_select == DEPTH'(1) << read_pointer[INDEX-1:0]);
 
     // ------------------------------------------------------------------------
     // Copy bookkeeping
