@@ -86,7 +86,8 @@ foreach bterm [$block getBTerms] {
     # host logic behind ing_tready lies in the spine, 200 um from the pins.
     # The transmit output stage is the exception: each stage flop has one net
     # to u_tx and one to its DSP pin, so the placer sees the same length
-    # anywhere along the lane channel.
+    # anywhere along the lane channel. So is the egress output register,
+    # whose stage is moved to the egress pins below (port stages).
     if {$direction eq "driver" && [llength $partitions]} {
         set staged 0
         foreach pattern $output_stage_ports {

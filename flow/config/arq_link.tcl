@@ -45,8 +45,10 @@ set scan_band      10.8
 set join_partition u_tx
 set lockup         0
 
-# Outputs whose registers are moved to their pins after global placement
-set output_stage_ports {dsp_tx*}
+# Outputs whose registers are moved to their pins after global placement:
+# the transmit output stage, and the egress output register with its
+# inverters, whose stage follows below
+set output_stage_ports {dsp_tx* egr_*}
 
 # The egress output and skid registers, which egr_tready steers, are moved to
 # the egress pins with their clock gates and the logic from egr_tready. At
