@@ -86,8 +86,7 @@ foreach bterm [$block getBTerms] {
     # host logic behind ing_tready lies in the spine, 200 um from the pins.
     # The transmit output stage is the exception: each stage flop has one net
     # to u_tx and one to its DSP pin, so the placer sees the same length
-    # anywhere along the lane channel. So is the egress output register,
-    # whose stage is moved to the egress pins below (port stages).
+    # anywhere along the lane channel.
     if {$direction eq "driver" && [llength $partitions]} {
         set staged 0
         foreach pattern $output_stage_ports {
@@ -186,107 +185,6 @@ foreach inst [$block getInsts] {
         $cell setLocation $x $y
     }
     puts "Moved [$inst getName] to the median of its [llength $xs] partition pins"
-}
-
-# ------------------------------------------------------------------------------
-# Port stages
-# ------------------------------------------------------------------------------
-
-# A stage that only a port's handshake steers (flow/config/LEVEL.tcl,
-# port_stages: a port and patterns of the stage's registers and clock gates)
-# is moved to that port's pin with the logic between them: the cells that the
-# port reaches within four gates on the way to the stage's enables, and the
-# cells that feed the stage's data inputs directly. Its other inputs come
-# from registers, with a whole cycle.
-proc is_register {inst} {
-    return [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]
-}
-
-proc stage_cells {port patterns} {
-    global block
-    set stage {}
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                dict set stage $inst 1
-                break
-            }
-        }
-    }
-    # Cells that the port reaches through logic within four gates
-    set reach {}
-    set front [list [[$block findBTerm $port] getNet]]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [is_register $inst]} {
-                    continue
-                }
-                if {[dict exists $reach $inst]} {
-                    continue
-                }
-                dict set reach $inst $depth
-                foreach pin [$inst getITerms] {
-                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-                        lappend next [$pin getNet]
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    # Walk back from the stage's data and enable inputs: logic the port
-    # reaches, and the direct drivers of those inputs
-    set moved {}
-    foreach inst [dict keys $stage] {
-        lappend moved $inst
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] ni {D ENA} || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set queue [list [list [$iterm getNet] 0]]
-            while {[llength $queue]} {
-                lassign [lindex $queue 0] net depth
-                set queue [lrange $queue 1 end]
-                foreach pin [$net getITerms] {
-                    set driver [$pin getInst]
-                    if {![$pin isOutputSignal] || [[$driver getMaster] isBlock] || [is_register $driver]} {
-                        continue
-                    }
-                    if {[dict exists $stage $driver] || [lsearch -exact $moved $driver] >= 0} {
-                        continue
-                    }
-                    if {[dict exists $reach $driver] || $depth == 0} {
-                        lappend moved $driver
-                        if {$depth < 4} {
-                            foreach input [$driver getITerms] {
-                                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                                    lappend queue [list [$input getNet] [expr {$depth + 1}]]
-                                }
-                            }
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $moved
-}
-
-if {[info exists port_stages]} {
-    foreach {port patterns} $port_stages {
-        set cells [stage_cells $port $patterns]
-        lassign [centre [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] pin_x pin_y
-        foreach inst $cells {
-            set master [$inst getMaster]
-            set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-            set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-            $inst setLocation $x $y
-        }
-        puts "Moved [llength $cells] cells of the stage of $port to its pin"
-    }
 }
 
 # ------------------------------------------------------------------------------

@@ -45,19 +45,5 @@ set scan_band      10.8
 set join_partition u_tx
 set lockup         0
 
-# Outputs whose registers are moved to their pins after global placement:
-# the transmit output stage, and the egress output register with its
-# inverters, whose stage follows below
-set output_stage_ports {dsp_tx* egr_*}
-
-# The egress output and skid registers, which egr_tready steers, are moved to
-# the egress pins with their clock gates and the logic from egr_tready. At
-# global placement they sat with the selected stage in the lane column, about
-# 330 um of wire from egr_tready (run 034).
-set port_stages {
-    egr_tready {
-        u_control.u_egress.egr_t* u_control.u_egress.skid_*
-        u_control.u_egress.response_on_port* u_control.u_egress.u_output_gate.u_icg
-        u_control.u_egress.u_skid_gate.u_icg
-    }
-}
+# Outputs whose registers are moved to their pins after global placement
+set output_stage_ports {dsp_tx*}
