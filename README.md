@@ -240,6 +240,28 @@ passes on the new one (`runs/032-rtl-repairs.rst`).
   from a register of `rst_n` of their own, one edge ahead of the logic
   behind them (`reset_ports`).
 
+The following changes of run 034 serve the top's timing with the lane FIFOs
+of 16 beats. Their reasons are measured paths; the top's bench, coverage
+and mutant check were run again after them (`runs/034-ci-and-layout.rst`).
+
+- `arq_egress.sv`: a skid register stands behind the egress output
+  register, and the selected stage moves on the skid register's state, so
+  `egr_tready` reaches only the output and skid registers and their clock
+  gates. In run 033 the top's worst path after global routing ran from
+  `egr_tready` into the lane read pointers (-231.0 ps), and after its clock
+  tree from `egr_tready` into the selected stage's clock gate (-182.6 ps).
+  With the port stalled, a lane gives up one more beat before it holds;
+  with `egr_tready` high, beats move as before.
+- `arq_ingress.sv`: the ingress skid register's clock gate is enabled
+  whenever the port is ready and the head stays, without `ing_tvalid`
+  (-164.8 ps from `ing_tvalid` into that gate after the clock tree, run 033's
+  top).
+- `arq_lane.sv`: the lane FIFO reads its entry through a one-hot copy of the
+  read pointer, an assertion checks the two agree, and no decode of the
+  binary pointer stands ahead of the 16-entry read (-217.1 ps from a read
+  pointer into the selected stage after the clock tree of run 034's first
+  placement).
+
 ## Known weaknesses
 
 The open items that a check shows stand in `signoff/pending`. The other
