@@ -319,6 +319,14 @@ $tx_iterm connect [[[lindex $tx_chain end] findITerm Y] getNet]
 
 detailed_placement
 
+# Long wires that the builder left between its levels are buffered. In run
+# 034 a buffer of its fourth level stood in the middle of the die and fed the
+# transmit output stage's leaves in the north-west corner over about 440 um
+# of wire (742 ps at the slow corner). The trunk and the H-tree keep their
+# legs under this length.
+repair_clock_nets -max_wire_length $clock_wire_length
+detailed_placement
+
 # ------------------------------------------------------------------------------
 # Leaf balance
 # ------------------------------------------------------------------------------

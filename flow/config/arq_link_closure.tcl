@@ -11,6 +11,7 @@ set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
+set clock_wire_length      100
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_spacing    80
 set clock_tap_offset       6.0
