@@ -52,13 +52,79 @@ module arq_control (
     // Reset
     // ------------------------------------------------------------------------
 
-    logic reset;
+    // The reset takes two register stages. The second is one kept register
+    // per unit, placed with the unit, so that no single register drives the
+    // whole top, and every copy samples the same first stage, so every unit
+    // leaves reset at the same edge. Synthesis merges registers with the
+    // same input unless each has its own kept block.
+    logic       reset_stage;
+    logic       ingress_reset;
+    logic       config_reset;
+    logic [3:0] lane_reset;
+    logic       egress_reset;
+    logic       scoreboard_reset;
+    logic       rescan_reset;
+    logic       request_reset;
+    logic       registers_reset;
 
-    reset_pipeline u_reset (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .reset (reset)
-    );
+    always_ff @(posedge clk) begin
+        reset_stage <= !rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        ingress_reset <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        config_reset <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        lane_reset[0] <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        lane_reset[1] <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        lane_reset[2] <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        lane_reset[3] <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        egress_reset <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        scoreboard_reset <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        rescan_reset <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        request_reset <= reset_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        registers_reset <= reset_stage;
+    end
 
     // The host handshake outputs are cleared one edge ahead of the logic
     // behind them, so no transfer is taken at the edge that resets it.
@@ -83,7 +149,7 @@ module arq_control (
 
     arq_ingress u_ingress (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (ingress_reset),
         .port_reset      (port_reset),
         .scan_en         (scan_en),
         .open            (open),
@@ -110,7 +176,7 @@ module arq_control (
 
     arq_config u_config (
         .clk              (clk),
-        .reset            (reset),
+        .reset            (config_reset),
         .config_valid     (config_valid),
         .config_data      (config_data),
         .register_valid   (register_valid),
@@ -148,7 +214,7 @@ module arq_control (
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         arq_lane u_lane (
             .clk              (clk),
-            .reset            (reset),
+            .reset            (lane_reset[lane]),
             .scan_en          (scan_en),
             .open             (open),
             .seg_data         (seg_data[lane]),
@@ -182,7 +248,7 @@ module arq_control (
 
     arq_egress u_egress (
         .clk            (clk),
-        .reset          (reset),
+        .reset          (egress_reset),
         .port_reset     (port_reset),
         .scan_en        (scan_en),
         .lane_valid     (beat_valid),
@@ -237,7 +303,7 @@ module arq_control (
 
     arq_scoreboard u_scoreboard_control (
         .clk                (clk),
-        .reset              (reset),
+        .reset              (scoreboard_reset),
         .open               (open),
         .event_valid        (event_valid),
         .event_type         (event_type),
@@ -283,7 +349,7 @@ module arq_control (
 
     arq_rescan u_rescan (
         .clk           (clk),
-        .reset         (reset),
+        .reset         (rescan_reset),
         .high_sequence (high_sequence),
         .high_valid    (high_valid),
         .distance      (rescan_distance),
@@ -320,7 +386,7 @@ module arq_control (
 
     arq_request_list u_request_control (
         .clk           (clk),
-        .reset         (reset),
+        .reset         (request_reset),
         .port_reset    (port_reset),
         .push_valid    (list_push_valid),
         .push_record   (list_push_record),
@@ -352,7 +418,7 @@ module arq_control (
 
     arq_registers u_registers (
         .clk              (clk),
-        .reset            (reset),
+        .reset            (registers_reset),
         .register_valid   (register_valid),
         .register_write   (register_write),
         .register_address (register_address),

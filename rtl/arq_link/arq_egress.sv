@@ -115,7 +115,6 @@ module arq_egress (
 
     logic selected_clk;
     logic skid_clk;
-    logic output_clk;
 
     clock_gate u_selected_gate (
         .clk         (clk),
@@ -124,18 +123,14 @@ module arq_egress (
         .gated_clk   (selected_clk)
     );
 
+    // The skid register copies the selected beat whenever it is empty, so
+    // that its clock gate sees no port signal; skid_valid says whether the
+    // copy is a beat that the port did not take.
     clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (!output_free && selected_valid && !skid_valid),
+        .enable      (selected_valid && !skid_valid),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
-    );
-
-    clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (output_free && (skid_valid || selected_valid)),
-        .test_enable (scan_en),
-        .gated_clk   (output_clk)
     );
 
     // One-hot select, so the grant drives an AND-OR and not a mux tree
@@ -168,12 +163,17 @@ module arq_egress (
         skid_user <= selected_user;
     end
 
-    // The skid register holds the older beat, so it leaves first
-    always_ff @(posedge output_clk) begin
-        egr_tdata <= skid_valid ? skid_data : selected_data;
-        egr_tlast <= skid_valid ? skid_last : selected_last;
-        egr_tid   <= skid_valid ? skid_id   : selected_id;
-        egr_tuser <= skid_valid ? skid_user : selected_user;
+    // The skid register holds the older beat, so it leaves first. The output
+    // register takes its enable at its data inputs, not through a clock
+    // gate, whose clock pin would be clocked a gate and a subtree ahead of
+    // the registers that egr_tready is budgeted against.
+    always_ff @(posedge clk) begin
+        if (output_free && (skid_valid || selected_valid)) begin
+            egr_tdata <= skid_valid ? skid_data : selected_data;
+            egr_tlast <= skid_valid ? skid_last : selected_last;
+            egr_tid   <= skid_valid ? skid_id   : selected_id;
+            egr_tuser <= skid_valid ? skid_user : selected_user;
+        end
     end
 
     assign lane_pop       = {4{take}} & chosen[3:0];
