@@ -246,12 +246,21 @@ and mutant check were run again after them (`runs/034-ci-and-layout.rst`).
 
 - `arq_egress.sv`: a skid register stands behind the egress output
   register, and the selected stage moves on the skid register's state, so
-  `egr_tready` reaches only the output and skid registers and their clock
-  gates. In run 033 the top's worst path after global routing ran from
-  `egr_tready` into the lane read pointers (-231.0 ps), and after its clock
-  tree from `egr_tready` into the selected stage's clock gate (-182.6 ps).
-  With the port stalled, a lane gives up one more beat before it holds;
-  with `egr_tready` high, beats move as before.
+  `egr_tready` reaches only the output register's enable and the valid
+  flags. The output register takes that enable at its data inputs, and the
+  skid register's clock gate copies the selected beat whenever the skid
+  register is empty, so `egr_tready` reaches no clock gate. In run 033 the
+  top's worst path after global routing ran from `egr_tready` into the lane
+  read pointers (-231.0 ps), and after its clock tree from `egr_tready` into
+  the selected stage's clock gate (-182.6 ps); with a clock-gated skid
+  register that path went to its gate (-212.5 ps, run 034). With the port
+  stalled, a lane gives up one more beat before it holds; with `egr_tready`
+  high, beats move as before.
+- `arq_control.sv`: the reset's second stage is one kept register per unit,
+  each sampling the same first stage, so every unit leaves reset at the same
+  edge as before. One register drove the whole top, and after the clock
+  tree of run 034 its paths into the scoreboard's sweep registers read
+  -112.8 ps through a chain of about twenty repeaters.
 - `arq_ingress.sv`: the ingress skid register's clock gate is enabled
   whenever the port is ready and the head stays, without `ing_tvalid`
   (-164.8 ps from `ing_tvalid` into that gate after the clock tree, run 033's
