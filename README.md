@@ -25,15 +25,18 @@ asks for every LOST entry again while the link is quiet, the top's lane
 FIFOs hold 16 beats, enough for a header that waits behind advances of H
 over lost numbers, and the host handshake outputs are low from edge 3 of a
 reset. Each has a testbench run that fails on release 1.2's RTL and passes
-now. In run 033 every level was laid out again from an empty build folder.
-The decoder's new `8_vt` ends `SIGNOFF PASS` with 28 checks passed (setup
-+3.0 ps, hold +2.3 ps). The transmit partition's new `9_eco` reads +4.8 ps
-of setup and +3.8 ps of hold in the flow and had not been through sign-off
-when this was written. The top was placed and globally routed on the new
-RTL (setup -231.0 ps at `5_1_grt`, from `egr_tready` into the lane read
-pointers) and not routed, so it and flat timing stand open in
-`signoff/pending`. The figures below for `tx_engine`, `arq_link` and flat
-timing are of release 1.2's RTL and layouts.
+now. Run 034 (`runs/034-ci-and-layout.rst`) changed the top's RTL for
+timing only (section "RTL freeze"): an egress skid register, a one-hot lane
+FIFO read and a reset register per unit. With them the top reads -0.8 ps of
+setup after global routing (`5_1_grt`), where run 033's read -231.0 ps; it
+was not routed to its end. No level has a signed-off layout of the current
+sources: the decoder's `8_vt` ended `SIGNOFF PASS` with 28 checks in run
+033 (setup +3.0 ps, hold +2.3 ps), but run 034's build of the same sources
+came out differently and its `7_eco` route left 154 violations; the
+transmit partition's ECO stages and sign-off and the top's route, ECO
+stages, sign-off and flat timing were not reached (`signoff/pending`). The
+figures below for `tx_engine`, `arq_link` and flat timing are of release
+1.2's RTL and layouts.
 
 On release 1.2's layouts every level ended `SIGNOFF PASS` in its last full
 sign-off run: the lane decoder (`7_eco` of run 024) and the transmit partition (`9_eco` of run
@@ -148,13 +151,13 @@ gave it.
 | Channels between partitions | at most 12 um | 11.88 um | run 011, floorplan check |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | detailed routes within M2 to M6 (partitions) and M2 to M7 (top), M8 and M9 for power only | run 022 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | 0.54% (`lane_decoder`, run 024) and 0.607% VDD, 0.573% VSS (`tx_engine`, run 026) alone in sign-off; at the top 1.46% VDD and 1.56% VSS in sign-off (run 030) | runs 024, 026, 030 |
-| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit) on the RTL of run 023; 30/30 and 18/20 (top) with run 029's testbench (release runs 029 and 030) | runs 023, 029, 030 |
+| Mutants | 26 of 30, 14 of 20 in control | 26/30 and 19/20 (decoder), 28/30 and 18/20 (transmit) on the RTL of run 023; 30/30 and 18/20 (top) with run 029's testbench (release runs 029 and 030); 30/30 and 19/20 (top, RTL of commit 18d2077, run 034) | runs 023, 029, 030, 034 |
 | Coverage | 90% of lines and branches | decoder 100% and 100%, transmit 100% and 100%, top 98.0% and 96.7% | run 023 |
 | Scan | 8 chains a level, checked by a shift simulation | every chain of every level shifts with no mismatch on the final databases (decoder 7_eco run 024, transmit 9_eco run 026, the top flat through its partitions on 11_eco run 030) | runs 024, 026, 030 |
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`) with the rebudgeted partition set: func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 031; run 029: -22.8 ps on 18 endpoints) | runs 029, 030, 031 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, run 033), `tx_engine` and `arq_link` not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033 |
+| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, run 033, a layout that run 034's build of the same sources did not reproduce), `tx_engine` and `arq_link` not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
