@@ -37,6 +37,13 @@ times every other step had ended by 976 s. CI is therefore over its
 (the last landing that ran the top's mutant check in CI took 1,443 s
 there).
 
+A clean clone of a708589, which carries the RTL and flow changes of
+sections 2 and 3, passed ``.ci/run`` with an empty HOME in 1,934 s
+(``ci: every step passed``), beside the transmit partition's ECO on 7
+threads with the top's route stopped for the time; the top's mutant check
+passed (1,928 s) and ended last, and by the folders' times every other step
+had ended by about 1,690 s.
+
 2. Top RTL for timing
 ================================================================================
 
@@ -203,7 +210,5 @@ stages had not ended, and the top was not routed.
 - The top's ECO settings (``flow/config/arq_link_trim.tcl``,
   ``arq_link_skew.tcl``) were measured on release 1.2's layouts and were not
   checked against the new one.
-- CI was measured on commit 7bad531 only (section 1), not on the RTL and
-  flow changes of sections 2 and 3.
 - The decoder's two outcomes from the same sources (runs 032 and 034
   against run 033) were not traced to their cause.

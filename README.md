@@ -376,8 +376,11 @@ weaknesses known so far are listed here.
   clone of 7bad531 with an empty HOME in 1,219 s (run 034), beside two
   partition flows on 8 threads each; the top's mutant check, in its own
   queue on 7 cores, ended last at about 1,212 s, and every other step had
-  ended by 976 s. The CI machine's time for it is not known; the last
-  landing with the top's mutant check in CI took 1,443 s there. The clones
+  ended by 976 s. A clean clone of a708589, with the top's RTL changes of
+  run 034, passed in 1,934 s beside the transmit partition's ECO on 7
+  threads; its top mutant check again ended last (1,928 s). The CI
+  machine's time for these commits is not known; the last landing with the
+  top's mutant check in CI took 1,443 s there. The clones
   had no lock folder beside them, so their lock check was not applicable
   there.
 - Run 028's top mutant check left four survivors. The top testbench now
