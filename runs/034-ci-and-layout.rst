@@ -128,8 +128,9 @@ counts. Its ``7_eco`` routed its clock split for all 64 passes and ended
 with 154 router violations, which its final route kept; run 033's decoder
 ``7_eco`` had routed clean. The transmit partition's ``7_eco`` now stops its
 routes after 24 passes (commit 7416bb4), since run 033's took about 2.6
-hours and left 279 violations for ``8_eco`` to clear; it was still in its
-first clock route when this record was written.
+hours and left 279 violations for ``8_eco`` to clear; its two clock routes
+stopped there, the second with 292 violations, and its repair was running
+when this record was last written.
 
 Top. Each RTL step of section 2 was placed and taken through the clock
 tree before the next; the figures are the flow's, and the first row is run
@@ -187,8 +188,8 @@ the selected stage (-103.2 ps) and ``egr_tready`` into the output register's
 enable (-102.6 ps), and its global route read -40.1 ps before the repair
 there. ``runs/034-arq_link-5_1_grt.png`` is drawn by
 ``scripts/layout_image.tcl`` from the ``5_1_grt`` database. The top's
-detailed route was started on it and had not ended when this record was
-written.
+detailed route was started on it and was still in its first pass when this
+record was last written.
 
 4. Sign-off
 ================================================================================
