@@ -17,3 +17,12 @@
 # setup +3.5 ps and hold +4.4 ps after six swaps (run 031 trial).
 set vt_setup_margin 3
 set vt_hold_margin  3
+
+# Run 034's 7_eco routed its clock split for all 64 passes and its final
+# route ended with 154 router violations. Where 7_eco leaves violations,
+# the decoder takes a second ECO on its result (8_eco) with no new clock
+# splits, whose final route starts from 7_eco's wires, and threshold voltage
+# swaps on that (9_eco, flow/vt_eco.tcl).
+if {$eco_stage eq "8_eco"} {
+    set clock_split_rounds 0
+}
