@@ -99,6 +99,9 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage that keeps its input's parasitics copies them with their time, so
+# its .spef is given the stage's end time, or the next make would find it
+# older than the stage's hash and run the stage again.
 define flow_tool
 	@echo "flow $(1) $(2)"
 	@start=$$(date +%s); \
@@ -107,7 +110,8 @@ define flow_tool
 	|| { tail -30 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	if grep -E "WARNING STA-[0-9]+\].*' not found" $(FLOW_BUILD)/$(1)/logs/$(2).log; then \
 	    echo "a constraint matches nothing"; exit 1; fi; \
-	echo "$(2) $$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/$(1)/logs/seconds.txt
+	echo "$(2) $$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/$(1)/logs/seconds.txt; \
+	touch -c $(FLOW_BUILD)/$(1)/$(subst _clock,.clock,$(2)).spef
 endef
 
 OPENROAD := openroad -no_init -exit
