@@ -28,15 +28,17 @@ reset. Each has a testbench run that fails on release 1.2's RTL and passes
 now. Run 034 (`runs/034-ci-and-layout.rst`) changed the top's RTL for
 timing only (section "RTL freeze"): an egress skid register, a one-hot lane
 FIFO read and a reset register per unit. With them the top reads -0.8 ps of
-setup after global routing (`5_1_grt`), where run 033's read -231.0 ps; it
-was not routed to its end. No level has a signed-off layout of the current
-sources: the decoder's `8_vt` ended `SIGNOFF PASS` with 28 checks in run
-033 (setup +3.0 ps, hold +2.3 ps), but run 034's build of the same sources
-came out differently and its `7_eco` route left 154 violations; the
-transmit partition's ECO stages and sign-off and the top's route, ECO
-stages, sign-off and flat timing were not reached (`signoff/pending`). The
-figures below for `tx_engine`, `arq_link` and flat timing are of release
-1.2's RTL and layouts.
+setup after global routing (`5_1_grt`, runs 034 and 035), where run 033's
+read -231.0 ps; it was not routed to its end. Of the current sources, only
+the decoder has a signed-off layout: run 035
+(`runs/035-layout-and-signoff.rst`) built every level from an empty build
+folder, and the decoder's `8_vt` ended `SIGNOFF PASS` with 28 checks passed
+(setup +3.0 ps, hold +2.3 ps), the figures of run 033 to the digit. The
+transmit partition's `9_eco` reads +3.0 ps of setup and +3.5 ps of hold in
+the flow but keeps 38 router violations from its `8_eco`, and the top's
+route, ECO stages, sign-off and flat timing were not reached
+(`signoff/pending`). The figures below for `tx_engine`, `arq_link` and
+flat timing are of release 1.2's RTL and layouts.
 
 On release 1.2's layouts every level ended `SIGNOFF PASS` in its last full
 sign-off run: the lane decoder (`7_eco` of run 024) and the transmit partition (`9_eco` of run
@@ -83,8 +85,9 @@ misses are these:
   runs named in `runs/` filled stage by stage, and `9_eco.clock`, `9_eco`,
   `10_eco` and `11_eco` of the top ran outside make with make's
   environment (a second run of `10_eco` wrote the same netlist);
-- the new RTL of runs 032 and 033 is signed off at the decoder only, and
-  the top is not routed (`signoff/pending`);
+- the RTL of runs 032 to 034 is signed off at the decoder only (run 035);
+  the transmit partition's route keeps 38 violations and the top is not
+  routed (`signoff/pending`);
 - after a malformed segment whose last beat comes one to three edges before
   a decision edge, that slot is sent idle and the next segment takes the
   following slot (interface document, section 4.2), because each pool lane
@@ -93,12 +96,15 @@ misses are these:
 
 The levels stand as follows.
 
-- `lane_decoder`: the new RTL's layout, `8_vt` of run 033 (threshold
-  voltage swaps on `7_eco`, with two clock leaf drivers to SL for clock
-  slew), ends `SIGNOFF PASS` with 28 checks passed: setup +3.0 ps at SS,
-  hold +2.3 ps at FF, 43.3 mW (`runs/excerpts/033-lane_decoder-signoff.txt`).
-  Release 1.2's decoder layout (`7_eco` of run 024) ended `SIGNOFF PASS`
-  with 29 checks passed in run 031 (+2.5 and +0.6 ps).
+- `lane_decoder`: the new RTL's layout, `8_vt` (threshold voltage swaps on
+  `7_eco`, with two clock leaf drivers to SL for clock slew), ends
+  `SIGNOFF PASS` with 28 checks passed in run 035, built from an empty
+  build folder: setup +3.0 ps at SS, hold +2.3 ps at FF, 43.3 mW
+  (`runs/excerpts/035-lane_decoder-signoff.txt`); run 033's build gave the
+  same figures, run 034's build of the same sources did not (its `7_eco`
+  route left 154 violations). Release 1.2's decoder layout (`7_eco` of run
+  024) ended `SIGNOFF PASS` with 29 checks passed in run 031 (+2.5 and
+  +0.6 ps).
 - `tx_engine`: release 1.2's layout, `SIGNOFF PASS` with 29 checks passed on
   `9_eco` with the rebudgeted set (run 031: setup +3.7 ps at SS, hold +3.2 ps at FF; run 026
   with the first budgets, 28 checks: +3.3 and +3.2 ps); clock slew 55.1 ps at TT, IR
@@ -140,8 +146,8 @@ gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +3.0 ps (`lane_decoder`, new RTL, `8_vt` of run 033, commit e74a9b2); release 1.2: +2.5 ps (`lane_decoder`, `7_eco` of run 024, rebudgeted set, run 031, commit 4d6709b); +3.7 ps (`tx_engine`, `9_eco` of run 026, run 031, commit 4d6709b); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 031, 030 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.3 ps at FF (`lane_decoder`, new RTL, run 033); release 1.2: +0.6 ps at FF (`lane_decoder`, run 031); +3.2 ps at FF (`tx_engine`, run 031); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 031, 030 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +3.0 ps (`lane_decoder`, new RTL, `8_vt` of runs 033 and 035, commit d7e6e90 in run 035); release 1.2: +2.5 ps (`lane_decoder`, `7_eco` of run 024, rebudgeted set, run 031, commit 4d6709b); +3.7 ps (`tx_engine`, `9_eco` of run 026, run 031, commit 4d6709b); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 035, 031, 030 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.3 ps at FF (`lane_decoder`, new RTL, runs 033 and 035); release 1.2: +0.6 ps at FF (`lane_decoder`, run 031); +3.2 ps at FF (`tx_engine`, run 031); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 035, 031, 030 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
@@ -157,7 +163,7 @@ gave it.
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`) with the rebudgeted partition set: func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 031; run 029: -22.8 ps on 18 endpoints) | runs 029, 030, 031 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, run 033, a layout that run 034's build of the same sources did not reproduce), `tx_engine` and `arq_link` not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033 |
+| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, runs 033 and 035 from empty build folders; run 034's build differed), `tx_engine` (`9_eco` keeps 38 router violations, run 035) and `arq_link` (not routed) not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033, 035 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
