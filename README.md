@@ -34,10 +34,10 @@ the decoder has a signed-off layout: run 035
 (`runs/035-layout-and-signoff.rst`) built every level from an empty build
 folder, and the decoder's `8_vt` ended `SIGNOFF PASS` with 28 checks passed
 (setup +3.0 ps, hold +2.3 ps), the figures of run 033 to the digit. The
-transmit partition's `9_eco` reads +3.0 ps of setup and +3.5 ps of hold in
-the flow but keeps 38 router violations from its `8_eco`, and the top's
-route, ECO stages, sign-off and flat timing were not reached
-(`signoff/pending`). The figures below for `tx_engine`, `arq_link` and
+transmit partition's `9_eco` ended `SIGNOFF FAIL` with 27 checks passed
+(setup +2.4 ps, hold +3.5 ps), failing only on 13 input pins over the slew
+limit at FF by up to 6.7 ps, and the top's route, ECO stages, sign-off and
+flat timing were not reached (`signoff/pending`). The figures below for `tx_engine`, `arq_link` and
 flat timing are of release 1.2's RTL and layouts.
 
 On release 1.2's layouts every level ended `SIGNOFF PASS` in its last full
@@ -86,8 +86,8 @@ misses are these:
   `10_eco` and `11_eco` of the top ran outside make with make's
   environment (a second run of `10_eco` wrote the same netlist);
 - the RTL of runs 032 to 034 is signed off at the decoder only (run 035);
-  the transmit partition's route keeps 38 violations and the top is not
-  routed (`signoff/pending`);
+  the transmit partition's `9_eco` misses the slew limit at FF on 13 pins
+  and the top is not routed (`signoff/pending`);
 - after a malformed segment whose last beat comes one to three edges before
   a decision edge, that slot is sent idle and the next segment takes the
   following slot (interface document, section 4.2), because each pool lane
@@ -163,7 +163,7 @@ gave it.
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`) with the rebudgeted partition set: func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 031; run 029: -22.8 ps on 18 endpoints) | runs 029, 030, 031 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, runs 033 and 035 from empty build folders; run 034's build differed), `tx_engine` (`9_eco` keeps 38 router violations, run 035) and `arq_link` (not routed) not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033, 035 |
+| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, runs 033 and 035 from empty build folders; run 034's build differed), `tx_engine` (`9_eco`, `SIGNOFF FAIL` with 27 passed, electrical: slew at FF, run 035) and `arq_link` (not routed) not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033, 035 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
