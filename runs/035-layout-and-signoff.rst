@@ -142,7 +142,11 @@ committed flow.
 - The double-spacing rule: a scratch session on ``8_eco`` took the rule off
   the 15 of the 25 nets named in the 38 violations that had it, destroyed
   the wires of all 25 and routed again (6 threads, at most 24 passes).
-  Its route was still running when this record was written.
+  The route ended with 0 violations after three passes (106, 2, 0), in
+  16.8 minutes. The session wrote no database, so the trial's wires were
+  not timed or signed off; the ECO's settings can take the rule off
+  (``eco_clear_ndr``, as the top's do), which ``8_eco`` of the transmit
+  partition does not set.
 
 4. Not done
 ================================================================================
