@@ -165,4 +165,8 @@ committed flow.
 - The top's ECO settings (``flow/config/arq_link_trim.tcl``,
   ``arq_link_skew.tcl``) were measured on release 1.2's layouts and were
   not checked against the new one.
-- ``make ci`` was not run on this run's commits here.
+- CI: ``.ci/run`` on a clean clone of ef05b1a with an empty HOME passed in
+  889 s (``ci: every step passed``), beside the end of the 6-thread route
+  of section 3's second trial; the top's mutant check ended last (884 s).
+  The clone had no lock folder beside it, so its lock check was not
+  applicable there.

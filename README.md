@@ -385,8 +385,10 @@ weaknesses known so far are listed here.
   ended by 976 s. A clean clone of a708589, with the top's RTL changes of
   run 034, passed in 1,934 s beside the transmit partition's ECO on 7
   threads; its top mutant check again ended last (1,928 s). The CI
-  machine's time for these commits is not known; the last landing with the
-  top's mutant check in CI took 1,443 s there. The clones
+  machine took 1,254 s for run 034's last landing. In run 035 a clean
+  clone of ef05b1a passed in 889 s on a faster machine, beside the end of
+  a 6-thread detailed route, the top's mutant check again last (884 s).
+  The clones
   had no lock folder beside them, so their lock check was not applicable
   there.
 - Run 028's top mutant check left four survivors. The top testbench now
