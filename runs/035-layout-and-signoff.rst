@@ -148,25 +148,30 @@ committed flow.
   (``eco_clear_ndr``, as the top's do), which ``8_eco`` of the transmit
   partition does not set.
 
-4. Not done
+4. CI
+================================================================================
+
+``.ci/run`` on a clean clone of ef05b1a with an empty HOME passed in
+889 s (``ci: every step passed``), beside the end of the 6-thread route
+of section 3's second trial; the top's mutant check ended last (884 s).
+The clone had no lock folder beside it, so its lock check was not
+applicable there.
+
+5. Not done
 ================================================================================
 
 - The transmit partition is not signed off: 13 input pins exceed the slew
   limit at FF by up to 6.7 ps (section 3). Its ECO's slew repair works on
-  the flow's own timing, which read those nets about 6 ps under sign-off;
+  the flow's own timing, which read the worst net about 6 ps under sign-off;
   splitting the long nets in an ECO with a route was not tried.
 - The top's detailed route (``5_2_drt``) started at about 02:10 on
   ``5_1_grt``. It was stopped (SIGSTOP) from 02:41 to 03:08 and from 03:45
   on, while the two partition ECOs and the decoder's sign-off needed the
   memory, and was ended at 05:00 in its second pass (the router's first
-  optimization iteration), since it could not end before this record. The top's route, ECO stages, sign-off and flat
-  timing, the top's hand-off views and the clock figures of integration
-  section 5.2 are open; ``signoff/pending`` keeps the row.
+  optimization iteration), since it could not end before this record.
+  The top's route, ECO stages, sign-off and flat timing, the top's
+  hand-off views and the clock figures of integration section 5.2 are
+  open; ``signoff/pending`` keeps the row.
 - The top's ECO settings (``flow/config/arq_link_trim.tcl``,
   ``arq_link_skew.tcl``) were measured on release 1.2's layouts and were
   not checked against the new one.
-- CI: ``.ci/run`` on a clean clone of ef05b1a with an empty HOME passed in
-  889 s (``ci: every step passed``), beside the end of the 6-thread route
-  of section 3's second trial; the top's mutant check ended last (884 s).
-  The clone had no lock folder beside it, so its lock check was not
-  applicable there.
