@@ -12,6 +12,12 @@ set eco_keep_vt_swaps 1
 # (run 024), as repair_design works to the limit itself.
 set eco_slew_margin 5
 
+# The router reads the clock tree's double-spacing rule against the fixed
+# pin shapes at those nets' pins: 8_eco ended with 38 violations on or next
+# to such nets (run 035), and the same nets routed clean without the rule.
+# Sign-off holds these nets to the LEF's spacing.
+set eco_clear_ndr 1
+
 # Hold at the fast corner read -2.7 ps after the route with a 5 ps margin
 # (run 024): the hold buffers' nets are timed without wire before they are
 # routed.
@@ -42,6 +48,12 @@ if {$eco_stage eq "7_eco"} {
     # 91 um (clkbuf_leaf_232_clk_regs), and setup -5.1 ps, lane outputs
     # -17.0 ps and hold -5.0 ps at the fast corner remained.
     set clock_split_rounds 1
+    # 9_eco of run 035 read up to 0.3267 ns at FF at sign-off on 13 pins of
+    # long nets of many loads: a net whose load the repair resizes is
+    # routed again after it, away from the wire that the repair timed, and
+    # sign-off's extraction reads such nets about 6 ps slower than the
+    # flow's. The last routed repair works to 12% under the limit.
+    set eco_slew_margin 12
 }
 
 
