@@ -14,8 +14,12 @@
 # net's longer side. The half away from the buffer gets a buffer of the same
 # cell at its centre, fed from the same input net, and the buffer itself
 # moves to the centre of the half it keeps. Each half has half the wire, and
-# every sink keeps its level in the tree, so insertion delays change by the
-# few ps of the shorter wires.
+# every sink keeps its level in the tree, but the split net's sinks then
+# arrive earlier by the wire that the split takes away, and the other loads
+# of the parent net later by the new buffer's load: on the transmit
+# partition's routed layout a leaf went from 58.5 to 30.7 ps and a parent
+# from 46.9 to 64.9 ps at the slow corner (run 036), which the repair after
+# the split must recover in setup and hold.
 #
 # Buffers are split from the root down, so that a leaf sees its new parent.
 # Returns the number of nets split and sets ::clock_split_moved to the

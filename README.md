@@ -37,8 +37,16 @@ folder, and the decoder's `8_vt` ended `SIGNOFF PASS` with 28 checks passed
 transmit partition's `9_eco` ended `SIGNOFF FAIL` with 27 checks passed
 (setup +2.4 ps, hold +3.5 ps), failing only on 13 input pins over the slew
 limit at FF by up to 6.7 ps, and the top's route, ECO stages, sign-off and
-flat timing were not reached (`signoff/pending`). The figures below for `tx_engine`, `arq_link` and
-flat timing are of release 1.2's RTL and layouts.
+flat timing were not reached (`signoff/pending`). The transmit ECO
+settings of commit 8335be7 (the double-spacing rule off ahead of the ECO's
+routes, and `8_eco`'s slew repair 12% under the limit, for those 13 pins)
+have not been run to a final stage: run 036
+(`runs/036-transmit-eco-clock-splits.rst`) built every level again,
+signed off the decoder's `8_vt` again with the same figures, and stopped
+the transmit `7_eco` in its clock split routes and the top's detailed
+route in its first pass. The figures below
+for `tx_engine`, `arq_link` and flat timing are of release 1.2's RTL and
+layouts.
 
 On release 1.2's layouts every level ended `SIGNOFF PASS` in its last full
 sign-off run: the lane decoder (`7_eco` of run 024) and the transmit partition (`9_eco` of run
@@ -98,9 +106,10 @@ The levels stand as follows.
 
 - `lane_decoder`: the new RTL's layout, `8_vt` (threshold voltage swaps on
   `7_eco`, with two clock leaf drivers to SL for clock slew), ends
-  `SIGNOFF PASS` with 28 checks passed in run 035, built from an empty
-  build folder: setup +3.0 ps at SS, hold +2.3 ps at FF, 43.3 mW
-  (`runs/excerpts/035-lane_decoder-signoff.txt`); run 033's build gave the
+  `SIGNOFF PASS` with 28 checks passed in runs 035 and 036, each built from
+  an empty build folder: setup +3.0 ps at SS, hold +2.3 ps at FF, 43.3 mW
+  (`runs/excerpts/035-lane_decoder-signoff.txt`,
+  `runs/excerpts/036-lane_decoder-signoff.txt`); run 033's build gave the
   same figures, run 034's build of the same sources did not (its `7_eco`
   route left 154 violations). Release 1.2's decoder layout (`7_eco` of run
   024) ended `SIGNOFF PASS` with 29 checks passed in run 031 (+2.5 and
@@ -146,8 +155,8 @@ gave it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +3.0 ps (`lane_decoder`, new RTL, `8_vt` of runs 033 and 035, commit d7e6e90 in run 035); release 1.2: +2.5 ps (`lane_decoder`, `7_eco` of run 024, rebudgeted set, run 031, commit 4d6709b); +3.7 ps (`tx_engine`, `9_eco` of run 026, run 031, commit 4d6709b); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 035, 031, 030 |
-| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.3 ps at FF (`lane_decoder`, new RTL, runs 033 and 035); release 1.2: +0.6 ps at FF (`lane_decoder`, run 031); +3.2 ps at FF (`tx_engine`, run 031); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 035, 031, 030 |
+| Clock | 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | in sign-off at SS: +3.0 ps (`lane_decoder`, new RTL, `8_vt` of runs 033, 035 and 036, commit 8335be7 in run 036); release 1.2: +2.5 ps (`lane_decoder`, `7_eco` of run 024, rebudgeted set, run 031, commit 4d6709b); +3.7 ps (`tx_engine`, `9_eco` of run 026, run 031, commit 4d6709b); +3.4 ps (`arq_link`, `11_eco`, run 030, commit 2d99e7f) | runs 036, 035, 031, 030 |
+| Hold | at SS and FF, 10 ps uncertainty | in sign-off: +2.3 ps at FF (`lane_decoder`, new RTL, runs 033, 035 and 036); release 1.2: +0.6 ps at FF (`lane_decoder`, run 031); +3.2 ps at FF (`tx_engine`, run 031); +4.3 ps at FF (`arq_link`, `11_eco`, run 030) | runs 035, 031, 030 |
 | Decoder latency | at most 75 cycles | 48 cycles, the same for every codeword | decoder bench, workload |
 | Verdict to request | at most 9 cycles | 7 cycles | top bench, requests |
 | Payload | 110.5 Gb/s (top, transmit), 27.6 Gb/s a lane | 110.93 Gb/s, 110.93 Gb/s, 27.733 Gb/s | level benches, workload |
@@ -163,7 +172,7 @@ gave it.
 | Reset | no control output unknown after reset (Icarus, four-state) | 0 unknown cycles in 800 at every level after the 8-cycle reset | runs 016, 021 |
 | Flat timing | setup and hold across the levels | on sign-off's netlists and parasitics with propagated clocks, run 030's layouts (top `11_eco`) with the rebudgeted partition set: func setup +1.3 ps at SS, hold +1.2 ps at FF, every mode and corner passes, the partitions alone too (run 031; run 029: -22.8 ps on 18 endpoints) | runs 029, 030, 031 |
 | Cells | about 126,000 placed | 239,374 over all levels in sign-off (19,590 logic cells at the top, 42,496 a decoder, 49,800 transmit); 32,193, 52,654 and 66,417 placed with buffers and taps | run 022 |
-| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, runs 033 and 035 from empty build folders; run 034's build differed), `tx_engine` (`9_eco`, `SIGNOFF FAIL` with 27 passed, electrical: slew at FF, run 035) and `arq_link` (not routed) not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033, 035 |
+| Sign-off | `SIGNOFF PASS` at every level | new RTL: `lane_decoder` `SIGNOFF PASS` with 28 checks passed (`8_vt`, runs 033, 035 and 036 from empty build folders; run 034's build differed), `tx_engine` (`9_eco`, `SIGNOFF FAIL` with 27 passed, electrical: slew at FF, run 035) and `arq_link` (not routed) not signed off (`signoff/pending`); release 1.2: `lane_decoder` and `tx_engine` `SIGNOFF PASS` with 29 checks passed each, full and `--release` runs, with the rebudgeted set (run 031, commit 4d6709b); `arq_link` `SIGNOFF PASS` with 30 checks passed (`11_eco`, run 030), and `--release` `SIGNOFF PASS` with 30 on `11_eco` (run 030) | runs 030, 031, 033, 035 |
 
 The bench figures come from the sign-off command's bench check on the
 current sources.
@@ -332,7 +341,12 @@ weaknesses known so far are listed here.
   buffer at the middle of its loads, away from the driver, and makes that
   branch later (53.9 against 29.8 ps for `clkbuf_split2_1` in the transmit
   partition); its lane outputs launched there met their budget only once
-  the SDC was read on the extracted parasitics (run 026).
+  the SDC was read on the extracted parasitics (run 026). In the transmit
+  partition a split leaf's registers are clocked 20 to 30 ps earlier and
+  the parent's other loads later: after its first round (50 nets) setup
+  read -91.7 ps and hold -59.4 ps at FF against -48.1 and -7.3 ps before,
+  and the route of the 122 changed nets ran all 24 of its passes in 105
+  minutes and left 266 violations, each at a clock net (run 036).
 - The top's global route assigns its critical nets to layers by resistance
   (run 021). Before that, its long nets lay on M2 to M5 (M6 and M7 under 1%
   used) and the lane outputs crossed the die on about 250 um of unbuffered
