@@ -8,7 +8,7 @@ again from synthesis with the committed flow at the pinned thread counts
 commit 18d2077. This run changed the transmit partition's ECO settings
 (section 1); the transmit partition did not reach a final stage, and no
 level but the decoder, whose layout equals run 035's, was signed off
-(sections 4 and 6).
+(sections 4 and 7).
 
 1. Flow changes
 ================================================================================
@@ -158,7 +158,15 @@ was ended, since it could not finish within this session; the top's
 ``6_final`` and all that follows were not reached. Run 035's top route was
 likewise stopped in its second pass.
 
-6. Not done
+6. CI
+================================================================================
+
+``.ci/run`` on a clean clone of c038474 with an empty HOME passed in
+1,162 s (``ci: every step passed``), with no other run on the machine. The
+clone had no lock folder beside it, so its lock check was not applicable
+there.
+
+7. Not done
 ================================================================================
 
 - Of this run's layouts only the decoder's ``8_vt`` was signed off; it
